@@ -1,0 +1,1017 @@
+=======================
+Hubli-BEV specification
+=======================
+
+Hubli-BEV fuses radar and camera features on a bird's-eye-view (BEV) grid. For
+every grid cell it accepts, the block finds the four polar radar bins around the
+cell, weights their 32-channel INT8 feature vectors bilinearly, gathers one
+16-channel INT8 camera vector near the cell and emits a 48-channel fused vector.
+It accepts one cell per clock cycle and returns every vector after a fixed
+latency. The block is built in ASAP7 at 1.06 GHz as a long outline of about
+119,000 cells and 20 SRAMs. Cells enter at the west edge and fused vectors leave
+at the east edge.
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - top
+     - ``bev_fuser``
+     - 1
+     - 11,000
+     - C0 to C3 (camera)
+   * - mapper partition
+     - ``bev_mapper``
+     - ``u_mapper``
+     - 20,000
+     - none
+   * - bank partition
+     - ``bev_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 22,000 each
+     - S0 to S3 in each bank
+
+The mapper turns each request into four radar neighbor packets and one camera
+address. Each bank reads the neighbor that falls in its bank from its SRAMs,
+multiplies the 32 channels by the weight and adds the products into a partial-sum
+chain that runs from bank 0 to bank 3. The top reads the camera vector, merges the
+two slots of a wrap cell, rounds the radar sums and drives the output.
+
+Both partitions are hardened once. The bank layout is placed four times, all in
+R0, and learns its position from the strap input ``bank_id``, which the top ties
+to 0, 1, 2 and 3. Every bank has 32 multiply lanes (``bev_pkg::LANES``), so each
+bank takes one cell per cycle. The 16-lane option that the requirements allow is
+not built. Shared widths, structures and constants are in the package
+``bev_pkg``. SRAMs, clock gates and synchronizers are instantiated only through
+the wrappers ``bev_sram_256x128``, ``bev_clock_gate`` and ``bev_sync``.
+
+Function and number formats
+===========================
+
+Every quantity below is an integer, and the reference model and the RTL agree
+bit for bit.
+
+Request and configuration
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Source
+     - Format
+   * - x, y
+     - ``req_coord[11:0]``, ``req_coord[23:12]``
+     - unsigned cell indices, 0 to 4095
+   * - dx, dy
+     - ``req_offset[3:0]``, ``req_offset[7:4]``
+     - two's complement, -8 to 7
+   * - tag
+     - ``req_tag[7:0]``
+     - returned unchanged on ``out_tag``
+   * - origin_x, origin_y
+     - ORIGIN_X, ORIGIN_Y
+     - 18-bit signed
+   * - pitch
+     - PITCH
+     - 16-bit unsigned
+   * - range_scale
+     - RANGE_SCALE
+     - 16-bit unsigned
+   * - N
+     - CONTROL
+     - 2 to 32
+   * - edge[0] to edge[31]
+     - EDGE0 to EDGE31
+     - 16-bit binary angle (65,536 is one turn)
+   * - cx_t, cy_t (t = 0, 1)
+     - CAM_ORIGIN0, CAM_ORIGIN1
+     - 12-bit unsigned cell indices
+   * - rad_tile
+     - CONTROL
+     - radar compute tile, 1 bit
+
+The register fields are defined in Hubli-BEV interface, section Register map.
+
+World position
+--------------
+
+The world position is computed at full width::
+
+   wx = origin_x + x * pitch
+   wy = origin_y + y * pitch
+
+Position, origin and pitch share one integer unit, and there is no fraction. The
+product ``x * pitch`` is below 2^28, so 30-bit signed arithmetic holds every
+result. The cell is in range when both ``wx`` and ``wy`` lie between -131,072 and
+131,071. Only then are ``px = wx[17:0]`` and ``py = wy[17:0]``, read as 18-bit
+signed values, used. A cell out of range gets no radar contribution, because the
+low 18 bits of a far position can describe a near one. For example, with origin 0
+and pitch 64 the cell (4095, 0) has ``wx`` = 262,080, whose low 18 bits read -64.
+
+Range
+-----
+
+``range = floor(sqrt(px*px + py*py))`` as an 18-bit unsigned value. The sum under
+the root is at most 2^35 (both coordinates at -131,072) and needs 36 bits
+unsigned. The largest range is 185,363.
+
+Azimuth
+-------
+
+The azimuth ``theta`` is a 16-bit binary angle measured counterclockwise from the
+positive x axis (16,384 is the positive y axis). It is computed by a CORDIC in
+vectoring mode with 16 iterations. ``x`` and ``y`` are 21-bit signed, ``z`` is
+16-bit and wraps modulo 2^16, and ``>>>`` is an arithmetic right shift (floor
+division by 2^i). The right-hand sides use the values from before the iteration::
+
+   if px < 0:  x = -px, y = -py, z = 16'h8000
+   else:       x = px,  y = py,  z = 0
+   for i = 0 to 15:
+     if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]
+     else:       x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]
+   theta = z
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - T[i]
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+     - 1
+     - 0
+
+The table holds ``round(atan(2^-i) * 32768 / pi)``. The largest magnitude that
+``x`` or ``y`` reaches is about 305,000, inside the 21-bit signed range.
+
+Range bin
+---------
+
+``rs = range * range_scale`` is a 34-bit unsigned product. The range bin
+``r0 = rs[33:24]`` keeps all 10 bits, and the range fraction is
+``fr = rs[23:16]``. The cell has ``radar_valid`` when it is in range and
+``r0 <= 30``. Bin 31 is excluded too, because its outer neighbor would be bin 32.
+A cell without ``radar_valid`` has all four weights 0, all four packets invalid,
+no wrap, and radar channels of 0.
+
+Azimuth bin
+-----------
+
+For ``i < N`` the comparison ``ge[i] = (theta >= edge[i])`` is unsigned. The bin
+``a0`` is the largest ``i < N`` with ``ge[i]`` set, or ``N - 1`` when no ``ge[i]``
+is set. The next bin is ``a1 = 0`` when ``a0 = N - 1`` and ``a1 = a0 + 1``
+otherwise. The rule gives one result for any edge values, including equal and
+unsorted edges. For ascending edges it selects ``edge[a0] <= theta < edge[a1]``
+around the circle.
+
+Azimuth fraction
+----------------
+
+::
+
+   num  = (theta - edge[a0]) mod 2^16
+   span = (edge[a1] - edge[a0]) mod 2^16
+   fa   = 0                        if span = 0
+          255                      if num >= span
+          floor(num * 256 / span)  otherwise
+
+``fa`` is an 8-bit fraction. The case ``num >= span`` occurs only with unsorted
+edges.
+
+Weights
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weight
+     - Neighbor
+     - Value
+   * - w11
+     - (r1, a1)
+     - ``(fr * fa) >> 8``
+   * - w10
+     - (r1, a0)
+     - ``(fr * (256 - fa)) >> 8``
+   * - w01
+     - (r0, a1)
+     - ``((256 - fr) * fa) >> 8``
+   * - w00
+     - (r0, a0)
+     - ``256 - w11 - w10 - w01``
+
+Here ``r1 = r0 + 1``. Weights are 9-bit unsigned. The three products are
+truncated and ``w00`` takes the remainder, so the four weights always sum to
+exactly 256. ``w00`` lies between 1 and 256, because the four exact products sum
+to 65,536 and the product for (r0, a0) is at least 1, which leaves at most 255 for
+the three truncated weights. Rounding the products to nearest would not work. For
+``fr`` = 248 and ``fa`` = 240 the rounded weights are 233, 16 and 8, which would
+leave -1 for ``w00``. The truncated weights are 232, 15, 7 and 2.
+
+Banks and the azimuth wrap
+--------------------------
+
+Bin (r, a) lives in bank ``b = 2*r[0] + a[0]`` at bank address
+``{r[4:1], a[4:1]}``. Without a wrap the four neighbors fall in four different
+banks, and the cell is issued in one slot with ``first`` and ``last`` both set.
+
+A cell wraps when it has ``radar_valid``, N is odd and ``a0 = N - 1``. Then
+``a0`` and ``a1 = 0`` are both even, two neighbors fall in each even-azimuth bank,
+and the cell is issued in two slots on consecutive cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Packets
+     - first
+     - last
+   * - A
+     - (r0, a0) with w00, (r1, a0) with w10
+     - 1
+     - 0
+   * - B
+     - (r0, 0) with w01, (r1, 0) with w11
+     - 0
+     - 1
+
+The radar sum of a wrap cell is the sum of both slots.
+
+Camera sample and tile
+----------------------
+
+The sample is ``(sx, sy) = (x + dx, y + dy)``, signed, without wrap. Camera
+window t covers ``cx_t <= X <= cx_t + 31`` and ``cy_t <= Y <= cy_t + 15``. The
+window does not wrap and may extend past 4095. Let C_t mean that the cell
+(x, y) lies in window t and S_t that the sample lies in window t. The tile is
+chosen as follows:
+
+* neither C_0 nor C_1: ``cam_valid`` is 0 and the camera channels are 0
+* only C_0: tile 0
+* only C_1: tile 1
+* C_0 and C_1: tile 0 when S_0 holds, else tile 1 when S_1 holds, else tile 0
+
+The sample is then clamped into the chosen window::
+
+   lx = clamp(sx - cx_tile, 0, 31)
+   ly = clamp(sy - cy_tile, 0, 15)
+   cam_cell = ly * 32 + lx
+
+``cam_cell[8]`` selects the SRAM half and ``cam_cell[7:0]`` is the SRAM address.
+Tile choice and ``cam_cell`` use the camera origins in force when the cell is
+accepted. For example, with ``cx_0`` = 96, ``cx_1`` = 112 and both ``cy_t`` = 32,
+the cell (126, 37) with offset (5, 2) lies in both windows. Its sample (131, 39)
+lies only in window 1, so tile 1 is used with ``cam_cell`` = 7 * 32 + 19 = 243.
+Choosing by the cell alone would have clamped the sample to column 31 of tile 0.
+
+Radar sum, rounding and output
+------------------------------
+
+For each channel c from 0 to 31, ``S_c`` is the sum over the cell's valid
+neighbors of the 9-bit unsigned weight times the signed INT8 feature of channel
+c. Products are 17-bit signed and sums 18-bit signed. The output channel is::
+
+   radar[c] = sat8((S_c + 128) >>> 8)
+
+where ``sat8`` saturates to -128 to 127. Because the weights sum to 256, the
+rounded value always lies within the INT8 range, and the saturation is a guard
+that never changes a result. A cell without ``radar_valid`` has ``S_c`` = 0 and
+radar channels of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``out_data``
+     - Content
+   * - ``[8c+7:8c]``, c = 0 to 31
+     - radar channel c
+   * - ``[8(32+j)+7:8(32+j)]``, j = 0 to 15
+     - camera channel j when ``cam_valid`` is 1, else 0
+
+``out_tag`` carries the request's ``req_tag``.
+
+Worked examples
+---------------
+
+The first row uses the reset configuration (pitch 256, range scale 4096, N = 2,
+edges 0 and 0x8000). Rows 2 and 3 use N = 3 with edges 0, 21845 and 43690. Row 4
+uses the reset configuration and row 5 uses pitch 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Origin
+     - Cell
+     - wx, wy
+     - range
+     - theta
+     - r0, fr
+     - a0, a1, fa
+     - w00, w10, w01, w11
+   * - 1
+     - (0, 0)
+     - (100, 37)
+     - 25600, 9472
+     - 27296
+     - 3696
+     - 6, 170
+     - 0, 1, 28
+     - 78, 151, 9, 18
+   * - 2
+     - (0, -5000)
+     - (40, 0)
+     - 10240, -5000
+     - 11395
+     - 60800
+     - 2, 200
+     - 2, 0, 200 (wrap)
+     - 14, 43, 43, 156
+   * - 3
+     - (-10000, -6000)
+     - (20, 0)
+     - -4880, -6000
+     - 7733
+     - 42030
+     - 1, 227
+     - 1, 2, 236
+     - 4, 17, 26, 209
+   * - 4
+     - (0, 0)
+     - (400, 300)
+     - 102400, 76800
+     - 128000
+     - 6712
+     - 31, 64
+     - no radar_valid
+     - 0, 0, 0, 0
+   * - 5
+     - (0, 0)
+     - (4095, 0)
+     - 262080, 0
+     - out of range
+     -
+     -
+     - no radar_valid
+     - 0, 0, 0, 0
+
+In row 1 the neighbors (6, 0), (7, 0), (6, 1) and (7, 1) fall in banks 0, 2, 1
+and 3, all at address 0x30. In row 2 slot A reads (2, 2) in bank 0 and (3, 2) in
+bank 2 at address 0x11, and slot B reads (2, 0) and (3, 0) in the same banks at
+address 0x10.
+
+Pipeline and latency
+====================
+
+A request is accepted at the rising edge n at which ``req_valid`` and
+``req_ready`` are both high. Its output is sampled with ``out_valid`` high at edge
+``n + 24 + d``, where d is the cell's wrap delay defined below. The latency
+L = 24 is the same for every cell that no wrap delays. Stage register Mk of the
+mapper is loaded at edge ``n + k - 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded at edge n +
+     - Contents
+   * - M1
+     - 0
+     - request, ``rad_tile`` taken at acceptance
+   * - M2
+     - 1
+     - world position, range check, camera tile, ``cam_valid``, ``cam_cell``
+   * - M3 to M7
+     - 2 to 6
+     - square root and CORDIC
+   * - M8
+     - 7
+     - r0, fr, ``radar_valid``
+   * - M9
+     - 8
+     - azimuth search, a0, a1, wrap flag
+   * - M10
+     - 9
+     - edge-table read, num, span
+   * - M11, M12
+     - 10, 11
+     - fraction divider
+   * - M13
+     - 12
+     - weights and the packets of both slots
+   * - M14
+     - 13
+     - mapper output register ``nbr_out``, slot select
+   * - bank k input register
+     - 14 + k
+     - ``nbr_in``, ``rfill_in`` and ``cfill_in`` stations in the west strip
+   * - bank k SRAM read
+     - 15 + k
+     - address captured
+   * - bank k data register
+     - 16 + k
+     - SRAM data after the tile multiplexer
+   * - bank k product register
+     - 17 + k
+     - 32 lanes of 17-bit products
+   * - bank k chain register
+     - 18 + k
+     - products plus the unregistered ``psum_in``
+   * - top neighbor register
+     - 18
+     - ``nbr_out`` of bank 3
+   * - top camera SRAM read
+     - 21
+     - address captured
+   * - top camera data and merge register
+     - 22
+     - camera vector, slot merge and rounding
+   * - top output register
+     - 23
+     - ``out_valid``, ``out_tag``, ``out_data``
+
+The mapper may move logic between M2 and M13 but keeps M1 at acceptance and M14 at
+edge 13. A change to the total latency is recorded in ``bev_pkg::LATENCY``.
+
+Wrap stall
+----------
+
+M1 to M13 form one pipeline. In a cycle in which M13 holds a valid wrap cell whose
+slot A has not been issued, the mapper stalls. At the next edge M14 takes slot A
+while M1 to M13 hold, and no request is accepted because ``req_ready`` is low in
+that cycle. At the edge after, M14 takes slot B and the pipeline advances.
+``req_ready`` is registered and is low in every stall cycle.
+
+A cell's wrap delay d is the number of stall cycles during which the cell sits in
+M1 to M13, its own stall included. A wrap cell W therefore delays by exactly one
+cycle itself and every cell accepted after W up to and including the edge at which
+W is loaded into M13. With no earlier stall in flight those are the cells accepted
+at edges ``n + 1`` to ``n + 12`` for W accepted at n. The delays of several wrap
+cells add, and d is at most 13. Cells accepted before W and cells accepted after W
+enters M13 are not delayed by W. Outputs leave in acceptance order, and a wrap
+cell produces one output, at its slot B.
+
+Latency budget
+--------------
+
+The 24 registers between acceptance and the output are 14 in the mapper, 5 in
+bank 0 (input, SRAM read, data, product, chain), one chain register in each of
+banks 1 to 3, and 2 in the top (merge and output). The camera path starts from
+the top neighbor register at edge 18 and is timed to meet the radar sum at edge
+22. The specification's limit is 34 cycles, which leaves 10 cycles of margin. No
+wire station is needed, because every bus runs register to register across at
+most one partition and one channel.
+
+Memories and tiles
+==================
+
+All 20 SRAMs are ``fakeram_256x128`` macros (single port, 256 words of 128 bits,
+16.72 by 84 um, pins on the left edge on M4) behind ``bev_sram_256x128``. Read
+data is valid after the edge that captured the address with ``ce_in`` high and
+``we_in`` low. The output with ``ce_in`` low is undefined and is never used. Only
+a typical view of the macro exists, so every SRAM timing figure in this document
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - SRAM
+     - Holds
+   * - each bank
+     - S0, S1
+     - radar tile 0, tile 1, channels 0 to 15
+   * - each bank
+     - S2, S3
+     - radar tile 0, tile 1, channels 16 to 31
+   * - top
+     - C0, C1
+     - camera tile 0, cells 0 to 255 and 256 to 511
+   * - top
+     - C2, C3
+     - camera tile 1, cells 0 to 255 and 256 to 511
+
+A radar tile holds 1,024 bins (r and a from 0 to 31), 256 in each bank. A radar
+fill of bin ``rad_fill_bin = {r[4:0], a[4:0]}`` writes only bank
+``{r[0], a[0]}`` at address ``{r[4:1], a[4:1]}``, with ``rad_fill_data[127:0]``
+(channels 0 to 15) in S(t) and ``rad_fill_data[255:128]`` (channels 16 to 31) in
+S(2+t). A camera tile holds 512 cells of 16 channels. A camera fill of cell
+``cam_fill_cell`` writes ``cam_fill_data`` (channel j at bits 8j+7 to 8j) to the
+tile's first SRAM for cells 0 to 255 and to its second for cells 256 to 511.
+
+The radar compute tile is ``CONTROL.rad_tile``, taken into M1 at acceptance. It
+changes once per radar frame while the front end fills the other tile. The camera
+tile follows the cell position, so the grid walk passes from one camera tile to
+the next at full rate while the other tile is filled and its origin rewritten.
+Fills always name their tile.
+
+Access edges
+------------
+
+A fill is sampled from the port into the mapper's fill register at edge f. A cell
+is accepted at edge n and has wrap delay d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - SRAM capture edge
+   * - radar read in bank k, cell without wrap or slot B
+     - ``n + 15 + k + d``
+   * - radar read in bank k, slot A of a wrap cell
+     - ``n + 14 + k + d``
+   * - camera read
+     - ``n + 21 + d``
+   * - radar fill write in bank b
+     - ``f + 2 + b``
+   * - camera fill write
+     - ``f + 6``
+
+A bank reads only when its packet is valid, and the camera is read only for a cell
+with ``cam_valid``. A wrap cell reads the camera once. A read returns the data of
+every fill written at an earlier edge. The radar fill passes bank k's input
+register at ``f + 1 + k`` and the camera fill reaches the top's input register at
+``f + 5``.
+
+Refill rule
+-----------
+
+A fill overwrites what a later read returns. An entry may therefore be refilled
+only when every accepted cell that reads it has read it. A radar bin may be
+written from port edge f only if every cell that reads it was accepted at an edge
+n with ``n + d <= f - 14``. A camera entry may be written from port edge f only if
+every cell that reads it has ``n + d <= f - 16``. Here d counts the wrap stalls of
+that cell. Because d is at most 13, a front end that does not track d can use
+``n <= f - 27`` for radar and ``n <= f - 29`` for camera. The front end must keep this rule. The hardware
+detects only the same-edge case below.
+
+A read at a later edge than the write returns the new data. For a radar fill
+this holds when ``n + d >= f - 12`` (``n + d >= f - 11`` for slot A of a wrap
+cell), and for a camera fill when ``n + d >= f - 14``. A read and a write at the
+same edge are a fill conflict.
+
+A radar tile swap is a CONTROL write that changes ``rad_tile``. It is acknowledged
+only after the pipeline is empty (see Configuration changes), so the front end may
+refill the old tile from the rise of ``reg_ack`` on.
+
+Fill conflicts
+--------------
+
+In a bank, a radar fill and a read of the same tile that reach that bank's SRAMs at
+the same edge are a conflict. The read proceeds, the whole fill is dropped in both
+SRAMs and ``rad_fill_conflict`` is pulsed to the top. At the top, a camera fill and
+a camera read of the same tile at the same edge are a conflict. The read proceeds,
+the fill is dropped and ``cam_fill_conflict`` is set. Both bits are sticky in
+STATUS and cleared by writing 1. A fill and a read of different tiles never share
+an SRAM.
+
+Configuration changes
+=====================
+
+The mapper reads the geometry registers (CONTROL, ORIGIN_X, ORIGIN_Y, PITCH,
+RANGE_SCALE and EDGE0 to EDGE31) at several stages. A write to any of them drains
+the pipeline first. The mapper takes ``req_ready`` low from the cycle after it
+receives the write and waits until 24 consecutive cycles have passed with no
+acceptance and no stall (``bev_pkg::DRAIN_CYCLES``). Every accepted cell has then
+left the top's output register. It applies the write, acknowledges it and reopens
+``req_ready`` unless ``CONTROL.hold`` is set. No cell sees a mix of old and new
+values, and cells accepted after the acknowledge see the new ones.
+
+While ``CONTROL.hold`` is 1, ``req_ready`` stays low. Setting hold drains as above,
+further geometry writes then apply at once, and clearing hold reopens the port.
+Software sets hold around every group of geometry writes that must take effect
+together, such as ``origin_x`` with ``origin_y`` or a new edge table.
+
+CAM_ORIGIN0 and CAM_ORIGIN1 are not drained. The mapper applies them in the cycle
+it receives them. Cells accepted after that edge use the new origin and cells
+already accepted keep theirs. STATUS is cleared in the top, and ID is read only.
+An N written outside 2 to 32 is stored clamped to that range.
+
+The reset values form a legal configuration (N = 2, edges 0 and 0x8000, pitch
+0x0100 and range scale 0x1000).
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Reaches
+   * - ``clk``
+     - 0.9434 ns (1.06 GHz)
+     - 10 ns
+     - every partition, the top's logic and SRAMs
+   * - ``cfg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - the top's register-port front end
+
+The modes are ``func`` and ``shift``, each with its own constraints at every level.
+In ``shift`` the case analysis holds ``scan_en`` at 1. Setup and hold are closed at
+SS (0.63 V, 100 C) with OCV, and hold also at FF. The clock uncertainty is 28 ps
+for setup and 8 ps for hold. Input and output budgets are given in Port budgets.
+
+The only crossings between ``clk`` and ``cfg_clk`` are in the register block. The
+cfg side registers ``reg_req`` and keeps a request level that the clk side
+synchronizes. The clk side performs the access once on the rising edge of the
+synchronized level, either over the ``csr_`` bus to the mapper or locally for ID
+and STATUS, and raises its acknowledge level. The cfg side synchronizes that level
+and turns it into ``reg_ack``. Address, write data and read data cross as
+qualified buses that are held stable while the levels cross, and the read data is
+held in the clk domain until the request level falls. A flag that the clk domain
+is in reset crosses the same way.
+
+Each side keeps the four-phase order on the internal levels. The cfg side raises
+its request level only while it sees the acknowledge level low, and the clk side
+acts on a rising request level only while its own acknowledge level is low. A
+transfer that follows a reset of one side therefore waits until the other side has
+finished the interrupted one, and is never acknowledged by a stale level. Every synchronizer is a ``bev_sync`` of two
+flops.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
+Both are active low and asynchronous at the pins. Each is synchronized by
+``bev_sync`` in its own domain and is then used as a synchronous reset, because no
+ASAP7 scan flop has an asynchronous reset. Only control state is reset: valids,
+handshake state, configuration and status. Data paths and SRAM contents are not
+reset.
+
+The synchronized ``rst_n`` leaves the first synchronized stage, passes through
+registered stations in the top and reaches each partition's ``rst`` input, where
+one more register drives the partition's logic. The top's own clk logic is reset
+through the same number of registers, so every clk register enters and leaves
+reset on the same edge. From the first synchronized stage until the last station
+releases, the top forces ``req_ready`` low (a gate after the mapper's registered
+ready) and gates the fill valids before the mapper, so fills arriving at the ports
+in that time are dropped. A fill in flight is kept when its SRAM write edge comes
+before the first edge at which the logic is loaded with reset values. Otherwise
+it is dropped whole, because its valid is reset and the SRAM enables are gated
+while reset is asserted.
+
+The edge counts are counted from edge A, the first ``clk`` edge at which the
+synchronizer's first flop samples ``rst_n`` low, and from edge B, the first at which
+it samples ``rst_n`` high. They give the edge from which ``req_ready`` is held low
+and fills are dropped, the first edge at which the logic is loaded with reset
+values, the first edge at which it runs again, and the first edge at which
+``req_ready`` can be high and a fill is taken.
+
+.. RESET-EDGES
+
+``rst_n`` must be low for at least 24 ``clk`` cycles and ``cfg_rst_n`` for at
+least 4 ``cfg_clk`` cycles. These lengths cover each domain's synchronizer and
+stations and the crossing of the reset state into the other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every clk register is reset on one edge. Cells in flight and their outputs
+       are lost, fills in flight are dropped, and configuration and STATUS return to
+       their reset values. The clk side reports that it is in reset, and the cfg
+       side drops its request level while it sees that report, so the clk side never
+       acts on a stale level. A transfer whose ``reg_ack`` has not risen waits and is
+       performed once after the clk domain leaves reset. A transfer already
+       acknowledged is not repeated.
+   * - ``cfg_rst_n`` alone
+     - The cfg side drops its request level and ``reg_ack``. A transfer under way
+       may or may not have been applied, and software repeats it. The clk side sees
+       the request level fall and drops its acknowledge level. Configuration,
+       traffic and fills are not affected.
+   * - both
+     - Both effects apply. After both are released, the first transfer is
+       performed once the clk domain has left reset.
+
+No port accepts a transfer while the logic behind it is in reset. The behaviour at
+the ports is given in Hubli-BEV interface, section Resets.
+
+Floorplan
+=========
+
+The die is about 586 by 126 um (4.65:1). The partitions are 120 um tall and sit
+above a 6 um south channel. All sizes rest on cell-area estimates and are
+replaced by the first synthesis. If the measured area pushes the outline past
+5:1, the partitions grow taller, not longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Region
+     - Content
+     - Std-cell area (planned)
+   * - 0 to 6
+     - top, west strip
+     - port buffers, register block, reset synchronizers
+     - about 400 um²
+   * - 6 to 44
+     - ``u_mapper``
+     - mapper
+     - 2,600 um²
+   * - 44 to 49
+     - channel
+     - straight bus wires
+     -
+   * - 49 to 496
+     - ``u_bank0`` to ``u_bank3``
+     - banks of 108 um, 5 um apart
+     - 2,860 um² each
+   * - 496 to 501
+     - channel
+     - straight bus wires
+     -
+   * - 501 to 586
+     - top, east region
+     - camera SRAMs, gather, merge, rounding, output register
+     - about 1,100 um²
+   * - y 0 to 6
+     - top, south channel
+     - clock trunk, reset and status stations, scan links
+     -
+
+Inside a bank, from west to east, are the input station strip, S0 (MY, pins
+east), lane group 0 to 15, S1 (R0, pins west), S2 (MY, pins east), lane group 16
+to 31, S3 (R0, pins west) and the output strip. The SRAMs sit in one row, 84 um
+tall with 2 um halos, leaving 16 um of standard-cell rows above and below for the
+fill and request stations. Each lane group reads the two SRAMs whose pins face it.
+The camera SRAMs in the east region use the same facing pairs, one pair per tile.
+
+Partitions route on M1 to M6. The top routes signals up to M7, which is vertical
+only, so no top-level wire runs west to east over a partition. West-to-east signals
+of the top use the channels and the south channel. M8 and M9 carry power.
+
+Buses
+-----
+
+Every partition registers its inputs in a strip along its west edge and drives its
+outputs from registers. The partial-sum chain is the exception. A bank's chain
+register sits at its lane groups and the incoming sum feeds its adders directly,
+so the chain costs one cycle per bank and its path from one bank's lane group to
+the next bank's adders is about 110 um. West and east pins of a partition carry
+the same bus at the same y, so wires cross each channel straight on M4 and M6.
+Pins in the height of the SRAM row use M6, because M1 to M4 are blocked over the
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Path
+     - Stations
+   * - ``nbr_`` (``nbr_t``)
+     - 95
+     - mapper, bank 0 to bank 3, top
+     - one per partition
+   * - ``rfill_`` (``rfill_t``)
+     - 268
+     - mapper, every bank
+     - one per partition
+   * - ``cfill_`` (``cfill_t``)
+     - 139
+     - mapper, through every bank, top
+     - one per partition
+   * - ``psum_`` (``psum_t``)
+     - 577
+     - bank 0 to bank 3, top
+     - the chain register of each bank
+   * - ``rst``, ``rad_fill_conflict``, ``scan_en``
+     - 1 each
+     - south channel
+     - one per partition for ``rst`` and status
+
+Bank 0's ``psum_in`` is tied to zero at the top. The partition ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+   * - ``bev_mapper``
+     - ``clk``, ``rst``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``,
+       ``req_valid``, ``req_ready``, ``req_coord[23:0]``, ``req_offset[7:0]``,
+       ``req_tag[7:0]``, ``rfill_in``, ``cfill_in``, ``csr_valid``, ``csr_write``,
+       ``csr_addr[7:0]``, ``csr_wdata[31:0]``, ``csr_ack``, ``csr_rdata[31:0]``,
+       ``nbr_out``, ``rfill_out``, ``cfill_out``
+   * - ``bev_bank``
+     - ``clk``, ``rst``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``,
+       ``bank_id[1:0]``, ``nbr_in``, ``nbr_out``, ``rfill_in``, ``rfill_out``,
+       ``cfill_in``, ``cfill_out``, ``psum_in``, ``psum_out``,
+       ``rad_fill_conflict``
+
+The bus widths are ``bev_pkg::NBR_W``, ``RFILL_W``, ``CFILL_W`` and ``PSUM_W``. The
+``csr_`` bus is described in Hubli-BEV interface, section Internal register bus.
+
+Clock tree
+==========
+
+``clk`` enters at the middle of the south edge. The top builds a balanced trunk in
+the south channel that taps each partition's ``clk`` pin on its south edge and the
+east region, balanced against each partition's own insertion delay as its abstract
+states. Each partition builds its own tree. The targets, measured in flat timing
+across both levels, are every register within 30 ps of the mean arrival, and the
+boundary registers of neighboring partitions within 10 ps of each other.
+
+SRAM clock pins join the register tree after clock tree synthesis and are tapped
+about 50 ps early. Their inputs need about 50 ps of hold at every corner by the
+typical view, and their read path gains the same time. Both figures are
+estimates. ``cfg_clk`` enters at the west strip and reaches only the register-port
+front end and its synchronizers.
+
+Scan
+====
+
+The project's scan script replaces every flop with a scan flop after the floorplan
+and stitches the chains by location after global placement. In the RTL each
+partition declares ``scan_en``, ``scan_in[1:0]`` and ``scan_out[1:0]`` with the
+outputs tied low. The top links the partitions into three chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Order
+   * - 0
+     - ``clk``
+     - ``scan_in[0]``, mapper, bank 0 to bank 3, top, ``scan_out[0]``
+   * - 1
+     - ``clk``
+     - ``scan_in[1]``, mapper, bank 0 to bank 3, top, ``scan_out[1]``
+   * - 2
+     - ``cfg_clk``
+     - ``scan_in[2]``, the top's cfg_clk flops, ``scan_out[2]``
+
+No chain mixes clocks, so no lockup latch is needed. Clock gates are
+``bev_clock_gate`` instances with the test enable on ``scan_en``. The scan shift
+runs at 100 MHz on both clocks.
+
+Power
+=====
+
+Power is analyzed at TT, 0.7 V. Each partition has M1 rails and M5 and M6
+straps and brings its supply pins out on M6. The top has M8 and M9 straps over
+the whole die and joins the partitions from M8 through M7. The static IR drop is
+at most 3% per rail, shared as 2% for the top and 1% for each partition, with 3 mW
+for each SRAM and all 20 active. At most 32% of the cells at each level are SLVT.
+
+Derivation of sizes and margins
+===============================
+
+The figures in this section are planned from estimates. Cell counts, areas, skews
+and slacks are replaced by the results of synthesis, placement and flat timing.
+
+Area and die size
+-----------------
+
+Each cell is estimated at 0.13 um², scan flops included. One SRAM is 16.72 by 84
+um, or 20.72 by 88 um with its 2 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Std-cell area
+     - Available area
+     - Utilization (planned)
+     - Target
+   * - mapper, 38 by 120 um
+     - 20,000 x 0.13 = 2,600 um²
+     - 4,560 um²
+     - 57.0%
+     - 58%
+   * - bank, 108 by 120 um
+     - 22,000 x 0.13 = 2,860 um²
+     - 12,960 - 4 x 1,823 = 5,667 um²
+     - 50.5%
+     - 50%
+   * - top, west strip, 6 by 120 um
+     - about 400 um²
+     - 720 um²
+     - 56%
+     -
+   * - top, east region, 85 by 120 um
+     - about 1,100 um²
+     - 10,200 - 4 x 1,823 = 2,907 um²
+     - 38%
+     -
+
+Utilization is standard-cell area (taps and fill excluded) over the core area
+less macros and halos. The top's two regions together allow 1,500 um² against the
+estimate of 11,000 x 0.13 = 1,430 um².
+
+The bank height follows from the SRAM row. The 88 um row with halos plus 16 um of
+cell rows above and below gives 120 um. The bank width follows from four SRAMs
+with halos (82.9 um) plus 25.1 um for the station strips and the two lane groups,
+which gives 108 um. The die length is 6 + 38 + 5 + 4 x 108 + 3 x 5 + 5 + 85 = 586
+um and the height 120 + 6 = 126 um, an aspect ratio of 4.65, inside the specification's
+4:1 to 5:1.
+
+Channels and tracks
+-------------------
+
+Every bus crosses a channel straight between registered pins at the same y, so a
+channel between partitions holds no cell and no turn. A width of 5 um is enough for
+that and is half the specification's limit of 10 um. The south channel is 6 um
+because it holds the clock trunk and the reset and status stations.
+
+The buses add up to 95 + 268 + 139 + 577 = 1,079 bits at every boundary between
+two banks, and about as many wires cross every SRAM column of a bank from west to
+east. The bank offers 1,875 horizontal M6 tracks over its 120 um height (64 nm
+pitch) and 666 horizontal M4 tracks in the two 16 um strips (48 nm pitch), 2,541 in
+all. The buses take 42% of them before power straps. At the west edge, pins on
+every second track give 937 positions on M6 over the full height and 333 on M4 in
+the two strips, 1,270 in all for the 1,079 pins (85%).
+
+IR drop
+-------
+
+At 0.7 V the limit of 3% is 21 mV per rail. The drops of the two levels add, so
+the top gets 14 mV (2%) and each partition 7 mV (1%). The top's grid carries the
+current of every partition and of its own SRAMs along the whole die, so it gets
+the larger share. One SRAM draws 3 mW / 0.7 V = 4.3 mA, a bank's four SRAMs
+17.1 mA and all 20 SRAMs 85.7 mA. The logic current comes from the activity of the
+workload run.
+
+Hold margins
+------------
+
+Hold at FF has only a flop's clock-to-output of about 40 ps to set against skew,
+the 8 ps hold uncertainty and about 10 ps of OCV on the unshared clock paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Needed
+     - Available
+     - Margin (planned)
+   * - boundary registers, 30 ps target alone (60 ps apart)
+     - 60 + 8 + 10 = 78 ps
+     - 40 ps
+     - -38 ps
+   * - boundary registers within 10 ps
+     - 10 + 8 + 10 = 28 ps
+     - 40 ps
+     - 12 ps
+   * - SRAM input, clock tapped with the registers
+     - 50 + 8 + 10 = 68 ps
+     - 40 ps
+     - -28 ps
+   * - SRAM input, clock tapped 50 ps early
+     - 68 - 50 = 18 ps
+     - 40 ps
+     - 22 ps
+
+The SRAM rows rest on the typical-only model and are estimates. The partition port
+budgets carry a hold margin (see Port budgets), and the bank's area plan leaves
+room for hold buffers at its edges and SRAM inputs.
+
+Latency margin
+--------------
+
+L = 14 + 5 + 3 + 2 = 24 cycles against the specification's 34, a margin of 10
+cycles. A wire station added to a bus would cost one cycle each and would be paid
+for by merging logic elsewhere, so that L stays the same for every cell.
