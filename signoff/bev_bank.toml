@@ -1,0 +1,62 @@
+include = "signoff/bev_bank.limits.toml"
+design = "designs/bev_bank.json"
+
+[files]
+synth = "build/bev_bank/synth.v"
+odb = "build/bev_bank/final.odb"
+gds = "build/bev_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bev_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bev_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# port budgets, functional mode, derived from the top level's in the budgets section of the documents
+[[timing.port]]
+name = ["nbr_in*", "rfill_in*", "cfill_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.620]             # sender's west-strip register and its feedthrough across a whole bank
+
+[[timing.port]]
+name = ["nbr_out*", "rfill_out*", "cfill_out*"]
+modes = ["func"]
+output_ns = [-0.030, 0.320]         # receiver's channel and west strip
+
+[[timing.port]]
+name = ["psum_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]             # sender's chain register and its part of the 110 um
+
+[[timing.port]]
+name = ["psum_out*"]
+modes = ["func"]
+output_ns = [-0.030, 0.640]         # receiver's part of the 110 um and its chain adders
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]             # reset station, strap and scan links in the south channel
+output_ns = [-0.030, 0.470]         # status and scan links
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# port budgets, scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [-0.030, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after floorplan and the chains are stitched by location after global placement"
