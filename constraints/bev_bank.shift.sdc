@@ -7,11 +7,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# bank sram, typical view only
+# feature SRAMs, typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# scan enable
 # shift mode holds scan_en high, so every scan flop takes its scan input and the clock gates stay open
 set_case_analysis 1 [get_ports scan_en]
 
@@ -28,7 +27,7 @@ set_input_delay {*}$clk_edge -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$clk_edge -max 2000 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min -30 [get_ports scan_out*]
 
-# functional ports
+# functional ports, the strap included
 set_input_delay {*}$clk_edge -max 2000 [get_ports {rst bank_id* nbr_in* rfill_in* cfill_in* psum_in*}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {rst bank_id* nbr_in* rfill_in* cfill_in* psum_in*}]
 set_output_delay {*}$clk_edge -max 2000 [get_ports {nbr_out* rfill_out* cfill_out* psum_out* rad_fill_conflict}]

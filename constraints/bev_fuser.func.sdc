@@ -11,11 +11,10 @@ set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# camera sram, typical view only
+# camera SRAMs, typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# scan enable
 # functional mode holds scan_en low, so the scan flops and clock gates pass functional data only
 set_case_analysis 0 [get_ports scan_en]
 
@@ -58,22 +57,27 @@ set_output_delay {*}$cfg_edge -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$cfg_edge -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # cfg_clk: scan chain 2
-set_input_delay {*}$cfg_edge -max 424 [get_ports scan_in[2]]
-set_input_delay {*}$cfg_edge -min 0 [get_ports scan_in[2]]
-set_output_delay {*}$cfg_edge -max 377 [get_ports scan_out[2]]
-set_output_delay {*}$cfg_edge -min 0 [get_ports scan_out[2]]
+set_input_delay {*}$cfg_edge -max 424 [get_ports {scan_in[2]}]
+set_input_delay {*}$cfg_edge -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$cfg_edge -max 377 [get_ports {scan_out[2]}]
+set_output_delay {*}$cfg_edge -min 0 [get_ports {scan_out[2]}]
 
 # asynchronous resets
-# rst_n and cfg_rst_n are asynchronous at the pins and reach only their two-flop synchronizers, so their
-# arrival is bounded to one clk period and no hold check applies
+# rst_n and cfg_rst_n reach only the first flop of their bev_sync, so the wire from the pin
+# is bounded to one clk period instead of being timed against a clock
 set_max_delay -ignore_clock_latency 943.4 -from [get_ports {rst_n cfg_rst_n}]
+# the synchronizer takes the reset at any time, so no hold check applies to these pins
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
-# register port crossing
-# clk and cfg_clk are asynchronous. The request and acknowledge levels pass through synchronizers, and the
-# address, data and read data are held stable while they are sampled, so each crossing needs only a bound
-# of one clk period on its skew and no hold check
+# register crossing
+# clk and cfg_clk are asynchronous. The request level crosses into clk through bev_sync, and the
+# held address and data are stable for two clk edges before they are taken, so one clk period
+# bounds their skew
 set_max_delay -ignore_clock_latency 943.4 -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 943.4 -from [get_clocks clk] -to [get_clocks cfg_clk]
+# no hold check between asynchronous clocks, the synchronizer and the held buses cover it
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# the acknowledge level and the clk reset flag cross into cfg_clk through bev_sync, and the read
+# data is held until the request level falls, so one clk period bounds their skew
+set_max_delay -ignore_clock_latency 943.4 -from [get_clocks clk] -to [get_clocks cfg_clk]
+# no hold check between asynchronous clocks, the synchronizer and the held read data cover it
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -11,11 +11,10 @@ set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# camera sram, typical view only
+# camera SRAMs, typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# scan enable
 # shift mode holds scan_en high, so every scan flop takes its scan input and the clock gates stay open
 set_case_analysis 1 [get_ports scan_en]
 
@@ -40,10 +39,10 @@ set_output_delay {*}$clk_edge -max 2000 [get_ports {req_ready out_*}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {req_ready out_*}]
 
 # cfg_clk: scan chain 2
-set_input_delay {*}$cfg_edge -max 2000 [get_ports scan_in[2]]
-set_input_delay {*}$cfg_edge -min 0 [get_ports scan_in[2]]
-set_output_delay {*}$cfg_edge -max 2000 [get_ports scan_out[2]]
-set_output_delay {*}$cfg_edge -min 0 [get_ports scan_out[2]]
+set_input_delay {*}$cfg_edge -max 2000 [get_ports {scan_in[2]}]
+set_input_delay {*}$cfg_edge -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$cfg_edge -max 2000 [get_ports {scan_out[2]}]
+set_output_delay {*}$cfg_edge -min 0 [get_ports {scan_out[2]}]
 
 # cfg_clk: register port
 set_input_delay {*}$cfg_edge -max 2000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
@@ -52,15 +51,19 @@ set_output_delay {*}$cfg_edge -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$cfg_edge -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # asynchronous resets
-# rst_n and cfg_rst_n are asynchronous at the pins and reach only their two-flop synchronizers, so their
-# arrival is bounded to one functional clk period and no hold check applies
+# rst_n and cfg_rst_n stay asynchronous in shift mode, and their wires keep the functional
+# bound of one clk period to the first flop of their bev_sync
 set_max_delay -ignore_clock_latency 943.4 -from [get_ports {rst_n cfg_rst_n}]
+# the synchronizer takes the reset at any time, so no hold check applies to these pins
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
-# register port crossing
-# the chains never mix clocks, and the functional crossings between clk and cfg_clk keep the bound of
-# functional mode, one clk period with no hold check, because the two shift clocks have no fixed phase
+# register crossing
+# the two shift clocks have no fixed phase and no chain mixes them, so the functional
+# crossings keep their bound of one clk period on skew
 set_max_delay -ignore_clock_latency 943.4 -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 943.4 -from [get_clocks clk] -to [get_clocks cfg_clk]
+# no hold check between unrelated clocks, the synchronizer and the held buses cover it
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# the same bound in the other direction, for the acknowledge level, reset flag and read data
+set_max_delay -ignore_clock_latency 943.4 -from [get_clocks clk] -to [get_clocks cfg_clk]
+# no hold check between unrelated clocks, the synchronizer and the held read data cover it
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

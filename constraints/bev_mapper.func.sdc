@@ -7,7 +7,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# scan enable
 # functional mode holds scan_en low, so the scan flops and clock gates pass functional data only
 set_case_analysis 0 [get_ports scan_en]
 
@@ -30,7 +29,7 @@ set_input_delay {*}$clk_edge -min 0 [get_ports rfill_in*]
 set_input_delay {*}$clk_edge -max 595 [get_ports cfill_in*]
 set_input_delay {*}$clk_edge -min 0 [get_ports cfill_in*]
 
-# neighbours and fills out, to bank 0
+# neighbors and fills out, to bank 0
 set_output_delay {*}$clk_edge -max 320 [get_ports {nbr_out* rfill_out* cfill_out*}]
 set_output_delay {*}$clk_edge -min -30 [get_ports {nbr_out* rfill_out* cfill_out*}]
 

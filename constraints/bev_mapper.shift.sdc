@@ -7,7 +7,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# scan enable
 # shift mode holds scan_en high, so every scan flop takes its scan input and the clock gates stay open
 set_case_analysis 1 [get_ports scan_en]
 

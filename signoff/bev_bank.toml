@@ -17,7 +17,7 @@ sdc = ["constraints/bev_bank.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
-# port budgets, functional mode, derived from the top level's in the budgets section of the documents
+# port budgets, functional mode, derived from the top's in Port budgets
 [[timing.port]]
 name = ["nbr_in*", "rfill_in*", "cfill_in*"]
 modes = ["func"]
@@ -31,12 +31,12 @@ output_ns = [-0.030, 0.320]         # receiver's channel and west strip
 [[timing.port]]
 name = ["psum_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]             # sender's chain register and its part of the 110 um
+input_ns = [0.0, 0.210]             # sender's chain register and up to 80 um of the 110 um
 
 [[timing.port]]
 name = ["psum_out*"]
 modes = ["func"]
-output_ns = [-0.030, 0.640]         # receiver's part of the 110 um and its chain adders
+output_ns = [-0.030, 0.730]         # up to 80 um of the 110 um and the receiver's chain adders
 
 [[timing.port]]
 name = ["*"]
@@ -54,6 +54,13 @@ input_ns = [0.0, 2.0]
 output_ns = [-0.030, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# strap
+[[crossing]]
+scheme = "static"
+from = ["bank_id"]
+modes = ["func"]
+reason = "strap tied to a constant for each bank at the top, so it never switches while the clock runs"
 
 [[inserted]]
 hold = { scan_en = 0 }

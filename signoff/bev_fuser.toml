@@ -21,13 +21,13 @@ name = "fakeram_256x128"
 name = "bev_mapper"
 lef = "build/bev_mapper/bev_mapper.lef"
 gds = "build/bev_mapper/final.gds"
-lib = { slow = "build/bev_mapper/bev_mapper_slow.lib", typical = "build/bev_mapper/bev_mapper_typical.lib", fast = "build/bev_mapper/bev_mapper_fast.lib" }
+lib = "build/bev_mapper/bev_mapper.lib"
 
 [[macro]]
 name = "bev_bank"
 lef = "build/bev_bank/bev_bank.lef"
 gds = "build/bev_bank/final.gds"
-lib = { slow = "build/bev_bank/bev_bank_slow.lib", typical = "build/bev_bank/bev_bank_typical.lib", fast = "build/bev_bank/bev_bank_fast.lib" }
+lib = "build/bev_bank/bev_bank.lib"
 
 # resets
 [[crossing]]
@@ -45,17 +45,23 @@ reason = "in shift mode the synchronizer flops take their scan inputs, so the re
 # register port
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_block*request_level", "u_reg_block*acknowledge_level", "u_reg_block*reset"]
-reason = "request, acknowledge and clk reset levels of the four-phase register crossing"
+from = ["u_reg_block.request_level*", "u_reg_block.acknowledge_level*"]
+reason = "request and acknowledge levels of the four-phase register crossing, each into a bev_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.reset*"]
+to = ["u_reg_block.u_clk_reset_sync.stage1*"]
+reason = "the clk domain's reset flag into a bev_sync on cfg_clk, from whichever of the equal reset registers synthesis keeps"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_block*held_write", "u_reg_block*held_address", "u_reg_block*held_wdata"]
+from = ["u_reg_block.held_write*", "u_reg_block.held_address*", "u_reg_block.held_wdata*"]
 reason = "held from the request level's rise until the acknowledge, and taken on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_block*read_hold"]
+from = ["u_reg_block.read_hold*"]
 reason = "read data held in the clk domain until the request level falls, and taken on the synchronized acknowledge"
 
 [[inserted]]

@@ -14,7 +14,11 @@ sdc = ["constraints/bev_mapper.func.sdc"]
 name = "shift"
 sdc = ["constraints/bev_mapper.shift.sdc"]
 
-# port budgets, functional mode, derived from the top level's in the budgets section of the documents
+# the top's camera SRAMs, simulated in the testbench around the mapper
+[[macro]]
+name = "fakeram_256x128"
+
+# port budgets, functional mode, derived from the top's in Port budgets
 [[timing.port]]
 name = ["req_valid", "req_coord*", "req_offset*", "req_tag*", "rfill_in*"]
 modes = ["func"]
