@@ -17,12 +17,12 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 export FLOW_DIR := $(CURDIR)/flow
 export NUM_THREADS
 
-.PHONY: all synth floorplan pdn scan place_global place abstract image check clean FORCE
+.PHONY: all synth floorplan pdn scan place_global place abstract image check ci-flow clean FORCE
 all: place
 
 synth floorplan pdn scan place_global place: %: $(addprefix %-,$(LEVELS))
 abstract: $(addprefix abstract-,$(PARTITIONS))
-check: $(addprefix check-,$(LEVELS))
+check: $(addprefix check-,$(PARTITIONS))
 image: $(BUILD)/bev_bank/bev_bank.png
 
 # content stamps
@@ -52,16 +52,16 @@ $$($(1)_DIR)/stamps/floorplan: FORCE | $$($(1)_DIR)/synth.v $$($(1)_VIEWS)
 	$$(call content_stamp,$$($(1)_DIR)/synth.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/floorplan.tcl flow/floorplan/$(1).tcl flow/floorplan/partition_pins.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/pdn: FORCE | $$($(1)_DIR)/floorplan.odb
-	$$(call content_stamp,$$($(1)_DIR)/floorplan.odb flow/open.tcl flow/pdn.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/floorplan.odb flow/open.tcl flow/pdn.tcl flow/pdn/$(if $(filter $(1),$(TOP)),top,partition).tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/scan: FORCE | $$($(1)_DIR)/pdn.odb
 	$$(call content_stamp,$$($(1)_DIR)/pdn.odb flow/open.tcl flow/scan_replace.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/place_global: FORCE | $$($(1)_DIR)/scan.odb
-	$$(call content_stamp,$$($(1)_DIR)/scan.odb $$($(1)_SDC) flow/open.tcl flow/place_global.tcl flow/scan_stitch.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/scan.odb $$($(1)_SDC) flow/open.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/place: FORCE | $$($(1)_DIR)/place_global.odb
-	$$(call content_stamp,$$($(1)_DIR)/place_global.odb $$($(1)_SDC) flow/open.tcl flow/place.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/place_global.odb $$($(1)_SDC) flow/open.tcl flow/place.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/pdn.odb $$($(1)_DIR)/scan.odb $$($(1)_DIR)/place_global.odb $$($(1)_DIR)/place.odb: \
   $$($(1)_DIR)/%.odb: $$($(1)_DIR)/stamps/%
@@ -76,16 +76,19 @@ scan-$(1): $$($(1)_DIR)/scan.odb
 place_global-$(1): $$($(1)_DIR)/place_global.odb
 place-$(1): $$($(1)_DIR)/place.odb
 
-$$($(1)_DIR)/reports/plan_check.rpt: $$($(1)_DIR)/place.odb flow/check_plan.tcl FORCE
-	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) \
-	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/check_plan.log flow/check_plan.tcl
+# plan checks run every time, on the placed design or on the global placement
+check-$(1): $$($(1)_DIR)/place.odb
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) CHECK_STAGE=place \
+	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/check_plan_place.log flow/check_plan.tcl
 
-check-$(1): $$($(1)_DIR)/reports/plan_check.rpt
+check_global-$(1): $$($(1)_DIR)/place_global.odb
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) CHECK_STAGE=place_global \
+	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/check_plan_place_global.log flow/check_plan.tcl
 
 clean-$(1):
 	rm -rf $$($(1)_DIR)
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place_global-$(1) place-$(1) check-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place_global-$(1) place-$(1) check-$(1) check_global-$(1) clean-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -93,13 +96,16 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # partition views for the top
 define abstract_rules
 $(BUILD)/$(1)/stamps/abstract: FORCE | $(BUILD)/$(1)/place.odb
-	$$(call content_stamp,$(BUILD)/$(1)/place.odb flow/open.tcl flow/abstract.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$(BUILD)/$(1)/place.odb constraints/$(1).func.sdc flow/open.tcl flow/abstract.tcl $(call SETTINGS,$(1)))
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib &: $(BUILD)/$(1)/stamps/abstract
-	LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).func.sdc \
-	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/abstract.log flow/abstract.tcl
+# one corner a session, so that no view takes another corner's clock-to-output
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib $(BUILD)/$(1)/$(1).fast.lib &: $(BUILD)/$(1)/stamps/abstract
+	for corner in slow fast; do \
+	  LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).func.sdc CORNER=$$$$corner \
+	    $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/abstract_$$$$corner.log flow/abstract.tcl || exit 1; \
+	done
 
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib $(BUILD)/$(1)/$(1).fast.lib
 .PHONY: abstract-$(1)
 endef
 
@@ -111,8 +117,12 @@ $(BUILD)/bev_bank/stamps/image: FORCE | $(BUILD)/bev_bank/place.odb
 
 $(BUILD)/bev_bank/bev_bank.png: $(BUILD)/bev_bank/stamps/image
 	LEVEL=bev_bank OUT_DIR=$(BUILD)/bev_bank \
-	  $(OPENROAD_RUN) -log $(BUILD)/bev_bank/logs/def.log flow/write_def.tcl
+	  $(OPENROAD_RUN) -log $(BUILD)/bev_bank/logs/write_def.log flow/write_def.tcl
 	$(PYTHON) flow/image.py $(BUILD)/bev_bank/place.def $@
+
+# continuous integration: the bank through global placement and its plan check, and
+# the netlists that the early sign-off reads
+ci-flow: check_global-bev_bank synth-bev_mapper synth-$(TOP)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -25,6 +25,18 @@ foreach net {VDD VSS} {
 
 # signal pins must keep clear of the straps on their layer
 set block [ord::get_db_block]
+set pin_boxes [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend pin_boxes [[$box getTechLayer] getName] \
+        [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 set shorts 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -33,22 +45,19 @@ foreach net {VDD VSS} {
         continue
       }
       set layer [$wire getTechLayer]
+      if {![dict exists $pin_boxes [$layer getName]]} {
+        continue
+      }
       set spacing [$layer getSpacing]
-      foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} {
-          continue
-        }
-        foreach bpin [$bterm getBPins] {
-          foreach box [$bpin getBoxes] {
-            if {[$box getTechLayer] ne $layer} {
-              continue
-            }
-            if {[$box xMin] < [$wire xMax] + $spacing && [$wire xMin] < [$box xMax] + $spacing &&
-                [$box yMin] < [$wire yMax] + $spacing && [$wire yMin] < [$box yMax] + $spacing} {
-              puts "pin [$bterm getName] touches a $net strap on [$layer getName]"
-              incr shorts
-            }
-          }
+      set x0 [expr {[$wire xMin] - $spacing}]
+      set y0 [expr {[$wire yMin] - $spacing}]
+      set x1 [expr {[$wire xMax] + $spacing}]
+      set y1 [expr {[$wire yMax] + $spacing}]
+      foreach pin [dict get $pin_boxes [$layer getName]] {
+        lassign $pin name px0 py0 px1 py1
+        if {$px0 < $x1 && $x0 < $px1 && $py0 < $y1 && $y0 < $py1} {
+          puts "pin $name touches a $net strap on [$layer getName]"
+          incr shorts
         }
       }
     }

@@ -34,8 +34,14 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $scan_master $name]
+  if {$status ne "NONE"} {
+    $scan setLocation {*}$location
+    $scan setPlacementStatus $status
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan findITerm $pin] connect $net

@@ -99,7 +99,7 @@ dict for {clock flops} $domains {
       lappend walk [list $inst $column $key]
     }
     set walk [lsort -integer -index 2 $walk]
-    set walk [lsort -integer -index 1 -stable $walk]
+    set walk [lsort -integer -index 1 $walk]
     set order {}
     foreach entry $walk {
       lappend order [lindex $entry 0]
@@ -114,6 +114,15 @@ dict for {clock flops} $domains {
   }
 }
 
+# single-input buffer instance of an iterm, else empty
+proc buffer_of {iterm} {
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
 # stitch
 set report [open $out_dir/reports/scan_chains.rpt w]
 puts $report [format "%-6s %-10s %8s  %s" chain clock flops "first ... last"]
@@ -125,66 +134,105 @@ foreach k [lsort -integer [dict keys $chains]] {
     utl::error FLW 63 "chain $k has no scan_in\[$k\] or scan_out\[$k\] port"
   }
 
-  # head: the chain that a partition already passes on, else the scan input
-  set head [$scan_in getNet]
-  set old [$scan_out getNet]
-  if {$old ne "NULL"} {
-    lassign [driver_of $old] kind driver
+  # tail: back from the output port through its buffers to the constant or the
+  # partition that drives it now
+  set tail_pin ""
+  set tail_buffers {}
+  set source [$scan_out getNet]
+  while {$source ne "NULL"} {
+    lassign [driver_of $source] kind driver
+    if {$kind ne "inst" || [set buffer [buffer_of $driver]] eq ""} {
+      break
+    }
+    lappend tail_buffers $buffer
+    set tail_pin [$buffer findITerm A]
+    set source [$tail_pin getNet]
+  }
+
+  # head: the chain that a partition already passes on, else the scan input after
+  # its port buffer
+  set head ""
+  if {$source ne "NULL"} {
+    lassign [driver_of $source] kind driver
     if {$kind eq "inst" && [[[$driver getInst] getMaster] isBlock]} {
-      set head $old
+      set head $source
     }
   }
-  if {$head eq "NULL"} {
-    set head [odb::dbNet_create $block "scan_in_$k"]
-    $scan_in connect $head
+  if {$head eq ""} {
+    set head [$scan_in getNet]
+    if {$head eq "NULL"} {
+      set head [odb::dbNet_create $block "scan_in_$k"]
+      $scan_in connect $head
+    }
+    while 1 {
+      set loads {}
+      foreach iterm [$head getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      # a scan input that feeds its own scan output keeps those buffers for the tail
+      if {[llength $loads] != 1 || [set buffer [buffer_of [lindex $loads 0]]] eq "" || $buffer in $tail_buffers} {
+        break
+      }
+      set head [net_of [$buffer findITerm Y] "scan_in_$k"]
+    }
   }
+
   set previous $head
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [net_of [$inst findITerm QN] "scan_link_[$inst getName]"]
   }
 
-  # tail: through a port buffer, and the constant that held the output is removed
-  if {$old ne "NULL"} {
-    $scan_out disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      set loads 0
-      foreach iterm [$old getITerms] {
-        if {![$iterm isOutputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach iterm [$old getITerms] {
-          set tie [$iterm getInst]
-          if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie getITerms]] > 0} {
-            set used 0
-            foreach other [$tie getITerms] {
-              if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $old} {
-                set used 1
-              }
-            }
-            if {!$used} {
-              odb::dbInst_destroy $tie
-            }
-          }
-        }
-        odb::dbNet_destroy $old
+  # the tail takes the place of the constant
+  if {$tail_pin ne ""} {
+    $tail_pin disconnect
+    $tail_pin connect $previous
+  } else {
+    if {[$scan_out getNet] ne "NULL"} {
+      $scan_out disconnect
+    }
+    set last [lindex $order end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pass_buffer_cell 0]] "scan_out_buffer_$k"]
+    lassign [$last getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set tail [odb::dbNet_create $block "scan_out_$k"]
+    [$buffer findITerm Y] connect $tail
+    $scan_out connect $tail
+  }
+
+  # a constant that now drives nothing goes
+  if {$source ne "NULL" && $source ne $head} {
+    set loads 0
+    foreach iterm [$source getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
       }
     }
+    if {$loads == 0 && [llength [$source getBTerms]] == 0} {
+      foreach iterm [$source getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          set used 0
+          foreach other [$tie getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $source} {
+              set used 1
+            }
+          }
+          if {!$used} {
+            odb::dbInst_destroy $tie
+          }
+        }
+      }
+      odb::dbNet_destroy $source
+    }
   }
-  set last [lindex $order end]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pass_buffer_cell 0]] "scan_out_buffer_$k"]
-  lassign [$last getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $previous
-  set tail [odb::dbNet_create $block "scan_out_$k"]
-  [$buffer findITerm Y] connect $tail
-  $scan_out connect $tail
 
   puts $report [format "%-6d %-10s %8d  %s ... %s" $k [lindex $scan_chain_clocks $k] [llength $order] \
-    [[lindex $order 0] getName] [$last getName]]
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 close $report
 global_connect

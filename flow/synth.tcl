@@ -20,6 +20,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 
+# registers that flat synthesis would merge with their equals elsewhere on the die
+if {[info exists synth_keep_registers]} {
+  foreach wire $synth_keep_registers {
+    setattr -set keep 1 $wire %ci1:+\$dff\[Q\]
+  }
+}
+
 # generic synthesis
 synth -flatten -top $level -noabc -extra-map $adder_extra_map -run :fine
 synth -flatten -top $level -noabc -extra-map $adder_extra_map -run fine:
@@ -59,6 +66,30 @@ check -assert -mapped
 tee -o $out_dir/reports/synth_stat.rpt stat {*}$lib_args -liberty $sram_lib
 
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
+
+# black boxes
+# slang hands each black-box instance the module's parameters, which OpenSTA cannot read
+# and a hardened block does not take, so they are dropped from the netlist.
+if {[llength $synth_blackboxes]} {
+  set stream [open $out_dir/synth.v r]
+  set lines [split [read $stream] \n]
+  close $stream
+  set kept {}
+  set skipping 0
+  foreach line $lines {
+    if {[regexp {^(\s*)(\S+) #\($} $line -> indent module] && $module in $synth_blackboxes} {
+      set skipping 1
+    } elseif {$skipping && [regexp {^\s*\) (\S+) \($} $line -> name]} {
+      lappend kept "$indent$module $name ("
+      set skipping 0
+    } elseif {!$skipping} {
+      lappend kept $line
+    }
+  }
+  set stream [open $out_dir/synth.v w]
+  puts -nonewline $stream [join $kept \n]
+  close $stream
+}
 
 # cell counts by flavor
 set cells 0

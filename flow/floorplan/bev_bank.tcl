@@ -45,5 +45,13 @@ foreach column $sram_columns x $column_x {
   place_macro -macro_name [get_full_name $matches] -location [list $x $sram_row_y] -orientation $orient -exact
 }
 
+# halos as hard blockages, so that global placement leaves them free too
+foreach inst [block_instances] {
+  set box [$inst getBBox]
+  set halo [dbu $macro_halo]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
 # pins
 source $::env(FLOW_DIR)/floorplan/partition_pins.tcl

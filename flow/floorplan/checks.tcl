@@ -16,7 +16,42 @@ proc block_instances {} {
   return $macros
 }
 
-# macros: placed and fixed, inside the core, on the manufacturing grid, apart
+# signal pins of an instance whose centre misses the track grid of their layer
+proc pins_off_track {inst} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set mpins [$mterm getMPins]
+    if {![llength $mpins] || ![llength [[lindex $mpins 0] getGeometry]]} {
+      continue
+    }
+    set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      incr count
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lassign [$grid getGridPatternY 0] origin lines step
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$grid getGridPatternX 0] origin lines step
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {($centre - $origin) % $step} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# macros: placed and fixed, inside the core, on the manufacturing grid, pins on
+# tracks, apart
 proc check_macros {halo} {
   set block [ord::get_db_block]
   set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -34,6 +69,11 @@ proc check_macros {halo} {
     lassign [$inst getLocation] x y
     if {$x % $grid || $y % $grid} {
       puts "macro $name at ([um $x], [um $y]) is off the manufacturing grid"
+      incr errors
+    }
+    set off_track [pins_off_track $inst]
+    if {$off_track} {
+      puts "macro $name has $off_track signal pins off their routing tracks"
       incr errors
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
@@ -116,4 +156,53 @@ proc free_core_area {halo} {
     }
   }
   return $area
+}
+
+# cell counts by threshold flavor, taps and fill excluded
+proc cell_counts {} {
+  set counts [dict create cells 0 flops 0 clock_gates 0 macros 0 L 0 R 0 SL 0 other 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP CORE_ANTENNACELL}} {
+      continue
+    }
+    set name [$master getName]
+    dict incr counts cells
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+      dict incr counts $vt
+    } else {
+      dict incr counts other
+    }
+    if {[string match ICG* $name]} {
+      dict incr counts clock_gates
+    } elseif {[$master isSequential]} {
+      dict incr counts flops
+    }
+  }
+  return $counts
+}
+
+proc write_cell_report {file} {
+  global level macro_halo
+  set counts [cell_counts]
+  set cells [dict get $counts cells]
+  set area [standard_cell_area]
+  set free [free_core_area $macro_halo]
+  set stream [open $file w]
+  puts $stream [format "%-16s %s" level $level]
+  foreach key {cells flops clock_gates macros} {
+    puts $stream [format "%-16s %d" $key [dict get $counts $key]]
+  }
+  foreach {key vt} {lvt L rvt R slvt SL} {
+    puts $stream [format "%-16s %d" $key [dict get $counts $vt]]
+  }
+  puts $stream [format "%-16s %.1f%%" slvt_share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 0.0}]]
+  puts $stream [format "%-16s %.1f um2" cell_area $area]
+  puts $stream [format "%-16s %.1f um2" free_area $free]
+  puts $stream [format "%-16s %.1f%%" utilization [expr {100.0 * $area / $free}]]
+  close $stream
 }

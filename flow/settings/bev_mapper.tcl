@@ -5,6 +5,7 @@ set synth_blackboxes {}
 set utilization_target 0.58
 set planned_width 38.0
 set top_blocks {}
+set sram_columns {}
 
 # pins
 set west_ports {req_* csr_*}

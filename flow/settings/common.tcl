@@ -23,10 +23,23 @@ proc slow_libs {vt} {
     $lib_dir/asap7sc7p5t_SIMPLE_${name}_SS_nldm_211120.lib.gz]
 }
 
+proc fast_libs {vt} {
+  global lib_dir
+  set name [dict get {L LVT R RVT SL SLVT} $vt]
+  return [list \
+    $lib_dir/asap7sc7p5t_AO_${name}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${name}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${name}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${name}_FF_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${name}_FF_nldm_211120.lib.gz]
+}
+
 set slow_lib_files {}
+set fast_lib_files {}
 set cell_lef_files {}
 foreach vt $vt_list {
   lappend slow_lib_files {*}[slow_libs $vt]
+  lappend fast_lib_files {*}[fast_libs $vt]
   lappend cell_lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set seq_lib_primary [lindex [slow_libs $vt_primary] 3]
@@ -61,7 +74,13 @@ set macro_halo 2.0
 # routing layers
 set min_routing_layer M2
 set min_clock_layer M4
+set signal_wire_layers {M2 M3}
+set clock_wire_layers {M5}
 
 # placement
 set place_density 0.60
 set hold_buffer_cell BUFx2_ASAP7_75t_$vt_primary
+set repair_utilization_max 75
+
+# slack that placement keeps for the clock tree's skew, in ps
+set setup_repair_margin 20.0

@@ -31,3 +31,6 @@ set partition_buses {
   {psum 0 576 middle}
 }
 set south_pin_pitch 0.96
+
+# placement
+set placed_utilization_max 0.70
