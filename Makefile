@@ -128,3 +128,6 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+
+include flow/checks.mk
+include flow/ci.mk

@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
-ci: ci-function ci-early check-scripts-ci
+ci: ci-function ci-early
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
