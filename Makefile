@@ -23,7 +23,7 @@ all: place
 synth floorplan pdn scan place_global place: %: $(addprefix %-,$(LEVELS))
 abstract: $(addprefix abstract-,$(PARTITIONS))
 check: $(addprefix check-,$(PARTITIONS))
-image: $(BUILD)/bev_bank/bev_bank.png
+image: $(BUILD)/bev_bank/bev_bank.png $(BUILD)/$(TOP)/$(TOP).png
 
 # content stamps
 # A stamp holds the hash of its inputs and the run settings and is rewritten only when
@@ -49,7 +49,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/stamps/synth
 	@cat $$($(1)_DIR)/reports/synth_cells.rpt
 
 $$($(1)_DIR)/stamps/floorplan: FORCE | $$($(1)_DIR)/synth.v $$($(1)_VIEWS)
-	$$(call content_stamp,$$($(1)_DIR)/synth.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/floorplan.tcl flow/floorplan/$(1).tcl flow/floorplan/partition_pins.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/synth.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/floorplan.tcl flow/floorplan/$(1).tcl flow/floorplan/partition_pins.tcl flow/floorplan/checks.tcl $(if $(filter $(1),$(TOP)),flow/top/pins.tcl) $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/pdn: FORCE | $$($(1)_DIR)/floorplan.odb
 	$$(call content_stamp,$$($(1)_DIR)/floorplan.odb flow/open.tcl flow/pdn.tcl flow/pdn/$(if $(filter $(1),$(TOP)),top,partition).tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
@@ -128,6 +128,14 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+
+# top-level region report and picture
+$(BUILD)/$(TOP)/stamps/report: FORCE | $(BUILD)/$(TOP)/place.odb
+	$(call content_stamp,$(BUILD)/$(TOP)/place.odb constraints/$(TOP).func.sdc flow/open.tcl flow/top/report.tcl)
+
+$(BUILD)/$(TOP)/reports/regions.rpt $(BUILD)/$(TOP)/$(TOP).png &: $(BUILD)/$(TOP)/stamps/report
+	LEVEL=$(TOP) OUT_DIR=$(BUILD)/$(TOP) SDC_FILE=constraints/$(TOP).func.sdc BLOCKS_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(TOP)/logs/report.log flow/top/report.tcl
 
 include flow/checks.mk
 include flow/ci.mk

@@ -1,0 +1,34 @@
+# top rows: rails, straps in the top's own regions, mesh up to M9
+# The routing obstructions over the partitions keep the M5 and M6 straps out of them, and
+# the M6 straps sit at the partitions' own strap positions so that they block no bus track.
+set partition_box [[[ord::get_db_block] findInst [lindex $partition_order 0 0]] getBBox]
+set partition_y [um [$partition_box yMin]]
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width [dict get $top_strap_m5 width] -spacing [dict get $top_strap_m5 spacing] \
+  -pitch [dict get $top_strap_m5 pitch] -offset [dict get $top_strap_m5 offset]
+add_pdn_stripe -grid top -layer M6 -width [dict get $strap_m6 width] -spacing [dict get $strap_m6 spacing] \
+  -pitch [dict get $strap_m6 pitch] -offset [expr {$partition_y + [dict get $strap_m6 offset]}]
+foreach layer {M7 M8 M9} {
+  set strap [set top_strap_[string tolower $layer]]
+  add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset] -starts_with POWER
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 and V8 arrays at pdngen's default pitch break the via spacing rules
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# partitions: their M6 supply pins join the M7 straps
+define_pdn_grid -name partitions -macro -cells [lsort -unique [lmap entry $partition_order {lindex $entry 1}]] \
+  -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+# camera SRAMs: supply pins on M4 under the M5 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
