@@ -7,6 +7,8 @@ through it: area and pins against the floorplan, timing budgets across boundarie
 and corners, the clock and power plans, and the design's own hazards. Rows 1 to 11
 are the findings of that review. Rows 12 to 16 come from a second review of the
 plan after those fixes. Hubli-BEV specification reads accordingly in every case.
+The last column names the testbench runs by their plusarg and the run records by
+their title.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +29,9 @@ plan after those fixes. Hubli-BEV specification reads accordingly in every case.
      - One origin register per camera tile. Each cell uses the tile whose window
        contains it and gets zero camera channels if neither does. Its camera
        address is formed in one stage at acceptance.
-     - camera_walk (four or more tiles at full rate with fills and origin writes,
-       checked cell by cell and measured for throughput)
+     - ``+test=camera`` (a walk across five windows at full rate with
+       refills and origin writes under way, checked cell by cell, throughput
+       printed)
    * - 2
      - The top used the synchronizer output directly while the partitions reset
        one station later. A request was accepted on the edge that cleared the
@@ -40,8 +43,10 @@ plan after those fixes. Hubli-BEV specification reads accordingly in every case.
        ``req_ready`` is low and fills are dropped from the first synchronized stage
        until the last station releases. The specification gives the edge counts
        and a minimum ``rst_n`` length.
-     - reset_clk, reset_both (minimum length, random start state, mid-traffic, a
-       request and a fill in the first cycle after release)
+     - ``+test=reset_clk``, ``+test=reset_both`` and ``+test=reset_mix``
+       (minimum length and longer, random start state,
+       mid-traffic, each cycle of a register transfer, a request and a fill on the
+       first open edge)
    * - 3
      - A write to edge[1] between a cell's search and its edge-table read gave a
        quotient of 992 in an 8-bit fraction. Configuration reset to zero gave
@@ -51,15 +56,16 @@ plan after those fixes. Hubli-BEV specification reads accordingly in every case.
        camera origins are taken once per cell. The reset values form a legal
        configuration, a zero span gives a fraction of 0 and a quotient above 255
        saturates.
-     - geometry (writes in a stream, equal and unsorted edges), reset_clk (request
-       in the first cycle after reset), registers (reset values)
+     - ``+test=geometry`` (writes in a stream, equal, unsorted and zero-span
+       edges), ``+test=reset_clk`` (request on the first open edge, on the reset
+       configuration), ``+test=registers`` (reset values)
    * - 4
      - A 5-bit range bin turns a scaled range of 41.6 into bin 9, so about a fifth
        of a square grid's cells took features from near bins.
      - medium
      - The range bin is kept at full width, and a cell with a bin of 31 or more
        gets zero radar channels.
-     - geometry (corner cells beyond the last range bin)
+     - ``+test=geometry`` (grid corners, range bins 29 to 40)
    * - 5
      - With a west-strip register on every input, bank 0's sum reached bank 1's
        adders two cycles later while bank 1's product was ready after one. The
@@ -68,7 +74,9 @@ plan after those fixes. Hubli-BEV specification reads accordingly in every case.
      - The chain register sits at the lane groups and the incoming sum feeds the
        adders directly, one cycle per bank. The ``psum_`` path of about 110 um has
        its own port budgets.
-     - workload (every output at L), flat timing run (``psum_`` paths)
+     - ``+test=workload`` (every output at L = 24). Synthesis trial record
+       (bank's ``psum_in`` path at SS before wires). Flat timing of the ``psum_``
+       paths is not built yet.
    * - 6
      - A skew target of 30 ps around the mean lets neighboring boundary registers
        differ by 60 ps, which needs about 78 ps of hold against about 40 ps of
@@ -78,8 +86,8 @@ plan after those fixes. Hubli-BEV specification reads accordingly in every case.
      - Boundary registers of neighboring partitions within 10 ps of each other,
        a hold margin in the partition budgets, SRAM clock pins tapped about 50 ps
        early and room for hold buffers in the bank's area plan.
-     - flat timing run at FF across both levels, with the hold-buffer count per
-       bank
+     - Flat timing at FF across both levels, with the hold-buffer count per bank,
+       is not built yet.
    * - 7
      - At 16 lanes a cell takes two cycles and the workload gives 500 fused
        vectors per 1000 cycles against 999, although the requirements accept 16
@@ -87,7 +95,9 @@ plan after those fixes. Hubli-BEV specification reads accordingly in every case.
      - medium
      - The throughput goal is scaled by 32 / lanes from the ``FIGURE lanes``
        line. A conflicting fill is dropped whole. The block is built with 32 lanes.
-     - workload (throughput and lanes), tile_swap (radar fill on a read edge)
+     - ``+test=workload`` (``FIGURE fused_per_kcycle`` and ``FIGURE lanes``),
+       ``+test=tiles`` (radar fill on a read edge in each bank), Synthesis trial
+       record (lanes)
    * - 8
      - The wrap is known only at the search, about ten stages in, so cells
        already accepted behind a wrap cell also leave one cycle late, and runs of
@@ -96,21 +106,23 @@ plan after those fixes. Hubli-BEV specification reads accordingly in every case.
      - No change to the stall, which the requirements state. The specification
        defines exactly which cells a wrap delays, and the latency goal is measured
        on a stream without wrap cells.
-     - wrap (single and consecutive wrap cells, every output cycle checked
-       against the model)
+     - ``+test=wrap`` (single and consecutive wrap cells, every output cycle
+       checked against the model)
    * - 9
      - Partitions 114 um tall left no height for halos, and 2 um halos took the
        bank to 57% at 105 um wide.
      - low
      - Partitions 120 um tall, banks 108 um wide, die about 586 by 126 um
        (4.65:1).
-     - bank placement run, mapper placement run (utilization per partition)
+     - plan check of each partition at placement (``make check``), which has no
+       run record yet
    * - 10
      - Rounded products summed to 258 and truncated ones to 254 for some fraction
        pairs, so a flat field of 100 came out as 101.
      - low
      - Three weights are computed and the fourth is 256 less their sum.
-     - flat_field (all fraction corners)
+     - ``+test=flat`` (a flat field over a sweep of fraction pairs and every
+       corner)
    * - 11
      - The cell limit of each level is twice its estimate, so the size check
        passes a design that has outgrown its floorplan.
@@ -119,8 +131,8 @@ plan after those fixes. Hubli-BEV specification reads accordingly in every case.
        settings alone move a count by half, so the limit is a ceiling. The
        estimate is tracked against the first synthesis, and the utilization check
        and the outline goal at RTL freeze catch a design that outgrows its area.
-     - first synthesis run of each level, bank placement run, mapper placement
-       run
+     - Synthesis trial record (cells per level), plan check at placement
+       (``make check``), which has no run record yet
    * - 12
      - A tile refill can overtake cells still in flight. They read the next
        window's data and nothing flags it.
@@ -128,20 +140,22 @@ plan after those fixes. Hubli-BEV specification reads accordingly in every case.
      - Refill rule in the specification, counted from the acceptance of the last
        cell that reads the entry and including its wrap stalls. A radar tile swap
        is acknowledged only after the pipeline has drained.
-     - camera_walk (refills that keep the rule), tile_swap
+     - ``+test=camera`` (refills that keep the rule), ``+test=tiles`` (swap under
+       traffic, refill of the old tile from the acknowledge on)
    * - 13
      - The camera tile was chosen without the offset. With overlapping windows a
        sample is clamped although the other tile holds it.
      - medium
      - When both windows contain the cell, the tile whose window holds the sample
        is used, and tile 0 when both hold it.
-     - camera_walk (overlapping windows)
+     - ``+test=camera`` (overlapping windows), the worked example checked at the
+       start of every bench run
    * - 14
      - A geometry change that needs several writes, such as ``origin_x`` with
        ``origin_y``, exposes the cells accepted between the writes to a mix.
      - medium
      - ``CONTROL.hold`` keeps ``req_ready`` low around the group.
-     - geometry
+     - ``+test=geometry`` (a group under hold while requests keep arriving)
    * - 15
      - The world position overflows 18 bits and a far cell gets near features.
        With origin 0 and pitch 64 the cell (4095, 0) lies at 262,080, which wraps
@@ -149,11 +163,12 @@ plan after those fixes. Hubli-BEV specification reads accordingly in every case.
      - high
      - The world position is kept at full width and radar weights are zero outside
        the 18-bit range. Pitch and origin use the same integer unit.
-     - geometry (origin 0, pitch 64, cell (4095, 0))
+     - ``+test=geometry`` (origin 0, pitch 64, cell (4095, 0), and positions at
+       both ends of the 18-bit range)
    * - 16
      - Weight rounding was left open. Rounding to nearest gives a fourth weight of
        -1 for the fraction pair (248, 240).
      - medium
      - Products are truncated and w00 takes the remainder (232, 15, 7 and 2 for
        that pair).
-     - flat_field (pair (248, 240))
+     - ``+test=flat`` (pair (248, 240))

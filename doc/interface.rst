@@ -333,8 +333,10 @@ Configuration changes
 
 A drain write (CONTROL, ORIGIN_X, ORIGIN_Y, PITCH, RANGE_SCALE or an EDGE
 register) takes ``req_ready`` low for at least one cycle. The block applies the
-write only after every cell accepted before that has left the output, then raises
-``reg_ack`` and reopens ``req_ready`` unless hold is set. Cells accepted before
+write only after every cell accepted before that has left the output, reopens
+``req_ready`` at the same edge unless hold is set, and raises ``reg_ack`` once the
+acknowledge has crossed to ``cfg_clk``. The edges are given in Hubli-BEV
+specification, section Configuration changes. Cells accepted before
 ``req_ready`` falls use the old values, and cells accepted after it rises use the
 new ones. While hold is 1 the pipeline is already empty, so a drain write applies
 without delay and ``req_ready`` stays low. A write that clears hold reopens the
@@ -450,7 +452,9 @@ cell is accepted at edge n with wrap delay d.
 Resets
 ======
 
-The edges named below are defined in Hubli-BEV specification, section Resets.
+The edges s and r of ``rst_n``, p and q of ``cfg_rst_n``, and the port hold are
+defined in Hubli-BEV specification, section Resets, together with each reset's
+minimum length.
 
 .. list-table::
    :header-rows: 1
@@ -459,50 +463,31 @@ The edges named below are defined in Hubli-BEV specification, section Resets.
      - While ``rst_n`` holds the clk domain
      - After release
    * - ``req_ready``
-     - low from the edge at which the port hold begins
-     - high from the edge at which the hold ends, so a request in the first
-       possible cycle is accepted
+     - low while the port hold lasts
+     - high from the edge at which the hold ends, so a request waiting at the port
+       is accepted at the first edge after the hold
    * - fills
-     - dropped at the ports while the hold lasts. A fill in flight is dropped whole
-       unless its SRAM write edge comes before the first reset edge of the logic.
-     - taken from the edge at which the hold ends
+     - not taken while the port hold lasts. A fill taken before is dropped whole
+       unless its SRAM write edge comes before the first edge at which the logic
+       is loaded with reset values.
+     - taken from the same edge as requests
    * - ``out_valid``
-     - Cells that leave before the logic is reset are delivered, the others are
-       lost. Low once the logic is reset.
+     - Cells whose output edge comes no later than the first reset edge of the
+       logic are delivered, the others are lost. Low once the logic is reset.
      - high only for cells accepted after release
    * - registers
      - configuration and STATUS take their reset values
-     - a transfer waiting on ``reg_ack`` is performed once
+     - a transfer that was waiting on ``reg_ack`` is performed once
    * - ``reg_ack``
-     - no acknowledge while the clk logic is in reset
-     - as the transfer completes
+     - An acknowledge already crossing when the clk logic enters reset may still
+       rise, up to three ``cfg_clk`` edges after the clk reset register rises.
+       No other acknowledge rises while the clk logic is in reset.
+     - as each transfer completes
 
-``cfg_rst_n`` resets only the register port. ``reg_ack`` is low while it lasts.
-From the first cfg_clk edge after release a high ``reg_req`` is taken as a new
-request, so an access in the first cycle after the reset is served.
+``cfg_rst_n`` resets only the cfg side of the register port. ``reg_ack`` falls
+within two ``cfg_clk`` edges of the reset and stays low while the reset lasts.
+A ``reg_req`` that is high after release starts a new transfer, so an access in
+the first cycle after the reset is served once the clk side is idle.
 
-Register transfers across a reset:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Transfer under way
-   * - ``rst_n`` alone, before ``reg_ack`` rises
-     - The transfer waits without an acknowledge and is performed once after the
-       clk domain leaves reset, on the reset configuration. A read returns the
-       reset value.
-   * - ``rst_n`` alone, after ``reg_ack`` rises
-     - The transfer is not repeated, and the handshake completes normally. A write
-       it made is lost with the rest of the configuration.
-   * - ``cfg_rst_n`` alone
-     - ``reg_ack`` falls. The transfer may or may not have been applied, and
-       software repeats it. A later transfer is performed after the interrupted one
-       has finished inside the block, so writes take effect in the order issued.
-       The configuration is not reset.
-   * - both
-     - The configuration takes its reset values and any transfer under way is
-       lost. A transfer started after ``cfg_rst_n`` is released waits until the
-       clk domain has left reset and is then performed once.
-
-Each reset's minimum length is given in Hubli-BEV specification, section Resets.
+What a reset of either domain does to a register transfer in each of its phases
+is given in Hubli-BEV specification, section Resets.

@@ -403,7 +403,9 @@ A request is accepted at the rising edge n at which ``req_valid`` and
 ``req_ready`` are both high. Its output is sampled with ``out_valid`` high at edge
 ``n + 24 + d``, where d is the cell's wrap delay defined below. The latency
 L = 24 is the same for every cell that no wrap delays. Stage register Mk of the
-mapper is loaded at edge ``n + k - 1``.
+mapper is loaded at edge ``n + k - 1``. The range path (squares, square root and
+range scale) runs beside the azimuth path (CORDIC, search, edge-table read and
+divider), and both end in the weights.
 
 .. list-table::
    :header-rows: 1
@@ -413,31 +415,57 @@ mapper is loaded at edge ``n + k - 1``.
      - Contents
    * - M1
      - 0
-     - request, ``rad_tile`` taken at acceptance
+     - request
    * - M2
      - 1
-     - world position, range check, camera tile, ``cam_valid``, ``cam_cell``
-   * - M3 to M7
-     - 2 to 6
-     - square root and CORDIC
+     - world position (``px``, ``py`` and the upper bits of ``wx``, ``wy`` in
+       carry-save form), camera tile, ``cam_valid``, ``cam_cell``
+   * - M3
+     - 2
+     - squares of ``px`` and ``py`` in carry-save form, in-range flag, CORDIC fold
+       and steps 0 and 1
+   * - M4
+     - 3
+     - sum of the squares with root digits 0 and 1, CORDIC steps 2 and 3
+   * - M5
+     - 4
+     - root digits 2 to 4, CORDIC steps 4 and 5
+   * - M6
+     - 5
+     - root digits 5 to 7, ``range_scale`` times root bits 17 to 13, CORDIC steps
+       6 and 7
+   * - M7
+     - 6
+     - root digits 8 and 9, scaled range through root bit 10, CORDIC steps 8
+       and 9
    * - M8
      - 7
-     - r0, fr, ``radar_valid``
+     - root digits 10 and 11, scaled range through root bit 8, CORDIC steps 10
+       and 11
    * - M9
      - 8
-     - azimuth search, a0, a1, wrap flag
+     - root digits 12 and 13, scaled range through root bit 6, CORDIC steps 12
+       to 14 and ``theta``
    * - M10
      - 9
-     - edge-table read, num, span
-   * - M11, M12
-     - 10, 11
-     - fraction divider
+     - root digits 14 and 15, scaled range through root bit 4, azimuth search
+       with the edge-table read (a0, a1, ``edge[a0]``, ``edge[a1]``, ``theta``,
+       a0 = N - 1)
+   * - M11
+     - 10
+     - root digits 16 and 17 (``range``), scaled range through root bit 2, num
+       and span with quotient bits 7 and 6, N odd with a0 = N - 1
+   * - M12
+     - 11
+     - r0 and fr after the last two root bits, ``radar_valid``, quotient bits 5
+       to 2
    * - M13
      - 12
-     - weights and the packets of both slots
+     - fa, upper part of fr * fa, wrap flag
    * - M14
      - 13
-     - mapper output register ``nbr_out``, slot select
+     - weights and packets of the slot, slot flags, ``rad_tile``, mapper output
+       register ``nbr_out``
    * - bank k input register
      - 14 + k
      - ``nbr_in``, ``rfill_in`` and ``cfill_in`` stations in the west strip
@@ -453,9 +481,9 @@ mapper is loaded at edge ``n + k - 1``.
    * - bank k chain register
      - 18 + k
      - products plus the unregistered ``psum_in``
-   * - top neighbor register
-     - 18
-     - ``nbr_out`` of bank 3
+   * - top request delay registers
+     - 18 to 20
+     - camera tile, ``cam_cell``, slot flags and tag from bank 3's ``nbr_out``
    * - top camera SRAM read
      - 21
      - address captured
@@ -467,7 +495,8 @@ mapper is loaded at edge ``n + k - 1``.
      - ``out_valid``, ``out_tag``, ``out_data``
 
 The mapper may move logic between M2 and M13 but keeps M1 at acceptance and M14 at
-edge 13. A change to the total latency is recorded in ``bev_pkg::LATENCY``.
+edge 13. Its stage count and the total latency are recorded in
+``bev_pkg::MAPPER_STAGES`` (14) and ``bev_pkg::LATENCY`` (24).
 
 Wrap stall
 ----------
@@ -476,7 +505,7 @@ M1 to M13 form one pipeline. In a cycle in which M13 holds a valid wrap cell who
 slot A has not been issued, the mapper stalls. At the next edge M14 takes slot A
 while M1 to M13 hold, and no request is accepted because ``req_ready`` is low in
 that cycle. At the edge after, M14 takes slot B and the pipeline advances.
-``req_ready`` is registered and is low in every stall cycle.
+``req_ready`` is registered and is low in every stall cycle, and only there.
 
 A cell's wrap delay d is the number of stall cycles during which the cell sits in
 M1 to M13, its own stall included. A wrap cell W therefore delays by exactly one
@@ -490,13 +519,77 @@ cell produces one output, at its slot B.
 Latency budget
 --------------
 
-The 24 registers between acceptance and the output are 14 in the mapper, 5 in
-bank 0 (input, SRAM read, data, product, chain), one chain register in each of
-banks 1 to 3, and 2 in the top (merge and output). The camera path starts from
-the top neighbor register at edge 18 and is timed to meet the radar sum at edge
-22. The specification's limit is 34 cycles, which leaves 10 cycles of margin. No
-wire station is needed, because every bus runs register to register across at
-most one partition and one channel.
+The 24 registers between acceptance and the output fall into the sections below.
+Only the azimuth path counts in the mapper, because the range path runs beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Cycles
+     - Registers
+   * - mapper input register
+     - 1
+     - M1
+   * - world position
+     - 1
+     - M2, with the camera tile and address
+   * - azimuth (CORDIC)
+     - 7
+     - M3 to M9, beside the squares (M3), the square root (M4 to M11) and the
+       range scale (M6 to M12)
+   * - azimuth search and edge-table read
+     - 1
+     - M10
+   * - azimuth fraction
+     - 3
+     - M11 to M13
+   * - weights and output
+     - 1
+     - M14
+   * - bank 0
+     - 5
+     - input, SRAM read, data, product, chain
+   * - banks 1 to 3
+     - 3
+     - one chain register each
+   * - top
+     - 2
+     - merge and rounding, output
+   * - total
+     - 24
+     - L, against the specification's limit of 34
+
+The camera path starts from the top's first request delay register at edge 18 and
+is timed to meet the radar sum at edge 22. The margin of 10 cycles holds no wire
+station, because every bus runs register to register across at most one partition
+and one channel.
+
+The testbench's workload run (``+test=workload``, run by
+``signoff run signoff/bev_fuser.toml --only design,bench``) streams 2,112
+back-to-back cells without a wrap cell and measured the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Goal
+   * - ``fused_per_kcycle``
+     - 1000
+     - at least 999 x lanes / 32
+   * - ``lanes``
+     - 32
+     - 16 to 32
+   * - ``latency_cycles``
+     - 24
+     - at most 34
+   * - ``latency_min_cycles``
+     - 24
+     - equal to ``latency_max_cycles``
+   * - ``latency_max_cycles``
+     - 24
+     - at most 34
 
 Memories and tiles
 ==================
@@ -535,7 +628,9 @@ S(2+t). A camera tile holds 512 cells of 16 channels. A camera fill of cell
 ``cam_fill_cell`` writes ``cam_fill_data`` (channel j at bits 8j+7 to 8j) to the
 tile's first SRAM for cells 0 to 255 and to its second for cells 256 to 511.
 
-The radar compute tile is ``CONTROL.rad_tile``, taken into M1 at acceptance. It
+The radar compute tile is ``CONTROL.rad_tile``. The mapper puts it into each slot
+as the slot enters M14, and since a write to CONTROL first drains the pipeline,
+every cell reads the tile that was in force when it was accepted. The tile
 changes once per radar frame while the front end fills the other tile. The camera
 tile follows the cell position, so the grid walk passes from one camera tile to
 the next at full rate while the other tile is filled and its origin rewritten.
@@ -597,34 +692,45 @@ In a bank, a radar fill and a read of the same tile that reach that bank's SRAMs
 the same edge are a conflict. The read proceeds, the whole fill is dropped in both
 SRAMs and ``rad_fill_conflict`` is pulsed to the top. At the top, a camera fill and
 a camera read of the same tile at the same edge are a conflict. The read proceeds,
-the fill is dropped and ``cam_fill_conflict`` is set. Both bits are sticky in
-STATUS and cleared by writing 1. A fill and a read of different tiles never share
-an SRAM.
+the fill is dropped and ``cam_fill_conflict`` is set, even when the fill and the
+read address different SRAMs of the tile. A fill and a read of different tiles
+never share an SRAM.
+
+Both bits are sticky in STATUS and cleared by writing 1. A bit is set at the edge
+after the SRAM edge of the conflict. When the same edge also applies a STATUS write
+that clears the bit, the bit stays set.
 
 Configuration changes
 =====================
 
 The mapper reads the geometry registers (CONTROL, ORIGIN_X, ORIGIN_Y, PITCH,
 RANGE_SCALE and EDGE0 to EDGE31) at several stages. A write to any of them drains
-the pipeline first. The mapper takes ``req_ready`` low from the cycle after it
-receives the write and waits until 24 consecutive cycles have passed with no
-acceptance and no stall (``bev_pkg::DRAIN_CYCLES``). Every accepted cell has then
-left the top's output register. It applies the write, acknowledges it and reopens
-``req_ready`` unless ``CONTROL.hold`` is set. No cell sees a mix of old and new
-values, and cells accepted after the acknowledge see the new ones.
+the pipeline first. Let edge w be the edge at which the mapper registers the write
+from the ``csr_`` bus, and edge t the last edge at which a request was accepted or
+a stall cycle ended. ``req_ready`` is low from edge w + 1 on, so a request can
+still be accepted at w + 1. The mapper applies the write, returns ``csr_ack`` and
+raises ``req_ready`` again, unless ``CONTROL.hold`` is set, at edge
+max(w + 2, t + 25). While hold is already set it does so at w + 1. The count of 24
+quiet cycles is ``bev_pkg::DRAIN_CYCLES``.
+Every accepted cell has been sampled at the output before that edge, so no cell
+sees a mix of old and new values, and cells accepted after it see the new ones.
 
 While ``CONTROL.hold`` is 1, ``req_ready`` stays low. Setting hold drains as above,
 further geometry writes then apply at once, and clearing hold reopens the port.
 Software sets hold around every group of geometry writes that must take effect
 together, such as ``origin_x`` with ``origin_y`` or a new edge table.
 
-CAM_ORIGIN0 and CAM_ORIGIN1 are not drained. The mapper applies them in the cycle
-it receives them. Cells accepted after that edge use the new origin and cells
-already accepted keep theirs. STATUS is cleared in the top, and ID is read only.
+CAM_ORIGIN0 and CAM_ORIGIN1 are not drained. The mapper loads the new origin at
+edge w + 1, or at w + 2 when the cycle before w + 1 is a stall cycle, because the
+cell held in M1 during a stall still forms its camera address. Cells accepted at
+that edge or later use the new origin, and cells accepted earlier keep the old one.
+Every other access to the mapper, a read included, also completes at w + 1 or
+w + 2. STATUS is cleared in the top, and ID is read only.
 An N written outside 2 to 32 is stored clamped to that range.
 
 The reset values form a legal configuration (N = 2, edges 0 and 0x8000, pitch
-0x0100 and range scale 0x1000).
+0x0100 and range scale 0x1000). They are the ``bev_pkg`` constants
+``RESET_EDGE_COUNT``, ``RESET_EDGE1``, ``RESET_PITCH`` and ``RESET_RANGE_SCALE``.
 
 Clocks and modes
 ================
@@ -664,68 +770,187 @@ Each side keeps the four-phase order on the internal levels. The cfg side raises
 its request level only while it sees the acknowledge level low, and the clk side
 acts on a rising request level only while its own acknowledge level is low. A
 transfer that follows a reset of one side therefore waits until the other side has
-finished the interrupted one, and is never acknowledged by a stale level. Every synchronizer is a ``bev_sync`` of two
-flops.
+finished the interrupted one, and is never acknowledged by a stale level, provided
+the reset lasts its minimum length (see Resets). Every synchronizer is a
+``bev_sync`` of two flops.
 
 Resets
 ======
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
-Both are active low and asynchronous at the pins. Each is synchronized by
-``bev_sync`` in its own domain and is then used as a synchronous reset, because no
-ASAP7 scan flop has an asynchronous reset. Only control state is reset: valids,
-handshake state, configuration and status. Data paths and SRAM contents are not
-reset.
+Both are active low and asynchronous at the pins. Each is synchronized by a
+``bev_sync`` of two flops in its own domain and is then used as a synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset. Only control state is
+reset: valids, handshake state, configuration and status. Data paths and SRAM
+contents are not reset.
 
-The synchronized ``rst_n`` leaves the first synchronized stage, passes through
-registered stations in the top and reaches each partition's ``rst`` input, where
-one more register drives the partition's logic. The top's own clk logic is reset
-through the same number of registers, so every clk register enters and leaves
-reset on the same edge. From the first synchronized stage until the last station
-releases, the top forces ``req_ready`` low (a gate after the mapper's registered
-ready) and gates the fill valids before the mapper, so fills arriving at the ports
-in that time are dropped. A fill in flight is kept when its SRAM write edge comes
-before the first edge at which the logic is loaded with reset values. Otherwise
-it is dropped whole, because its valid is reset and the SRAM enables are gated
-while reset is asserted.
+Clock domain
+------------
 
-The edge counts are counted from edge A, the first ``clk`` edge at which the
-synchronizer's first flop samples ``rst_n`` low, and from edge B, the first at which
-it samples ``rst_n`` high. They give the edge from which ``req_ready`` is held low
-and fills are dropped, the first edge at which the logic is loaded with reset
-values, the first edge at which it runs again, and the first edge at which
-``req_ready`` can be high and a fill is taken.
+In ``bev_reset_stations`` the synchronized ``rst_n`` drives one station register,
+whose output ``rst`` goes to the mapper, the four banks, the register block, the
+camera gather and the radar merge. Each of them registers ``rst`` once more and
+resets its logic from that register, so every clk register that has a reset value
+is loaded with it on the same edges. The SRAM enables in the banks and the
+camera gather are gated by the same registers. The top forces ``req_ready`` low
+(a gate after the mapper's registered ready) and gates ``rad_fill_valid`` and
+``cam_fill_valid`` before the mapper's fill registers. This port hold starts at the
+synchronizer output and ends one edge after the mapper's registered ready has
+risen again, so requests and fills reopen on the same edge.
 
-.. RESET-EDGES
-
-``rst_n`` must be low for at least 24 ``clk`` cycles and ``cfg_rst_n`` for at
-least 4 ``cfg_clk`` cycles. These lengths cover each domain's synchronizer and
-stations and the crossing of the reset state into the other domain.
+Edge s is the first ``clk`` edge at which the synchronizer's first flop samples
+``rst_n`` low, and edge r is the first at which it samples ``rst_n`` high again.
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - Effect
-   * - ``rst_n`` alone
-     - Every clk register is reset on one edge. Cells in flight and their outputs
-       are lost, fills in flight are dropped, and configuration and STATUS return to
-       their reset values. The clk side reports that it is in reset, and the cfg
-       side drops its request level while it sees that report, so the clk side never
-       acts on a stale level. A transfer whose ``reg_ack`` has not risen waits and is
-       performed once after the clk domain leaves reset. A transfer already
-       acknowledged is not repeated.
-   * - ``cfg_rst_n`` alone
-     - The cfg side drops its request level and ``reg_ack``. A transfer under way
-       may or may not have been applied, and software repeats it. The clk side sees
-       the request level fall and drops its acknowledge level. Configuration,
-       traffic and fills are not affected.
-   * - both
-     - Both effects apply. After both are released, the first transfer is
-       performed once the clk domain has left reset.
+   * - Edge
+     - Event
+   * - s
+     - The first synchronizer flop samples ``rst_n`` low.
+   * - s + 1
+     - The synchronizer output falls and the port hold begins. This is the last
+       edge at which a request or a fill is taken.
+   * - s + 2
+     - The station register ``rst`` rises.
+   * - s + 3
+     - The reset register of every level rises.
+   * - s + 4
+     - First edge at which the logic is loaded with reset values. No SRAM is
+       enabled at this edge or later while reset lasts.
+   * - r
+     - The first synchronizer flop samples ``rst_n`` high.
+   * - r + 1
+     - The synchronizer output rises.
+   * - r + 2
+     - The station register falls.
+   * - r + 3
+     - Last edge at which the logic is loaded with reset values. The reset
+       register of every level falls.
+   * - r + 4
+     - First edge at which the logic runs. The mapper's registered ready rises and
+       the port hold ends.
+   * - r + 5
+     - First edge at which a request or a fill is taken.
+
+``req_ready`` is therefore low in every cycle from edge s + 1 to edge r + 4, and
+the logic is in reset on edges s + 4 to r + 3. At the minimum length (r = s + 24)
+that is 24 edges, and the first request is taken at edge s + 29.
+
+A cell accepted at edge n with wrap delay d is delivered if its output edge
+n + 24 + d is at most s + 4, because the output register is loaded with reset
+values from edge s + 4 on. Every other accepted cell is lost, and ``out_valid`` is
+next high for the first cell accepted after release.
+
+A fill taken at port edge f is written if its SRAM write edge (f + 2 + b for a
+radar fill of bank b, f + 6 for a camera fill) is at most s + 3. Otherwise it is
+dropped whole. Radar fills of bank b taken at edges s + 2 - b to s + 1 and camera
+fills taken at edges s - 2 to s + 1 are therefore dropped, and fills presented at
+edges s + 2 to r + 4 are not taken. Configuration and STATUS are loaded with
+their reset values at edge s + 4.
+
+Register domain
+---------------
+
+Edge p is the first ``cfg_clk`` edge at which the synchronizer's first flop samples
+``cfg_rst_n`` low, and edge q the first at which it samples ``cfg_rst_n`` high
+again. The cfg side's request level and ``reg_ack`` are loaded with 0 on edges
+p + 2 to q + 1, so ``reg_ack`` is low from edge p + 2 at the latest. From edge
+q + 2 a ``reg_req`` that was sampled high starts a transfer, as soon as the clk
+side is idle, out of reset and shows its acknowledge low.
+
+A clk reset reaches the cfg side through a synchronizer from the register block's
+own reset register, which rises at edge s + 3 and falls at r + 3. While the cfg side
+sees the clk domain in reset it withdraws its request level and starts no
+transfer, so no register transfer is taken while the logic behind it is in reset.
+
+Minimum lengths
+---------------
+
+``rst_n`` must be low for at least 24 ``clk`` cycles (r >= s + 24) and
+``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles (q >= p + 4). Neither pipeline
+needs this much, because one reset edge clears every valid and the pipeline clock
+gate is held open in reset. The lengths come from the register handshake, in which
+each side takes a step only while it sees the other side's level in the expected
+state.
+
+A clk reset must last until the cfg side has withdrawn its request level and the
+clk side has seen it fall. Otherwise the clk side leaves reset, finds the old
+level still high and performs the interrupted access, which the cfg side then
+starts a second time. With one metastable sample in each synchronizer, the cfg
+side samples the reset register within two ``cfg_clk`` cycles of edge s + 3, its
+synchronizer output follows one cycle later and the request level falls one cycle
+after that, 16 ns after s + 3. The clk side's request synchronizer shows the low
+level at most three ``clk`` cycles later, 18.8 ns or 20 ``clk`` cycles after s + 3.
+The clk side first acts on the request level at edge r + 4, from the synchronizer
+value loaded at r + 3, so r must be at least s + 20. The specification's 24 cycles
+leave 4 cycles of margin.
+
+A cfg reset must last until the cfg side has seen the early acknowledge of an
+access that the clk side is still performing. When the request level falls while
+an access is under way, the clk side raises its acknowledge level at once and
+holds it until the access has finished, and the cfg side starts a new transfer
+only while it sees that level low. The request level falls at edge p + 2, the clk
+side raises its acknowledge within four ``clk`` cycles (3.8 ns), the cfg side
+samples it surely at edge p + 4 and its synchronizer output rises at p + 5. The
+first edge that can start a new transfer is q + 2, reading the synchronizer value
+loaded at q + 1, so q must be at least p + 4. With a shorter reset a new transfer
+could be acknowledged by the old early acknowledge without being performed. The 4
+cycles leave no margin beyond this count, which rests on the ``cfg_clk`` period
+being longer than four ``clk`` periods.
+
+Register transfers across a reset
+---------------------------------
+
+A register transfer passes through the phases in the first column. The table
+gives what a reset of one domain alone, at its minimum length or longer, does in
+each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Phase of the transfer
+     - ``rst_n`` alone
+     - ``cfg_rst_n`` alone
+   * - ``reg_req`` high, the access not yet begun in the clk domain
+     - The cfg side withdraws its request level when it sees the clk reset and
+       raises it again once the clk domain has left reset. The access is
+       performed once, on the reset configuration, and then acknowledged.
+     - The request level falls. If the clk side had already seen it, the access
+       is performed once, otherwise not at all. ``reg_ack`` stays low.
+   * - access under way in the clk domain (``csr_`` access or drain)
+     - The access is abandoned, and a drain write is not applied. It is performed
+       once after the clk domain has left reset, on the reset configuration, and
+       a read returns the reset value.
+     - The access completes, a drain write after its drain, but ``reg_ack`` does
+       not rise for it. A new transfer starts only after the access has finished,
+       so writes take effect in the order issued.
+   * - access finished, its acknowledge crossing to the cfg side
+     - If the cfg side sees the acknowledge before it sees the clk reset, which is
+       possible up to three ``cfg_clk`` edges after edge s + 3, ``reg_ack`` rises
+       and the transfer is complete. A write is then lost with the configuration
+       and a read returns the value from before the reset. Otherwise the access is
+       performed once more after release, as in the row above.
+     - The access has been performed. ``reg_ack`` stays low.
+   * - ``reg_ack`` high, ``reg_req`` still high
+     - ``reg_ack`` stays high until ``reg_req`` falls. The transfer is not
+       repeated, and a write it made is lost with the configuration.
+     - ``reg_ack`` falls at edge p + 2. The access has been performed.
+   * - ``reg_req`` low, ``reg_ack`` still high
+     - ``reg_ack`` falls as usual.
+     - ``reg_ack`` falls at edge p + 2 at the latest.
+
+A transfer cut short by ``cfg_rst_n`` may or may not have been applied, and
+software repeats it, so a repeated write applies its value again. ``cfg_rst_n``
+alone affects neither configuration, traffic nor fills. When both resets are
+asserted, both columns apply. The configuration takes its reset values, the
+transfer under way is performed or lost as above, and a transfer started after
+``cfg_rst_n`` is released waits until the clk domain has left reset and is then
+performed once.
 
 No port accepts a transfer while the logic behind it is in reset. The behaviour at
-the ports is given in Hubli-BEV interface, section Resets.
+the ports is summarized in Hubli-BEV interface, section Resets.
 
 Floorplan
 =========
