@@ -1,0 +1,385 @@
+Bus plan
+========
+
+The fuser's data flows west to east through the mapper, the four banks and the
+top's east region. Four buses join the levels: the neighbor and request bus
+``nbr_``, the radar fill ``rfill_``, the camera fill ``cfill_`` and the
+partial-sum chain ``psum_``. The request, the fills and the ``csr_`` register bus
+enter the mapper from the top's west strip, and the reset, status and scan links
+run in the south channel. Positions below are those of the placed databases,
+queried from the pins and instances, and are in um.
+
+Outline
+-------
+
+The placed top is 620.784 by 126.36 um (4.91:1). The mapper came out 54.432 um
+wide and the bank 109.296 um, so the die is longer than the plan's 586 um. Every
+partition stands on the south channel at y = 5.952 and is 120 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Content
+   * - top, west strip
+     - 0 to 6.048
+     - port buffers and reset gates, register block
+   * - ``u_mapper``
+     - 6.048 to 60.480
+     - mapper
+   * - ``u_bank0``
+     - 65.664 to 174.960
+     - bank, ``bank_id`` = 0
+   * - ``u_bank1``
+     - 180.144 to 289.440
+     - bank, ``bank_id`` = 1
+   * - ``u_bank2``
+     - 294.624 to 403.920
+     - bank, ``bank_id`` = 2
+   * - ``u_bank3``
+     - 409.104 to 518.400
+     - bank, ``bank_id`` = 3
+   * - top, east region
+     - 523.584 to 620.784
+     - camera SRAMs at x = 528.606, 553.284, 574.020 and 598.752, camera gather,
+       merge, rounding, output register
+   * - top, south channel
+     - full length, y 0 to 5.952
+     - clock trunk, reset synchronizer and stations, status and scan links
+
+The channels between partitions, and the one between bank 3 and the east region,
+are 5.184 um wide and hold no cell. The channel west of bank 0 holds the tie cells
+of bank 0's ``psum_in``.
+
+Partition pin slots
+-------------------
+
+A bus bit has one slot, the same y in every partition, and its west pin (``_in``)
+and east pin (``_out``) both use it. A wire therefore crosses each channel
+straight from one partition's east pin to the next one's west pin. The slots lie in
+three bands. The south band (y 0.3 to 15.7 in the partition) and the north band
+(104.3 to 119.7) use every second M4 track and then M6. The band over the SRAM row
+(16 to 104) uses M6 only, on every track clear of the M6 straps, because the SRAMs
+block M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus bits
+     - Count
+     - Band
+     - Layer
+     - y in partition
+     - y on die
+   * - ``cfill`` [138:0]
+     - 139
+     - south
+     - M4
+     - 1.404 to 15.612
+     - 7.356 to 21.564
+   * - ``rfill`` [255:0], data
+     - 256
+     - SRAM row
+     - M6
+     - 16.016 to 43.024
+     - 21.968 to 48.976
+   * - ``psum`` [576:0]
+     - 577
+     - SRAM row
+     - M6
+     - 43.088 to 103.888
+     - 49.040 to 109.840
+   * - ``nbr`` [94:0]
+     - 95
+     - north
+     - M4
+     - 104.316 to 116.796
+     - 110.268 to 122.748
+   * - ``rfill`` [267:256], bin, tile, valid
+     - 12
+     - north
+     - M4
+     - 116.988 to 118.428
+     - 122.940 to 124.380
+
+Within each bus the bits ascend with y, bit 0 lowest, so the valid bit of each
+fill and of the chain is its highest pin. The mapper has the ``_in`` and ``_out``
+pins of ``rfill`` and ``cfill`` and only the ``_out`` pins of ``nbr``. The banks
+have both sides of every bus. Pins are 0.3 um long and sit on the partition edge.
+
+The mapper's other west pins (``csr_`` and ``req_``) take the slots that the twins
+leave free on that edge, in name order. The north band's free M4 slots hold
+``csr_ack``, ``csr_addr``, ``csr_rdata``, ``csr_valid`` and ``csr_wdata[5:0]``, and
+its free M6 slots ``csr_wdata[31:6]``, ``csr_write`` and ``req_coord[5:0]``, all at
+y 104.4 to 118.3 in the mapper with the two layers interleaved. The south band
+holds ``req_coord[9:6]`` on M4 and the other ``req_`` pins on M6, at 2.1 to 15.5.
+
+Globals are on M5 on each partition's south edge, at 0.96 um spacing around its
+middle. ``clk`` is in the middle (x = 54.636 in a bank, 27.228 in the mapper), and
+``rst``, ``scan_en``, ``scan_in``, ``scan_out``, ``bank_id`` and
+``rad_fill_conflict`` alternate on either side of it within about 5 um.
+
+Top ports
+---------
+
+West ports that carry data into the mapper face the mapper pin that they reach,
+on the same layer and y, so the west strip crosses them straight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - y on die
+   * - ``cam_fill_data``, ``cam_fill_cell``, ``cam_fill_tile``, ``cam_fill_valid``
+     - west
+     - M4
+     - 7.356 to 21.564, facing ``cfill_in``
+   * - ``rad_fill_data``
+     - west
+     - M6
+     - 21.968 to 48.976, facing ``rfill_in`` [255:0]
+   * - ``rad_fill_bin``, ``rad_fill_tile``, ``rad_fill_valid``
+     - west
+     - M4
+     - 122.940 to 124.380, facing ``rfill_in`` [267:256]
+   * - ``req_valid``, ``req_coord``, ``req_offset``, ``req_tag``
+     - west
+     - M6 (four on M4)
+     - 8.0 to 21.5 and 122.3 to 124.2, facing the ``req_`` pins
+   * - ``req_ready``
+     - west
+     - M4
+     - 125.34
+   * - ``reg_``, ``cfg_clk``, ``cfg_rst_n``
+     - west
+     - M4
+     - 6.7 to 122.8, spread over the free M4 slots
+   * - ``rst_n``, ``scan_in``
+     - west
+     - M4
+     - 1.0 to 5.1, in the south channel
+   * - ``out_data``, ``out_tag``, ``out_valid``, ``scan_out``
+     - east
+     - M4
+     - 0.4 to 125.9, in that order
+   * - ``clk``, ``scan_en``
+     - south
+     - M5
+     - x = 310.380 and 310.476
+
+Stations and repeaters
+----------------------
+
+Every bus has one station per partition. A station is a scan flop (SDFHx1, which
+has only an inverted output), so a registered output leaves through an inverter
+and the port buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Sender
+     - Wire
+     - Receiver
+   * - request, top to mapper
+     - top port, one buffer (the valid through the reset gate)
+     - west strip, 6 um
+     - mapper input buffer, input register
+   * - ``req_ready``, mapper to top
+     - mapper output buffer
+     - west strip
+     - top gate that holds it low in reset, port
+   * - fills, top to mapper
+     - top port, one buffer (each valid through the reset gate)
+     - west strip
+     - mapper input buffer, fill station register
+   * - ``nbr``, ``rfill``, ``cfill``, mapper to bank 0 and bank to bank
+     - station register in the sender's west strip, inverter, buffers (up to
+       four on a bank's ``rfill_out``, which crosses the whole bank)
+     - channel, pin to pin, no cell
+     - input buffer, station register in the receiver's west strip (each valid
+       through its reset gate)
+   * - ``psum``, bank to bank
+     - chain register at the lane group, inverter, one or two buffers
+     - channel, pin to pin, no cell
+     - one or two input buffers, chain adders of the lane group, chain register
+   * - ``psum``, bank 3 to top
+     - as above
+     - 5.184 um channel into the east region
+     - wrap merge logic, merge register
+   * - ``nbr``, bank 3 to top
+     - as above
+     - channel into the east region
+     - camera read registers (19 bits direct, 2 through gates). The 73 bits of the
+       radar packets and the radar tile have no load at the top.
+   * - ``cfill``, bank 3 to top
+     - as above
+     - channel into the east region
+     - camera fill registers (the valid through the reset gate)
+   * - ``rfill``, bank 3
+     - east pins unconnected
+     -
+     -
+   * - ``csr_``, top to mapper and back
+     - register block registers and their select gates
+     - west strip
+     - mapper input buffer and configuration registers, and back through the
+       read gates to the register block's read hold
+   * - ``rst``, top to every partition
+     - reset station, held at the middle of the south channel, and the buffers
+       that placement repair added
+     - south channel
+     - the partition's reset register
+   * - ``rad_fill_conflict``, bank to top
+     - bank status register
+     - south channel, a buffer and the OR of the four banks
+     - register block status
+   * - scan links
+     - last flop of a partition chain
+     - pin to pin between neighbors, south channel to and from the top
+     - first flop of the next chain
+
+The partition-to-partition nets are marked do-not-touch at the top, because the
+channels have no rows for a repeater. No bus has a repeater in a channel, and no
+wire station has been added, so the latency stays at 24 cycles.
+
+Flat slack
+----------
+
+Flat timing reads both levels' routed netlists and extracted parasitics with the
+top's constraints, one corner a session, and reports the worst path of each
+segment. It has not yet run on routed levels, so the sign-off figures of every
+segment are not measured yet.
+
+The figures below are estimates from a flat run on the databases after clock tree
+synthesis (all three levels), with wire parasitics estimated from placement, in
+functional mode. They show which segments are tight, and are replaced by the
+routed figures. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``psum`` bank 0 to 1
+     - 30.8
+     - 124.8
+     - 383.8
+     - 69.7
+   * - ``psum`` bank 1 to 2
+     - 24.1
+     - 125.1
+     - 389.8
+     - 61.3
+   * - ``psum`` bank 2 to 3
+     - 35.1
+     - 115.1
+     - 408.9
+     - 42.0
+   * - ``psum`` bank 3 to top
+     - 61.5
+     - 11.4
+     - 438.3
+     - -2.8
+   * - ``nbr`` mapper to bank 0
+     - 515.1
+     - 92.9
+     - 717.6
+     - 39.5
+   * - ``nbr`` bank to bank (worst of three)
+     - 367.6
+     - 176.6
+     - 620.4
+     - 75.5
+   * - ``nbr`` bank 3 to top
+     - 566.1
+     - 104.5
+     - 703.3
+     - 63.0
+   * - ``rfill`` top to mapper
+     - 95.6
+     - 45.6
+     - 355.5
+     - -2.7
+   * - ``rfill`` mapper to bank 0
+     - 501.7
+     - 122.2
+     - 710.1
+     - 55.5
+   * - ``rfill`` bank to bank (worst of three)
+     - 305.6
+     - 124.9
+     - 591.1
+     - 57.5
+   * - ``cfill`` top to mapper
+     - 104.2
+     - 40.1
+     - 255.5
+     - -3.3
+   * - ``cfill`` mapper to bank 0
+     - 518.5
+     - 80.5
+     - 701.4
+     - 42.6
+   * - ``cfill`` bank to bank (worst of three)
+     - 494.6
+     - 155.9
+     - 680.5
+     - 70.9
+   * - ``cfill`` bank 3 to top
+     - 608.5
+     - 61.3
+     - 743.6
+     - 17.1
+   * - ``req_`` top to mapper
+     - 101.4
+     - 42.3
+     - 331.5
+     - -2.3
+   * - ``req_ready`` mapper to top
+     - 271.1
+     - 212.6
+     - 358.2
+     - 134.4
+   * - ``csr_`` top to mapper
+     - 475.5
+     - 124.2
+     - 700.9
+     - 46.6
+   * - ``csr_`` mapper to top
+     - 391.7
+     - 73.1
+     - 628.7
+     - 43.0
+   * - ``rst``, south channel
+     - 114.4
+     - 237.4
+     - 497.7
+     - 99.6
+   * - ``rad_fill_conflict``, south channel
+     - 43.3
+     - 402.8
+     - 326.0
+     - 261.2
+   * - scan links (functional mode)
+     - 116.2
+     - 48.9
+     - 360.7
+     - 4.6
+
+In these estimates the clock skew between the boundary registers of neighboring
+partitions reaches 32 ps on ``psum`` between banks and 67 ps from bank 3 into the
+top, against the clock plan's 10 ps. At SS the mean register arrival is 558 ps. The
+top's reset synchronizer is clocked 424 ps before it and the reset stations' ready
+stage 111 ps after it, and 117 of the top's 1,700 registers lie more than 30 ps
+away. The bank SRAMs are clocked 51 to 86 ps before the mean, against the planned
+50 ps. At FF, hold misses by about 3 ps on the request and both fills from the
+top's ports into the mapper, whose minimum input delay of 0 leaves only the west
+strip as margin, and on ``psum`` from bank 3 into the top's merge register, which
+is clocked up to 50 ps after bank 3's chain registers.

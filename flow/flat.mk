@@ -1,0 +1,32 @@
+# flat timing of the top with both partitions as netlists, one corner and mode a session
+STA ?= sta
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_THREADS ?= 2
+FLAT_CORNERS := slow fast
+FLAT_MODES := func shift
+FLAT_LEVELS := $(TOP) $(PARTITIONS)
+FLAT_IDEAL_CLOCKS ?= 0
+
+# ASAP7 has one set of extraction rules, so one SPEF of a level serves both corners
+$(foreach level,$(FLAT_LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(BUILD)/$(level)/final.v))
+$(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval FLAT_SPEF_$(level)_$(corner) ?= $(BUILD)/$(level)/final.spef)))
+
+FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(corner)_$(mode).rpt))
+
+.PHONY: flat
+flat: $(FLAT_REPORTS)
+	@grep -h -A3 '^## slack' $(FLAT_REPORTS) /dev/null
+
+define flat_rules
+$(FLAT_DIR)/$(1)_$(2).rpt: flow/flat_timing.tcl constraints/$(TOP).$(2).sdc \
+  $(foreach level,$(FLAT_LEVELS),$(FLAT_NETLIST_$(level)) $(FLAT_SPEF_$(level)_$(1)))
+	@mkdir -p $(FLAT_DIR)
+	FLOW_DIR=$(CURDIR)/flow FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$$@ FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
+	  FLAT_NETLISTS="$(foreach level,$(FLAT_LEVELS),$(level)=$(FLAT_NETLIST_$(level)))" \
+	  FLAT_SPEFS="$(foreach level,$(FLAT_LEVELS),$(level)=$(FLAT_SPEF_$(level)_$(1)))" \
+	  $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || \
+	  { grep FLAT-ERROR $(FLAT_DIR)/$(1)_$(2).log || tail -20 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_rules,$(corner),$(mode)))))

@@ -1,0 +1,434 @@
+source $::env(FLOW_DIR)/settings/common.tcl
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set report_file $::env(FLAT_REPORT)
+set ideal_clocks [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS) eq "1"}]
+set top bev_fuser
+set partition_instances {
+  u_mapper bev_mapper
+  u_bank0 bev_bank
+  u_bank1 bev_bank
+  u_bank2 bev_bank
+  u_bank3 bev_bank
+}
+set arrival_spread_max 30.0
+set boundary_skew_max 10.0
+
+file delete -force $report_file $report_file.failed
+set report [open $report_file.new w]
+set sections {}
+
+proc fail {message} {
+  global report report_file
+  puts "FLAT-ERROR $message"
+  puts $report "FLAT-ERROR $message"
+  close $report
+  file rename -force $report_file.new $report_file.failed
+  exit 1
+}
+
+proc line {text} {
+  global report
+  puts $report $text
+  puts $text
+}
+
+proc section {name} {
+  global sections
+  lappend sections $name
+  line ""
+  line "## $name"
+}
+
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+# a command whose log must carry no warning or error of the given kinds
+proc run_checked {label command patterns} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $command} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    fail "$label: $message"
+  }
+  foreach pattern $patterns {
+    set hits [regexp -all -line -inline $pattern $log]
+    if {[llength $hits]} {
+      fail "$label: [lindex $hits 0] ([llength $hits] such lines)"
+    }
+  }
+  return $log
+}
+
+proc input_files {variable} {
+  set files [dict create]
+  foreach entry $::env($variable) {
+    lassign [split $entry =] level path
+    if {$path eq "" || ![file readable $path] || [file size $path] == 0} {
+      fail "$variable: no readable file for $level ($path)"
+    }
+    dict set files $level $path
+  }
+  foreach level [list $::top bev_mapper bev_bank] {
+    if {![dict exists $files $level]} {
+      fail "$variable names no file for $level"
+    }
+  }
+  return $files
+}
+
+proc main {} {
+  global corner mode top partition_instances ideal_clocks sections
+  global arrival_spread_max boundary_skew_max
+
+  if {$corner ni {slow fast} || $mode ni {func shift}} {
+    fail "corner $corner or mode $mode unknown"
+  }
+  set netlists [input_files FLAT_NETLISTS]
+  set spefs [input_files FLAT_SPEFS]
+  set sdc constraints/$top.$mode.sdc
+  if {![file readable $sdc]} {
+    fail "no constraints $sdc"
+  }
+
+  section inputs
+  line "corner $corner, mode $mode, constraints $sdc"
+  foreach level [dict keys $netlists] {
+    line "$level netlist [dict get $netlists $level]"
+    line "$level parasitics [dict get $spefs $level]"
+  }
+  if {$ideal_clocks} {
+    line "clocks ideal: development figures, no tree in some level"
+  } else {
+    line "clocks propagated"
+  }
+
+  # libraries of one corner
+  set libraries [concat [set ::${corner}_lib_files] [list $::sram_lib]]
+  foreach library $libraries {
+    run_checked "read_liberty $library" [list read_liberty $library] {{^Error.*}}
+  }
+
+  # hierarchy
+  foreach level [list $top bev_mapper bev_bank] {
+    run_checked "read_verilog $level" [list read_verilog [dict get $netlists $level]] {{^Error.*}}
+  }
+  # tap and filler cells have no timing model and stay empty boxes
+  run_checked "link_design" [list link_design $top] \
+    {{^Error.*} {^Warning.*module (?!TAPCELL_|FILLER|DECAP)\S+ not found.*} {^Warning.*unknown.*}}
+  foreach {name module} $partition_instances {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1 || [get_property $cell ref_name] ne $module} {
+      fail "$name is not an instance of $module"
+    }
+    if {![get_property $cell is_hierarchical]} {
+      fail "$name is a leaf cell, not the netlist of $module"
+    }
+  }
+
+  # parasitics, each partition copy under its instance
+  run_checked "read_spef $top" [list read_spef [dict get $spefs $top]] {{^Error.*} {^Warning.*}}
+  foreach {name module} $partition_instances {
+    run_checked "read_spef $name" [list read_spef -path $name [dict get $spefs $module]] {{^Error.*} {^Warning.*}}
+  }
+
+  # constraints
+  set ::clock_tree_built [expr {!$ideal_clocks}]
+  run_checked "read_sdc $sdc" [list read_sdc $sdc] {{^Error.*} {^Warning.*not found.*}}
+
+  section annotation
+  set log [run_checked "parasitic annotation" {report_parasitic_annotation -report_unannotated} {}]
+  if {[llength [regexp -all -line -inline {^Found \d+ (?:partially )?unannotated drivers} $log]] != 2} {
+    fail "parasitic annotation report not understood"
+  }
+  # outputs that drive no net, such as the tree's dummy loads, have nothing to annotate
+  set unannotated {}
+  set dangling 0
+  foreach {all name} [regexp -all -line -inline {^ (\S+)$} $log] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      fail "annotation report names $name, which is no pin or port"
+    }
+    if {![drives_load $pin]} {
+      incr dangling
+    } else {
+      lappend unannotated $name
+    }
+  }
+  line "drivers without parasitics: [llength $unannotated], outputs that drive nothing: $dangling"
+  if {[llength $unannotated]} {
+    fail "[llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]"
+  }
+
+  section slack
+  foreach {check side} {setup max hold min} {
+    set worst [ps [sta::worst_slack_cmd $side]]
+    set total [ps [sta::total_negative_slack_cmd $side]]
+    if {![string is double -strict $worst] || abs($worst) > 1e9} {
+      fail "no $check slack, nothing is constrained"
+    }
+    set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    line [format "%-5s worst %8.1f ps  tns %10.1f ps  at %s" $check $worst $total [get_full_name [$end pin]]]
+  }
+
+  section "clock arrival"
+  if {$ideal_clocks} {
+    set arrivals [dict create]
+    line "clocks ideal, arrivals and skew not measured"
+  } else {
+    set arrivals [register_arrivals]
+    clock_arrival_report $arrivals
+  }
+
+  section buses
+  bus_report $arrivals
+
+  set expected {inputs annotation slack "clock arrival" buses}
+  foreach name $expected {
+    if {$name ni $sections} {
+      fail "section $name missing"
+    }
+  }
+  line ""
+  line "## end"
+}
+
+# whether a driver reaches any load in the timing graph
+proc drives_load {pin} {
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    set found [$edges has_next]
+    $edges finish
+    if {$found} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# level of a hierarchical instance name
+proc level_of {name} {
+  foreach {instance module} $::partition_instances {
+    if {[string match $instance/* $name]} {
+      return $instance
+    }
+  }
+  return top
+}
+
+# clock and latency of each register's rising clock edge, midway between early and late
+proc register_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+      if {$path eq "NULL" || $path eq ""} {
+        continue
+      }
+      lappend times [ps [$path arrival]]
+    }
+    if {[llength $times] != 2} {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    set cell [get_property [$pin instance] ref_name]
+    set kind [expr {$cell eq $::sram_master ? "sram" : ([string match ICG* $cell] ? "gate" : "register")}]
+    dict set arrivals $name [list [level_of $name] $kind [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]]
+  }
+  if {![dict size $arrivals]} {
+    fail "no register clock arrival found"
+  }
+  return $arrivals
+}
+
+proc clock_arrival_report {arrivals} {
+  global arrival_spread_max
+  set sum 0.0
+  set count 0
+  dict for {name entry} $arrivals {
+    lassign $entry level kind time
+    if {$kind eq "register"} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  line [format "clk, %d registers in both levels, mean arrival %.1f ps, target within %.0f ps of it" $count $mean $arrival_spread_max]
+  line [format "%-9s %-8s %7s %8s %8s %8s %10s %8s  %s" level kind count mean min max "off mean" outside "earliest, latest"]
+  set worst_off 0.0
+  foreach level [concat top [dict keys $::partition_instances]] {
+    foreach kind {register gate sram} {
+      set times {}
+      set names {}
+      dict for {name entry} $arrivals {
+        if {[lindex $entry 0] eq $level && [lindex $entry 1] eq $kind} {
+          lappend times [lindex $entry 2]
+          lappend names $name
+        }
+      }
+      if {![llength $times]} {
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set off [expr {max($high - $mean, $mean - $low)}]
+      set outside 0
+      foreach time $times {
+        if {abs($time - $mean) > $arrival_spread_max} {
+          incr outside
+        }
+      }
+      if {$kind eq "register"} {
+        set worst_off [expr {max($worst_off, $off)}]
+      }
+      line [format "%-9s %-8s %7d %8.1f %8.1f %8.1f %10.1f %8d  %s, %s" $level $kind [llength $times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high $off $outside \
+        [lindex $names [lsearch -real -exact $times $low]] [lindex $names [lsearch -real -exact $times $high]]]
+    }
+  }
+  line [format "registers off the mean: %.1f ps, %s" $worst_off [expr {$worst_off <= $arrival_spread_max ? "within target" : "over target"}]]
+}
+
+# buses by the partition pins that they cross
+proc bus_list {} {
+  set buses {
+    {psum bank0-bank1 {u_bank1/psum_in*}}
+    {psum bank1-bank2 {u_bank2/psum_in*}}
+    {psum bank2-bank3 {u_bank3/psum_in*}}
+    {psum bank3-top {u_bank3/psum_out*}}
+    {nbr mapper-bank0 {u_mapper/nbr_out*}}
+    {nbr bank0-bank1 {u_bank1/nbr_in*}}
+    {nbr bank1-bank2 {u_bank2/nbr_in*}}
+    {nbr bank2-bank3 {u_bank3/nbr_in*}}
+    {nbr bank3-top {u_bank3/nbr_out*}}
+    {rfill top-mapper {u_mapper/rfill_in*}}
+    {rfill mapper-bank0 {u_mapper/rfill_out*}}
+    {rfill bank0-bank1 {u_bank1/rfill_in*}}
+    {rfill bank1-bank2 {u_bank2/rfill_in*}}
+    {rfill bank2-bank3 {u_bank3/rfill_in*}}
+    {cfill top-mapper {u_mapper/cfill_in*}}
+    {cfill mapper-bank0 {u_mapper/cfill_out*}}
+    {cfill bank0-bank1 {u_bank1/cfill_in*}}
+    {cfill bank1-bank2 {u_bank2/cfill_in*}}
+    {cfill bank2-bank3 {u_bank3/cfill_in*}}
+    {cfill bank3-top {u_bank3/cfill_out*}}
+    {req top-mapper {u_mapper/req_valid u_mapper/req_coord* u_mapper/req_offset* u_mapper/req_tag*}}
+    {req mapper-top {u_mapper/req_ready}}
+    {csr top-mapper {u_mapper/csr_valid u_mapper/csr_write u_mapper/csr_addr* u_mapper/csr_wdata*}}
+    {csr mapper-top {u_mapper/csr_ack u_mapper/csr_rdata*}}
+    {reset south {u_mapper/rst u_bank*/rst}}
+    {status south {u_bank*/rad_fill_conflict}}
+    {scan south {u_mapper/scan_in* u_mapper/scan_out* u_bank*/scan_in* u_bank*/scan_out*}}
+  }
+  return $buses
+}
+
+# In shift mode scan_en selects every scan input, so functional buses carry no path
+# and only the scan links and the reset must have one.
+proc bus_required {name} {
+  if {$::mode eq "func"} {
+    return [expr {$name ne "scan"}]
+  }
+  return [expr {$name in {scan reset}}]
+}
+
+proc bus_report {arrivals} {
+  global boundary_skew_max
+  line [format "%-7s %-14s %5s %9s %9s %9s  %s" bus edge pins setup hold skew "worst setup endpoint"]
+  set worst_skew 0.0
+  foreach bus [bus_list] {
+    lassign $bus name edge patterns
+    set pins {}
+    foreach pattern $patterns {
+      set matched [get_pins -quiet $pattern]
+      if {![llength $matched]} {
+        fail "bus $name $edge: no pin matches $pattern"
+      }
+      lappend pins {*}$matched
+    }
+    set figures {}
+    set endpoint -
+    set skew {}
+    foreach side {max min} {
+      set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+      set worst {}
+      foreach end $ends {
+        if {[$end is_unconstrained]} {
+          continue
+        }
+        set slack [ps [$end slack]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          if {$side eq "max"} {
+            set endpoint [get_full_name [$end pin]]
+          }
+        }
+        if {$side eq "min"} {
+          set path_skew [path_skew $end $arrivals]
+          if {$path_skew ne "" && ($skew eq "" || abs($path_skew) > abs($skew))} {
+            set skew $path_skew
+          }
+        }
+      }
+      lappend figures $worst
+    }
+    lassign $figures setup hold
+    if {$setup eq "" || $hold eq ""} {
+      if {[bus_required $name]} {
+        fail "bus $name $edge has no constrained path"
+      }
+      line [format "%-7s %-14s %5d %9s %9s %9s  %s" $name $edge [llength $pins] - - - "no path in $::mode mode"]
+      continue
+    }
+    set skew_text -
+    if {$skew ne ""} {
+      set skew_text [format %.1f $skew]
+      if {$name ni {reset status scan}} {
+        set worst_skew [expr {max($worst_skew, abs($skew))}]
+      }
+    }
+    line [format "%-7s %-14s %5d %9.1f %9.1f %9s  %s" $name $edge [llength $pins] $setup $hold $skew_text $endpoint]
+  }
+  if {![dict size $arrivals]} {
+    line "boundary register skew not measured"
+    return
+  }
+  line [format "boundary register skew between neighboring partitions: %.1f ps, %s" $worst_skew \
+    [expr {$worst_skew <= $boundary_skew_max ? "within target" : "over target"}]]
+}
+
+# capture less launch arrival of a register-to-register path, from the arrival table
+# The path's pins run from the endpoint back to the clock source, so the first
+# register met is the launching one and clock gates further back are never taken.
+proc path_skew {end arrivals} {
+  set last [get_full_name [[$end pin] instance]]
+  if {![dict exists $arrivals $last]} {
+    return ""
+  }
+  foreach pin [lrange [[$end path] pins] 1 end] {
+    set instance [$pin instance]
+    if {$instance eq "NULL" || $instance eq ""} {
+      continue
+    }
+    set first [get_full_name $instance]
+    if {[dict exists $arrivals $first]} {
+      return [expr {[lindex [dict get $arrivals $last] 2] - [lindex [dict get $arrivals $first] 2]}]
+    }
+  }
+  return ""
+}
+
+if {[catch main message]} {
+  fail "stopped: $message"
+}
+close $report
+file rename -force $report_file.new $report_file
+exit 0
