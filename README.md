@@ -25,6 +25,7 @@ above and below. Flops are blue, buffers orange, other logic green.
 | cells: mapper 20,000, bank 22,000, top 11,000 (estimates) | synthesis: mapper 27,400, bank 20,174, top 8,951 | [synthesis trial](runs/synthesis-trial.rst) |
 | starting utilization: bank 50%, mapper 58% | floorplan: bank 49.9%, mapper 57.9% | `make floorplan`, ad0b4b9 |
 | SLVT at most 32% of cells per level | placed: bank 18.4%, mapper 16.7% | `make place`, ad0b4b9 |
+| testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | 15 of 15 runs pass; mutants 29 of 30 and 18 of 20 at the top, all caught in each partition; coverage 99.2% of lines and 98.8% of branches at the top | `make ci`, 96b8541 |
 | hold at SS and FF, IR drop at most 3%, DRC, LVS | not reached: no routed database yet | |
 
 ## Status
@@ -44,7 +45,7 @@ in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at every level, the bank through global placement with its plan check, and the early sign-off checks at every level |
+| `make -j4 ci NUM_THREADS=8` | the test command (about 5 minutes): bench, coverage and mutants at every level, the bank through global placement with its plan check, and the early sign-off checks at every level |
 | `make place` | every level from RTL through detailed placement, restarting at the first stage whose inputs changed |
 | `make check` | holds the placed partitions to the floorplan and scan plan |
 | `make abstract` | partition views (LEF, Liberty at SS and FF) for the top |
