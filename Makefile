@@ -9,6 +9,17 @@ TOP := bev_fuser
 LEVELS := $(PARTITIONS) $(TOP)
 STAGES := synth floorplan pdn scan place_global place
 SCRIPT_scan := scan_replace
+SCRIPT_$(TOP)_cts := top/cts
+
+# partition views that the top reads, each as BLOCKS_DIR/NAME/NAME.lef, .lib and .fast.lib
+BLOCKS_DIR ?= $(BUILD)
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_VTS := L R SL
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeram_256x128.lef
+KIT_GDS := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
 
 RTL_FILES := rtl/bev_pkg.sv $(filter-out rtl/bev_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SETTINGS = flow/settings/common.tcl flow/settings/partition.tcl flow/settings/$(1).tcl
@@ -18,9 +29,11 @@ export FLOW_DIR := $(CURDIR)/flow
 export NUM_THREADS
 
 .PHONY: all synth floorplan pdn scan place_global place abstract image check ci-flow clean FORCE
+.PHONY: cts global_route route eco finish gds views
 all: place
 
 synth floorplan pdn scan place_global place: %: $(addprefix %-,$(LEVELS))
+cts global_route route eco finish gds views: %: $(addprefix %-,$(PARTITIONS))
 abstract: $(addprefix abstract-,$(PARTITIONS))
 check: $(addprefix check-,$(PARTITIONS))
 image: $(BUILD)/bev_bank/bev_bank.png $(BUILD)/$(TOP)/$(TOP).png
@@ -37,7 +50,7 @@ endef
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SDC := constraints/$(1).func.sdc
-$(1)_VIEWS := $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p).lib))
+$(1)_VIEWS := $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(BLOCKS_DIR)/$(p)/$(p).lef $(BLOCKS_DIR)/$(p)/$(p).lib))
 
 $$($(1)_DIR)/stamps/synth: FORCE
 	$$(call content_stamp,$(RTL_FILES) flow/synth.tcl $(call SETTINGS,$(1)))
@@ -63,11 +76,21 @@ $$($(1)_DIR)/stamps/place_global: FORCE | $$($(1)_DIR)/scan.odb
 $$($(1)_DIR)/stamps/place: FORCE | $$($(1)_DIR)/place_global.odb
 	$$(call content_stamp,$$($(1)_DIR)/place_global.odb $$($(1)_SDC) flow/open.tcl flow/place.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
-$$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/pdn.odb $$($(1)_DIR)/scan.odb $$($(1)_DIR)/place_global.odb $$($(1)_DIR)/place.odb: \
+$$($(1)_DIR)/stamps/cts: FORCE | $$($(1)_DIR)/place.odb
+	$$(call content_stamp,$$($(1)_DIR)/place.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/cts.tcl $(if $(filter $(1),$(TOP)),flow/top/cts.tcl flow/top/clock.tcl) flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+
+$$($(1)_DIR)/stamps/global_route: FORCE | $$($(1)_DIR)/cts.odb
+	$$(call content_stamp,$$($(1)_DIR)/cts.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/global_route.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+
+$$($(1)_DIR)/stamps/route: FORCE | $$($(1)_DIR)/global_route.odb
+	$$(call content_stamp,$$($(1)_DIR)/global_route.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/route.tcl $(call SETTINGS,$(1)))
+
+$$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/pdn.odb $$($(1)_DIR)/scan.odb $$($(1)_DIR)/place_global.odb $$($(1)_DIR)/place.odb \
+  $$($(1)_DIR)/cts.odb $$($(1)_DIR)/global_route.odb $$($(1)_DIR)/route.odb: \
   $$($(1)_DIR)/%.odb: $$($(1)_DIR)/stamps/%
 	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
-	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BUILD) \
-	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/$$*.log flow/$$(or $$(SCRIPT_$$*),$$*).tcl
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/$$*.log flow/$$(or $$(SCRIPT_$(1)_$$*),$$(SCRIPT_$$*),$$*).tcl
 
 synth-$(1): $$($(1)_DIR)/synth.v
 floorplan-$(1): $$($(1)_DIR)/floorplan.odb
@@ -75,6 +98,59 @@ pdn-$(1): $$($(1)_DIR)/pdn.odb
 scan-$(1): $$($(1)_DIR)/scan.odb
 place_global-$(1): $$($(1)_DIR)/place_global.odb
 place-$(1): $$($(1)_DIR)/place.odb
+cts-$(1): $$($(1)_DIR)/cts.odb
+global_route-$(1): $$($(1)_DIR)/global_route.odb
+route-$(1): $$($(1)_DIR)/route.odb
+eco-$(1): $$($(1)_DIR)/eco.odb
+finish-$(1): $$($(1)_DIR)/final.odb
+gds-$(1): $$($(1)_DIR)/final.gds
+views-$(1): $$($(1)_DIR)/views/$(1).lef
+
+# timing repair on the routed database, where extraction finds a miss
+$$($(1)_DIR)/stamps/eco: FORCE | $$($(1)_DIR)/route.odb
+	$$(call content_stamp,$$($(1)_DIR)/route.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+
+$$($(1)_DIR)/eco.odb: $$($(1)_DIR)/stamps/eco
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) STAGE=route \
+	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/extract_route.log flow/extract.tcl
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/eco.log flow/eco.tcl
+
+# fill, final database and the final report at each corner
+$$($(1)_DIR)/stamps/finish: FORCE | $$($(1)_DIR)/eco.odb
+	$$(call content_stamp,$$($(1)_DIR)/eco.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/finish.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+
+$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef &: $$($(1)_DIR)/stamps/finish
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/finish.log flow/finish.tcl
+
+# GDS merge by the kit's KLayout technology, whose LEF paths count from the DEF's folder
+$(1)_LEFS := $(KIT_LEFS) $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(BLOCKS_DIR)/$(p)/$(p).lef))
+$(1)_GDS := $(KIT_GDS) $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds))
+
+$$($(1)_DIR)/stamps/gds: FORCE | $$($(1)_DIR)/final.def
+	$$(call content_stamp,$$($(1)_DIR)/final.def $$($(1)_LEFS) $$($(1)_GDS) $(KIT_DIR)/KLayout/asap7.lyt)
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $$($(1)_DIR)/klayout.lyt --lef-files $$($(1)_LEFS) --reference-dir $$($(1)_DIR)
+	GDS_ALLOW_EMPTY='fakeram_256x128' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$$$(realpath $$($(1)_DIR)/final.def) \
+	  -rd in_files="$$($(1)_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$$(@:.gds=.new.gds) \
+	  -rd tech_file=$$($(1)_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $$($(1)_DIR)/logs/gds.log 2>&1 || \
+	  { tail -20 $$($(1)_DIR)/logs/gds.log; exit 1; }
+	@if grep -q 'WARN\|ERROR' $$($(1)_DIR)/logs/gds.log; then grep 'WARN\|ERROR' $$($(1)_DIR)/logs/gds.log | head -20; fi
+	mv -f $$(@:.gds=.new.gds) $$@
+
+# hand-off views, one corner a session
+$$($(1)_DIR)/stamps/views: FORCE | $$($(1)_DIR)/final.odb
+	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) flow/open.tcl flow/views.tcl $(call SETTINGS,$(1)))
+
+$$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/$(1).fast.lib &: $$($(1)_DIR)/stamps/views
+	@mkdir -p $$($(1)_DIR)/views
+	for corner in slow fast; do \
+	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) CORNER=$$$$corner \
+	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/views_$$$$corner.log flow/views.tcl || exit 1; \
+	done
 
 # plan checks run every time, on the placed design or on the global placement
 check-$(1): $$($(1)_DIR)/place.odb
@@ -89,6 +165,7 @@ clean-$(1):
 	rm -rf $$($(1)_DIR)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place_global-$(1) place-$(1) check-$(1) check_global-$(1) clean-$(1)
+.PHONY: cts-$(1) global_route-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1) views-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -110,6 +187,27 @@ abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib $(BUILD)/$(1)/$(1).
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+# the partitions' routed views, named as the top reads them: make ... BLOCKS_DIR=$(TOP_BLOCKS)
+TOP_BLOCKS := $(BUILD)/$(TOP)/blocks
+
+define top_block_rules
+$(TOP_BLOCKS)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(TOP_BLOCKS)/$(1)/$(1).lib: $(BUILD)/$(1)/views/$(1).slow.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(TOP_BLOCKS)/$(1)/$(1).fast.lib: $(BUILD)/$(1)/views/$(1).fast.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call top_block_rules,$(level))))
+top_blocks: $(foreach p,$(PARTITIONS),$(addprefix $(TOP_BLOCKS)/$(p)/$(p),.lef .lib .fast.lib))
+.PHONY: top_blocks
 
 # layout picture
 $(BUILD)/bev_bank/stamps/image: FORCE | $(BUILD)/bev_bank/place.odb
@@ -134,8 +232,9 @@ $(BUILD)/$(TOP)/stamps/report: FORCE | $(BUILD)/$(TOP)/place.odb
 	$(call content_stamp,$(BUILD)/$(TOP)/place.odb constraints/$(TOP).func.sdc flow/open.tcl flow/top/report.tcl)
 
 $(BUILD)/$(TOP)/reports/regions.rpt $(BUILD)/$(TOP)/$(TOP).png &: $(BUILD)/$(TOP)/stamps/report
-	LEVEL=$(TOP) OUT_DIR=$(BUILD)/$(TOP) SDC_FILE=constraints/$(TOP).func.sdc BLOCKS_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(TOP) OUT_DIR=$(BUILD)/$(TOP) SDC_FILE=constraints/$(TOP).func.sdc BLOCKS_DIR=$(BLOCKS_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(TOP)/logs/report.log flow/top/report.tcl
 
 include flow/checks.mk
 include flow/ci.mk
+include flow/flat.mk

@@ -67,3 +67,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after floorplan and the chains are stitched by location after global placement"
+
+# chain valid bit
+[[allow]]
+what = "unread_input"
+names = ["psum_in[576]"]
+reason = "each bank drives the chain's valid bit from its own pipeline, which runs in step with the incoming sum, so the incoming valid bit is never read"

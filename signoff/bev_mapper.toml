@@ -61,3 +61,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after floorplan and the chains are stitched by location after global placement"
+
+# register bus bits above the widest field
+[[allow]]
+what = "constant_output"
+names = ["csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]", "csr_rdata[31]"]
+reason = "the widest mapper register field ends at bit 27 (camera origin y), so the top four read bits of the 32-bit csr_ bus are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the widest mapper register field ends at bit 27 (camera origin y), so the top four write bits of the 32-bit csr_ bus hold no field"

@@ -1,0 +1,112 @@
+Mapper partition to GDS
+=======================
+
+``bev_mapper`` was taken from RTL to a routed database, GDS and hand-off views with
+``make gds-bev_mapper views-bev_mapper NUM_THREADS=4`` on the RTL of commit 740e0d9,
+with the flow as it stands in the working tree (new stages ``cts``, ``global_route``,
+``route``, ``eco``, ``finish``, ``gds`` and ``views``). The bank was built beside it
+with four threads of its own. The whole sign-off run was
+``signoff run signoff/bev_mapper.toml --out build/route/so_mapper -j 4``.
+
+The clock tree was built with BUFx4, BUFx8 and BUFx12f (LVT) and clock wires estimated
+on M5. The gated branch behind ``u_pipe_gate`` (1,488 registers) and the free branch
+were balanced by the tree builder, which put three delay buffers ahead of the free
+branch. After the tree the SDC was read again, so that the port budgets count from the
+mean register arrival, and setup and hold were repaired with the SS and FF libraries
+loaded together and a hold margin of 10 ps. ``scan_en`` stays free in the flow, with
+its setup paths cut, because functional mode holds it at 0 and shift runs at 10 ns.
+Routing used M2 to M6 (clock M4 to M6), with layer adjustments of 0.45 on M2, 0.30
+on M3, 0.20 on M4 and 0.15 above.
+
+Results
+-------
+
+Timing is worst slack in ps at each corner (negative slack also as TNS, which was 0
+wherever it is not given).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+     - Notes
+   * - placement (ideal clocks)
+     - +20.2
+     - 
+     - 
+     - 
+     - utilization 59.0%, SLVT 16.3%
+   * - tree built, before repair
+     - -21.0 (TNS -268)
+     - +254.5
+     - -51.7
+     - -32.2
+     - 
+   * - tree, repaired
+     - +18.8
+     - +205.6
+     - +17.2
+     - +9.2
+     - placement parasitics
+   * - global route, before repair
+     - -16.5 (TNS -472)
+     - +208.7
+     - +15.9
+     - +4.2
+     - overflow 0
+   * - global route, repaired
+     - +6.3
+     - +205.4
+     - +15.6
+     - +4.9
+     - overflow 0, usage 30%
+   * - routed, extracted (flow)
+     - +10.8
+     - +200.8
+     - +19.8
+     - +3.9
+     - 0 router violations, ECO not needed
+   * - sign-off
+     - +10.8
+     - +194.4
+     - +19.8
+     - +6.3
+     - TT: setup +147.7, hold +13.9
+
+Detailed routing took 22.7 minutes on four threads and left no violation::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 01:24:10, elapsed time = 00:22:42, memory = 7272.14 (MB)
+
+The final layout holds 30,969 cells (24,946 logic cells by sign-off's count) in
+3,900.6 um2, 63.4% of the free core area, with an SLVT share of 17.4%. Signal wire is
+145,733 um with 303,053 vias. Sign-off reads a mean register arrival of 218.8 ps at SS
+and 128.6 ps at FF, 25 ps of clock skew, 15.4 ps of port skew and 26.5 ps of clock
+slew. Its figures for power and drop are 15.6 mW (3.5 mW clock) and 0.36% (2.5 mV),
+with the partition's own grid fed over its M6 pins.
+
+Sign-off
+--------
+
+The run ended ``SIGNOFF FAIL bev_mapper (not signed off)``. Every check that failed
+did so only because a pending row no longer covers a failure (``nothing fails under
+the pending row ...: remove the row``): gatesim, equiv, rtl, crossings, placement,
+macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
+clocks, electrical, sdc, constrained and exceptions. Two checks stay open:
+
+- structure: ``csr_rdata[28]`` to ``[31]`` are constant outputs and ``csr_wdata[28]``
+  to ``[31]`` unread inputs, which no ``[[allow]]`` entry lists yet.
+- record: runs/signoff.csv has no row for the mapper until a run with ``--record``.
+
+Not checked
+-----------
+
+The deck ran on 36 of the die's 72 windows, and 13,309 markers in the 12 rules that
+stock blocks also break were not judged by sign-off. ASAP7 has no LVS deck, so lvs
+traced metal to the cells' pins and extracted no device. The hand-off views in
+build/bev_mapper/views were written (one corner a session, SDC without
+``set_driving_cell``) but the top still reads the placed abstracts, and flat timing
+across the levels has not been run on them.

@@ -1,0 +1,12 @@
+run,date,commit_or_tree,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,notes
+cts-probe-obstruction,2026-12-22,ad0b4b9+tree,bev_bank,cts,-20.4,-888.5,-40.6,,,,"tree builder with obstruction awareness: register arrivals spread 65 ps at SS; without it 27 ps (setup -15.0 ps, hold -41.6 ps before repair); flow takes -no_obstruction_aware"
+mapper-cts,2026-12-22,740e0d9+tree,bev_mapper,cts,18.8,0,9.2,,,3861.2,"SS and FF repaired together, hold margin 10 ps; mean register arrival 230.7 ps SS 133.7 ps FF; placement parasitics"
+mapper-grt,2026-12-22,740e0d9+tree,bev_mapper,global_route,6.3,0,4.9,0,,3900.6,"before repair -16.5 ps (TNS -472); usage 30%; layer adjustments M2 0.45 M3 0.30 M4 0.20 M5-M6 0.15"
+mapper-route,2026-12-23,740e0d9+tree,bev_mapper,route,10.8,0,3.9,0,0,3900.6,"extracted in the flow; detailed route 22.7 min on 4 threads; ECO found nothing to repair; SLVT 17.4%; utilization 63.4%"
+mapper-signoff,2026-12-23,740e0d9+tree,bev_mapper,signoff,10.8,0,6.3,0,0,3900.6,"SIGNOFF FAIL on stale pending rows only; open structure (csr_rdata/csr_wdata[31:28]) and record; skew 25 ps; latency 219 ps SS; IR 0.36%; 15.6 mW"
+bank-cts,2026-12-22,740e0d9+tree,bev_bank,cts,14.1,0,9.7,,,,"SRAM clocks tapped 52 to 67 ps ahead of the mean register arrival (216.5 ps SS); placement parasitics"
+bank-grt,2026-12-22,740e0d9+tree,bev_bank,global_route,-40.0,-617.4,-8.1,0,,3249.4,"before repair -43.8 ps (TNS -2186); psum chain and weight broadcast; SLVT 23.8%"
+bank-route,2026-12-23,740e0d9+tree,bev_bank,route,-32.9,-409.0,-17.1,0,0,,"extracted in the flow; detailed route 29.4 min on 4 threads; FF hold -9.1 ps"
+bank-eco,2026-12-23,740e0d9+tree,bev_bank,eco,-21.1,-76.7,4.8,0,0,3257.4,"sizing and Vt swaps only, 100 hold buffers, 1407 nets routed again in 14 min; 2 slew misses (378 ps at 320); hold figure is FF"
+bank-signoff,2026-12-23,740e0d9+tree,bev_bank,signoff,-23.6,-87.2,-4.7,0,0,3257.4,"SIGNOFF FAIL; open slack (output psum_out[302] -23.6 ps with 54.9 ps over 8 outputs, setup -12.8 ps with 32.4 ps over 6 flops, FF hold -4.7 ps on 38 rfill_in inputs), electrical (2 slews), structure (psum_in[576] unread), record; skew 51 ps; IR 0.80%; 37.3 mW"
+bank-eco2-scratch,2026-12-23,740e0d9+tree,bev_bank,eco,-15.7,-69.4,5.7,0,0,,"second round outside make on a copy: repair_design fixed 6 slews, 11 resized, 104 nets routed again in 14 min; hold figure is FF"
