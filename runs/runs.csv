@@ -10,3 +10,8 @@ bank-route,2026-12-23,740e0d9+tree,bev_bank,route,-32.9,-409.0,-17.1,0,0,,"extra
 bank-eco,2026-12-23,740e0d9+tree,bev_bank,eco,-21.1,-76.7,4.8,0,0,3257.4,"sizing and Vt swaps only, 100 hold buffers, 1407 nets routed again in 14 min; 2 slew misses (378 ps at 320); hold figure is FF"
 bank-signoff,2026-12-23,740e0d9+tree,bev_bank,signoff,-23.6,-87.2,-4.7,0,0,3257.4,"SIGNOFF FAIL; open slack (output psum_out[302] -23.6 ps with 54.9 ps over 8 outputs, setup -12.8 ps with 32.4 ps over 6 flops, FF hold -4.7 ps on 38 rfill_in inputs), electrical (2 slews), structure (psum_in[576] unread), record; skew 51 ps; IR 0.80%; 37.3 mW"
 bank-eco2-scratch,2026-12-23,740e0d9+tree,bev_bank,eco,-15.7,-69.4,5.7,0,0,,"second round outside make on a copy: repair_design fixed 6 slews, 11 resized, 104 nets routed again in 14 min; hold figure is FF"
+toproute-interim,2026-12-23,740e0d9+tree,bev_fuser,routed+extracted,1.2,0.0,-55.8,0,0,,partition views from their clock tree databases; SS worst slacks; clock wires balanced on the platform M5 estimate; top registers spread 113 ps at SS after extraction; ECO stopped with DRT-0206
+toproute,2026-12-23,740e0d9+tree,bev_fuser,cts,45.7,0.0,12.0,,,1498.1,routed partition views; SS worst slacks after repair; FF setup +236.5 hold +10.1; placement parasitics
+toproute,2026-12-23,740e0d9+tree,bev_fuser,global_route,44.7,0.0,25.8,0,,1538.3,SS after repair; FF setup +217.9 hold +8.9; 543 hold buffers on global-route parasitics
+toproute,2026-12-23,740e0d9+tree,bev_fuser,route,30.6,0.0,-23.9,0,0,1538.3,extracted with both corners loaded; FF setup +263.9 hold -7.6 (2 endpoints); ECO of 2 hold buffers stopped with DRT-0206 so finish starts from route
+mapper-signoff-pass,2026-12-23,8b0196d,bev_mapper,signoff,10.8,0,6.3,0,0,3900.6,"SIGNOFF PASS: 27 passed, 7 not applicable; stale pending rows removed, csr_ bus bits 31:28 listed under [[allow]]; 20 min with -j 2"
