@@ -47,6 +47,9 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# levels whose finish starts from a second ECO round
+ROUTED_bev_fuser := route
+
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SDC := constraints/$(1).func.sdc
@@ -102,6 +105,7 @@ cts-$(1): $$($(1)_DIR)/cts.odb
 global_route-$(1): $$($(1)_DIR)/global_route.odb
 route-$(1): $$($(1)_DIR)/route.odb
 eco-$(1): $$($(1)_DIR)/eco.odb
+eco_close-$(1): $$($(1)_DIR)/eco_close.odb
 finish-$(1): $$($(1)_DIR)/final.odb
 gds-$(1): $$($(1)_DIR)/final.gds
 views-$(1): $$($(1)_DIR)/views/$(1).lef
@@ -116,12 +120,26 @@ $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/stamps/eco
 	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) \
 	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/eco.log flow/eco.tcl
 
+# second round where the first leaves misses: targeted moves on the failing paths
+$$($(1)_DIR)/eco.spef: $$($(1)_DIR)/eco.odb
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) STAGE=eco \
+	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/extract_eco.log flow/extract.tcl
+
+$$($(1)_DIR)/stamps/eco_close: FORCE | $$($(1)_DIR)/eco.odb
+	$$(call content_stamp,$$($(1)_DIR)/eco.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/extract.tcl flow/eco_close.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+
+$$($(1)_DIR)/eco_close.odb: $$($(1)_DIR)/stamps/eco_close $$($(1)_DIR)/eco.spef
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/eco_close.log flow/eco_close.tcl
+
 # fill, final database and the final report at each corner
-$$($(1)_DIR)/stamps/finish: FORCE | $$($(1)_DIR)/eco.odb
-	$$(call content_stamp,$$($(1)_DIR)/eco.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/finish.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+$(1)_ROUTED := $(or $(ROUTED_$(1)),eco)
+
+$$($(1)_DIR)/stamps/finish: FORCE | $$($(1)_DIR)/$$($(1)_ROUTED).odb
+	$$(call content_stamp,$$($(1)_DIR)/$$($(1)_ROUTED).odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/finish.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef &: $$($(1)_DIR)/stamps/finish
-	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) \
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) ROUTED_STAGE=$$($(1)_ROUTED) \
 	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/finish.log flow/finish.tcl
 
 # GDS merge by the kit's KLayout technology, whose LEF paths count from the DEF's folder
@@ -165,7 +183,7 @@ clean-$(1):
 	rm -rf $$($(1)_DIR)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place_global-$(1) place-$(1) check-$(1) check_global-$(1) clean-$(1)
-.PHONY: cts-$(1) global_route-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1) views-$(1)
+.PHONY: cts-$(1) global_route-$(1) route-$(1) eco-$(1) eco_close-$(1) finish-$(1) gds-$(1) views-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/floorplan/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
-open_corners eco
+open_corners $::env(ROUTED_STAGE)
 read_clocked_constraints
 set report $out_dir/reports/final.rpt
 file delete $report

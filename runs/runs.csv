@@ -13,5 +13,7 @@ bank-eco2-scratch,2026-12-23,740e0d9+tree,bev_bank,eco,-15.7,-69.4,5.7,0,0,,"sec
 toproute-interim,2026-12-23,740e0d9+tree,bev_fuser,routed+extracted,1.2,0.0,-55.8,0,0,,partition views from their clock tree databases; SS worst slacks; clock wires balanced on the platform M5 estimate; top registers spread 113 ps at SS after extraction; ECO stopped with DRT-0206
 toproute,2026-12-23,740e0d9+tree,bev_fuser,cts,45.7,0.0,12.0,,,1498.1,routed partition views; SS worst slacks after repair; FF setup +236.5 hold +10.1; placement parasitics
 toproute,2026-12-23,740e0d9+tree,bev_fuser,global_route,44.7,0.0,25.8,0,,1538.3,SS after repair; FF setup +217.9 hold +8.9; 543 hold buffers on global-route parasitics
-toproute,2026-12-23,740e0d9+tree,bev_fuser,route,30.6,0.0,-23.9,0,0,1538.3,extracted with both corners loaded; FF setup +263.9 hold -7.6 (2 endpoints); ECO of 2 hold buffers stopped with DRT-0206 so finish starts from route
+toproute,2026-12-23,740e0d9+tree,bev_fuser,route,30.6,0.0,-23.9,0,0,1538.3,extracted with both corners loaded and net names shared with cells; FF setup +263.9 hold -7.6 (2 endpoints); ECO of 2 hold buffers stopped with DRT-0206
 mapper-signoff-pass,2026-12-23,8b0196d,bev_mapper,signoff,10.8,0,6.3,0,0,3900.6,"SIGNOFF PASS: 27 passed, 7 not applicable; stale pending rows removed, csr_ bus bits 31:28 listed under [[allow]]; 20 min with -j 2"
+toproute,2026-12-23,740e0d9+tree,bev_fuser,final,47.4,0.0,25.9,0,0,1538.3,from route.odb after the ECO stopped with DRT-0206; FF setup +241.4 hold +7.4; GDS merged with both partitions
+toproute-signoff,2026-12-23,740e0d9+tree,bev_fuser,signoff,-363.7,,-427.9,,,1538.3,SIGNOFF FAIL; partitions timed by the placed views that the configuration names; IR 10.0% VDD 13.6% VSS on placeholder bumps

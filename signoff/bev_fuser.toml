@@ -19,15 +19,15 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "bev_mapper"
-lef = "build/bev_mapper/bev_mapper.lef"
+lef = "build/bev_mapper/views/bev_mapper.lef"
 gds = "build/bev_mapper/final.gds"
-lib = "build/bev_mapper/bev_mapper.lib"
+lib = { slow = "build/bev_mapper/views/bev_mapper.slow.lib", fast = "build/bev_mapper/views/bev_mapper.fast.lib" }
 
 [[macro]]
 name = "bev_bank"
-lef = "build/bev_bank/bev_bank.lef"
+lef = "build/bev_bank/views/bev_bank.lef"
 gds = "build/bev_bank/final.gds"
-lib = "build/bev_bank/bev_bank.lib"
+lib = { slow = "build/bev_bank/views/bev_bank.slow.lib", fast = "build/bev_bank/views/bev_bank.fast.lib" }
 
 # resets
 [[crossing]]

@@ -70,7 +70,7 @@ set pdn_grid top
 set top_strap_m5 {width 0.12 spacing 1.23 pitch 2.7 offset 0.3}
 set top_strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
 set top_strap_m8 {width 1.6 spacing 8.4 pitch 20.0 offset 4.2}
-set top_strap_m9 {width 1.6 spacing 8.4 pitch 20.0 offset 10.0}
+set top_strap_m9 {width 1.6 spacing 8.4 pitch 20.0 offset 9.2}
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 
@@ -88,3 +88,34 @@ set sync_first_stage_patterns {
 # repair_timing counts the partitions into its utilization, so the limit only stops it
 # short of the die
 set repair_utilization_max 95
+
+# clock tree
+# The trunk runs along the south channel from the clk pin, with a repeater every
+# trunk_spacing um, and hangs one tap on it for each partition clk pin and each group of
+# top registers (the west strip, the south middle and the east region).
+set trunk_cell BUFx12f_ASAP7_75t_$vt_primary
+set partition_tap_cell BUFx16f_ASAP7_75t_$vt_primary
+set register_tap_cell BUFx12f_ASAP7_75t_$vt_primary
+set pad_cell BUFx4_ASAP7_75t_R
+set trunk_y 1.35
+set tap_y 4.05
+set trunk_spacing 75.0
+set register_groups {
+  west {0.0 6.0}
+  middle {6.0 520.0}
+  east {520.0 1000.0}
+}
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_cell BUFx12f_ASAP7_75t_L
+set sram_clock_lead 50.0
+set sram_clock_cell BUFx4_ASAP7_75t_L
+set sram_buffer_delay 25.0
+set hold_repair_margin 10.0
+set pads_max 16
+set trim_cells {
+  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_R
+}
+set tap_trim_cells {
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}

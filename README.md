@@ -26,15 +26,19 @@ above and below. Flops are blue, buffers orange, other logic green.
 | starting utilization: bank 50%, mapper 58% | floorplan: bank 49.9%, mapper 57.9% | `make floorplan`, ad0b4b9 |
 | SLVT at most 32% of cells per level | placed: bank 18.4%, mapper 16.7% | `make place`, ad0b4b9 |
 | testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | 15 of 15 runs pass; mutants 29 of 30 and 18 of 20 at the top, all caught in each partition; coverage 99.2% of lines and 98.8% of branches at the top | `make ci`, 96b8541 |
-| hold at SS and FF, IR drop at most 3%, DRC, LVS | not reached: no routed database yet | |
+| routed sign-off, mapper | SIGNOFF PASS: SS setup +10.8 ps, FF hold +6.3 ps, IR 0.36%, DRC and router clean | [mapper record](runs/bev_mapper-route.rst), commit 8b0196d |
+| routed sign-off, bank | not met: SS setup -23.6 ps, FF hold -4.7 ps, two slews over 320 ps; IR 0.80%, DRC and router clean | [bank record](runs/bev_bank-route.rst), commit 8b0196d |
+| routed sign-off, top | not met: read through placed partition views; IR 10.0% VDD and 13.6% VSS on placeholder bumps; router clean | [top record](runs/bev_fuser-route.rst) |
 
 ## Status
 
 The design is not signed off. The RTL, testbench and reference model are complete
-and every bench run passes. Both partitions are placed at full size and meet the
-clock at placement with ideal clocks. The top level, clock trees, routing, GDS and
-the whole sign-off are open, and each open item stands in `signoff/pending` with
-its reason.
+and every bench run passes. Every level is routed to GDS at full size. The mapper
+partition signs off. The bank misses setup and hold by a few picoseconds at its
+chain ports and weight broadcast, and the top has been judged only through the
+partitions' placed views and with placeholder bump positions. Flat timing across the
+levels has not run on final netlists. Each open item stands in `signoff/pending`
+with its figure.
 
 ## Using the repository
 
