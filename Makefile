@@ -105,32 +105,21 @@ cts-$(1): $$($(1)_DIR)/cts.odb
 global_route-$(1): $$($(1)_DIR)/global_route.odb
 route-$(1): $$($(1)_DIR)/route.odb
 eco-$(1): $$($(1)_DIR)/eco.odb
-eco_close-$(1): $$($(1)_DIR)/eco_close.odb
 finish-$(1): $$($(1)_DIR)/final.odb
 gds-$(1): $$($(1)_DIR)/final.gds
 views-$(1): $$($(1)_DIR)/views/$(1).lef
 
-# timing repair on the routed database, where extraction finds a miss
+# timing repair on the routed database, one corner a session
 $$($(1)_DIR)/stamps/eco: FORCE | $$($(1)_DIR)/route.odb
 	$$(call content_stamp,$$($(1)_DIR)/route.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/stamps/eco
 	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) STAGE=route \
 	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/extract_route.log flow/extract.tcl
-	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) \
-	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/eco.log flow/eco.tcl
-
-# second round where the first leaves misses: targeted moves on the failing paths
-$$($(1)_DIR)/eco.spef: $$($(1)_DIR)/eco.odb
-	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) STAGE=eco \
-	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/extract_eco.log flow/extract.tcl
-
-$$($(1)_DIR)/stamps/eco_close: FORCE | $$($(1)_DIR)/eco.odb
-	$$(call content_stamp,$$($(1)_DIR)/eco.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/extract.tcl flow/eco_close.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
-
-$$($(1)_DIR)/eco_close.odb: $$($(1)_DIR)/stamps/eco_close $$($(1)_DIR)/eco.spef
-	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) \
-	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/eco_close.log flow/eco_close.tcl
+	for corner in slow fast; do \
+	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) ECO_CORNER=$$$$corner \
+	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/eco_$$$$corner.log flow/eco.tcl || exit 1; \
+	done
 
 # fill, final database and the final report at each corner
 $(1)_ROUTED := $(or $(ROUTED_$(1)),eco)
@@ -163,9 +152,9 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
 $$($(1)_DIR)/stamps/views: FORCE | $$($(1)_DIR)/final.odb
 	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) flow/open.tcl flow/views.tcl $(call SETTINGS,$(1)))
 
-$$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/$(1).fast.lib &: $$($(1)_DIR)/stamps/views
+$$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/$(1).typical.lib $$($(1)_DIR)/views/$(1).fast.lib &: $$($(1)_DIR)/stamps/views
 	@mkdir -p $$($(1)_DIR)/views
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) CORNER=$$$$corner \
 	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/views_$$$$corner.log flow/views.tcl || exit 1; \
 	done
@@ -183,7 +172,7 @@ clean-$(1):
 	rm -rf $$($(1)_DIR)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place_global-$(1) place-$(1) check-$(1) check_global-$(1) clean-$(1)
-.PHONY: cts-$(1) global_route-$(1) route-$(1) eco-$(1) eco_close-$(1) finish-$(1) gds-$(1) views-$(1)
+.PHONY: cts-$(1) global_route-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1) views-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

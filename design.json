@@ -5,6 +5,7 @@
     "rtl/bev_bank.sv",
     "rtl/bev_camera_address.sv",
     "rtl/bev_camera_gather.sv",
+    "rtl/bev_chain_adder.sv",
     "rtl/bev_clock_gate.sv",
     "rtl/bev_cordic.sv",
     "rtl/bev_edge_read.sv",

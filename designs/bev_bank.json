@@ -3,6 +3,7 @@
   "files": [
     "rtl/bev_pkg.sv",
     "rtl/bev_bank.sv",
+    "rtl/bev_chain_adder.sv",
     "rtl/bev_lane_group.sv",
     "rtl/bev_sram_256x128.sv"
   ],

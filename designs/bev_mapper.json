@@ -33,6 +33,7 @@
     "files": [
       "rtl/bev_bank.sv",
       "rtl/bev_camera_gather.sv",
+      "rtl/bev_chain_adder.sv",
       "rtl/bev_fuser.sv",
       "rtl/bev_lane_group.sv",
       "rtl/bev_radar_merge.sv",

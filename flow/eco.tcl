@@ -1,31 +1,72 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/floorplan/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
+
+# One corner a session, as sign-off times it. With both corners loaded, the port
+# budgets count from a register that is 12 to 14 ps late at each corner, so port
+# paths read that much off. The slow session sizes for setup and writes its changes
+# and its tight endpoints. The fast session applies them, repairs hold and routes.
+set corner $::env(ECO_CORNER)
+set corners [list $corner]
 open_corners route
 read_clocked_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock $min_clock_layer-$top_routing_layer
-set report $out_dir/reports/eco.rpt
-file delete $report
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/route.spef
-}
-report_corner_slacks $report "routed and extracted"
+read_spef -corner $corner $out_dir/route.spef
 
-set failing 0
-foreach corner $corners {
-  set figures [corner_slacks $corner]
-  if {[dict get $figures setup_worst] < 0 || [dict get $figures hold_worst] < 0} {
-    set failing 1
+set block [ord::get_db_block]
+set report $out_dir/reports/eco.rpt
+set patch $out_dir/reports/eco_sizing.tcl
+set tight_ends $out_dir/reports/eco_tight_ends.txt
+
+# a hold buffer costs about 20 ps at the slow corner
+set hold_setup_reserve 40.0
+set eco_setup_margin 10.0
+set eco_hold_margin 8.0
+
+if {$corner eq "slow"} {
+  file delete $report
+  report_corner_slacks $report "routed and extracted, slow corner alone"
+
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-if {!$failing} {
-  utl::info FLW 71 "routed timing is met at every corner, no change"
-  write_stage eco
+
+  # Sizing and threshold swaps only. Rebuffering on the routed database stopped with
+  # RSZ-0074 where a net's global route missed a pin, and pin swaps would not carry over.
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization_max \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+  report_corner_slacks $report "slow corner after sizing"
+
+  set resized 0
+  set stream [open $patch w]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] ne $master} {
+      puts $stream [list replace_cell [$inst getName] $master]
+      incr resized
+    }
+  }
+  close $stream
+
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_setup_reserve] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set stream [open $tight_ends w]
+  puts $stream [join [lsort -unique $ends] \n]
+  close $stream
+
+  set stream [open $report a]
+  puts $stream "cells resized $resized, endpoints within $hold_setup_reserve ps of setup [llength $ends]"
+  close $stream
   exit
 }
 
-# repair on the extracted parasitics
+report_corner_slacks $report "routed and extracted, fast corner alone, before sizing"
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -36,20 +77,53 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set block [ord::get_db_block]
 set before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set before [$net getName] [net_pins $net]
   }
 }
-# Setup is repaired by sizing and threshold swaps only: rebuffering on the routed
-# database stopped with RSZ-0074 where a net's global route missed a pin.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 global_route -start_incremental
-repair_timing -setup -setup_margin 5.0 -max_utilization $repair_utilization_max \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 5.0 -max_utilization $repair_utilization_max
+source $patch
+
+# tight setup endpoints get no hold buffer, since the slow corner is not loaded here
+set stream [open $tight_ends r]
+set tight [split [string trim [read $stream]] \n]
+close $stream
+foreach end $tight {
+  if {$end eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $end]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $end]
+  }
+  if {[llength $pin]} {
+    set_false_path -hold -to $pin
+  }
+}
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization_max
+report_corner_slacks $report "fast corner after sizing and hold repair, before routing"
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # wires of every net whose pins changed or moved are routed again
@@ -79,4 +153,7 @@ if {[file exists $out_dir/reports/eco_drc.rpt]} {
 set stream [open $report a]
 puts $stream "nets routed again $rerouted, router violations $violations"
 close $stream
+if {$violations} {
+  utl::error FLW 73 "$violations router violations after the ECO"
+}
 write_stage eco

@@ -27,6 +27,14 @@ if {[info exists synth_keep_registers]} {
   }
 }
 
+# ABC sees no input delays, so an adder fed from a late port is mapped as a ripple
+# chain. Such modules are mapped on their own against a delay target.
+if {[info exists synth_keep_modules]} {
+  foreach module $synth_keep_modules {
+    setattr -mod -set keep_hierarchy 1 $module
+  }
+}
+
 # generic synthesis
 synth -flatten -top $level -noabc -extra-map $adder_extra_map -run :fine
 synth -flatten -top $level -noabc -extra-map $adder_extra_map -run fine:
@@ -54,7 +62,14 @@ set lib_args {}
 foreach lib $slow_lib_files {
   lappend lib_args -liberty $lib
 }
-abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $clock_period_ps
+if {[info exists synth_keep_modules]} {
+  abc {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $synth_keep_delay_ps {*}$synth_keep_modules
+  abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $clock_period_ps $level
+  setattr -mod -unset keep_hierarchy
+  flatten
+} else {
+  abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $clock_period_ps
+}
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell

@@ -1,6 +1,22 @@
 source $::env(FLOW_DIR)/open.tcl
 set corner $::env(CORNER)
-open_stage final $corner
+
+# The typical view serves the top's power and drop analysis, which run at the typical corner.
+if {$corner eq "typical"} {
+  source $platform_dir/liberty_suppressions.tcl
+  foreach vt $vt_list {
+    set name [dict get {L LVT R RVT SL SLVT} $vt]
+    foreach lib [list AO_${name}_TT_nldm_211120.lib.gz INVBUF_${name}_TT_nldm_220122.lib.gz \
+        OA_${name}_TT_nldm_211120.lib.gz SEQ_${name}_TT_nldm_220123.lib SIMPLE_${name}_TT_nldm_211120.lib.gz] {
+      read_liberty $lib_dir/asap7sc7p5t_$lib
+    }
+  }
+  read_liberty $sram_lib
+  read_db $out_dir/final.odb
+  set_wire_estimates
+} else {
+  open_stage final $corner
+}
 set views_dir $out_dir/views
 file mkdir $views_dir
 

@@ -21,13 +21,13 @@ name = "fakeram_256x128"
 name = "bev_mapper"
 lef = "build/bev_mapper/views/bev_mapper.lef"
 gds = "build/bev_mapper/final.gds"
-lib = { slow = "build/bev_mapper/views/bev_mapper.slow.lib", fast = "build/bev_mapper/views/bev_mapper.fast.lib" }
+lib = { slow = "build/bev_mapper/views/bev_mapper.slow.lib", typical = "build/bev_mapper/views/bev_mapper.typical.lib", fast = "build/bev_mapper/views/bev_mapper.fast.lib" }
 
 [[macro]]
 name = "bev_bank"
 lef = "build/bev_bank/views/bev_bank.lef"
 gds = "build/bev_bank/final.gds"
-lib = { slow = "build/bev_bank/views/bev_bank.slow.lib", fast = "build/bev_bank/views/bev_bank.fast.lib" }
+lib = { slow = "build/bev_bank/views/bev_bank.slow.lib", typical = "build/bev_bank/views/bev_bank.typical.lib", fast = "build/bev_bank/views/bev_bank.fast.lib" }
 
 # resets
 [[crossing]]
@@ -35,12 +35,6 @@ scheme = "synchroniser"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken as data by a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops take their scan inputs, so the reset pins reach no flop"
 
 # register port
 [[crossing]]
@@ -63,6 +57,12 @@ reason = "held from the request level's rise until the acknowledge, and taken on
 scheme = "qualified"
 from = ["u_reg_block.read_hold*"]
 reason = "read data held in the clk domain until the request level falls, and taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_mapper.csr_rdata[28]", "u_mapper.csr_rdata[29]", "u_mapper.csr_rdata[30]", "u_mapper.csr_rdata[31]"]
+to = ["u_reg_block.read_hold*"]
+reason = "tied low inside the mapper, whose widest register field ends at bit 27, so its view gives these outputs no clock"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,11 @@
 # synthesis
 set synth_blackboxes {}
+set synth_keep_modules {bev_chain_adder$*}
+set synth_keep_delay_ps 250
+# the lane groups' weight copies, which would otherwise merge into one register
+set synth_keep_registers {
+  bev_lane_group$*/w:weight*
+}
 
 # floorplan
 set utilization_target 0.50
