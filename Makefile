@@ -116,10 +116,14 @@ $$($(1)_DIR)/stamps/eco: FORCE | $$($(1)_DIR)/route.odb
 $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/stamps/eco
 	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) STAGE=route \
 	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/extract_route.log flow/extract.tcl
-	for corner in slow fast; do \
-	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) ECO_CORNER=$$$$corner \
-	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/eco_$$$$corner.log flow/eco.tcl || exit 1; \
+	for round in size hold; do \
+	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) ECO_ROUND=$$$$round \
+	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/eco_$$$$round.log flow/eco.tcl || exit 1; \
 	done
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) STAGE=eco_hold \
+	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/extract_eco_hold.log flow/extract.tcl
+	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) ECO_ROUND=trim \
+	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/eco_trim.log flow/eco.tcl
 
 # fill, final database and the final report at each corner
 $(1)_ROUTED := $(or $(ROUTED_$(1)),eco)

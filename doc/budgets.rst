@@ -279,13 +279,16 @@ routed levels replaces.
      - 595.4
      - 462
 
-The chain adder is synthesized as a ripple-carry chain of majority gates and
-takes 654 ps of the receiver's 705.4 ps before any wire. The chain leaves both
-sides only a few picoseconds when the long wire is unbuffered, so the sender's
-output and the receiver's input need repeaters on the 80 um side, and a faster
-adder form would widen both margins. Every other boundary keeps more than 240 ps.
-Timed as a clocked input, the strap would miss its budget by 0.2 ps on a path
-that never switches.
+In the first synthesis the chain adder came out as a ripple-carry chain of
+majority gates and took 654 ps of the receiver's 705.4 ps before any wire, because
+ABC sees no input delay and found the adder short of the period. The routed bank
+then missed its ``psum_in`` paths by 21 ps. The adder is now the module
+``bev_chain_adder``, which synthesis maps on its own against a 250 ps target before
+the rest of the bank. Timed alone on a lane group's netlist at SS (unplaced, no
+wire), the ``psum_in`` path to the chain register fell from 574 to 292 ps, for
+106 um2 more cell area in the bank. The figures in the table are those of the
+first synthesis. Every other boundary keeps more than 240 ps. Timed as a clocked
+input, the strap would miss its budget by 0.2 ps on a path that never switches.
 
 Hold margin
 -----------

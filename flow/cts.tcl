@@ -158,6 +158,10 @@ report_corner_slacks $report "tree built"
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -max_utilization $repair_utilization_max
+# With both corners loaded, output budgets count from a register that is late at the
+# fast corner, which overstates output hold. Output hold is repaired in the routed ECO,
+# one corner a session.
+set_false_path -hold -to [all_outputs]
 repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $repair_utilization_max
 detailed_placement
 optimize_mirroring

@@ -2,29 +2,49 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/floorplan/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-# One corner a session, as sign-off times it. With both corners loaded, the port
-# budgets count from a register that is 12 to 14 ps late at each corner, so port
-# paths read that much off. The slow session sizes for setup and writes its changes
-# and its tight endpoints. The fast session applies them, repairs hold and routes.
-set corner $::env(ECO_CORNER)
+# Three rounds, each with one corner as sign-off times it. With both corners loaded,
+# the port budgets count from a register that is 12 to 14 ps late at each corner.
+# The slow round sizes for setup and writes its changes and its tight endpoints, the
+# fast round applies them, repairs hold and routes, and the trim round swaps
+# thresholds on what the hold buffers left short, which needs no routing.
+set round $::env(ECO_ROUND)
+set corner [dict get {size slow hold fast trim slow} $round]
+set input [dict get {size route hold route trim eco_hold} $round]
 set corners [list $corner]
-open_corners route
-read_clocked_constraints
+open_corners $input
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock $min_clock_layer-$top_routing_layer
-read_spef -corner $corner $out_dir/route.spef
+
+# The port budgets take the register nearest the mean clock arrival when the SDC is
+# read, so the parasitics come first. Loads set in the SDC need them read again.
+read_spef -corner $corner $out_dir/$input.spef
+read_clocked_constraints
+read_spef -corner $corner $out_dir/$input.spef
 
 set block [ord::get_db_block]
 set report $out_dir/reports/eco.rpt
 set patch $out_dir/reports/eco_sizing.tcl
 set tight_ends $out_dir/reports/eco_tight_ends.txt
+set slew_file $out_dir/reports/eco_slew_nets.txt
+set slew_limit 320.0
+set slew_margin 30.0
+set slew_buffer BUFx6f_ASAP7_75t_SL
 
 # a hold buffer costs about 20 ps at the slow corner
 set hold_setup_reserve 40.0
 set eco_setup_margin 10.0
 set eco_hold_margin 8.0
 
-if {$corner eq "slow"} {
+if {$round eq "trim"} {
+  report_corner_slacks $report "hold round routed and extracted, slow corner alone"
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization_max -sequence vt_swap
+  report_corner_slacks $report "slow corner after threshold swaps"
+  write_stage eco
+  exit
+}
+
+if {$round eq "size"} {
   file delete $report
   report_corner_slacks $report "routed and extracted, slow corner alone"
 
@@ -35,6 +55,8 @@ if {$corner eq "slow"} {
 
   # Sizing and threshold swaps only. Rebuffering on the routed database stopped with
   # RSZ-0074 where a net's global route missed a pin, and pin swaps would not carry over.
+  # A resize outside an incremental routing window crashes the router's callback.
+  global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization_max \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   report_corner_slacks $report "slow corner after sizing"
@@ -59,8 +81,30 @@ if {$corner eq "slow"} {
   puts $stream [join [lsort -unique $ends] \n]
   close $stream
 
+  # Pins over the slew limit less a margin, whose drivers get a buffer in the hold
+  # round. Their drivers are mostly flops or the widest cells of their kind.
+  set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -max_count 2000 -no_line_splits
+  set log [utl::redirectStringEnd]
+  set slew_nets {}
+  foreach {all name} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $log] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      utl::error FLW 75 "slew report names $name, which is no pin or port"
+    }
+    lappend slew_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+  set slew_nets [lsort -unique $slew_nets]
+  set stream [open $slew_file w]
+  puts $stream [join $slew_nets \n]
+  close $stream
+
   set stream [open $report a]
-  puts $stream "cells resized $resized, endpoints within $hold_setup_reserve ps of setup [llength $ends]"
+  puts $stream "cells resized $resized, endpoints within $hold_setup_reserve ps of setup [llength $ends], nets over [expr {$slew_limit - $slew_margin}] ps of slew [llength $slew_nets]"
   close $stream
   exit
 }
@@ -90,6 +134,29 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 source $patch
+
+# slew misses buffered at their driver
+set units [[$block getTech] getDbUnitsPerMicron]
+set stream [open $slew_file r]
+set slew_nets [split [string trim [read $stream]] \n]
+close $stream
+set slew_buffers 0
+foreach name $slew_nets {
+  if {$name eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+  insert_buffer -buffer_cell $slew_buffer -net $name -buffer_name eco_slew -net_name eco_slew_net \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  incr slew_buffers
+}
+set stream [open $report a]
+puts $stream "slew buffers $slew_buffers"
+close $stream
 
 # tight setup endpoints get no hold buffer, since the slow corner is not loaded here
 set stream [open $tight_ends r]
@@ -156,4 +223,4 @@ close $stream
 if {$violations} {
   utl::error FLW 73 "$violations router violations after the ECO"
 }
-write_stage eco
+write_stage eco_hold

@@ -48,6 +48,10 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -max_utilization $repair_utilization_max
+# With both corners loaded, output budgets count from a register that is late at the
+# fast corner, which overstates output hold. Output hold is repaired in the routed ECO,
+# one corner a session.
+set_false_path -hold -to [all_outputs]
 repair_timing -hold -hold_margin $hold_repair_margin -max_utilization $repair_utilization_max
 global_route -start_incremental
 detailed_placement

@@ -8,8 +8,12 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width [dict get $top_strap_m5 width] -spacing [dict get $top_strap_m5 spacing] \
   -pitch [dict get $top_strap_m5 pitch] -offset [dict get $top_strap_m5 offset]
+# The offset is taken back by whole pitches so that one pair also lies in the south
+# channel, whose M5 stubs would otherwise reach M7 only through the east and west regions.
+set m6_offset [expr {$partition_y + [dict get $strap_m6 offset]}]
+set m6_offset [expr {$m6_offset - floor($m6_offset / [dict get $strap_m6 pitch]) * [dict get $strap_m6 pitch]}]
 add_pdn_stripe -grid top -layer M6 -width [dict get $strap_m6 width] -spacing [dict get $strap_m6 spacing] \
-  -pitch [dict get $strap_m6 pitch] -offset [expr {$partition_y + [dict get $strap_m6 offset]}]
+  -pitch [dict get $strap_m6 pitch] -offset $m6_offset
 foreach layer {M7 M8 M9} {
   set strap [set top_strap_[string tolower $layer]]
   add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
