@@ -1,150 +1,130 @@
 Bank partition to GDS
 =====================
 
-``bev_bank`` was taken from RTL to a routed database, GDS and hand-off views with
-``make gds-bev_bank views-bev_bank NUM_THREADS=4`` on the RTL of commit 740e0d9, with
-the flow as it stands in the working tree. The mapper was built beside it with four
-threads of its own. The whole sign-off run was
-``signoff run signoff/bev_bank.toml --out build/route/so_bank -j 4``.
+``bev_bank`` was rebuilt from RTL to GDS and hand-off views with
+``make finish-bev_bank gds-bev_bank views-bev_bank NUM_THREADS=8`` on the RTL of
+commit 13ed33c and the flow of commit 867efee. The whole sign-off run was
+``signoff run signoff/bev_bank.toml --record``, with its output in
+build/signoff/bev_bank.
 
-The four SRAM clock pins were taken off the net before the tree was built, so that the
-tree builder made one register tree (BUFx4, BUFx8 and BUFx12f in LVT, clock wires
-estimated on M5, no obstruction awareness). Each SRAM was then given a BUFx12f tap on
-the tree, moved one level up or down until its pin sat about 50 ps ahead of the mean
-register arrival. All four taps ended on the root net:
+Causes and fixes
+----------------
 
-.. code-block:: text
+The first routed bank (commit 8b0196d) missed setup by 23.6 ps on the partial-sum
+chain and by 12.8 ps on the weight broadcast, and hold by 4.7 ps on 38 ``rfill_in``
+inputs. Three causes were found.
 
-  u_sram0.u_ram    clock at  151.9 ps,  65.4 ps ahead of the mean register arrival, tapped from clknet_0_clk
-  u_sram1.u_ram    clock at  150.7 ps,  66.6 ps ahead of the mean register arrival, tapped from clknet_0_clk
-  u_sram2.u_ram    clock at  165.6 ps,  51.7 ps ahead of the mean register arrival, tapped from clknet_0_clk
-  u_sram3.u_ram    clock at  165.1 ps,  52.2 ps ahead of the mean register arrival, tapped from clknet_0_clk
+The chain adder had been mapped as a ripple chain of MAJx2 cells. ABC sees no input
+delay, so it found the adder well inside the period and recovered area on it. The
+adder is now the module ``bev_chain_adder``, which synthesis keeps apart and maps on
+its own against a 250 ps target before the rest of the bank is mapped. Timed alone
+on a lane group's netlist at SS (unplaced), the ``psum_in`` path to the chain
+register fell from 574 to 292 ps, for 106 um2 of cell area. The weight register,
+which fanned out to all sixteen multipliers of a lane group, is now registered once
+for every four lanes.
 
-Repair after the tree and at global route followed the mapper's (SS and FF together,
-10 ps of hold margin). The routed database went through the ``eco`` stage, which
-extracts it, repairs setup by sizing and threshold swaps only, repairs hold, and
-routes again every net whose pins changed. Rebuffering there stopped the first attempt
-with ``RSZ-0074`` (a global route that missed a pin), so buffering is left out of the
-setup repair.
+The port budgets count from the register nearest the mean clock arrival, chosen when
+the SDC is read. With both corners loaded the flow took one that is 12 to 14 ps late
+at each corner, and in a session that read the SDC before the SPEF, one 20 ps off
+sign-off's (``u_lane_group0.psum_out[173]`` at 251.0 ps against sign-off's
+``u_lane_group1.psum_out[135]`` at 230.4 ps). The repairs after the tree and at global
+route overstated output hold by this much and put 1,259 hold buffers on the chain
+outputs, which then missed setup by 114.6 ps. Output hold is now left out of those
+two-corner repairs, and the routed ECO works in three rounds of one corner each,
+reading the SPEF before the constraints: sizing at SS, slew buffers and hold repair
+at FF with routing, and threshold swaps at SS that need no routing.
 
 Results
 -------
 
-Worst slack in ps at each corner, with TNS where it is negative.
+Worst slack in ps, TNS where negative. Flow figures before the ECO come from
+two-corner sessions, those of the ECO from sessions of one corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Setup SS
-     - Setup FF
-     - Hold SS
      - Hold FF
      - Notes
    * - placement (ideal clocks)
-     - -0.8
-     - 
-     - 
-     - 
-     - utilization 56.4%, SLVT 21.6%
-   * - tree built, before repair
-     - -43.3 (TNS -2,019)
-     - +73.4
-     - -46.5
-     - -41.0
-     - 
+     - +20.3
+     -
+     - 21,331 cells from synthesis, width 111.456 um
    * - tree, repaired
-     - +14.1
-     - +75.1
-     - +11.0
-     - +9.7
-     - placement parasitics
+     - -6.7 (TNS -12)
+     - +9.3
+     - 1,485 hold buffers
    * - global route, before repair
-     - -43.8 (TNS -2,186)
-     - +85.5
-     - +17.7
-     - -9.4 (TNS -113)
+     - -61.7 (TNS -2,394)
+     - -29.8
      - overflow 0
    * - global route, repaired
-     - -40.0 (TNS -617)
-     - +69.6
-     - -8.1 (TNS -114)
-     - -3.4 (TNS -15)
-     - overflow 0
-   * - routed, extracted (flow)
-     - -32.9 (TNS -409)
-     - +67.2
-     - -17.1 (TNS -514)
-     - -9.1 (TNS -302)
-     - 0 router violations
-   * - after the ECO (flow)
-     - -21.1 (TNS -77)
-     - +67.1
-     - +13.7
-     - +4.8
-     - 0 router violations, 2 slew misses
+     - -14.2 (TNS -50)
+     - +8.1
+     - 71 hold buffers, overflow 0
+   * - routed and extracted
+     - -51.2 (TNS -165)
+     - -1.7 (TNS -30)
+     - detailed route 15.4 min on 8 threads, 0 violations
+   * - ECO sizing round
+     - +9.0
+     -
+     - 31 cells resized, 15 nets over 290 ps of slew
+   * - ECO hold round, routed
+     - +11.7
+     - +8.0 before routing
+     - 15 slew buffers, 251 hold buffers, 549 nets routed again in 8.4 min, 0 violations
    * - sign-off
-     - -23.6
-     - +50.1
-     - +3.1
-     - -4.7
-     - TT: setup +30.4, hold +0.4
+     - see below
+     - see below
+     -
 
-The ECO resized 72 cells (21 up, 51 threshold swaps), swapped pins on 35, added
-100 hold buffers and routed 1,407 nets again in 14 minutes. The first detailed route
-took 29.4 minutes on four threads::
-
-  [INFO DRT-0199]   Number of violations = 0.
-  [INFO DRT-0267] cpu time = 01:49:28, elapsed time = 00:29:23, memory = 7038.66 (MB)
-
-The final layout holds 26,948 cells (18,771 logic cells by sign-off's count) in
-3,257.4 um2, 60.7% of the free core area (70.8% of the core with the SRAMs), with an
-SLVT share of 23.8%. Signal wire is 278,412 um with 279,171 vias. Sign-off reads a
-mean register arrival of 210.2 ps at SS and 130.9 ps at FF, 51 ps of clock skew,
-31 ps of port skew and 17.4 ps of clock slew. Power is 37.3 mW, of which 23.9 mW is
-counted for the four SRAMs, and the drop is 0.80%
-(5.6 mV), under the partition's 1%.
+The final layout holds 26,085 cells in 3,200.0 um2, 57.4% of the free core area,
+with an SLVT share of 17.4%.
 
 Sign-off
 --------
 
-The run ended ``SIGNOFF FAIL bev_bank (not signed off)``. The checks listed as
-failed (gatesim, equiv, rtl, crossings, placement, macros, grid, routing, antenna,
-power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions)
-failed only on stale pending rows. These stay open:
+The first whole run on this database failed only on the pending rows for slack and
+electrical, which nothing failed under any more, and recorded its figures in
+runs/signoff.csv. With the rows removed, the second run
+(``signoff run signoff/bev_bank.toml``) signed the bank off:
 
 .. code-block:: text
 
-  fail output_setup/func/SS: -0.023592 ns (at least 0), u_lane_group1.psum_out[14]$_DFF_P_/QN to psum_out[302]; 8 of 1082 endpoints miss, by 0.05486 ns in all
-  fail setup/func/SS: -0.012849 ns (at least 0), u_lane_group0.weight[8]$_DFF_P_/QN to u_lane_group0.g_lane[12].product[14]$_DFF_P_/D; 6 of 4360 endpoints miss, by 0.03235 ns in all
-  fail hold/func/FF: -0.004701 ns (at least 0), rfill_in[157] to rfill[157]$_DFF_P_/D; 38 of 4360 endpoints miss, by 0.06614 ns in all
-  fail slew/func/SS: 2 pins over; worst output1974/A 0.3784 ns (at most 0.32), place10384/A 0.3691 ns (at most 0.32)
+  figures: ... cell_area_um2=3200 wire_length_um=2.6548e+05 power_mw=37.194 period_ns=0.9434 setup_slack_ns=0.011677 hold_slack_ns=0.007776 timed_endpoints=11136
+  SIGNOFF PASS bev_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The same hold and slew items fail in shift mode. ``structure`` finds ``psum_in[576]``
-unread, and ``record`` waits for a run with ``--record``.
+SS setup is +11.7 ps and FF hold +7.8 ps in both modes. Power is 37.2 mW, of which
+23.9 mW is counted for the four SRAMs, and the drop is 0.70% (4.9 mV), under the
+partition's 1%. The mean register arrival is 212.2 ps at SS, with 52.4 ps of clock
+skew, 30.0 ps of port skew and 24.8 ps of clock slew.
 
-The setup misses are the partial-sum chain into and out of the partition (an adder
-chain of MAJx2 cells from ``psum_in`` to the chain register, and the chain register
-to ``psum_out`` across the bank) and the weight broadcast from ``u_lane_group0`` to
-the multipliers, whose buffered net crosses the SRAM row. Global-route parasitics
-read these 50 ps worse than placement's, and repair at global route gained little.
-The input hold misses come from the reference register, which in the flow's two-corner
-session differs from the one that sign-off picks at FF alone: the capture flops sit
-15 ps after it there, more than the 10 ps repair margin covered.
+.. list-table::
+   :header-rows: 1
 
-A second ECO round was tried outside make, on a copy of the first round's result,
-with ``repair_design`` ahead of the setup repair. It buffered the 6 nets over their
-slew limit, resized 11 cells and routed 104 nets again (0 router violations). In the
-flow's extraction the worst setup slack went from -21.1 to -15.7 ps at SS (TNS -69.4),
-and hold stayed at +13.6 ps at SS and +5.7 ps at FF. That is not enough for the
-partial-sum ports, which need their chain registers moved toward the pins or their
-budgets revisited.
+   * - Sign-off figure
+     - Commit 8b0196d
+     - This run
+   * - SS setup (ps)
+     - -23.6
+     - +11.7
+   * - FF hold (ps)
+     - -4.7
+     - +7.8
+   * - pins over 320 ps of slew at SS
+     - 2
+     - 0
+   * - IR drop
+     - 0.80%
+     - 0.70%
+   * - cell area (um2)
+     - 3,257.4
+     - 3,200.0
 
 Not checked
 -----------
 
-The deck ran on 36 of the die's 132 windows, and 11,713 markers in 12 rules that
-stock blocks break too were not judged. The SRAMs have no layout and were taken as
-their LEF pins by lvs and drc, and paths through them are estimates from the
-typical-only view. The hand-off views in build/bev_bank/views were written but are
-not yet read by the top.
+The SRAMs have no layout and were taken as their LEF pins by lvs and drc, and paths
+through them are estimates from the typical-only view.

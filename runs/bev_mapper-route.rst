@@ -118,12 +118,32 @@ was then judged again with
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS bev_mapper: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
+Rebuild with the one-corner ECO
+-------------------------------
+
+The flow's tree, global-route and ECO scripts changed for the bank (commit 867efee),
+so the mapper was rebuilt from its tree with ``make gds-bev_mapper views-bev_mapper
+NUM_THREADS=8`` and judged again with ``signoff run signoff/bev_mapper.toml
+--record`` (output in build/signoff/bev_mapper). The tree and global route came out
+as before. The ECO's fast round, which reads the parasitics before the constraints as
+sign-off does, found FF hold at +6.3 ps, the figure of the earlier sign-off, and added
+8 hold buffers to keep 8 ps. Nothing needed sizing or a slew buffer.
+
+.. code-block:: text
+
+  slow   setup worst    10.8 tns       0.0   hold worst    19.8 tns       0.0   (routed, SS alone)
+  fast   setup worst   194.5 tns       0.0   hold worst     6.3 tns       0.0   (routed, FF alone)
+  nets routed again 10, router violations 0
+  SIGNOFF PASS bev_mapper: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Sign-off reads SS setup +11.4 ps, FF hold +8.3 ps, 15.6 mW and the same drop. This
+database and its views (slow, typical and fast Liberty, each written in a session of
+its own) are the ones that the top reads.
+
 Not checked
 -----------
 
 The deck ran on 36 of the die's 72 windows, and 13,309 markers in the 12 rules that
 stock blocks also break were not judged by sign-off. ASAP7 has no LVS deck, so lvs
-traced metal to the cells' pins and extracted no device. The hand-off views in
-build/bev_mapper/views were written (one corner a session, SDC without
-``set_driving_cell``) but the top still reads the placed abstracts, and flat timing
-across the levels has not been run on them.
+traced metal to the cells' pins and extracted no device. Flat timing across
+the levels is in its own record.

@@ -17,3 +17,10 @@ toproute,2026-12-23,740e0d9+tree,bev_fuser,route,30.6,0.0,-23.9,0,0,1538.3,extra
 mapper-signoff-pass,2026-12-23,8b0196d,bev_mapper,signoff,10.8,0,6.3,0,0,3900.6,"SIGNOFF PASS: 27 passed, 7 not applicable; stale pending rows removed, csr_ bus bits 31:28 listed under [[allow]]; 20 min with -j 2"
 toproute,2026-12-23,740e0d9+tree,bev_fuser,final,47.4,0.0,25.9,0,0,1538.3,from route.odb after the ECO stopped with DRT-0206; FF setup +241.4 hold +7.4; GDS merged with both partitions
 toproute-signoff,2026-12-23,740e0d9+tree,bev_fuser,signoff,-363.7,,-427.9,,,1538.3,SIGNOFF FAIL; partitions timed by the placed views that the configuration names; IR 10.0% VDD 13.6% VSS on placeholder bumps
+bank-synth-chain,2026-12-23,13ed33c,bev_bank,synth,,,,,,2771.8,"chain adder as its own module mapped against 250 ps, weight registered once per four lanes: 21,331 cells (from 20,238), SLVT 25.1%, width 111.456 um"
+bank-grt-outputs,2026-12-23,13ed33c+tree,bev_bank,global_route,-114.6,-3317.2,7.9,0,,,"two-corner hold repair took output hold 14 ps too strict: 1,259 hold buffers on the chain outputs; stopped, output hold left to the ECO"
+bank-grt,2026-12-23,867efee,bev_bank,global_route,-14.2,-50.0,8.1,0,,,"71 hold buffers; before repair -61.7 ps (TNS -2,394)"
+bank-route,2026-12-23,867efee,bev_bank,route,-51.2,-164.7,-1.7,0,0,,"SS and FF each alone with the SPEF read before the SDC; detailed route 15.4 min on 8 threads"
+bank-eco,2026-12-23,867efee,bev_bank,eco,11.7,0,8.0,0,0,3200.0,"sizing round 31 cells (+9.0 ps), 15 slew buffers, 251 hold buffers, 549 nets routed again; threshold round found nothing"
+bank-signoff,2026-12-23,867efee,bev_bank,signoff,11.7,0,7.8,0,0,3200.0,"all checks passed but two stale pending rows; figures recorded; IR 0.70%, 37.2 mW"
+mapper-rebuild,2026-12-23,867efee,bev_mapper,eco,11.4,0,8.3,0,0,3901.0,"rebuilt from the tree with the flow of 867efee; 8 hold buffers; SIGNOFF PASS, 26 passed"

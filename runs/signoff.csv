@@ -1,18 +1,35 @@
 name,figure,value
+bev_bank,bench_fused_per_kcycle,1000
+bev_bank,bench_lanes,32
+bev_bank,bench_latency_cycles,24
+bev_bank,bench_latency_max_cycles,24
+bev_bank,bench_latency_min_cycles,24
+bev_bank,cell_area_um2,3200.03
+bev_bank,core_area_um2,12866.3
+bev_bank,die_area_um2,13374.7
+bev_bank,excepted_endpoints,52
+bev_bank,exceptions,3
+bev_bank,hold_slack_ns,0.007776
+bev_bank,period_ns,0.9434
+bev_bank,power_mw,37.1943
+bev_bank,setup_slack_ns,0.011677
+bev_bank,synth_cells,21331
+bev_bank,timed_endpoints,11136
+bev_bank,wire_length_um,265482
 bev_mapper,bench_fused_per_kcycle,1000
 bev_mapper,bench_lanes,32
 bev_mapper,bench_latency_cycles,24
 bev_mapper,bench_latency_max_cycles,24
 bev_mapper,bench_latency_min_cycles,24
-bev_mapper,cell_area_um2,3900.65
+bev_mapper,cell_area_um2,3901.01
 bev_mapper,core_area_um2,6153.46
 bev_mapper,die_area_um2,6531.84
 bev_mapper,excepted_endpoints,0
 bev_mapper,exceptions,2
-bev_mapper,hold_slack_ns,0.006256
+bev_mapper,hold_slack_ns,0.008294
 bev_mapper,period_ns,0.9434
-bev_mapper,power_mw,15.5786
-bev_mapper,setup_slack_ns,0.010803
+bev_mapper,power_mw,15.5797
+bev_mapper,setup_slack_ns,0.011433
 bev_mapper,synth_cells,27396
 bev_mapper,timed_endpoints,11798
-bev_mapper,wire_length_um,145733
+bev_mapper,wire_length_um,145741
