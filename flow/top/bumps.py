@@ -1,15 +1,15 @@
 """Print the [power] feed points of signoff/bev_fuser.toml for the bump array.
 
-Pads of 16 um sit on a 40 um pitch in four rows, the rows alternating VDD and VSS.
-A pad lies over two M9 straps of its own supply (the top's M9 pitch is 10 um a
-supply), and each strap under it takes five feed points 3 um apart.
+Pads of 12 um sit on a 20 um pitch in six rows 21 um apart, the rows alternating
+VDD and VSS. A pad lies over two M9 straps of its own supply (the top's M9 pitch is
+10 um a supply), and each strap under it takes five feed points 3 um apart.
 """
 import argparse
 
-ROWS = [(15.75, "VDD"), (47.25, "VSS"), (78.75, "VDD"), (110.25, "VSS")]
-FIRST_PAD_X = {"VDD": 14.2, "VSS": 9.2}
-PAD_PITCH = 40.0
-PAD_HALF = 8.0
+ROWS = [(10.5, "VDD"), (31.5, "VSS"), (52.5, "VDD"), (73.5, "VSS"), (94.5, "VDD"), (115.5, "VSS")]
+FIRST_PAD_X = {"VDD": 14.2, "VSS": 19.2}
+PAD_PITCH = 20.0
+PAD_HALF = 6.0
 STRAP_OFFSETS = (-5.0, 5.0)
 POINT_OFFSETS = (-6.0, -3.0, 0.0, 3.0, 6.0)
 

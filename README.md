@@ -6,11 +6,11 @@ interpolates their 32-channel INT8 features bilinearly, gathers one 16-channel
 camera vector near the cell and emits a 48-channel fused vector, one cell per
 cycle at 1.06 GHz with a fixed latency of 24 cycles. It is built in ASAP7 as a long
 west-to-east block of a mapper partition, four identical bank partitions and a top
-level with the camera gather, about 116,000 cells and 20 SRAMs.
+level with the camera gather, about 121,000 cells at synthesis and 20 SRAMs.
 
 ![placed bank partition](runs/bev_bank-place.png)
 
-The placed bank partition (109.3 x 120 um): four feature SRAMs in one row, each
+The placed bank partition (111.5 x 120 um): four feature SRAMs in one row, each
 lane group between the two SRAMs whose pins face it, bus stations in the strips
 above and below. Flops are blue, buffers orange, other logic green.
 
@@ -18,27 +18,40 @@ above and below. Flops are blue, buffers orange, other logic green.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | placed, ideal clocks: bank +9.0 ps, mapper +20.4 ps worst slack | `make place`, ad0b4b9 ([placement record](runs/partitions-place.rst)) |
-| throughput 999 per 1000 cycles at 32 lanes | 1000 | bench workload run, `signoff run signoff/bev_fuser.toml --only design,bench`, f1e1e8e |
-| latency at most 34 cycles, the same for every cell without a wrap stall | 24, minimum 24, maximum 24 | same run |
+| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | routed sign-off: bank +11.7 ps, mapper +11.4 ps worst setup slack; top TOP_SETUP | `signoff run signoff/LEVEL.toml`, commit 867efee ([bank](runs/bev_bank-route.rst), [mapper](runs/bev_mapper-route.rst), [top](runs/bev_fuser-route.rst)) |
+| hold at FF with OCV and 8 ps uncertainty | bank +7.8 ps, mapper +8.3 ps; top TOP_HOLD | same runs |
+| throughput 999 per 1000 cycles at 32 lanes | 1000 | bench workload run in every sign-off run |
+| latency at most 34 cycles, the same for every cell without a wrap stall | 24, minimum 24, maximum 24 | same runs |
 | multiply lanes 16 to 32 | 32 | [synthesis trial](runs/synthesis-trial.rst) |
-| cells: mapper 20,000, bank 22,000, top 11,000 (estimates) | synthesis: mapper 27,400, bank 20,174, top 8,951 | [synthesis trial](runs/synthesis-trial.rst) |
-| starting utilization: bank 50%, mapper 58% | floorplan: bank 49.9%, mapper 57.9% | `make floorplan`, ad0b4b9 |
-| SLVT at most 32% of cells per level | placed: bank 18.4%, mapper 16.7% | `make place`, ad0b4b9 |
-| testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | 15 of 15 runs pass; mutants 29 of 30 and 18 of 20 at the top, all caught in each partition; coverage 99.2% of lines and 98.8% of branches at the top | `make ci`, 96b8541 |
-| routed sign-off, mapper | SIGNOFF PASS: SS setup +10.8 ps, FF hold +6.3 ps, IR 0.36%, DRC and router clean | [mapper record](runs/bev_mapper-route.rst), commit 8b0196d |
-| routed sign-off, bank | not met: SS setup -23.6 ps, FF hold -4.7 ps, two slews over 320 ps; IR 0.80%, DRC and router clean | [bank record](runs/bev_bank-route.rst), commit 8b0196d |
-| routed sign-off, top | not met: read through placed partition views; IR 10.0% VDD and 13.6% VSS on placeholder bumps; router clean | [top record](runs/bev_fuser-route.rst) |
+| cells: mapper 20,000, bank 22,000, top 11,000 (estimates) | synthesis: mapper 27,396, bank 21,331, top 8,726 | `make synth`, commit 13ed33c |
+| starting utilization: bank 50%, mapper 58% | floorplan: bank 49.7%, mapper 57.9% | `make floorplan`, commit 13ed33c |
+| SLVT at most 32% of cells per level | routed: bank 17.4%, mapper 17.4%, top TOP_SLVT | final cell reports |
+| static IR drop at most 3% per rail, top and partition together | bank 0.70%, mapper 0.36%, top TOP_IR | sign-off runs, `make check-ir` |
+| testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants and coverage as recorded in each sign-off run | `make ci` |
+| routed sign-off, mapper | SIGNOFF PASS (26 passed) | [mapper record](runs/bev_mapper-route.rst) |
+| routed sign-off, bank | SIGNOFF PASS (28 passed) | [bank record](runs/bev_bank-route.rst) |
+| routed sign-off, top | TOP_VERDICT | [top record](runs/bev_fuser-route.rst) |
+| flat timing across both levels at SS and FF, func and shift | FLAT_RESULT | [flat timing record](runs/flat-timing.rst) |
 
-## Status
+## RTL freeze
 
-The design is not signed off. The RTL, testbench and reference model are complete
-and every bench run passes. Every level is routed to GDS at full size. The mapper
-partition signs off. The bank misses setup and hold by a few picoseconds at its
-chain ports and weight broadcast, and the top has been judged only through the
-partitions' placed views and with placeholder bump positions. Flat timing across the
-levels has not run on final netlists. Each open item stands in `signoff/pending`
-with its figure.
+The RTL is frozen at commit 13ed33c. The last changes before the freeze came from
+the bank's routed timing: the chain adder became the module `bev_chain_adder`,
+which synthesis maps on its own against a delay target, and each lane group
+registers its weight once for every four lanes. A later RTL change needs a reason
+from a report, a review or a failing test.
+
+| Level | Cells at synthesis | Cell area with scan flops (um2) | Utilization | Outline (um) |
+|---|---|---|---|---|
+| `bev_bank` | 21,331 | 2,771.8 | 50% | 111.456 x 120 |
+| `bev_mapper` | 27,396 | 3,554.0 | 58% | 54.432 x 120 |
+| `bev_fuser`, own logic | 8,726 | 1,304.0 | | die 629.424 x 126.36 |
+
+A partition's width is its cell area at the specification's utilization over a core
+117.84 um tall, with the bank's four SRAMs and their 2 um halos (7,293 um2) added.
+West to east, the die holds a 6.048 um west strip, the mapper, the four banks and a
+97.2 um east region, with 5.184 um channels between them and a 5.952 um south
+channel below. It is 629.424 x 126.36 um (4.98:1).
 
 ## Using the repository
 
