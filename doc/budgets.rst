@@ -307,6 +307,52 @@ flat timing than alone. The mapper's inputs from the top's ports keep only the
 minimum delay of the top's west strip as their margin, because the top's own
 input budget has a minimum of 0.
 
+Confirmation by flat timing
+---------------------------
+
+Flat timing of the routed levels with extracted parasitics (the top's constraints,
+every level's final netlist and SPEF, one corner and mode a session) confirms each
+budget in the table below, or contradicts it. Each partition met its own budgets in
+its sign-off, so a boundary's flat slack is what the two shares leave together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Budgets
+     - Flat slack (ps)
+     - Verdict
+   * - ``psum`` bank to bank
+     - 210 in, 730 out, hold 0 and -30
+     - setup +91.4 SS, hold +56.0 FF
+     - confirmed
+   * - ``psum`` bank 3 to top merge
+     - 730 out, hold -30
+     - setup +137.9 SS, hold +29.2 FF
+     - confirmed
+   * - ``nbr``, ``rfill``, ``cfill`` between partitions
+     - 620 in, 320 out, hold 0 and -30
+     - setup at least +310.2 SS, hold at least +48.0 FF
+     - confirmed
+   * - ``rfill``, ``cfill``, ``req_`` from the top's ports into the mapper
+     - the mapper's input budgets, hold 0
+     - setup at least +95.3 SS, hold +0.2 FF (functional) and -0.2 FF (shift) on
+       ``cfill``
+     - contradicted in shift mode: the hold minimum of 0 leaves no margin when the
+       west strip's register is clocked early
+   * - ``csr_`` both ways
+     - 470 in and out, hold 0 and -30
+     - setup at least +442.6 SS, hold at least +48.0 FF
+     - confirmed
+   * - reset, status and scan links in the south channel
+     - 470 in and out, hold 0 and -30
+     - setup at least +197.4 SS, hold at least +12.3 FF
+     - confirmed
+
+The hold margin assumed at most 10 ps of skew between neighboring boundary
+registers. Flat timing reads up to 45.5 ps at FF and 73.6 ps at SS, so the margin
+took the skew instead, and the boundaries still meet hold.
+
 Shift mode
 ----------
 

@@ -12,9 +12,10 @@ queried from the pins and instances, and are in um.
 Outline
 -------
 
-The placed top is 620.784 by 126.36 um (4.91:1). The mapper came out 54.432 um
-wide and the bank 109.296 um, so the die is longer than the plan's 586 um. Every
-partition stands on the south channel at y = 5.952 and is 120 um tall.
+The routed top is 629.424 by 126.36 um (4.98:1). The mapper is 54.432 um wide and
+the bank 111.456 um, each from its cell area at the specification's utilization,
+so the die is longer than the plan's 586 um. Every partition stands on the south
+channel at y = 5.952 and is 120 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -29,20 +30,20 @@ partition stands on the south channel at y = 5.952 and is 120 um tall.
      - 6.048 to 60.480
      - mapper
    * - ``u_bank0``
-     - 65.664 to 174.960
+     - 65.664 to 177.120
      - bank, ``bank_id`` = 0
    * - ``u_bank1``
-     - 180.144 to 289.440
+     - 182.304 to 293.760
      - bank, ``bank_id`` = 1
    * - ``u_bank2``
-     - 294.624 to 403.920
+     - 298.944 to 410.400
      - bank, ``bank_id`` = 2
    * - ``u_bank3``
-     - 409.104 to 518.400
+     - 415.584 to 527.040
      - bank, ``bank_id`` = 3
    * - top, east region
-     - 523.584 to 620.784
-     - camera SRAMs at x = 528.606, 553.284, 574.020 and 598.752, camera gather,
+     - 532.224 to 629.424
+     - camera SRAMs at x = 537.246, 561.924, 582.660 and 607.392, camera gather,
        merge, rounding, output register
    * - top, south channel
      - full length, y 0 to 5.952
@@ -116,7 +117,7 @@ y 104.4 to 118.3 in the mapper with the two layers interleaved. The south band
 holds ``req_coord[9:6]`` on M4 and the other ``req_`` pins on M6, at 2.1 to 15.5.
 
 Globals are on M5 on each partition's south edge, at 0.96 um spacing around its
-middle. ``clk`` is in the middle (x = 54.636 in a bank, 27.228 in the mapper), and
+middle. ``clk`` is in the middle (x = 55.788 in a bank, 27.228 in the mapper), and
 ``rst``, ``scan_en``, ``scan_in``, ``scan_out``, ``bank_id`` and
 ``rad_fill_conflict`` alternate on either side of it within about 5 um.
 
@@ -168,7 +169,7 @@ on the same layer and y, so the west strip crosses them straight.
    * - ``clk``, ``scan_en``
      - south
      - M5
-     - x = 310.380 and 310.476
+     - x = 314.700 and 314.796
 
 Stations and repeaters
 ----------------------
@@ -249,15 +250,10 @@ wire station has been added, so the latency stays at 24 cycles.
 Flat slack
 ----------
 
-Flat timing reads both levels' routed netlists and extracted parasitics with the
-top's constraints, one corner a session, and reports the worst path of each
-segment. It has not yet run on routed levels, so the sign-off figures of every
-segment are not measured yet.
-
-The figures below are estimates from a flat run on the databases after clock tree
-synthesis (all three levels), with wire parasitics estimated from placement, in
-functional mode. They show which segments are tight, and are replaced by the
-routed figures. Slack is in ps.
+Flat timing read every level's routed netlist and extracted parasitics with the
+top's constraints, one corner and mode a session (``make flat``, on the databases
+built with the flow of commit 867efee). Each segment's worst slack is in ps, in
+functional mode. Where a bus has several bank-to-bank segments, the worst is given.
 
 .. list-table::
    :header-rows: 1
@@ -267,119 +263,112 @@ routed figures. Slack is in ps.
      - SS hold
      - FF setup
      - FF hold
-   * - ``psum`` bank 0 to 1
-     - 30.8
-     - 124.8
-     - 383.8
-     - 69.7
-   * - ``psum`` bank 1 to 2
-     - 24.1
-     - 125.1
-     - 389.8
-     - 61.3
-   * - ``psum`` bank 2 to 3
-     - 35.1
-     - 115.1
-     - 408.9
-     - 42.0
+   * - ``psum`` bank to bank (worst of three)
+     - 91.4
+     - 137.7
+     - 425.6
+     - 56.0
    * - ``psum`` bank 3 to top
-     - 61.5
-     - 11.4
-     - 438.3
-     - -2.8
+     - 137.9
+     - 58.8
+     - 470.1
+     - 29.2
    * - ``nbr`` mapper to bank 0
-     - 515.1
-     - 92.9
-     - 717.6
-     - 39.5
+     - 481.5
+     - 218.9
+     - 692.9
+     - 91.0
    * - ``nbr`` bank to bank (worst of three)
-     - 367.6
-     - 176.6
-     - 620.4
-     - 75.5
+     - 310.2
+     - 280.6
+     - 591.7
+     - 121.9
    * - ``nbr`` bank 3 to top
-     - 566.1
-     - 104.5
-     - 703.3
-     - 63.0
+     - 586.5
+     - 75.8
+     - 714.4
+     - 42.7
    * - ``rfill`` top to mapper
-     - 95.6
-     - 45.6
-     - 355.5
-     - -2.7
+     - 168.6
+     - 43.1
+     - 332.7
+     - 5.1
    * - ``rfill`` mapper to bank 0
-     - 501.7
-     - 122.2
-     - 710.1
-     - 55.5
+     - 427.2
+     - 211.0
+     - 658.3
+     - 95.2
    * - ``rfill`` bank to bank (worst of three)
-     - 305.6
-     - 124.9
-     - 591.1
-     - 57.5
+     - 325.8
+     - 150.8
+     - 601.5
+     - 60.6
    * - ``cfill`` top to mapper
-     - 104.2
-     - 40.1
-     - 255.5
-     - -3.3
+     - 95.3
+     - 35.4
+     - 246.0
+     - 0.2
    * - ``cfill`` mapper to bank 0
-     - 518.5
-     - 80.5
-     - 701.4
-     - 42.6
+     - 487.1
+     - 144.1
+     - 674.4
+     - 76.9
    * - ``cfill`` bank to bank (worst of three)
+     - 533.8
+     - 115.2
+     - 701.8
+     - 48.0
+   * - ``cfill`` bank 3 to top
+     - 614.2
+     - 99.0
+     - 768.7
+     - 33.7
+   * - ``req_`` top to mapper
+     - 165.6
+     - 45.6
+     - 326.2
+     - 8.7
+   * - ``req_ready`` mapper to top
+     - 268.1
+     - 221.8
+     - 383.7
+     - 119.4
+   * - ``csr_`` top to mapper
      - 494.6
      - 155.9
-     - 680.5
-     - 70.9
-   * - ``cfill`` bank 3 to top
-     - 608.5
-     - 61.3
-     - 743.6
-     - 17.1
-   * - ``req_`` top to mapper
-     - 101.4
-     - 42.3
-     - 331.5
-     - -2.3
-   * - ``req_ready`` mapper to top
-     - 271.1
-     - 212.6
-     - 358.2
-     - 134.4
-   * - ``csr_`` top to mapper
-     - 475.5
-     - 124.2
-     - 700.9
-     - 46.6
+     - 719.0
+     - 63.1
    * - ``csr_`` mapper to top
-     - 391.7
-     - 73.1
-     - 628.7
-     - 43.0
+     - 442.6
+     - 81.4
+     - 649.6
+     - 48.0
    * - ``rst``, south channel
-     - 114.4
-     - 237.4
-     - 497.7
-     - 99.6
+     - 351.9
+     - 276.7
+     - 623.7
+     - 120.0
    * - ``rad_fill_conflict``, south channel
-     - 43.3
-     - 402.8
-     - 326.0
-     - 261.2
+     - 197.4
+     - 353.1
+     - 448.3
+     - 220.6
    * - scan links (functional mode)
-     - 116.2
-     - 48.9
-     - 360.7
-     - 4.6
+     - 238.7
+     - 54.4
+     - 366.1
+     - 12.3
 
-In these estimates the clock skew between the boundary registers of neighboring
-partitions reaches 32 ps on ``psum`` between banks and 67 ps from bank 3 into the
-top, against the clock plan's 10 ps. At SS the mean register arrival is 558 ps. The
-top's reset synchronizer is clocked 424 ps before it and the reset stations' ready
-stage 111 ps after it, and 117 of the top's 1,700 registers lie more than 30 ps
-away. The bank SRAMs are clocked 51 to 86 ps before the mean, against the planned
-50 ps. At FF, hold misses by about 3 ps on the request and both fills from the
-top's ports into the mapper, whose minimum input delay of 0 leaves only the west
-strip as margin, and on ``psum`` from bank 3 into the top's merge register, which
-is clocked up to 50 ps after bank 3's chain registers.
+Every segment meets setup and hold in functional mode. The camera fill from the
+top's ports into the mapper keeps the least hold (0.2 ps at FF), and misses by
+0.2 ps in shift mode. The chain between banks, which the first routed bank missed,
+now keeps 91 ps of setup at SS.
+
+The clock plan's skew targets are not met. At SS the mean register arrival is
+387.7 ps, the banks' registers average 374 to 380 ps, the mapper's 397.8 ps and the
+top's 423.5 ps, so registers lie up to 60.8 ps from the mean (30 ps target). The
+boundary registers of neighboring partitions are up to 73.6 ps apart on ``psum``
+from bank 3 into the top's merge, 37 to 41 ps on ``psum`` between banks and under
+4 ps on the west-to-east buses (10 ps target). The bank SRAMs are clocked about
+80 ps before their partition's mean register arrival at SS, against the planned
+50 ps.

@@ -1,227 +1,129 @@
 Top level to GDS
 ================
 
-``bev_fuser`` was taken from RTL to a routed database with the partitions as their
-routed hand-off views, on the RTL of commit 740e0d9 with the flow as it stands in the
-working tree. The views were copied under the names that the top reads, and the top was
-rebuilt from its floorplan on them::
+``bev_fuser`` was rebuilt from synthesis to a routed, merged GDS on the partitions'
+routed views, with the RTL of commit 13ed33c and the flow of commit 867efee::
 
-    make top_blocks NUM_THREADS=4 -o build/bev_bank/views/bev_bank.lef ...
-    make finish-bev_fuser gds-bev_fuser NUM_THREADS=4 BLOCKS_DIR=build/bev_fuser/blocks \
-      -o build/bev_fuser/blocks/bev_bank/bev_bank.lef ...
+    make top_blocks NUM_THREADS=8
+    make gds-bev_fuser BLOCKS_DIR=build/bev_fuser/blocks NUM_THREADS=8
 
-The ``-o`` options name every view file, so that make rebuilds no partition.
+``top_blocks`` copies each partition's LEF and its SS and FF Liberty (each written
+in a session of its own, from an SDC without ``set_driving_cell``) under the names
+that the top reads. The whole sign-off run was
+``signoff run signoff/bev_fuser.toml --record``, with its output in
+build/signoff/bev_fuser.
+
+.. image:: bev_fuser-place.png
+
+The placed top: the mapper and the four banks on the south channel, the four camera
+SRAMs in the east region, and the west strip at the left edge.
 
 Clock tree
 ----------
 
-``clk`` enters on M5 at x = 310.4 um on the south edge. A trunk of eight BUFx12f runs
-along the south channel, with a repeater about every 75 um each way. Each partition
-has a tap (BUFx16f) under its ``clk`` pin, and the top registers form three groups
-(west strip, south middle, east region) whose taps feed trees from the tree builder
-(``clock_tree_synthesis -clk_nets`` on the tap nets and on ``cfg_clk``). Each tap
-hangs on the last trunk buffer short of it.
+``clk`` enters on M5 at x = 314.7 um on the south edge. The trunk in the south
+channel taps each partition's ``clk`` pin and three groups of top registers (west
+strip, south middle, east region), and the branches were balanced at SS against the
+latency that each view states for its ``clk`` pin. Branch latencies in ps, from the
+tree step:
 
-The branches were balanced at SS against the latency that each view states for its
-``clk`` pin (the longest clock tree path, 210.9 ps for ``bev_mapper`` and 218.5 ps for
-``bev_bank``; 134.0 and 153.2 ps at FF). BUFx4 pads were added ahead of each early tap
-while it was more than half a pad early, and the last pad and the tap were then sized
-to the nearest arrival, in two passes. The SRAM clock pins were left off the tree and
-joined it afterwards, each by a buffer of its own.
+.. code-block:: text
 
-Clock wires are estimated at 25 ohm/um and 0.08 fF/um for the balance. A first build
-on views taken from the partitions' clock tree databases, balanced on the platform's
-M5 values (0.17 fF/um), came out of extraction with the top registers spread over
-113 ps at SS (285 to 398 ps). A 75 um trunk net extracted at 4.9 fF where 10.8 fF had
-been estimated, and the trunk is mostly wire while the pads are not. That build named
-its trunk nets like their buffers, which its SPEF could not tell apart, so part of the
-spread may come from the names. Nets now take a suffix of their own.
+  after the tree  slow  u_mapper 403.9, u_bank3 345.5, u_bank2 289.4, u_bank1 315.4, u_bank0 372.2, west 253.8, middle 143.7, east 317.4
+  after balancing slow  u_mapper 413.8, u_bank3 408.9, u_bank2 410.4, u_bank1 407.6, u_bank0 406.0, west 405.7, middle 404.7, east 408.5
+  after balancing fast  u_mapper 263.8, u_bank3 269.4, u_bank2 265.0, u_bank1 264.0, u_bank0 270.8, west 244.0, middle 229.5, east 257.8
 
-Branch latencies (partitions: pin arrival plus the view's latency), in ps, from the
-tree step (placement parasitics):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Branch
-     - SS before pads
-     - SS balanced
-     - FF balanced
-     - Pads
-   * - ``u_mapper``
-     - 402.4
-     - 412.4
-     - 263.1
-     - 1
-   * - ``u_bank0``
-     - 367.5
-     - 402.3
-     - 267.2
-     - 1
-   * - ``u_bank1``
-     - 311.1
-     - 405.7
-     - 260.6
-     - 3
-   * - ``u_bank2``
-     - 285.0
-     - 408.9
-     - 261.4
-     - 4
-   * - ``u_bank3``
-     - 340.6
-     - 403.7
-     - 265.7
-     - 2
-   * - west strip (82 registers)
-     - 252.7
-     - 404.7
-     - 243.3
-     - 5
-   * - south middle (5 registers)
-     - 142.7
-     - 403.7
-     - 228.8
-     - 8
-   * - east region (1,613 registers)
-     - 316.7
-     - 407.9
-     - 257.3
-     - 3
-
-The SRAM clock pins came out 13.0 to 13.5 ps ahead of the mean register arrival at SS
-(395.4 to 395.9 ps against 408.9 ps), short of the 50 ps planned. Every candidate net
-was ranked by its driver's arrival plus a fixed buffer delay, and the twelve best all
-landed about 30 ps later than predicted once the buffer was in place.
+The camera SRAM clock pins came out 12.0 to 14.9 ps ahead of the mean register
+arrival at SS, short of the planned 50 ps, as in the first build. Flat timing puts the
+top's registers about 45 ps after the banks' at SS (423.5 against 374 to 380 ps).
+The tree step takes each partition's latency as its view states it (about 237 ps
+for the bank at SS, against a ``clk`` pin arrival of 169.1 ps and a balanced branch
+of 406.0 ps), which is about 25 ps longer than the bank's mean register arrival
+(212.2 ps in its sign-off). The top's east region then came out 15 ps later after
+extraction than the tree step estimated.
 
 Results
 -------
 
-Worst slack in ps with both corners loaded in one session (TNS 0 unless given). The
-last row is sign-off's, one corner a session, with the partitions timed by the views
-that ``signoff/bev_fuser.toml`` names (see below).
+Worst slack in ps with both corners loaded in one session (TNS 0 unless given),
+the partitions timed by their views.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Setup SS
-     - Setup FF
-     - Hold SS
      - Hold FF
      - Notes
    * - placement (ideal clocks)
-     - +22.4
+     - +17.7
      -
-     -
-     -
-     -
-   * - tree built, before repair
-     - +45.4
-     - +233.7
-     - -41.4
-     - -18.1
-     - mean register arrival 408.9 ps SS, 257.1 ps FF
+     - 8,726 cells from synthesis
    * - tree, repaired
-     - +45.7
-     - +236.5
-     - +12.0
-     - +10.1
-     - 90 hold buffers
+     - +34.8
+     - +9.5
+     -
    * - global route, before repair
-     - +44.0
-     - +217.1
-     - -13.9 (TNS -349)
-     - -17.4 (TNS -1306)
+     - +41.5
+     - -22.2 (TNS -4,391)
      - overflow 0
    * - global route, repaired
-     - +44.7
-     - +217.9
-     - +25.8
-     - +8.9
-     - overflow 0, usage 11.7% (M6 20.9%, M7 2.2%), 543 hold buffers
-   * - routed, extracted (final report)
-     - +47.4
-     - +241.4
-     - +25.9
-     - +7.4
-     - 0 router violations; mean register arrival 412.4 ps SS, 254.8 ps FF
-   * - sign-off
-     - -363.7
-     - -114.0
-     - -427.9
-     - -211.6
-     - partitions timed by their placed views
+     - +44.1
+     - +7.9
+     - overflow 0
+   * - routed and extracted
+     - +80.1
+     - +8.5
+     - detailed route 12.7 min on 8 threads, 0 violations
 
-The routed extract gives the top's own registers a mean clock arrival of 412.4 ps at
-SS and 254.8 ps at FF, against 408.6 and 257.0 ps at the tree step, so the estimate of
-0.08 fF/um held. Detailed routing took 19.4 minutes on four threads. The final database
-has 11,354 cells, 1,538.3 um2 of cell area (18.5% of the free area), an SLVT share of
-10.5% and 543 + 90 hold buffers.
+The top's own layout holds 12,060 cells in 1,590.2 um2 with an SLVT share of 10.1%.
+Its finish starts from the routed database. The top's ECO stage is not used, since
+its routed timing met at both corners.
 
-The ECO stage (``flow/eco.tcl``) stopped twice in its detailed route with DRT-0206
-(checkConnectivity), the second time after two hold buffers on paths that the session
-with both corners and the old net names had shown at -23.9 ps. Fill and the final
-database were therefore taken from ``route.odb`` with ``ROUTED_bev_fuser=route``.
-Before that, the 47 trunk, tap, pad and SRAM clock nets of ``route.odb`` were renamed
-by a scratch script to the names that ``flow/top/clock.tcl`` now gives them, because
-Yosys rejected a netlist where a net and a cell share a name. A rebuild from the tree
-gives the same names without that step.
+Power grid
+----------
 
-Sign-off
---------
-
-``signoff run signoff/bev_fuser.toml --out build/toproute/so_fuser -j 4`` ended with::
-
-    SIGNOFF FAIL bev_fuser (not signed off): 7 passed; failed: gatesim, equiv, rtl,
-    structure, placement, grid, routing, antenna, power, drc, lvs, corners, parasitics,
-    clocks, constrained, exceptions; open: crossings, macros, ir, slack, electrical,
-    sdc, levels, record
-
-Every check in the failed list failed only on its pending row, under which nothing
-fails any more (placement, grid, routing, drc, lvs, clocks and the others pass their
-own items). The open items:
+The top's M8 and M9 straps are 1.6 um wide at a 10 um pitch a supply, over M7 straps
+of 0.544 um at 10.8 um, and one M6 pair runs in the south channel. The feed points in
+signoff/bev_fuser.toml are written by flow/top/bumps.py: pads of 12 um on a 20 um
+pitch in six rows 21 um apart, the rows alternating VDD and VSS, each pad over two
+M9 straps of its supply. IR-only runs on this database (196 mW in all) compared
+three arrays and an ideal feed on every M9 strap:
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Item
-     - Figure
-   * - slack
-     - setup/func/SS
-     - -363.7 ps, ``u_bank0/psum_out[56]`` to ``u_bank1/psum_in[56]``, 845 endpoints
-   * - slack
-     - hold/func/SS
-     - -427.9 ps, ``u_reset_stations.station`` to ``u_bank2/rst``, 2,035 endpoints
-   * - electrical
-     - slew and capacitance, every corner
-     - ``clk_tap_u_bank0/Y`` 980.1 fF, 1.736 ns at SS
-   * - macros
-     - lef/bev_mapper, lef/bev_bank
-     - 12 differences each from the LEF the layout was made with
-   * - ir
-     - drop/VDD, drop/VSS
-     - 10.04% (70.3 mV), 13.64% (95.4 mV), worst at the east edge
-   * - sdc
-     - derate/func, derate/shift
-     - partitions derated 5% but taken as typical-only views
-   * - crossings
-     - unlisted/func, other/rst_n
-     - ``u_mapper.csr_rdata`` to ``u_reg_block.read_hold``; the shift-mode reset entry matches nothing
-   * - levels
-     - bev_mapper, bev_bank
-     - no whole run of their own has judged these GDS
+   * - Feed
+     - VDD drop
+     - VSS drop
+   * - 40 um pitch, four rows
+     - 2.47%
+     - 2.62%
+   * - 40 um pitch, six rows
+     - 2.26%
+     - 2.21%
+   * - 20 um pitch, four rows
+     - 2.10%
+     - 2.18%
+   * - 20 um pitch, six rows (taken)
+     - 1.90%
+     - 1.83%
+   * - every M9 strap, every 6 um
+     - 1.71%
+     - 1.67%
 
-The slack, electrical and macros items come from the configuration naming
-``build/bev_bank/bev_bank.lef`` and ``.lib`` (and the mapper's), the views written from
-the placed partitions. Their ``clk`` pin carries 980 fF and no tree latency, while the
-top was built and balanced on the routed views. The flow's own final report, on the
-routed views, has setup +47.4 and hold +25.9 ps at SS, and +241.4 and +7.4 ps at FF.
-The IR drop rests on the placeholder bump feeds, the nearest of which lie 70 um (VDD)
-and 120 um (VSS) from the east edge. The drc run sampled 164 of 819 windows.
+The worst point is at each bank's centre, where the drop analysis takes a
+partition's current into the top's grid, so even an ideal feed leaves 1.7%.
 
-Not checked: sign-off timing on the routed partition views, flat timing of both levels,
-the register arrivals per branch after extraction, and a rebuild from the tree with the
-renamed nets.
+Sign-off
+--------
 
+The whole run is summarized in runs/signoff.csv and below.
+
+Not checked
+-----------
+
+The SRAMs have no layout and were taken as their LEF pins by lvs and drc, and paths
+through them are estimates from the typical-only view. The top's sign-off times the
+partitions by their views, so paths inside them are left to their own runs and to
+flat timing.

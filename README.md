@@ -53,6 +53,16 @@ West to east, the die holds a 6.048 um west strip, the mapper, the four banks an
 97.2 um east region, with 5.184 um channels between them and a 5.952 um south
 channel below. It is 629.424 x 126.36 um (4.98:1).
 
+## Status
+
+Both partitions sign off on their routed databases: the bank with 11.7 ps of setup
+and 7.8 ps of hold, the mapper with 11.4 ps and 8.3 ps. The top is routed on their
+views and merged with their GDS. TOP_STATUS Flat timing of the routed levels meets
+setup at both corners and hold everywhere but one camera-fill bit into the mapper,
+which misses by 0.2 ps at FF in shift mode. The plan's clock-skew targets are not
+met: the top's registers are clocked about 45 ps after the banks'. Each open item
+stands in `signoff/pending` with its figure.
+
 ## Using the repository
 
 Tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` signs a
@@ -64,11 +74,16 @@ in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make -j4 ci NUM_THREADS=8` | the test command (about 5 minutes): bench, coverage and mutants at every level, the bank through global placement with its plan check, and the early sign-off checks at every level |
 | `make place` | every level from RTL through detailed placement, restarting at the first stage whose inputs changed |
+| `make gds-bev_bank views-bev_bank gds-bev_mapper views-bev_mapper` | each partition to its routed, filled GDS and its hand-off views (LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF, one corner a session) |
+| `make top_blocks` then `make gds-bev_fuser BLOCKS_DIR=build/bev_fuser/blocks` | the top on the partitions' routed views, to the GDS merged with theirs |
+| `make flat` | flat timing of the routed levels at SS and FF in both modes |
 | `make check` | holds the placed partitions to the floorplan and scan plan |
-| `make abstract` | partition views (LEF, Liberty at SS and FF) for the top |
-| `signoff run signoff/LEVEL.toml` | the whole sign-off of one level |
+| `make check-scan-LEVEL SCAN_STAGE=final`, `make check-xsim`, `SLVT_STAGE=final make check-slvt`, `make check-ir` | the project's own checks: scan shift through every chain, the four-state reset simulation, the SLVT share and the summed drop of top and partition |
+| `signoff run signoff/LEVEL.toml` | the whole sign-off of one level, into build/signoff/LEVEL |
 
-`build/` holds every output and is not committed.
+`build/` holds every output and is not committed. Each stage keeps a stamp of the
+content of its inputs and of the thread count, so every make of a built tree must be
+given the same `NUM_THREADS` (8), or it rebuilds from synthesis.
 
 ## Layout of the repository
 
