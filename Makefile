@@ -214,10 +214,14 @@ $(TOP_BLOCKS)/$(1)/$(1).lib: $(BUILD)/$(1)/views/$(1).slow.lib
 $(TOP_BLOCKS)/$(1)/$(1).fast.lib: $(BUILD)/$(1)/views/$(1).fast.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$(TOP_BLOCKS)/$(1)/$(1).typical.lib: $(BUILD)/$(1)/views/$(1).typical.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call top_block_rules,$(level))))
-top_blocks: $(foreach p,$(PARTITIONS),$(addprefix $(TOP_BLOCKS)/$(p)/$(p),.lef .lib .fast.lib))
+top_blocks: $(foreach p,$(PARTITIONS),$(addprefix $(TOP_BLOCKS)/$(p)/$(p),.lef .lib .typical.lib .fast.lib))
 .PHONY: top_blocks
 
 # layout picture

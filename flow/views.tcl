@@ -12,6 +12,9 @@ if {$corner eq "typical"} {
     }
   }
   read_liberty $sram_lib
+  foreach block $top_blocks {
+    read_liberty $::env(BLOCKS_DIR)/$block/$block.typical.lib
+  }
   read_db $out_dir/final.odb
   set_wire_estimates
 } else {
