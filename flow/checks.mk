@@ -65,3 +65,57 @@ check-slvt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 # static IR drop of the top and each partition together, from their sign-off reports
 check-ir:
 	$(TCLSH) flow/checks/ir_sum.tcl $(IR_TOP_REPORT) $(IR_PARTITION_REPORTS)
+
+# each own check on a bad input, which it must reject
+NEGATIVE_DIR := $(CHECKS_DIR)/negative
+EXPECT_FAIL := flow/checks/expect_fail.sh
+CASES := tests/cases
+
+.PHONY: check-negative check-negative-ir check-negative-flat check-negative-slvt check-negative-xsim check-negative-scan
+check-negative: check-negative-ir check-negative-flat check-negative-slvt check-negative-xsim check-negative-scan
+
+check-negative-ir:
+	$(EXPECT_FAIL) 'FAIL: .*bad.json' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bad.json
+	$(EXPECT_FAIL) 'the ir check was not run' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/notrun.json
+	$(EXPECT_FAIL) 'no ir_drop_pct figure' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/nofig.json
+	$(EXPECT_FAIL) 'over 3.0%' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bank.json $(CASES)/ir/mapper_over.json
+	$(EXPECT_FAIL) 'no report' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/missing.json $(CASES)/ir/bank.json
+
+# a netlist that is missing, and levels that are empty modules
+check-negative-flat:
+	@mkdir -p $(NEGATIVE_DIR)
+	$(EXPECT_FAIL) 'FLAT-ERROR FLAT_NETLISTS: no readable file' env FLOW_DIR=$(CURDIR)/flow FLAT_CORNER=slow FLAT_MODE=func \
+	  FLAT_REPORT=$(NEGATIVE_DIR)/flat_missing.rpt FLAT_NETLISTS="bev_fuser=$(CASES)/flat/missing.v bev_mapper=$(CASES)/flat/missing.v bev_bank=$(CASES)/flat/missing.v" \
+	  FLAT_SPEFS="bev_fuser=$(CASES)/flat/empty_levels.v bev_mapper=$(CASES)/flat/empty_levels.v bev_bank=$(CASES)/flat/empty_levels.v" \
+	  $(STA) -no_init -no_splash -exit flow/flat_timing.tcl
+	$(EXPECT_FAIL) 'FLAT-ERROR u_mapper is not an instance of bev_mapper' env FLOW_DIR=$(CURDIR)/flow FLAT_CORNER=slow FLAT_MODE=func \
+	  FLAT_REPORT=$(NEGATIVE_DIR)/flat_empty.rpt FLAT_NETLISTS="bev_fuser=$(CASES)/flat/empty_levels.v bev_mapper=$(CASES)/flat/empty_levels.v bev_bank=$(CASES)/flat/empty_levels.v" \
+	  FLAT_SPEFS="bev_fuser=$(CASES)/flat/empty_levels.v bev_mapper=$(CASES)/flat/empty_levels.v bev_bank=$(CASES)/flat/empty_levels.v" \
+	  $(STA) -no_init -no_splash -exit flow/flat_timing.tcl
+
+# a netlist with three SLVT cells of four
+check-negative-slvt:
+	@mkdir -p $(NEGATIVE_DIR)/slvt
+	$(EXPECT_FAIL) 'levels over the SLVT share' env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CASES)/slvt WORK_DIR=$(NEGATIVE_DIR)/slvt LEVELS=bev_bank \
+	  $(OPENROAD_RUN) flow/checks/slvt_share.tcl
+
+# the merge's output valid set to X by its reset
+check-negative-xsim: $(CHECK_MODELS)
+	@mkdir -p $(NEGATIVE_DIR)/xsim
+	sed "s/out_valid <= 1'b0;/out_valid <= 1'bx;/" rtl/bev_radar_merge.sv > $(NEGATIVE_DIR)/xsim/bev_radar_merge.sv
+	cmp -s rtl/bev_radar_merge.sv $(NEGATIVE_DIR)/xsim/bev_radar_merge.sv && { echo "the reset of out_valid was not found"; exit 1; } || true
+	$(call compile_checked,$(NEGATIVE_DIR)/xsim/reset_xsim.vvp,-s reset_xsim_tb \
+	  $(filter-out rtl/bev_radar_merge.sv,$(RTL_FILES)) $(NEGATIVE_DIR)/xsim/bev_radar_merge.sv $(CHECK_MODELS) flow/checks/reset_xsim_tb.sv)
+	$(EXPECT_FAIL) 'FAIL: [0-9]+ unknown control output samples' timeout $(SIMULATION_TIMEOUT) $(VVP) -n $(NEGATIVE_DIR)/xsim/reset_xsim.vvp
+
+# the bank's chains with a length one longer, and with chain 0's inversion flipped
+check-negative-scan: $(CHECKS_DIR)/bev_bank/scan_chains_pkg.sv $(CHECK_MODELS)
+	@mkdir -p $(NEGATIVE_DIR)/scan
+	sed "0,/0: return \([0-9]*\);/s//0: return $$(( $$(sed -n 's/^ *0: return \([0-9]*\);/\1/p' $< | head -1) + 1 ));/" $< > $(NEGATIVE_DIR)/scan/length_pkg.sv
+	awk '/chain_inverts/ {f=1} f && /0: return/ && !done {sub(/return [01]/, /return 1/ ? "return 0" : "return 1"); done=1} {print}' $< > $(NEGATIVE_DIR)/scan/inverts_pkg.sv
+	for case in length inverts; do \
+	  cmp -s $< $(NEGATIVE_DIR)/scan/$${case}_pkg.sv && { echo "case $$case left the chains unchanged"; exit 1; }; \
+	  $(IVERILOG) -g2012 -o $(NEGATIVE_DIR)/scan/$$case.vvp -s scan_shift_tb $(NEGATIVE_DIR)/scan/$${case}_pkg.sv flow/checks/scan_shift_tb.sv \
+	    $(CHECKS_DIR)/bev_bank/bev_bank.v $(CHECK_MODELS) 2> $(NEGATIVE_DIR)/scan/$$case.log || exit 1; \
+	  $(EXPECT_FAIL) 'FAIL: [0-9]+ scan_out samples differ' timeout $(SIMULATION_TIMEOUT) $(VVP) -n $(NEGATIVE_DIR)/scan/$$case.vvp || exit 1; \
+	done

@@ -1,0 +1,8 @@
+module bev_mapper ();
+endmodule
+
+module bev_bank ();
+endmodule
+
+module bev_fuser ();
+endmodule

@@ -79,6 +79,7 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make flat` | flat timing of the routed levels at SS and FF in both modes |
 | `make check` | holds the placed partitions to the floorplan and scan plan |
 | `make check-scan-LEVEL SCAN_STAGE=final`, `make check-xsim`, `SLVT_STAGE=final make check-slvt`, `make check-ir` | the project's own checks: scan shift through every chain, the four-state reset simulation, the SLVT share and the summed drop of top and partition |
+| `make check-negative` | each own check on bad inputs from tests/cases, which it must reject |
 | `signoff run signoff/LEVEL.toml` | the whole sign-off of one level, into build/signoff/LEVEL |
 
 `build/` holds every output and is not committed. Each stage keeps a stamp of the
