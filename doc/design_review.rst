@@ -75,8 +75,8 @@ their title.
        adders directly, one cycle per bank. The ``psum_`` path of about 110 um has
        its own port budgets.
      - ``+test=workload`` (every output at L = 24). Synthesis trial record
-       (bank's ``psum_in`` path at SS before wires). Flat timing of the ``psum_``
-       paths is not built yet.
+       (bank's ``psum_in`` path at SS before wires). Flat timing record (``psum``
+       between banks +91.4 ps of setup at SS, +56.0 ps of hold at FF).
    * - 6
      - A skew target of 30 ps around the mean lets neighboring boundary registers
        differ by 60 ps, which needs about 78 ps of hold against about 40 ps of
@@ -86,8 +86,10 @@ their title.
      - Boundary registers of neighboring partitions within 10 ps of each other,
        a hold margin in the partition budgets, SRAM clock pins tapped about 50 ps
        early and room for hold buffers in the bank's area plan.
-     - Flat timing at FF across both levels, with the hold-buffer count per bank,
-       is not built yet.
+     - Flat timing record. Every boundary meets hold at FF but one camera-fill
+       bit into the mapper (-0.2 ps in shift mode), while neighboring boundary
+       registers are up to 45.5 ps apart at FF, over the 10 ps target. The bank's
+       ECO added 251 hold buffers (bank record).
    * - 7
      - At 16 lanes a cell takes two cycles and the workload gives 500 fused
        vectors per 1000 cycles against 999, although the requirements accept 16

@@ -80,6 +80,7 @@ check-negative-ir:
 	$(EXPECT_FAIL) 'no ir_drop_pct figure' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/nofig.json
 	$(EXPECT_FAIL) 'over 3.0%' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bank.json $(CASES)/ir/mapper_over.json
 	$(EXPECT_FAIL) 'no report' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/missing.json $(CASES)/ir/bank.json
+	$(EXPECT_FAIL) "ir_drop_pct of worst is 'n/a'" $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/badvalue.json
 
 # a netlist that is missing, and levels that are empty modules
 check-negative-flat:

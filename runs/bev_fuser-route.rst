@@ -118,7 +118,26 @@ partition's current into the top's grid, so even an ideal feed leaves 1.7%.
 Sign-off
 --------
 
-The whole run is summarized in runs/signoff.csv and below.
+An earlier run of the checks that had failed on the placed views (slack, electrical,
+macros, ir, sdc, crossings, levels, clocks, corners) passed all of them but ir, so
+the top's pending rows were removed. The whole run then signed the top off:
+
+.. code-block:: text
+
+  PASS  ir           2 of 2 items passed
+        drop/VDD 1.8989 % (at most 2), 13.3 mV at u_bank3 (471.312, 64.629)
+        drop/VSS 1.8301 % (at most 2), 12.8 mV at u_bank0 (121.392, 64.245)
+  PASS  levels       2 of 2 items passed, 0 s
+  figures: ... power_mw=195.87 period_ns=0.9434 setup_slack_ns=0.08246 hold_slack_ns=0.008225 timed_endpoints=17566 ...
+  SIGNOFF PASS bev_fuser: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+SS setup is +82.5 ps and FF hold +8.2 ps in both modes, with the partitions timed by
+their views. Power is 195.9 mW, of which 188.3 mW is the partitions' and the SRAMs'.
+The top's own registers have a mean clock arrival of 423.5 ps at SS, 59.0 ps of clock
+skew, 39.0 ps of port skew and 44.5 ps of clock slew. The levels check found both
+partitions' own runs passing on the same GDS. The deck ran on 164 of the die's 819
+windows, and 108,006 markers in 18 rules that stock blocks also break were not
+judged. All levels together hold 112,916 cells by sign-off's count.
 
 Not checked
 -----------

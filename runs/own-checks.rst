@@ -1,7 +1,9 @@
 Own checks
 ==========
 
-The project's own checks cover what sign-off does not measure. Each ran on the final
+The project's own checks cover what sign-off does not measure. The summed drop
+first stopped on the sign-off reports, whose check figures now carry each value with
+its recording state, and the script was taught that form. Each ran on the final
 databases built with the flow of commit 867efee, and each was run once on bad inputs
 (``make check-negative``), which it had to reject. The bad inputs are in tests/cases,
 or are made from the built netlists by the make target.
@@ -28,7 +30,8 @@ Results
      - bank 17.4%, mapper 17.4%, top 10.1% (limit 32%)
    * - summed static drop of top and partition
      - ``make check-ir``
-     - see below
+     - top 1.90% (worst rail) with the bank's 0.70% gives 2.60%, with the mapper's
+       0.36% 2.26% (limit 3%)
    * - flat timing across both levels
      - ``make flat``
      - in its own record
@@ -43,6 +46,7 @@ Bad inputs
   caught: FAIL: tests/cases/ir/nofig.json: no ir_drop_pct figure
   caught: FAIL: tests/cases/ir/mapper_over.json worst: 3.20% over 3.0%
   caught: FAIL: no report tests/cases/ir/missing.json
+  caught: FAIL: tests/cases/ir/badvalue.json: ir_drop_pct of worst is 'n/a'
   caught: FLAT-ERROR FLAT_NETLISTS: no readable file for bev_fuser (tests/cases/flat/missing.v)
   caught: FLAT-ERROR u_mapper is not an instance of bev_mapper
   caught: Error: slvt_share.tcl, 90 1 levels over the SLVT share of 32.0%

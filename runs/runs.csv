@@ -24,3 +24,7 @@ bank-route,2026-12-23,867efee,bev_bank,route,-51.2,-164.7,-1.7,0,0,,"SS and FF e
 bank-eco,2026-12-23,867efee,bev_bank,eco,11.7,0,8.0,0,0,3200.0,"sizing round 31 cells (+9.0 ps), 15 slew buffers, 251 hold buffers, 549 nets routed again; threshold round found nothing"
 bank-signoff,2026-12-23,867efee,bev_bank,signoff,11.7,0,7.8,0,0,3200.0,"all checks passed but two stale pending rows; figures recorded; IR 0.70%, 37.2 mW"
 mapper-rebuild,2026-12-23,867efee,bev_mapper,eco,11.4,0,8.3,0,0,3901.0,"rebuilt from the tree with the flow of 867efee; 8 hold buffers; SIGNOFF PASS, 26 passed"
+top-route,2026-12-23,867efee,bev_fuser,route,80.1,0,8.5,0,0,1590.2,"on the partitions' routed views; detailed route 12.7 min on 8 threads; both corners in one session"
+top-ir-arrays,2026-12-23,867efee,bev_fuser,signoff,,,,,,,"IR-only runs: 40 um pads in four rows 2.47% VDD 2.62% VSS; six rows 2.26% and 2.21%; 20 um in four rows 2.10% and 2.18%; 20 um in six rows 1.90% and 1.83%; every M9 strap 1.71% and 1.67%"
+top-signoff,2026-12-23,867efee,bev_fuser,signoff,82.5,0,8.2,0,0,1590.2,"SIGNOFF PASS: 29 passed; IR 1.90% VDD 1.83% VSS; 195.9 mW"
+flat,2026-12-23,867efee,all,flat,15.8,0,-0.2,,,,"SS setup +15.8 ps, FF hold +0.2 ps func and -0.2 ps shift (u_mapper/cfill_payload[53]); registers up to 60.8 ps off the mean, boundary skew 73.6 ps at SS"

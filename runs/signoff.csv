@@ -16,6 +16,26 @@ bev_bank,setup_slack_ns,0.011677
 bev_bank,synth_cells,21331
 bev_bank,timed_endpoints,11136
 bev_bank,wire_length_um,265482
+bev_fuser,bench_fused_per_kcycle,1000
+bev_fuser,bench_lanes,32
+bev_fuser,bench_latency_cycles,24
+bev_fuser,bench_latency_max_cycles,24
+bev_fuser,bench_latency_min_cycles,24
+bev_fuser,cell_area_um2,1590.21
+bev_fuser,core_area_um2,79194.1
+bev_fuser,die_area_um2,79534
+bev_fuser,excepted_endpoints,312
+bev_fuser,exceptions,14
+bev_fuser,hold_slack_ns,0.008225
+bev_fuser,latency_spread,0
+bev_fuser,max_delays_ns,0.9434
+bev_fuser,period_ns,0.9434
+bev_fuser,power_mw,195.87
+bev_fuser,setup_slack_ns,0.08246
+bev_fuser,synth_cells,8726
+bev_fuser,throughput_per_kcycle_at_32_lanes,1000
+bev_fuser,timed_endpoints,17566
+bev_fuser,wire_length_um,159631
 bev_mapper,bench_fused_per_kcycle,1000
 bev_mapper,bench_lanes,32
 bev_mapper,bench_latency_cycles,24

@@ -45,7 +45,12 @@ proc rail_drops {file} {
     }
     dict set drops worst [dict get $figures ir_drop_pct]
   }
+  # a check's figures carry their value with its recording state
   dict for {rail value} $drops {
+    if {[llength $value] > 1 && [llength $value] % 2 == 0 && [dict exists $value value]} {
+      set value [dict get $value value]
+      dict set drops $rail $value
+    }
     if {![string is double -strict $value]} {
       error "$file: ir_drop_pct of $rail is '$value'"
     }

@@ -18,20 +18,20 @@ above and below. Flops are blue, buffers orange, other logic green.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | routed sign-off: bank +11.7 ps, mapper +11.4 ps worst setup slack; top TOP_SETUP | `signoff run signoff/LEVEL.toml`, commit 867efee ([bank](runs/bev_bank-route.rst), [mapper](runs/bev_mapper-route.rst), [top](runs/bev_fuser-route.rst)) |
-| hold at FF with OCV and 8 ps uncertainty | bank +7.8 ps, mapper +8.3 ps; top TOP_HOLD | same runs |
+| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | routed sign-off: bank +11.7 ps, mapper +11.4 ps worst setup slack; top +82.5 ps, through the partitions' views | `signoff run signoff/LEVEL.toml`, commit 867efee ([bank](runs/bev_bank-route.rst), [mapper](runs/bev_mapper-route.rst), [top](runs/bev_fuser-route.rst)) |
+| hold at FF with OCV and 8 ps uncertainty | bank +7.8 ps, mapper +8.3 ps; top +8.2 ps | same runs |
 | throughput 999 per 1000 cycles at 32 lanes | 1000 | bench workload run in every sign-off run |
 | latency at most 34 cycles, the same for every cell without a wrap stall | 24, minimum 24, maximum 24 | same runs |
 | multiply lanes 16 to 32 | 32 | [synthesis trial](runs/synthesis-trial.rst) |
 | cells: mapper 20,000, bank 22,000, top 11,000 (estimates) | synthesis: mapper 27,396, bank 21,331, top 8,726 | `make synth`, commit 13ed33c |
 | starting utilization: bank 50%, mapper 58% | floorplan: bank 49.7%, mapper 57.9% | `make floorplan`, commit 13ed33c |
-| SLVT at most 32% of cells per level | routed: bank 17.4%, mapper 17.4%, top TOP_SLVT | final cell reports |
-| static IR drop at most 3% per rail, top and partition together | bank 0.70%, mapper 0.36%, top TOP_IR | sign-off runs, `make check-ir` |
-| testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants and coverage as recorded in each sign-off run | `make ci` |
+| SLVT at most 32% of cells per level | routed: bank 17.4%, mapper 17.4%, top 10.1% | final cell reports |
+| static IR drop at most 3% per rail, top and partition together | bank 0.70%, mapper 0.36%, top 1.90% VDD and 1.83% VSS (2% allowed), so 2.60% with the bank and 2.26% with the mapper | sign-off runs, `make check-ir` |
+| testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants caught: top 29 of 30 and 18 of 20, bank 29 of 30 and 20 of 20, mapper 30 of 30 and 20 of 20; coverage of lines and branches: top 99.2% and 98.8%, bank and mapper 100% | the sign-off runs above, and `make ci` |
 | routed sign-off, mapper | SIGNOFF PASS (26 passed) | [mapper record](runs/bev_mapper-route.rst) |
 | routed sign-off, bank | SIGNOFF PASS (28 passed) | [bank record](runs/bev_bank-route.rst) |
-| routed sign-off, top | TOP_VERDICT | [top record](runs/bev_fuser-route.rst) |
-| flat timing across both levels at SS and FF, func and shift | FLAT_RESULT | [flat timing record](runs/flat-timing.rst) |
+| routed sign-off, top | SIGNOFF PASS (29 passed), on the partitions' routed views and GDS | [top record](runs/bev_fuser-route.rst) |
+| flat timing across both levels at SS and FF, func and shift | setup met at SS and FF in both modes (worst +15.8 ps); hold met but for one bit at FF in shift mode (-0.2 ps); the skew targets of 30 ps and 10 ps are not met (60.8 ps and 73.6 ps at SS) | [flat timing record](runs/flat-timing.rst) |
 
 ## RTL freeze
 
@@ -55,13 +55,15 @@ channel below. It is 629.424 x 126.36 um (4.98:1).
 
 ## Status
 
-Both partitions sign off on their routed databases: the bank with 11.7 ps of setup
-and 7.8 ps of hold, the mapper with 11.4 ps and 8.3 ps. The top is routed on their
-views and merged with their GDS. TOP_STATUS Flat timing of the routed levels meets
+Every level signs off on its routed database (`SIGNOFF PASS`). The bank has 11.7 ps
+of setup and 7.8 ps of hold, the mapper 11.4 ps and 8.3 ps. The top is routed on the
+partitions' views and merged with their GDS, and has 82.5 ps of setup, 8.2 ps of hold
+and a drop of 1.90% from a 20 um bump array. Flat timing of the routed levels meets
 setup at both corners and hold everywhere but one camera-fill bit into the mapper,
 which misses by 0.2 ps at FF in shift mode. The plan's clock-skew targets are not
-met: the top's registers are clocked about 45 ps after the banks'. Each open item
-stands in `signoff/pending` with its figure.
+met, because the top's registers are clocked about 45 ps after the banks'. These two
+stand in `signoff/pending` with their figures. Paths through the SRAMs rest on their
+typical-only model, so their slacks are estimates.
 
 ## Using the repository
 
