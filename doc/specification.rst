@@ -958,7 +958,9 @@ Floorplan
 The die is about 586 by 126 um (4.65:1). The partitions are 120 um tall and sit
 above a 6 um south channel. All sizes rest on cell-area estimates and are
 replaced by the first synthesis. If the measured area pushes the outline past
-5:1, the partitions grow taller, not longer.
+5:1, the partitions grow taller, not longer. As built from the frozen RTL, the
+mapper is 54.432 um and each bank 111.456 um wide, and the die is 629.424 by
+126.36 um (4.98:1), with the regions placed as Bus plan, section Outline, gives.
 
 .. list-table::
    :header-rows: 1
@@ -1121,6 +1123,12 @@ straps and brings its supply pins out on M6. The top has M8 and M9 straps over
 the whole die and joins the partitions from M8 through M7. The static IR drop is
 at most 3% per rail, shared as 2% for the top and 1% for each partition, with 3 mW
 for each SRAM and all 20 active. At most 32% of the cells at each level are SLVT.
+
+As built, the top's M8 and M9 straps are 1.6 um wide at a 10 um pitch for each
+supply, and one M6 pair runs in the south channel. The grid is fed at bump pads of
+12 um on a 20 um pitch in six rows 21 um apart, the rows alternating VDD and VSS,
+each pad over two M9 straps of its supply. The feed points are listed in the top's
+sign-off configuration.
 
 Derivation of sizes and margins
 ===============================
