@@ -123,6 +123,9 @@ skew, 30.0 ps of port skew and 24.8 ps of clock slew.
      - 3,257.4
      - 3,200.0
 
+A release run (``signoff run signoff/bev_bank.toml --release``) on the same database
+also ended ``SIGNOFF PASS bev_bank: 28 passed``.
+
 Not checked
 -----------
 

@@ -142,6 +142,10 @@ and 26.5 ps of clock slew. This
 database and its views (slow, typical and fast Liberty, each written in a session of
 its own) are the ones that the top reads.
 
+A release run (``signoff run signoff/bev_mapper.toml --release``) on the same database
+ended ``SIGNOFF PASS bev_mapper: 27 passed``, with its figures compared to
+runs/signoff.csv.
+
 Not checked
 -----------
 

@@ -28,3 +28,5 @@ top-route,2026-12-23,867efee,bev_fuser,route,80.1,0,8.5,0,0,1590.2,"on the parti
 top-ir-arrays,2026-12-23,867efee,bev_fuser,signoff,,,,,,,"IR-only runs: 40 um pads in four rows 2.47% VDD 2.62% VSS; six rows 2.26% and 2.21%; 20 um in four rows 2.10% and 2.18%; 20 um in six rows 1.90% and 1.83%; every M9 strap 1.71% and 1.67%"
 top-signoff,2026-12-23,867efee,bev_fuser,signoff,82.5,0,8.2,0,0,1590.2,"SIGNOFF PASS: 29 passed; IR 1.90% VDD 1.83% VSS; 195.9 mW"
 flat,2026-12-23,867efee,all,flat,15.8,0,-0.2,,,,"SS setup +15.8 ps, FF hold +0.2 ps func and -0.2 ps shift (u_mapper/cfill_payload[53]); registers up to 60.8 ps off the mean, boundary skew 73.6 ps at SS"
+bank-release,2026-12-23,867efee,bev_bank,signoff,11.7,0,7.8,0,0,3200.0,"signoff run --release: SIGNOFF PASS, 28 passed"
+mapper-release,2026-12-23,867efee,bev_mapper,signoff,11.4,0,8.3,0,0,3901.0,"signoff run --release: SIGNOFF PASS, 27 passed, record compared"
