@@ -99,3 +99,4 @@ given the same `NUM_THREADS` (8), or it rebuilds from synthesis.
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, port budgets and design review |
 | `runs/` | table of runs and records of the runs that decided something |
+| `tests/cases/` | bad inputs for the own checks, written for `make check-negative` |
