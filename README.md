@@ -97,6 +97,6 @@ given the same `NUM_THREADS` (8), or it rebuilds from synthesis.
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings per level |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `doc/` | specification, interface, port budgets and design review |
+| `doc/` | specification, interface, port budgets, bus plan and design review |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tests/cases/` | bad inputs for the own checks, written for `make check-negative` |
