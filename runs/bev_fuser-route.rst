@@ -139,6 +139,12 @@ partitions' own runs passing on the same GDS. The deck ran on 164 of the die's 8
 windows, and 108,006 markers in 18 rules that stock blocks also break were not
 judged. All levels together hold 112,916 cells by sign-off's count.
 
+A release run (``signoff run signoff/bev_fuser.toml --release``) on the same
+database ended ``SIGNOFF PASS bev_fuser: 30 passed``, with the figures compared to
+runs/signoff.csv. A first release run, started beside both partitions' release runs,
+reported an error in mutants because a bench script could not be started
+(``Text file busy``) and was stopped. The second run, alone, passed every check.
+
 Not checked
 -----------
 

@@ -30,3 +30,4 @@ top-signoff,2026-12-23,867efee,bev_fuser,signoff,82.5,0,8.2,0,0,1590.2,"SIGNOFF 
 flat,2026-12-23,867efee,all,flat,15.8,0,-0.2,,,,"SS setup +15.8 ps, FF hold +0.2 ps func and -0.2 ps shift (u_mapper/cfill_payload[53]); registers up to 60.8 ps off the mean, boundary skew 73.6 ps at SS"
 bank-release,2026-12-23,867efee,bev_bank,signoff,11.7,0,7.8,0,0,3200.0,"signoff run --release: SIGNOFF PASS, 28 passed"
 mapper-release,2026-12-23,867efee,bev_mapper,signoff,11.4,0,8.3,0,0,3901.0,"signoff run --release: SIGNOFF PASS, 27 passed, record compared"
+top-release,2026-12-23,867efee,bev_fuser,signoff,82.5,0,8.2,0,0,1590.2,"signoff run --release: SIGNOFF PASS, 30 passed; a first release run stopped when the mutant bench could not start (Text file busy) and was run again"
