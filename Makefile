@@ -11,8 +11,10 @@ STAGES := synth floorplan pdn scan place_global place
 SCRIPT_scan := scan_replace
 SCRIPT_$(TOP)_cts := top/cts
 
-# partition views that the top reads, each as BLOCKS_DIR/NAME/NAME.lef, .lib and .fast.lib
-BLOCKS_DIR ?= $(BUILD)
+# The partitions' routed views that the top reads, copied by the rules below, each as
+# BLOCKS_DIR/NAME/NAME.lef, .lib, .typical.lib, .fast.lib and the clock files.
+BLOCKS_DIR := $(BUILD)/$(TOP)/blocks
+BLOCK_VIEW_FILES := .lef .lib .typical.lib .fast.lib .slow.clock .typical.clock .fast.clock
 
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_VTS := L R SL
@@ -28,13 +30,12 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 export FLOW_DIR := $(CURDIR)/flow
 export NUM_THREADS
 
-.PHONY: all synth floorplan pdn scan place_global place abstract image check ci-flow clean FORCE
+.PHONY: all synth floorplan pdn scan place_global place image check ci-flow clean FORCE
 .PHONY: cts global_route route eco finish gds views
 all: place
 
 synth floorplan pdn scan place_global place: %: $(addprefix %-,$(LEVELS))
 cts global_route route eco finish gds views: %: $(addprefix %-,$(PARTITIONS))
-abstract: $(addprefix abstract-,$(PARTITIONS))
 check: $(addprefix check-,$(PARTITIONS))
 image: $(BUILD)/bev_bank/bev_bank.png $(BUILD)/$(TOP)/$(TOP).png
 
@@ -43,17 +44,15 @@ image: $(BUILD)/bev_bank/bev_bank.png $(BUILD)/$(TOP)/$(TOP).png
 # that hash changes, so a fresh checkout (new file dates) reruns nothing.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "threads $(NUM_THREADS)"; } | sha256sum > $@.new
+	@sums="$$(sha256sum $(1))" || { echo "an input of $@ is missing"; exit 1; }; \
+	  { echo "$$sums"; echo "threads $(NUM_THREADS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
-
-# levels whose finish starts from a second ECO round
-ROUTED_bev_fuser := route
 
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SDC := constraints/$(1).func.sdc
-$(1)_VIEWS := $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(BLOCKS_DIR)/$(p)/$(p).lef $(BLOCKS_DIR)/$(p)/$(p).lib))
+$(1)_VIEWS := $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(addprefix $(BLOCKS_DIR)/$(p)/$(p),$(BLOCK_VIEW_FILES))))
 
 $$($(1)_DIR)/stamps/synth: FORCE
 	$$(call content_stamp,$(RTL_FILES) flow/synth.tcl $(call SETTINGS,$(1)))
@@ -126,7 +125,7 @@ $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/stamps/eco
 	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/eco_trim.log flow/eco.tcl
 
 # fill, final database and the final report at each corner
-$(1)_ROUTED := $(or $(ROUTED_$(1)),eco)
+$(1)_ROUTED := eco
 
 $$($(1)_DIR)/stamps/finish: FORCE | $$($(1)_DIR)/$$($(1)_ROUTED).odb
 	$$(call content_stamp,$$($(1)_DIR)/$$($(1)_ROUTED).odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/finish.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
@@ -139,7 +138,7 @@ $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/
 $(1)_LEFS := $(KIT_LEFS) $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(BLOCKS_DIR)/$(p)/$(p).lef))
 $(1)_GDS := $(KIT_GDS) $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds))
 
-$$($(1)_DIR)/stamps/gds: FORCE | $$($(1)_DIR)/final.def
+$$($(1)_DIR)/stamps/gds: FORCE | $$($(1)_DIR)/final.def $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds))
 	$$(call content_stamp,$$($(1)_DIR)/final.def $$($(1)_LEFS) $$($(1)_GDS) $(KIT_DIR)/KLayout/asap7.lyt)
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
@@ -156,7 +155,8 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
 $$($(1)_DIR)/stamps/views: FORCE | $$($(1)_DIR)/final.odb
 	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) flow/open.tcl flow/views.tcl $(call SETTINGS,$(1)))
 
-$$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/$(1).typical.lib $$($(1)_DIR)/views/$(1).fast.lib &: $$($(1)_DIR)/stamps/views
+$$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/$(1).typical.lib $$($(1)_DIR)/views/$(1).fast.lib \
+  $$($(1)_DIR)/views/$(1).slow.clock $$($(1)_DIR)/views/$(1).typical.clock $$($(1)_DIR)/views/$(1).fast.clock &: $$($(1)_DIR)/stamps/views
 	@mkdir -p $$($(1)_DIR)/views
 	for corner in slow typical fast; do \
 	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) CORNER=$$$$corner \
@@ -181,26 +181,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition views for the top
-define abstract_rules
-$(BUILD)/$(1)/stamps/abstract: FORCE | $(BUILD)/$(1)/place.odb
-	$$(call content_stamp,$(BUILD)/$(1)/place.odb constraints/$(1).func.sdc flow/open.tcl flow/abstract.tcl $(call SETTINGS,$(1)))
-
-# one corner a session, so that no view takes another corner's clock-to-output
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib $(BUILD)/$(1)/$(1).fast.lib &: $(BUILD)/$(1)/stamps/abstract
-	for corner in slow fast; do \
-	  LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).func.sdc CORNER=$$$$corner \
-	    $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/abstract_$$$$corner.log flow/abstract.tcl || exit 1; \
-	done
-
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib $(BUILD)/$(1)/$(1).fast.lib
-.PHONY: abstract-$(1)
-endef
-
-$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
-
-# the partitions' routed views, named as the top reads them: make ... BLOCKS_DIR=$(TOP_BLOCKS)
-TOP_BLOCKS := $(BUILD)/$(TOP)/blocks
+# the partitions' routed views, named as the top reads them
+TOP_BLOCKS := $(BLOCKS_DIR)
 
 define top_block_rules
 $(TOP_BLOCKS)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
@@ -218,10 +200,14 @@ $(TOP_BLOCKS)/$(1)/$(1).fast.lib: $(BUILD)/$(1)/views/$(1).fast.lib
 $(TOP_BLOCKS)/$(1)/$(1).typical.lib: $(BUILD)/$(1)/views/$(1).typical.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$(TOP_BLOCKS)/$(1)/$(1).%.clock: $(BUILD)/$(1)/views/$(1).%.clock
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call top_block_rules,$(level))))
-top_blocks: $(foreach p,$(PARTITIONS),$(addprefix $(TOP_BLOCKS)/$(p)/$(p),.lef .lib .typical.lib .fast.lib))
+top_blocks: $(foreach p,$(PARTITIONS),$(addprefix $(TOP_BLOCKS)/$(p)/$(p),$(BLOCK_VIEW_FILES)))
 .PHONY: top_blocks
 
 # layout picture
@@ -253,3 +239,4 @@ $(BUILD)/$(TOP)/reports/regions.rpt $(BUILD)/$(TOP)/$(TOP).png &: $(BUILD)/$(TOP
 include flow/checks.mk
 include flow/ci.mk
 include flow/flat.mk
+include flow/signoff.mk

@@ -210,7 +210,12 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
+# With no net touched the routing stands as it was. A detailed route of the whole top
+# with nothing to do took 9 minutes and made and cleared violations on its way.
+file delete $out_dir/reports/eco_drc.rpt
+if {$rerouted} {
+  detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
+}
 global_connect
 
 set violations 0

@@ -25,6 +25,67 @@ file mkdir $views_dir
 
 # write_timing_model counts the clock port's driving cell into every arc, so the views
 # are written from a copy of the constraints without set_driving_cell.
+# The clk arrival at the partition's boundary registers, from its clk pin, for the top's
+# trunk: the first register after each input and the last before each output, with the
+# reset, scan and static bank-number ports left out. Each arrival is midway between early and late, as the sign-off
+# port budgets take it, and the file gives their mean and that of every register.
+proc write_boundary_clock {path corner} {
+  set ports {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![regexp {^(clk|cfg_clk|rst|rst_n|cfg_rst_n|bank_id|scan_.*)(\[\d+\])?$} $name]} {
+      lappend ports $port
+    }
+  }
+  set inputs [lsearch -all -inline -not [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : ""}}] {}]
+  set outputs [lsearch -all -inline -not [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : ""}}] {}]
+  set boundary [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+      [get_fanin -to $outputs -startpoints_only -flat]] {
+    # ports that a path reaches directly have no instance
+    if {[catch {get_cells -quiet -of_objects $pin} inst] || ![llength $inst]} {
+      continue
+    }
+    if {[string match ICG* [get_property $inst ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin]} {
+      dict set boundary [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  set all_times {}
+  set boundary_times {}
+  sta::worst_slack_cmd max
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found clk]} {
+      continue
+    }
+    set time [expr {[lindex [dict get $found clk] 1] * 1e12}]
+    lappend all_times $time
+    if {[dict exists $boundary [get_full_name $pin]]} {
+      lappend boundary_times $time
+    }
+  }
+  if {![llength $boundary_times] || ![llength $all_times]} {
+    utl::error FLW 91 "no boundary register clock arrival found at $corner"
+  }
+  set stream [open $path w]
+  puts $stream "# clk arrival from the clk pin at the $corner corner in ps, midway between early and late;"
+  puts $stream "# written by flow/views.tcl from the routed database and its SPEF"
+  puts $stream [format "boundary_mean %.2f" [expr {[tcl::mathop::+ {*}$boundary_times] / [llength $boundary_times]}]]
+  puts $stream [format "boundary_min %.2f" [tcl::mathfunc::min {*}$boundary_times]]
+  puts $stream [format "boundary_max %.2f" [tcl::mathfunc::max {*}$boundary_times]]
+  puts $stream "boundary_count [llength $boundary_times]"
+  puts $stream [format "register_mean %.2f" [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]]
+  puts $stream "register_count [llength $all_times]"
+  close $stream
+}
+
 set view_sdc $views_dir/$level.view.sdc
 set source [open $::env(SDC_FILE) r]
 set copy [open $view_sdc w]
@@ -47,6 +108,7 @@ read_constraints
 read_spef $out_dir/final.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/$level.$corner.lib
+write_boundary_clock $views_dir/$level.$corner.clock $corner
 file copy -force $out_dir/final.spef $views_dir/$level.$corner.spef
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef

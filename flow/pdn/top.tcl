@@ -14,6 +14,20 @@ set m6_offset [expr {$partition_y + [dict get $strap_m6 offset]}]
 set m6_offset [expr {$m6_offset - floor($m6_offset / [dict get $strap_m6 pitch]) * [dict get $strap_m6 pitch]}]
 add_pdn_stripe -grid top -layer M6 -width [dict get $strap_m6 width] -spacing [dict get $strap_m6 spacing] \
   -pitch [dict get $strap_m6 pitch] -offset $m6_offset
+# The M7 straps feed the partitions' M6 supply pins, and the drop analysis feeds each
+# partition's current into its pins at the partition's centre. Along a 0.288 um M6 pin
+# (1.3 ohm/um) that current reaches the nearest M7 crossings, so the M7 pitch is the
+# partitions' own M6 pitch and each bank's centre lies midway between a VDD and a VSS
+# strap. The banks stand 21.6 M7 pitches apart, so one offset serves all four.
+set centred [lindex [lsearch -all -inline -index 1 $partition_order $top_strap_m7_centred_on] 0 0]
+set centred_box [[[ord::get_db_block] findInst $centred] getBBox]
+set centre [um [expr {([$centred_box xMin] + [$centred_box xMax]) / 2}]]
+set m7_pitch [dict get $top_strap_m7 pitch]
+set m7_offset [expr {$centre - ([dict get $top_strap_m7 width] + [dict get $top_strap_m7 spacing]) / 2.0}]
+set m7_offset [expr {round(1000 * ($m7_offset - floor($m7_offset / $m7_pitch) * $m7_pitch)) / 1000.0}]
+dict set top_strap_m7 offset $m7_offset
+utl::info FLW 140 [format "M7 straps every %.3f um a supply from %.3f um, about the centre of %s at %.3f um" \
+  $m7_pitch $m7_offset $centred $centre]
 foreach layer {M7 M8 M9} {
   set strap [set top_strap_[string tolower $layer]]
   add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \

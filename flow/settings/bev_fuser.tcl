@@ -69,7 +69,10 @@ set pdn_grid top
 # VDD and VSS alternate evenly. Each bump pad of 16 um lies over two M9 straps of its
 # own supply, because a single strap a pad left 2.6% of drop in the east region.
 set top_strap_m5 {width 0.12 spacing 1.23 pitch 2.7 offset 0.3}
-set top_strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
+# M7 at the partitions' M6 strap pitch, its offset taken from the first bank's centre in
+# flow/pdn/top.tcl
+set top_strap_m7 {width 0.544 spacing 2.156 pitch 5.4}
+set top_strap_m7_centred_on bev_bank
 set top_strap_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 4.2}
 set top_strap_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 9.2}
 set cut_pitch_m6_m7 {0.34 0.08}

@@ -35,26 +35,24 @@ proc pin_latency {name corner} {
   utl::error FLW 121 "no clock arrival at $name at $corner"
 }
 
-# the internal latency that a partition's view states for its clk pin, in ps
-# The longest clock tree path is taken, because the shortest ones end at SRAM and clock
-# gate pins that are tapped early, and the longest lies nearest the mean register arrival.
+# the clk arrival at a partition's boundary registers from its clk pin, in ps, as its views
+# give it (flow/views.tcl): the registers that the top's buses and the neighbors' boundary
+# registers talk to. The view's longest clock tree path lay about 37 ps beyond it in the
+# bank, so a trunk balanced to that path clocked the top's registers that much late.
 proc view_latency {master corner} {
   global view_latencies
   if {[info exists view_latencies($master,$corner)]} {
     return $view_latencies($master,$corner)
   }
-  set suffix [expr {$corner eq "slow" ? "" : ".$corner"}]
-  set file $::env(BLOCKS_DIR)/$master/$master$suffix.lib
+  set file $::env(BLOCKS_DIR)/$master/$master.$corner.clock
+  if {![file readable $file]} {
+    utl::error FLW 122 "no clock file $file"
+  }
   set stream [open $file r]
   set text [read $stream]
   close $stream
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    utl::error FLW 122 "$file has no clk pin"
-  }
-  set at [string first max_clock_tree_path $text $start]
-  if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $text -> value]} {
-    utl::error FLW 123 "$file states no clock tree path for clk"
+  if {![regexp -line {^boundary_mean ([-0-9.]+)$} $text -> value]} {
+    utl::error FLW 123 "$file states no boundary_mean"
   }
   set view_latencies($master,$corner) $value
   return $view_latencies($master,$corner)

@@ -1,0 +1,70 @@
+# make signoff: every level from its RTL to the routed, filled GDS and views, the ECO
+# stages included, then the sign-off command on each level and the project's own checks
+# on the final databases. Each step leaves PASS or FAIL in build/signoff/steps, every
+# step runs whatever an earlier one gave, and the summary fails if any step failed.
+# With nothing changed, a second run rebuilds nothing and runs the checks again.
+SIGNOFF_STEPS_DIR := $(SIGNOFF_DIR)/steps
+SIGNOFF_BUILD_JOBS ?= 3
+SIGNOFF_LEVEL_STEPS := $(addprefix signoff-,$(LEVELS))
+SIGNOFF_CHECK_STEPS := $(addprefix scan-,$(LEVELS)) xsim slvt $(addprefix utilization-,$(PARTITIONS)) ir flat
+SIGNOFF_STEPS := $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_CHECK_STEPS)
+SIGNOFF_TARGETS := $(foreach level,$(LEVELS),gds-$(level) views-$(level))
+
+.PHONY: signoff signoff-build signoff-steps signoff-summary $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+.PHONY: $(addprefix check_final-,$(PARTITIONS)) check-flat
+
+# the partitions side by side, the top once both views exist
+signoff: signoff-build
+	$(MAKE) -k signoff-steps
+	$(MAKE) signoff-summary
+
+signoff-build:
+	$(MAKE) -j$(SIGNOFF_BUILD_JOBS) $(SIGNOFF_TARGETS)
+
+signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+# one step: its command's log and verdict
+define signoff_step
+signoff-step-$(1): $(2)
+	@mkdir -p $(SIGNOFF_STEPS_DIR)
+	@rm -f $(SIGNOFF_STEPS_DIR)/$(1).result
+	@start=$$$$(date +%s); \
+	  if $(3) > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$$$verdict $(1) $$$$(( $$$$(date +%s) - start )) s" > $(SIGNOFF_STEPS_DIR)/$(1).result; \
+	  cat $(SIGNOFF_STEPS_DIR)/$(1).result
+endef
+
+# The top's levels check reads both partitions' own runs, and the summed drop all three.
+$(eval $(call signoff_step,signoff-bev_mapper,,$(SIGNOFF) run signoff/bev_mapper.toml --out $(SIGNOFF_DIR)/bev_mapper))
+$(eval $(call signoff_step,signoff-bev_bank,,$(SIGNOFF) run signoff/bev_bank.toml --out $(SIGNOFF_DIR)/bev_bank))
+$(eval $(call signoff_step,signoff-$(TOP),signoff-step-signoff-bev_mapper signoff-step-signoff-bev_bank,\
+  $(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP)))
+$(foreach level,$(LEVELS),$(eval $(call signoff_step,scan-$(level),,$(MAKE) check-scan-$(level) SCAN_STAGE=final)))
+$(eval $(call signoff_step,xsim,,$(MAKE) check-xsim))
+$(eval $(call signoff_step,slvt,,$(MAKE) check-slvt SLVT_STAGE=final))
+$(foreach level,$(PARTITIONS),$(eval $(call signoff_step,utilization-$(level),,$(MAKE) check_final-$(level))))
+$(eval $(call signoff_step,ir,signoff-step-signoff-$(TOP),$(MAKE) check-ir))
+$(eval $(call signoff_step,flat,,$(MAKE) check-flat))
+
+# one line a step; a step without a verdict counts as failed
+signoff-summary:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -f $(SIGNOFF_STEPS_DIR)/$$step.result ]; then cat $(SIGNOFF_STEPS_DIR)/$$step.result; \
+	  else echo "FAIL $$step: no verdict"; failed=1; fi; \
+	  grep -q '^PASS' $(SIGNOFF_STEPS_DIR)/$$step.result 2>/dev/null || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
+	echo "make signoff: PASS"
+
+# utilization and the plan's other figures on a partition's final database
+define final_check_rules
+check_final-$(1): $(BUILD)/$(1)/final.odb
+	LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).func.sdc CHECK_STAGE=final \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/check_plan_final.log flow/check_plan.tcl
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call final_check_rules,$(level))))
+
+# flat timing of the routed levels, judged: slack at every corner and mode, and the skew targets
+check-flat: $(FLAT_REPORTS)
+	$(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_REPORTS)
