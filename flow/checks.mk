@@ -19,7 +19,7 @@ $(IVERILOG) -g2012 -o $(1) $(2) 2> $(1).log || \
 endef
 
 # the plan checks (utilization, keep-outs, pins, chains) are the targets check-LEVEL
-.PHONY: check-scripts check-xsim check-slvt check-ir $(addprefix check-scan-,$(LEVELS))
+.PHONY: check-scripts check-xsim check-slvt check-ir check-top-loads $(addprefix check-scan-,$(LEVELS))
 check-scripts: check $(addprefix check-scan-,$(LEVELS)) check-xsim check-slvt check-ir
 
 # cell models in every threshold flavor
@@ -62,6 +62,12 @@ check-slvt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 	BUILD_DIR=$(BUILD) WORK_DIR=$(CHECKS_DIR)/slvt LEVELS="$(LEVELS)" \
 	  $(OPENROAD_RUN) -log $(CHECKS_DIR)/slvt/slvt_share.log flow/checks/slvt_share.tcl
 
+# every output of the top's own cells drives a load
+check-top-loads: $(BUILD)/$(TOP)/final.odb
+	@mkdir -p $(CHECKS_DIR)/top_loads
+	LEVEL=$(TOP) OUT_DIR=$(CHECKS_DIR)/top_loads ODB=$< WORK_DIR=$(CHECKS_DIR)/top_loads BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) -log $(CHECKS_DIR)/top_loads/top_loads.log flow/checks/top_loads.tcl
+
 # static IR drop of the top and each partition together, from their sign-off reports
 check-ir:
 	$(TCLSH) flow/checks/ir_sum.tcl $(IR_TOP_REPORT) $(IR_PARTITION_REPORTS)
@@ -71,8 +77,8 @@ NEGATIVE_DIR := $(CHECKS_DIR)/negative
 EXPECT_FAIL := flow/checks/expect_fail.sh
 CASES := tests/cases
 
-.PHONY: check-negative check-negative-ir check-negative-flat check-negative-slvt check-negative-xsim check-negative-scan
-check-negative: check-negative-ir check-negative-flat check-negative-slvt check-negative-xsim check-negative-scan
+.PHONY: check-negative check-negative-ir check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads
+check-negative: check-negative-ir check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads
 
 check-negative-ir:
 	$(EXPECT_FAIL) 'FAIL: .*bad.json' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bad.json
@@ -93,6 +99,27 @@ check-negative-flat:
 	  FLAT_REPORT=$(NEGATIVE_DIR)/flat_empty.rpt FLAT_NETLISTS="bev_fuser=$(CASES)/flat/empty_levels.v bev_mapper=$(CASES)/flat/empty_levels.v bev_bank=$(CASES)/flat/empty_levels.v" \
 	  FLAT_SPEFS="bev_fuser=$(CASES)/flat/empty_levels.v bev_mapper=$(CASES)/flat/empty_levels.v bev_bank=$(CASES)/flat/empty_levels.v" \
 	  $(STA) -no_init -no_splash -exit flow/flat_timing.tcl
+
+# flat timing reports with a hold miss, a skew over target, a missing section or figure
+FLAT_VERDICT_CASES := $(CASES)/flat_verdict
+check-negative-flat-verdict:
+	$(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/pass.rpt
+	$(EXPECT_FAIL) 'hold slack -0.2 ps' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/hold.rpt
+	$(EXPECT_FAIL) 'register arrival 60.8 ps, over target' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/arrival.rpt
+	$(EXPECT_FAIL) 'boundary skew 73.6 ps, over target' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/skew.rpt
+	$(EXPECT_FAIL) 'incomplete, no end section' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/incomplete.rpt
+	$(EXPECT_FAIL) 'no boundary skew line' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/noskew.rpt
+	$(EXPECT_FAIL) 'no setup slack line' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/unparsed.rpt
+	$(EXPECT_FAIL) 'no report' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/missing.rpt
+
+# the top's final database with the loads of one cell cut
+check-negative-top-loads: $(BUILD)/$(TOP)/final.odb
+	@mkdir -p $(NEGATIVE_DIR)/top_loads
+	LEVEL=$(TOP) OUT_DIR=$(NEGATIVE_DIR)/top_loads ODB=$< CUT_ODB=$(NEGATIVE_DIR)/top_loads/cut.odb BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) $(CASES)/top_loads/cut_load.tcl
+	$(EXPECT_FAIL) 'outputs of the top.s own cells drive nothing' env LEVEL=$(TOP) OUT_DIR=$(NEGATIVE_DIR)/top_loads \
+	  ODB=$(NEGATIVE_DIR)/top_loads/cut.odb WORK_DIR=$(NEGATIVE_DIR)/top_loads BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) flow/checks/top_loads.tcl
 
 # a netlist with three SLVT cells of four
 check-negative-slvt:

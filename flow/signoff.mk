@@ -6,7 +6,7 @@
 SIGNOFF_STEPS_DIR := $(SIGNOFF_DIR)/steps
 SIGNOFF_BUILD_JOBS ?= 3
 SIGNOFF_LEVEL_STEPS := $(addprefix signoff-,$(LEVELS))
-SIGNOFF_CHECK_STEPS := $(addprefix scan-,$(LEVELS)) xsim slvt $(addprefix utilization-,$(PARTITIONS)) ir flat
+SIGNOFF_CHECK_STEPS := $(addprefix scan-,$(LEVELS)) xsim slvt $(addprefix utilization-,$(PARTITIONS)) top-loads ir flat
 SIGNOFF_STEPS := $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_CHECK_STEPS)
 SIGNOFF_TARGETS := $(foreach level,$(LEVELS),gds-$(level) views-$(level))
 
@@ -43,6 +43,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_step,scan-$(level),,$(MAKE) chec
 $(eval $(call signoff_step,xsim,,$(MAKE) check-xsim))
 $(eval $(call signoff_step,slvt,,$(MAKE) check-slvt SLVT_STAGE=final))
 $(foreach level,$(PARTITIONS),$(eval $(call signoff_step,utilization-$(level),,$(MAKE) check_final-$(level))))
+$(eval $(call signoff_step,top-loads,,$(MAKE) check-top-loads))
 $(eval $(call signoff_step,ir,signoff-step-signoff-$(TOP),$(MAKE) check-ir))
 $(eval $(call signoff_step,flat,,$(MAKE) check-flat))
 

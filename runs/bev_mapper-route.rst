@@ -109,7 +109,7 @@ The two open items were then settled. The csr_ bus bits 31 to 28 were listed und
 ends at bit 27), the figures were recorded with ``--record`` into runs/signoff.csv,
 and the pending list was narrowed to the levels that still fail. The same database
 was then judged again with
-``signoff run signoff/bev_mapper.toml -j 2 --out build/lead/so_mapper2``::
+``signoff run signoff/bev_mapper.toml -j 2 --out build/signoff/bev_mapper_run2``::
 
   PASS  slack        30 of 30 items passed, 485 s
   PASS  gatesim      22 of 22 items passed, 1044 s

@@ -54,8 +54,8 @@ Results
      - 3 min 31 s
      - 4 min 49 s
 
-Both meet the issue's goal of a placed worst slack no worse than -47 ps (5% of the
-period). Global routing in a scratch session with a 0.25 layer adjustment showed
+Both meet the specification's placed-slack target, a worst slack no worse than -47 ps
+(about 5% of the period). Global routing in a scratch session with a 0.25 layer adjustment showed
 no overflow on either partition, with M6 at 52% in the bank, where the buses cross
 the SRAM row.
 
