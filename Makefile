@@ -240,3 +240,4 @@ include flow/checks.mk
 include flow/ci.mk
 include flow/flat.mk
 include flow/signoff.mk
+include flow/handoff.mk

@@ -188,7 +188,10 @@ proc main {} {
   section buses
   bus_report $arrivals
 
-  set expected {inputs annotation slack "clock arrival" buses}
+  section "sram inputs"
+  sram_input_report $arrivals
+
+  set expected {inputs annotation slack "clock arrival" buses "sram inputs"}
   foreach name $expected {
     if {$name ni $sections} {
       fail "section $name missing"
@@ -403,6 +406,74 @@ proc bus_report {arrivals} {
   }
   line [format "boundary register skew between neighboring partitions: %.1f ps, %s" $worst_skew \
     [expr {$worst_skew <= $boundary_skew_max ? "within target" : "over target"}]]
+}
+
+# setup and hold into the SRAMs by level and pin group, with the SRAMs' clock lead on
+# the mean register arrival; the SRAM model is typical-only, so these are estimates
+proc sram_input_report {arrivals} {
+  line [format "%-9s %-10s %5s %9s %9s %9s  %s" level pins count setup hold "lead" "worst setup endpoint"]
+  line "lead: earliest and latest SRAM clock ahead of the level's mean register arrival, ps"
+  foreach level [concat top [dict keys $::partition_instances]] {
+    set srams {}
+    set sum 0.0
+    set count 0
+    dict for {name entry} $arrivals {
+      if {[lindex $entry 0] ne $level} {
+        continue
+      }
+      if {[lindex $entry 1] eq "sram"} {
+        lappend srams $name
+      } elseif {[lindex $entry 1] eq "register"} {
+        set sum [expr {$sum + [lindex $entry 2]}]
+        incr count
+      }
+    }
+    if {![llength $srams]} {
+      continue
+    }
+    # lead on the mean arrival of the level's own registers
+    set mean [expr {$sum / $count}]
+    set leads [lmap name $srams {expr {$mean - [lindex [dict get $arrivals $name] 2]}}]
+    set lead [format "%.0f/%.0f" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    foreach {group pattern} {address addr_in* data wd_in* enables {we_in ce_in}} {
+      set pins {}
+      foreach sram $srams {
+        foreach name $pattern {
+          lappend pins {*}[get_pins -quiet $sram/$name]
+        }
+      }
+      if {![llength $pins]} {
+        fail "no $group pin on the SRAMs of $level"
+      }
+      set figures {}
+      set endpoint -
+      foreach side {max min} {
+        set worst {}
+        foreach end [find_timing_paths -to $pins -path_delay $side -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+          if {[$end is_unconstrained]} {
+            continue
+          }
+          set slack [ps [$end slack]]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            if {$side eq "max"} {
+              set endpoint [get_full_name [$end pin]]
+            }
+          }
+        }
+        lappend figures $worst
+      }
+      if {"" in $figures} {
+        if {$::mode eq "func"} {
+          fail "no constrained path into the $group pins of the SRAMs of $level"
+        }
+        line [format "%-9s %-10s %5d %9s %9s %9s  %s" $level $group [llength $pins] - - $lead "no path in $::mode mode"]
+        continue
+      }
+      line [format "%-9s %-10s %5d %9.1f %9.1f %9s  %s" $level $group [llength $pins] {*}$figures $lead $endpoint]
+    }
+  }
 }
 
 # capture less launch arrival of a register-to-register path, from the arrival table

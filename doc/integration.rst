@@ -1,0 +1,877 @@
+=====================
+Hubli-BEV integration
+=====================
+
+Hubli-BEV is delivered to the chip as one hard block, ``bev_fuser``, built in ASAP7.
+It holds the mapper partition, four placements of the one bank layout, the top
+level's west strip, south channel and east region with the camera gather, and 20
+``fakeram_256x128`` SRAMs. It runs on ``clk`` at 1.06 GHz and on ``cfg_clk`` at
+250 MHz from one 0.7 V supply. Requests, fills and register accesses enter at the
+west edge, fused vectors leave at the east edge and ``clk`` enters at the south edge.
+The function, the ports and the register map are defined in Hubli-BEV specification
+and Hubli-BEV interface.
+
+The figures in this document come from the runs of commit 867efee in the table
+below, and they will be replaced by those of the clean rebuild. Every figure names
+its run. ``fakeram_256x128`` is modelled only at the typical corner, so every figure
+through an SRAM or resting on its model is an estimate and is marked as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Command, commit 867efee
+     - Record and reports
+   * - top sign-off
+     - ``signoff run signoff/bev_fuser.toml --record`` on the routed top
+     - runs/bev_fuser-route.rst, build/signoff/bev_fuser/report.json
+   * - bank sign-off
+     - ``signoff run signoff/bev_bank.toml`` on the routed bank
+     - runs/bev_bank-route.rst, build/signoff/bev_bank/report.json
+   * - mapper sign-off
+     - ``signoff run signoff/bev_mapper.toml --record`` on the routed mapper
+     - runs/bev_mapper-route.rst, build/signoff/bev_mapper/report.json
+   * - flat timing
+     - ``make flat`` on the routed levels, SS and FF, func and shift
+     - runs/flat-timing.rst, build/flat/slow_func.rpt, slow_shift.rpt,
+       fast_func.rpt and fast_shift.rpt
+   * - top layout
+     - ``make gds-bev_fuser`` and ``make views-bev_fuser``
+     - runs/bev_fuser-route.rst, build/bev_fuser/final.def,
+       build/bev_fuser/views/bev_fuser.lef and the Liberty views beside it
+   * - own checks
+     - ``make check-scan-LEVEL SCAN_STAGE=final`` and ``make check-ir``
+     - runs/own-checks.rst, build/checks
+
+Outline and placement
+=====================
+
+The block is built for orientation R0 (N in DEF). In another orientation its pin
+edges and its feed array move with it, and no other orientation was analysed. The
+regions inside it (the west strip, the mapper, the four banks, the channels, the east
+region and the south channel) lie as Bus plan, section Outline, gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - Value
+     - Run
+   * - outline
+     - 629.424 x 126.36 um (4.98:1), 79,534 um²
+     - top layout, 867efee
+   * - standard-cell rows
+     - y 0.27 to 126.09 um, one row kept free at the south and north edges
+     - top layout, 867efee
+   * - placed cells
+     - 147,374 (top 12,060, mapper 30,974, each bank 26,085)
+     - top, mapper and bank sign-off, 867efee
+   * - logic cells, buffers and ties aside
+     - 112,916 over all levels
+     - top sign-off, 867efee
+   * - SRAMs
+     - 16 in the banks, 4 in the east region at y 23.952 to 107.952 um
+     - top layout, 867efee
+
+The pins lie on the block's own tracks (M4 every 0.048 um from y = 0.012 um, M6 every
+0.064 um from y = 0.016 um, M5 every 0.048 um from x = 0.012 um, by the TRACKS of
+build/bev_fuser/final.def). An origin on a multiple of 0.432 um in x and of 0.192 um
+in y keeps them on the chip's tracks, provided the chip uses the kit's track grid
+from its own origin. The partitions are placed inside the block on the same grid.
+
+Pins
+----
+
+Every signal pin is 0.3 um long and sits on the outline. The block has 928 signal
+pins: 530 on the west edge (237 on M4, 293 on M6), 396 on the east edge on M4 and 2
+on the south edge on M5. The table gives them by interface from the PINS of
+build/bev_fuser/final.def (top layout, 867efee), with y measured from the block's
+south edge. Within a bus the bits ascend with y, bit 0 lowest. ``req_coord`` is the
+exception, because its bits follow the mapper pins that they face.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 9 28 30
+
+   * - Ports
+     - Edge
+     - Layer
+     - y (um)
+     - Notes
+   * - ``req_coord[23:10]``, ``req_offset``, ``req_tag``, ``req_valid``
+     - west
+     - M6
+     - 8.528 to 21.456
+     - in that order up the edge
+   * - ``req_coord[9:6]``
+     - west
+     - M4
+     - 8.028, 12.348, 16.572, 20.892
+     - between the ``cam_fill_data`` pins
+   * - ``req_coord[5:0]``
+     - west
+     - M6
+     - 122.320 to 124.240
+     -
+   * - ``req_ready``
+     - west
+     - M4
+     - 125.340
+     - highest west pin
+   * - ``rad_fill_data``
+     - west
+     - M6
+     - 21.968 to 48.976
+     -
+   * - ``rad_fill_bin``, ``rad_fill_tile``, ``rad_fill_valid``
+     - west
+     - M4
+     - 122.940 to 124.380
+     -
+   * - ``cam_fill_data``, ``cam_fill_cell``, ``cam_fill_tile``, ``cam_fill_valid``
+     - west
+     - M4
+     - 7.356 to 21.564
+     - in that order
+   * - ``reg_ack``, ``reg_addr``, ``reg_rdata``, ``reg_req``, ``reg_wdata``,
+       ``reg_write``
+     - west
+     - M4
+     - 23.100 to 122.844
+     - in name order, 1.344 um apart
+   * - ``cfg_clk``
+     - west
+     - M4
+     - 6.684
+     -
+   * - ``cfg_rst_n``
+     - west
+     - M4
+     - 21.756
+     -
+   * - ``rst_n``
+     - west
+     - M4
+     - 1.020
+     - in the south channel
+   * - ``scan_in[0]``, ``[1]``, ``[2]``
+     - west
+     - M4
+     - 2.364, 3.708, 5.052
+     - in the south channel
+   * - ``out_data``
+     - east
+     - M4
+     - 0.444 to 122.076
+     - 0.288 or 0.384 um apart
+   * - ``out_tag``, ``out_valid``
+     - east
+     - M4
+     - 122.364 to 124.956
+     -
+   * - ``scan_out[0]``, ``[1]``, ``[2]``
+     - east
+     - M4
+     - 125.244, 125.628, 125.916
+     -
+   * - ``clk``
+     - south
+     - M5
+     - x = 314.700
+     -
+   * - ``scan_en``
+     - south
+     - M5
+     - x = 314.796
+     -
+
+The west ports that carry data into the mapper face the mapper pins that they reach,
+on the same layer and y, as Bus plan, section Top ports, describes. The buses between
+the partitions (``nbr_``, ``rfill_``, ``cfill_``, ``psum_`` and ``csr_``) stay inside
+the block and have no pin on its outline. Their slots are given in Bus plan, section
+Partition pin slots.
+
+Routing over the block
+----------------------
+
+The abstract build/bev_fuser/views/bev_fuser.lef obstructs M1 to M9 over x 0 to
+629.424 um and y 0 to 126.113 um. The chip may route no signal and no supply of its
+own across the block on any of these layers. Inside the block the partitions route on
+M1 to M6, the top's signals reach M7 (5,081 um of M7 wire and none above it, top
+sign-off, 867efee) and the top's grid occupies M7 to M9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch a supply (um)
+     - Centres (um)
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - VDD and VSS 5.4 apart
+   * - M8
+     - horizontal
+     - 1.6
+     - 10
+     - VDD y = 4.47 + 10k, VSS y = 9.47 + 10k
+   * - M9
+     - vertical
+     - 1.6
+     - 10
+     - VDD x = 9.2 + 10k, VSS x = 14.2 + 10k
+
+The figures are those of the SPECIALNETS of build/bev_fuser/final.def (top layout,
+867efee). Over the block, the chip may only bring VDD and VSS down onto the M9 straps
+from above at the feed array given in Power. The obstruction stops 0.247 um short of
+the north edge, and that strip is to be kept clear as part of the block.
+
+Surroundings
+------------
+
+The block expects the sources of requests, fills and register accesses on its west
+side, the receiver of the fused vectors on its east side and the clock from the south.
+
+* The chip reaches the west and east pins horizontally on M4 and M6 and the two south
+  pins vertically on M5. The west edge carries 530 pins in 126.36 um, down to 0.096 um
+  apart on M4 and 0.064 um on M6, so a routing channel along it must offer that many
+  horizontal tracks.
+* The LEF also gives VDD and VSS shapes on M1, M2, M6 and M8 at x = 0 and
+  x = 629.4 um. These are the ends of the block's own rails and straps. The chip need
+  not connect them, and no chip shape of the other supply may touch them.
+* The sign-off drove every input with a ``BUFx4_ASAP7_75t_R`` and loaded every output
+  with 4 fF (constraints/bev_fuser.func.sdc). The Liberty views give the delays for
+  other drivers and loads.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, func
+     - Period, shift
+     - Reaches
+   * - ``clk``
+     - south edge, M5, x = 314.700 um
+     - 943.4 ps (1.06 GHz)
+     - 10 ns
+     - every partition, the top's registers and its SRAMs
+   * - ``cfg_clk``
+     - west edge, M4, y = 6.684 um
+     - 4.0 ns (250 MHz)
+     - 10 ns
+     - the register port's front end and its synchronizers
+
+``clk`` drives a trunk in the south channel that taps each partition's ``clk`` pin and
+three groups of top registers (the west strip, the middle of the south channel and the
+east region). Each partition builds its own tree (runs/bev_fuser-route.rst).
+
+Insertion delay
+---------------
+
+The view figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
+rising edge at each clock pin in build/bev_fuser/views/bev_fuser.slow.lib,
+typical.lib and fast.lib (top layout, 867efee). The mean arrivals are those of the
+top's own registers in the top sign-off and of the registers of all levels in flat
+timing. All figures are in ps from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - View minimum
+     - View maximum
+     - Mean, top's registers (top sign-off, 867efee)
+     - Mean, all registers (flat timing, 867efee)
+   * - ``clk``, SS
+     - 173.1
+     - 447.2
+     - 423.5
+     - 387.7
+   * - ``clk``, TT
+     - 128.1
+     - 342.1
+     - 320.4
+     - not run
+   * - ``clk``, FF
+     - 101.9
+     - 282.4
+     - 261.9
+     - 243.7
+   * - ``cfg_clk``, SS
+     - 67.1
+     - 75.4
+     - 93.0
+     -
+   * - ``cfg_clk``, TT
+     - 53.0
+     - 59.5
+     - 68.5
+     -
+   * - ``cfg_clk``, FF
+     - 44.9
+     - 50.3
+     - 55.2
+     -
+
+The sign-off arrivals count the ``BUFx4_ASAP7_75t_R`` that the constraints place on
+every input, the clock pins included, while the views are written from a copy of the
+constraints without it (flow/views.tcl). This is the likely reason why the ``cfg_clk``
+mean lies above the view's maximum. No SRAM or register of the block is clocked as
+early as the view's minimum for ``clk``. At SS the earliest SRAM clock arrives at
+287.3 ps and the earliest register clock at 351.5 ps, and the latest register clock at
+448.5 ps (flat timing, 867efee).
+
+The port budgets count from the mean ``clk`` arrival at the top's own registers, and
+from the mean ``cfg_clk`` arrival for the register port. The SDC written with the
+views (build/bev_fuser/views/bev_fuser.sdc) names the registers nearest these means
+as reference pins, ``u_camera_gather.data_tag[0]$_DFF_P_/CLK`` and
+``u_reg_block.reg_rdata[12]$_DFFE_PP_/CLK``. A chip register that talks to a ``clk``
+port meets the budgets as given when it is clocked at that arrival, 423.5 ps after the
+``clk`` pin at SS.
+
+Skew
+----
+
+The specification's targets are every register within 30 ps of the mean arrival and
+the boundary registers of neighboring partitions within 10 ps of each other
+(Hubli-BEV specification, section Clock tree). Neither is met. The top's trunk reaches
+its east region last, so the top's registers are clocked about 45 ps after the banks'
+at SS. Both misses stand open in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Figure (flat timing, 867efee, func)
+     - SS (ps)
+     - FF (ps)
+     - Target (ps)
+   * - largest distance of a register from the mean
+     - 60.8
+     - 38.1
+     - 30, not met
+   * - largest boundary skew, ``psum`` from bank 3 into the top's merge
+     - 73.6
+     - 45.5
+     - 10, not met
+   * - boundary skew, ``cfill`` from bank 3 into the top
+     - 70.6
+     - 42.3
+     - 10, not met
+   * - boundary skew, ``psum`` between banks
+     - 37.1 to 40.9
+     - 25.9 to 41.2
+     - 10, not met
+   * - boundary skew, ``nbr``, ``rfill`` and ``cfill`` between banks
+     - 0.0 to 3.8
+     - -7.6 to 7.7
+     - 10, met
+   * - mean arrival, top's registers
+     - 423.5
+     - 261.9
+     -
+   * - mean arrival, mapper's registers
+     - 397.8
+     - 249.4
+     -
+   * - mean arrival, banks' registers
+     - 374.0 to 380.2
+     - 233.1 to 242.7
+     -
+
+In shift mode at SS a register lies up to 62.3 ps from the mean (flat timing,
+867efee). Every boundary still meets hold in functional mode, because the port
+budgets keep 38 ps at each boundary (Port budgets, section Hold margin).
+
+The SRAM clock pins are tapped early to give their inputs hold time. At SS the bank
+SRAMs are clocked 294.0 to 300.3 ps after the pin on average, about 80 ps before their
+bank's registers, and the camera SRAMs at 404.7 ps, about 19 ps before the top's
+registers (flat timing, 867efee, estimates). The specification plans about 50 ps.
+
+``cfg_clk``
+-----------
+
+``cfg_clk`` needs no phase relation to ``clk``. Its 82 flops hold the cfg side of the
+register port and its synchronizers. The paths between the two clocks are bounded by
+a maximum delay of 943.4 ps and cross through ``bev_sync`` synchronizers and held
+buses (Hubli-BEV specification, section Clocks and modes). The reset lengths in Resets
+rest on its period of 4.0 ns.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain. Both are
+active low and asynchronous at the pins. Each is taken by a two-flop ``bev_sync`` in
+its own domain and then acts as a synchronous reset, so its clock must run while it is
+asserted. Neither reset clears the SRAMs, whose contents stay as they were. The edges,
+the port hold and the effect on transfers in flight are defined in Hubli-BEV
+specification, section Resets, and summarized in Hubli-BEV interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Pin
+     - Minimum low time (Hubli-BEV specification, section Resets, Minimum lengths)
+     - Pin timing (constraints/bev_fuser.func.sdc)
+   * - ``rst_n``
+     - 24 ``clk`` cycles (r >= s + 24)
+     - at most 943.4 ps from the pin to the first synchronizer flop, no hold check
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles (q >= p + 4)
+     - the same
+
+Both lengths come from the register handshake and rest on ``cfg_clk`` at 4.0 ns. The
+``rst_n`` length covers four ``cfg_clk`` cycles (16 ns) and three ``clk`` cycles with
+4 ``clk`` cycles of margin, so a slower ``cfg_clk`` needs a longer ``rst_n`` once that
+margin is used up. The ``cfg_rst_n`` length has no margin and holds only while the
+``cfg_clk`` period is longer than four ``clk`` periods (3.77 ns).
+
+The two resets may be released in either order. A register transfer started while
+``rst_n`` is still asserted waits until the ``clk`` domain has left reset and is then
+performed once, on the reset configuration. Because ``rst_n`` returns the
+configuration and STATUS to their reset values, a configuration written before the
+reset is lost and is written again after the release. The first request and the first
+fill are taken at edge r + 5, which is edge s + 29 for a reset of the minimum length.
+
+Port timing
+===========
+
+The budgets are the specification's, as Port budgets, section Top level, gives them.
+An input delay is the time after the ``clk`` or ``cfg_clk`` edge at the block's mean
+register arrival at which the data reaches the pin, and an output delay is the time
+that the chip's path from the pin to its register may take, setup included. The block
+meets its own share with 28 ps of setup and 8 ps of hold uncertainty and with OCV
+derates of 0.95 and 1.05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max / min (ps)
+     - Output max / min (ps)
+   * - ``req_valid``, ``req_coord``, ``req_offset``, ``req_tag``
+     - ``clk``
+     - 424 / 0
+     -
+   * - ``req_ready``
+     - ``clk``
+     -
+     - 377 / 0
+   * - ``rad_fill_``
+     - ``clk``
+     - 424 / 0
+     -
+   * - ``cam_fill_``
+     - ``clk``
+     - 519 / 0
+     -
+   * - ``out_``
+     - ``clk``
+     -
+     - 377 / 0
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``clk``
+     - 424 / 0
+     - 377 / 0
+   * - ``reg_``
+     - ``cfg_clk``
+     - 2000 / 0
+     - 2000 / 0
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - ``cfg_clk``
+     - 424 / 0
+     - 377 / 0
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - at most 943.4 ps to the first flop
+     -
+
+In shift mode every port has 2000 ps in and out with the same minimum delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 12 14 32
+
+   * - Path
+     - Check
+     - Slack (ps)
+     - Run
+   * - worst input, ``cam_fill_cell[4]`` to ``u_mapper/cfill_in[132]``
+     - setup SS
+     - +82.5
+     - top sign-off, 867efee
+   * - worst output, ``req_ready``
+     - setup SS
+     - +137.3
+     - top sign-off, 867efee
+   * - worst output, ``out_data[57]``
+     - hold FF
+     - +43.5
+     - top sign-off, 867efee
+   * - worst hold, ``scan_in[2]`` to the cfg reset synchronizer
+     - hold FF
+     - +8.2
+     - top sign-off, 867efee
+   * - ``cam_fill_`` into the mapper
+     - setup SS, hold FF
+     - +95.3, +0.2 (-0.2 in shift mode)
+     - flat timing, 867efee
+   * - ``rad_fill_`` into the mapper
+     - setup SS, hold FF
+     - +168.6, +5.1
+     - flat timing, 867efee
+   * - ``req_`` into the mapper
+     - setup SS, hold FF
+     - +165.6, +8.7
+     - flat timing, 867efee
+   * - ``req_ready`` from the mapper
+     - setup SS, hold FF
+     - +268.1, +119.4
+     - flat timing, 867efee
+
+The top sign-off times the mapper through its Liberty view and finds no hold path
+below +8.2 ps, while flat timing leaves 0.2 ps on ``cam_fill_`` at FF and misses by
+0.2 ps in shift mode (``u_mapper/cfill_payload[53]``). The block's Liberty view can
+therefore overstate the hold margin of the west inputs by up to about 8 ps. The chip's
+paths into ``cam_fill_``, ``rad_fill_`` and ``req_`` must keep at least that much hold
+margin of their own, because the minimum input delay of 0 leaves none.
+
+Output protocol
+---------------
+
+The output is valid-only. ``out_valid`` is high for one cycle for each accepted cell,
+and ``out_tag`` and ``out_data`` carry no meaning while it is low. There is no ready,
+so the backbone's skid buffer must take a vector at every edge at which ``out_valid``
+is high, up to one per cycle. Vectors leave in acceptance order (Hubli-BEV interface,
+section Cell requests and outputs).
+
+The block can only be throttled at its input, by holding ``req_valid`` low. Each of the
+24 registers between acceptance and the output holds one slot, so at most 24 vectors
+follow the last accepted request. A skid buffer that stops the requests when it fills
+must keep room for those 24 and for every vector that arrives while its stop travels
+to ``req_valid``.
+
+Latency
+-------
+
+A cell accepted at edge n is sampled at the output at edge n + 24 + d, where d is its
+wrap delay (Hubli-BEV specification, section Pipeline and latency). The workload run
+of the bench measured a latency of 24 cycles for every cell, minimum and maximum alike,
+against the specification's 34, and 1000 fused vectors per 1000 cycles (top sign-off,
+867efee).
+
+Scan
+====
+
+The top links the partitions' chains into three chains. Chains 0 and 1 run through
+the mapper, bank 0 to bank 3 and the top on ``clk``, and chain 2 holds the top's
+``cfg_clk`` flops. No chain mixes clocks, so no chain has a lockup latch. Every clock
+gate is a ``bev_clock_gate`` whose test enable is ``scan_en``, so the gates are open in
+shift. The scan flop is ``SDFHx1``, whose only output is inverted, and chain 0 returns
+its input inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - In, out
+     - Flops (own checks, 867efee)
+     - Output
+   * - 0
+     - ``clk``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 6,123 (mapper 1,341, each bank 983, top 850)
+     - inverted
+   * - 1
+     - ``clk``
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 6,128 (mapper 1,342, each bank 984, top 850)
+     - not inverted
+   * - 2
+     - ``cfg_clk``
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 82
+     - not inverted
+
+The lengths are those of build/checks/bev_fuser/scan_chains.txt and of the
+partitions' files beside it. The top's share of chains 0 and 1 is the rest of each.
+``scan_en`` is a static input, 0 in functional mode and 1 in shift, and the shift runs
+at 100 MHz on both clocks. In shift mode the top sign-off has +713.0 ps of setup at SS
+and +8.2 ps of hold at FF (867efee). Flat timing has +713.0 ps and -0.2 ps, the hold
+miss being the ``cam_fill_`` bit given in Port timing.
+
+The project's scan check (``make check-scan-LEVEL SCAN_STAGE=final``) simulates the
+final netlists without delays, shifts a 64-bit pattern through every chain with
+``scan_en`` held at 1 and a 10 ns clock, and checks that the pattern leaves each chain
+after exactly its length, with the chain's inversion. It covers shift only. It applies
+no capture cycle and computes no fault coverage. The equivalence checks of sign-off
+compare the netlists only with ``scan_en`` at 0.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS and 0.77 V
+at FF in the views). Its supply pins for the chip are the M9 straps below. Each runs
+the full height of the block, y 0.261 to 126.099 um (top layout, 867efee).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width (um)
+     - Centres (um)
+   * - ``VDD``
+     - M9
+     - 62
+     - 1.6
+     - x = 9.2 + 10k, k = 0 to 61
+   * - ``VSS``
+     - M9
+     - 62
+     - 1.6
+     - x = 14.2 + 10k, k = 0 to 61
+
+Feed array
+----------
+
+The drop figures assume that the chip feeds the M9 straps from an array of bump pads,
+and the chip's grid must provide it. The pads are 12 um wide on a 20 um pitch, in six
+rows 21 um apart that alternate between VDD and VSS. Each pad lies over two M9 straps
+of its own supply, 5 um either side of its centre, and the analysis feeds each of
+those straps at five points 3 um apart across the pad (signoff/bev_fuser.toml,
+``[power]``, written by flow/top/bumps.py). That gives 93 pads and 930 feed points a
+supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Supply
+     - y of the pad centres (um)
+     - x of the pad centres (um)
+   * - 1
+     - VDD
+     - 10.5
+     - 14.2 to 614.2, 31 pads
+   * - 2
+     - VSS
+     - 31.5
+     - 19.2 to 619.2, 31 pads
+   * - 3
+     - VDD
+     - 52.5
+     - 14.2 to 614.2, 31 pads
+   * - 4
+     - VSS
+     - 73.5
+     - 19.2 to 619.2, 31 pads
+   * - 5
+     - VDD
+     - 94.5
+     - 14.2 to 614.2, 31 pads
+   * - 6
+     - VSS
+     - 115.5
+     - 19.2 to 619.2, 31 pads
+
+The analysis takes every feed point as an ideal supply, so the drop of the chip's own
+grid up to these points is not in the block's figures and must be budgeted apart from
+them. A coarser array raises the block's drop. IR-only runs on the top database of
+commit 867efee (runs/bev_fuser-route.rst) gave the following, against the top's share
+of 2%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - VDD drop
+     - VSS drop
+   * - 40 um pitch, four rows
+     - 2.47%
+     - 2.62%
+   * - 40 um pitch, six rows
+     - 2.26%
+     - 2.21%
+   * - 20 um pitch, four rows
+     - 2.10%
+     - 2.18%
+   * - 20 um pitch, six rows (the array above)
+     - 1.90%
+     - 1.83%
+   * - every M9 strap, every 6 um
+     - 1.71%
+     - 1.67%
+
+Power by mode
+-------------
+
+Power was analysed in functional mode only, at TT, with the activity of the bench's
+workload run (``+test=workload``, 4,586 ns, 898.3 nJ). Each partition counts with the
+power of its own sign-off run. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Power (mW)
+     - Run
+   * - four banks, 37.19 each, of which 23.94 is SRAM (estimate)
+     - 148.78
+     - bank sign-off, 867efee
+   * - mapper
+     - 15.58
+     - mapper sign-off, 867efee
+   * - camera SRAMs, the rest of the 188.28 mW counted for macros (estimate)
+     - 23.92
+     - top sign-off, 867efee
+   * - top's own logic (clock 2.44, sequential 2.82, combinational 2.33)
+     - 7.59
+     - top sign-off, 867efee
+   * - block, functional mode, TT (estimate)
+     - 195.87
+     - top sign-off, 867efee
+
+About 119.7 mW of the total is SRAM power. The sign-off counts about 6 mW for each
+SRAM, twice the 3 mW that Hubli-BEV specification, section Power, plans for one. Shift
+mode and idle were not analysed.
+
+Static drop
+-----------
+
+The specification's limit is 3% (21 mV) per rail for the top and a partition
+together, split as 2% for the top and 1% for each partition. The worst point of the
+top lies at the centre of a bank, where the analysis takes the partition's current
+into the top's grid. All figures rest on the SRAM power and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top (top sign-off, 867efee)
+     - Bank (bank sign-off, 867efee)
+     - Top and bank
+     - Mapper (mapper sign-off, 867efee)
+     - Top and mapper
+   * - VDD
+     - 1.90% (13.3 mV) at ``u_bank3``, (471.312, 64.629)
+     - 0.70% (4.90 mV)
+     - 2.60%
+     - 0.34% (2.35 mV)
+     - 2.23%
+   * - VSS
+     - 1.83% (12.8 mV) at ``u_bank0``, (121.392, 64.245)
+     - 0.61% (4.29 mV)
+     - 2.44%
+     - 0.36% (2.54 mV)
+     - 2.19%
+
+``make check-ir`` adds the worst rail of each level and reports 2.60% with the bank and
+2.26% with the mapper, both within 3% (own checks, 867efee).
+
+Open outputs, estimates and checks not made
+===========================================
+
+Open outputs
+------------
+
+One bank layout serves all four banks, so bank 3 drives buses that nothing at the top
+reads (build/bev_fuser/final.def, top layout, 867efee). Its 268 ``rfill_out`` pins are
+unconnected, and 73 of its 95 ``nbr_out`` bits, ``nbr_out[91:19]`` (the four radar
+packets and the radar tile), drive nets without a load. The other 22 ``nbr_out`` bits
+feed the camera read registers. ``make check-top-loads`` on the same database lists
+these 341 open partition outputs and finds no open output of the top's own cells.
+Checks of the chip that look inside the block will report these pins, and they are
+intended. Bank 0's ``psum_in`` is tied low by tie cells in the channel west of bank 0.
+
+Estimates
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Why it is an estimate
+   * - every timing path into, out of or through an SRAM, and the SRAM clock pins'
+       minimum-period slack (+786.4 ps, top sign-off, 867efee)
+     - ``fakeram_256x128`` has only a typical Liberty view, used at SS and FF with
+       derates of 0.90 and 1.10
+   * - the SRAM clock arrivals ahead of the registers (about 80 ps in the banks and
+       19 ps in the east region)
+     - they are set against the hold that the typical view asks for
+   * - power (195.87 mW, 119.7 mW of it SRAM) and every drop figure
+     - the SRAM power is only what its Liberty and the sign-off's 3 mW for each macro
+       state
+
+Checks not made
+---------------
+
+* DRC ran on sampled windows only, 164 of the top's 819 windows, 36 of the bank's 144
+  and 36 of the mapper's 72. Markers in the rules that the kit's stock blocks also
+  break were not judged (108,006 in 18 rules at the top, 11,379 in 13 in the bank and
+  13,314 in 12 in the mapper, top, bank and mapper sign-off, 867efee).
+* LVS as the sign-off tool reports it is no device-level comparison. ASAP7 has no LVS
+  deck, so the GDS's metal and vias were traced to the cells' pins and no device was
+  extracted. At the top the partitions were traced to their pins and not checked
+  inside.
+* ``fakeram_256x128`` has no layout. DRC and LVS took it as its LEF pins.
+* The kit has no antenna rules, so no antenna check was made.
+* Scan capture and fault coverage were not checked.
+* Power and drop are static, at TT in functional mode only. Dynamic drop,
+  electromigration and shift-mode power were not analysed.
+* One RC extraction serves every corner, so the SPEF of the three corners are the
+  same file.
+* Flat timing ran at SS and FF only, not at TT, and does not judge slew, capacitance
+  or pulse width. The top sign-off times the partitions through their Liberty views.
+* The crossing check is structural. It did not search shift mode, and Gray coding,
+  pulse widths and the stability of the held data are left to the bench.
+* Two items stay open in signoff/pending: the flat hold miss of -0.2 ps at FF in shift
+  mode on ``u_mapper/cfill_payload[53]`` and the two skew targets.
+
+Hand-off files
+==============
+
+``make handoff`` writes one folder a level, build/handoff/LEVEL, each with the files
+below. The block is placed from build/handoff/bev_fuser. The top's netlist and SPEF
+stop at the partitions, so build/handoff/bev_mapper and build/handoff/bev_bank are
+needed as well for gate-level simulation, LVS and flat timing through the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - GDS
+     - the level's layout (the top's merged with the partitions' GDS), with no SRAM
+       layout because ``fakeram_256x128`` has none
+   * - LEF
+     - the abstract (the top's with the pins, the M9 supply straps and the
+       obstructions of Outline and placement)
+   * - Liberty at SS, TT and FF
+     - the level's timing model (the top's covers the whole block, the partitions and
+       SRAMs included)
+   * - netlist
+     - the final Verilog netlist of the level (the top's instantiates ``bev_mapper``,
+       ``bev_bank`` and ``fakeram_256x128`` without their contents)
+   * - SPEF at SS, TT and FF
+     - the level's parasitics, one extraction copied for all three corners
+   * - SDC for ``func`` and ``shift``
+     - the signed-off constraints of each mode, with the port budgets of Port timing
+   * - manifest
+     - the list of files with their sha256
