@@ -5,6 +5,7 @@
 # With nothing changed, a second run rebuilds nothing and runs the checks again.
 SIGNOFF_STEPS_DIR := $(SIGNOFF_DIR)/steps
 SIGNOFF_BUILD_JOBS ?= 3
+SIGNOFF_CHECK_JOBS ?= 4
 SIGNOFF_LEVEL_STEPS := $(addprefix signoff-,$(LEVELS))
 SIGNOFF_CHECK_STEPS := $(addprefix scan-,$(LEVELS)) xsim slvt $(addprefix utilization-,$(PARTITIONS)) top-loads ir flat
 SIGNOFF_STEPS := $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_CHECK_STEPS)
@@ -15,7 +16,7 @@ SIGNOFF_TARGETS := $(foreach level,$(LEVELS),gds-$(level) views-$(level))
 
 # the partitions side by side, the top once both views exist
 signoff: signoff-build
-	$(MAKE) -k signoff-steps
+	$(MAKE) -k -j$(SIGNOFF_CHECK_JOBS) signoff-steps
 	$(MAKE) signoff-summary
 
 signoff-build:
@@ -45,7 +46,7 @@ $(eval $(call signoff_step,slvt,,$(MAKE) check-slvt SLVT_STAGE=final))
 $(foreach level,$(PARTITIONS),$(eval $(call signoff_step,utilization-$(level),,$(MAKE) check_final-$(level))))
 $(eval $(call signoff_step,top-loads,,$(MAKE) check-top-loads))
 $(eval $(call signoff_step,ir,signoff-step-signoff-$(TOP),$(MAKE) check-ir))
-$(eval $(call signoff_step,flat,,$(MAKE) check-flat))
+$(eval $(call signoff_step,flat,,$(MAKE) -j$(SIGNOFF_CHECK_JOBS) check-flat))
 
 # one line a step; a step without a verdict counts as failed
 signoff-summary:
