@@ -44,9 +44,9 @@ image: $(BUILD)/bev_bank/bev_bank.png $(BUILD)/$(TOP)/$(TOP).png
 # that hash changes, so a fresh checkout (new file dates) reruns nothing.
 define content_stamp
 	@mkdir -p $(@D)
-	@sums="$$(sha256sum $(1))" || { echo "an input of $@ is missing"; exit 1; }; \
-	  { echo "$$sums"; echo "threads $(NUM_THREADS)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+	@new=$@.$$$$$$$$.new; sums="$$(sha256sum $(1))" || { echo "an input of $@ is missing"; exit 1; }; \
+	  { echo "$$sums"; echo "threads $(NUM_THREADS)"; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "inputs changed: $@"; fi
 endef
 
 define level_rules
