@@ -1005,6 +1005,17 @@ tall with 2 um halos, leaving 16 um of standard-cell rows above and below for th
 fill and request stations. Each lane group reads the two SRAMs whose pins face it.
 The camera SRAMs in the east region use the same facing pairs, one pair per tile.
 
+One bank layout, ``bev_bank``, is hardened once and placed four times in R0, with
+``bank_id`` tied at the top to give each placement its number. Its outputs are the
+same in every placement, so the last bank drives some that nothing reads. In
+``u_bank3`` the top leaves ``rfill_out`` (268 bits) unconnected, because no bank
+lies east of it. Of ``nbr_out`` the camera gather reads only bits 18 to 0 (the
+camera fields ``cam_valid``, ``cam_tile``, ``cam_cell`` and ``tag``), so the
+radar fields in bits 91 to 19 (73 bits) have no load. The
+other outputs of the last bank, and every output of the top's own cells, have a
+load. The project's check of the top's loads (``make check-top-loads``) lists both
+groups and fails on any other open output.
+
 Partitions route on M1 to M6. The top routes signals up to M7, which is vertical
 only, so no top-level wire runs west to east over a partition. West-to-east signals
 of the top use the channels and the south channel. M8 and M9 carry power.
