@@ -29,6 +29,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
 export FLOW_DIR := $(CURDIR)/flow
 export NUM_THREADS
+export BLOCKS_DIR
 
 .PHONY: all synth floorplan pdn scan place_global place image check ci-flow clean FORCE
 .PHONY: cts global_route route eco finish gds views
