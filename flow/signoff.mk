@@ -16,6 +16,7 @@ SIGNOFF_TARGETS := $(foreach level,$(LEVELS),gds-$(level) views-$(level))
 
 # the partitions side by side, the top once both views exist
 signoff: signoff-build
+	$(MAKE) $(CHECK_MODELS)
 	$(MAKE) -k -j$(SIGNOFF_CHECK_JOBS) signoff-steps
 	$(MAKE) signoff-summary
 
