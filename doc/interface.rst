@@ -453,8 +453,12 @@ Resets
 ======
 
 The edges s and r of ``rst_n``, p and q of ``cfg_rst_n``, and the port hold are
-defined in Hubli-BEV specification, section Resets, together with each reset's
-minimum length.
+defined in Hubli-BEV specification, section Resets. ``rst_n`` must be low for at
+least 24 ``clk`` cycles (r >= s + 24) and ``cfg_rst_n`` for at least 6 ``cfg_clk``
+cycles (q >= p + 6). Both lengths hold with the ``func`` clock periods and include a
+margin, 4 ``clk`` cycles over the 20 needed and 2 ``cfg_clk`` cycles over the 4
+needed, derived in Hubli-BEV specification, section Resets, Minimum lengths. The
+behaviour below holds for resets of these lengths or longer.
 
 .. list-table::
    :header-rows: 1
