@@ -311,9 +311,10 @@ Confirmation by flat timing
 ---------------------------
 
 Flat timing of the routed levels with extracted parasitics (the top's constraints,
-every level's final netlist and SPEF, one corner and mode a session) confirms each
-budget in the table below, or contradicts it. Each partition met its own budgets in
-its sign-off, so a boundary's flat slack is what the two shares leave together.
+every level's final netlist and SPEF, one corner and mode a session, in the clean
+build, runs/clean-build.rst) confirms each budget in the
+table below, or contradicts it. Each partition met its own budgets in its sign-off,
+so a boundary's flat slack is what the two shares leave together.
 
 .. list-table::
    :header-rows: 1
@@ -324,34 +325,34 @@ its sign-off, so a boundary's flat slack is what the two shares leave together.
      - Verdict
    * - ``psum`` bank to bank
      - 210 in, 730 out, hold 0 and -30
-     - setup +91.4 SS, hold +56.0 FF
+     - setup +86.1 SS, hold +49.4 FF
      - confirmed
    * - ``psum`` bank 3 to top merge
      - 730 out, hold -30
-     - setup +137.9 SS, hold +29.2 FF
+     - setup +117.9 SS, hold +18.8 FF
      - confirmed
    * - ``nbr``, ``rfill``, ``cfill`` between partitions
      - 620 in, 320 out, hold 0 and -30
-     - setup at least +310.2 SS, hold at least +48.0 FF
+     - setup at least +305.0 SS, hold at least +18.4 FF
      - confirmed
    * - ``rfill``, ``cfill``, ``req_`` from the top's ports into the mapper
      - the mapper's input budgets, hold 0
-     - setup at least +95.3 SS, hold +0.2 FF (functional) and -0.2 FF (shift) on
-       ``cfill``
-     - contradicted in shift mode: the hold minimum of 0 leaves no margin when the
-       west strip's register is clocked early
+     - setup at least +82.0 SS, hold at least +3.8 FF (functional) and +5.0 FF
+       (shift) on ``cfill``
+     - confirmed, with the top's hold repair as the only margin
    * - ``csr_`` both ways
      - 470 in and out, hold 0 and -30
-     - setup at least +442.6 SS, hold at least +48.0 FF
+     - setup at least +504.6 SS, hold at least +50.0 FF
      - confirmed
    * - reset, status and scan links in the south channel
      - 470 in and out, hold 0 and -30
-     - setup at least +197.4 SS, hold at least +12.3 FF
+     - setup at least +128.4 SS, hold at least +7.8 FF
      - confirmed
 
 The hold margin assumed at most 10 ps of skew between neighboring boundary
-registers. Flat timing reads up to 45.5 ps at FF and 73.6 ps at SS, so the margin
-took the skew instead, and the boundaries still meet hold.
+registers. Flat timing reads up to 46.0 ps at FF and 49.3 ps at SS, so the margin
+took the skew instead, and every boundary still meets hold at both corners and in
+both modes.
 
 Shift mode
 ----------

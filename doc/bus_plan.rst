@@ -251,9 +251,11 @@ Flat slack
 ----------
 
 Flat timing read every level's routed netlist and extracted parasitics with the
-top's constraints, one corner and mode a session (``make flat``, on the databases
-built with the flow of commit 867efee). Each segment's worst slack is in ps, in
-functional mode. Where a bus has several bank-to-bank segments, the worst is given.
+top's constraints, one corner and mode a session (``make flat`` in the clean build,
+runs/clean-build.rst). Each segment's worst slack is in ps,
+in functional mode. Where a bus has several bank-to-bank segments, the worst is
+given. The skew is the capture register's clock arrival less the launch register's
+on the segment's worst hold path at SS.
 
 .. list-table::
    :header-rows: 1
@@ -263,112 +265,135 @@ functional mode. Where a bus has several bank-to-bank segments, the worst is giv
      - SS hold
      - FF setup
      - FF hold
+     - SS skew
    * - ``psum`` bank to bank (worst of three)
-     - 91.4
-     - 137.7
-     - 425.6
-     - 56.0
+     - 86.1
+     - 131.0
+     - 418.5
+     - 49.4
+     - 42.6
    * - ``psum`` bank 3 to top
-     - 137.9
-     - 58.8
-     - 470.1
-     - 29.2
+     - 117.9
+     - 51.7
+     - 460.8
+     - 18.8
+     - 49.3
    * - ``nbr`` mapper to bank 0
-     - 481.5
-     - 218.9
-     - 692.9
-     - 91.0
+     - 500.0
+     - 195.9
+     - 701.4
+     - 79.7
+     - 29.2
    * - ``nbr`` bank to bank (worst of three)
-     - 310.2
-     - 280.6
-     - 591.7
-     - 121.9
+     - 305.0
+     - 273.8
+     - 584.6
+     - 115.3
+     - 5.4
    * - ``nbr`` bank 3 to top
-     - 586.5
-     - 75.8
-     - 714.4
-     - 42.7
+     - 555.1
+     - 114.0
+     - 696.6
+     - 68.6
+     - -18.7
    * - ``rfill`` top to mapper
-     - 168.6
-     - 43.1
-     - 332.7
-     - 5.1
+     - 158.4
+     - 49.8
+     - 329.2
+     - 5.4
+     - -
    * - ``rfill`` mapper to bank 0
-     - 427.2
-     - 211.0
-     - 658.3
-     - 95.2
+     - 445.6
+     - 188.0
+     - 666.8
+     - 83.8
+     - -21.5
    * - ``rfill`` bank to bank (worst of three)
-     - 325.8
-     - 150.8
-     - 601.5
-     - 60.6
+     - 320.6
+     - 144.0
+     - 594.4
+     - 54.1
+     - 5.4
    * - ``cfill`` top to mapper
-     - 95.3
-     - 35.4
-     - 246.0
-     - 0.2
+     - 82.0
+     - 48.9
+     - 241.1
+     - 3.8
+     - -
    * - ``cfill`` mapper to bank 0
-     - 487.1
-     - 144.1
-     - 674.4
-     - 76.9
+     - 505.5
+     - 121.0
+     - 682.9
+     - 65.5
+     - -23.0
    * - ``cfill`` bank to bank (worst of three)
-     - 533.8
-     - 115.2
-     - 701.8
-     - 48.0
+     - 528.6
+     - 108.4
+     - 694.8
+     - 41.4
+     - 5.4
    * - ``cfill`` bank 3 to top
-     - 614.2
-     - 99.0
-     - 768.7
-     - 33.7
+     - 641.5
+     - 56.1
+     - 783.1
+     - 18.4
+     - 38.4
    * - ``req_`` top to mapper
-     - 165.6
-     - 45.6
-     - 326.2
-     - 8.7
+     - 153.4
+     - 54.6
+     - 321.9
+     - 10.3
+     - -
    * - ``req_ready`` mapper to top
-     - 268.1
-     - 221.8
-     - 383.7
-     - 119.4
+     - 281.0
+     - 213.7
+     - 388.0
+     - 117.9
+     - -
    * - ``csr_`` top to mapper
-     - 494.6
-     - 155.9
-     - 719.0
-     - 63.1
+     - 515.0
+     - 157.6
+     - 724.8
+     - 62.1
+     - -27.8
    * - ``csr_`` mapper to top
-     - 442.6
-     - 81.4
-     - 649.6
-     - 48.0
+     - 504.6
+     - 84.9
+     - 692.8
+     - 50.0
+     - 24.8
    * - ``rst``, south channel
-     - 351.9
-     - 276.7
-     - 623.7
-     - 120.0
+     - 378.8
+     - 189.3
+     - 638.9
+     - 77.9
+     - 15.0
    * - ``rad_fill_conflict``, south channel
-     - 197.4
-     - 353.1
-     - 448.3
-     - 220.6
+     - 128.4
+     - 360.6
+     - 395.5
+     - 223.3
+     - 10.3
    * - scan links (functional mode)
-     - 238.7
-     - 54.4
-     - 366.1
-     - 12.3
+     - 227.2
+     - 52.6
+     - 362.2
+     - 7.8
+     - 36.2
 
-Every segment meets setup and hold in functional mode. The camera fill from the
-top's ports into the mapper keeps the least hold (0.2 ps at FF), and misses by
-0.2 ps in shift mode. The chain between banks, which the first routed bank missed,
-now keeps 91 ps of setup at SS.
+Every segment meets setup and hold in functional and in shift mode at both
+corners. The camera fill from the top's ports into the mapper keeps the least hold,
+3.8 ps at FF (5.0 ps in shift mode), and the radar fill beside it 5.4 ps. These
+inputs have only the top's west strip between the port and the mapper's register, so
+their margin is the top's hold repair.
 
 The clock plan's skew targets are not met. At SS the mean register arrival is
-387.7 ps, the banks' registers average 374 to 380 ps, the mapper's 397.8 ps and the
-top's 423.5 ps, so registers lie up to 60.8 ps from the mean (30 ps target). The
-boundary registers of neighboring partitions are up to 73.6 ps apart on ``psum``
-from bank 3 into the top's merge, 37 to 41 ps on ``psum`` between banks and under
-4 ps on the west-to-east buses (10 ps target). The bank SRAMs are clocked about
-80 ps before their partition's mean register arrival at SS, against the planned
-50 ps.
+408.0 ps, the banks' registers average 402.4 to 409.0 ps, the mapper's 408.3 ps and
+the top's 420.7 ps, so registers lie up to 31.1 ps from the mean (30 ps target),
+at bank 3's ``nbr`` strip and at the top's merge. Neighboring boundary registers are
+up to 49.3 ps apart on ``psum`` from bank 3 into the top's merge, 34 to 43 ps on
+``psum`` between banks, where a bank's tree reaches its east lane group later than
+its west one, and under 6 ps on the other west-to-east buses between banks
+(10 ps target). The bank SRAMs are clocked 74 to 87 ps before their bank's mean
+register arrival at SS, against the planned 50 ps. The setup into them is given in
+runs/clock-skew.rst.

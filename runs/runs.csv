@@ -31,3 +31,13 @@ flat,2026-12-23,867efee,all,flat,15.8,0,-0.2,,,,"SS setup +15.8 ps, FF hold +0.2
 bank-release,2026-12-23,867efee,bev_bank,signoff,11.7,0,7.8,0,0,3200.0,"signoff run --release: SIGNOFF PASS, 28 passed"
 mapper-release,2026-12-23,867efee,bev_mapper,signoff,11.4,0,8.3,0,0,3901.0,"signoff run --release: SIGNOFF PASS, 27 passed, record compared"
 top-release,2026-12-23,867efee,bev_fuser,signoff,82.5,0,8.2,0,0,1590.2,"signoff run --release: SIGNOFF PASS, 30 passed; a first release run stopped when the mutant bench could not start (Text file busy) and was run again"
+clean-bank,2026-12-23,c311312,bev_bank,eco,11.7,0,7.8,0,0,3200.0,"make signoff from a fresh clone: synthesis to views in 38.2 min beside the mapper; every database through placement byte-identical with 867efee's, two hold buffers mirrored differently from the tree on; ECO slacks, netlist and Liberty identical"
+clean-mapper,2026-12-23,c311312,bev_mapper,eco,11.4,0,8.3,0,0,3901.0,"make signoff from a fresh clone: 37.4 min to views; detailed route 3 um longer than 867efee's, netlist identical, FF setup 0.1 ps apart"
+clean-top-stop,2026-12-23,c311312,bev_fuser,route,76.8,0,9.3,0,0,,"first make signoff stopped at the top's routed extraction (extract.tcl: can't read ::env(BLOCKS_DIR)); trunk balanced to the partitions' boundary registers, M7 straps every 5.4 um a supply"
+clean-top-eco,2026-12-23,83c80c2,bev_fuser,eco,76.8,0,9.3,0,0,1520.2,"second make signoff resumed at the top's ECO: nothing to repair, no net routed again"
+clean-checks-1,2026-12-23,781f27b,all,signoff,,,,,,,"checks of the second make signoff: bank and mapper SIGNOFF PASS; top SIGNOFF FAIL on its record only (cell area and wire length changed); bank scan check stopped on a race over the cell models; flat timing hold met (FF +3.8 ps), skew 31.1 ps and 49.3 ps against 30 and 10; IR summed 1.94% and 1.61%"
+cts-tree-balance,2026-12-23,781f27b+scratch,bev_bank,cts,,,,,,,"copy of the clean placed bank: -balance_levels with clusters of 12 within 30 um spread registers over 58.7 ps at SS against 50.2 ps; left out"
+cts-leaf-pads,2026-12-23,781f27b+scratch,bev_bank,cts,,,,,,,"copy of the clean placed bank: a buffer ahead of leaves 18 ps under the 90th percentile; no leaf qualified, spread 50.2 ps; left out"
+cts-sram-taps,2026-12-23,781f27b+scratch,bev_bank,cts,,,,,,,"copy of the clean placed bank: SRAM tap buffers sized down and a series buffer while 10 ps early gave leads of 36 to 65 ps against 58 to 73 ps; left out"
+top-ir-layers,2026-12-23,867efee,bev_fuser,signoff,,,,,,,"drop analysis repeated with one layer near zero resistance: none 1.90%, M6 0.56%, M7 1.65%, M8 1.68%, M9 and V8 1.67%, V6 1.73%, V7 1.87%"
+top-eco-scratch,2026-12-23,867efee,bev_fuser,eco,82.1,0,8.2,0,0,,"three-round ECO by hand on the 867efee top's routed database: no error, nothing repaired, 9 min of detailed route with nothing changed"
