@@ -103,14 +103,16 @@ check-negative-flat:
 # flat timing reports with a hold miss, a skew over target, a missing section or figure
 FLAT_VERDICT_CASES := $(CASES)/flat_verdict
 check-negative-flat-verdict:
-	$(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/pass.rpt
-	$(EXPECT_FAIL) 'hold slack -0.2 ps' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/hold.rpt
-	$(EXPECT_FAIL) 'register arrival 60.8 ps, over target' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/arrival.rpt
-	$(EXPECT_FAIL) 'boundary skew 73.6 ps, over target' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/skew.rpt
-	$(EXPECT_FAIL) 'incomplete, no end section' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/incomplete.rpt
-	$(EXPECT_FAIL) 'no boundary skew line' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/noskew.rpt
-	$(EXPECT_FAIL) 'no setup slack line' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/unparsed.rpt
-	$(EXPECT_FAIL) 'no report' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/missing.rpt
+	$(TCLSH) flow/checks/flat_verdict.tcl all $(FLAT_VERDICT_CASES)/pass.rpt
+	$(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/skew.rpt
+	$(EXPECT_FAIL) 'judge slack, skew or all' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/pass.rpt
+	$(EXPECT_FAIL) 'hold slack -0.2 ps' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/hold.rpt
+	$(EXPECT_FAIL) 'register arrival 60.8 ps, over target' $(TCLSH) flow/checks/flat_verdict.tcl skew $(FLAT_VERDICT_CASES)/arrival.rpt
+	$(EXPECT_FAIL) 'boundary skew 73.6 ps, over target' $(TCLSH) flow/checks/flat_verdict.tcl all $(FLAT_VERDICT_CASES)/skew.rpt
+	$(EXPECT_FAIL) 'incomplete, no end section' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/incomplete.rpt
+	$(EXPECT_FAIL) 'no boundary skew line' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/noskew.rpt
+	$(EXPECT_FAIL) 'no setup slack line' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/unparsed.rpt
+	$(EXPECT_FAIL) 'no report' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/missing.rpt
 
 # the top's final database with the loads of one cell cut
 check-negative-top-loads: $(BUILD)/$(TOP)/final.odb

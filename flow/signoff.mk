@@ -7,7 +7,7 @@ SIGNOFF_STEPS_DIR := $(SIGNOFF_DIR)/steps
 SIGNOFF_BUILD_JOBS ?= 3
 SIGNOFF_CHECK_JOBS ?= 4
 SIGNOFF_LEVEL_STEPS := $(addprefix signoff-,$(LEVELS))
-SIGNOFF_CHECK_STEPS := $(addprefix scan-,$(LEVELS)) xsim slvt $(addprefix utilization-,$(PARTITIONS)) top-loads ir flat
+SIGNOFF_CHECK_STEPS := $(addprefix scan-,$(LEVELS)) xsim slvt $(addprefix utilization-,$(PARTITIONS)) top-loads ir flat-slack flat-skew
 SIGNOFF_STEPS := $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_CHECK_STEPS)
 SIGNOFF_TARGETS := $(foreach level,$(LEVELS),gds-$(level) views-$(level))
 
@@ -47,7 +47,8 @@ $(eval $(call signoff_step,slvt,,$(MAKE) check-slvt SLVT_STAGE=final))
 $(foreach level,$(PARTITIONS),$(eval $(call signoff_step,utilization-$(level),,$(MAKE) check_final-$(level))))
 $(eval $(call signoff_step,top-loads,,$(MAKE) check-top-loads))
 $(eval $(call signoff_step,ir,signoff-step-signoff-$(TOP),$(MAKE) check-ir))
-$(eval $(call signoff_step,flat,,$(MAKE) -j$(SIGNOFF_CHECK_JOBS) check-flat))
+$(eval $(call signoff_step,flat-slack,,$(MAKE) -j$(SIGNOFF_CHECK_JOBS) check-flat FLAT_JUDGED=slack))
+$(eval $(call signoff_step,flat-skew,signoff-step-flat-slack,$(MAKE) check-flat FLAT_JUDGED=skew))
 
 # one line a step; a step without a verdict counts as failed
 signoff-summary:
@@ -68,6 +69,8 @@ check_final-$(1): $(BUILD)/$(1)/final.odb
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call final_check_rules,$(level))))
 
-# flat timing of the routed levels, judged: slack at every corner and mode, and the skew targets
+# flat timing of the routed levels, judged: slack at every corner and mode, the skew
+# targets, or both
+FLAT_JUDGED ?= all
 check-flat: $(FLAT_REPORTS)
-	$(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_REPORTS)
+	$(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_JUDGED) $(FLAT_REPORTS)

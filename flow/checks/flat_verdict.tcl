@@ -1,8 +1,15 @@
-# Verdict on the flat timing reports of flow/flat_timing.tcl: every report complete, setup
-# and hold slack not negative, registers within the specification's 30 ps of the mean
-# clock arrival and boundary registers of neighboring partitions within 10 ps.
-# A report that is missing, incomplete or not understood fails.
-# usage: tclsh flat_verdict.tcl REPORT...
+# Verdict on the flat timing reports of flow/flat_timing.tcl: every report complete, and
+# setup and hold slack not negative (slack), or registers within the specification's
+# 30 ps of the mean clock arrival and boundary registers of neighboring partitions
+# within 10 ps (skew), or both (all). A report that is missing, incomplete or not
+# understood fails either way.
+# usage: tclsh flat_verdict.tcl slack|skew|all REPORT...
+set judged [lindex $argv 0]
+set argv [lrange $argv 1 end]
+if {$judged ni {slack skew all}} {
+  puts "FAIL: judge slack, skew or all, not '$judged'"
+  exit 1
+}
 if {![llength $argv]} {
   puts "FAIL: no flat timing report named"
   exit 1
@@ -37,7 +44,7 @@ foreach report $argv {
       continue
     }
     lappend figures "$check $worst ps"
-    if {$worst < 0} {
+    if {$worst < 0 && $judged ne "skew"} {
       miss $report "$check slack $worst ps at $end"
     }
   }
@@ -50,7 +57,7 @@ foreach report $argv {
       continue
     }
     lappend figures "$label $value ps"
-    if {$verdict ne "within target"} {
+    if {$verdict ne "within target" && $judged ne "slack"} {
       miss $report "$label $value ps, $verdict"
     }
   }
@@ -60,4 +67,4 @@ if {$misses} {
   puts "FAIL: $misses misses in [llength $argv] flat timing reports"
   exit 1
 }
-puts "PASS: [llength $argv] flat timing reports"
+puts "PASS: $judged in [llength $argv] flat timing reports"
