@@ -427,14 +427,18 @@ specification, section Resets, and summarized in Hubli-BEV interface, section Re
      - 24 ``clk`` cycles (r >= s + 24)
      - at most 943.4 ps from the pin to the first synchronizer flop, no hold check
    * - ``cfg_rst_n``
-     - 4 ``cfg_clk`` cycles (q >= p + 4)
+     - 6 ``cfg_clk`` cycles (q >= p + 6)
      - the same
 
-Both lengths come from the register handshake and rest on ``cfg_clk`` at 4.0 ns. The
-``rst_n`` length covers four ``cfg_clk`` cycles (16 ns) and three ``clk`` cycles with
-4 ``clk`` cycles of margin, so a slower ``cfg_clk`` needs a longer ``rst_n`` once that
-margin is used up. The ``cfg_rst_n`` length has no margin and holds only while the
-``cfg_clk`` period is longer than four ``clk`` periods (3.77 ns).
+Both lengths come from the register handshake between the clocks, count one
+metastable sample in every synchronizer on the path and hold with ``cfg_clk`` at
+4.0 ns. Each carries a margin over what the handshake needs: 4 ``clk`` cycles for
+``rst_n``, which covers a ``cfg_clk`` period of up to 4.95 ns, and 2 ``cfg_clk``
+cycles for ``cfg_rst_n``, which covers any ``cfg_clk`` period of at least 1.26 ns. A
+slower ``cfg_clk`` needs a longer ``rst_n`` (Hubli-BEV specification, section Resets,
+Minimum lengths). The testbench applies both resets at exactly these lengths, alone
+and together, in mid-traffic and in every cycle of a register transfer
+(Hubli-BEV specification, section Verification).
 
 The two resets may be released in either order. A register transfer started while
 ``rst_n`` is still asserted waits until the ``clk`` domain has left reset and is then
@@ -442,6 +446,8 @@ performed once, on the reset configuration. Because ``rst_n`` returns the
 configuration and STATUS to their reset values, a configuration written before the
 reset is lost and is written again after the release. The first request and the first
 fill are taken at edge r + 5, which is edge s + 29 for a reset of the minimum length.
+A transfer that ``cfg_rst_n`` cuts short may or may not have been applied, and
+software repeats it after the release.
 
 Port timing
 ===========

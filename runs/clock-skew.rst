@@ -120,11 +120,108 @@ placed bank, judged at the tree stage and left out of the flow:
      - 50.2 (no leaf qualified)
      - 255.0 / 215.4
 
-Tighter clusters made the spread worse. The leaf means at the tree stage lay within
-18 ps of each other, so the spread sits inside the leaves' wiring and in the later
-taps, which a leaf pad does not reach. A tree that brings both strips and both lane
-groups of a bank within 10 ps needs its own structure (taps per strip, balanced by
-hand as the top's trunk is), which this build does not have.
+Tighter clusters made the spread worse, and no leaf was early enough to pad, since
+the leaf means lay within 18 ps of each other.
+
+A third attempt first took the bank's tree apart level by level on a copy of the
+clean build's placed bank (the flow's tree stage rerun on the copy gave a tree
+report identical to the clean build's). Every register sits five buffers below the
+root, the leaf wires add 0.1 to 2.8 ps and the leaf buffers vary by 1.2 ps (standard
+deviation), while the arrivals at the leaf buffers' inputs already span 44.3 ps. The
+spread is built in the first two levels of the trunk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean input arrival at SS, tree stage (ps)
+     - level 2
+     - level 3
+     - level 4
+     - leaf
+     - register
+   * - ``cfill`` strip (south-east)
+     - 95.6
+     - 128.8
+     - 157.0
+     - 185.2
+     - 215.4
+   * - lane group 0 ``psum_out``
+     - 106.0
+     - 141.4
+     - 169.9
+     - 196.1
+     - 225.3
+   * - lane group 1 ``psum_out``
+     - 115.1
+     - 152.9
+     - 181.7
+     - 209.3
+     - 239.2
+   * - ``nbr`` strip (north-west)
+     - 115.1
+     - 160.9
+     - 192.8
+     - 223.9
+     - 256.0
+
+Of the 40.6 ps between the ``nbr`` and ``cfill`` strips, 19.5 ps arise on the root net
+and 12.6 ps on the north-west level 2 net, whose buffer ``clkbuf_2_2_0_clk`` stands
+44 um east of its two children. The four SRAM clock taps hang on the root net. Timed
+below each level 3 buffer before and after the taps are placed, they add about 5 ps
+to the four southern branches and about 30 ps to the four northern ones (206.1 to
+222.4 ps before, 236.5 to 252.9 ps after). The lane groups differ only by where their
+``psum_out`` registers lie, lane group 1's in the north-east under the later half.
+
+The change balanced the trunk by branch, as the top's trunk is balanced. After the
+SRAM taps, each subtree below a level 3 buffer that arrived more than 8 ps before the
+latest got one or two ``BUFx4`` pads ahead of its buffer, and every pad of a branch was
+then swapped to the cell from the top's trim list that brought the branch nearest
+the latest one. The stage's repair then ran as in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank tree, SS, tree stage (ps)
+     - the flow's tree
+     - branches padded
+   * - mean register arrival
+     - 229.6
+     - 253.1
+   * - register spread
+     - 50.2
+     - 20.7
+   * - largest distance from the mean
+     - 28.2
+     - 12.4
+   * - ``nbr`` / ``cfill`` mean
+     - 256.0 / 215.4
+     - 256.0 / 254.4
+   * - lane group 0 / 1 ``psum_out`` mean
+     - 225.3 / 239.2
+     - 253.3 / 255.9
+   * - SRAM lead on the mean register arrival (plan 50)
+     - 57.8 to 73.2
+     - 81.3 to 96.6
+   * - clock buffers, taps and pads included
+     - 292
+     - 302
+   * - setup / hold worst after repair, SS
+     - -6.7 / +29.6
+     - +19.4 / +11.0
+   * - setup / hold worst after repair, FF
+     - +60.9 / +9.3
+     - +82.5 / +9.6
+
+Inside the bank the spread falls well under the 30 ps target, and both strips and
+both lane groups come within 3 ps of each other, which is what the 10 ps boundary
+target between banks needs. The change was not put into the flow. Padding the early
+branches up to the latest one adds 23.5 ps of latency, and with the taps still on the
+root net the SRAM lead grows by as much, 31 to 47 ps beyond the plan. The cause found
+points to the next change: the SRAM taps on a net of their own off the clk pin, so
+that they no longer load the root net, and then pads on what spread is left, which
+should need less latency and hold the lead near the plan. That needs a rebuild of the
+bank and the top and flat timing of the boundaries, which this build does not have.
+Nothing of this attempt was routed, and its FF arrivals were not taken apart.
 
 Every boundary keeps its hold margin in flat timing: the least is +18.4 ps at FF on
 ``cfill`` from bank 3 into the top and +18.8 ps on ``psum`` into the merge, +49.4 ps

@@ -41,3 +41,4 @@ cts-leaf-pads,2026-12-23,781f27b+scratch,bev_bank,cts,,,,,,,"copy of the clean p
 cts-sram-taps,2026-12-23,781f27b+scratch,bev_bank,cts,,,,,,,"copy of the clean placed bank: SRAM tap buffers sized down and a series buffer while 10 ps early gave leads of 36 to 65 ps against 58 to 73 ps; left out"
 top-ir-layers,2026-12-23,867efee,bev_fuser,signoff,,,,,,,"drop analysis repeated with one layer near zero resistance: none 1.90%, M6 0.56%, M7 1.65%, M8 1.68%, M9 and V8 1.67%, V6 1.73%, V7 1.87%"
 top-eco-scratch,2026-12-23,867efee,bev_fuser,eco,82.1,0,8.2,0,0,,"three-round ECO by hand on the 867efee top's routed database: no error, nothing repaired, 9 min of detailed route with nothing changed"
+cts-branch-pads,2026-12-23,4760c45+scratch,bev_bank,cts,19.4,,11.0,,,,"copy of the clean placed bank: trunk taken apart by level (spread built on the root and level 2 nets, SRAM taps on the root net add 30 ps to the north half); early level 3 branches padded to the latest: spread 20.7 ps against 50.2, latency +23.5 ps, SRAM lead 81 to 97 ps; left out"
