@@ -30,8 +30,7 @@ $(CHECKS_DIR)/cells/asap7.v:
 	  for file in $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v $(CELL_MODEL_DIR)/empty.v; do \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file || exit 1; \
 	  done; \
-	done > $@.$$$$.new
-	mv $@.$$$$.new $@
+	done > $@.$$$$.new && mv $@.$$$$.new $@
 
 # scan shift through every chain of a level's netlist
 define scan_check_rules
