@@ -65,3 +65,24 @@ picture: runs/$(TOP)-layout.png
 
 runs/$(TOP)-layout.png: $(HANDOFF_FROM)/$(TOP)/final.gds flow/picture.py
 	$(PYTHON) flow/picture.py $< $@
+
+# the load test on bad copies of the mapper's views, each of which it must reject
+HANDOFF_NEGATIVE_DIR := $(HANDOFF_DIR)/negative
+
+.PHONY: handoff-check-negative
+handoff-check-negative: $(HANDOFF_FILES_bev_mapper)
+	@mkdir -p $(HANDOFF_NEGATIVE_DIR)
+	cat $(HANDOFF_DIR)/bev_mapper/bev_mapper.func.sdc tests/cases/handoff/unmatched_port.sdc > $(HANDOFF_NEGATIVE_DIR)/unmatched_port.sdc
+	sed '/^\*D_NET/,$$d' $(HANDOFF_DIR)/bev_mapper/bev_mapper.slow.spef > $(HANDOFF_NEGATIVE_DIR)/header_only.spef
+	awk '/^\*D_NET/ && !dropped {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; dropped = 1}' \
+	  $(HANDOFF_DIR)/bev_mapper/bev_mapper.slow.spef > $(HANDOFF_NEGATIVE_DIR)/one_net_dropped.spef
+	sed 's/^\( *\(PIN\|END\) \)cfill_in\[0\]$$/\1cfill_in_renamed[0]/' $(HANDOFF_DIR)/bev_mapper/bev_mapper.lef > $(HANDOFF_NEGATIVE_DIR)/renamed_pin.lef
+	@for case in SDC:unmatched_port.sdc SPEF:header_only.spef SPEF:one_net_dropped.spef LEF:renamed_pin.lef; do \
+	  kind=$${case%%:*}; file=$${case#*:}; \
+	  if env LOAD_$$kind=$(HANDOFF_NEGATIVE_DIR)/$$file LEVEL=bev_mapper LOAD_CORNER=slow LOAD_MODE=func HANDOFF_DIR=$(HANDOFF_DIR) \
+	      $(OPENROAD_RUN) -log $(HANDOFF_NEGATIVE_DIR)/$$file.log flow/handoff_load.tcl > /dev/null; then \
+	    echo "the load test passed a bad $$kind: $(HANDOFF_NEGATIVE_DIR)/$$file"; exit 1; \
+	  fi; \
+	  grep -m1 '^LOAD-FAIL' $(HANDOFF_NEGATIVE_DIR)/$$file.log || { echo "no LOAD-FAIL line for $$file"; exit 1; }; \
+	done
+	@echo "PASS: the load test rejected every bad copy"
