@@ -311,9 +311,10 @@ Confirmation by flat timing
 ---------------------------
 
 Flat timing of the routed levels with extracted parasitics (the top's constraints,
-every level's final netlist and SPEF, one corner and mode a session, in the clean
-build, runs/clean-build.rst) confirms each budget in the
-table below, or contradicts it. Each partition met its own budgets in its sign-off,
+every level's final netlist and SPEF, one corner and mode a session) confirms each
+budget in the table below, or contradicts it. The figures are those of the clean
+build of commit 4760c45 (runs/clean-build.rst, the bus sections of
+build/flat/slow_func.rpt, fast_func.rpt and fast_shift.rpt). Each partition met its own budgets in its sign-off,
 so a boundary's flat slack is what the two shares leave together.
 
 .. list-table::

@@ -251,9 +251,10 @@ Flat slack
 ----------
 
 Flat timing read every level's routed netlist and extracted parasitics with the
-top's constraints, one corner and mode a session (``make flat`` in the clean build,
-runs/clean-build.rst). Each segment's worst slack is in ps,
-in functional mode. Where a bus has several bank-to-bank segments, the worst is
+top's constraints, one corner and mode a session (the ``flat-slack`` step of the clean
+build, commit 4760c45, runs/clean-build.rst). The figures are those of the bus
+sections of build/flat/slow_func.rpt and fast_func.rpt. Each segment's worst slack is
+in ps, in functional mode. Where a bus has several bank-to-bank segments, the worst is
 given. The skew is the capture register's clock arrival less the launch register's
 on the segment's worst hold path at SS.
 
@@ -394,6 +395,7 @@ at bank 3's ``nbr`` strip and at the top's merge. Neighboring boundary registers
 up to 49.3 ps apart on ``psum`` from bank 3 into the top's merge, 34 to 43 ps on
 ``psum`` between banks, where a bank's tree reaches its east lane group later than
 its west one, and under 6 ps on the other west-to-east buses between banks
-(10 ps target). The bank SRAMs are clocked 74 to 87 ps before their bank's mean
+(10 ps target). At FF these buses between banks reach 12.5 ps, and the largest
+boundary skew is 46.0 ps, on ``psum`` from bank 2 into bank 3. The bank SRAMs are clocked 74 to 87 ps before their bank's mean
 register arrival at SS, against the planned 50 ps. The setup into them is given in
 runs/clock-skew.rst.

@@ -11,38 +11,51 @@ west edge, fused vectors leave at the east edge and ``clk`` enters at the south 
 The function, the ports and the register map are defined in Hubli-BEV specification
 and Hubli-BEV interface.
 
-The figures in this document come from the runs of commit 867efee in the table
-below, and they will be replaced by those of the clean rebuild. Every figure names
-its run. ``fakeram_256x128`` is modelled only at the typical corner, so every figure
-through an SRAM or resting on its model is an estimate and is marked as one.
+The figures in this document come from the clean build of commit 4760c45, one
+``make signoff`` from an empty build folder (runs/clean-build.rst). Its check phase
+was run again after commit 78c3505, which changed only a temporary file name in the
+checks' cell-model rule and rebuilt nothing. The table names the runs of that build
+and the reports that they wrote. Every figure names its run. ``fakeram_256x128`` is
+modelled only at the typical corner, so every figure through an SRAM or resting on
+its model is an estimate and is marked as one.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Run
-     - Command, commit 867efee
+     - Step of ``make signoff``, clean build, commit 4760c45
      - Record and reports
    * - top sign-off
-     - ``signoff run signoff/bev_fuser.toml --record`` on the routed top
-     - runs/bev_fuser-route.rst, build/signoff/bev_fuser/report.json
+     - ``signoff-bev_fuser``, the sign-off of the routed top
+     - runs/clean-build.rst, build/signoff/bev_fuser/report.json and the timing
+       reports under build/signoff/bev_fuser/timing
    * - bank sign-off
-     - ``signoff run signoff/bev_bank.toml`` on the routed bank
-     - runs/bev_bank-route.rst, build/signoff/bev_bank/report.json
+     - ``signoff-bev_bank``, the sign-off of the routed bank
+     - runs/clean-build.rst, build/signoff/bev_bank/report.json
    * - mapper sign-off
-     - ``signoff run signoff/bev_mapper.toml --record`` on the routed mapper
-     - runs/bev_mapper-route.rst, build/signoff/bev_mapper/report.json
+     - ``signoff-bev_mapper``, the sign-off of the routed mapper
+     - runs/clean-build.rst, build/signoff/bev_mapper/report.json
    * - flat timing
-     - ``make flat`` on the routed levels, SS and FF, func and shift
-     - runs/flat-timing.rst, build/flat/slow_func.rpt, slow_shift.rpt,
-       fast_func.rpt and fast_shift.rpt
+     - ``flat-slack`` and ``flat-skew``, all levels flat at SS and FF, func and shift
+     - runs/clean-build.rst, runs/clock-skew.rst, build/flat/slow_func.rpt,
+       slow_shift.rpt, fast_func.rpt and fast_shift.rpt,
+       build/signoff/steps/flat-skew.log
    * - top layout
-     - ``make gds-bev_fuser`` and ``make views-bev_fuser``
-     - runs/bev_fuser-route.rst, build/bev_fuser/final.def,
+     - the top's build up to its GDS and views
+     - runs/clean-build.rst, build/bev_fuser/final.def,
        build/bev_fuser/views/bev_fuser.lef and the Liberty views beside it
    * - own checks
-     - ``make check-scan-LEVEL SCAN_STAGE=final`` and ``make check-ir``
-     - runs/own-checks.rst, build/checks
+     - ``scan-LEVEL``, ``top-loads`` and ``ir``
+     - runs/clean-build.rst, build/checks, build/signoff/steps/top-loads.log and
+       ir.log
+   * - release 1.0
+     - ``signoff run signoff/LEVEL.toml --release`` on the same databases, SIGNOFF
+       PASS at every level
+     - runs/release-1.0.rst, build/release/LEVEL/report.json
+   * - hand-off
+     - ``make handoff`` and ``make handoff-check`` on the same databases
+     - runs/handoff.rst, build/handoff/LEVEL/MANIFEST.txt
 
 Outline and placement
 =====================
@@ -61,19 +74,19 @@ region and the south channel) lie as Bus plan, section Outline, gives.
      - Run
    * - outline
      - 629.424 x 126.36 um (4.98:1), 79,534 um²
-     - top layout, 867efee
+     - top layout, clean build
    * - standard-cell rows
      - y 0.27 to 126.09 um, one row kept free at the south and north edges
-     - top layout, 867efee
+     - top layout, clean build
    * - placed cells
-     - 147,374 (top 12,060, mapper 30,974, each bank 26,085)
-     - top, mapper and bank sign-off, 867efee
+     - 146,429 (top 11,115, mapper 30,974, each bank 26,085)
+     - top, mapper and bank sign-off, clean build
    * - logic cells, buffers and ties aside
-     - 112,916 over all levels
-     - top sign-off, 867efee
+     - 112,916 over all levels (top 8,402, mapper 24,946, each bank 19,892)
+     - top sign-off, clean build
    * - SRAMs
      - 16 in the banks, 4 in the east region at y 23.952 to 107.952 um
-     - top layout, 867efee
+     - top layout, clean build
 
 The pins lie on the block's own tracks (M4 every 0.048 um from y = 0.012 um, M6 every
 0.064 um from y = 0.016 um, M5 every 0.048 um from x = 0.012 um, by the TRACKS of
@@ -87,7 +100,7 @@ Pins
 Every signal pin is 0.3 um long and sits on the outline. The block has 928 signal
 pins: 530 on the west edge (237 on M4, 293 on M6), 396 on the east edge on M4 and 2
 on the south edge on M5. The table gives them by interface from the PINS of
-build/bev_fuser/final.def (top layout, 867efee), with y measured from the block's
+build/bev_fuser/final.def (top layout, clean build), with y measured from the block's
 south edge. Within a bus the bits ascend with y, bit 0 lowest. ``req_coord`` is the
 exception, because its bits follow the mapper pins that they face.
 
@@ -199,8 +212,8 @@ Routing over the block
 The abstract build/bev_fuser/views/bev_fuser.lef obstructs M1 to M9 over x 0 to
 629.424 um and y 0 to 126.113 um. The chip may route no signal and no supply of its
 own across the block on any of these layers. Inside the block the partitions route on
-M1 to M6, the top's signals reach M7 (5,081 um of M7 wire and none above it, top
-sign-off, 867efee) and the top's grid occupies M7 to M9:
+M1 to M6, the top's signals reach M7 (4,840 um of M7 wire and none above it, top
+sign-off, clean build) and the top's grid occupies M7 to M9:
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +226,8 @@ sign-off, 867efee) and the top's grid occupies M7 to M9:
    * - M7
      - vertical
      - 0.544
-     - 10.8
-     - VDD and VSS 5.4 apart
+     - 5.4
+     - VDD x = 1.242 + 5.4k, VSS x = 3.942 + 5.4k
    * - M8
      - horizontal
      - 1.6
@@ -227,7 +240,10 @@ sign-off, 867efee) and the top's grid occupies M7 to M9:
      - VDD x = 9.2 + 10k, VSS x = 14.2 + 10k
 
 The figures are those of the SPECIALNETS of build/bev_fuser/final.def (top layout,
-867efee). Over the block, the chip may only bring VDD and VSS down onto the M9 straps
+clean build). The M7 straps run at the partitions' own M6 strap pitch, and their
+offset is taken from the centre of bank 0, so that the centre of every bank lies
+1.35 um from a VDD and a VSS strap. Three short VDD pieces at x = 62.0 to 64.1 um, in
+the channel between the mapper and bank 0, complete the M7 grid. Over the block, the chip may only bring VDD and VSS down onto the M9 straps
 from above at the feed array given in Power. The obstruction stops 0.247 um short of
 the north edge, and that strip is to be kept clear as part of the block.
 
@@ -272,16 +288,21 @@ Clocks
 
 ``clk`` drives a trunk in the south channel that taps each partition's ``clk`` pin and
 three groups of top registers (the west strip, the middle of the south channel and the
-east region). Each partition builds its own tree (runs/bev_fuser-route.rst).
+east region). Each partition builds its own tree. The trunk balances each partition's
+branch to the mean arrival of the partition's boundary registers, the first register
+after an input and the last before an output, which the partition's views give from
+its ``clk`` pin (build/LEVEL/views/LEVEL.CORNER.clock). At SS these are 187.3 ps for
+the bank and 189.0 ps for the mapper (clean build).
 
 Insertion delay
 ---------------
 
 The view figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
 rising edge at each clock pin in build/bev_fuser/views/bev_fuser.slow.lib,
-typical.lib and fast.lib (top layout, 867efee). The mean arrivals are those of the
-top's own registers in the top sign-off and of the registers of all levels in flat
-timing. All figures are in ps from the pin.
+typical.lib and fast.lib (top layout, clean build). The mean arrivals are those of
+the top's own registers in the top sign-off (report.json, ``clock_arrival``) and of
+the registers of all levels in flat timing (build/flat/slow_func.rpt and
+fast_func.rpt). All figures are in ps from the pin.
 
 .. list-table::
    :header-rows: 1
@@ -289,113 +310,153 @@ timing. All figures are in ps from the pin.
    * - Clock, corner
      - View minimum
      - View maximum
-     - Mean, top's registers (top sign-off, 867efee)
-     - Mean, all registers (flat timing, 867efee)
+     - Mean, top's registers (top sign-off, clean build)
+     - Mean, all registers (flat timing, clean build)
    * - ``clk``, SS
-     - 173.1
-     - 447.2
-     - 423.5
-     - 387.7
+     - 201.3
+     - 214.8
+     - 420.7
+     - 408.0
    * - ``clk``, TT
-     - 128.1
-     - 342.1
-     - 320.4
+     - 145.4
+     - 160.2
+     - 316.3
      - not run
    * - ``clk``, FF
-     - 101.9
-     - 282.4
-     - 261.9
-     - 243.7
+     - 113.3
+     - 129.3
+     - 257.3
+     - 253.4
    * - ``cfg_clk``, SS
-     - 67.1
-     - 75.4
-     - 93.0
+     - 57.9
+     - 67.9
+     - 86.7
      -
    * - ``cfg_clk``, TT
-     - 53.0
-     - 59.5
-     - 68.5
+     - 46.3
+     - 54.0
+     - 63.7
      -
    * - ``cfg_clk``, FF
-     - 44.9
-     - 50.3
-     - 55.2
+     - 39.6
+     - 46.2
+     - 51.5
      -
 
 The sign-off arrivals count the ``BUFx4_ASAP7_75t_R`` that the constraints place on
 every input, the clock pins included, while the views are written from a copy of the
 constraints without it (flow/views.tcl). This is the likely reason why the ``cfg_clk``
-mean lies above the view's maximum. No SRAM or register of the block is clocked as
-early as the view's minimum for ``clk``. At SS the earliest SRAM clock arrives at
-287.3 ps and the earliest register clock at 351.5 ps, and the latest register clock at
-448.5 ps (flat timing, 867efee).
+mean lies above the view's maximum. The ``clk`` figures of the view lie about 200 ps
+below the arrival of every register and SRAM of the block and are not its insertion
+delay. At SS the earliest SRAM clock arrives at 315.8 ps, the earliest register clock
+at 380.0 ps and the latest register clock at 439.1 ps (flat timing, clean build). A
+chip tree that balances the block's ``clk`` pin against its own registers takes the
+mean arrivals of the table, not the view's clock tree path.
 
 The port budgets count from the mean ``clk`` arrival at the top's own registers, and
 from the mean ``cfg_clk`` arrival for the register port. The SDC written with the
 views (build/bev_fuser/views/bev_fuser.sdc) names the registers nearest these means
-as reference pins, ``u_camera_gather.data_tag[0]$_DFF_P_/CLK`` and
-``u_reg_block.reg_rdata[12]$_DFFE_PP_/CLK``. A chip register that talks to a ``clk``
-port meets the budgets as given when it is clocked at that arrival, 423.5 ps after the
-``clk`` pin at SS.
+as reference pins, ``u_camera_gather.read_cell[0][15]$_DFF_P_/CLK`` and
+``u_reg_block.held_address[7]$_DFFE_PP_/CLK``. A chip register that talks to a
+``clk`` port meets the budgets as given when it is clocked at that arrival, 420.7 ps
+after the ``clk`` pin at SS.
 
 Skew
 ----
 
 The specification's targets are every register within 30 ps of the mean arrival and
 the boundary registers of neighboring partitions within 10 ps of each other
-(Hubli-BEV specification, section Clock tree). Neither is met. The top's trunk reaches
-its east region last, so the top's registers are clocked about 45 ps after the banks'
-at SS. Both misses stand open in signoff/pending.
+(Hubli-BEV specification, section Clock tree). Neither is met, and the item stands
+open in signoff/pending as ``flat-skew``. The cause lies in the bank's own tree. The
+four SRAM clock taps hang on the bank's root net and load it. They add about 5 ps
+to the southern branches of the bank's trunk and about 30 ps to the northern ones, so
+the bank's ``nbr`` strip in the north-west and the lane group that drives the
+``psum`` chain arrive late. Three changes to the bank's tree were tried on copies of
+the placed bank and left out of the flow: balanced levels with tight clusters, pads
+ahead of early leaves, and pads on the early trunk branches. The last brought the bank's spread
+within the target at the tree stage but added 23.5 ps of latency and of SRAM lead
+(runs/clock-skew.rst).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
-   * - Figure (flat timing, 867efee, func)
+   * - Figure (flat timing, clean build, func)
      - SS (ps)
      - FF (ps)
      - Target (ps)
    * - largest distance of a register from the mean
-     - 60.8
-     - 38.1
+     - 31.1
+     - 31.7
      - 30, not met
-   * - largest boundary skew, ``psum`` from bank 3 into the top's merge
-     - 73.6
-     - 45.5
-     - 10, not met
-   * - boundary skew, ``cfill`` from bank 3 into the top
-     - 70.6
-     - 42.3
+   * - boundary skew, ``psum`` from bank 3 into the top's merge
+     - 49.3
+     - 33.9
      - 10, not met
    * - boundary skew, ``psum`` between banks
-     - 37.1 to 40.9
-     - 25.9 to 41.2
+     - 34.4 to 42.6
+     - -25.8 to 46.0
+     - 10, not met
+   * - boundary skew, ``cfill`` from bank 3 into the top
+     - 38.4
+     - 23.5
+     - 10, not met
+   * - boundary skew, ``nbr`` from bank 3 into the top
+     - -18.7
+     - -28.3
+     - 10, not met
+   * - boundary skew, ``nbr``, ``rfill`` and ``cfill`` from the mapper into bank 0
+     - -23.0 to 29.2
+     - -20.5 to 26.2
+     - 10, not met
+   * - boundary skew, ``csr_`` between the top and the mapper
+     - -27.8 to 24.8
+     - -10.8 to 5.0
      - 10, not met
    * - boundary skew, ``nbr``, ``rfill`` and ``cfill`` between banks
-     - 0.0 to 3.8
-     - -7.6 to 7.7
-     - 10, met
+     - -2.8 to 5.4
+     - -12.3 to 12.5
+     - 10, met at SS only
+   * - mean arrival, all registers
+     - 408.0
+     - 253.4
+     -
    * - mean arrival, top's registers
-     - 423.5
-     - 261.9
+     - 420.7
+     - 257.3
      -
    * - mean arrival, mapper's registers
-     - 397.8
-     - 249.4
+     - 408.3
+     - 256.6
      -
    * - mean arrival, banks' registers
-     - 374.0 to 380.2
-     - 233.1 to 242.7
+     - 402.4 to 409.0
+     - 245.0 to 258.0
      -
 
-In shift mode at SS a register lies up to 62.3 ps from the mean (flat timing,
-867efee). Every boundary still meets hold in functional mode, because the port
-budgets keep 38 ps at each boundary (Port budgets, section Hold margin).
+A boundary skew is the capture register's clock arrival less the launch register's
+on the boundary's worst hold path. The registers farthest from the mean are bank 3's
+``nbr`` strip (439.1 ps at SS) and the top's merge (438.7 ps). In shift mode a
+register lies up to 31.2 ps from the mean at SS and 31.8 ps at FF (flat timing, clean
+build).
+
+Every boundary meets hold in flat timing at both corners and in both modes. The least
+hold slack is +3.8 ps at FF on ``cam_fill_`` from the top's ports into the mapper
+(+5.0 ps in shift mode), +7.8 ps on the scan links in the south channel, +18.4 ps on
+``cfill`` from bank 3 into the top, +18.8 ps on ``psum`` into the merge and +49.4 ps
+on ``psum`` between banks (flat timing, clean build). The partition boundaries hold
+because the port budgets keep 38 ps at each of them (Port budgets, section Hold
+margin).
 
 The SRAM clock pins are tapped early to give their inputs hold time. At SS the bank
-SRAMs are clocked 294.0 to 300.3 ps after the pin on average, about 80 ps before their
-bank's registers, and the camera SRAMs at 404.7 ps, about 19 ps before the top's
-registers (flat timing, 867efee, estimates). The specification plans about 50 ps.
+SRAMs are clocked 322.5 to 329.1 ps after the pin on average, 74 to 87 ps before
+their bank's mean register arrival, and the camera SRAMs at 400.4 ps, 20 ps before
+the top's registers. At FF the leads are 43 to 56 ps and 18 ps. The specification
+plans about 50 ps. The bank's taps hang on its root net, and the next net down
+arrives after the target, so the lead is a whole tree level coarse and stays as
+built. Every SRAM input keeps
+at least +76.8 ps of setup at SS and +20.8 ps of hold at FF (flat timing, clean
+build). These figures rest on the SRAMs' typical-only model and are estimates.
 
 ``cfg_clk``
 -----------
@@ -515,43 +576,49 @@ In shift mode every port has 2000 ps in and out with the same minimum delays.
      - Run
    * - worst input, ``cam_fill_cell[4]`` to ``u_mapper/cfill_in[132]``
      - setup SS
-     - +82.5
-     - top sign-off, 867efee
+     - +94.0
+     - top sign-off, clean build
    * - worst output, ``req_ready``
      - setup SS
-     - +137.3
-     - top sign-off, 867efee
-   * - worst output, ``out_data[57]``
+     - +145.5
+     - top sign-off, clean build
+   * - worst output, ``out_data[62]``
      - hold FF
-     - +43.5
-     - top sign-off, 867efee
-   * - worst hold, ``scan_in[2]`` to the cfg reset synchronizer
+     - +40.1
+     - top sign-off, clean build
+   * - worst input, ``reg_wdata[23]`` to ``u_reg_block.held_wdata[23]``
      - hold FF
-     - +8.2
-     - top sign-off, 867efee
+     - +12.4
+     - top sign-off, clean build
+   * - worst camera-fill input, ``cam_fill_data[1]`` to ``u_mapper/cfill_in[1]``
+     - hold FF
+     - +15.9
+     - top sign-off, clean build
    * - ``cam_fill_`` into the mapper
      - setup SS, hold FF
-     - +95.3, +0.2 (-0.2 in shift mode)
-     - flat timing, 867efee
+     - +82.0, +3.8 (+5.0 in shift mode)
+     - flat timing, clean build
    * - ``rad_fill_`` into the mapper
      - setup SS, hold FF
-     - +168.6, +5.1
-     - flat timing, 867efee
+     - +158.4, +5.4
+     - flat timing, clean build
    * - ``req_`` into the mapper
      - setup SS, hold FF
-     - +165.6, +8.7
-     - flat timing, 867efee
+     - +153.4, +10.3
+     - flat timing, clean build
    * - ``req_ready`` from the mapper
      - setup SS, hold FF
-     - +268.1, +119.4
-     - flat timing, 867efee
+     - +281.0, +117.9
+     - flat timing, clean build
 
-The top sign-off times the mapper through its Liberty view and finds no hold path
-below +8.2 ps, while flat timing leaves 0.2 ps on ``cam_fill_`` at FF and misses by
-0.2 ps in shift mode (``u_mapper/cfill_payload[53]``). The block's Liberty view can
-therefore overstate the hold margin of the west inputs by up to about 8 ps. The chip's
-paths into ``cam_fill_``, ``rad_fill_`` and ``req_`` must keep at least that much hold
-margin of their own, because the minimum input delay of 0 leaves none.
+The top sign-off times the mapper through its Liberty view. It reads +15.9 ps of hold
+at FF on the worst camera-fill input, +17.8 ps on ``rad_fill_`` and +21.3 ps on
+``req_``, while flat timing leaves +3.8 ps, +5.4 ps and +10.3 ps on the same buses
+(the least at ``u_mapper/cfill_payload[15]``). The block's Liberty view therefore
+overstates the hold margin of the west inputs by up to 12.4 ps. The minimum input
+delay of 0 leaves the block no margin of its own there, so a chip path into
+``cam_fill_``, ``rad_fill_`` or ``req_`` must keep at least 12.4 ps more hold slack
+than a timing run with the view reports.
 
 Output protocol
 ---------------
@@ -575,7 +642,7 @@ A cell accepted at edge n is sampled at the output at edge n + 24 + d, where d i
 wrap delay (Hubli-BEV specification, section Pipeline and latency). The workload run
 of the bench measured a latency of 24 cycles for every cell, minimum and maximum alike,
 against the specification's 34, and 1000 fused vectors per 1000 cycles (top sign-off,
-867efee).
+clean build).
 
 Scan
 ====
@@ -593,7 +660,7 @@ its input inverted.
    * - Chain
      - Clock
      - In, out
-     - Flops (own checks, 867efee)
+     - Flops (own checks, clean build)
      - Output
    * - 0
      - ``clk``
@@ -614,9 +681,10 @@ its input inverted.
 The lengths are those of build/checks/bev_fuser/scan_chains.txt and of the
 partitions' files beside it. The top's share of chains 0 and 1 is the rest of each.
 ``scan_en`` is a static input, 0 in functional mode and 1 in shift, and the shift runs
-at 100 MHz on both clocks. In shift mode the top sign-off has +713.0 ps of setup at SS
-and +8.2 ps of hold at FF (867efee). Flat timing has +713.0 ps and -0.2 ps, the hold
-miss being the ``cam_fill_`` bit given in Port timing.
+at 100 MHz on both clocks. In shift mode the top sign-off has +691.6 ps of setup at SS
+and +9.3 ps of hold at FF, and flat timing has +691.6 ps and +5.0 ps, the latter on
+the ``cam_fill_`` input given in Port timing (clean build). The setup figure is that
+of the 943.4 ps bound between ``cfg_clk`` and ``clk``, which holds in both modes.
 
 The project's scan check (``make check-scan-LEVEL SCAN_STAGE=final``) simulates the
 final netlists without delays, shifts a 64-bit pattern through every chain with
@@ -630,7 +698,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS and 0.77 V
 at FF in the views). Its supply pins for the chip are the M9 straps below. Each runs
-the full height of the block, y 0.261 to 126.099 um (top layout, 867efee).
+the full height of the block, y 0.261 to 126.099 um (top layout, clean build).
 
 .. list-table::
    :header-rows: 1
@@ -698,12 +766,15 @@ The analysis takes every feed point as an ideal supply, so the drop of the chip'
 grid up to these points is not in the block's figures and must be budgeted apart from
 them. A coarser array raises the block's drop. IR-only runs on the top database of
 commit 867efee (runs/bev_fuser-route.rst) gave the following, against the top's share
-of 2%:
+of 2%. That top still had M7 straps every 10.8 um a supply. The clean build's grid,
+with M7 every 5.4 um, gives 1.24% (VDD) and 1.18% (VSS) on the array above (Static
+drop), so every row of the table overstates the drop of the delivered block. The
+other feeds were not analysed on the clean build.
 
 .. list-table::
    :header-rows: 1
 
-   * - Feed
+   * - Feed (867efee top, M7 every 10.8 um)
      - VDD drop
      - VSS drop
    * - 40 um pitch, four rows
@@ -726,7 +797,7 @@ Power by mode
 -------------
 
 Power was analysed in functional mode only, at TT, with the activity of the bench's
-workload run (``+test=workload``, 4,586 ns, 898.3 nJ). Each partition counts with the
+workload run (``+test=workload``, 4,586 ns, 897.0 nJ). Each partition counts with the
 power of its own sign-off run. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -739,19 +810,19 @@ delays, so glitch power is left out.
      - Run
    * - four banks, 37.19 each, of which 23.94 is SRAM (estimate)
      - 148.78
-     - bank sign-off, 867efee
+     - bank sign-off, clean build
    * - mapper
      - 15.58
-     - mapper sign-off, 867efee
+     - mapper sign-off, clean build
    * - camera SRAMs, the rest of the 188.28 mW counted for macros (estimate)
      - 23.92
-     - top sign-off, 867efee
-   * - top's own logic (clock 2.44, sequential 2.82, combinational 2.33)
-     - 7.59
-     - top sign-off, 867efee
+     - top sign-off, clean build
+   * - top's own logic (clock 2.38, sequential 2.82, combinational 2.10)
+     - 7.31
+     - top sign-off, clean build
    * - block, functional mode, TT (estimate)
-     - 195.87
-     - top sign-off, 867efee
+     - 195.58
+     - top sign-off, clean build
 
 About 119.7 mW of the total is SRAM power. The sign-off counts about 6 mW for each
 SRAM, twice the 3 mW that Hubli-BEV specification, section Power, plans for one. Shift
@@ -769,26 +840,27 @@ into the top's grid. All figures rest on the SRAM power and are estimates.
    :header-rows: 1
 
    * - Rail
-     - Top (top sign-off, 867efee)
-     - Bank (bank sign-off, 867efee)
+     - Top (top sign-off, clean build)
+     - Bank (bank sign-off, clean build)
      - Top and bank
-     - Mapper (mapper sign-off, 867efee)
+     - Mapper (mapper sign-off, clean build)
      - Top and mapper
    * - VDD
-     - 1.90% (13.3 mV) at ``u_bank3``, (471.312, 64.629)
+     - 1.24% (8.70 mV) at ``u_bank2``, (354.672, 64.629)
      - 0.70% (4.90 mV)
-     - 2.60%
+     - 1.94%
      - 0.34% (2.35 mV)
-     - 2.23%
+     - 1.58%
    * - VSS
-     - 1.83% (12.8 mV) at ``u_bank0``, (121.392, 64.245)
+     - 1.18% (8.23 mV) at ``u_bank3``, (471.312, 64.245)
      - 0.61% (4.29 mV)
-     - 2.44%
+     - 1.79%
      - 0.36% (2.54 mV)
-     - 2.19%
+     - 1.54%
 
-``make check-ir`` adds the worst rail of each level and reports 2.60% with the bank and
-2.26% with the mapper, both within 3% (own checks, 867efee).
+The ``ir`` step adds the worst rail of each level and reports 1.94% with the bank and
+1.61% with the mapper, both within 3% (own checks, clean build,
+build/signoff/steps/ir.log).
 
 Open outputs, estimates and checks not made
 ===========================================
@@ -797,11 +869,12 @@ Open outputs
 ------------
 
 One bank layout serves all four banks, so bank 3 drives buses that nothing at the top
-reads (build/bev_fuser/final.def, top layout, 867efee). Its 268 ``rfill_out`` pins are
+reads (build/bev_fuser/final.def, top layout, clean build). Its 268 ``rfill_out`` pins are
 unconnected, and 73 of its 95 ``nbr_out`` bits, ``nbr_out[91:19]`` (the four radar
 packets and the radar tile), drive nets without a load. The other 22 ``nbr_out`` bits
-feed the camera read registers. ``make check-top-loads`` on the same database lists
-these 341 open partition outputs and finds no open output of the top's own cells.
+feed the camera read registers. The ``top-loads`` step on the same database lists these
+341 open partition outputs and finds no open output of the top's own cells
+(build/signoff/steps/top-loads.log, clean build).
 Checks of the chip that look inside the block will report these pins, and they are
 intended. Bank 0's ``psum_in`` is tied low by tie cells in the channel west of bank 0.
 
@@ -815,13 +888,13 @@ Estimates
    * - Figure
      - Why it is an estimate
    * - every timing path into, out of or through an SRAM, and the SRAM clock pins'
-       minimum-period slack (+786.4 ps, top sign-off, 867efee)
+       minimum-period slack (+786.4 ps, top sign-off, clean build)
      - ``fakeram_256x128`` has only a typical Liberty view, used at SS and FF with
        derates of 0.90 and 1.10
-   * - the SRAM clock arrivals ahead of the registers (about 80 ps in the banks and
-       19 ps in the east region)
+   * - the SRAM clock arrivals ahead of the registers (74 to 87 ps in the banks and
+       20 ps in the east region at SS, flat timing, clean build)
      - they are set against the hold that the typical view asks for
-   * - power (195.87 mW, 119.7 mW of it SRAM) and every drop figure
+   * - power (195.58 mW, 119.7 mW of it SRAM) and every drop figure
      - the SRAM power is only what its Liberty and the sign-off's 3 mW for each macro
        state
 
@@ -830,8 +903,8 @@ Checks not made
 
 * DRC ran on sampled windows only, 164 of the top's 819 windows, 36 of the bank's 144
   and 36 of the mapper's 72. Markers in the rules that the kit's stock blocks also
-  break were not judged (108,006 in 18 rules at the top, 11,379 in 13 in the bank and
-  13,314 in 12 in the mapper, top, bank and mapper sign-off, 867efee).
+  break were not judged (153,843 in 18 rules at the top, 11,379 in 13 in the bank and
+  13,309 in 12 in the mapper, top, bank and mapper sign-off, clean build).
 * LVS as the sign-off tool reports it is no device-level comparison. ASAP7 has no LVS
   deck, so the GDS's metal and vias were traced to the cells' pins and no device was
   extracted. At the top the partitions were traced to their pins and not checked
@@ -847,37 +920,58 @@ Checks not made
   or pulse width. The top sign-off times the partitions through their Liberty views.
 * The crossing check is structural. It did not search shift mode, and Gray coding,
   pulse widths and the stability of the held data are left to the bench.
-* Two items stay open in signoff/pending: the flat hold miss of -0.2 ps at FF in shift
-  mode on ``u_mapper/cfill_payload[53]`` and the two skew targets.
+* One item stays open in signoff/pending, ``flat-skew``: the two skew targets of Skew.
+  Flat timing meets setup and hold at SS and FF in both modes.
 
 Hand-off files
 ==============
 
-``make handoff`` writes one folder a level, build/handoff/LEVEL, each with the files
-below. The block is placed from build/handoff/bev_fuser. The top's netlist and SPEF
-stop at the partitions, so build/handoff/bev_mapper and build/handoff/bev_bank are
-needed as well for gate-level simulation, LVS and flat timing through the block.
+``make handoff`` writes one folder a level, build/handoff/LEVEL, from the signed-off
+build (flow/handoff.mk). The block is placed from build/handoff/bev_fuser. The top's
+netlist and SPEF stop at the partitions, so build/handoff/bev_mapper and
+build/handoff/bev_bank are needed as well for gate-level simulation, LVS and flat
+timing through the block. The top's folder also lists the partitions' views that the
+top was built with and confirms that they are the files handed off beside it.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - GDS
-     - the level's layout (the top's merged with the partitions' GDS), with no SRAM
-       layout because ``fakeram_256x128`` has none
-   * - LEF
+   * - LEVEL.gds
+     - the level's layout (the top's merged with the partitions' GDS), with an empty
+       ``fakeram_256x128`` cell because the kit has no SRAM layout
+   * - LEVEL.lef
      - the abstract (the top's with the pins, the M9 supply straps and the
        obstructions of Outline and placement)
-   * - Liberty at SS, TT and FF
-     - the level's timing model (the top's covers the whole block, the partitions and
-       SRAMs included)
-   * - netlist
+   * - LEVEL.slow.lib, LEVEL.typical.lib, LEVEL.fast.lib
+     - the level's timing model at SS, TT and FF, written in functional mode without
+       driving cells (the top's covers the whole block, the partitions and SRAMs
+       included)
+   * - LEVEL.v
      - the final Verilog netlist of the level (the top's instantiates ``bev_mapper``,
        ``bev_bank`` and ``fakeram_256x128`` without their contents)
-   * - SPEF at SS, TT and FF
+   * - LEVEL.slow.spef, LEVEL.typical.spef, LEVEL.fast.spef
      - the level's parasitics, one extraction copied for all three corners
-   * - SDC for ``func`` and ``shift``
-     - the signed-off constraints of each mode, with the port budgets of Port timing
-   * - manifest
-     - the list of files with their sha256
+   * - LEVEL.func.sdc, LEVEL.shift.sdc
+     - the signed-off constraints of each mode, unmodified, after a line
+       ``set ::clock_tree_built 1``
+   * - MANIFEST.txt
+     - every file with its size, sha256 and commit, the sign-off record that it was
+       checked against, and a note on each view that rests on the typical-only SRAM
+       model
+
+The SDCs source /opt/signoff/sdc.tcl, the sign-off installation's procedures for the
+port budgets, which take each port's reference register from the propagated clock.
+The receiving flow needs that file at that path. The hand-off of a level fails, with
+the reason written into its manifest, unless the level's sign-off report
+(build/signoff/LEVEL/report.json) reads PASS and was run on the files handed off, and
+unless every view is newer than the final database. Every Liberty view of the top and of the bank rests on the typical-only SRAM model, and the
+manifest marks these views as estimates at SS and FF.
+
+``make handoff-check`` reads each level's folder back in a fresh OpenROAD session for
+each corner and mode: the LEF, the Liberty of the corner, the netlist, the SPEF and
+the mode's SDC (with the partitions' folders for the top). It fails on any error, on
+a net that the SPEF misses and on a constraint that matches nothing. It is a load
+test and no timing check. In the clean build all 18 sessions passed, and the test
+rejected the bad copies of ``make handoff-check-negative`` (runs/handoff.rst).

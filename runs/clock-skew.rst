@@ -29,8 +29,11 @@ was ``u_radar_merge.out_data[67]`` at 236.2 ps. The top's repair therefore read
 +17.1 ps on the same input, more than its 10 ps margin, and added nothing. The
 mapper's own repair met its input budget against its own mean. The cause was the
 top's registers being clocked late (next section). With the trunk balanced to the
-partitions' boundary registers, the top's reference at FF is 232.1 ps, the top's
-session reads +8.9 ps on the worst camera-fill input and flat timing +3.8 ps.
+partitions' boundary registers, flat timing reads +3.8 ps on the same input. The
+top's sign-off of the clean build reads +15.9 ps on the worst camera-fill input
+(``cam_fill_data[1]`` at FF), because it times the mapper through its Liberty view
+against the top's own reference register. An earlier note of +8.9 ps for the top's
+session could not be traced to a report of the clean build and is withdrawn.
 
 .. list-table::
    :header-rows: 1

@@ -42,3 +42,12 @@ cts-sram-taps,2026-12-23,781f27b+scratch,bev_bank,cts,,,,,,,"copy of the clean p
 top-ir-layers,2026-12-23,867efee,bev_fuser,signoff,,,,,,,"drop analysis repeated with one layer near zero resistance: none 1.90%, M6 0.56%, M7 1.65%, M8 1.68%, M9 and V8 1.67%, V6 1.73%, V7 1.87%"
 top-eco-scratch,2026-12-23,867efee,bev_fuser,eco,82.1,0,8.2,0,0,,"three-round ECO by hand on the 867efee top's routed database: no error, nothing repaired, 9 min of detailed route with nothing changed"
 cts-branch-pads,2026-12-23,4760c45+scratch,bev_bank,cts,19.4,,11.0,,,,"copy of the clean placed bank: trunk taken apart by level (spread built on the root and level 2 nets, SRAM taps on the root net add 30 ps to the north half); early level 3 branches padded to the latest: spread 20.7 ps against 50.2, latency +23.5 ps, SRAM lead 81 to 97 ps; left out"
+clean2-bank,2026-12-23,4760c45,bev_bank,eco,11.7,0,7.8,0,0,3200.0,"make signoff from a fresh clone on a new machine, empty build folder: views at 94.5 min beside the mapper; wire 265,482 um (266,345 in the earlier clean build), slacks identical"
+clean2-mapper,2026-12-23,4760c45,bev_mapper,eco,11.4,0,8.3,0,0,3901.0,"make signoff from a fresh clone: views at 90.0 min; wire 145,737 um, slacks identical to the earlier clean build"
+clean2-top,2026-12-23,4760c45,bev_fuser,eco,76.8,0,9.3,0,0,1520.2,"top on the partitions' routed views, GDS and views at 147.8 min; ECO changed nothing; the check phase then stopped on the cell-model rule (temporary name across two shells)"
+clean2-checks,2026-12-23,78c3505,all,signoff,,,,,,,"second make signoff rebuilt nothing: SIGNOFF PASS mapper 28, bank 29, top 30; every own check passes but flat-skew (31.1 and 49.3 ps at SS against 30 and 10); 52 min"
+release-1.0-bank,2026-12-23,4760c45,bev_bank,signoff,11.7,0,7.8,0,0,3200.0,"signoff run --release on the clean build: SIGNOFF PASS, 29 passed, 18.0 min"
+release-1.0-mapper,2026-12-23,4760c45,bev_mapper,signoff,11.4,0,8.3,0,0,3901.0,"signoff run --release on the clean build: SIGNOFF PASS, 28 passed, 16.5 min"
+release-1.0-top,2026-12-23,78c3505,bev_fuser,signoff,76.8,0,9.3,0,0,1520.2,"signoff run --release on the clean build: SIGNOFF PASS, 30 passed, 37.7 min; 153,843 unjudged DRC markers in 18 rules (108,006 at 867efee)"
+handoff-1.0,2026-12-23,78c3505,all,handoff,,,,,,,"make handoff and make handoff-check on the clean build: three folders with manifests, 18 load sessions LOAD-PASS; make handoff-check-negative rejected four bad copies"
+ci-check,2026-12-23,b3d38d2,all,ci,,,,,,,".ci/run with an empty HOME in a fresh clone: exit 0 after 631 s"

@@ -8,30 +8,48 @@ cycle at 1.06 GHz with a fixed latency of 24 cycles. It is built in ASAP7 as a l
 west-to-east block of a mapper partition, four identical bank partitions and a top
 level with the camera gather, about 121,000 cells at synthesis and 20 SRAMs.
 
-![placed bank partition](runs/bev_bank-place.png)
+![routed bev_fuser from its merged GDS](runs/bev_fuser-layout.png)
 
-The placed bank partition (111.5 x 120 um): four feature SRAMs in one row, each
-lane group between the two SRAMs whose pins face it, bus stations in the strips
-above and below. Flops are blue, buffers orange, other logic green.
+The routed block (629.4 x 126.4 um) of the clean build, commit 4760c45, drawn from its
+merged GDS by `make picture`. From west to east it shows the mapper, the four banks
+with their rows of four SRAMs, and the east region with the four camera SRAMs. The
+top's strips and channels are hatched.
+
+## Status
+
+Every level signs off (`SIGNOFF PASS`) in the clean build, one `make signoff` from a
+fresh clone with an empty build folder at commit 4760c45, its checks run again at
+78c3505 after a fix to the checks' own cell-model rule ([record](runs/clean-build.rst)).
+The project's own checks pass, except the two clock-skew targets of the flat timing,
+which stand in `signoff/pending` with their figures and cause. Registers lie up to 31.1 ps from the mean arrival (30 ps target) and neighboring
+partitions' boundary registers up to 49.3 ps apart (10 ps target). Flat timing meets
+setup and hold at SS and FF in both modes, so every boundary keeps its hold margin.
+The design is therefore signed off by the sign-off tool but not against every target
+of the specification. Paths through the SRAMs, power and drop rest on the SRAMs'
+typical-only model and are estimates.
 
 ## Targets and results
 
+Figures from the clean build, commit 4760c45, unless the row says otherwise.
+
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | routed sign-off: bank +11.7 ps, mapper +11.4 ps worst setup slack; top +82.5 ps, through the partitions' views | `signoff run signoff/LEVEL.toml`, commit 867efee ([bank](runs/bev_bank-route.rst), [mapper](runs/bev_mapper-route.rst), [top](runs/bev_fuser-route.rst)) |
-| hold at FF with OCV and 8 ps uncertainty | bank +7.8 ps, mapper +8.3 ps; top +8.2 ps | same runs |
-| throughput 999 per 1000 cycles at 32 lanes | 1000 | bench workload run in every sign-off run |
+| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | worst setup slack: bank +11.7 ps, mapper +11.4 ps, top +76.8 ps through the partitions' views | `signoff run signoff/LEVEL.toml` in `make signoff` |
+| hold at FF with OCV and 8 ps uncertainty | bank +7.8 ps, mapper +8.3 ps, top +9.3 ps | same runs |
+| throughput 999 per 1000 cycles at 32 lanes | 1000 | bench workload, same runs |
 | latency at most 34 cycles, the same for every cell without a wrap stall | 24, minimum 24, maximum 24 | same runs |
 | multiply lanes 16 to 32 | 32 | [synthesis trial](runs/synthesis-trial.rst) |
-| cells: mapper 20,000, bank 22,000, top 11,000 (estimates) | synthesis: mapper 27,396, bank 21,331, top 8,726 | `make synth`, commit 13ed33c |
-| starting utilization: bank 50%, mapper 58% | floorplan: bank 49.7%, mapper 57.9% | `make floorplan`, commit 13ed33c |
-| SLVT at most 32% of cells per level | routed: bank 17.4%, mapper 17.4%, top 10.1% | final cell reports |
-| static IR drop at most 3% per rail, top and partition together | bank 0.70%, mapper 0.36%, top 1.90% VDD and 1.83% VSS (2% allowed), so 2.60% with the bank and 2.26% with the mapper | sign-off runs, `make check-ir` |
-| testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants caught: top 29 of 30 and 18 of 20, bank 29 of 30 and 20 of 20, mapper 30 of 30 and 20 of 20; coverage of lines and branches: top 99.2% and 98.8%, bank and mapper 100% | the sign-off runs above, and `make ci` |
-| routed sign-off, mapper | SIGNOFF PASS (26 passed) | [mapper record](runs/bev_mapper-route.rst) |
-| routed sign-off, bank | SIGNOFF PASS (28 passed) | [bank record](runs/bev_bank-route.rst) |
-| routed sign-off, top | SIGNOFF PASS (29 passed), on the partitions' routed views and GDS | [top record](runs/bev_fuser-route.rst) |
-| flat timing across both levels at SS and FF, func and shift | setup met at SS and FF in both modes (worst +15.8 ps); hold met but for one bit at FF in shift mode (-0.2 ps); the skew targets of 30 ps and 10 ps are not met (60.8 ps and 73.6 ps at SS) | [flat timing record](runs/flat-timing.rst) |
+| die area at the RTL freeze outline: top 79,540 um², bank 13,380 um², mapper 6,535 um² | 79,534, 13,375 and 6,532 um² | same runs |
+| starting utilization: bank 50%, mapper 58% | floorplan: bank 49.7%, mapper 57.8%; after routing 57.4% and 63.4% | `make check_final-LEVEL` in `make signoff` |
+| SLVT at most 32% of cells per level | bank 17.4%, mapper 17.4%, top 10.8% | `make check-slvt SLVT_STAGE=final` |
+| static IR drop at most 3% per rail, top and partition together (top's share 2%) | bank 0.70%, mapper 0.36%, top 1.24% (VDD) and 1.18% (VSS), summed 1.94% and 1.61% | sign-off runs, `make check-ir` |
+| testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants caught: top 29 of 30 and 18 of 20, bank 29 of 30 and 20 of 20, mapper 30 of 30 and 20 of 20, each survivor shown equivalent ([record](runs/tests-resets-mutants.rst)); lines and branches: top 99.2% and 98.8%, bank and mapper 100% | sign-off runs |
+| routed sign-off of every level | SIGNOFF PASS: mapper 28, bank 29, top 30 checks passed | `make signoff` |
+| flat timing across both levels at SS and FF, func and shift | setup worst +15.8 ps (SS), hold worst +3.8 ps (FF) | `make flat` in `make signoff`, [record](runs/clock-skew.rst) |
+| every register within 30 ps of the mean clock arrival | 31.1 ps at SS, 31.7 ps at FF: not met | same |
+| neighboring partitions' boundary registers within 10 ps | 49.3 ps at SS, 46.0 ps at FF: not met | same |
+| scan shift through every chain | bank 983 and 984 flops, mapper 1,341 and 1,342, top 6,123, 6,128 and 82 (`cfg_clk`), every chain shifts | `make check-scan-LEVEL SCAN_STAGE=final` |
+| four-state reset simulation | no control output unknown after reset | `make check-xsim` |
 
 ## RTL freeze
 
@@ -53,17 +71,47 @@ West to east, the die holds a 6.048 um west strip, the mapper, the four banks an
 97.2 um east region, with 5.184 um channels between them and a 5.952 um south
 channel below. It is 629.424 x 126.36 um (4.98:1).
 
-## Status
+## Release 1.0
 
-Every level signs off on its routed database (`SIGNOFF PASS`). The bank has 11.7 ps
-of setup and 7.8 ps of hold, the mapper 11.4 ps and 8.3 ps. The top is routed on the
-partitions' views and merged with their GDS, and has 82.5 ps of setup, 8.2 ps of hold
-and a drop of 1.90% from a 20 um bump array. Flat timing of the routed levels meets
-setup at both corners and hold everywhere but one camera-fill bit into the mapper,
-which misses by 0.2 ps at FF in shift mode. The plan's clock-skew targets are not
-met, because the top's registers are clocked about 45 ps after the banks'. These two
-stand in `signoff/pending` with their figures. Paths through the SRAMs rest on their
-typical-only model, so their slacks are estimates.
+Release 1.0 is the clean build of commit 4760c45. `signoff run signoff/LEVEL.toml
+--release` on its databases gave SIGNOFF PASS at every level: `bev_mapper` 28 checks
+passed, `bev_bank` 29 and `bev_fuser` 30 ([record](runs/release-1.0.rst)). Its figures
+are those of the table above. `make handoff` collected the views of every level from
+those databases, and each loaded in a fresh OpenROAD session at SS, TT and FF in both
+modes ([record](runs/handoff.rst)). The chip team places the block from
+build/handoff/bev_fuser with the notes in [doc/integration.rst](doc/integration.rst).
+
+Signed off by the sign-off command, the release still misses two of the
+specification's targets, both in `signoff/pending` as `flat-skew`:
+
+| Pending | Figure (clean build) | Target |
+|---|---|---|
+| every register within 30 ps of the mean clock arrival | 31.1 ps at SS, 31.7 ps at FF | 30 ps |
+| neighboring partitions' boundary registers within 10 ps | 49.3 ps at SS, 46.0 ps at FF | 10 ps |
+
+The cause is the bank's own tree. Its four SRAM clock taps load the root net and make
+the north half of every bank about 30 ps late. Three changes to the bank's tree were
+tried. The last, pads on the early trunk branches, brought a bank's spread from 50.2
+to 20.7 ps at the tree stage but added 23.5 ps to the SRAM lead and was left out. The
+next step is the SRAM taps on a net of their own ([record](runs/clock-skew.rst)).
+Flat timing meets setup and hold at every boundary.
+
+Known weaknesses of the release:
+
+- The top's Liberty views give `clk` a clock tree path of 201.3 to 214.8 ps at SS
+  (rising edge), while the block's registers are clocked 380.0 to 439.1 ps after the
+  pin. The views were written by OpenROAD's `write_timing_model`, and the cause was
+  not found. The integration notes give the measured arrivals to balance against.
+- The SRAMs have no layout and only a typical timing model, so every SRAM path, the
+  power and the drop are estimates, and DRC and LVS take the SRAMs as their LEF pins.
+- DRC runs on the windows that the sign-off samples (164 of the top's 819), and the
+  top's unjudged markers rose from 108,006 to 153,843 with its denser M7 grid.
+- The scan check shifts only. No capture cycle and no fault coverage were checked.
+- The hand-off SDCs source the sign-off installation's /opt/signoff/sdc.tcl for the
+  port budgets, so a receiving flow needs that file.
+- The testbench cannot show a late synchronizer sample, so the reset lengths are
+  tested at their minimum but not against a lost cycle (Hubli-BEV specification,
+  section Verification).
 
 ## Using the repository
 
@@ -74,19 +122,18 @@ in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make -j4 ci NUM_THREADS=8` | the test command (about 5 minutes): bench, coverage and mutants at every level, the bank through global placement with its plan check, and the early sign-off checks at every level |
-| `make place` | every level from RTL through detailed placement, restarting at the first stage whose inputs changed |
-| `make gds-bev_bank views-bev_bank gds-bev_mapper views-bev_mapper` | each partition to its routed, filled GDS and its hand-off views (LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF, one corner a session) |
-| `make top_blocks` then `make gds-bev_fuser BLOCKS_DIR=build/bev_fuser/blocks` | the top on the partitions' routed views, to the GDS merged with theirs |
-| `make flat` | flat timing of the routed levels at SS and FF in both modes |
-| `make check` | holds the placed partitions to the floorplan and scan plan |
-| `make check-scan-LEVEL SCAN_STAGE=final`, `make check-xsim`, `SLVT_STAGE=final make check-slvt`, `make check-ir` | the project's own checks: scan shift through every chain, the four-state reset simulation, the SLVT share and the summed drop of top and partition |
+| `make -j4 ci NUM_THREADS=8` | the test command (11 minutes on the clean build's 15-core machine): bench, coverage and mutants at every level, the bank through global placement with its plan check, and the early sign-off checks at every level |
+| `make signoff` | every level from RTL to its routed, filled GDS and views (partitions side by side, then the top on their routed views, every ECO stage included), then `signoff run` on each level and the own checks; one line a step in build/signoff/steps and a non-zero exit if any fails. Run again with nothing changed, it reruns only the checks. 2 h 28 min to build and 52 min for the checks on the clean build's 15-core machine |
+| `make handoff`, `make handoff-check` | the hand-off views of every level into build/handoff/LEVEL with a manifest (sizes, sha256, commit), from the signed-off databases without rebuilding them, and their load test in fresh OpenROAD sessions ([record](runs/handoff.rst)); `make handoff-check-negative` gives the load test bad copies, which it must reject |
+| `make place`, `make gds-LEVEL`, `make views-LEVEL` | one level to a stage; the top's floorplan waits for both partitions' routed views |
+| `make flat`, `make check-flat` | flat timing of the routed levels at SS and FF in both modes, and its verdict |
+| `make check-scan-LEVEL SCAN_STAGE=final`, `make check-xsim`, `make check-slvt SLVT_STAGE=final`, `make check_final-LEVEL`, `make check-top-loads`, `make check-ir` | the own checks: scan shift through every chain, the four-state reset simulation, the SLVT share, utilization and the plan's figures per partition, the loads of the top's own cells, and the summed drop |
 | `make check-negative` | each own check on bad inputs from tests/cases, which it must reject |
-| `signoff run signoff/LEVEL.toml` | the whole sign-off of one level, into build/signoff/LEVEL |
+| `make picture` | the picture above, from the top's merged GDS |
 
 `build/` holds every output and is not committed. Each stage keeps a stamp of the
-content of its inputs and of the thread count, so every make of a built tree must be
-given the same `NUM_THREADS` (8), or it rebuilds from synthesis.
+content of its inputs and of the thread count. Results repeat only at the default
+`NUM_THREADS` of 8, and a make with another count rebuilds from synthesis.
 
 ## Layout of the repository
 
@@ -97,6 +144,6 @@ given the same `NUM_THREADS` (8), or it rebuilds from synthesis.
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings per level |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `doc/` | specification, interface, port budgets, bus plan and design review |
+| `doc/` | specification, interface, port budgets, bus plan, design review and integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tests/cases/` | bad inputs for the own checks, written for `make check-negative` |
