@@ -351,7 +351,12 @@ below the arrival of every register and SRAM of the block and are not its insert
 delay. At SS the earliest SRAM clock arrives at 315.8 ps, the earliest register clock
 at 380.0 ps and the latest register clock at 439.1 ps (flat timing, clean build). A
 chip tree that balances the block's ``clk`` pin against its own registers takes the
-mean arrivals of the table, not the view's clock tree path.
+mean arrivals of the table, not the view's clock tree path. The view's rising-edge
+figures match the arrival at the partitions' ``clk`` pins (193.0 ps at ``u_bank0``,
+early, at SS in the views' own session), so ``write_timing_model`` seems to have taken
+the partitions' clock pins as the tree's ends and left out the top's own registers.
+In the same session a hold path of the radar merge has its launch clock at 381.7 ps
+(early) and its capture clock at 440.2 ps (late). This was not traced further.
 
 The port budgets count from the mean ``clk`` arrival at the top's own registers, and
 from the mean ``cfg_clk`` arrival for the register port. The SDC written with the

@@ -100,8 +100,9 @@ Known weaknesses of the release:
 
 - The top's Liberty views give `clk` a clock tree path of 201.3 to 214.8 ps at SS
   (rising edge), while the block's registers are clocked 380.0 to 439.1 ps after the
-  pin. The views were written by OpenROAD's `write_timing_model`, and the cause was
-  not found. The integration notes give the measured arrivals to balance against.
+  pin. The rising-edge figures match the arrival at the partitions' `clk` pins, so
+  OpenROAD's `write_timing_model` seems to end the tree there. This was not traced
+  further. The integration notes give the measured arrivals to balance against.
 - The SRAMs have no layout and only a typical timing model, so every SRAM path, the
   power and the drop are estimates, and DRC and LVS take the SRAMs as their LEF pins.
 - DRC runs on the windows that the sign-off samples (164 of the top's 819), and the
