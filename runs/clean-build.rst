@@ -184,6 +184,17 @@ depends on the order in which its threads finish, and on a machine with other co
 it finished in another order. Each level's sign-off compares its figures with
 runs/signoff.csv within its tolerances (``record``), and it passed at every level.
 
+The earlier clean build was compared byte for byte with the 867efee databases on its
+own machine. Every database through detailed placement was identical, and so were
+the bank's synthesis, floorplan and placement. From the clock tree on, the bank's
+database differed in two hold buffers of the west strip, which ``optimize_mirroring``
+flipped differently (``hold5433`` to FS for S, ``hold6243`` to FN for N), a tie in
+wire length that it settles differently from run to run. The routed wire length,
+every slack of the ECO rounds, the final netlist and the Liberty views were
+nevertheless identical. The earlier note that the bank's floorplan database was not
+byte-identical on a rerun compared an original with a rerun at two threads. At the
+same thread count the floorplan repeats.
+
 Earlier runs
 ------------
 
