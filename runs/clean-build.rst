@@ -132,56 +132,75 @@ Repeatability
 -------------
 
 The earlier clean build (commit c311312, with the top's ECO and checks at 83c80c2 and
-fe8f6ee) ran on another machine, whose build folder is gone, so only the figures can
-be compared:
+fe8f6ee) ran on another machine, whose build folder is gone, as are the 867efee
+databases of the last sign-off before it. Only the figures can be compared:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - 867efee
      - earlier clean build
      - this build
    * - bank setup SS / hold FF
      - +11.7 / +7.8 ps
      - +11.7 / +7.8 ps
+     - +11.7 / +7.8 ps
    * - bank routed wire
+     - 266,345 um
      - 266,345 um
      - 265,482 um
    * - mapper setup SS / hold FF
      - +11.4 / +8.3 ps
      - +11.4 / +8.3 ps
+     - +11.4 / +8.3 ps
    * - mapper routed wire
+     - 145,733 um
      - 145,736 um
      - 145,737 um
    * - top setup SS / hold FF, partitions by their views
+     - +82.5 / +8.2 ps
      - +76.8 / +9.3 ps
      - +76.8 / +9.3 ps
    * - top cell area, wire length
+     - 1,590.2 um², 159,630 um
      - 1,520.2 um², 155,387 um
      - 1,520.2 um², 155,387 um
    * - power: bank, mapper, top with both
+     - 37.2, 15.6, 195.9 mW
      - 37.2, 15.6, 195.6 mW
      - 37.2, 15.6, 195.6 mW
    * - static drop: bank, mapper, top
+     - 0.70%, 0.36%, 1.90%
      - 0.70%, 0.36%, 1.24%
      - 0.70%, 0.36%, 1.24%
    * - flat setup worst, SS func
      - +15.8 ps
      - +15.8 ps
+     - +15.8 ps
    * - flat hold worst, FF func / shift
+     - +0.2 / -0.2 ps
      - +3.8 / +5.0 ps
      - +3.8 / +5.0 ps
    * - registers off the mean, SS / FF
+     - 60.8 / 38.1 ps
      - 31.1 / 31.7 ps
      - 31.1 / 31.7 ps
    * - boundary skew, SS / FF
+     - 73.6 / 45.5 ps
      - 49.3 / 46.0 ps
      - 49.3 / 46.0 ps
 
-Every slack and skew figure repeats. The bank's detailed route came out 863 um
-shorter, with the same slacks. The detailed router's result at eight threads
-depends on the order in which its threads finish, and on a machine with other cores
-it finished in another order. Each level's sign-off compares its figures with
+The top differs from 867efee on purpose. Its trunk now balances to the partitions'
+boundary-register arrival (runs/clock-skew.rst) and its M7 straps are twice as dense
+(section Top ECO and grid). That moved the top's setup, hold, area, drop and skew and
+closed the flat hold miss.
+
+Between the two clean builds every slack and skew figure repeats. The bank's
+detailed route came out 863 um shorter, with the same slacks. The likely cause is
+the detailed router's eight threads, whose order of work can differ on another
+machine, but the two route databases could not be compared, so this was not traced.
+Each level's sign-off compares its figures with
 runs/signoff.csv within its tolerances (``record``), and it passed at every level.
 
 The earlier clean build was compared byte for byte with the 867efee databases on its
