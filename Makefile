@@ -65,28 +65,28 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/stamps/synth
 	@cat $$($(1)_DIR)/reports/synth_cells.rpt
 
 $$($(1)_DIR)/stamps/floorplan: FORCE | $$($(1)_DIR)/synth.v $$($(1)_VIEWS)
-	$$(call content_stamp,$$($(1)_DIR)/synth.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/floorplan.tcl flow/floorplan/$(1).tcl flow/floorplan/partition_pins.tcl flow/floorplan/checks.tcl $(if $(filter $(1),$(TOP)),flow/top/pins.tcl) $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/synth.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/stage_figures.tcl flow/floorplan.tcl flow/floorplan/$(1).tcl flow/floorplan/partition_pins.tcl flow/floorplan/checks.tcl $(if $(filter $(1),$(TOP)),flow/top/pins.tcl) $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/pdn: FORCE | $$($(1)_DIR)/floorplan.odb
-	$$(call content_stamp,$$($(1)_DIR)/floorplan.odb flow/open.tcl flow/pdn.tcl flow/pdn/$(if $(filter $(1),$(TOP)),top,partition).tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/floorplan.odb flow/open.tcl flow/stage_figures.tcl flow/pdn.tcl flow/pdn/$(if $(filter $(1),$(TOP)),top,partition).tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/scan: FORCE | $$($(1)_DIR)/pdn.odb
-	$$(call content_stamp,$$($(1)_DIR)/pdn.odb flow/open.tcl flow/scan_replace.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/pdn.odb flow/open.tcl flow/stage_figures.tcl flow/scan_replace.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/place_global: FORCE | $$($(1)_DIR)/scan.odb
-	$$(call content_stamp,$$($(1)_DIR)/scan.odb $$($(1)_SDC) flow/open.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/scan.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/place: FORCE | $$($(1)_DIR)/place_global.odb
-	$$(call content_stamp,$$($(1)_DIR)/place_global.odb $$($(1)_SDC) flow/open.tcl flow/place.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/place_global.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/place.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/cts: FORCE | $$($(1)_DIR)/place.odb
-	$$(call content_stamp,$$($(1)_DIR)/place.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/cts.tcl $(if $(filter $(1),$(TOP)),flow/top/cts.tcl flow/top/clock.tcl) flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/place.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/cts.tcl $(if $(filter $(1),$(TOP)),flow/top/cts.tcl flow/top/clock.tcl) flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/global_route: FORCE | $$($(1)_DIR)/cts.odb
-	$$(call content_stamp,$$($(1)_DIR)/cts.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/global_route.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/cts.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/global_route.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/route: FORCE | $$($(1)_DIR)/global_route.odb
-	$$(call content_stamp,$$($(1)_DIR)/global_route.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/route.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/global_route.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/route.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/pdn.odb $$($(1)_DIR)/scan.odb $$($(1)_DIR)/place_global.odb $$($(1)_DIR)/place.odb \
   $$($(1)_DIR)/cts.odb $$($(1)_DIR)/global_route.odb $$($(1)_DIR)/route.odb: \
@@ -111,7 +111,7 @@ views-$(1): $$($(1)_DIR)/views/$(1).lef
 
 # timing repair on the routed database, one corner a session
 $$($(1)_DIR)/stamps/eco: FORCE | $$($(1)_DIR)/route.odb
-	$$(call content_stamp,$$($(1)_DIR)/route.odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/route.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/stamps/eco
 	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) STAGE=route \
@@ -129,7 +129,7 @@ $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/stamps/eco
 $(1)_ROUTED := eco
 
 $$($(1)_DIR)/stamps/finish: FORCE | $$($(1)_DIR)/$$($(1)_ROUTED).odb
-	$$(call content_stamp,$$($(1)_DIR)/$$($(1)_ROUTED).odb $$($(1)_SDC) flow/open.tcl flow/corners.tcl flow/finish.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/$$($(1)_ROUTED).odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/finish.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef &: $$($(1)_DIR)/stamps/finish
 	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) ROUTED_STAGE=$$($(1)_ROUTED) \
@@ -154,7 +154,7 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
 
 # hand-off views, one corner a session
 $$($(1)_DIR)/stamps/views: FORCE | $$($(1)_DIR)/final.odb
-	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) flow/open.tcl flow/views.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/views.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/$(1).typical.lib $$($(1)_DIR)/views/$(1).fast.lib \
   $$($(1)_DIR)/views/$(1).slow.clock $$($(1)_DIR)/views/$(1).typical.clock $$($(1)_DIR)/views/$(1).fast.clock &: $$($(1)_DIR)/stamps/views
@@ -231,7 +231,7 @@ FORCE:
 
 # top-level region report and picture
 $(BUILD)/$(TOP)/stamps/report: FORCE | $(BUILD)/$(TOP)/place.odb
-	$(call content_stamp,$(BUILD)/$(TOP)/place.odb constraints/$(TOP).func.sdc flow/open.tcl flow/top/report.tcl)
+	$(call content_stamp,$(BUILD)/$(TOP)/place.odb constraints/$(TOP).func.sdc flow/open.tcl flow/stage_figures.tcl flow/top/report.tcl)
 
 $(BUILD)/$(TOP)/reports/regions.rpt $(BUILD)/$(TOP)/$(TOP).png &: $(BUILD)/$(TOP)/stamps/report
 	LEVEL=$(TOP) OUT_DIR=$(BUILD)/$(TOP) SDC_FILE=constraints/$(TOP).func.sdc BLOCKS_DIR=$(BLOCKS_DIR) QT_QPA_PLATFORM=offscreen \
@@ -242,3 +242,13 @@ include flow/ci.mk
 include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
+
+# every saved stage database's figures, as the stages' logs end
+FIGURE_STAGES := floorplan pdn scan place_global place cts global_route route eco_hold eco final
+stage-figures:
+	@for level in $(LEVELS); do for stage in $(FIGURE_STAGES); do \
+	  if [ -f $(BUILD)/$$level/$$stage.odb ]; then \
+	    LEVEL=$$level STAGE_DATABASE=$(BUILD)/$$level/$$stage.odb $(OPENROAD_RUN) flow/report_stage_figures.tcl | grep '^stage-figures' || exit 1; \
+	  fi; \
+	done; done
+.PHONY: stage-figures

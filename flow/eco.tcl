@@ -106,6 +106,7 @@ if {$round eq "size"} {
   set stream [open $report a]
   puts $stream "cells resized $resized, endpoints within $hold_setup_reserve ps of setup [llength $ends], nets over [expr {$slew_limit - $slew_margin}] ps of slew [llength $slew_nets]"
   close $stream
+  file_figures $level eco_size [list $patch $tight_ends $slew_file]
   exit
 }
 

@@ -7,3 +7,4 @@ open_stage $stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$stage.spef
+file_figures $level extract_$stage [list $out_dir/$stage.spef]

@@ -20,6 +20,7 @@ check_macros $macro_halo
 # final database
 # Extraction drops the router's patches, so the database and DEF are written first.
 write_db $out_dir/final.odb
+set figures [stage_figures $level final]
 write_def $out_dir/final.def
 set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
@@ -57,3 +58,5 @@ foreach corner $corners {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 > $timing.$corner
   report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 >> $timing.$corner
 }
+file_figures $level final_spef [list $out_dir/final.spef]
+puts $figures

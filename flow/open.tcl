@@ -162,7 +162,10 @@ proc free_scan_enable {} {
   }
 }
 
+source $::env(FLOW_DIR)/stage_figures.tcl
+
 proc write_stage {name} {
-  global out_dir
+  global out_dir level
   write_db $out_dir/$name.odb
+  stage_figures $level $name
 }

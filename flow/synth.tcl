@@ -142,3 +142,4 @@ log [exec cat $out_dir/reports/synth_cells.rpt]
 if {$slvt_share > $slvt_share_max} {
   log -warning "SLVT share [format %.1f [expr {100.0 * $slvt_share}]]% is over the specification's limit"
 }
+log "stage-figures $level synth: cells $cells, flops $flops, macros $macros, slvt $flavor(SL), synth.v sum [string range [lindex [exec md5sum $out_dir/synth.v] 0] 0 7]"

@@ -115,3 +115,4 @@ if {$corner eq "slow"} {
   file copy -force $out_dir/final.v $views_dir/$level.v
   write_sdc -no_timestamp $views_dir/$level.sdc
 }
+file_figures $level views_$corner [glob $views_dir/$level.$corner.lib $views_dir/$level.$corner.clock]
