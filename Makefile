@@ -12,9 +12,11 @@ SCRIPT_scan := scan_replace
 SCRIPT_$(TOP)_cts := top/cts
 
 # The partitions' routed views that the top reads, copied by the rules below, each as
-# BLOCKS_DIR/NAME/NAME.lef, .lib, .typical.lib, .fast.lib and the clock files.
+# BLOCKS_DIR/NAME/NAME.lef, .lib, .typical.lib, .fast.lib, the clock files and the clock
+# tree paths.
 BLOCKS_DIR := $(BUILD)/$(TOP)/blocks
-BLOCK_VIEW_FILES := .lef .lib .typical.lib .fast.lib .slow.clock .typical.clock .fast.clock
+BLOCK_VIEW_FILES := .lef .lib .typical.lib .fast.lib .slow.clock .typical.clock .fast.clock \
+  .slow.tree .typical.tree .fast.tree
 
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_VTS := L R SL
@@ -152,16 +154,19 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
 	@if grep -q 'WARN\|ERROR' $$($(1)_DIR)/logs/gds.log; then grep 'WARN\|ERROR' $$($(1)_DIR)/logs/gds.log | head -20; fi
 	mv -f $$(@:.gds=.new.gds) $$@
 
-# hand-off views, one corner a session
+# hand-off views, one corner a session, each Liberty with the clock tree paths of its
+# registers in place of write_timing_model's
 $$($(1)_DIR)/stamps/views: FORCE | $$($(1)_DIR)/final.odb
-	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) flow/open.tcl flow/views.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) flow/open.tcl flow/views.tcl flow/tree_paths.py $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/$(1).typical.lib $$($(1)_DIR)/views/$(1).fast.lib \
-  $$($(1)_DIR)/views/$(1).slow.clock $$($(1)_DIR)/views/$(1).typical.clock $$($(1)_DIR)/views/$(1).fast.clock &: $$($(1)_DIR)/stamps/views
+  $$($(1)_DIR)/views/$(1).slow.clock $$($(1)_DIR)/views/$(1).typical.clock $$($(1)_DIR)/views/$(1).fast.clock \
+  $$($(1)_DIR)/views/$(1).slow.tree $$($(1)_DIR)/views/$(1).typical.tree $$($(1)_DIR)/views/$(1).fast.tree &: $$($(1)_DIR)/stamps/views
 	@mkdir -p $$($(1)_DIR)/views
 	for corner in slow typical fast; do \
 	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) CORNER=$$$$corner \
 	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/views_$$$$corner.log flow/views.tcl || exit 1; \
+	  $(PYTHON) flow/tree_paths.py $$($(1)_DIR)/views/$(1).$$$$corner.lib $$($(1)_DIR)/views/$(1).$$$$corner.tree || exit 1; \
 	done
 
 # plan checks run every time, on the placed design or on the global placement
@@ -205,6 +210,10 @@ $(TOP_BLOCKS)/$(1)/$(1).typical.lib: $(BUILD)/$(1)/views/$(1).typical.lib
 $(TOP_BLOCKS)/$(1)/$(1).%.clock: $(BUILD)/$(1)/views/$(1).%.clock
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$(TOP_BLOCKS)/$(1)/$(1).%.tree: $(BUILD)/$(1)/views/$(1).%.tree
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call top_block_rules,$(level))))
@@ -242,3 +251,4 @@ include flow/ci.mk
 include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/view_check.mk

@@ -86,6 +86,127 @@ proc write_boundary_clock {path corner} {
   close $stream
 }
 
+# a partition's clock tree paths: {pin {count registers rise {min ps max ps} fall {...}}}
+proc read_tree_paths {path} {
+  if {![file readable $path]} {
+    utl::error FLW 92 "no clock tree paths $path"
+  }
+  set stream [open $path r]
+  set lines [split [read $stream] \n]
+  close $stream
+  set figures [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+) registers (\d+)$} $line -> pin count]} {
+      dict set figures $pin count $count
+    } elseif {[regexp {^(\S+) (rise|fall) (min|max) ([-0-9.]+) \S+$} $line -> pin edge side value]} {
+      dict set figures $pin $edge $side $value
+    } else {
+      utl::error FLW 93 "$path: line not understood: $line"
+    }
+  }
+  dict for {pin entry} $figures {
+    foreach key {count {rise min} {rise max} {fall min} {fall max}} {
+      if {![dict exists $entry {*}$key]} {
+        utl::error FLW 94 "$path gives no $key for $pin"
+      }
+    }
+  }
+  if {![dict size $figures]} {
+    utl::error FLW 94 "$path gives no clock tree path"
+  }
+  return $figures
+}
+
+# The earliest and latest arrival at a sink of each clock edge that reaches it upright,
+# from the clock's source pin, plus what lies behind the sink in a partition.
+proc add_tree_sink {figures_name pin sink behind} {
+  upvar $figures_name figures
+  global clock_ports
+  set vertex [lindex [$pin vertices] 0]
+  set clocks {}
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+        lassign $key clock corner source
+        if {$source ne $edge} {
+          continue
+        }
+        if {![dict exists $clock_ports $clock]} {
+          dict set clock_ports $clock [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+        }
+        set port [dict get $clock_ports $clock]
+        set time [expr {$time * 1e12 + [dict get $behind $edge $side]}]
+        set known [dict exists $figures $port $edge $side]
+        if {!$known || ($side eq "min" ? $time < [lindex [dict get $figures $port $edge $side] 0] \
+            : $time > [lindex [dict get $figures $port $edge $side] 0])} {
+          dict set figures $port $edge $side [list $time $sink]
+        }
+        if {$port ni $clocks} {
+          lappend clocks $port
+          set count [expr {[dict exists $figures $port count] ? [dict get $figures $port count] : 0}]
+          dict set figures $port count [expr {$count + [dict get $behind count]}]
+        }
+      }
+    }
+  }
+}
+
+# The view's clock tree paths, which flow/tree_paths.py writes into its Liberty in place of
+# write_timing_model's, whose figures at the top stop at the partition pins. Clock gates
+# and SRAMs count as no registers. The derates are off, as for every figure of the view.
+proc write_tree_paths {path corner} {
+  global top_blocks sram_master clock_ports
+  set clock_ports [dict create]
+  unset_timing_derate
+  sta::worst_slack_cmd max
+  set blocks [dict create]
+  foreach block $top_blocks {
+    dict set blocks $block [read_tree_paths $::env(BLOCKS_DIR)/$block/$block.$corner.tree]
+  }
+  set figures [dict create]
+  set register {count 1 rise {min 0.0 max 0.0} fall {min 0.0 max 0.0}}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || $master eq $sram_master || [dict exists $blocks $master]} {
+      continue
+    }
+    add_tree_sink figures $pin [get_full_name $pin] $register
+  }
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![dict exists $blocks $master]} {
+      continue
+    }
+    dict for {name behind} [dict get $blocks $master] {
+      set pin [get_pins [get_full_name $inst]/$name]
+      add_tree_sink figures $pin [get_full_name $pin] $behind
+    }
+  }
+  if {![dict size $figures]} {
+    utl::error FLW 96 "no register clock arrival found at $corner"
+  }
+  set stream [open $path w]
+  puts $stream "# clock tree paths at the $corner corner in ps, the earliest and latest clock arrival"
+  puts $stream "# at the registers without derates, a partition pin standing for the registers behind"
+  puts $stream "# it; written by flow/views.tcl from the routed database and its SPEF"
+  dict for {port entry} $figures {
+    puts $stream "$port registers [dict get $entry count]"
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        if {![dict exists $entry $edge $side]} {
+          close $stream
+          utl::error FLW 97 "no $edge $side clock arrival of $port at $corner"
+        }
+        puts $stream [format "%s %s %s %.2f %s" $port $edge $side {*}[dict get $entry $edge $side]]
+      }
+    }
+  }
+  close $stream
+}
+
 set view_sdc $views_dir/$level.view.sdc
 set source [open $::env(SDC_FILE) r]
 set copy [open $view_sdc w]
@@ -115,3 +236,6 @@ if {$corner eq "slow"} {
   file copy -force $out_dir/final.v $views_dir/$level.v
   write_sdc -no_timestamp $views_dir/$level.sdc
 }
+
+# last, because it takes the derates off
+write_tree_paths $views_dir/$level.$corner.tree $corner
