@@ -77,7 +77,8 @@ EXPECT_FAIL := flow/checks/expect_fail.sh
 CASES := tests/cases
 
 .PHONY: check-negative check-negative-ir check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads
-check-negative: check-negative-ir check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads
+check-negative: check-negative-ir check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads \
+  check-negative-view
 
 check-negative-ir:
 	$(EXPECT_FAIL) 'FAIL: .*bad.json' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bad.json

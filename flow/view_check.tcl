@@ -9,8 +9,8 @@ proc fail {message} {
   exit 1
 }
 
-# one input and one output of each interface, with its clock: the bit of the bus with the
-# largest setup or clock-to-output arc in the slow views of the clean build
+# one input and one output of each interface with its clock, each the bit of its bus
+# with the largest setup or clock-to-output arc in the slow views of the 9fc8632 build
 set interface_pins {
   bev_bank {
     nbr {nbr_in[53] nbr_out[35] clk}
@@ -26,11 +26,11 @@ set interface_pins {
     csr {csr_valid csr_rdata[13] clk}
   }
   bev_fuser {
-    req {req_coord[12] req_ready clk}
-    rad_fill {rad_fill_data[100] - clk}
-    cam_fill {cam_fill_data[40] - clk}
-    out {- out_data[100] clk}
-    reg {reg_wdata[10] reg_rdata[10] cfg_clk}
+    req {req_valid req_ready clk}
+    rad_fill {rad_fill_data[15] - clk}
+    cam_fill {cam_fill_data[127] - clk}
+    out {- out_data[269] clk}
+    reg {reg_addr[4] reg_rdata[11] cfg_clk}
   }
 }
 

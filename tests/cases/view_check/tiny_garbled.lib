@@ -1,6 +1,6 @@
 /* clock tree paths rewritten by flow/tree_paths.py from tiny.tree, the earliest and
-   latest clock arrival at the registers that flow/views.tcl measured, the partitions'
-   registers included. write_timing_model gave clk rise 20.0/25.0, fall 24.0/29.0 ps (min/max).
+   latest clock arrival at every register of the level, down into its partitions, as
+   flow/views.tcl measured it. write_timing_model gave clk rise 20.0/25.0, fall 24.0/29.0 ps (min/max).
    Now clk rise 41.5/94.5, fall 48.7/112.3 ps over 2 registers. */
 library (tiny_slow) {
   delay_model : table_lookup;
