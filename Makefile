@@ -155,9 +155,10 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
 	mv -f $$(@:.gds=.new.gds) $$@
 
 # hand-off views, one corner a session, each Liberty with the clock tree paths of its
-# registers in place of write_timing_model's
-$$($(1)_DIR)/stamps/views: FORCE | $$($(1)_DIR)/final.odb
-	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) flow/open.tcl flow/views.tcl flow/tree_paths.py $(call SETTINGS,$(1)))
+# registers in place of write_timing_model's; the top's stamp holds the partitions'
+# views, whose tree paths its own build on
+$$($(1)_DIR)/stamps/views: FORCE | $$($(1)_DIR)/final.odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/views.tcl flow/tree_paths.py $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/$(1).typical.lib $$($(1)_DIR)/views/$(1).fast.lib \
   $$($(1)_DIR)/views/$(1).slow.clock $$($(1)_DIR)/views/$(1).typical.clock $$($(1)_DIR)/views/$(1).fast.clock \
