@@ -56,6 +56,10 @@ its model is an estimate and is marked as one.
    * - hand-off
      - ``make handoff`` and ``make handoff-check`` on the same databases
      - runs/handoff.rst, build/handoff/LEVEL/MANIFEST.txt
+   * - view check
+     - not of the clean build: ``make view-check`` at commit 7b52610 on the views
+       rewritten from a fresh build of commit 9fc8632, the 9fc8632 build
+     - runs/timing-views.rst, build/view_check/LEVEL.CORNER.rpt
 
 Outline and placement
 =====================
@@ -297,12 +301,16 @@ the bank and 189.0 ps for the mapper (clean build).
 Insertion delay
 ---------------
 
-The view figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-rising edge at each clock pin in build/bev_fuser/views/bev_fuser.slow.lib,
-typical.lib and fast.lib (top layout, clean build). The mean arrivals are those of
-the top's own registers in the top sign-off (report.json, ``clock_arrival``) and of
-the registers of all levels in flat timing (build/flat/slow_func.rpt and
-fast_func.rpt). All figures are in ps from the pin.
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin in the
+Liberty views give the earliest and latest arrival of each clock edge at the level's
+registers, the partitions' registers included and clock gates and SRAMs left out. They
+are measured from the pin without a driving cell and without derates, as every figure
+of the views. flow/views.tcl measures them and flow/tree_paths.py writes them into the
+view in place of the figures of OpenROAD's ``write_timing_model``, which a comment at
+the head of each Liberty gives. ``make view-check`` compares them with the register
+arrivals of the level's database, the top's with flat timing (Hand-off files, Timing views). The table
+gives the top's rising edge in ps from the pin (view check, commit 7b52610, on the
+9fc8632 build, runs/timing-views.rst).
 
 .. list-table::
    :header-rows: 1
@@ -310,53 +318,57 @@ fast_func.rpt). All figures are in ps from the pin.
    * - Clock, corner
      - View minimum
      - View maximum
-     - Mean, top's registers (top sign-off, clean build)
-     - Mean, all registers (flat timing, clean build)
+     - Flat minimum
+     - Flat maximum
    * - ``clk``, SS
-     - 201.3
-     - 214.8
-     - 420.7
-     - 408.0
+     - 333.3
+     - 415.4
+     - 334.6
+     - 415.5
    * - ``clk``, TT
-     - 145.4
-     - 160.2
-     - 316.3
-     - not run
+     - 255.5
+     - 323.6
+     - 255.4
+     - 323.5
    * - ``clk``, FF
-     - 113.3
-     - 129.3
-     - 257.3
-     - 253.4
+     - 206.7
+     - 273.7
+     - 206.5
+     - 273.2
    * - ``cfg_clk``, SS
-     - 57.9
-     - 67.9
-     - 86.7
-     -
+     - 69.3
+     - 77.6
+     - 69.3
+     - 77.6
    * - ``cfg_clk``, TT
-     - 46.3
-     - 54.0
-     - 63.7
-     -
+     - 55.1
+     - 61.4
+     - 55.1
+     - 61.4
    * - ``cfg_clk``, FF
-     - 39.6
-     - 46.2
-     - 51.5
-     -
+     - 46.8
+     - 52.0
+     - 46.8
+     - 52.0
 
-The sign-off arrivals count the ``BUFx4_ASAP7_75t_R`` that the constraints place on
-every input, the clock pins included, while the views are written from a copy of the
-constraints without it (flow/views.tcl). This is the likely reason why the ``cfg_clk``
-mean lies above the view's maximum. The ``clk`` figures of the view lie about 200 ps
-below the arrival of every register and SRAM of the block and are not its insertion
-delay. At SS the earliest SRAM clock arrives at 315.8 ps, the earliest register clock
-at 380.0 ps and the latest register clock at 439.1 ps (flat timing, clean build). A
-chip tree that balances the block's ``clk`` pin against its own registers takes the
-mean arrivals of the table, not the view's clock tree path. The view's rising-edge
-figures match the arrival at the partitions' ``clk`` pins (193.0 ps at ``u_bank0``,
-early, at SS in the views' own session), so ``write_timing_model`` seems to have taken
-the partitions' clock pins as the tree's ends and left out the top's own registers.
-In the same session a hold path of the radar merge has its launch clock at 381.7 ps
-(early) and its capture clock at 440.2 ps (late). This was not traced further.
+The 9fc8632 build is a fresh build of the same design. Its partitions match the clean
+build's, but its top does not, and flat timing puts its mean register arrival 21 ps
+earlier at SS (387.0 against 408.0 ps). The clean build's own views were written
+by ``write_timing_model`` alone and carry its figures, 201.3 to 214.8 ps for the
+rising edge of ``clk`` at SS, which are no insertion delay. ``write_timing_model``
+chooses the earliest and latest sink with each partition's clock tree path counted
+behind its pin but writes only the arrival at the chosen pin, so a partition pin that
+is the earliest or latest sink leaves the partition's whole tree out. A chip tree that
+balances against the clean build's views takes the register arrivals of flat timing
+instead, 380.0 to 439.1 ps at SS (flat timing, clean build).
+
+The bank's earliest sink is an SRAM clock pin, 62 ps ahead of its earliest register
+at SS, and its views now start at the register (160.1 ps at SS against 97.8 ps from
+``write_timing_model``, view check on the 9fc8632 build). The mapper's figures were
+already those of its registers. The sign-off constraints drive the ``clk`` pin with a
+``BUFx4_ASAP7_75t_R``, which the views leave to the chip. With it, flat timing of the
+9fc8632 build clocks the earliest register at 351.6 ps and the latest at 416.9 ps at
+SS, midway between early and late.
 
 The port budgets count from the mean ``clk`` arrival at the top's own registers, and
 from the mean ``cfg_clk`` arrival for the register port. The SDC written with the
@@ -623,7 +635,10 @@ at FF on the worst camera-fill input, +17.8 ps on ``rad_fill_`` and +21.3 ps on
 overstates the hold margin of the west inputs by up to 12.4 ps. The minimum input
 delay of 0 leaves the block no margin of its own there, so a chip path into
 ``cam_fill_``, ``rad_fill_`` or ``req_`` must keep at least 12.4 ps more hold slack
-than a timing run with the view reports.
+than a timing run with the view reports. For setup the view errs the same way: it
+gives ``req_valid`` 9.2 ps and ``rad_fill_data`` 7.5 ps more setup margin than flat
+timing at SS, and ``req_ready`` 8.8 ps less delay (view check, commit 7b52610, on the
+9fc8632 build).
 
 Output protocol
 ---------------
@@ -951,8 +966,8 @@ top was built with and confirms that they are the files handed off beside it.
        obstructions of Outline and placement)
    * - LEVEL.slow.lib, LEVEL.typical.lib, LEVEL.fast.lib
      - the level's timing model at SS, TT and FF, written in functional mode without
-       driving cells (the top's covers the whole block, the partitions and SRAMs
-       included)
+       driving cells, with the registers' clock tree paths (the top's covers the
+       whole block, the partitions and SRAMs included)
    * - LEVEL.v
      - the final Verilog netlist of the level (the top's instantiates ``bev_mapper``,
        ``bev_bank`` and ``fakeram_256x128`` without their contents)
@@ -980,3 +995,48 @@ the mode's SDC (with the partitions' folders for the top). It fails on any error
 a net that the SPEF misses and on a constraint that matches nothing. It is a load
 test and no timing check. In the clean build all 18 sessions passed, and the test
 rejected the bad copies of ``make handoff-check-negative`` (runs/handoff.rst).
+
+Timing views
+------------
+
+Each level's views are written from its final database and SPEF by flow/views.tcl, one
+OpenROAD session a corner, with ``write_timing_model`` and a copy of the functional
+constraints without ``set_driving_cell``. ``write_timing_model`` writes no derate and
+no clock uncertainty into the view, so the chip applies its own. Its clock tree paths
+are replaced by those of the level's registers (Insertion delay), and the top's views
+build on the partitions' views and their files views/LEVEL.CORNER.tree.
+
+``make view-check`` times each level's netlist and SPEF in OpenSTA at SS, TT and FF,
+the top flat with both partitions, with the clocks, scan mode and output load of its
+constraints and without derates or uncertainty. It compares the view's clock tree
+paths with the arrivals at every register, and the setup and clock-to-output arcs at
+one input and one output of every interface with the same timing. It fails on a pin,
+an arc or a value that is missing or not understood and on a figure more than 10 ps
+off, and ``make check-negative-view`` shows it rejecting bad inputs. The table gives
+the largest difference at any corner (view check, commit 7b52610, on the 9fc8632
+build, runs/timing-views.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins compared
+     - Clock tree paths (ps)
+     - Setup and clock-to-output arcs (ps)
+   * - ``bev_bank``
+     - ``nbr``, ``cfill``, ``rfill`` and ``psum``, in and out
+     - 0.0
+     - 0.3
+   * - ``bev_mapper``
+     - ``req_``, ``rfill``, ``cfill``, ``csr_`` in and out, ``nbr`` out
+     - 0.0
+     - 1.9
+   * - ``bev_fuser``
+     - ``req_``, ``reg_`` in and out, ``rad_fill_`` and ``cam_fill_`` in, ``out_``
+       out
+     - 2.2
+     - 9.2
+
+The top's arc differences come from the mapper's view inside the top's database and
+make the view optimistic, as Port timing gives. The clean build's views were not
+checked this way, and the check compares no hold arc.

@@ -51,3 +51,4 @@ release-1.0-mapper,2026-12-23,4760c45,bev_mapper,signoff,11.4,0,8.3,0,0,3901.0,"
 release-1.0-top,2026-12-23,78c3505,bev_fuser,signoff,76.8,0,9.3,0,0,1520.2,"signoff run --release on the clean build: SIGNOFF PASS, 30 passed, 37.7 min; 153,843 unjudged DRC markers in 18 rules (108,006 at 867efee)"
 handoff-1.0,2026-12-23,78c3505,all,handoff,,,,,,,"make handoff and make handoff-check on the clean build: three folders with manifests, 18 load sessions LOAD-PASS; make handoff-check-negative rejected four bad copies"
 ci-check,2026-12-23,b3d38d2,all,ci,,,,,,,".ci/run with an empty HOME in a fresh clone: exit 0 after 631 s"
+view-check,2026-12-23,7b52610,all,views,,,,,,,"views of the 9fc8632 build rewritten with the registers' clock tree paths; make view-check: 9 reports, 120 figures within 10 ps, the top's tree within 2.2 ps of flat timing and its arcs within 9.2 ps; the views as write_timing_model wrote them fail at the top and the bank"

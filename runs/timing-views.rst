@@ -1,0 +1,230 @@
+Clock tree paths of the timing views
+====================================
+
+The top's Liberty views of the clean build gave ``clk`` a clock tree path of 201.3 to
+214.8 ps at SS (rising edge) and a falling-edge maximum of 476.8 ps, while flat timing
+clocked the block's registers 380.0 to 439.1 ps after the pin. The cause was traced on
+a small case and on the top's views session. The views are now written with the clock
+tree paths of the registers, and ``make view-check`` compares each view with the
+timing of the database that it stands for.
+
+The figures below come from a fresh build of commit 9fc8632 in its own build folder,
+called the 9fc8632 build here. Its partitions match the clean build's views (the
+bank's boundary mean 187.32 ps and view maximum 224.1 ps at SS, the Liberty files of
+the sizes in runs/handoff.rst). Its top does not. Flat timing of this build puts the
+mean register arrival at 387.0 ps at SS against 408.0 ps in the clean build. The
+views were rewritten and checked with commit 7b52610 on copies of its final
+databases, through ``make views-LEVEL`` with the final databases held by ``make -o``
+and ``make view-check``.
+
+Cause
+-----
+
+OpenROAD's source is not installed, so the rule was read from the tool's behaviour. A
+small test with derates and clock uncertainty showed that ``write_timing_model``
+writes neither into any figure of the view. For the clock tree path of a clock pin it
+picks, for each edge, the earliest and the latest sink of the clock, as
+``report_clock_latency -include_internal_latency`` does. A register clock pin counts
+with its arrival, and the clock pin of a Liberty macro counts with its arrival plus
+the macro's own clock tree path. It then writes the
+arrival at the chosen pin and leaves the macro's clock tree path out. At the top the
+partitions are such macros, so whenever a partition pin is the earliest or the latest
+sink, the figure falls short by the partition's whole internal tree.
+
+The small case tests/cases/tree_model has a register behind four buffers, one behind
+two and a block behind one, whose Liberty gives a clock tree path of 100 ps (min) and
+120 ps (max). ``sta -no_init -no_splash -exit tests/cases/tree_model/run.tcl`` prints::
+
+     45.2         network latency r2/CLK
+           23.5 network latency u_block/clk
+    0.0   120.0 internal clock latency
+  ---------------
+     45.2   143.5 latency
+  write_timing_model min_clock_tree_path rise 45.2 fall 54.0
+  write_timing_model max_clock_tree_path rise 23.5 fall 27.5
+
+The latest sink is the block (23.5 + 120 ps), and the model gives its pin arrival of
+23.5 ps as the maximum, below the minimum. In the top's views session at SS, with the
+derates taken off as ``write_timing_model`` does, the same report reads::
+
+    188.9         network latency u_bank0/clk
+            219.1 network latency u_bank2/clk
+    167.3   234.8 internal clock latency
+  ---------------
+    356.2   453.9 latency
+
+for the falling edge, and the view of the 9fc8632 build gave 188.9 and 219.1 ps, the
+two partition pins' arrivals. For the rising edge the latest sink is a top register
+(``u_camera_gather.cfill[134]``, 415.4 ps), and the view gave that figure right. The
+top's own registers therefore set the figure where they are the earliest or latest
+sink, and the partition pins set it, short by their internal tree, elsewhere. In the
+clean build both rising-edge figures matched the partitions' pin arrivals. Its
+falling-edge maximum of 476.8 ps fits a top register that was clocked later on that edge than any
+partition pin plus the partition's falling-edge path, so that figure was the true
+latency of the falling edge at that register. The clean build's views were not rerun
+to confirm this.
+
+The bank's own view gave too early a minimum for another reason. Its earliest sink is
+an SRAM clock pin, ``u_sram1.u_ram/clk`` at 97.8 ps at SS, 62 ps ahead of its earliest
+register. The SRAMs are tapped early on purpose, and a chip tree that balances the
+block's pin takes the registers, which talk to the ports. The mapper's view was right.
+
+Change
+------
+
+flow/views.tcl now ends each views session by measuring, without derates, the
+earliest and latest arrival of each clock edge at every register from the clock pin,
+clock gates and SRAMs left out, and writes it to views/LEVEL.CORNER.tree. At the top a
+partition pin counts as its arrival plus the figures of the partition's own .tree
+file, which the top reads from BLOCKS_DIR beside the partition's other views.
+flow/tree_paths.py then writes these figures into the positive-unate
+``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin of the view and
+puts a comment at the head of the Liberty that names itself, the .tree file and
+``write_timing_model``'s figures. It fails on a Liberty that it rewrote before, on an
+inverted clock's tree path and on a pin or figure that the two files do not share.
+The Makefile runs it after each corner's session, and the top's views stamp now holds
+the partitions' views.
+
+``make view-check`` times each level's netlist and SPEF in OpenSTA at SS, TT and FF,
+the top flat with both partitions, with the clocks, scan mode and load of its
+constraints and without derates or uncertainty, as the views are written. For the
+clock tree it measures every register. At one input and one output of every interface
+it takes the setup as the capture period less the slack with the input switching at
+the clock edge, and the clock-to-output delay as the arrival at the output. It reads
+the same figures from the Liberty, the output arcs at 4 fF plus the pin's own
+capacitance, and fails when a pin, an arc or a value is missing or not understood, or
+when a figure lies more than 10 ps from the timing.
+
+Results
+-------
+
+Rising-edge clock tree paths of ``clk``, min/max in ps, and the falling edge of the
+top. "Timed" is the database of the level, for the top flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner, edge
+     - write_timing_model
+     - Rewritten view
+     - Timed
+   * - ``bev_fuser`` SS, rise
+     - 173.1 / 415.4
+     - 333.3 / 415.4
+     - 334.6 / 415.5
+   * - ``bev_fuser`` SS, fall
+     - 188.9 / 219.1
+     - 356.2 / 453.9
+     - 358.4 / 455.6
+   * - ``bev_fuser`` TT, rise
+     - 131.9 / 142.5
+     - 255.5 / 323.6
+     - 255.4 / 323.5
+   * - ``bev_fuser`` FF, rise
+     - 103.6 / 116.2
+     - 206.7 / 273.7
+     - 206.5 / 273.2
+   * - ``bev_bank`` SS, rise
+     - 97.8 / 224.1
+     - 160.1 / 224.1
+     - 160.1 / 224.1
+   * - ``bev_bank`` TT, rise
+     - 79.1 / 181.1
+     - 123.6 / 181.1
+     - 123.6 / 181.1
+   * - ``bev_bank`` FF, rise
+     - 68.8 / 157.5
+     - 103.2 / 157.5
+     - 103.2 / 157.5
+   * - ``bev_mapper`` SS, TT, FF, rise
+     - 173.8 / 211.4, 133.1 / 161.3, 108.4 / 133.9
+     - the same
+     - the same
+
+``cfg_clk`` reaches only the top's registers, and its figures were right and stay as
+they were (69.3 / 77.6 ps at SS). The setup and clock-to-output arcs of the views
+against the same timing, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins
+     - View (ps)
+     - Timed (ps)
+   * - ``bev_bank``
+     - setup ``nbr_in[53]``, ``cfill_in[97]``, ``rfill_in[204]``, ``psum_in[54]``
+     - 40.9, -4.0, 48.7, 399.2
+     - the same
+   * - ``bev_bank``
+     - clock to output ``nbr_out[35]``, ``cfill_out[1]``, ``rfill_out[134]``,
+       ``psum_out[268]``
+     - 511.5, 368.8, 531.7, 359.2
+     - 511.8, 369.1, 531.9, 359.4
+   * - ``bev_mapper``
+     - setup ``req_valid``, ``rfill_in[15]``, ``cfill_in[132]``, ``csr_valid``
+     - 5.6, 37.0, 18.9, -12.2
+     - the same
+   * - ``bev_mapper``
+     - clock to output ``req_ready``, ``rfill_out[172]``, ``cfill_out[124]``,
+       ``nbr_out[93]``, ``csr_rdata[13]``
+     - 345.0, 440.6, 403.6, 347.8, 349.3
+     - 347.0, 440.9, 403.8, 348.0, 349.6
+   * - ``bev_fuser``
+     - setup ``req_valid``, ``rad_fill_data[15]``, ``cam_fill_data[127]``,
+       ``reg_addr[4]``
+     - -128.0, -130.3, -163.2, 32.7
+     - -118.8, -122.9, -158.8, 32.7
+   * - ``bev_fuser``
+     - clock to output ``req_ready``, ``out_data[269]``, ``reg_rdata[11]``
+     - 762.8, 659.7, 221.6
+     - 771.6, 659.9, 221.8
+
+At TT and FF the partitions' arcs lie within 1.9 ps of their databases and the top's
+within 9.0 ps of flat timing. All 120 figures of the nine reports lie within 10 ps.
+From build/view_check/bev_fuser.slow.rpt::
+
+  clock tree min, rise       clk                   333.3    334.6    -1.3     173.1  ok      u_bank0/u_lane_group1.feature_data[49]$_DFF_P_/CLK
+  clock tree max, fall       clk                   453.9    455.6    -1.8     219.1  ok      u_bank2/nbr[3]$_DFF_P_/CLK
+  req setup                  req_valid            -128.0   -118.8    -9.2            ok      u_mapper/u_csr.quiet[1]$_SDFFE_PP0N_/D
+  view check: 15 figures within tolerance
+
+The views of the 9fc8632 build as ``write_timing_model`` wrote them fail the same
+check. The top's fail at every corner (3 figures at SS, 4 at TT and at FF), and the
+bank's at its two minimums at every corner:
+
+.. code-block:: text
+
+  clock tree min, rise       clk                   173.1    334.6  -161.4         -  OFF     u_bank0/u_lane_group1.feature_data[49]$_DFF_P_/CLK
+  clock tree max, fall       clk                   219.1    455.6  -236.6         -  OFF     u_bank2/nbr[3]$_DFF_P_/CLK
+  VIEW-ERROR 3 figures of the view off the timing by more than the tolerance (10 ps clock tree, 10 ps arcs)
+
+``make check-negative-view`` gives the check and flow/tree_paths.py the bad inputs of
+tests/cases/view_check (a view with ``write_timing_model``'s figures, a missing output
+pin, a garbled value, incomplete figures, missing files, a view rewritten twice, a
+figure missing, an inverted clock's tree path and a view without one), and each is
+rejected with its message.
+
+Failed and not checked
+----------------------
+
+The first run of the check read ``req_ready`` of the mapper 13.6 ps off. The pin
+carries 4.48 fF of its own, which an STA adds to the load before it looks the arc up,
+and the check now does the same.
+
+The top's views give the west inputs up to 9.2 ps more setup than flat timing
+(``req_valid`` at SS) and ``req_ready`` 8.8 ps less delay. Both come from the mapper's
+view inside the top's database, whose arcs are written at an ideal input slope, and
+they lie just within the check's tolerance. The clock tree paths leave out the
+``BUFx4_ASAP7_75t_R`` that the sign-off constraints put on the ``clk`` pin, as every
+figure of the view does. Flat timing with it puts the earliest register at 351.6 ps
+at SS and the latest at 416.9 ps, midway between early and late (build/flat of the
+9fc8632 build), against 334.6 and 415.5 ps here. The difference at the earliest
+register was not traced.
+
+Not run: ``make signoff`` and ``make handoff-check`` on the rewritten views, the
+clean build's views, and a rebuild of the top on the partitions' rewritten views. The
+rewritten Liberty files were read back by OpenSTA and OpenROAD without a message. The
+check compares one input and one output of each interface, setup and the latest
+clock-to-output delay only, and no hold arc. The bank's and the top's views rest on
+the SRAMs' typical-only model, so their arcs at SS and FF are estimates.

@@ -98,11 +98,13 @@ Flat timing meets setup and hold at every boundary.
 
 Known weaknesses of the release:
 
-- The top's Liberty views give `clk` a clock tree path of 201.3 to 214.8 ps at SS
-  (rising edge), while the block's registers are clocked 380.0 to 439.1 ps after the
-  pin. The rising-edge figures match the arrival at the partitions' `clk` pins, so
-  OpenROAD's `write_timing_model` seems to end the tree there. This was not traced
-  further. The integration notes give the measured arrivals to balance against.
+- The views of the clean build carry the clock tree paths of OpenROAD's
+  `write_timing_model`, 201.3 to 214.8 ps for `clk` at SS, which leave out the
+  partitions' trees. The flow now writes the registers' arrivals into every view,
+  333.3 to 415.4 ps at SS on a fresh build of commit 9fc8632 and within 2.2 ps of flat
+  timing ([record](runs/timing-views.rst)), but the clean build's views were not
+  rewritten. The top's views give the west inputs up to 9.2 ps more setup margin than
+  flat timing, as they do for hold.
 - The SRAMs have no layout and only a typical timing model, so every SRAM path, the
   power and the drop are estimates, and DRC and LVS take the SRAMs as their LEF pins.
 - DRC runs on the windows that the sign-off samples (164 of the top's 819), and the
@@ -130,6 +132,7 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make flat`, `make check-flat` | flat timing of the routed levels at SS and FF in both modes, and its verdict |
 | `make check-scan-LEVEL SCAN_STAGE=final`, `make check-xsim`, `make check-slvt SLVT_STAGE=final`, `make check_final-LEVEL`, `make check-top-loads`, `make check-ir` | the own checks: scan shift through every chain, the four-state reset simulation, the SLVT share, utilization and the plan's figures per partition, the loads of the top's own cells, and the summed drop |
 | `make check-negative` | each own check on bad inputs from tests/cases, which it must reject |
+| `make view-check` | each level's Liberty views against the timing of its database at SS, TT and FF, the top's against flat timing: the clock tree paths, and the setup and clock-to-output arcs at one input and one output of every interface ([record](runs/timing-views.rst)) |
 | `make picture` | the picture above, from the top's merged GDS |
 
 `build/` holds every output and is not committed. Each stage keeps a stamp of the
