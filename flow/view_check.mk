@@ -6,6 +6,7 @@ VIEW_CHECK_DIR := $(BUILD)/view_check
 VIEW_CHECK_FROM := $(abspath $(BUILD))
 VIEW_CHECK_CORNERS := slow typical fast
 VIEW_CHECK_THREADS ?= 2
+VIEW_CHECK_TIMEOUT ?= 1800
 VIEW_CHECK_LEVELS_bev_bank := bev_bank
 VIEW_CHECK_LEVELS_bev_mapper := bev_mapper
 VIEW_CHECK_LEVELS_$(TOP) := $(TOP) $(PARTITIONS)
@@ -22,8 +23,8 @@ $(VIEW_CHECK_DIR)/$(1).$(2).figures: flow/view_check.tcl constraints/$(1).func.s
 	FLOW_DIR=$(CURDIR)/flow CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_FIGURES=$$@ \
 	  CHECK_NETLISTS="$(foreach level,$(VIEW_CHECK_LEVELS_$(1)),$(level)=$(VIEW_CHECK_FROM)/$(level)/final.v)" \
 	  CHECK_SPEFS="$(foreach level,$(VIEW_CHECK_LEVELS_$(1)),$(level)=$(VIEW_CHECK_FROM)/$(level)/final.spef)" \
-	  $(STA) -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/view_check.tcl > $(VIEW_CHECK_DIR)/$(1).$(2).log 2>&1 || \
-	  { grep VIEW-ERROR $(VIEW_CHECK_DIR)/$(1).$(2).log || tail -20 $(VIEW_CHECK_DIR)/$(1).$(2).log; exit 1; }
+	  timeout $(VIEW_CHECK_TIMEOUT) $(STA) -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/view_check.tcl > $(VIEW_CHECK_DIR)/$(1).$(2).log 2>&1 || \
+	  { grep VIEW-ERROR $(VIEW_CHECK_DIR)/$(1).$(2).log || { echo "view check of $(1) at $(2) failed or timed out"; tail -20 $(VIEW_CHECK_DIR)/$(1).$(2).log; }; exit 1; }
 
 $(VIEW_CHECK_DIR)/$(1).$(2).rpt: $(VIEW_CHECK_DIR)/$(1).$(2).figures flow/view_check.py $(VIEW_CHECK_FROM)/$(1)/views/$(1).$(2).lib
 	$(PYTHON) flow/view_check.py $(VIEW_CHECK_FROM)/$(1)/views/$(1).$(2).lib $$< > $$@.failed || { cat $$@.failed; exit 1; }

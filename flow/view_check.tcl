@@ -86,6 +86,7 @@ proc main {} {
   if {$corner ni {slow typical fast} || ![dict exists $interface_pins $level]} {
     fail "level $level or corner $corner unknown"
   }
+  file delete -force $figures_file
   set netlists [input_files CHECK_NETLISTS]
   set spefs [input_files CHECK_SPEFS]
   set sdc constraints/$level.func.sdc
