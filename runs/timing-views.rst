@@ -20,9 +20,9 @@ and ``make view-check``.
 Cause
 -----
 
-OpenROAD's source is not installed, so the rule was read from the tool's behaviour. A
-small test with derates and clock uncertainty showed that ``write_timing_model``
-writes neither into any figure of the view. For the clock tree path of a clock pin it
+OpenROAD's source is not installed, so the rule was read from the tool's behaviour.
+``write_timing_model`` writes no derate and no clock uncertainty into any figure of
+the view. For the clock tree path of a clock pin it
 picks, for each edge, the earliest and the latest sink of the clock, as
 ``report_clock_latency -include_internal_latency`` does. A register clock pin counts
 with its arrival, and the clock pin of a Liberty macro counts with its arrival plus
@@ -44,7 +44,9 @@ two and a block behind one, whose Liberty gives a clock tree path of 100 ps (min
   write_timing_model max_clock_tree_path rise 23.5 fall 27.5
 
 The latest sink is the block (23.5 + 120 ps), and the model gives its pin arrival of
-23.5 ps as the maximum, below the minimum. In the top's views session at SS, with the
+23.5 ps as the maximum, below the minimum. The same script writes the model again with
+derates of 0.95 and 1.05 and 28 ps of setup uncertainty, and every figure stays as it
+was. In the top's views session at SS, with the
 derates taken off as ``write_timing_model`` does, the same report reads::
 
     188.9         network latency u_bank0/clk
