@@ -50,17 +50,20 @@ compared on, from synthesis to the flat timing:
      - 51.6 / 42.7 ps
 
 A rerun of the mapper's detailed route on the second machine, from its own global
-route database at the same eight threads, gave MAPPER_RERUN.
+route database at the same eight threads, gave the same routing to the last
+coordinate (routing sum 5cbc3083 both times, 145,736 um). Address-space
+randomization is on, so no result of the flow follows the order of memory addresses.
 
 Where the two kinds part
 ------------------------
 
 The Xeon build's folder went with that machine and its logs were not kept, so the
 first stage at which the top parts cannot be read from logs. The figures that were
-kept show one difference before the top starts: the mapper's routed wire was
-145,737 um on the Xeon and 145,741 um on EPYC, with every slack unchanged. The bank
-routed to 265,482 um on both. The mapper's routed database feeds the top through its
-views (Liberty at three corners, the clock arrival files and the abstract).
+kept show one difference before the top starts. The mapper's routed wire in
+sign-off's report was 145,737 um on the Xeon and 145,741 um on EPYC, with every slack,
+the power and the drop unchanged, while the bank routed to 265,482 um on both. The
+mapper's routed database reaches the top through its views (Liberty at three corners,
+the clock arrival files and the abstract).
 
 The top's build turns any change in those views into another layout. Its global
 placement is timing driven: twice during placement it sizes and buffers the netlist
@@ -89,11 +92,14 @@ The cause is therefore in the tools' arithmetic on the other CPU, not in the flo
 With the same inputs, flow and thread count the build repeats to the last digit on
 one kind of machine, so no order that follows a memory address or a tie settled by
 timing varies there. The flow sets no run-time limit, and the second EPYC build ran
-beside other jobs (a load of up to 38 on 15 cores) and still repeated the first. The
-mapper's router came out 4 um different on the other CPU, and the top's
-timing-driven placement carries a difference of any size in its partitions' views
-into a different top. Rounding the views would not make the top repeat, since a
-routing change of a few microns moves some arc across any rounding step.
+beside other jobs (a load of up to 38 on 15 cores) and still repeated the first. A
+result that differs in its last digit on the other CPU, such as a library routine
+that takes other instructions there, is enough. It showed first in the mapper's
+detailed route, as far as the kept figures tell, and the top's timing-driven
+placement carries a difference of any size in its partitions' views, or in its own
+steps, into a different top. Which routine it was could not be found without the
+other machine. Rounding the views would not make the top repeat, since a routing
+change of a few microns moves some arc across any rounding step.
 
 Each stage's log now ends with one line of figures (``stage-figures LEVEL STAGE:``),
 with sums of the placement and of the routing as the DEF gives them. ``make
