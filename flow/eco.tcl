@@ -175,6 +175,18 @@ foreach end $tight {
     set_false_path -hold -to $pin
   }
 }
+# A partition's view reads hold at its inputs 4 to 6 ps better than flat timing of
+# both levels, and the flat margin moved by 3 ps between two kinds of machine, so
+# the top repairs hold into the partitions with more uncertainty than it signs off.
+if {[llength $top_blocks]} {
+  set partition_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $top_blocks} {
+      lappend partition_clock_pins [get_pins [$inst getName]/clk]
+    }
+  }
+  set_clock_uncertainty -hold $partition_hold_uncertainty $partition_clock_pins
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization_max
 report_corner_slacks $report "fast corner after sizing and hold repair, before routing"
 

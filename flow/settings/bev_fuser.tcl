@@ -115,6 +115,7 @@ set sram_clock_lead 50.0
 set sram_clock_cell BUFx4_ASAP7_75t_L
 set sram_buffer_delay 25.0
 set hold_repair_margin 10.0
+set partition_hold_uncertainty 16.0
 set pads_max 16
 set trim_cells {
   BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
