@@ -36,9 +36,12 @@ foreach layer {M7 M8 M9} {
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# V6 and V8 arrays at pdngen's default pitch break the via spacing rules
+# V6 and V8 arrays at pdngen's default pitch break the via spacing rules. The M7
+# straps are as wide as the M6 ones so that V6 takes the kit's bar cuts, which the
+# deck's rule on a cut's width against its M7 wants, and V7, which has no bar cut,
+# is thinned under the wide M8 straps to a third of pdngen's count.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # partitions: their M6 supply pins join the M7 straps

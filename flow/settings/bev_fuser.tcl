@@ -71,11 +71,12 @@ set pdn_grid top
 set top_strap_m5 {width 0.12 spacing 1.23 pitch 2.7 offset 0.3}
 # M7 at the partitions' M6 strap pitch, its offset taken from the first bank's centre in
 # flow/pdn/top.tcl
-set top_strap_m7 {width 0.544 spacing 2.156 pitch 5.4}
+set top_strap_m7 {width 0.288 spacing 2.412 pitch 5.4}
 set top_strap_m7_centred_on bev_bank
 set top_strap_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 4.2}
 set top_strap_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 9.2}
-set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m6_m7 {0.34 0.096}
+set cut_pitch_m7_m8 {0.156 0.156}
 set cut_pitch_m8_m9 0.114
 
 # scan
