@@ -71,13 +71,22 @@ check-top-loads: $(BUILD)/$(TOP)/final.odb
 check-ir:
 	$(TCLSH) flow/checks/ir_sum.tcl $(IR_TOP_REPORT) $(IR_PARTITION_REPORTS)
 
+# DRC markers of a level's sign-off run by layer and rule, and by what they lie on
+DRC_LEVEL ?= $(TOP)
+.PHONY: drc-markers
+drc-markers: $(BUILD)/$(DRC_LEVEL)/final.odb
+	@mkdir -p $(CHECKS_DIR)/drc
+	ODB=$< PLACES=$(CHECKS_DIR)/drc/$(DRC_LEVEL).places.txt PARTITIONS="$(PARTITIONS)" \
+	  $(OPENROAD_RUN) -log $(CHECKS_DIR)/drc/$(DRC_LEVEL).places.log flow/checks/drc_places.tcl
+	$(PYTHON) flow/checks/drc_markers.py $(SIGNOFF_DIR)/$(DRC_LEVEL) $(CHECKS_DIR)/drc/$(DRC_LEVEL).places.txt
+
 # each own check on a bad input, which it must reject
 NEGATIVE_DIR := $(CHECKS_DIR)/negative
 EXPECT_FAIL := flow/checks/expect_fail.sh
 CASES := tests/cases
 
-.PHONY: check-negative check-negative-ir check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads
-check-negative: check-negative-ir check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads
+.PHONY: check-negative check-negative-ir check-negative-drc check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads
+check-negative: check-negative-ir check-negative-drc check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads
 
 check-negative-ir:
 	$(EXPECT_FAIL) 'FAIL: .*bad.json' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bad.json
@@ -86,6 +95,16 @@ check-negative-ir:
 	$(EXPECT_FAIL) 'over 3.0%' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bank.json $(CASES)/ir/mapper_over.json
 	$(EXPECT_FAIL) 'no report' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/missing.json $(CASES)/ir/bank.json
 	$(EXPECT_FAIL) "ir_drop_pct of worst is 'n/a'" $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/badvalue.json
+
+# marker lists that are unparsed, short or missing, and a run without drc
+check-negative-drc:
+	$(PYTHON) flow/checks/drc_markers.py $(CASES)/drc/good $(CASES)/drc/good/places.txt
+	$(EXPECT_FAIL) "violations.txt:4: not 'RULE X0 Y0 X1 Y1'" $(PYTHON) flow/checks/drc_markers.py $(CASES)/drc/unparsed
+	$(EXPECT_FAIL) 'holds 1 judged and 4 unjudged markers, the report 1 and 5' $(PYTHON) flow/checks/drc_markers.py $(CASES)/drc/miscount
+	$(EXPECT_FAIL) 'the drc check was not run' $(PYTHON) flow/checks/drc_markers.py $(CASES)/drc/notrun
+	$(EXPECT_FAIL) 'no marker list' $(PYTHON) flow/checks/drc_markers.py $(CASES)/drc/nomarkers
+	$(EXPECT_FAIL) 'no report' $(PYTHON) flow/checks/drc_markers.py $(CASES)/drc/missing
+	$(EXPECT_FAIL) "badplaces.txt:1: not 'CLASS NAME" $(PYTHON) flow/checks/drc_markers.py $(CASES)/drc/good $(CASES)/drc/badplaces.txt
 
 # a netlist that is missing, and levels that are empty modules
 check-negative-flat:
