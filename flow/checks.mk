@@ -74,9 +74,10 @@ check-ir:
 # DRC markers of a level's sign-off run by layer and rule, and by what they lie on
 DRC_LEVEL ?= $(TOP)
 .PHONY: drc-markers
-drc-markers: $(BUILD)/$(DRC_LEVEL)/final.odb
+drc-markers:
+	@test -f $(BUILD)/$(DRC_LEVEL)/final.odb || { echo "drc_markers: FAIL: no database $(BUILD)/$(DRC_LEVEL)/final.odb"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/drc
-	ODB=$< PLACES=$(CHECKS_DIR)/drc/$(DRC_LEVEL).places.txt PARTITIONS="$(PARTITIONS)" \
+	ODB=$(BUILD)/$(DRC_LEVEL)/final.odb PLACES=$(CHECKS_DIR)/drc/$(DRC_LEVEL).places.txt PARTITIONS="$(PARTITIONS)" \
 	  $(OPENROAD_RUN) -log $(CHECKS_DIR)/drc/$(DRC_LEVEL).places.log flow/checks/drc_places.tcl
 	$(PYTHON) flow/checks/drc_markers.py $(SIGNOFF_DIR)/$(DRC_LEVEL) $(CHECKS_DIR)/drc/$(DRC_LEVEL).places.txt
 
