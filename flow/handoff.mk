@@ -5,10 +5,17 @@
 # of being rebuilt, and no flow stage runs (see make -n handoff).
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_FROM := $(abspath $(BUILD))
-HANDOFF_HELPER := /opt/signoff/sdc.tcl
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := .lef $(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib .$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc))
+
+# The hand-off's own sessions run in a mount namespace where an empty, read-only folder
+# lies over the sign-off installation, so that a hand-off SDC that still needs it fails
+# here as it would in the receiving flow. unshare needs root.
+SIGNOFF_HOME := /opt/signoff
+SIGNOFF_HELPER := $(SIGNOFF_HOME)/sdc.tcl
+HANDOFF_HIDDEN = unshare --mount --propagation private sh -c 'mount -t tmpfs -o ro,size=4k hidden $(SIGNOFF_HOME) && exec "$$@"' hidden
 
 .PHONY: handoff handoff-check picture $(addprefix handoff-,$(LEVELS)) $(addprefix handoff-check-,$(LEVELS))
 
@@ -16,7 +23,7 @@ handoff: $(addprefix handoff-,$(LEVELS))
 handoff-check: $(addprefix handoff-check-,$(LEVELS))
 
 define handoff_rules
-HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v $(HANDOFF_VIEWS) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v $(HANDOFF_VIEWS) $(HANDOFF_SDCS))
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_FROM)/$(1)/final.gds
 	@mkdir -p $$(@D)
@@ -30,17 +37,6 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(1),$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/$(1)/$(1)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# The signed-off constraints, after the routed tree's switch that the sign-off sets
-# before them. They source the sign-off installation's port-budget procedures, which
-# take each port's reference register from the propagated clock, so the receiving flow
-# needs that file at the same path.
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc): $(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
-	@mkdir -p $$(@D)
-	@test "$$$$(grep -cx 'source $(HANDOFF_HELPER)' $$<)" = 1 || { echo "$$< must source $(HANDOFF_HELPER) once"; exit 1; }
-	{ echo "# $$< as signed off, for the routed $(1); it sources $(HANDOFF_HELPER)"; \
-	  echo "set ::clock_tree_built 1"; \
-	  cat $$<; } > $$@
-
 # the top's manifest also holds the partitions' views that the top was built with
 handoff-$(1): $$(HANDOFF_FILES_$(1)) $(if $(filter $(1),$(TOP)),$(addprefix handoff-,$(PARTITIONS)))
 	$(PYTHON) flow/handoff_manifest.py $(1) $(HANDOFF_DIR)/$(1) $(if $(filter $(1),$(TOP)),$(PARTITIONS))
@@ -51,8 +47,10 @@ handoff-check-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF
 
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),handoff-check-$(1)-$(corner)-$(mode))): handoff-check-$(1)-%: \
   $$(HANDOFF_FILES_$(1)) $(if $(filter $(1),$(TOP)),$(foreach level,$(PARTITIONS),$$(HANDOFF_FILES_$(level))))
+	@rm -f $(HANDOFF_DIR)/$(1)/load_$$*.slack
 	@LEVEL=$(1) LOAD_CORNER=$$(word 1,$$(subst -, ,$$*)) LOAD_MODE=$$(word 2,$$(subst -, ,$$*)) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$(1)/load_$$*.log flow/handoff_load.tcl > /dev/null || \
+	  SIGNOFF_HOME=$(SIGNOFF_HOME) LOAD_SLACK_FILE=$(HANDOFF_DIR)/$(1)/load_$$*.slack \
+	  $$(HANDOFF_HIDDEN) $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$(1)/load_$$*.log flow/handoff_load.tcl > /dev/null || \
 	  { grep -E 'ERROR|LOAD-FAIL' $(HANDOFF_DIR)/$(1)/load_$$*.log | tail -5; echo "load test failed: $(HANDOFF_DIR)/$(1)/load_$$*.log"; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/$(1)/load_$$*.log
 .PHONY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),handoff-check-$(1)-$(corner)-$(mode)))
@@ -60,29 +58,100 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
+# The hand-off SDCs, one a mode and corner: the signed-off constraints with each port
+# budget's reference edge, which they take from the propagated clock at a register,
+# written out as a number. flow/handoff_sdc.tcl refuses a construct it cannot translate.
+HANDOFF_BLOCK_LIBS = $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(HANDOFF_FROM)/$(TOP)/blocks/$(p)/$(p)$(if $(filter slow,$(2)),,.$(2)).lib))
+
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(HANDOFF_FROM)/$(1)/final.odb \
+  $(HANDOFF_FROM)/$(1)/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) flow/handoff_sdc.tcl flow/handoff_open.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$$< SIGNOFF_HELPER=$(SIGNOFF_HELPER) HANDOFF_SDC=$$@ \
+	  BLOCKS_DIR=$(BLOCKS_DIR) $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log flow/handoff_sdc.tcl > /dev/null || \
+	  { grep -E 'ERROR' $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log | tail -5; echo "hand-off SDC failed: $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log"; exit 1; }
+	@echo "$$@: $$$$(grep -c '^set_[a-z]*put_delay' $$@) port delays"
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# timing of the hand-off views
+# The worst port slacks of the load test's session, which times the hand-off views with
+# the hand-off SDC, are held against those of the same database timed with the
+# signed-off constraints, as the sign-off reads them.
+HANDOFF_TIMING_DIR := $(HANDOFF_DIR)/timing
+HANDOFF_TIMING_CORNERS := slow
+HANDOFF_TIMING_LIMIT := 1.0
+HANDOFF_TIMING_CASES := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(level).$(mode).$(corner))))
+handoff_case = $(word $(2),$(subst ., ,$(1)))
+
+define handoff_timing_rule
+$(HANDOFF_TIMING_DIR)/$(1).$(2).$(3).database: constraints/$(1).$(2).sdc $(HANDOFF_FROM)/$(1)/final.odb \
+  $(HANDOFF_FROM)/$(1)/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) flow/handoff_timing.tcl flow/handoff_open.tcl flow/port_slacks.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) CORNER=$(3) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$$< SLACK_FILE=$$@ BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) -log $$@.log flow/handoff_timing.tcl > /dev/null || \
+	  { grep -E 'ERROR' $$@.log | tail -5; echo "database timing failed: $$@.log"; exit 1; }
+endef
+
+$(foreach case,$(HANDOFF_TIMING_CASES),$(eval $(call handoff_timing_rule,$(call handoff_case,$(case),1),$(call handoff_case,$(case),2),$(call handoff_case,$(case),3))))
+
+.PHONY: handoff-check-timing
+handoff-check-timing: $(foreach case,$(HANDOFF_TIMING_CASES),$(HANDOFF_TIMING_DIR)/$(case).database \
+  handoff-check-$(call handoff_case,$(case),1)-$(call handoff_case,$(case),3)-$(call handoff_case,$(case),2))
+	@$(PYTHON) flow/handoff_timing.py compare $(HANDOFF_TIMING_LIMIT) $(foreach case,$(HANDOFF_TIMING_CASES),$(case) \
+	  $(HANDOFF_TIMING_DIR)/$(case).database \
+	  $(HANDOFF_DIR)/$(call handoff_case,$(case),1)/load_$(call handoff_case,$(case),3)-$(call handoff_case,$(case),2).slack) \
+	  > $(HANDOFF_TIMING_DIR)/table.txt; verdict=$$?; cat $(HANDOFF_TIMING_DIR)/table.txt; exit $$verdict
+
 # picture of the routed, assembled top from its merged GDS
 picture: runs/$(TOP)-layout.png
 
 runs/$(TOP)-layout.png: $(HANDOFF_FROM)/$(TOP)/final.gds flow/picture.py
 	$(PYTHON) flow/picture.py $< $@
 
-# the load test on bad copies of the mapper's views, each of which it must reject
+# the load test on bad copies of the mapper's views, each of which it must reject, the
+# SDC writer on a construct that it does not translate, and the timing comparison on a
+# hand-off SDC whose worst output port has a budget 3 ps tighter
 HANDOFF_NEGATIVE_DIR := $(HANDOFF_DIR)/negative
+HANDOFF_NEGATIVE_SDC := $(HANDOFF_DIR)/bev_mapper/bev_mapper.func.slow.sdc
+HANDOFF_NEGATIVE_LOAD = LEVEL=bev_mapper LOAD_CORNER=slow LOAD_MODE=func HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_HOME=$(SIGNOFF_HOME)
 
 .PHONY: handoff-check-negative
-handoff-check-negative: $(HANDOFF_FILES_bev_mapper)
+handoff-check-negative: $(HANDOFF_FILES_bev_mapper) $(HANDOFF_TIMING_DIR)/bev_mapper.func.slow.database
 	@mkdir -p $(HANDOFF_NEGATIVE_DIR)
-	cat $(HANDOFF_DIR)/bev_mapper/bev_mapper.func.sdc tests/cases/handoff/unmatched_port.sdc > $(HANDOFF_NEGATIVE_DIR)/unmatched_port.sdc
+	cat $(HANDOFF_NEGATIVE_SDC) tests/cases/handoff/unmatched_port.sdc > $(HANDOFF_NEGATIVE_DIR)/unmatched_port.sdc
+	cat $(HANDOFF_NEGATIVE_SDC) tests/cases/handoff/source_eval.sdc > $(HANDOFF_NEGATIVE_DIR)/source_eval.sdc
+	{ echo "set ::clock_tree_built 1"; cat constraints/bev_mapper.func.sdc; } > $(HANDOFF_NEGATIVE_DIR)/signed_off.sdc
 	sed '/^\*D_NET/,$$d' $(HANDOFF_DIR)/bev_mapper/bev_mapper.slow.spef > $(HANDOFF_NEGATIVE_DIR)/header_only.spef
 	awk '/^\*D_NET/ && !dropped {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; dropped = 1}' \
 	  $(HANDOFF_DIR)/bev_mapper/bev_mapper.slow.spef > $(HANDOFF_NEGATIVE_DIR)/one_net_dropped.spef
 	sed 's/^\( *\(PIN\|END\) \)cfill_in\[0\]$$/\1cfill_in_renamed[0]/' $(HANDOFF_DIR)/bev_mapper/bev_mapper.lef > $(HANDOFF_NEGATIVE_DIR)/renamed_pin.lef
-	@for case in SDC:unmatched_port.sdc SPEF:header_only.spef SPEF:one_net_dropped.spef LEF:renamed_pin.lef; do \
+	@for case in SDC:unmatched_port.sdc SDC:source_eval.sdc SDC:signed_off.sdc SPEF:header_only.spef SPEF:one_net_dropped.spef LEF:renamed_pin.lef; do \
 	  kind=$${case%%:*}; file=$${case#*:}; \
-	  if env LOAD_$$kind=$(HANDOFF_NEGATIVE_DIR)/$$file LEVEL=bev_mapper LOAD_CORNER=slow LOAD_MODE=func HANDOFF_DIR=$(HANDOFF_DIR) \
-	      $(OPENROAD_RUN) -log $(HANDOFF_NEGATIVE_DIR)/$$file.log flow/handoff_load.tcl > /dev/null; then \
+	  if env LOAD_$$kind=$(HANDOFF_NEGATIVE_DIR)/$$file $(HANDOFF_NEGATIVE_LOAD) \
+	      $(HANDOFF_HIDDEN) $(OPENROAD_RUN) -log $(HANDOFF_NEGATIVE_DIR)/$$file.log flow/handoff_load.tcl > /dev/null; then \
 	    echo "the load test passed a bad $$kind: $(HANDOFF_NEGATIVE_DIR)/$$file"; exit 1; \
 	  fi; \
 	  grep -m1 '^LOAD-FAIL' $(HANDOFF_NEGATIVE_DIR)/$$file.log || { echo "no LOAD-FAIL line for $$file"; exit 1; }; \
 	done
-	@echo "PASS: the load test rejected every bad copy"
+	@if $(HANDOFF_NEGATIVE_LOAD) $(OPENROAD_RUN) -log $(HANDOFF_NEGATIVE_DIR)/visible.log flow/handoff_load.tcl > /dev/null; then \
+	  echo "the load test passed in a session that sees $(SIGNOFF_HOME)"; exit 1; \
+	fi; \
+	grep -m1 '^LOAD-FAIL' $(HANDOFF_NEGATIVE_DIR)/visible.log || { echo "no LOAD-FAIL line for the visible installation"; exit 1; }
+	@if LEVEL=bev_mapper MODE=func CORNER=slow OUT_DIR=$(BUILD)/bev_mapper SDC_FILE=tests/cases/handoff/untranslated.sdc \
+	    SIGNOFF_HELPER=$(SIGNOFF_HELPER) HANDOFF_SDC=$(HANDOFF_NEGATIVE_DIR)/untranslated.sdc BLOCKS_DIR=$(BLOCKS_DIR) \
+	    $(OPENROAD_RUN) -log $(HANDOFF_NEGATIVE_DIR)/untranslated.log flow/handoff_sdc.tcl > /dev/null; then \
+	  echo "the SDC writer translated tests/cases/handoff/untranslated.sdc"; exit 1; \
+	fi; \
+	grep -m1 'is not translated' $(HANDOFF_NEGATIVE_DIR)/untranslated.log || { echo "no refusal in untranslated.log"; exit 1; }
+	$(PYTHON) flow/handoff_timing.py change $(HANDOFF_NEGATIVE_SDC) $(HANDOFF_TIMING_DIR)/bev_mapper.func.slow.database \
+	  output_setup 3 $(HANDOFF_NEGATIVE_DIR)/delay_changed.sdc
+	@LOAD_SDC=$(HANDOFF_NEGATIVE_DIR)/delay_changed.sdc LOAD_SLACK_FILE=$(HANDOFF_NEGATIVE_DIR)/delay_changed.slack $(HANDOFF_NEGATIVE_LOAD) \
+	  $(HANDOFF_HIDDEN) $(OPENROAD_RUN) -log $(HANDOFF_NEGATIVE_DIR)/delay_changed.sdc.log flow/handoff_load.tcl > /dev/null
+	@if $(PYTHON) flow/handoff_timing.py compare $(HANDOFF_TIMING_LIMIT) bev_mapper.func.slow \
+	    $(HANDOFF_TIMING_DIR)/bev_mapper.func.slow.database $(HANDOFF_NEGATIVE_DIR)/delay_changed.slack; then \
+	  echo "the timing comparison passed a hand-off SDC with a changed delay"; exit 1; \
+	fi
+	@echo "PASS: the load test rejected every bad copy, the SDC writer the untranslated construct and the timing comparison the changed delay"

@@ -1,17 +1,20 @@
 # Load test of one level's hand-off views, at one corner (LOAD_CORNER) in one mode
-# (LOAD_MODE), in a fresh session: the kit's LEFs, the SRAM's and, for the top, the
-# partitions', then the level's LEF; the kit's Liberty of the corner, the SRAM's and the
-# level's (and the partitions'); the final netlist, linked; its SPEF; the mode's SDC.
-# It fails on any error, on a net that the SPEF misses or names wrongly, on a port that
-# the LEF, Liberty and netlist do not share, and on an SDC object that matches nothing.
-# It is no timing check. LOAD_LEF, LOAD_LIB, LOAD_V, LOAD_SPEF and LOAD_SDC replace the
-# level's own files, for a test on a bad copy.
+# (LOAD_MODE), in a fresh session that cannot see the sign-off installation
+# (SIGNOFF_HOME, hidden by flow/handoff.mk): the kit's LEFs, the SRAM's and, for the top,
+# the partitions', then the level's LEF; the kit's Liberty of the corner, the SRAM's and
+# the level's (and the partitions'); the final netlist, linked; its SPEF; the SDC of the
+# mode and corner. It fails on any error, on a net that the SPEF misses or names
+# wrongly, on a port that the LEF, Liberty and netlist do not share, on an SDC object
+# that matches nothing and on an SDC that sources a file. With LOAD_SLACK_FILE it writes
+# the worst port slacks there. LOAD_LEF, LOAD_LIB, LOAD_V, LOAD_SPEF and LOAD_SDC replace
+# the level's own files, for a test on a bad copy.
 source $::env(FLOW_DIR)/settings/common.tcl
 set level $::env(LEVEL)
 set corner $::env(LOAD_CORNER)
 set mode $::env(LOAD_MODE)
 source $::env(FLOW_DIR)/settings/$level.tcl
 set handoff $::env(HANDOFF_DIR)
+source $::env(FLOW_DIR)/port_slacks.tcl
 
 proc fail {message} {
   puts "LOAD-FAIL $::level $::corner $::mode: $message"
@@ -51,6 +54,9 @@ proc checked {label command patterns} {
 
 set problems {{^\[ERROR.*} {^Error.*} {^\[WARNING (?!STA-1212).*}}
 puts "load test of $level, corner $corner, mode $mode"
+if {[llength [glob -nocomplain -directory $::env(SIGNOFF_HOME) *]]} {
+  fail "the sign-off installation $::env(SIGNOFF_HOME) is visible to the session"
+}
 
 # physical views
 foreach lef [concat [list $tech_lef] $cell_lef_files [list $sram_lef]] {
@@ -151,15 +157,40 @@ if {[llength $unannotated]} {
 }
 puts "parasitics: every driver that has a load is annotated"
 
-# constraints: as in read_constraints (flow/open.tcl), an object that matches nothing
-# ("[WARNING STA-...] ... not found") fails, and so here does any other warning
-set sdc [view $level .$mode.sdc]
+# constraints
+# As in read_constraints (flow/open.tcl), an object that matches nothing fails, and so
+# here does any other warning. A hand-off SDC stands alone, so a source line fails
+# before it is read, and a source that runs in any other way fails while it is read.
+set sdc [view $level .$mode.$corner.sdc]
+set stream [open $sdc]
+set text [read $stream]
+close $stream
+set sourcing [regexp -all -line -inline {^[ \t]*source\M.*|\[[ \t]*source\M.*} $text]
+if {[llength $sourcing]} {
+  fail "$sdc sources a file: [lindex $sourcing 0]"
+}
+set sourced {}
+rename ::source ::handoff_source
+proc ::source {args} {
+  lappend ::sourced [lindex $args end]
+  error "the SDC sources [lindex $args end]"
+}
 set log [checked "read_sdc $sdc" [list read_sdc $sdc] $problems]
+rename ::source {}
+rename ::handoff_source ::source
+if {[llength $sourced]} {
+  fail "$sdc sources [join $sourced {, }]"
+}
 if {![llength [all_clocks]]} {
   fail "$sdc creates no clock"
 }
-puts "constraints: [llength [all_clocks]] clocks, every object found"
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  puts "port delays of [lindex [split $key ,] 0] count from [join [lrange [split $key ,] 1 end] ,]"
+set clocks {}
+foreach clock [all_clocks] {
+  lappend clocks "[get_property $clock name] ([expr {[get_property $clock is_propagated] ? "propagated" : "ideal"}])"
+}
+puts "constraints: [join $clocks {, }], every object found"
+
+if {[info exists ::env(LOAD_SLACK_FILE)]} {
+  write_port_slacks $::env(LOAD_SLACK_FILE)
 }
 puts "LOAD-PASS $level $corner $mode"

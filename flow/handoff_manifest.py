@@ -54,8 +54,10 @@ for corner, name in corners.items():
 for corner, name in corners.items():
     files.append((f"{level}.{corner}.spef", f"{views}/{level}.{corner}.spef", f"SPEF {name}"))
 for mode in ("func", "shift"):
-    files.append((f"{level}.{mode}.sdc", f"constraints/{level}.{mode}.sdc",
-                  f"SDC {mode} mode: the signed-off constraints; they source the sign-off installation's /opt/signoff/sdc.tcl for the port budgets"))
+    for corner, name in corners.items():
+        files.append((f"{level}.{mode}.{corner}.sdc", f"constraints/{level}.{mode}.sdc and {level_dir}/final.odb",
+                      f"SDC {mode} mode {name}: the signed-off constraints with the port budgets' reference edges"
+                      f" as numbers for {name}, written by flow/handoff_sdc.tcl; it reads no other file"))
 
 # the SRAMs that the views rest on: the level's own and the partitions'
 own = instances(f"{level_dir}/final.v", sram)
@@ -67,8 +69,8 @@ if total:
     notes = {".lib": "; " + model, ".gds": f"; {sram} is an empty cell: the kit has no SRAM layout"}
     files = [(name, source, what + notes.get(os.path.splitext(name)[1], "")) for name, source, what in files]
     for index, (name, source, what) in enumerate(files):
-        if name.endswith(".sdc"):
-            has_derate = sram in open(source).read()
+        if name.endswith(".sdc") and os.path.exists(os.path.join(folder, name)):
+            has_derate = sram in open(os.path.join(folder, name)).read()
             files[index] = (name, source, what + ("; sets the 10% derate of the typical-only SRAM model"
                                                    if has_derate and own else ""))
             if own and not has_derate:
@@ -90,6 +92,9 @@ odb_time = os.path.getmtime(f"{level_dir}/final.odb")
 for name, source, what in files:
     if source.startswith(views) and os.path.getmtime(source) < odb_time:
         problems.append(f"{source} is older than {level_dir}/final.odb")
+    written = os.path.join(folder, name)
+    if name.endswith(".sdc") and os.path.exists(written) and os.path.getmtime(written) < odb_time:
+        problems.append(f"{written} is older than {level_dir}/final.odb")
 
 rows = []
 for name, source, what in files:
