@@ -958,17 +958,23 @@ top was built with and confirms that they are the files handed off beside it.
        ``bev_bank`` and ``fakeram_256x128`` without their contents)
    * - LEVEL.slow.spef, LEVEL.typical.spef, LEVEL.fast.spef
      - the level's parasitics, one extraction copied for all three corners
-   * - LEVEL.func.sdc, LEVEL.shift.sdc
-     - the signed-off constraints of each mode, unmodified, after a line
-       ``set ::clock_tree_built 1``
+   * - LEVEL.MODE.CORNER.sdc
+     - the signed-off constraints of each mode (func, shift) for each corner (slow,
+       typical, fast), with every port budget's reference edge written out as a number
    * - MANIFEST.txt
      - every file with its size, sha256 and commit, the sign-off record that it was
        checked against, and a note on each view that rests on the typical-only SRAM
        model
 
-The SDCs source /opt/signoff/sdc.tcl, the sign-off installation's procedures for the
-port budgets, which take each port's reference register from the propagated clock.
-The receiving flow needs that file at that path. The hand-off of a level fails, with
+The constraints in constraints/ count each port budget from the propagated clock at
+the register nearest the mean clock arrival, which the sign-off installation's
+procedures pick in the session. The hand-off SDCs read no file. flow/handoff_sdc.tcl
+times the final database with the corner's SPEF and the mode's constraints, and writes
+each port delay against the ideal clock edge, as the budget plus (inputs) or minus
+(outputs) the reference register's late arrival for ``-max`` and early arrival for
+``-min``. A comment names that register, its two arrivals, the commit and the
+database. The clocks are propagated. The numbers hold for this routed database and
+corner only, so the receiving flow reads the SDC of the corner that it times. The hand-off of a level fails, with
 the reason written into its manifest, unless the level's sign-off report
 (build/signoff/LEVEL/report.json) reads PASS and was run on the files handed off, and
 unless every view is newer than the final database. Every Liberty view of the top and of the bank rests on the typical-only SRAM model, and the
@@ -976,7 +982,10 @@ manifest marks these views as estimates at SS and FF.
 
 ``make handoff-check`` reads each level's folder back in a fresh OpenROAD session for
 each corner and mode: the LEF, the Liberty of the corner, the netlist, the SPEF and
-the mode's SDC (with the partitions' folders for the top). It fails on any error, on
-a net that the SPEF misses and on a constraint that matches nothing. It is a load
-test and no timing check. In the clean build all 18 sessions passed, and the test
-rejected the bad copies of ``make handoff-check-negative`` (runs/handoff.rst).
+the SDC of the mode and corner (with the partitions' folders for the top). The
+session cannot see /opt/signoff. It fails on any error, on a net that the SPEF misses,
+on a constraint that matches nothing and on an SDC that sources a file.
+``make handoff-check-timing`` holds the worst port slacks of these sessions at SS
+against those of the final database timed with the constraints in constraints/, and
+fails on a difference above 1 ps. ``make handoff-check-negative`` gives both checks
+bad copies, which they must reject (runs/handoff.rst).

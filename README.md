@@ -108,8 +108,9 @@ Known weaknesses of the release:
 - DRC runs on the windows that the sign-off samples (164 of the top's 819), and the
   top's unjudged markers rose from 108,006 to 153,843 with its denser M7 grid.
 - The scan check shifts only. No capture cycle and no fault coverage were checked.
-- The hand-off SDCs source the sign-off installation's /opt/signoff/sdc.tcl for the
-  port budgets, so a receiving flow needs that file.
+- The hand-off SDCs give the port budgets' reference edges as numbers of the routed
+  tree, one SDC for each mode and corner. Their worst port slacks were held against
+  the signed-off constraints at SS only ([record](runs/handoff.rst)).
 - The testbench cannot show a late synchronizer sample, so the reset lengths are
   tested at their minimum but not against a lost cycle (Hubli-BEV specification,
   section Verification).
@@ -125,7 +126,7 @@ in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make -j4 ci NUM_THREADS=8` | the test command (11 minutes on the clean build's 15-core machine): bench, coverage and mutants at every level, the bank through global placement with its plan check, and the early sign-off checks at every level |
 | `make signoff` | every level from RTL to its routed, filled GDS and views (partitions side by side, then the top on their routed views, every ECO stage included), then `signoff run` on each level and the own checks; one line a step in build/signoff/steps and a non-zero exit if any fails. Run again with nothing changed, it reruns only the checks. 2 h 28 min to build and 52 min for the checks on the clean build's 15-core machine |
-| `make handoff`, `make handoff-check` | the hand-off views of every level into build/handoff/LEVEL with a manifest (sizes, sha256, commit), from the signed-off databases without rebuilding them, and their load test in fresh OpenROAD sessions ([record](runs/handoff.rst)); `make handoff-check-negative` gives the load test bad copies, which it must reject |
+| `make handoff`, `make handoff-check`, `make handoff-check-timing` | the hand-off views of every level into build/handoff/LEVEL with a manifest (sizes, sha256, commit), from the signed-off databases without rebuilding them, with stand-alone SDCs for each mode and corner; their load test in fresh OpenROAD sessions that cannot see /opt/signoff; and their worst port slacks at SS against the database's, within 1 ps ([record](runs/handoff.rst)). `make handoff-check-negative` gives these checks bad copies, which they must reject |
 | `make place`, `make gds-LEVEL`, `make views-LEVEL` | one level to a stage; the top's floorplan waits for both partitions' routed views |
 | `make flat`, `make check-flat` | flat timing of the routed levels at SS and FF in both modes, and its verdict |
 | `make check-scan-LEVEL SCAN_STAGE=final`, `make check-xsim`, `make check-slvt SLVT_STAGE=final`, `make check_final-LEVEL`, `make check-top-loads`, `make check-ir` | the own checks: scan shift through every chain, the four-state reset simulation, the SLVT share, utilization and the plan's figures per partition, the loads of the top's own cells, and the summed drop |
