@@ -49,6 +49,9 @@ foreach line $lines {
     }
     lappend commands [list helper $first $command]
   } elseif {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$} $command -> variable clock]} {
+    if {[dict exists $arrival_variables $variable]} {
+      refuse $first "\$$variable is set a second time"
+    }
     dict set arrival_variables $variable $clock
     lappend commands [list arrival $first $command $variable]
   } elseif {[regexp {^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(\[get_ports\s+(?:\{[^{}]*\}|\S+)\])$} \
