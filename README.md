@@ -109,8 +109,9 @@ Known weaknesses of the release:
   top's unjudged markers rose from 108,006 to 153,843 with its denser M7 grid.
 - The scan check shifts only. No capture cycle and no fault coverage were checked.
 - The hand-off SDCs give the port budgets' reference edges as numbers of the routed
-  tree, one SDC for each mode and corner. Their worst port slacks were held against
-  the signed-off constraints at SS only ([record](runs/handoff.rst)).
+  tree, one SDC for each mode and corner. `make handoff-check-timing` holds their
+  worst port slacks against the signed-off constraints at SS only. TT and FF were
+  compared once, and no timer but OpenROAD has read them ([record](runs/handoff.rst)).
 - The testbench cannot show a late synchronizer sample, so the reset lengths are
   tested at their minimum but not against a lost cycle (Hubli-BEV specification,
   section Verification).
