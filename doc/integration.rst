@@ -976,9 +976,10 @@ each port delay against the ideal clock edge, as the budget plus (inputs) or min
 database. The clocks are propagated. The numbers hold for this routed database and
 corner only, so the receiving flow reads the SDC of the corner that it times.
 
-The hand-off of a level fails, with the reason written into its manifest, unless the level's sign-off report
-(build/signoff/LEVEL/report.json) reads PASS and was run on the files handed off, and
-unless every view is newer than the final database. Every Liberty view of the top and of the bank rests on the typical-only SRAM model, and the
+The hand-off of a level fails, with the reason written into its manifest, unless the
+level's sign-off report (build/signoff/LEVEL/report.json) reads PASS and was run on
+the files handed off, and unless every view is newer than the final database. Every
+Liberty view of the top and of the bank rests on the typical-only SRAM model, and the
 manifest marks these views as estimates at SS and FF.
 
 ``make handoff-check`` reads each level's folder back in a fresh OpenROAD session for
