@@ -208,6 +208,13 @@ $(TOP_BLOCKS)/$(1)/$(1).%.clock: $(BUILD)/$(1)/views/$(1).%.clock
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call top_block_rules,$(level))))
+
+# a partition's clock tree table (flow/clock_strips.tcl) on its tree stage, or with
+# CLOCK_STAGE=final CLOCK_SPEF=$(BUILD)/NAME/final.spef on the routed database
+CLOCK_STAGE ?= cts
+clock_strips-%: FORCE
+	LEVEL=$* OUT_DIR=$(BUILD)/$* SDC_FILE=constraints/$*.func.sdc BLOCKS_DIR=$(BLOCKS_DIR) STAGE=$(CLOCK_STAGE) \
+	  $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(OPENROAD_RUN) -log $(BUILD)/$*/logs/clock_strips.log flow/clock_strips.tcl
 top_blocks: $(foreach p,$(PARTITIONS),$(addprefix $(TOP_BLOCKS)/$(p)/$(p),$(BLOCK_VIEW_FILES)))
 .PHONY: top_blocks
 
