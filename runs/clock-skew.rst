@@ -273,3 +273,189 @@ At FF the bank SRAMs lead by 43 to 56 ps and their data hold is +40.5 ps at the
 least, the camera SRAMs' +20.8 ps. The early clock leaves every SRAM input at least
 76.8 ps of setup, so the lead stays as built and is recorded here, not in
 signoff/pending.
+
+Fourth attempt: the SRAM branch and the padded trunk
+----------------------------------------------------
+
+The third attempt found the cause of most of the bank's spread: the four SRAM taps hang
+on the root net and delay its northern half by about 30 ps. The tree stage also took the
+SRAM taps' target before the clock nets had parasitics. ``estimate_parasitics`` skips
+the nets of an ideal clock, and the stage estimated before it made the clock propagated,
+so the target read the mean register arrival as 110 ps where it is 230 ps. Every tap
+then went to the earliest net, the root, whatever the target said. The stage also read
+the port budgets' reference register before the taps and the repair. A fresh session on
+the same database picks another register and reads -28.6 ps of setup at SS where the
+stage's report gives -6.7 ps. Both paths are the ``nbr_in`` inputs into the late
+``nbr`` strip.
+
+flow/cts.tcl now builds the partitions' trees as follows. The clock is made propagated
+and estimated before anything is measured.
+
+* The SRAM clock pins get a branch of their own from the clk port's net: a chain of
+  ``BUFx12f`` buffers from the port toward the pins (moved sideways out of the SRAM row),
+  then one tap beside each pin. The chain's length is chosen first, then its buffers
+  after the first and each tap are sized from the top's trim list and a list of larger
+  buffers. Each pin lands nearest 50 ps ahead of the mean register arrival at SS, with
+  slews at the taps and pins at most 40 ps. The branch is built before the register
+  tree is balanced, because its first buffer loads the clk port's net (5 ps on every
+  register), and it is tuned again afterwards.
+* The register tree is balanced by branch at SS, as the top's trunk is. Its first
+  buffer with more than one buffer below it is the root, and its children and
+  grandchildren are levels 2 and 3. A level 2 buffer gets ``BUFx4`` pads ahead of it for
+  what all its level 3 branches need, and a level 3 buffer for the rest, while its
+  branch is more than half a pad early. The last pad is then sized from the top's trim
+  list, and the branch buffer itself from eight sizes and flavors for the last few ps.
+  There are two passes.
+* The constraints are read again only once the tree is final. Then come the stage's
+  repair and reports as before. Instances are taken in name order, and ties keep the
+  first cell tried.
+
+flow/clock_strips.tcl prints the table below, for a partition's tree stage or for a
+routed database with its SPEF (``make clock_strips-bev_bank``, ``CLOCK_STAGE=final
+CLOCK_SPEF=...``). It exits 1 where there is no tree, or where at SS or FF a register
+lies further from the mean, or the strip means further apart, than 27 and 7 ps at the
+tree stage (30 and 10 with a SPEF). On the placed bank it fails with "no clock tree: 0
+clock buffers, 1971 registers on the clk port's net". Arrivals are midway between early
+and late, as the sign-off mean takes them. So are the SRAM leads, which therefore read
+about 10 ps larger than the stage's earlier report, which used the late arrival. The
+typical column comes from a second session that the script starts, and the tree's power
+is that of the cells whose outputs carry the clock, as sign-off groups it (below).
+
+Both columns are the flow's tree stage on copies of the current flow's placed bank
+(/var/cache/hubli-bev/h-tree). The flow's tree reproduced the reference ``cts.odb``'s
+reports exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank tree, tree stage, after repair (ps)
+     - the flow's tree
+     - SRAM branch, branches padded
+   * - mean register arrival, SS / TT / FF
+     - 229.1 / 172.6 / 142.5
+     - 229.7 / 171.1 / 139.2
+   * - register spread, SS / FF
+     - 50.2 / 45.6
+     - 16.6 / 13.3
+   * - largest distance from the mean, SS / FF
+     - 27.9 / 25.1
+     - 8.5 / 7.0
+   * - ``nbr`` / ``cfill`` / ``rfill`` mean, SS
+     - 255.0 / 215.4 / 217.9
+     - 231.0 / 230.3 / 231.1
+   * - lane group 0 / 1 ``psum_out`` mean, SS
+     - 225.2 / 239.2
+     - 229.5 / 229.4
+   * - strip and lane group means, largest difference, SS / FF
+     - 39.6 / 35.9
+     - 1.6 / 3.9
+   * - boundary registers (views' set), SS
+     - 208.1 to 256.6
+     - 222.0 to 238.2
+   * - SRAM lead on the mean, SS (midway; plan 50)
+     - 69.0 to 83.2
+     - 48.1 to 49.0
+   * - SRAM lead on the mean, TT / FF
+     - 49.9 to 63.7 / 39.1 to 52.8
+     - 39.5 to 43.0 / 34.8 to 40.1
+   * - clock buffers, taps, chain and pads included
+     - 292
+     - 299 (3 chain, 4 taps, 4 pads)
+   * - setup / hold worst after repair, SS, stage's report
+     - -6.7 / +29.6
+     - +19.4 / +19.6
+   * - setup / hold worst after repair, FF, stage's report
+     - +60.9 / +9.3
+     - +87.2 / +9.7
+   * - setup / hold worst, SS / FF, fresh session (clock_strips.tcl)
+     - -28.6 / +29.6, +84.2 / +9.4
+     - +21.2 / +19.8, +88.8 / +9.7
+   * - clock tree power at TT
+     - 2.508 mW
+     - 2.531 mW
+   * - cells / cell area
+     - 25,726 / 3169.6 um2
+     - 25,283 / 3132.5 um2
+   * - tree stage run time, 4 threads
+     - 2.0 min
+     - 5.7 min
+
+The strips and both lane groups now arrive within 1.6 ps of each other at SS and
+3.9 ps at FF, against the 7 ps that leave room for routing, and no register is more than
+8.5 ps from the mean. Without the taps on the root net the tree's own spread was 16 ps
+between level 3 branches (206.1 to 222.4 ps). Padding to the latest branch brings the
+mean back to where the taps had put it (+0.6 ps at SS), not the +23.5 ps of the third
+attempt. The stage ends with 443 fewer cells, 366 of them hold buffers. The SRAM lead is
+48.1 to 49.0 ps at SS. The chain's length is the coarse step: in a trial, two buffers
+landed 4 ps early and three 3 ps late. Sizing the chain and the taps leaves the pins 1 to
+2 ps short of the plan. The tap cells that keep the SRAM pins' slew under 40 ps differ by
+1 to 4 ps at a pin, and the western taps hang 45 to 50 um from the chain's last buffer in
+the eastern channel. At FF the branch, which is mostly wire, speeds up less than the
+register tree, and the lead is 35 to 40 ps, 4 to 13 ps less than before. The stage's
+repair met the SRAM inputs' hold at FF (+9.7 ps worst at FF). Two runs of the stage on
+the same placed bank wrote identical ``cts.odb`` files, byte for byte.
+
+The mapper has no SRAMs. It shares the stage, and its boundary strips differed by 11.1 ps
+at SS, so it is balanced the same way. Its register tree hangs below a chain of three
+delay buffers on the branch of the clk port's net with the most registers, and below 16
+level 4 buffers, which take the role of level 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mapper tree, tree stage, after repair (ps)
+     - the flow's tree
+     - branches padded
+   * - mean register arrival, SS / TT / FF
+     - 230.7 / 168.1 / 133.7
+     - 235.7 / 171.8 / 136.7
+   * - register spread / largest distance from the mean, SS
+     - 31.5 / 19.6
+     - 30.4 / 20.7
+   * - ``neighbor_payload`` / ``cfill_payload`` / ``rfill_payload`` mean, SS
+     - 237.8 / 228.9 / 226.7
+     - 241.3 / 239.3 / 240.2
+   * - strip means, largest difference, SS / FF
+     - 11.1 / 8.9
+     - 1.9 / 1.4
+   * - clock buffers
+     - 342
+     - 348
+   * - setup / hold worst after repair, SS, stage's report
+     - +18.8 / +17.2
+     - +9.4 / +21.3
+   * - setup / hold worst after repair, FF, stage's report
+     - +205.6 / +9.2
+     - +203.3 / +9.7
+   * - clock tree power at TT
+     - 2.992 mW
+     - 3.006 mW
+   * - tree stage run time, 4 threads
+     - 0.7 min
+     - 6.1 min
+
+The mapper's east strips, which drive bank 0's west strip, now arrive within 1.9 ps of
+each other, at the cost of 5 ps of latency. Its spread stays at 30 ps, which lies inside
+the branches and is not changed by pads ahead of them, and is within the target. Its
+setup at SS fell from +18.8 to +9.4 ps, on ``u_csr.range_scale[2]`` into
+``u_range.scaled_upper[23]``, whose launch is now later. Repair did not reach its 20 ps
+margin there.
+
+Tree power: sign-off (``signoff help power``, ``signoff help layout``) runs the bench's
+``+test=workload`` on the final netlist (bench instance ``dut.u_bank0`` for the bank),
+counts each net's toggles and time high into an activity script
+(build/signoff/NAME/activity/activity.tcl), and reads it with the SPEF at the typical
+corner. Its ``clock_power_mw`` is the power of the cells whose outputs carry a clock. The
+bench runs clk free at 0.9434 ns, and no clock gate lies ahead of the partitions' clk. So
+every clock net toggles twice a period with a duty of one half, which is what the SDC's
+clock gives OpenSTA. clock_strips.tcl therefore takes the same cells at TT, with the SDC's
+clock activity and placement parasitics. The mapper's one clock gate counts as always
+open there. The figures are tree-stage estimates: the
+clock nets' wires are estimated on M5, and extraction gave the top's clock nets about half
+that capacitance. They compare before with after; they are not sign-off's figure.
+Sign-off was not run on these copies.
+
+Not run: routing, extraction, views, the top's tree and flat timing of the new partitions,
+and sign-off. So the boundary skew between the banks and the top, and the routed SRAM
+lead, are still to be measured. The script's path with a SPEF has not been tried on a
+routed database. The FF corner is not balanced separately: its strips land within 3.9 ps.

@@ -51,3 +51,5 @@ release-1.0-mapper,2026-12-23,4760c45,bev_mapper,signoff,11.4,0,8.3,0,0,3901.0,"
 release-1.0-top,2026-12-23,78c3505,bev_fuser,signoff,76.8,0,9.3,0,0,1520.2,"signoff run --release on the clean build: SIGNOFF PASS, 30 passed, 37.7 min; 153,843 unjudged DRC markers in 18 rules (108,006 at 867efee)"
 handoff-1.0,2026-12-23,78c3505,all,handoff,,,,,,,"make handoff and make handoff-check on the clean build: three folders with manifests, 18 load sessions LOAD-PASS; make handoff-check-negative rejected four bad copies"
 ci-check,2026-12-23,b3d38d2,all,ci,,,,,,,".ci/run with an empty HOME in a fresh clone: exit 0 after 631 s"
+cts-sram-branch-bank,2026-12-23,f78b013,bev_bank,cts,19.4,0,9.7,,,3132.5,"copy of the current placed bank: SRAM taps on a chain of 3 from the clk port, register tree padded by branch (4 pads); SS register spread 16.6 ps against 50.2, largest distance from the mean 8.5 ps, strip and lane group means within 1.6 ps SS 3.9 ps FF, mean 229.7 ps SS 171.1 TT 139.2 FF, SRAM lead 48.1 to 49.0 ps SS (35 to 40 FF), 299 clock buffers, tree power 2.531 mW TT against 2.508; stage 5.7 min on 4 threads; placement parasitics"
+cts-branch-pads-mapper,2026-12-23,f78b013,bev_mapper,cts,9.4,0,9.7,,,3879.9,"copy of the current placed mapper: register tree padded by branch; east strip means within 1.9 ps SS against 11.1, spread 30.4 ps, mean 235.7 ps SS 171.8 TT 136.7 FF (+5.0 ps SS), 348 clock buffers, tree power 3.006 mW TT against 2.992; SS setup +9.4 ps against +18.8; stage 6.1 min on 4 threads; placement parasitics"
