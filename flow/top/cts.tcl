@@ -153,64 +153,86 @@ foreach net [$block getNets] {
 read_clocked_constraints
 
 # SRAM clock taps
-# Each SRAM clock pin gets a buffer of its own on the east register branch, its pads
-# included, on the net that puts the pin nearest 50 ps ahead of the mean register arrival. The SRAM inputs need 50 ps
-# of hold by the typical-only view, and the read path gains the same.
+# The camera SRAMs get a branch of their own off the trunk node short of them: a tap
+# buffer at each SRAM, and pads ahead of the taps until the pins lie about 50 ps ahead
+# of the mean register arrival. The SRAM inputs need 50 ps of hold by the typical-only
+# view, and the read path gains the same. On the east register branch they reached
+# only 12 to 15 ps.
 set target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead}]
-set sram_x [lindex [iterm_centre [lindex $sram_pins 0]] 0]
-foreach {group range} $register_groups {
-  if {$sram_x >= [lindex $range 0] && $sram_x < [lindex $range 1]} {
-    set sram_branch $group
+set sram_names {}
+set sram_x 0.0
+foreach sram_pin $sram_pins {
+  lappend sram_names [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]
+  set sram_x [expr {$sram_x + [lindex [iterm_centre $sram_pin] 0] / [llength $sram_pins]}]
+}
+set offset [expr {$sram_x - $root_x}]
+set best ""
+foreach node $nodes {
+  lassign $node position net
+  if {$position * $offset >= 0 && abs($position) <= abs($offset) + 1.0 &&
+      ($best eq "" || abs($position) > abs([lindex $best 0]))} {
+    set best $node
   }
 }
-set tree_nets {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ne "CLOCK" || ([$net isDoNotTouch] && ![string match clk_pad_${sram_branch}_* $name])} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-        ![catch {pin_latency [$inst getName]/Y slow} arrival]} {
-      lappend tree_nets [list $net $inst $arrival]
-    }
-  }
-}
+set sram_branch_net [lindex $best 1]
+set sram_trunk_net [$sram_branch_net getName]
+$sram_branch_net setDoNotTouch 0
+set sram_taps {}
 set index 0
 foreach sram_pin $sram_pins {
-  set pin_name [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]
   lassign [iterm_centre $sram_pin] pin_x pin_y
   set box [[$sram_pin getInst] getBBox]
   set side [expr {$pin_x - [um [$box xMin]] < [um [$box xMax]] - $pin_x ? -1 : 1}]
-  set ranked {}
-  foreach candidate $tree_nets {
-    lassign $candidate net driver arrival
-    lassign [$driver getLocation] x y
-    set distance [expr {abs([um $x] - $pin_x) + abs([um $y] - $pin_y)}]
-    lappend ranked [list [expr {abs($arrival + $sram_buffer_delay - $target) + 0.05 * $distance}] $net]
-  }
-  set ranked [lsort -real -index 0 $ranked]
   set output [new_clock_net clk_sram_$index]
-  set buffer [new_buffer clk_sram_$index $sram_clock_cell [expr {$pin_x + $side * ($macro_halo + 1.0)}] $pin_y \
-    [lindex $ranked 0 1] $output]
+  lappend sram_taps [new_buffer clk_sram_$index $sram_clock_cell [expr {$pin_x + $side * ($macro_halo + 1.0)}] $pin_y \
+    $sram_branch_net $output]
   $sram_pin connect $output
-  set input [$buffer findITerm A]
-  set best {}
-  foreach entry [lrange $ranked 0 11] {
-    $input disconnect
-    $input connect [lindex $entry 1]
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set miss [expr {abs([pin_latency $pin_name slow] - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss [lindex $entry 1]]
-    }
-  }
-  $input disconnect
-  $input connect [lindex $best 1]
   incr index
 }
+
+proc sram_latency {} {
+  global sram_names
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach name $sram_names {
+    set sum [expr {$sum + [pin_latency $name slow]}]
+  }
+  return [expr {$sum / [llength $sram_names]}]
+}
+
+set latency [sram_latency]
+set pad_delay 30.0
+set sram_pads {}
+while {$target - $latency > 0.5 * $pad_delay && [llength $sram_pads] < $pads_max} {
+  set index [llength $sram_pads]
+  set net [new_clock_net clk_sram_pad_$index]
+  lappend sram_pads [new_buffer clk_sram_pad_$index $sram_clock_cell $sram_x $tap_y $sram_branch_net $net]
+  foreach tap $sram_taps {
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  set sram_branch_net $net
+  set padded [sram_latency]
+  set pad_delay [expr {$padded - $latency}]
+  set latency $padded
+}
+if {[llength $sram_pads]} {
+  set pad [lindex $sram_pads end]
+  set best [list [expr {abs($target - $latency)}] [[$pad getMaster] getName]]
+  foreach cell $trim_cells {
+    $pad swapMaster [[ord::get_db] findMaster $cell]
+    set trial [sram_latency]
+    if {abs($target - $trial) < [lindex $best 0]} {
+      set best [list [expr {abs($target - $trial)}] $cell]
+    }
+  }
+  $pad swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+}
+[$block findNet $sram_trunk_net] setDoNotTouch 1
+utl::info FLW 134 [format "SRAM branch off %s with %d pads, %.1f ps from %.1f ps" \
+  $sram_trunk_net [llength $sram_pads] [expr {abs($target - [sram_latency])}] $target]
 detailed_placement
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
