@@ -14,7 +14,7 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 # lies over the sign-off installation, so that a hand-off SDC that still needs it fails
 # here as it would in the receiving flow. unshare needs root.
 SIGNOFF_HOME := /opt/signoff
-SIGNOFF_HELPER := $(SIGNOFF_HOME)/sdc.tcl
+SIGNOFF_BUDGET_PROCS := $(SIGNOFF_HOME)/sdc.tcl
 HANDOFF_HIDDEN = unshare --mount --propagation private sh -c 'mount -t tmpfs -o ro,size=4k hidden $(SIGNOFF_HOME) && exec "$$@"' hidden
 
 .PHONY: handoff handoff-check picture $(addprefix handoff-,$(LEVELS)) $(addprefix handoff-check-,$(LEVELS))
@@ -67,7 +67,7 @@ define handoff_sdc_rule
 $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(HANDOFF_FROM)/$(1)/final.odb \
   $(HANDOFF_FROM)/$(1)/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) flow/handoff_sdc.tcl flow/handoff_open.tcl
 	@mkdir -p $$(@D)
-	@LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$$< SIGNOFF_HELPER=$(SIGNOFF_HELPER) HANDOFF_SDC=$$@ \
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$$< SIGNOFF_BUDGET_PROCS=$(SIGNOFF_BUDGET_PROCS) HANDOFF_SDC=$$@ \
 	  BLOCKS_DIR=$(BLOCKS_DIR) $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log flow/handoff_sdc.tcl > /dev/null || \
 	  { grep -E 'ERROR' $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log | tail -5; echo "hand-off SDC failed: $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log"; exit 1; }
 	@echo "$$@: $$$$(grep -c '^set_[a-z]*put_delay' $$@) port delays"
@@ -141,7 +141,7 @@ handoff-check-negative: $(HANDOFF_FILES_bev_mapper) $(HANDOFF_TIMING_DIR)/bev_ma
 	fi; \
 	grep -m1 '^LOAD-FAIL' $(HANDOFF_NEGATIVE_DIR)/visible.log || { echo "no LOAD-FAIL line for the visible installation"; exit 1; }
 	@if LEVEL=bev_mapper MODE=func CORNER=slow OUT_DIR=$(BUILD)/bev_mapper SDC_FILE=tests/cases/handoff/untranslated.sdc \
-	    SIGNOFF_HELPER=$(SIGNOFF_HELPER) HANDOFF_SDC=$(HANDOFF_NEGATIVE_DIR)/untranslated.sdc BLOCKS_DIR=$(BLOCKS_DIR) \
+	    SIGNOFF_BUDGET_PROCS=$(SIGNOFF_BUDGET_PROCS) HANDOFF_SDC=$(HANDOFF_NEGATIVE_DIR)/untranslated.sdc BLOCKS_DIR=$(BLOCKS_DIR) \
 	    $(OPENROAD_RUN) -log $(HANDOFF_NEGATIVE_DIR)/untranslated.log flow/handoff_sdc.tcl > /dev/null; then \
 	  echo "the SDC writer translated tests/cases/handoff/untranslated.sdc"; exit 1; \
 	fi; \

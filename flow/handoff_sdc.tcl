@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/handoff_open.tcl
 set corner $::env(CORNER)
 set constraints $::env(SDC_FILE)
-set helper $::env(SIGNOFF_HELPER)
+set budget_procs $::env(SIGNOFF_BUDGET_PROCS)
 set output $::env(HANDOFF_SDC)
 
 proc refuse {number message} {
@@ -44,10 +44,10 @@ foreach line $lines {
   set command [string trim $text]
   set text ""
   if {[regexp {^source\s+(\S+)$} $command -> file]} {
-    if {[file normalize $file] ne [file normalize $helper]} {
+    if {[file normalize $file] ne [file normalize $budget_procs]} {
       refuse $first "it sources $file"
     }
-    lappend commands [list helper $first $command]
+    lappend commands [list budget_procs $first $command]
   } elseif {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$} $command -> variable clock]} {
     if {[dict exists $arrival_variables $variable]} {
       refuse $first "\$$variable is set a second time"
@@ -162,7 +162,7 @@ foreach entry $commands {
     verbatim {
       lappend written $command
     }
-    helper {}
+    budget_procs {}
     arrival {
       set variable [lindex $entry 3]
       set clock [dict get $arrival_variables $variable]

@@ -321,8 +321,8 @@ about 10 ps larger than the stage's earlier report, which used the late arrival.
 typical column comes from a second session that the script starts, and the tree's power
 is that of the cells whose outputs carry the clock, as sign-off groups it (below).
 
-Both columns are the flow's tree stage on copies of the current flow's placed bank
-(/var/cache/hubli-bev/h-tree). The flow's tree reproduced the reference ``cts.odb``'s
+Both columns are the flow's tree stage on copies of the placed bank of a fresh build
+of commit 9fc8632. The flow's tree reproduced the reference ``cts.odb``'s
 reports exactly.
 
 .. list-table::
