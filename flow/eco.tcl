@@ -226,7 +226,19 @@ global_route -end_incremental
 # With no net touched the routing stands as it was. A detailed route of the whole top
 # with nothing to do took 9 minutes and made and cleared violations on its way.
 file delete $out_dir/reports/eco_drc.rpt
-if {$rerouted} {
+# The router also rips up neighbours of the changed nets, and on the top it once left
+# an untouched clock net unconnected (DRT-0206) without naming it in the log. Every
+# signal wire is then taken off and the whole level routed again on its guides.
+if {$rerouted && [catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-0206* $message]} {
+    error $message
+  }
+  utl::warn FLW 76 "detailed route left a net unconnected, every signal net routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
 }
 global_connect
