@@ -118,6 +118,31 @@ Known weaknesses of the release:
   tested at their minimum but not against a lost cycle (Hubli-BEV specification,
   section Verification).
 
+## Repeatability
+
+A build repeats to the last digit on one kind of machine at the default thread
+count: two builds of commit 9fc8632 on two AMD EPYC machines agree at every stage of
+every level, and a rerun of the mapper's detailed route gave the same routing. On
+another CPU (the clean build of release 1.0 ran on an Intel Xeon) the partitions'
+slacks, power and drop repeated, while the top's timing-driven placement carried a
+difference in the last digits into a different top ([record](runs/repeatability.rst)).
+The top's figures moved as follows between the two kinds of machine, so their last
+digits are not to be trusted beyond these steps.
+
+| Top figure | Xeon, 4760c45 | EPYC, 9fc8632 | moved |
+|---|---|---|---|
+| setup SS / hold FF, partitions by their views | +76.8 / +9.3 ps | +87.3 / +8.4 ps | 10.5 / 0.9 ps |
+| cell area, routed wire | 1,520.2 um², 155,387 um | 1,549.9 um², 157,544 um | 2.0%, 1.4% |
+| unjudged DRC markers, SLVT share | 153,843, 10.8% | 154,080, 10.7% | 0.2%, 0.1 point |
+| flat hold FF, func / shift | +3.8 / +5.0 ps | +3.0 / +2.2 ps | 0.8 / 2.8 ps |
+| registers off the mean, SS / FF | 31.1 / 31.7 ps | 35.4 / 29.1 ps | 4.3 / 2.6 ps |
+| boundary skew, SS / FF | 49.3 / 46.0 ps | 51.6 / 42.7 ps | 2.3 / 3.3 ps |
+
+Each stage's log ends with one line of figures (`stage-figures LEVEL STAGE:`) with
+sums of its placement and routing, and `make stage-figures` prints the same lines from
+a build's saved databases, so two builds can be compared and the first stage at which
+they part read off.
+
 ## Using the repository
 
 Tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` signs a
@@ -135,6 +160,9 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make check-scan-LEVEL SCAN_STAGE=final`, `make check-xsim`, `make check-slvt SLVT_STAGE=final`, `make check_final-LEVEL`, `make check-top-loads`, `make check-ir` | the own checks: scan shift through every chain, the four-state reset simulation, the SLVT share, utilization and the plan's figures per partition, the loads of the top's own cells, and the summed drop |
 | `make check-negative` | each own check on bad inputs from tests/cases, which it must reject |
 | `make view-check` | each level's Liberty views against the timing of its database at SS, TT and FF, the top's against flat timing: the clock tree paths, and the setup and clock-to-output arcs at one input and one output of every interface ([record](runs/timing-views.rst)) |
+| `make stage-figures` | one line of figures for every saved stage database of every level, as the stages' logs end ([record](runs/repeatability.rst)) |
+| `make clock_strips-LEVEL` | a partition's clock tree table (mean, spread, strip means, SRAM lead, slacks, tree power) at the tree stage, or routed with `CLOCK_STAGE=final CLOCK_SPEF=build/LEVEL/final.spef`; it fails off the skew targets ([record](runs/clock-skew.rst)) |
+| `make drc-markers` | the top's unjudged DRC markers of its last sign-off run, by rule, layer and what they lie on ([record](runs/drc-markers.rst)) |
 | `make picture` | the picture above, from the top's merged GDS |
 
 `build/` holds every output and is not committed. Each stage keeps a stamp of the
