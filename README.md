@@ -17,20 +17,34 @@ top's strips and channels are hatched.
 
 ## Status
 
-Every level signs off (`SIGNOFF PASS`) in the clean build, one `make signoff` from a
-fresh clone with an empty build folder at commit 4760c45, its checks run again at
-78c3505 after a fix to the checks' own cell-model rule ([record](runs/clean-build.rst)).
-The project's own checks pass, except the two clock-skew targets of the flat timing,
-which stand in `signoff/pending` with their figures and cause. Registers lie up to 31.1 ps from the mean arrival (30 ps target) and neighboring
-partitions' boundary registers up to 49.3 ps apart (10 ps target). Flat timing meets
-setup and hold at SS and FF in both modes, so every boundary keeps its hold margin.
-The design is therefore signed off by the sign-off tool but not against every target
-of the specification. Paths through the SRAMs, power and drop rest on the SRAMs'
-typical-only model and are estimates.
+Release 1.0, the clean build of commit 4760c45, is the last release. Every level
+signed off (`SIGNOFF PASS`) in it and the project's own checks passed, except the two
+clock-skew targets of the flat timing ([record](runs/release-1.0.rst)). The table
+below gives its figures.
+
+The flow has since changed toward release 1.1: the partitions' clock trees with the
+SRAM taps on a branch of their own and the register tree padded by branch, the
+camera SRAMs on a branch of their own, a hold margin at the top for the partitions'
+inputs, a top grid with bar cuts in V6 and fewer cuts in V7, the registers' clock
+tree paths in every Liberty view, hand-off SDCs that stand alone, and one line of
+figures at the end of every stage's log. A trial build of these changes
+([record](runs/trial-1.1.rst)) brought the banks' boundary strips from 41.4 to
+7.2 ps apart and neighboring banks' boundary registers within 14.4 ps of each other,
+but missed flat hold at FF by 0.6 ps on the camera fill into the mapper, and the
+top's own registers still lie up to 42.1 ps from the mean. Both stand in
+`signoff/pending` (`flat-slack`, `flat-skew`) with their cause. Release 1.1 is not
+recorded. Paths through the SRAMs, power and drop rest on the SRAMs' typical-only
+model and are estimates.
+
+Release 1.0 is rebuilt with `git checkout 9fc8632 && make signoff`, the flow of
+4760c45 with the fix to the checks' cell-model rule. At 4760c45 itself `make signoff`
+builds the same databases and stops at that rule in the check phase. The top's
+figures of a rebuild move within the steps given under Repeatability when it runs
+on another kind of CPU.
 
 ## Targets and results
 
-Figures from the clean build, commit 4760c45, unless the row says otherwise.
+Figures of release 1.0, the clean build of commit 4760c45, unless the row says otherwise.
 
 | Target (specification) | Result | Run |
 |---|---|---|
@@ -81,39 +95,40 @@ those databases, and each loaded in a fresh OpenROAD session at SS, TT and FF in
 modes ([record](runs/handoff.rst)). The chip team places the block from
 build/handoff/bev_fuser with the notes in [doc/integration.rst](doc/integration.rst).
 
-Signed off by the sign-off command, the release still misses two of the
-specification's targets, both in `signoff/pending` as `flat-skew`:
+Signed off by the sign-off command, the release missed two of the specification's
+targets, which stood in `signoff/pending` as `flat-skew`:
 
-| Pending | Figure (clean build) | Target |
+| Missed | Figure (release 1.0) | Target |
 |---|---|---|
 | every register within 30 ps of the mean clock arrival | 31.1 ps at SS, 31.7 ps at FF | 30 ps |
 | neighboring partitions' boundary registers within 10 ps | 49.3 ps at SS, 46.0 ps at FF | 10 ps |
 
-The cause is the bank's own tree. Its four SRAM clock taps load the root net and make
-the north half of every bank about 30 ps late. Three changes to the bank's tree were
-tried. The last, pads on the early trunk branches, brought a bank's spread from 50.2
-to 20.7 ps at the tree stage but added 23.5 ps to the SRAM lead and was left out. The
-next step is the SRAM taps on a net of their own ([record](runs/clock-skew.rst)).
-Flat timing meets setup and hold at every boundary.
+The cause was the bank's own tree, whose four SRAM clock taps loaded the root net and
+made the north half of every bank about 30 ps late ([record](runs/clock-skew.rst)).
+The flow has since moved the taps to a branch of their own (Status). Flat timing of the
+release meets setup and hold at every boundary.
 
 Known weaknesses of the release:
 
-- The views of the clean build carry the clock tree paths of OpenROAD's
-  `write_timing_model`, 201.3 to 214.8 ps for `clk` at SS, which leave out the
-  partitions' trees. The flow now writes the registers' arrivals into every view,
-  333.3 to 415.4 ps at SS on a fresh build of commit 9fc8632 and within 2.2 ps of flat
-  timing ([record](runs/timing-views.rst)), but the clean build's views were not
-  rewritten. The top's views give the west inputs up to 9.2 ps more setup margin than
-  flat timing, as they do for hold.
+- The release's views carry the clock tree paths of OpenROAD's `write_timing_model`,
+  201.3 to 214.8 ps for `clk` at SS, which leave out the partitions' trees. The flow
+  now writes the registers' arrivals into every view, within 2.2 ps of flat timing on
+  a fresh build of commit 9fc8632 ([record](runs/timing-views.rst)). The top's views
+  give the west inputs up to 9.2 ps more setup margin than flat timing, as they do
+  for hold.
 - The SRAMs have no layout and only a typical timing model, so every SRAM path, the
   power and the drop are estimates, and DRC and LVS take the SRAMs as their LEF pins.
-- DRC runs on the windows that the sign-off samples (164 of the top's 819), and the
-  top's unjudged markers rose from 108,006 to 153,843 with its denser M7 grid.
+- DRC runs on the windows that the sign-off samples (164 of the top's 819). The
+  top's unjudged markers rose from 108,006 to 153,843 with its denser M7 grid. Of the
+  154,080 of the 9fc8632 build, 94,244 lie on the grid's V6 and V7 cuts
+  ([record](runs/drc-markers.rst)), which the flow's grid now draws as bar cuts in V6
+  and fewer cuts in V7.
 - The scan check shifts only. No capture cycle and no fault coverage were checked.
-- The hand-off SDCs give the port budgets' reference edges as numbers of the routed
-  tree, one SDC for each mode and corner. `make handoff-check-timing` holds their
-  worst port slacks against the signed-off constraints at SS only. TT and FF were
-  compared once, and no timer but OpenROAD has read them ([record](runs/handoff.rst)).
+- The release's hand-off SDCs source the sign-off installation's port-budget
+  procedures. The flow now writes stand-alone SDCs, one for each mode and corner,
+  whose worst port slacks `make handoff-check-timing` holds against the signed-off
+  constraints at SS. TT and FF were compared once, and no timer but OpenROAD has read
+  them ([record](runs/handoff.rst)).
 - The testbench cannot show a late synchronizer sample, so the reset lengths are
   tested at their minimum but not against a lost cycle (Hubli-BEV specification,
   section Verification).
