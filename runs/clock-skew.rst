@@ -459,3 +459,236 @@ Not run: routing, extraction, views, the top's tree and flat timing of the new p
 and sign-off. So the boundary skew between the banks and the top, and the routed SRAM
 lead, are still to be measured. The script's path with a SPEF has not been tried on a
 routed database. The FF corner is not balanced separately: its strips land within 3.9 ps.
+
+Routed tree against the tree stage's estimate
+---------------------------------------------
+
+The fourth attempt's balance does not hold after routing. On the build of commit 01ba4ee,
+``flow/clock_strips.tcl`` with the routed database and its SPEF (``route.odb`` with
+``route.spef``, and ``final.odb`` with ``final.spef``, whose clock figures agree within
+0.2 ps) reads the bank's strip means 7.0 ps apart at SS against 1.6 ps at the tree stage.
+The SRAM lead falls from 48.1 to 49.0 ps to 28.8 to 34.3 ps against the plan's 50 ps.
+The strips stay within the specification's 10 ps, but the 3 ps that the tree stage keeps
+for routing is not enough.
+
+Cause
+~~~~~
+
+Each clock net of the routed bank was compared with the same net of ``cts.odb`` under the
+stage's estimate (clock wires as M5 by the kit's layer values, 19.3 ohm/um and 0.172
+fF/um). The comparison took the SS arrival at every driver and sink pin and the routed
+length of each layer from the DEF. The SPEF's resistors were summed per net. The table
+splits the change in each group's mean arrival, routed less estimated, by the stage of the
+tree where it arises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change at SS, routed less estimated (ps)
+     - ``nbr``
+     - ``cfill``
+     - ``rfill``
+     - ``psum_out_0``
+     - ``psum_out_1``
+     - SRAM clock pins
+   * - clk port's net (driving cell and wire)
+     - -5.6
+     - -5.6
+     - -5.6
+     - -5.6
+     - -5.6
+     - -4.9
+   * - root buffer and its net
+     - -5.9
+     - -4.0
+     - -4.9
+     - -5.0
+     - -5.9
+     -
+   * - level 2 buffers and nets
+     - -4.0
+     - 0.0
+     - -0.2
+     - 0.0
+     - 0.0
+     -
+   * - pads
+     - 0.0
+     - -0.4
+     - -1.0
+     - -0.8
+     - -1.2
+     -
+   * - levels 3 to 5
+     - +0.8
+     - -0.5
+     - +1.8
+     - +0.8
+     - -1.2
+     -
+   * - leaf nets and their buffers
+     - +1.7
+     - +0.5
+     - +1.9
+     - +0.6
+     - +0.4
+     -
+   * - SRAM chain
+     -
+     -
+     -
+     -
+     -
+     - +7.0 to +10.6
+   * - SRAM taps
+     -
+     -
+     -
+     -
+     -
+     - +0.2 to +2.1
+   * - total
+     - -13.0
+     - -10.0
+     - -8.1
+     - -10.1
+     - -13.6
+     - +2.4 to +7.8
+
+The routed wires are no longer than the estimate's Steiner trees. The trunk nets are 5 %
+longer and the chain 2 % longer, so nothing detours around the SRAM row. The clock nets'
+capacitance per um also agrees on the whole (0.169 fF/um extracted against 0.172). The
+difference lies in the layers. A fit over the 252 extracted clock nets gives the following
+values per um, vias included in the resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+   * - capacitance, fF/um
+     - 0.163
+     - 0.164
+     - 0.200
+     - 0.156
+     - 0.134
+   * - resistance, ohm/um
+     - 88
+     - 71
+     - 34
+     - 28
+     - 11
+   * - clock wire routed there, um
+     - 787
+     - 971
+     - 718
+     - 975
+     - 289
+
+Across M4 to M6, the router put much of the register trunk on M6. The root net has 64 of
+its 146 um on M6 and extracts 18.1 fF against 22.9 fF estimated. The ``nbr`` strip's level
+2 net has 40 of its 62 um on M6 (8.2 fF against 10.4). The clk port's net carries 11.2 fF
+against 13.8 fF, which the port's driving cell sees. The lower capacitance on these nets
+makes up most of the 11.5 ps drop in the mean register arrival, and, at the root and the
+``nbr`` branch, the spread between strips. The SRAM chain went the other way. Its last net
+has 59 of its 61 um on M4, and all three chain nets extract at 0.18 to 0.19 fF/um with 16
+to 35 % more resistance than estimated (1669 ohm against 1354 on the first net). Their
+wire delays grow from 10.0, 6.2 and 7.7 ps to 15.1, 9.3 and 10.8 ps. The leaf nets are
+routed mostly on M2 and M3, at four times the estimated resistance, and put 0.4 to 1.9 ps
+on each strip. So the strips' 7 ps comes from capacitance on the M6 runs of the register
+trunk, and from resistance on the lower nets. The SRAM lead's loss is the trunk's lower
+capacitance (about 6 ps once the port's net, shared with the SRAMs, is set aside) and the
+chain's higher capacitance and resistance, its last net on M4 (7 to 13 ps with the taps).
+Detours play no part. The top's finding that the clock nets extract at about half the
+layer capacitance does not hold in the partitions.
+
+Other estimates were tried on the same ``cts.odb`` without building a tree, to see whether
+any predicts the routed means. The spread of the error between strips was 5.6 ps with the
+flow's estimate. A single value fitted to the trunk (27.6 ohm/um, 0.167 fF/um) gave 8.5 ps
+and foresaw the SRAM arrivals within 0.7 ps, but read the registers 21 ps late. Separate
+horizontal and vertical values (M6-like and M5-like) gave 7.7 ps. Parasitics from a global
+route of the whole bank gave 5.2 ps with the kit's layer values and 8.5 ps with the fitted
+values of the table above. None of these estimates foresees the strips to better than 5
+ps, so recalibrating the estimate alone would not restore the balance.
+
+Trial: the clock trunk on M5 and M6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial removes the layer choice. The partitions' clock layers were M5 to M6
+(``min_clock_layer``), and the clock estimate used the fitted trunk values by direction:
+0.0105 kohm/um and 0.133 fF/um horizontal, and 0.021 kohm/um and 0.157 fF/um vertical
+(``set_wire_rc -clock``). The tree stage, global route, detailed route and extraction ran
+on a copy of the build's ``place.odb`` with commit 01ba4ee and these two changes. At the
+tree stage the strips stood 2.6 ps apart at SS. The builder made a smaller tree of 280
+clock buffers. The SRAM lead came to 41.7 to 46.0 ps, short of the plan, with a chain of
+three and ``BUFx12f`` taps, the largest in the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank tree after detailed route, SS unless noted (ps)
+     - flow at 01ba4ee (``route.spef``)
+     - trial, trunk on M5 and M6
+   * - mean register arrival, SS / TT / FF
+     - 218.2 / 162.1 / 131.9
+     - 210.2 / 157.2 / 128.0
+   * - register spread
+     - 27.7
+     - 41.1
+   * - largest distance from the mean
+     - 15.0
+     - 31.1
+   * - ``nbr`` / ``cfill`` / ``rfill`` mean
+     - 217.7 / 220.4 / 222.8
+     - 221.1 / 203.0 / 209.7
+   * - lane group 0 / 1 ``psum_out`` mean
+     - 219.5 / 215.9
+     - 212.1 / 211.3
+   * - strip means, largest difference, SS / FF
+     - 7.0 / 4.3
+     - 18.0 / 17.8
+   * - SRAM lead on the mean (estimate, typical-only SRAM model)
+     - 28.8 to 34.3
+     - 31.3 to 47.4
+   * - clock buffers
+     - 299
+     - 280
+   * - setup / hold worst, SS
+     - -15.3 / +15.1
+     - -103.6 / +23.8
+   * - setup / hold worst, FF
+     - +87.4 / +1.5
+     - +24.7 / -1.7
+   * - clock tree power at TT
+     - 2.544 mW
+     - 2.500 mW
+   * - detailed router violations
+     - 0
+     - 0
+
+The trial is worse, and ``clock_strips.tcl`` fails it (strips 18.0 ps apart at SS, limit
+10). On two layers the router detoured. The trunk nets came out 32 % longer than their
+Steiner trees and the chain 34 % longer, and the leaf nets took 858 um of M5 and M6. Why
+the router detoured was not examined. The ``nbr`` strip arrived 15.2 ps later than
+estimated and ``cfill`` 0.7 ps earlier. The setup figures of both columns are before the
+routed ECO. At the global route stage the trial's worst paths were ``psum_out`` outputs,
+whose launching registers drove 19 fF against 1.7 fF in the build, at -78.3 ps after
+repair against -0.9 ps. The routed worst path was not examined. The change was not kept.
+
+Two ways remain, and neither was tried. The clock nets could be routed and extracted after
+the tree stage, and the branches padded against that extraction, at the price of a second
+clock route. A correction per branch taken from a routed build could serve as well, but it
+holds only while the tree's buffers keep their names and places.
+
+The build's routed mapper reads its strip means 10.8 ps apart at SS (``final.spef``), and
+``clock_strips.tcl`` fails it against the limit of 10 ps. The trial's mapper reached 2.1
+ps between strips at the tree stage and -20.3 ps of setup after the global route's repair
+(+2.9 ps in the build). Its detailed route was stopped to free threads.
+
+Not run: the trial's routed mapper, the routed ECO, views, the top and sign-off. The
+comparison of nets covers the bank only. Its scripts were not kept in the repository. SRAM
+leads rest on the clock pin load of the SRAM's typical-only model and are estimates.
