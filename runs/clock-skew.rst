@@ -679,16 +679,75 @@ routed ECO. At the global route stage the trial's worst paths were ``psum_out`` 
 whose launching registers drove 19 fF against 1.7 fF in the build, at -78.3 ps after
 repair against -0.9 ps. The routed worst path was not examined. The change was not kept.
 
-Two ways remain, and neither was tried. The clock nets could be routed and extracted after
-the tree stage, and the branches padded against that extraction, at the price of a second
-clock route. A correction per branch taken from a routed build could serve as well, but it
-holds only while the tree's buffers keep their names and places.
+Trial: a correction per branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second trial keeps the flow's layers and estimate. The eight level 3 branches are
+balanced on the estimate plus a correction taken from the comparison above, each branch's
+routed error less that of all registers (-5.6 ps on ``clkbuf_3_4_0_clk`` to +5.4 ps on
+``clkbuf_3_1_0_clk``). Each SRAM pin's target is moved earlier by the lead it lost (13.9
+to 19.2 ps). The tree stage, global route, detailed route and extraction ran on a copy of
+the build's ``place.odb`` with commit 01ba4ee and this change to ``flow/cts.tcl``. At the
+tree stage the strips stood 7.2 ps apart, on purpose, and ``clock_strips.tcl`` failed
+them against its limit of 7 ps there. The SRAM lead reached 51.6 to 60.3 ps, short of its
+64 to 69 ps target with the chain of three and ``BUFx12f`` taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank tree after detailed route, SS unless noted (ps)
+     - flow at 01ba4ee (``route.spef``)
+     - trial, correction per branch
+   * - mean register arrival, SS / TT / FF
+     - 218.2 / 162.1 / 131.9
+     - 209.1 / 155.3 / 126.3
+   * - register spread
+     - 27.7
+     - 20.6
+   * - largest distance from the mean
+     - 15.0
+     - 11.0
+   * - ``nbr`` / ``cfill`` / ``rfill`` mean
+     - 217.7 / 220.4 / 222.8
+     - 213.3 / 208.0 / 206.8
+   * - lane group 0 / 1 ``psum_out`` mean
+     - 219.5 / 215.9
+     - 209.3 / 211.8
+   * - strip means, largest difference, SS / FF
+     - 7.0 / 4.3
+     - 6.4 / 4.9
+   * - SRAM lead on the mean (estimate, typical-only SRAM model)
+     - 28.8 to 34.3
+     - 34.2 to 45.3
+   * - clock buffers
+     - 299
+     - 297
+   * - setup / hold worst, SS
+     - -15.3 / +15.1
+     - +0.6 / +18.3
+   * - setup / hold worst, FF
+     - +87.4 / +1.5
+     - +98.5 / +3.8
+   * - clock tree power at TT
+     - 2.544 mW
+     - 2.529 mW
+   * - detailed router violations
+     - 0
+     - 0
+
+The spread and the SRAM lead improve, but the strips only by 0.6 ps, where the comparison
+foresaw about 3 ps. The ``nbr`` strip stays the latest, 5 ps behind ``rfill``. The routed
+arrivals moved with the new pads, so a correction from one build does not carry over
+whole. The change was not kept, for that reason and because it ties the flow to the
+tree's buffer names and makes the tree stage's check fail. Not tried: routing and
+extracting the clock nets after the tree stage and padding the branches against that
+extraction.
 
 The build's routed mapper reads its strip means 10.8 ps apart at SS (``final.spef``), and
 ``clock_strips.tcl`` fails it against the limit of 10 ps. The trial's mapper reached 2.1
 ps between strips at the tree stage and -20.3 ps of setup after the global route's repair
 (+2.9 ps in the build). Its detailed route was stopped to free threads.
 
-Not run: the trial's routed mapper, the routed ECO, views, the top and sign-off. The
+Not run: the second trial on the mapper, the first trial's routed mapper, the routed ECO, views, the top and sign-off. The
 comparison of nets covers the bank only. Its scripts were not kept in the repository. SRAM
 leads rest on the clock pin load of the SRAM's typical-only model and are estimates.

@@ -56,3 +56,4 @@ cts-sram-branch-bank,2026-12-23,f78b013,bev_bank,cts,19.4,0,9.7,,,3132.5,"copy o
 cts-branch-pads-mapper,2026-12-23,f78b013,bev_mapper,cts,9.4,0,9.7,,,3879.9,"copy of the current placed mapper: register tree padded by branch; east strip means within 1.9 ps SS against 11.1, spread 30.4 ps, mean 235.7 ps SS 171.8 TT 136.7 FF (+5.0 ps SS), 348 clock buffers, tree power 3.006 mW TT against 2.992; SS setup +9.4 ps against +18.8; stage 6.1 min on 4 threads; placement parasitics"
 route-clock-compare-bank,2026-12-24,01ba4ee,bev_bank,route,-15.3,,1.5,,0,,"build's route.odb with route.spef: strip means 7.0 ps apart SS (1.6 at the tree stage), SRAM lead 28.8 to 34.3 ps SS against 48.1 to 49.0; per net against the tree stage's M5 estimate: no detour (trunk 5 % longer), M6 trunk extracts 0.134 fF/um, SRAM chain 0.18 to 0.19 fF/um with 16 to 35 % more resistance; before the routed ECO"
 route-clock-layers-bank,2026-12-24,01ba4ee+trial,bev_bank,route,-103.6,,-1.7,0,0,3133.7,"trial not kept: partitions' clock layers M5 to M6 and clock estimate fitted by direction; tree stage strips 2.6 ps SS, 280 clock buffers; routed trunk 32 % longer than its Steiner trees, strip means 18.0 ps apart SS 17.8 FF, SRAM lead 31.3 to 47.4 ps SS; global route repair -78.3 ps SS against -0.9; before the routed ECO"
+route-branch-corrections-bank,2026-12-24,01ba4ee+trial,bev_bank,route,0.6,,3.8,0,0,,"trial not kept: level 3 branches balanced on estimate plus a correction per branch from the build's routed bank, SRAM targets moved by the lead each lost; tree stage strips 7.2 ps SS (check fails at 7); routed strip means 6.4 ps SS against 7.0, spread 20.6 against 27.7, SRAM lead 34.2 to 45.3 ps SS against 28.8 to 34.3; before the routed ECO"
