@@ -4,18 +4,18 @@ bev_bank,bench_lanes,32
 bev_bank,bench_latency_cycles,24
 bev_bank,bench_latency_max_cycles,24
 bev_bank,bench_latency_min_cycles,24
-bev_bank,cell_area_um2,3200.03
+bev_bank,cell_area_um2,3142.65
 bev_bank,core_area_um2,12866.3
 bev_bank,die_area_um2,13374.7
 bev_bank,excepted_endpoints,52
 bev_bank,exceptions,3
-bev_bank,hold_slack_ns,0.007776
+bev_bank,hold_slack_ns,0.008096
 bev_bank,period_ns,0.9434
-bev_bank,power_mw,37.1943
-bev_bank,setup_slack_ns,0.011677
+bev_bank,power_mw,36.9154
+bev_bank,setup_slack_ns,0.012022
 bev_bank,synth_cells,21331
 bev_bank,timed_endpoints,11136
-bev_bank,wire_length_um,265482
+bev_bank,wire_length_um,252450
 bev_fuser,bench_fused_per_kcycle,1000
 bev_fuser,bench_lanes,32
 bev_fuser,bench_latency_cycles,24
