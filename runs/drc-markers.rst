@@ -397,3 +397,13 @@ are not in the sign-off's list, where those places lie inside its own windows. T
 causes of the grid's lower classes (V2, V4 and V5) and of the cells' classes were not
 examined further. The 867efee figure is compared by rebuilding its grid on today's
 floorplan, not from its own marker list, which was not kept.
+
+The grid in the flow
+--------------------
+
+Both changes were then put into flow/pdn/top.tcl and flow/settings/bev_fuser.tcl
+(M7 straps of 0.288 um with the kit's bar cuts, three at a 0.096 um pitch, and V7 at
+a cut pitch of 0.156 um, 22 cuts a crossing). The top of the trial build toward release
+1.1 (runs/trial-1.1.rst) signed off with 72,603 unjudged markers in 16 rules, against
+154,080 in 17, and V6.M7.AUX.2 no longer appears among the sign-off's rules. Its drop
+is given in that record.

@@ -57,3 +57,7 @@ cts-branch-pads-mapper,2026-12-23,f78b013,bev_mapper,cts,9.4,0,9.7,,,3879.9,"cop
 route-clock-compare-bank,2026-12-24,01ba4ee,bev_bank,route,-15.3,,1.5,,0,,"build's route.odb with route.spef: strip means 7.0 ps apart SS (1.6 at the tree stage), SRAM lead 28.8 to 34.3 ps SS against 48.1 to 49.0; per net against the tree stage's M5 estimate: no detour (trunk 5 % longer), M6 trunk extracts 0.134 fF/um, SRAM chain 0.18 to 0.19 fF/um with 16 to 35 % more resistance; before the routed ECO"
 route-clock-layers-bank,2026-12-24,01ba4ee+trial,bev_bank,route,-103.6,,-1.7,0,0,3133.7,"trial not kept: partitions' clock layers M5 to M6 and clock estimate fitted by direction; tree stage strips 2.6 ps SS, 280 clock buffers; routed trunk 32 % longer than its Steiner trees, strip means 18.0 ps apart SS 17.8 FF, SRAM lead 31.3 to 47.4 ps SS; global route repair -78.3 ps SS against -0.9; before the routed ECO"
 route-branch-corrections-bank,2026-12-24,01ba4ee+trial,bev_bank,route,0.6,,3.8,0,0,,"trial not kept: level 3 branches balanced on estimate plus a correction per branch from the build's routed bank, SRAM targets moved by the lead each lost; tree stage strips 7.2 ps SS (check fails at 7); routed strip means 6.4 ps SS against 7.0, spread 20.6 against 27.7, SRAM lead 34.2 to 45.3 ps SS against 28.8 to 34.3; before the routed ECO"
+trial-1.1-bank,2026-12-24,10ea205,bev_bank,signoff,12.0,0,8.1,0,0,3142.7,"trial build toward 1.1: SRAM taps on their own branch, register tree padded by branch; SIGNOFF PASS 29; routed strips 7.2 ps apart at SS (41.4 with the 1.0 flow), SRAM lead 29 to 34 ps"
+trial-1.1-mapper,2026-12-24,10ea205,bev_mapper,signoff,21.3,0,8.2,0,0,3911.6,"trial build toward 1.1: register tree padded by branch; SIGNOFF PASS 28; routed strips 10.8 ps apart at SS (2.7 with the 1.0 flow)"
+trial-1.1-top,2026-12-24,edb9a19,bev_fuser,signoff,81.3,0,5.6,0,0,1554.3,"trial build toward 1.1: camera SRAM branch, bar-cut grid, partition hold margin; ECO rerouted whole level after DRT-0206; 72,603 unjudged DRC markers"
+trial-1.1-flat,2026-12-24,edb9a19,all,flat,12.7,0,-0.6,,,,"flat timing: hold misses 0.6 ps at FF on cfill into the mapper; registers 42.1 ps off the mean, boundary skew 42.5 ps at SS"

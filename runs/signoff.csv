@@ -21,21 +21,21 @@ bev_fuser,bench_lanes,32
 bev_fuser,bench_latency_cycles,24
 bev_fuser,bench_latency_max_cycles,24
 bev_fuser,bench_latency_min_cycles,24
-bev_fuser,cell_area_um2,1520.2
+bev_fuser,cell_area_um2,1554.29
 bev_fuser,core_area_um2,79194.1
 bev_fuser,die_area_um2,79534
 bev_fuser,excepted_endpoints,312
 bev_fuser,exceptions,14
-bev_fuser,hold_slack_ns,0.009348
+bev_fuser,hold_slack_ns,0.005612
 bev_fuser,latency_spread,0
 bev_fuser,max_delays_ns,0.9434
 bev_fuser,period_ns,0.9434
 bev_fuser,power_mw,195.584
-bev_fuser,setup_slack_ns,0.076836
+bev_fuser,setup_slack_ns,0.081266
 bev_fuser,synth_cells,8726
 bev_fuser,throughput_per_kcycle_at_32_lanes,1000
 bev_fuser,timed_endpoints,17566
-bev_fuser,wire_length_um,155387
+bev_fuser,wire_length_um,158020
 bev_mapper,bench_fused_per_kcycle,1000
 bev_mapper,bench_lanes,32
 bev_mapper,bench_latency_cycles,24

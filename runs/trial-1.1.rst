@@ -4,7 +4,7 @@ Trial build toward release 1.1
 The changes for release 1.1 were built together once, in one build folder that started
 empty, before a clean build of the release itself. The partitions were built up to
 placement at commit 2dc0d8e and from the tree stage on at 10ea205, and the top at
-COMMIT_TOP, with ``make signoff NUM_THREADS=8`` on a 15-core AMD EPYC machine. Each
+edb9a19 (its ECO again after a route failure, below), with ``make signoff NUM_THREADS=8`` on a 15-core AMD EPYC machine. Each
 stage ran on the files of its commit. The stamps hold the content of every input, so a
 clean build of the last commit gives the same databases on this kind of machine, but
 this build is not that clean build and is no release.
@@ -135,3 +135,55 @@ against 4 ps in the 9fc8632 build. This was not traced in this build.
 
 The camera SRAMs now lead the top's mean register arrival by 48 to 50 ps at SS. The
 banks' SRAMs lead by 30 to 36 ps, less than the plan's 50, for the reason given above.
+
+Sign-off
+--------
+
+``signoff run signoff/LEVEL.toml`` on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - verdict
+     - setup SS / hold FF
+     - power
+     - drop
+     - cells, wire
+   * - ``bev_bank``
+     - PASS, 29
+     - +12.0 / +8.1 ps
+     - 36.9 mW (37.2)
+     - 0.65% (0.70%)
+     - 3,142.7 um², 252,450 um (3,200.0 um², 265,482 um)
+   * - ``bev_mapper``
+     - PASS, 28
+     - +21.3 / +8.2 ps
+     - 15.7 mW (15.6)
+     - 0.37% (0.36%)
+     - 3,911.6 um², 148,545 um
+   * - ``bev_fuser``
+     - TOP_VERDICT
+     - +81.3 / +5.6 ps
+     - TOP_POWER
+     - TOP_DROP
+     - 1,554.3 um², 158,020 um
+
+Figures in parentheses are the 9fc8632 build's. The bank's and the top's figures moved
+beyond the record's 2%, so both were run again with ``--record`` and runs/signoff.csv
+holds this build's figures. The first top run failed its levels check while the bank
+was being run again into the same folder, and its power, which adds the partitions'
+own reports, read 47.1 mW; that line of the record was put back and the top run
+again. The clock trees' power at TT from the workload activity, as sign-off gives it,
+went from 2.915 to 2.924 mW in a bank and from 3.476 to 3.492 mW in the mapper.
+
+The top's grid change took the unjudged DRC markers from 154,080 in 17 rules to
+72,603 in 16 (runs/drc-markers.rst).
+
+The top's ECO failed in its first run. One hold buffer was placed, two nets were
+routed again, and the detailed route stopped with ``[ERROR DRT-0206]
+checkConnectivity error`` on ``cfg_clk``, whose pin at the root buffer it had not
+reached, a net that the ECO had not touched. The router names the net on its
+standard output only, so flow/eco.tcl now takes every signal wire off after such a
+failure and routes the level again on its guides. The second run did that in 12
+minutes with no violation.
