@@ -405,5 +405,6 @@ Both changes were then put into flow/pdn/top.tcl and flow/settings/bev_fuser.tcl
 (M7 straps of 0.288 um with the kit's bar cuts, three at a 0.096 um pitch, and V7 at
 a cut pitch of 0.156 um, 22 cuts a crossing). The top of the trial build toward release
 1.1 (runs/trial-1.1.rst) signed off with 72,603 unjudged markers in 16 rules, against
-154,080 in 17, and V6.M7.AUX.2 no longer appears among the sign-off's rules. Its drop
-is given in that record.
+154,080 in 17. ``make drc-markers`` on that run lists no V6.M7.AUX.2 marker and
+13,196 V7.M8.AUX.2 markers, against 88,055. The top's drop rose from 1.24% to 1.40%
+(VDD), against the 1.43% estimated above.

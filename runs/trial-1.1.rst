@@ -163,10 +163,10 @@ Sign-off
      - 0.37% (0.36%)
      - 3,911.6 um², 148,545 um
    * - ``bev_fuser``
-     - TOP_VERDICT
+     - PASS, 30
      - +81.3 / +5.6 ps
-     - TOP_POWER
-     - TOP_DROP
+     - 194.8 mW (195.7)
+     - 1.40% (1.24%)
      - 1,554.3 um², 158,020 um
 
 Figures in parentheses are the 9fc8632 build's. The bank's and the top's figures moved
@@ -178,7 +178,9 @@ again. The clock trees' power at TT from the workload activity, as sign-off give
 went from 2.915 to 2.924 mW in a bank and from 3.476 to 3.492 mW in the mapper.
 
 The top's grid change took the unjudged DRC markers from 154,080 in 17 rules to
-72,603 in 16 (runs/drc-markers.rst).
+72,603 in 16 (runs/drc-markers.rst), and its drop from 1.24% to 1.40% (VDD), within
+the top's 2% share. ``make check-ir`` sums 2.05% with a bank and 1.77% with the
+mapper, under the 3% limit.
 
 The top's ECO failed in its first run. One hold buffer was placed, two nets were
 routed again, and the detailed route stopped with ``[ERROR DRT-0206]
