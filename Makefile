@@ -113,7 +113,7 @@ views-$(1): $$($(1)_DIR)/views/$(1).lef
 
 # timing repair on the routed database, one corner a session
 $$($(1)_DIR)/stamps/eco: FORCE | $$($(1)_DIR)/route.odb
-	$$(call content_stamp,$$($(1)_DIR)/route.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/route.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/floorplan/checks.tcl $(if $(filter $(1),$(TOP)),flow/top/clock.tcl flow/top/clock_eco.tcl) $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/stamps/eco
 	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) STAGE=route \

@@ -44,9 +44,23 @@ if {$round eq "trim"} {
   exit
 }
 
+if {[llength $top_blocks]} {
+  source $::env(FLOW_DIR)/top/clock.tcl
+  source $::env(FLOW_DIR)/top/clock_eco.tcl
+}
+
 if {$round eq "size"} {
   file delete $report
   report_corner_slacks $report "routed and extracted, slow corner alone"
+
+  # the top's clock branches, balanced on the extracted wires (flow/top/clock_eco.tcl)
+  # A resize outside an incremental routing window crashes the router's callback.
+  global_route -start_incremental
+  set clock_edits {}
+  if {[llength $top_blocks]} {
+    set clock_edits [clock_eco_balance $report]
+    report_corner_slacks $report "slow corner after the clock branch edits"
+  }
 
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -55,14 +69,15 @@ if {$round eq "size"} {
 
   # Sizing and threshold swaps only. Rebuffering on the routed database stopped with
   # RSZ-0074 where a net's global route missed a pin, and pin swaps would not carry over.
-  # A resize outside an incremental routing window crashes the router's callback.
-  global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization_max \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   report_corner_slacks $report "slow corner after sizing"
 
   set resized 0
   set stream [open $patch w]
+  foreach command $clock_edits {
+    puts $stream $command
+  }
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict get $masters [$inst getName]] ne $master} {
@@ -175,9 +190,10 @@ foreach end $tight {
     set_false_path -hold -to $pin
   }
 }
-# A partition's view reads hold at its inputs 4 to 6 ps better than flat timing of
-# both levels, and the flat margin moved by 3 ps between two kinds of machine, so
-# the top repairs hold into the partitions with more uncertainty than it signs off.
+# A partition's view reads hold at its inputs better than flat timing of both levels
+# (flow/settings/bev_fuser.tcl says by how much and why), and the flat margin moved by
+# 3 ps between two kinds of machine, so the top repairs hold into the partitions with
+# more uncertainty than it signs off.
 if {[llength $top_blocks]} {
   set partition_clock_pins {}
   foreach inst [$block getInsts] {
