@@ -751,3 +751,122 @@ ps between strips at the tree stage and -20.3 ps of setup after the global route
 Not run: the second trial on the mapper, the first trial's routed mapper, the routed ECO, views, the top and sign-off. The
 comparison of nets covers the bank only. Its scripts were not kept in the repository. SRAM
 leads rest on the clock pin load of the SRAM's typical-only model and are estimates.
+
+Top branches balanced on extraction
+-----------------------------------
+
+The trial build's top (runs/trial-1.1.rst) was measured branch by branch at SS on its
+routed database, once with the tree stage's clock wire estimate (``set_wire_rc -clock
+-resistance 0.025 -capacitance 0.08``, what the balance saw) and once with ``route.spef``.
+A partition branch is its pin plus the view's boundary mean; a register branch is the
+mean of the registers below its tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch (SS, ps)
+     - estimate
+     - extracted
+     - after the ECO's edits
+   * - partitions (5)
+     - 412.2 to 413.5
+     - 415.0 to 420.0
+     - 415.0 to 416.6
+   * - ``east`` registers (1,613)
+     - 413.6 (405.9 to 431.2)
+     - 433.6 (423.6 to 456.3)
+     - 415.4
+   * - ``west`` registers (82)
+     - 406.1
+     - 423.4
+     - 418.2
+   * - ``middle`` registers (5)
+     - 412.2
+     - 409.5
+     - 416.2
+   * - camera SRAMs (4)
+     - 363.0
+     - 384.3
+     - 376.1 (target 366.6)
+
+The register branches are the trees that ``clock_tree_synthesis`` builds below the
+taps. Their nets carry more capacitance once extracted than 0.08 fF/um gives (the east
+branch's ``clkbuf_4_8`` net 15.1 fF estimated, 24.4 fF extracted; its leaf stage 65.7 ps
+against 74.4 ps). The partition branches are mostly trunk and pads, whose wires the
+figure was fitted to, and moved by 2 to 7 ps.
+
+The ECO's size round now does this measurement itself (``flow/top/clock_eco.tcl``). Each
+branch is brought to the partitions' mean on the extracted wires: a pad removed where a
+branch is late by more than half a pad, one added where it is early by as much, then the
+last pad and the tap sized to land nearest. The edits go into the round's patch, and the
+hold round applies them before its repair and routing. On the trial build it changed
+eight cells: three pads and a tap resized on the register branches, one pad on bank 3's
+branch, the tap of bank 1 and the SRAM branch's last pad. The SRAMs' target lay 17.7 ps
+ahead, less than half a pad (40 ps), so no pad was removed and the sizing reached
+376.1 ps, 40 ps ahead of the mean rather than 50.
+
+Flat timing of the trial after this ECO (the partitions unchanged, the top's hold round
+with 16 ps of uncertainty at the partitions' pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trial build
+     - after the ECO's balance
+   * - top registers, mean (SS)
+     - 433.4 ps
+     - 415.8 ps (all registers 415.8)
+   * - registers off the mean, SS / FF
+     - 42.1 / 37.1 ps
+     - 22.4 / 28.7 ps
+   * - boundary skew, SS / FF
+     - 42.5 / 37.2 ps
+     - 23.2 / 30.0 ps (``psum`` bank 3 to the merge)
+   * - flat hold, FF func / shift
+     - -0.6 / -0.3 ps
+     - +0.8 / +1.1 ps (``u_mapper/cfill_payload[3]``)
+   * - flat setup, SS
+     - +12.7 ps
+     - +12.7 ps (inside bank 1)
+   * - camera SRAM lead, SS
+     - 48 to 50 ps (tree stage)
+     - 39 to 40 ps
+
+Both levels' registers now lie within the specification's 30 ps of the mean at SS and
+FF. The boundary target of 10 ps is still missed at one edge, bank 3's ``psum`` into the
+top's merge: the merge's registers are the late end of the east branch's own tree
+(423.6 to 456.3 ps before the edit), which the branch's pads move as a whole. At FF the
+top's registers lie 8.4 ps after the mean of both levels, because the balance is made
+at SS and the top's branches hold more cells and less wire than the partitions'.
+
+The flat hold margin of +0.8 ps was traced on ``cfill_payload[0]`` of the trial build,
+where the top's session read +19.0 ps and flat timing -0.6 ps: the reference register of
+the port budgets lay 11.8 ps later in the top's session (the top's own mean) than in the
+flat session (the mean of both levels), the mapper's view carries no derate on the
+mapper's clock and data paths (88.6 ps of hold in the view, 97.5 ps with the derates),
+and the clock reaches the pin with its slew. The top's ECO therefore repairs hold into
+the partitions with 24 ps of uncertainty at their clock pins (was 16).
+
+The same trial's top, with that setting (its hold round repaired 118 endpoints), read
+in flat timing: hold at FF +4.8 ps; registers off the mean 27.2 ps at SS and 33.0 ps at
+FF; boundary skew 28.2 and 34.4 ps. The top's register mean stayed at 416.1 ps (SS),
+but the latest register, ``u_radar_merge.g_channel[14].held[7]``, moved from 438.1 to
+443.0 ps at SS and from 284.9 to 289.2 ps at FF. Both hold rounds hit the router's
+DRT-0206 and routed every signal net again, clock nets included, so the register
+trees' wires are not the ones that the size round measured, and their late end moves
+by some picoseconds with the hold buffers around it.
+
+Trial: sizing the tree's buffers below the taps
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The east branch's leaves spread from 423.6 to 442.7 ps at SS, so a further step of the
+size round sized every buffer below a register tap whose registers lay more than 4 ps
+from the target, nearest the root first and in two passes, to the cell among BUFx4 to
+BUFx24 that brought them nearest. It sized 80 buffers and put the east registers at
+417.8 ps on ``route.spef``, latest 439.2 ps. After the hold round (24 ps) and its full
+reroute, flat timing read 25.7 ps off the mean at SS but 38.2 ps at FF, and a boundary
+skew of 27.3 and 39.8 ps: the sized leaves' delays scale differently between SS and FF
+than the partitions' trees do, and the reroute moved the late end again. Flat hold at
+FF was +4.0 ps. The step was not kept. Not tried: balancing the branches at both
+corners at once, and a branch of its own for the merge's ``psum`` registers.
