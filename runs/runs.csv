@@ -61,3 +61,9 @@ trial-1.1-bank,2026-12-24,10ea205,bev_bank,signoff,12.0,0,8.1,0,0,3142.7,"trial 
 trial-1.1-mapper,2026-12-24,10ea205,bev_mapper,signoff,21.3,0,8.2,0,0,3911.6,"trial build toward 1.1: register tree padded by branch; SIGNOFF PASS 28; routed strips 10.8 ps apart at SS (2.7 with the 1.0 flow)"
 trial-1.1-top,2026-12-24,edb9a19,bev_fuser,signoff,81.3,0,5.6,0,0,1554.3,"trial build toward 1.1: camera SRAM branch, bar-cut grid, partition hold margin; ECO rerouted whole level after DRT-0206; 72,603 unjudged DRC markers"
 trial-1.1-flat,2026-12-24,edb9a19,all,flat,12.7,0,-0.6,,,,"flat timing: hold misses 0.6 ps at FF on cfill into the mapper; registers 42.1 ps off the mean, boundary skew 42.5 ps at SS"
+trial-clock-eco-top,2026-12-24,4b7846c+trial,bev_fuser,eco,,,,,,,"trial top from its route (flow of 4b7846c with 16 ps): branches balanced on route.spef in the ECO size round, 16 ps hold uncertainty into the partitions; flat hold FF +0.8 ps, registers 22.4/28.7 ps off the mean SS/FF, boundary skew 23.2/30.0 ps"
+trial-clock-eco-subtrees-top,2026-12-24,4b7846c+trial,bev_fuser,eco,,,,,,,"trial not kept: 80 tree buffers below the register taps sized toward the target at SS; flat registers 25.7/38.2 ps off the mean SS/FF, boundary skew 27.3/39.8 ps, hold FF +4.0 ps"
+release-1.1-mapper,2026-12-24,4b7846c,bev_mapper,signoff,21.3,0,8.2,0,0,3911.6,"release 1.1, --release: SIGNOFF PASS 28; 15.7 mW, drop 0.37%"
+release-1.1-bank,2026-12-24,4b7846c,bev_bank,signoff,12.0,0,8.1,0,0,3142.6,"release 1.1, --release: SIGNOFF PASS 29; 36.9 mW, drop 0.65%"
+release-1.1-top,2026-12-24,4b7846c,bev_fuser,signoff,100.2,0,4.8,0,0,1562.9,"release 1.1, --release at 2469c7e: SIGNOFF PASS 30; 194.8 mW, drop 1.40%, 72,643 unjudged DRC markers in 16 rules"
+release-1.1-flat,2026-12-24,4b7846c,all,flat,12.7,0,4.8,,,,"release 1.1 flat timing: registers 27.2/33.0 ps off the mean SS/FF, boundary skew 28.2/34.4 ps"

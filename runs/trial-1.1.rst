@@ -7,7 +7,10 @@ placement at commit 2dc0d8e and from the tree stage on at 10ea205, and the top a
 edb9a19 (its ECO again after a route failure, below), with ``make signoff NUM_THREADS=8`` on a 15-core AMD EPYC machine. Each
 stage ran on the files of its commit. The stamps hold the content of every input, so a
 clean build of the last commit gives the same databases on this kind of machine, but
-this build is not that clean build and is no release.
+this build is not that clean build and is no release. Its flat hold miss and its late
+top registers led to the clock branch balance in the top's ECO (runs/clock-skew.rst,
+Top branches balanced on extraction); release 1.1 (runs/release-1.1.rst) is a clean
+build with that change.
 
 The changes over release 1.0:
 

@@ -17,25 +17,30 @@ top's strips and channels are hatched.
 
 ## Status
 
-Release 1.0, the clean build of commit 4760c45, is the last release. Every level
-signed off (`SIGNOFF PASS`) in it and the project's own checks passed, except the two
-clock-skew targets of the flat timing ([record](runs/release-1.0.rst)). The table
-below gives its figures.
+Release 1.1 is the last release: one `make signoff` of commit 4b7846c from a fresh
+clone, with its sign-off record renewed in 2469c7e and the hand-off made at 732b07c
+(those commits change records only). Every level signs off (`SIGNOFF PASS` with
+`--release`: mapper 28, bank 29, top 30 checks passed) and the project's own checks
+pass, except the specification's clock-skew targets at FF and at the partitions'
+boundaries ([record](runs/release-1.1.rst)). The table below gives its figures.
 
-The flow has since changed toward release 1.1: the partitions' clock trees with the
-SRAM taps on a branch of their own and the register tree padded by branch, the
-camera SRAMs on a branch of their own, a hold margin at the top for the partitions'
-inputs, a top grid with bar cuts in V6 and fewer cuts in V7, the registers' clock
-tree paths in every Liberty view, hand-off SDCs that stand alone, and one line of
-figures at the end of every stage's log. A trial build of these changes
-([record](runs/trial-1.1.rst)) signed off at every level (bank 29, mapper 28, top 30
-checks passed) and brought the banks' boundary strips from 41.4 to
-7.2 ps apart and neighboring banks' boundary registers within 14.4 ps of each other,
-but missed flat hold at FF by 0.6 ps on the camera fill into the mapper, and the
-top's own registers still lie up to 42.1 ps from the mean. Both stand in
-`signoff/pending` (`flat-slack`, `flat-skew`) with their cause. Release 1.1 is not
-recorded. Paths through the SRAMs, power and drop rest on the SRAMs' typical-only
-model and are estimates.
+Changed since release 1.0:
+
+- The bank's SRAM clock taps hang on a branch of their own from `clk`, and its register
+  tree is padded by branch; the camera SRAMs have a branch of their own off the trunk.
+- The top's ECO measures every clock branch on the extracted wires and brings it to the
+  partitions' mean by its pads and tap (`flow/top/clock_eco.tcl`), and repairs hold
+  into the partitions with 24 ps of clock uncertainty at their pins.
+- The top's grid draws bar cuts in V6 and fewer cuts in V7, which halved the unjudged
+  DRC markers (153,843 to 72,643).
+- Every Liberty view carries the clock tree paths of its registers' arrivals, the
+  hand-off SDCs stand alone, and every stage's log ends with one line of figures.
+
+Still open in release 1.1, in `signoff/pending` where it is a target: registers up to
+33.0 ps from the mean at FF (27.2 ps at SS, 30 allowed), boundary registers up to
+34.4 ps apart (10 allowed), the banks' SRAMs clocked 30 to 36 ps ahead of the mean and
+the camera SRAMs 39 to 41 ps (50 planned). Paths through the SRAMs, power and drop
+rest on the SRAMs' typical-only model and are estimates.
 
 Release 1.0 is rebuilt with `git checkout 9fc8632 && make signoff`, the flow of
 4760c45 with the fix to the checks' cell-model rule. At 4760c45 itself `make signoff`
@@ -45,24 +50,24 @@ on another kind of CPU.
 
 ## Targets and results
 
-Figures of release 1.0, the clean build of commit 4760c45, unless the row says otherwise.
+Figures of release 1.1, the build of commit 4b7846c, unless the row says otherwise.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | worst setup slack: bank +11.7 ps, mapper +11.4 ps, top +76.8 ps through the partitions' views | `signoff run signoff/LEVEL.toml` in `make signoff` |
-| hold at FF with OCV and 8 ps uncertainty | bank +7.8 ps, mapper +8.3 ps, top +9.3 ps | same runs |
+| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | worst setup slack: bank +12.0 ps, mapper +21.3 ps, top +100.2 ps through the partitions' views | `signoff run signoff/LEVEL.toml --release` |
+| hold at FF with OCV and 8 ps uncertainty | bank +8.1 ps, mapper +8.2 ps, top +4.8 ps | same runs |
 | throughput 999 per 1000 cycles at 32 lanes | 1000 | bench workload, same runs |
 | latency at most 34 cycles, the same for every cell without a wrap stall | 24, minimum 24, maximum 24 | same runs |
 | multiply lanes 16 to 32 | 32 | [synthesis trial](runs/synthesis-trial.rst) |
 | die area at the RTL freeze outline: top 79,540 um², bank 13,380 um², mapper 6,535 um² | 79,534, 13,375 and 6,532 um² | same runs |
-| starting utilization: bank 50%, mapper 58% | floorplan: bank 49.7%, mapper 57.8%; after routing 57.4% and 63.4% | `make check_final-LEVEL` in `make signoff` |
-| SLVT at most 32% of cells per level | bank 17.4%, mapper 17.4%, top 10.8% | `make check-slvt SLVT_STAGE=final` |
-| static IR drop at most 3% per rail, top and partition together (top's share 2%) | bank 0.70%, mapper 0.36%, top 1.24% (VDD) and 1.18% (VSS), summed 1.94% and 1.61% | sign-off runs, `make check-ir` |
+| starting utilization: bank 50%, mapper 58% | floorplan: bank 49.7%, mapper 57.8%; after routing 56.4% and 63.6% | `make check_final-LEVEL` in `make signoff` |
+| SLVT at most 32% of cells per level | bank 16.6%, mapper 18.8%, top 10.6% | `make check-slvt SLVT_STAGE=final` |
+| static IR drop at most 3% per rail, top and partition together (top's share 2%) | bank 0.65%, mapper 0.37%, top 1.40% (VDD) and 1.38% (VSS), summed 2.05% and 1.77% | sign-off runs, `make check-ir` |
 | testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants caught: top 29 of 30 and 18 of 20, bank 29 of 30 and 20 of 20, mapper 30 of 30 and 20 of 20, each survivor shown equivalent ([record](runs/tests-resets-mutants.rst)); lines and branches: top 99.2% and 98.8%, bank and mapper 100% | sign-off runs |
-| routed sign-off of every level | SIGNOFF PASS: mapper 28, bank 29, top 30 checks passed | `make signoff` |
-| flat timing across both levels at SS and FF, func and shift | setup worst +15.8 ps (SS), hold worst +3.8 ps (FF) | `make flat` in `make signoff`, [record](runs/clock-skew.rst) |
-| every register within 30 ps of the mean clock arrival | 31.1 ps at SS, 31.7 ps at FF: not met | same |
-| neighboring partitions' boundary registers within 10 ps | 49.3 ps at SS, 46.0 ps at FF: not met | same |
+| routed sign-off of every level | SIGNOFF PASS: mapper 28, bank 29, top 30 checks passed | `signoff run --release`, [record](runs/release-1.1.rst) |
+| flat timing across both levels at SS and FF, func and shift | setup worst +12.7 ps (SS), hold worst +4.8 ps (FF) | `make flat` in `make signoff`, [record](runs/clock-skew.rst) |
+| every register within 30 ps of the mean clock arrival | 27.2 ps at SS: met; 33.0 ps at FF: not met | same |
+| neighboring partitions' boundary registers within 10 ps | 28.2 ps at SS, 34.4 ps at FF: not met | same |
 | scan shift through every chain | bank 983 and 984 flops, mapper 1,341 and 1,342, top 6,123, 6,128 and 82 (`cfg_clk`), every chain shifts | `make check-scan-LEVEL SCAN_STAGE=final` |
 | four-state reset simulation | no control output unknown after reset | `make check-xsim` |
 
@@ -86,53 +91,64 @@ West to east, the die holds a 6.048 um west strip, the mapper, the four banks an
 97.2 um east region, with 5.184 um channels between them and a 5.952 um south
 channel below. It is 629.424 x 126.36 um (4.98:1).
 
+## Release 1.1
+
+Release 1.1 is the build of commit 4b7846c: one `make signoff` from a fresh clone with
+an empty build folder, 1 h 51 min to build and 37 min for the checks on a 15-core AMD
+EPYC machine. `signoff run signoff/LEVEL.toml --release` on its databases gave SIGNOFF
+PASS at every level: `bev_mapper` 28 checks passed, `bev_bank` 29 and `bev_fuser` 30
+([record](runs/release-1.1.rst)). Its figures are those of the table above. `make
+handoff` collected the views of every level from those databases, with stand-alone
+SDCs for each mode and corner. `make handoff-check` loaded them in 18 fresh OpenROAD
+sessions that cannot see the sign-off installation, all LOAD-PASS, and `make
+handoff-check-timing` found each level's worst port slacks at SS within 0.001 ps of the
+database's ([record](runs/release-1.1.rst), method in [runs/handoff.rst](runs/handoff.rst)). The
+chip team places the block from build/handoff/bev_fuser with the notes in
+[doc/integration.rst](doc/integration.rst).
+
+Signed off by the sign-off command, the release misses two of the specification's
+targets, which stand in `signoff/pending` as `flat-skew`:
+
+| Missed | Release 1.0 | Release 1.1 | Target |
+|---|---|---|---|
+| every register within 30 ps of the mean clock arrival | 31.1 ps at SS, 31.7 ps at FF | 27.2 ps at SS, 33.0 ps at FF | 30 ps |
+| neighboring partitions' boundary registers within 10 ps | 49.3 ps at SS, 46.0 ps at FF | 28.2 ps at SS, 34.4 ps at FF | 10 ps |
+
+The top's branches are balanced to the partitions' mean at SS on the extracted wires.
+What is left is the spread inside the east branch's own tree, whose late end holds the
+merge's registers that take `psum` from bank 3, the difference between SS and FF in the
+top's trees, and the ECO's full reroute, which moves the tree's wires after they were
+measured ([record](runs/clock-skew.rst)). Flat timing meets setup and hold at every
+boundary, hold by +4.8 ps at FF.
+
+Known weaknesses of the release:
+
+- The banks' SRAMs are clocked 30 to 36 ps ahead of the mean register arrival and the
+  camera SRAMs 39 to 41 ps, where the plan asks for 50 ps. The SRAMs' input hold is met
+  in flat timing at FF by at least 9.5 ps (camera SRAM data) and 13.6 ps (bank SRAM
+  data), estimates on the typical-only model.
+- The SRAMs have no layout and only a typical timing model, so every SRAM path, the
+  power and the drop are estimates, and DRC and LVS take the SRAMs as their LEF pins.
+- DRC runs on the windows that the sign-off samples (164 of the top's 819); 72,643
+  markers in 16 rules that stock blocks break are not judged.
+- The scan check shifts only. No capture cycle and no fault coverage were checked.
+- The hand-off SDCs were read by OpenROAD only.
+- Release 1.1 ran on one kind of machine. The flat hold margin of +4.8 ps was not shown
+  on another kind of CPU, where release 1.0's top moved by up to 2.8 ps in flat hold.
+- The testbench cannot show a late synchronizer sample, so the reset lengths are
+  tested at their minimum but not against a lost cycle (Hubli-BEV specification,
+  section Verification).
+
 ## Release 1.0
 
 Release 1.0 is the clean build of commit 4760c45. `signoff run signoff/LEVEL.toml
 --release` on its databases gave SIGNOFF PASS at every level: `bev_mapper` 28 checks
-passed, `bev_bank` 29 and `bev_fuser` 30 ([record](runs/release-1.0.rst)). Its figures
-are those of the table above. `make handoff` collected the views of every level from
-those databases, and each loaded in a fresh OpenROAD session at SS, TT and FF in both
-modes ([record](runs/handoff.rst)). The chip team places the block from
-build/handoff/bev_fuser with the notes in [doc/integration.rst](doc/integration.rst).
-
-Signed off by the sign-off command, the release missed two of the specification's
-targets, which stood in `signoff/pending` as `flat-skew`:
-
-| Missed | Figure (release 1.0) | Target |
-|---|---|---|
-| every register within 30 ps of the mean clock arrival | 31.1 ps at SS, 31.7 ps at FF | 30 ps |
-| neighboring partitions' boundary registers within 10 ps | 49.3 ps at SS, 46.0 ps at FF | 10 ps |
-
-The cause was the bank's own tree, whose four SRAM clock taps loaded the root net and
-made the north half of every bank about 30 ps late ([record](runs/clock-skew.rst)).
-The flow has since moved the taps to a branch of their own (Status). Flat timing of the
-release meets setup and hold at every boundary.
-
-Known weaknesses of the release:
-
-- The release's views carry the clock tree paths of OpenROAD's `write_timing_model`,
-  201.3 to 214.8 ps for `clk` at SS, which leave out the partitions' trees. The flow
-  now writes the registers' arrivals into every view, within 2.2 ps of flat timing on
-  a fresh build of commit 9fc8632 ([record](runs/timing-views.rst)). The top's views
-  give the west inputs up to 9.2 ps more setup margin than flat timing, as they do
-  for hold.
-- The SRAMs have no layout and only a typical timing model, so every SRAM path, the
-  power and the drop are estimates, and DRC and LVS take the SRAMs as their LEF pins.
-- DRC runs on the windows that the sign-off samples (164 of the top's 819). The
-  top's unjudged markers rose from 108,006 to 153,843 with its denser M7 grid. Of the
-  154,080 of the 9fc8632 build, 94,244 lie on the grid's V6 and V7 cuts
-  ([record](runs/drc-markers.rst)), which the flow's grid now draws as bar cuts in V6
-  and fewer cuts in V7.
-- The scan check shifts only. No capture cycle and no fault coverage were checked.
-- The release's hand-off SDCs source the sign-off installation's port-budget
-  procedures. The flow now writes stand-alone SDCs, one for each mode and corner,
-  whose worst port slacks `make handoff-check-timing` holds against the signed-off
-  constraints at SS. TT and FF were compared once, and no timer but OpenROAD has read
-  them ([record](runs/handoff.rst)).
-- The testbench cannot show a late synchronizer sample, so the reset lengths are
-  tested at their minimum but not against a lost cycle (Hubli-BEV specification,
-  section Verification).
+passed, `bev_bank` 29 and `bev_fuser` 30 ([record](runs/release-1.0.rst)); its figures
+stand beside 1.1's in [the 1.1 record](runs/release-1.1.rst). It missed the same two
+targets by more, because the bank's four SRAM clock taps loaded its root net and made
+the north half of every bank about 30 ps late. Its views carried the clock tree paths of
+OpenROAD's `write_timing_model`, which leave out the partitions' trees, and its hand-off
+SDCs sourced the sign-off installation's port-budget procedures.
 
 ## Repeatability
 
@@ -169,7 +185,7 @@ in `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make -j4 ci NUM_THREADS=8` | the test command (11 minutes on the clean build's 15-core machine): bench, coverage and mutants at every level, the bank through global placement with its plan check, and the early sign-off checks at every level |
-| `make signoff` | every level from RTL to its routed, filled GDS and views (partitions side by side, then the top on their routed views, every ECO stage included), then `signoff run` on each level and the own checks; one line a step in build/signoff/steps and a non-zero exit if any fails. Run again with nothing changed, it reruns only the checks. 2 h 28 min to build and 52 min for the checks on the clean build's 15-core machine |
+| `make signoff` | every level from RTL to its routed, filled GDS and views (partitions side by side, then the top on their routed views, every ECO stage included), then `signoff run` on each level and the own checks; one line a step in build/signoff/steps and a non-zero exit if any fails. Run again with nothing changed, it reruns only the checks. 1 h 51 min to build and 37 min for the checks for release 1.1 on a 15-core AMD EPYC machine |
 | `make handoff`, `make handoff-check`, `make handoff-check-timing` | the hand-off views of every level into build/handoff/LEVEL with a manifest (sizes, sha256, commit), from the signed-off databases without rebuilding them, with stand-alone SDCs for each mode and corner; their load test in fresh OpenROAD sessions that cannot see /opt/signoff; and their worst port slacks at SS against the database's, within 1 ps ([record](runs/handoff.rst)). `make handoff-check-negative` gives these checks bad copies, which they must reject |
 | `make place`, `make gds-LEVEL`, `make views-LEVEL` | one level to a stage; the top's floorplan waits for both partitions' routed views |
 | `make flat`, `make check-flat` | flat timing of the routed levels at SS and FF in both modes, and its verdict |
