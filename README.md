@@ -10,8 +10,8 @@ level with the camera gather, about 121,000 cells at synthesis and 20 SRAMs.
 
 ![routed bev_fuser from its merged GDS](runs/bev_fuser-layout.png)
 
-The routed block (629.4 x 126.4 um) of the clean build, commit 4760c45, drawn from its
-merged GDS by `make picture`. From west to east it shows the mapper, the four banks
+The routed block (629.4 x 126.4 um) of release 1.1, the build of commit 4b7846c, drawn
+from its merged GDS by `make picture`. From west to east it shows the mapper, the four banks
 with their rows of four SRAMs, and the east region with the four camera SRAMs. The
 top's strips and channels are hatched.
 
