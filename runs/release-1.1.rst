@@ -104,6 +104,12 @@ of the merge (``u_radar_merge.g_channel[11].held[3]``, ``SI``). Its drop rose fr
 unjudged DRC markers (runs/drc-markers.rst). Summed with a partition's own, the drop
 is 2.05% (bank) and 1.77% (mapper) of the specification's 3% (``make check-ir``).
 
+``make drc-markers`` sorted the top's 72,643 unjudged markers by what they lie on: the
+partitions' own layouts 23,350, the grid's V4, V2 and V5 stacks 25,872, the grid's V7
+13,204 (6,022 of them over the partitions), the top's cells 6,246, its signal wires
+3,862 and the SRAMs' pins 109. No V6.M7.AUX.2 marker remains; V4.M5.AUX.2 is the
+largest rule at 25,661 (runs/drc-markers.rst).
+
 Own checks
 ----------
 
