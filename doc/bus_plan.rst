@@ -251,8 +251,8 @@ Flat slack
 ----------
 
 Flat timing read every level's routed netlist and extracted parasitics with the
-top's constraints, one corner and mode a session (the ``flat-slack`` step of the clean
-build, commit 4760c45, runs/clean-build.rst). The figures are those of the bus
+top's constraints, one corner and mode a session (the ``flat-slack`` step of the
+release 1.1 build, commit 4b7846c, runs/release-1.1.rst). The figures are those of the bus
 sections of build/flat/slow_func.rpt and fast_func.rpt. Each segment's worst slack is
 in ps, in functional mode. Where a bus has several bank-to-bank segments, the worst is
 given. The skew is the capture register's clock arrival less the launch register's
@@ -268,134 +268,138 @@ on the segment's worst hold path at SS.
      - FF hold
      - SS skew
    * - ``psum`` bank to bank (worst of three)
-     - 86.1
-     - 131.0
-     - 418.5
-     - 49.4
-     - 42.6
+     - 123.0
+     - 115.1
+     - 473.3
+     - 43.5
+     - -13.0
    * - ``psum`` bank 3 to top
-     - 117.9
-     - 51.7
-     - 460.8
-     - 18.8
-     - 49.3
+     - 103.4
+     - 84.1
+     - 475.5
+     - 13.1
+     - 28.2
    * - ``nbr`` mapper to bank 0
-     - 500.0
-     - 195.9
-     - 701.4
-     - 79.7
-     - 29.2
+     - 556.6
+     - 126.2
+     - 726.9
+     - 61.6
+     - -11.6
    * - ``nbr`` bank to bank (worst of three)
-     - 305.0
-     - 273.8
-     - 584.6
-     - 115.3
-     - 5.4
+     - 405.5
+     - 189.1
+     - 648.4
+     - 76.2
+     - 1.3
    * - ``nbr`` bank 3 to top
-     - 555.1
-     - 114.0
-     - 696.6
-     - 68.6
-     - -18.7
+     - 565.9
+     - 103.4
+     - 730.7
+     - 40.8
+     - -6.2
    * - ``rfill`` top to mapper
-     - 158.4
-     - 49.8
-     - 329.2
-     - 5.4
+     - 152.0
+     - 62.3
+     - 331.0
+     - 7.9
      - -
    * - ``rfill`` mapper to bank 0
-     - 445.6
-     - 188.0
-     - 666.8
-     - 83.8
+     - 454.5
+     - 153.4
+     - 682.5
+     - 77.3
      - -21.5
    * - ``rfill`` bank to bank (worst of three)
-     - 320.6
-     - 144.0
-     - 594.4
-     - 54.1
-     - 5.4
+     - 365.3
+     - 141.2
+     - 622.2
+     - 51.9
+     - 1.3
    * - ``cfill`` top to mapper
-     - 82.0
-     - 48.9
-     - 241.1
-     - 3.8
+     - 75.6
+     - 61.2
+     - 243.6
+     - 8.3
      - -
    * - ``cfill`` mapper to bank 0
-     - 505.5
-     - 121.0
-     - 682.9
-     - 65.5
-     - -23.0
+     - 513.2
+     - 105.0
+     - 677.9
+     - 61.5
+     - -10.5
    * - ``cfill`` bank to bank (worst of three)
-     - 528.6
-     - 108.4
-     - 694.8
-     - 41.4
-     - 5.4
+     - 522.7
+     - 95.8
+     - 712.9
+     - 34.6
+     - 1.3
    * - ``cfill`` bank 3 to top
-     - 641.5
-     - 56.1
-     - 783.1
-     - 18.4
-     - 38.4
+     - 610.2
+     - 94.6
+     - 772.2
+     - 28.4
+     - 9.1
    * - ``req_`` top to mapper
-     - 153.4
-     - 54.6
-     - 321.9
-     - 10.3
+     - 194.4
+     - 57.8
+     - 342.8
+     - 10.5
      - -
    * - ``req_ready`` mapper to top
-     - 281.0
-     - 213.7
-     - 388.0
-     - 117.9
+     - 245.8
+     - 239.9
+     - 364.2
+     - 134.8
      - -
    * - ``csr_`` top to mapper
-     - 515.0
-     - 157.6
-     - 724.8
-     - 62.1
-     - -27.8
-   * - ``csr_`` mapper to top
-     - 504.6
-     - 84.9
-     - 692.8
+     - 513.2
+     - 131.9
+     - 721.4
      - 50.0
-     - 24.8
+     - -8.0
+   * - ``csr_`` mapper to top
+     - 486.2
+     - 98.0
+     - 669.0
+     - 53.2
+     - 5.7
    * - ``rst``, south channel
-     - 378.8
-     - 189.3
-     - 638.9
-     - 77.9
-     - 15.0
+     - 388.2
+     - 169.9
+     - 652.3
+     - 62.2
+     - 10.9
    * - ``rad_fill_conflict``, south channel
-     - 128.4
-     - 360.6
-     - 395.5
-     - 223.3
-     - 10.3
+     - 203.8
+     - 346.8
+     - 470.4
+     - 201.0
+     - 15.3
    * - scan links (functional mode)
-     - 227.2
-     - 52.6
-     - 362.2
-     - 7.8
-     - 36.2
+     - 189.6
+     - 60.4
+     - 369.4
+     - 10.1
+     - 12.3
 
 Every segment meets setup and hold in functional and in shift mode at both
-corners. The camera fill from the top's ports into the mapper keeps the least hold,
-3.8 ps at FF (5.0 ps in shift mode), and the radar fill beside it 5.4 ps. These
-inputs have only the top's west strip between the port and the mapper's register, so
-their margin is the top's hold repair.
+corners. The radar fill from the top's ports into the mapper keeps the least hold,
+7.9 ps at FF (8.1 ps in shift mode), and the camera fill beside it 8.3 ps (8.6 ps).
+These inputs have only the top's west strip between the port and the mapper's
+register, so their margin is the top's hold repair, which counts 24 ps of clock
+uncertainty at the partitions' clock pins.
 
-The clock plan's skew targets are not met. At SS the mean register arrival is
-408.0 ps, the banks' registers average 402.4 to 409.0 ps, the mapper's 408.3 ps and
-the top's 420.7 ps, so registers lie up to 31.1 ps from the mean (30 ps target),
-at bank 3's ``nbr`` strip and at the top's merge. Neighboring boundary registers are
-up to 49.3 ps apart on ``psum`` from bank 3 into the top's merge, 34 to 43 ps on
-``psum`` between banks, where a bank's tree reaches its east lane group later than
-its west one, and under 6 ps on the other west-to-east buses between banks
-(10 ps target). At FF these buses between banks reach 12.5 ps, and the largest
-boundary skew is 46.0 ps, on ``psum`` from bank 2 into bank 3. The bank SRAMs are clocked 74 to 87 ps before their bank's mean
-register arrival at SS, against the planned 50 ps. The setup into them is given in
-runs/clock-skew.rst.
+The clock plan's skew targets are not met in full. At SS the mean register arrival
+is 415.8 ps, the banks' registers average 415.4 to 416.7 ps, the mapper's 414.2 ps
+and the top's 416.1 ps, so every register lies within 27.2 ps of the mean (30 ps
+target), the farthest at the top's merge. At FF the top's registers average 264.8 ps
+against a mean of 256.2 ps, and 42 of them lie more than 30 ps from it, up to
+33.0 ps at the merge. Neighboring boundary registers are up to 28.2 ps apart at SS
+and 34.4 ps at FF on ``psum`` from bank 3 into the top's merge, whose registers are
+the late end of the tree below the top's east register tap. Between banks they lie
+within 13.0 ps on ``psum`` and 1.3 ps on the other west-to-east buses at SS (10 ps
+target), and the mapper's buses into bank 0 up to 21.5 ps apart. At FF the buses
+between banks reach 11.2 ps and ``psum`` between banks 18.1 ps. The bank SRAMs are
+clocked 30 to 36 ps before their bank's mean register arrival at SS and the camera
+SRAMs 39 to 41 ps before the top's, against the planned 50 ps. The setup and hold
+into them are given in Hubli-BEV integration, section Skew.
