@@ -290,13 +290,17 @@ Clocks
      - 10 ns
      - the register port's front end and its synchronizers
 
-``clk`` drives a trunk in the south channel that taps each partition's ``clk`` pin and
+``clk`` drives a trunk in the south channel that taps each partition's ``clk`` pin,
 three groups of top registers (the west strip, the middle of the south channel and the
-east region). Each partition builds its own tree. The trunk balances each partition's
-branch to the mean arrival of the partition's boundary registers, the first register
-after an input and the last before an output, which the partition's views give from
-its ``clk`` pin (build/LEVEL/views/LEVEL.CORNER.clock). At SS these are 187.3 ps for
-the bank and 189.0 ps for the mapper (clean build).
+east region) and, on a branch of their own, the camera SRAMs. Each partition builds its
+own tree. The trunk balances each partition's branch to the mean arrival of the
+partition's boundary registers, the first register after an input and the last before
+an output, which the partition's views give from its ``clk`` pin
+(build/LEVEL/views/LEVEL.CORNER.clock). At SS these are 184.4 ps for the bank and
+200.0 ps for the mapper (the partitions' views, release 1.1 build). The top's ECO
+measures every branch again on the extracted routed wires and brings it to the
+partitions' mean with its pads and tap (runs/clock-skew.rst, section Top branches
+balanced on extraction).
 
 Insertion delay
 ---------------
@@ -308,172 +312,182 @@ are measured from the pin without a driving cell and without derates, as every f
 of the views. flow/views.tcl measures them and flow/tree_paths.py writes them into the
 view in place of the figures of OpenROAD's ``write_timing_model``, which a comment at
 the head of each Liberty gives. ``make view-check`` compares them with the register
-arrivals of the level's database, the top's with flat timing (Hand-off files, Timing views). The table
-gives the top's rising edge in ps from the pin (view check, commit 7b52610, on the
-9fc8632 build, runs/timing-views.rst).
+arrivals of the level's database, the top's with flat timing (Hand-off files, Timing
+views). The table gives the top's rising edge in ps from the pin, minimum and maximum,
+in the views of the release 1.1 build (top layout,
+build/bev_fuser/views/bev_fuser.CORNER.tree) and in the view check of the 9fc8632
+build (view check, commit 7b52610, runs/timing-views.rst). ``make view-check`` was not
+run on the release build.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock, corner
-     - View minimum
-     - View maximum
-     - Flat minimum
-     - Flat maximum
+     - Views, release 1.1 build
+     - Views, 9fc8632 build
+     - Flat timing, 9fc8632 build
    * - ``clk``, SS
-     - 333.3
-     - 415.4
-     - 334.6
-     - 415.5
+     - 380.9 / 441.8
+     - 333.3 / 415.4
+     - 334.6 / 415.5
    * - ``clk``, TT
-     - 255.5
-     - 323.6
-     - 255.4
-     - 323.5
+     - 284.4 / 345.4
+     - 255.5 / 323.6
+     - 255.4 / 323.5
    * - ``clk``, FF
-     - 206.7
-     - 273.7
-     - 206.5
-     - 273.2
+     - 220.9 / 290.0
+     - 206.7 / 273.7
+     - 206.5 / 273.2
    * - ``cfg_clk``, SS
-     - 69.3
-     - 77.6
-     - 69.3
-     - 77.6
+     - 57.0 / 66.0
+     - 69.3 / 77.6
+     - 69.3 / 77.6
    * - ``cfg_clk``, TT
-     - 55.1
-     - 61.4
-     - 55.1
-     - 61.4
+     - 45.3 / 52.4
+     - 55.1 / 61.4
+     - 55.1 / 61.4
    * - ``cfg_clk``, FF
-     - 46.8
-     - 52.0
-     - 46.8
-     - 52.0
+     - 38.6 / 45.1
+     - 46.8 / 52.0
+     - 46.8 / 52.0
 
-The 9fc8632 build is a fresh build of the same design. Its partitions match the clean
-build's, but its top does not, and flat timing puts its mean register arrival 21 ps
-earlier at SS (387.0 against 408.0 ps). The clean build's own views were written
-by ``write_timing_model`` alone and carry its figures, 201.3 to 214.8 ps for the
-rising edge of ``clk`` at SS, which are no insertion delay. ``write_timing_model``
-chooses the earliest and latest sink with each partition's clock tree path counted
-behind its pin but writes only the arrival at the chosen pin, so a partition pin that
-is the earliest or latest sink leaves the partition's whole tree out. A chip tree that
-balances against the clean build's views takes the register arrivals of flat timing
-instead, 380.0 to 439.1 ps at SS (flat timing, clean build).
+The 9fc8632 build has the flow of release 1.0, and its views were rewritten at commit
+7b52610 and checked. The release build's views are written the same way on the
+release 1.1 trees, whose registers arrive later (a mean of 415.8 ps at SS in flat
+timing, against 387.0 ps in the 9fc8632 build). ``write_timing_model`` chooses
+the earliest and latest sink with each partition's clock tree path counted behind its
+pin but writes only the arrival at the chosen pin, so a partition pin that is the
+earliest or latest sink leaves the partition's whole tree out. In the release build it
+gave 361.2 to 441.8 ps for the rising edge of ``clk`` at SS, which the registers'
+380.9 to 441.8 ps replace (the comment at the head of
+build/bev_fuser/views/bev_fuser.slow.lib).
 
-The bank's earliest sink is an SRAM clock pin, 62 ps ahead of its earliest register
-at SS, and its views now start at the register (160.1 ps at SS against 97.8 ps from
-``write_timing_model``, view check on the 9fc8632 build). The mapper's figures were
-already those of its registers. The sign-off constraints drive the ``clk`` pin with a
-``BUFx4_ASAP7_75t_R``, which the views leave to the chip. With it, flat timing of the
-9fc8632 build clocks the earliest register at 351.6 ps and the latest at 416.9 ps at
-SS, midway between early and late.
+The bank's earliest sink is an SRAM clock pin, 22 ps ahead of its earliest register
+at SS, and its views start at the register (166.4 ps at SS against 144.1 ps from
+``write_timing_model``, the bank's views, release 1.1 build). The mapper's figures
+are those of its registers either way. The sign-off constraints drive the ``clk`` pin
+with a ``BUFx4_ASAP7_75t_R``, which the views leave to the chip. With it, flat timing
+of the release build clocks the earliest register at 402.7 ps and the latest at
+443.0 ps at SS, midway between early and late (flat timing, release 1.1 build). The
+earliest lies 21.8 ps after the view's minimum and the latest 1.2 ps after its
+maximum. On the 9fc8632 build the same comparison gave 18.3 and 1.5 ps, and the
+difference at the earliest register was not traced.
 
 The port budgets count from the mean ``clk`` arrival at the top's own registers, and
 from the mean ``cfg_clk`` arrival for the register port. The SDC written with the
 views (build/bev_fuser/views/bev_fuser.sdc) names the registers nearest these means
-as reference pins, ``u_camera_gather.read_cell[0][15]$_DFF_P_/CLK`` and
-``u_reg_block.held_address[7]$_DFFE_PP_/CLK``. A chip register that talks to a
-``clk`` port meets the budgets as given when it is clocked at that arrival, 420.7 ps
-after the ``clk`` pin at SS.
+as reference pins, ``u_camera_gather.data_tag[0]$_DFF_P_/CLK`` and
+``u_reg_block.reg_ack$_SDFF_PN0_/CLK``, and the hand-off SDCs write their arrivals
+into the port delays as numbers (Hand-off files). A chip register that talks to a
+``clk`` port meets the budgets as given when it is clocked at that arrival, 416.1 ps
+after the ``clk`` pin at SS (flat timing, release 1.1 build).
 
 Skew
 ----
 
 The specification's targets are every register within 30 ps of the mean arrival and
 the boundary registers of neighboring partitions within 10 ps of each other
-(Hubli-BEV specification, section Clock tree). Neither is met, and the item stands
-open in signoff/pending as ``flat-skew``. The cause lies in the bank's own tree. The
-four SRAM clock taps hang on the bank's root net and load it. They add about 5 ps
-to the southern branches of the bank's trunk and about 30 ps to the northern ones, so
-the bank's ``nbr`` strip in the north-west and the lane group that drives the
-``psum`` chain arrive late. Three changes to the bank's tree were tried on copies of
-the placed bank and left out of the flow: balanced levels with tight clusters, pads
-ahead of early leaves, and pads on the early trunk branches. The last brought the bank's spread
-within the target at the tree stage but added 23.5 ps of latency and of SRAM lead
-(runs/clock-skew.rst).
+(Hubli-BEV specification, section Clock tree). The first is met at SS and missed at
+FF, the second is missed at both corners, and the item stands open in signoff/pending
+as ``flat-skew``. The partitions agree. The bank's SRAM clock pins hang on a branch of
+their own from its ``clk`` port and each partition's register tree is padded by
+branch, so no partition register lies more than 16.1 ps from the mean at SS and
+neighboring banks' boundary registers lie within 13.0 ps of each other. The top's ECO
+brings its register branches to the partitions' mean on the extracted routed wires,
+and the top's registers average 416.1 ps at SS against 415.8 ps for all. What misses
+is the top's merge. Its registers are the late end of the tree below the east
+register tap, which the branch's pads move only as a whole, so ``psum`` from bank 3
+into the merge reads 28.2 ps at SS. At FF the top's registers lie 8.6 ps after the
+mean of both levels, because the balance is made at SS and the top's branches hold
+more cells and less wire than the partitions' (runs/clock-skew.rst, section Top
+branches balanced on extraction).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
-   * - Figure (flat timing, clean build, func)
+   * - Figure (flat timing, release 1.1 build, func)
      - SS (ps)
      - FF (ps)
      - Target (ps)
    * - largest distance of a register from the mean
-     - 31.1
-     - 31.7
-     - 30, not met
+     - 27.2
+     - 33.0
+     - 30, met at SS only
    * - boundary skew, ``psum`` from bank 3 into the top's merge
-     - 49.3
-     - 33.9
+     - 28.2
+     - 34.4
      - 10, not met
    * - boundary skew, ``psum`` between banks
-     - 34.4 to 42.6
-     - -25.8 to 46.0
+     - -13.0 to 10.9
+     - -12.2 to 18.1
      - 10, not met
    * - boundary skew, ``cfill`` from bank 3 into the top
-     - 38.4
-     - 23.5
-     - 10, not met
+     - 9.1
+     - 17.0
+     - 10, met at SS only
    * - boundary skew, ``nbr`` from bank 3 into the top
-     - -18.7
-     - -28.3
-     - 10, not met
+     - -6.2
+     - 10.2
+     - 10, met at SS only
    * - boundary skew, ``nbr``, ``rfill`` and ``cfill`` from the mapper into bank 0
-     - -23.0 to 29.2
-     - -20.5 to 26.2
+     - -21.5 to -10.5
+     - -20.5 to -12.5
      - 10, not met
    * - boundary skew, ``csr_`` between the top and the mapper
-     - -27.8 to 24.8
-     - -10.8 to 5.0
-     - 10, not met
+     - -8.0 to 5.7
+     - -13.3 to 11.7
+     - 10, met at SS only
    * - boundary skew, ``nbr``, ``rfill`` and ``cfill`` between banks
-     - -2.8 to 5.4
-     - -12.3 to 12.5
+     - -1.0 to 1.3
+     - -5.5 to 11.2
      - 10, met at SS only
    * - mean arrival, all registers
-     - 408.0
-     - 253.4
+     - 415.8
+     - 256.2
      -
    * - mean arrival, top's registers
-     - 420.7
-     - 257.3
+     - 416.1
+     - 264.8
      -
    * - mean arrival, mapper's registers
-     - 408.3
-     - 256.6
+     - 414.2
+     - 260.4
      -
    * - mean arrival, banks' registers
-     - 402.4 to 409.0
-     - 245.0 to 258.0
+     - 415.4 to 416.7
+     - 246.0 to 257.2
      -
 
 A boundary skew is the capture register's clock arrival less the launch register's
-on the boundary's worst hold path. The registers farthest from the mean are bank 3's
-``nbr`` strip (439.1 ps at SS) and the top's merge (438.7 ps). In shift mode a
-register lies up to 31.2 ps from the mean at SS and 31.8 ps at FF (flat timing, clean
-build).
+on the boundary's worst hold path. The register farthest from the mean is the top's
+merge register ``u_radar_merge.g_channel[14].held[7]`` (443.0 ps at SS, 289.2 ps at
+FF), and at FF 42 of the top's registers lie more than 30 ps from the mean. In shift
+mode a register lies up to 26.3 ps from the mean at SS and 32.8 ps at FF (flat timing,
+release 1.1 build).
 
 Every boundary meets hold in flat timing at both corners and in both modes. The least
-hold slack is +3.8 ps at FF on ``cam_fill_`` from the top's ports into the mapper
-(+5.0 ps in shift mode), +7.8 ps on the scan links in the south channel, +18.4 ps on
-``cfill`` from bank 3 into the top, +18.8 ps on ``psum`` into the merge and +49.4 ps
-on ``psum`` between banks (flat timing, clean build). The partition boundaries hold
-because the port budgets keep 38 ps at each of them (Port budgets, section Hold
-margin).
+hold slack of a boundary is +7.9 ps at FF on ``rad_fill_`` from the top's ports into
+the mapper (+8.1 ps in shift mode), +8.3 ps on ``cam_fill_`` (+8.6 ps), +10.1 ps on
+the scan links in the south channel, +13.1 ps on ``psum`` into the merge, +28.4 ps on
+``cfill`` from bank 3 into the top and +43.5 ps on ``psum`` between banks (flat
+timing, release 1.1 build). The least of all, +4.8 ps at FF in both modes, lies inside
+the top, at the scan input of the merge register
+``u_radar_merge.g_channel[11].held[3]``. The partition boundaries hold because the
+port budgets keep 38 ps at each of them (Port budgets, section Hold margin).
 
 The SRAM clock pins are tapped early to give their inputs hold time. At SS the bank
-SRAMs are clocked 322.5 to 329.1 ps after the pin on average, 74 to 87 ps before
-their bank's mean register arrival, and the camera SRAMs at 400.4 ps, 20 ps before
-the top's registers. At FF the leads are 43 to 56 ps and 18 ps. The specification
-plans about 50 ps. The bank's taps hang on its root net, and the next net down
-arrives after the target, so the lead is a whole tree level coarse and stays as
-built. Every SRAM input keeps
-at least +76.8 ps of setup at SS and +20.8 ps of hold at FF (flat timing, clean
-build). These figures rest on the SRAMs' typical-only model and are estimates.
+SRAMs are clocked 382.3 to 383.8 ps after the pin on average, 30 to 36 ps before
+their bank's mean register arrival, and the camera SRAMs at 376.1 ps, 39 to 41 ps
+before the top's registers. At FF the leads are 18 to 29 ps and 26 to 27 ps. The
+specification plans about 50 ps. The bank's SRAM branch is padded to about 50 ps
+ahead at the tree stage, and routing takes 15 to 20 ps of that lead
+(runs/trial-1.1.rst). The top's ECO moves the camera SRAMs' branch only by sizing its
+last pad and tap, because it lies less than half a pad from the 50 ps target, and the
+branch stays about 40 ps ahead (runs/clock-skew.rst). Every SRAM
+input keeps at least +109.9 ps of setup at SS and +9.5 ps of hold at FF (flat timing,
+release 1.1 build). These figures rest on the SRAMs' typical-only model and are
+estimates.
 
 ``cfg_clk``
 -----------
