@@ -605,54 +605,54 @@ In shift mode every port has 2000 ps in and out with the same minimum delays.
      - Check
      - Slack (ps)
      - Run
-   * - worst input, ``cam_fill_cell[4]`` to ``u_mapper/cfill_in[132]``
+   * - worst input, ``cam_fill_cell[8]`` to ``u_mapper/cfill_in[136]``
      - setup SS
-     - +94.0
-     - top sign-off, clean build
+     - +100.1
+     - top sign-off, release 1.1 build
    * - worst output, ``req_ready``
      - setup SS
-     - +145.5
-     - top sign-off, clean build
-   * - worst output, ``out_data[62]``
+     - +115.5
+     - top sign-off, release 1.1 build
+   * - worst output, ``out_data[51]``
      - hold FF
-     - +40.1
-     - top sign-off, clean build
-   * - worst input, ``reg_wdata[23]`` to ``u_reg_block.held_wdata[23]``
+     - +39.6
+     - top sign-off, release 1.1 build
+   * - worst input, ``scan_in[2]`` to ``u_reg_block.reg_rdata[2]``
      - hold FF
-     - +12.4
-     - top sign-off, clean build
-   * - worst camera-fill input, ``cam_fill_data[1]`` to ``u_mapper/cfill_in[1]``
+     - +8.3
+     - top sign-off, release 1.1 build
+   * - worst camera-fill input, ``cam_fill_data[102]`` to ``u_mapper/cfill_in[102]``
      - hold FF
-     - +15.9
-     - top sign-off, clean build
+     - +24.5
+     - top sign-off, release 1.1 build
    * - ``cam_fill_`` into the mapper
      - setup SS, hold FF
-     - +82.0, +3.8 (+5.0 in shift mode)
-     - flat timing, clean build
+     - +75.6, +8.3 (+8.6 in shift mode)
+     - flat timing, release 1.1 build
    * - ``rad_fill_`` into the mapper
      - setup SS, hold FF
-     - +158.4, +5.4
-     - flat timing, clean build
+     - +152.0, +7.9 (+8.1 in shift mode)
+     - flat timing, release 1.1 build
    * - ``req_`` into the mapper
      - setup SS, hold FF
-     - +153.4, +10.3
-     - flat timing, clean build
+     - +194.4, +10.5
+     - flat timing, release 1.1 build
    * - ``req_ready`` from the mapper
      - setup SS, hold FF
-     - +281.0, +117.9
-     - flat timing, clean build
+     - +245.8, +134.8
+     - flat timing, release 1.1 build
 
-The top sign-off times the mapper through its Liberty view. It reads +15.9 ps of hold
-at FF on the worst camera-fill input, +17.8 ps on ``rad_fill_`` and +21.3 ps on
-``req_``, while flat timing leaves +3.8 ps, +5.4 ps and +10.3 ps on the same buses
-(the least at ``u_mapper/cfill_payload[15]``). The block's Liberty view therefore
-overstates the hold margin of the west inputs by up to 12.4 ps. The minimum input
-delay of 0 leaves the block no margin of its own there, so a chip path into
-``cam_fill_``, ``rad_fill_`` or ``req_`` must keep at least 12.4 ps more hold slack
-than a timing run with the view reports. For setup the view errs the same way: it
-gives ``req_valid`` 9.2 ps and ``rad_fill_data`` 7.5 ps more setup margin than flat
-timing at SS, and ``req_ready`` 8.8 ps less delay (view check, commit 7b52610, on the
-9fc8632 build).
+The top sign-off times the mapper through its Liberty view. It reads +24.5 ps of hold
+at FF on the worst camera-fill input, +24.8 ps on ``rad_fill_`` and +24.7 ps on
+``req_``, while flat timing leaves +8.3 ps, +7.9 ps and +10.5 ps on the same buses.
+The block's Liberty view therefore overstates the hold margin of the west inputs by up
+to 16.9 ps. The minimum input delay of 0 leaves the block no margin of its own there,
+so a chip path into ``cam_fill_``, ``rad_fill_`` or ``req_`` must keep at least
+16.9 ps more hold slack than a timing run with the view reports. For setup the view
+errs the same way. The top sign-off reads +100.1 ps, +179.4 ps and +218.6 ps of setup
+at SS on the same inputs against +75.6 ps, +152.0 ps and +194.4 ps in flat timing, up
+to 27.4 ps more, and the view check of the 9fc8632 build gave ``req_ready`` 8.8 ps
+less delay than flat timing (view check, commit 7b52610, on the 9fc8632 build).
 
 Output protocol
 ---------------
