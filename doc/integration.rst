@@ -78,19 +78,19 @@ region and the south channel) lie as Bus plan, section Outline, gives.
      - Run
    * - outline
      - 629.424 x 126.36 um (4.98:1), 79,534 um²
-     - top layout, clean build
+     - top layout, release 1.1 build
    * - standard-cell rows
      - y 0.27 to 126.09 um, one row kept free at the south and north edges
-     - top layout, clean build
+     - top layout, release 1.1 build
    * - placed cells
-     - 146,429 (top 11,115, mapper 30,974, each bank 26,085)
-     - top, mapper and bank sign-off, clean build
+     - 144,321 (top 11,693, mapper 31,112, each bank 25,379)
+     - top, mapper and bank sign-off, release 1.1 build
    * - logic cells, buffers and ties aside
      - 112,916 over all levels (top 8,402, mapper 24,946, each bank 19,892)
-     - top sign-off, clean build
+     - top sign-off, release 1.1 build
    * - SRAMs
      - 16 in the banks, 4 in the east region at y 23.952 to 107.952 um
-     - top layout, clean build
+     - top layout, release 1.1 build
 
 The pins lie on the block's own tracks (M4 every 0.048 um from y = 0.012 um, M6 every
 0.064 um from y = 0.016 um, M5 every 0.048 um from x = 0.012 um, by the TRACKS of
@@ -104,7 +104,7 @@ Pins
 Every signal pin is 0.3 um long and sits on the outline. The block has 928 signal
 pins: 530 on the west edge (237 on M4, 293 on M6), 396 on the east edge on M4 and 2
 on the south edge on M5. The table gives them by interface from the PINS of
-build/bev_fuser/final.def (top layout, clean build), with y measured from the block's
+build/bev_fuser/final.def (top layout, release 1.1 build), with y measured from the block's
 south edge. Within a bus the bits ascend with y, bit 0 lowest. ``req_coord`` is the
 exception, because its bits follow the mapper pins that they face.
 
@@ -216,8 +216,8 @@ Routing over the block
 The abstract build/bev_fuser/views/bev_fuser.lef obstructs M1 to M9 over x 0 to
 629.424 um and y 0 to 126.113 um. The chip may route no signal and no supply of its
 own across the block on any of these layers. Inside the block the partitions route on
-M1 to M6, the top's signals reach M7 (4,840 um of M7 wire and none above it, top
-sign-off, clean build) and the top's grid occupies M7 to M9:
+M1 to M6, the top's signals reach M7 (4,543 um of M7 wire and none above it, top
+sign-off, release 1.1 build) and the top's grid occupies M7 to M9:
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ sign-off, clean build) and the top's grid occupies M7 to M9:
      - Centres (um)
    * - M7
      - vertical
-     - 0.544
+     - 0.288
      - 5.4
      - VDD x = 1.242 + 5.4k, VSS x = 3.942 + 5.4k
    * - M8
@@ -244,11 +244,14 @@ sign-off, clean build) and the top's grid occupies M7 to M9:
      - VDD x = 9.2 + 10k, VSS x = 14.2 + 10k
 
 The figures are those of the SPECIALNETS of build/bev_fuser/final.def (top layout,
-clean build). The M7 straps run at the partitions' own M6 strap pitch, and their
+release 1.1 build). The M7 straps run at the partitions' own M6 strap pitch, and their
 offset is taken from the centre of bank 0, so that the centre of every bank lies
-1.35 um from a VDD and a VSS strap. Three short VDD pieces at x = 62.0 to 64.1 um, in
-the channel between the mapper and bank 0, complete the M7 grid. Over the block, the chip may only bring VDD and VSS down onto the M9 straps
-from above at the feed array given in Power. The obstruction stops 0.247 um short of
+1.35 um from a VDD and a VSS strap. They are as wide as the partitions' M6 straps, so
+that V6 takes the kit's bar cuts, and V7 has a cut pitch of 0.156 um
+(runs/drc-markers.rst). Four short VDD pieces at x = 61.6 to 62.1 um, in the channel
+between the mapper and bank 0, complete the M7 grid. Over the block, the chip may only
+bring VDD and VSS down onto the M9 straps from above at the feed array given in
+Power. The obstruction stops 0.247 um short of
 the north edge, and that strip is to be kept clear as part of the block.
 
 Surroundings
@@ -676,7 +679,7 @@ A cell accepted at edge n is sampled at the output at edge n + 24 + d, where d i
 wrap delay (Hubli-BEV specification, section Pipeline and latency). The workload run
 of the bench measured a latency of 24 cycles for every cell, minimum and maximum alike,
 against the specification's 34, and 1000 fused vectors per 1000 cycles (top sign-off,
-clean build).
+release 1.1 build).
 
 Scan
 ====
@@ -694,7 +697,7 @@ its input inverted.
    * - Chain
      - Clock
      - In, out
-     - Flops (own checks, clean build)
+     - Flops (own checks, release 1.1 build)
      - Output
    * - 0
      - ``clk``
@@ -715,10 +718,10 @@ its input inverted.
 The lengths are those of build/checks/bev_fuser/scan_chains.txt and of the
 partitions' files beside it. The top's share of chains 0 and 1 is the rest of each.
 ``scan_en`` is a static input, 0 in functional mode and 1 in shift, and the shift runs
-at 100 MHz on both clocks. In shift mode the top sign-off has +691.6 ps of setup at SS
-and +9.3 ps of hold at FF, and flat timing has +691.6 ps and +5.0 ps, the latter on
-the ``cam_fill_`` input given in Port timing (clean build). The setup figure is that
-of the 943.4 ps bound between ``cfg_clk`` and ``clk``, which holds in both modes.
+at 100 MHz on both clocks. In shift mode the top sign-off has +707.4 ps of setup at SS
+and +4.8 ps of hold at FF, and flat timing has the same, the hold at the scan input
+of the merge register given in Skew (release 1.1 build). The setup figure is that of
+the 943.4 ps bound between ``cfg_clk`` and ``clk``, which holds in both modes.
 
 The project's scan check (``make check-scan-LEVEL SCAN_STAGE=final``) simulates the
 final netlists without delays, shifts a 64-bit pattern through every chain with
@@ -732,7 +735,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS and 0.77 V
 at FF in the views). Its supply pins for the chip are the M9 straps below. Each runs
-the full height of the block, y 0.261 to 126.099 um (top layout, clean build).
+the full height of the block, y 0.261 to 126.099 um (top layout, release 1.1 build).
 
 .. list-table::
    :header-rows: 1
@@ -800,10 +803,10 @@ The analysis takes every feed point as an ideal supply, so the drop of the chip'
 grid up to these points is not in the block's figures and must be budgeted apart from
 them. A coarser array raises the block's drop. IR-only runs on the top database of
 commit 867efee (runs/bev_fuser-route.rst) gave the following, against the top's share
-of 2%. That top still had M7 straps every 10.8 um a supply. The clean build's grid,
-with M7 every 5.4 um, gives 1.24% (VDD) and 1.18% (VSS) on the array above (Static
-drop), so every row of the table overstates the drop of the delivered block. The
-other feeds were not analysed on the clean build.
+of 2%. That top still had M7 straps of 0.544 um every 10.8 um a supply. The release
+build's grid, with M7 straps of 0.288 um every 5.4 um, gives 1.40% (VDD) and 1.38%
+(VSS) on the array above (Static drop), so every row of the table overstates the drop
+of the delivered block. The other feeds were not analysed on the release build.
 
 .. list-table::
    :header-rows: 1
@@ -831,7 +834,7 @@ Power by mode
 -------------
 
 Power was analysed in functional mode only, at TT, with the activity of the bench's
-workload run (``+test=workload``, 4,586 ns, 897.0 nJ). Each partition counts with the
+workload run (``+test=workload``, 4,586 ns, 893.6 nJ). Each partition counts with the
 power of its own sign-off run. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -842,21 +845,21 @@ delays, so glitch power is left out.
    * - Part
      - Power (mW)
      - Run
-   * - four banks, 37.19 each, of which 23.94 is SRAM (estimate)
-     - 148.78
-     - bank sign-off, clean build
+   * - four banks, 36.92 each, of which 23.94 is SRAM (estimate)
+     - 147.66
+     - bank sign-off, release 1.1 build
    * - mapper
-     - 15.58
-     - mapper sign-off, clean build
-   * - camera SRAMs, the rest of the 188.28 mW counted for macros (estimate)
+     - 15.71
+     - mapper sign-off, release 1.1 build
+   * - camera SRAMs, the rest of the 187.30 mW counted for macros (estimate)
      - 23.92
-     - top sign-off, clean build
-   * - top's own logic (clock 2.38, sequential 2.82, combinational 2.10)
-     - 7.31
-     - top sign-off, clean build
+     - top sign-off, release 1.1 build
+   * - top's own logic (clock 2.46, sequential 2.82, combinational 2.27)
+     - 7.55
+     - top sign-off, release 1.1 build
    * - block, functional mode, TT (estimate)
-     - 195.58
-     - top sign-off, clean build
+     - 194.84
+     - top sign-off, release 1.1 build
 
 About 119.7 mW of the total is SRAM power. The sign-off counts about 6 mW for each
 SRAM, twice the 3 mW that Hubli-BEV specification, section Power, plans for one. Shift
@@ -874,26 +877,26 @@ into the top's grid. All figures rest on the SRAM power and are estimates.
    :header-rows: 1
 
    * - Rail
-     - Top (top sign-off, clean build)
-     - Bank (bank sign-off, clean build)
+     - Top (top sign-off, release 1.1 build)
+     - Bank (bank sign-off, release 1.1 build)
      - Top and bank
-     - Mapper (mapper sign-off, clean build)
+     - Mapper (mapper sign-off, release 1.1 build)
      - Top and mapper
    * - VDD
-     - 1.24% (8.70 mV) at ``u_bank2``, (354.672, 64.629)
-     - 0.70% (4.90 mV)
-     - 1.94%
-     - 0.34% (2.35 mV)
-     - 1.58%
+     - 1.40% (9.80 mV) at ``u_bank2``, (354.672, 64.629)
+     - 0.65% (4.57 mV)
+     - 2.05%
+     - 0.36% (2.49 mV)
+     - 1.76%
    * - VSS
-     - 1.18% (8.23 mV) at ``u_bank3``, (471.312, 64.245)
-     - 0.61% (4.29 mV)
-     - 1.79%
-     - 0.36% (2.54 mV)
-     - 1.54%
+     - 1.38% (9.66 mV) at ``u_bank3``, (471.312, 64.245)
+     - 0.61% (4.25 mV)
+     - 1.99%
+     - 0.37% (2.60 mV)
+     - 1.75%
 
-The ``ir`` step adds the worst rail of each level and reports 1.94% with the bank and
-1.61% with the mapper, both within 3% (own checks, clean build,
+The ``ir`` step adds the worst rail of each level and reports 2.05% with the bank and
+1.77% with the mapper, both within 3% (own checks, release 1.1 build,
 build/signoff/steps/ir.log).
 
 Open outputs, estimates and checks not made
@@ -903,12 +906,12 @@ Open outputs
 ------------
 
 One bank layout serves all four banks, so bank 3 drives buses that nothing at the top
-reads (build/bev_fuser/final.def, top layout, clean build). Its 268 ``rfill_out`` pins are
+reads (build/bev_fuser/final.def, top layout, release 1.1 build). Its 268 ``rfill_out`` pins are
 unconnected, and 73 of its 95 ``nbr_out`` bits, ``nbr_out[91:19]`` (the four radar
 packets and the radar tile), drive nets without a load. The other 22 ``nbr_out`` bits
 feed the camera read registers. The ``top-loads`` step on the same database lists these
 341 open partition outputs and finds no open output of the top's own cells
-(build/signoff/steps/top-loads.log, clean build).
+(build/signoff/steps/top-loads.log, release 1.1 build).
 Checks of the chip that look inside the block will report these pins, and they are
 intended. Bank 0's ``psum_in`` is tied low by tie cells in the channel west of bank 0.
 
@@ -922,13 +925,13 @@ Estimates
    * - Figure
      - Why it is an estimate
    * - every timing path into, out of or through an SRAM, and the SRAM clock pins'
-       minimum-period slack (+786.4 ps, top sign-off, clean build)
+       minimum-period slack (+786.4 ps, top sign-off, release 1.1 build)
      - ``fakeram_256x128`` has only a typical Liberty view, used at SS and FF with
        derates of 0.90 and 1.10
-   * - the SRAM clock arrivals ahead of the registers (74 to 87 ps in the banks and
-       20 ps in the east region at SS, flat timing, clean build)
+   * - the SRAM clock arrivals ahead of the registers (30 to 36 ps in the banks and
+       39 to 41 ps in the east region at SS, flat timing, release 1.1 build)
      - they are set against the hold that the typical view asks for
-   * - power (195.58 mW, 119.7 mW of it SRAM) and every drop figure
+   * - power (194.84 mW, 119.7 mW of it SRAM) and every drop figure
      - the SRAM power is only what its Liberty and the sign-off's 3 mW for each macro
        state
 
@@ -937,8 +940,8 @@ Checks not made
 
 * DRC ran on sampled windows only, 164 of the top's 819 windows, 36 of the bank's 144
   and 36 of the mapper's 72. Markers in the rules that the kit's stock blocks also
-  break were not judged (153,843 in 18 rules at the top, 11,379 in 13 in the bank and
-  13,309 in 12 in the mapper, top, bank and mapper sign-off, clean build).
+  break were not judged (72,643 in 16 rules at the top, 10,112 in 13 in the bank and
+  13,900 in 13 in the mapper, top, bank and mapper sign-off, release 1.1 build).
 * LVS as the sign-off tool reports it is no device-level comparison. ASAP7 has no LVS
   deck, so the GDS's metal and vias were traced to the cells' pins and no device was
   extracted. At the top the partitions were traced to their pins and not checked
@@ -954,8 +957,10 @@ Checks not made
   or pulse width. The top sign-off times the partitions through their Liberty views.
 * The crossing check is structural. It did not search shift mode, and Gray coding,
   pulse widths and the stability of the held data are left to the bench.
-* One item stays open in signoff/pending, ``flat-skew``: the two skew targets of Skew.
-  Flat timing meets setup and hold at SS and FF in both modes.
+* ``flat-skew`` stays open in signoff/pending on the two skew targets of Skew. Flat
+  timing meets setup and hold at SS and FF in both modes, so the ``flat-slack`` item
+  that signoff/pending still holds from the trial build toward release 1.1 no longer
+  applies to the release build.
 
 Hand-off files
 ==============
@@ -1063,5 +1068,5 @@ build, runs/timing-views.rst).
      - 9.2
 
 The top's arc differences come from the mapper's view inside the top's database and
-make the view optimistic, as Port timing gives. The clean build's views were not
+make the view optimistic, as Port timing gives. The release build's views were not
 checked this way, and the check compares no hold arc.
