@@ -104,9 +104,9 @@ Pins
 Every signal pin is 0.3 um long and sits on the outline. The block has 928 signal
 pins: 530 on the west edge (237 on M4, 293 on M6), 396 on the east edge on M4 and 2
 on the south edge on M5. The table gives them by interface from the PINS of
-build/bev_fuser/final.def (top layout, release 1.1 build), with y measured from the block's
-south edge. Within a bus the bits ascend with y, bit 0 lowest. ``req_coord`` is the
-exception, because its bits follow the mapper pins that they face.
+build/bev_fuser/final.def (top layout, release 1.1 build), with y measured from the
+block's south edge. Within a bus the bits ascend with y, bit 0 lowest. ``req_coord``
+is the exception, because its bits follow the mapper pins that they face.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +251,8 @@ that V6 takes the kit's bar cuts, and V7 has a cut pitch of 0.156 um
 (runs/drc-markers.rst). Four short VDD pieces at x = 61.6 to 62.1 um, in the channel
 between the mapper and bank 0, complete the M7 grid. Over the block, the chip may only
 bring VDD and VSS down onto the M9 straps from above at the feed array given in
-Power. The obstruction stops 0.247 um short of
-the north edge, and that strip is to be kept clear as part of the block.
+Power. The obstruction stops 0.247 um short of the north edge, and that strip is to
+be kept clear as part of the block.
 
 Surroundings
 ------------
@@ -316,65 +316,64 @@ of the views. flow/views.tcl measures them and flow/tree_paths.py writes them in
 view in place of the figures of OpenROAD's ``write_timing_model``, which a comment at
 the head of each Liberty gives. ``make view-check`` compares them with the register
 arrivals of the level's database, the top's with flat timing (Hand-off files, Timing
-views). The table gives the top's rising edge in ps from the pin, minimum and maximum,
-in the views of the release 1.1 build (top layout,
-build/bev_fuser/views/bev_fuser.CORNER.tree) and in the view check of the 9fc8632
-build (view check, commit 7b52610, runs/timing-views.rst). ``make view-check`` was not
-run on the release build.
+views). The table gives the top's rising edge in ps from the pin (view check, release
+1.1 build, build/view_check/bev_fuser.CORNER.rpt).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock, corner
-     - Views, release 1.1 build
-     - Views, 9fc8632 build
-     - Flat timing, 9fc8632 build
+     - View minimum
+     - View maximum
+     - Flat minimum
+     - Flat maximum
    * - ``clk``, SS
-     - 380.9 / 441.8
-     - 333.3 / 415.4
-     - 334.6 / 415.5
+     - 380.9
+     - 441.8
+     - 383.2
+     - 441.8
    * - ``clk``, TT
-     - 284.4 / 345.4
-     - 255.5 / 323.6
-     - 255.4 / 323.5
+     - 284.4
+     - 345.4
+     - 284.5
+     - 345.5
    * - ``clk``, FF
-     - 220.9 / 290.0
-     - 206.7 / 273.7
-     - 206.5 / 273.2
+     - 220.9
+     - 290.0
+     - 220.9
+     - 290.0
    * - ``cfg_clk``, SS
-     - 57.0 / 66.0
-     - 69.3 / 77.6
-     - 69.3 / 77.6
+     - 57.0
+     - 66.0
+     - 57.0
+     - 66.0
    * - ``cfg_clk``, TT
-     - 45.3 / 52.4
-     - 55.1 / 61.4
-     - 55.1 / 61.4
+     - 45.3
+     - 52.4
+     - 45.3
+     - 52.4
    * - ``cfg_clk``, FF
-     - 38.6 / 45.1
-     - 46.8 / 52.0
-     - 46.8 / 52.0
+     - 38.6
+     - 45.1
+     - 38.6
+     - 45.1
 
-The 9fc8632 build has the flow of release 1.0, and its views were rewritten at commit
-7b52610 and checked. The release build's views are written the same way on the
-release 1.1 trees, whose registers arrive later (a mean of 415.8 ps at SS in flat
-timing, against 387.0 ps in the 9fc8632 build). ``write_timing_model`` chooses
-the earliest and latest sink with each partition's clock tree path counted behind its
-pin but writes only the arrival at the chosen pin, so a partition pin that is the
-earliest or latest sink leaves the partition's whole tree out. In the release build it
-gave 361.2 to 441.8 ps for the rising edge of ``clk`` at SS, which the registers'
-380.9 to 441.8 ps replace (the comment at the head of
-build/bev_fuser/views/bev_fuser.slow.lib).
+``write_timing_model`` chooses the earliest and latest sink with each partition's
+clock tree path counted behind its pin but writes only the arrival at the chosen pin,
+so a partition pin that is the earliest or latest sink leaves the partition's whole
+tree out. In the release build it gave 361.2 to 441.8 ps for the rising edge of
+``clk`` at SS, which the registers' 380.9 to 441.8 ps replace (the comment at the head
+of build/bev_fuser/views/bev_fuser.slow.lib).
 
 The bank's earliest sink is an SRAM clock pin, 22 ps ahead of its earliest register
 at SS, and its views start at the register (166.4 ps at SS against 144.1 ps from
-``write_timing_model``, the bank's views, release 1.1 build). The mapper's figures
+``write_timing_model``, view check, release 1.1 build). The mapper's figures
 are those of its registers either way. The sign-off constraints drive the ``clk`` pin
 with a ``BUFx4_ASAP7_75t_R``, which the views leave to the chip. With it, flat timing
 of the release build clocks the earliest register at 402.7 ps and the latest at
-443.0 ps at SS, midway between early and late (flat timing, release 1.1 build). The
-earliest lies 21.8 ps after the view's minimum and the latest 1.2 ps after its
-maximum. On the 9fc8632 build the same comparison gave 18.3 and 1.5 ps, and the
-difference at the earliest register was not traced.
+443.0 ps at SS, midway between early and late (flat timing, release 1.1 build),
+19.5 ps and 1.2 ps after the view check's flat figures. The difference at the earliest
+register was not traced.
 
 The port budgets count from the mean ``clk`` arrival at the top's own registers, and
 from the mean ``cfg_clk`` arrival for the register port. The SDC written with the
@@ -652,10 +651,11 @@ The block's Liberty view therefore overstates the hold margin of the west inputs
 to 16.9 ps. The minimum input delay of 0 leaves the block no margin of its own there,
 so a chip path into ``cam_fill_``, ``rad_fill_`` or ``req_`` must keep at least
 16.9 ps more hold slack than a timing run with the view reports. For setup the view
-errs the same way. The top sign-off reads +100.1 ps, +179.4 ps and +218.6 ps of setup
-at SS on the same inputs against +75.6 ps, +152.0 ps and +194.4 ps in flat timing, up
-to 27.4 ps more, and the view check of the 9fc8632 build gave ``req_ready`` 8.8 ps
-less delay than flat timing (view check, commit 7b52610, on the 9fc8632 build).
+errs the same way. Without derates it gives ``req_valid`` 7.9 ps and
+``rad_fill_data`` 3.1 ps more setup margin than flat timing at SS, and ``req_ready``
+0.4 ps less delay (view check, release 1.1 build). With the sign-off's derates the top
+sign-off reads +100.1 ps, +179.4 ps and +218.6 ps of setup at SS on the same inputs,
+against +75.6 ps, +152.0 ps and +194.4 ps in flat timing, up to 27.4 ps more.
 
 Output protocol
 ---------------
@@ -906,12 +906,12 @@ Open outputs
 ------------
 
 One bank layout serves all four banks, so bank 3 drives buses that nothing at the top
-reads (build/bev_fuser/final.def, top layout, release 1.1 build). Its 268 ``rfill_out`` pins are
-unconnected, and 73 of its 95 ``nbr_out`` bits, ``nbr_out[91:19]`` (the four radar
-packets and the radar tile), drive nets without a load. The other 22 ``nbr_out`` bits
-feed the camera read registers. The ``top-loads`` step on the same database lists these
-341 open partition outputs and finds no open output of the top's own cells
-(build/signoff/steps/top-loads.log, release 1.1 build).
+reads (build/bev_fuser/final.def, top layout, release 1.1 build). Its 268
+``rfill_out`` pins are unconnected, and 73 of its 95 ``nbr_out`` bits,
+``nbr_out[91:19]`` (the four radar packets and the radar tile), drive nets without a
+load. The other 22 ``nbr_out`` bits feed the camera read registers. The ``top-loads``
+step on the same database lists these 341 open partition outputs and finds no open
+output of the top's own cells (build/signoff/steps/top-loads.log, release 1.1 build).
 Checks of the chip that look inside the block will report these pins, and they are
 intended. Bank 0's ``psum_in`` is tied low by tie cells in the channel west of bank 0.
 
@@ -1043,8 +1043,8 @@ paths with the arrivals at every register, and the setup and clock-to-output arc
 one input and one output of every interface with the same timing. It fails on a pin,
 an arc or a value that is missing or not understood and on a figure more than 10 ps
 off, and ``make check-negative-view`` shows it rejecting bad inputs. The table gives
-the largest difference at any corner (view check, commit 7b52610, on the 9fc8632
-build, runs/timing-views.rst).
+the largest difference at any corner (view check, release 1.1 build,
+build/view_check/LEVEL.CORNER.rpt).
 
 .. list-table::
    :header-rows: 1
@@ -1060,13 +1060,12 @@ build, runs/timing-views.rst).
    * - ``bev_mapper``
      - ``req_``, ``rfill``, ``cfill``, ``csr_`` in and out, ``nbr`` out
      - 0.0
-     - 1.9
+     - 1.7
    * - ``bev_fuser``
      - ``req_``, ``reg_`` in and out, ``rad_fill_`` and ``cam_fill_`` in, ``out_``
        out
-     - 2.2
-     - 9.2
+     - 3.0
+     - 7.9
 
 The top's arc differences come from the mapper's view inside the top's database and
-make the view optimistic, as Port timing gives. The release build's views were not
-checked this way, and the check compares no hold arc.
+make the view optimistic, as Port timing gives. The check compares no hold arc.
