@@ -11,55 +11,53 @@ west edge, fused vectors leave at the east edge and ``clk`` enters at the south 
 The function, the ports and the register map are defined in Hubli-BEV specification
 and Hubli-BEV interface.
 
-The figures in this document come from the clean build of commit 4760c45, one
-``make signoff`` from an empty build folder (runs/clean-build.rst). Its check phase
-was run again after commit 78c3505, which changed only a temporary file name in the
-checks' cell-model rule and rebuilt nothing. The table names the runs of that build
-and the reports that they wrote. Every figure names its run. ``fakeram_256x128`` is
-modelled only at the typical corner, so every figure through an SRAM or resting on
-its model is an estimate and is marked as one.
+The figures in this document come from the release 1.1 build (commit 4b7846c), one
+``make signoff NUM_THREADS=8`` of a fresh clone with an empty build folder
+(runs/release-1.1.rst). The table names the runs of that build and the reports that
+they wrote. Every figure names its run. ``fakeram_256x128`` is modelled only at the
+typical corner, so every figure through an SRAM or resting on its model is an estimate
+and is marked as one.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Run
-     - Step of ``make signoff``, clean build, commit 4760c45
+     - Step of ``make signoff``, release 1.1 build, commit 4b7846c
      - Record and reports
    * - top sign-off
      - ``signoff-bev_fuser``, the sign-off of the routed top
-     - runs/clean-build.rst, build/signoff/bev_fuser/report.json and the timing
+     - runs/release-1.1.rst, build/signoff/bev_fuser/report.json and the timing
        reports under build/signoff/bev_fuser/timing
    * - bank sign-off
      - ``signoff-bev_bank``, the sign-off of the routed bank
-     - runs/clean-build.rst, build/signoff/bev_bank/report.json
+     - runs/release-1.1.rst, build/signoff/bev_bank/report.json
    * - mapper sign-off
      - ``signoff-bev_mapper``, the sign-off of the routed mapper
-     - runs/clean-build.rst, build/signoff/bev_mapper/report.json
+     - runs/release-1.1.rst, build/signoff/bev_mapper/report.json
    * - flat timing
      - ``flat-slack`` and ``flat-skew``, all levels flat at SS and FF, func and shift
-     - runs/clean-build.rst, runs/clock-skew.rst, build/flat/slow_func.rpt,
+     - runs/release-1.1.rst, runs/clock-skew.rst, build/flat/slow_func.rpt,
        slow_shift.rpt, fast_func.rpt and fast_shift.rpt,
        build/signoff/steps/flat-skew.log
    * - top layout
      - the top's build up to its GDS and views
-     - runs/clean-build.rst, build/bev_fuser/final.def,
+     - runs/release-1.1.rst, build/bev_fuser/final.def,
        build/bev_fuser/views/bev_fuser.lef and the Liberty views beside it
    * - own checks
      - ``scan-LEVEL``, ``top-loads`` and ``ir``
-     - runs/clean-build.rst, build/checks, build/signoff/steps/top-loads.log and
+     - runs/release-1.1.rst, build/checks, build/signoff/steps/top-loads.log and
        ir.log
-   * - release 1.0
+   * - release 1.1
      - ``signoff run signoff/LEVEL.toml --release`` on the same databases, SIGNOFF
        PASS at every level
-     - runs/release-1.0.rst, build/release/LEVEL/report.json
+     - runs/release-1.1.rst, build/release/LEVEL/report.json
    * - hand-off
      - ``make handoff`` and ``make handoff-check`` on the same databases
      - runs/handoff.rst, build/handoff/LEVEL/MANIFEST.txt
    * - view check
-     - not of the clean build: ``make view-check`` at commit 7b52610 on the views
-       rewritten from a fresh build of commit 9fc8632, the 9fc8632 build
-     - runs/timing-views.rst, build/view_check/LEVEL.CORNER.rpt
+     - ``make view-check`` on the same databases and views
+     - runs/release-1.1.rst, build/view_check/LEVEL.CORNER.rpt
 
 Outline and placement
 =====================
