@@ -392,7 +392,8 @@ FF, the second is missed at both corners, and the item stands open in signoff/pe
 as ``flat-skew``. The partitions agree. The bank's SRAM clock pins hang on a branch of
 their own from its ``clk`` port and each partition's register tree is padded by
 branch, so no partition register lies more than 16.1 ps from the mean at SS and
-neighboring banks' boundary registers lie within 13.0 ps of each other. The top's ECO
+neighboring banks' boundary registers lie within 13.0 ps of each other (18.1 ps at
+FF). The top's ECO
 brings its register branches to the partitions' mean on the extracted routed wires,
 and the top's registers average 416.1 ps at SS against 415.8 ps for all. What misses
 is the top's merge. Its registers are the late end of the tree below the east
