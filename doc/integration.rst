@@ -26,7 +26,9 @@ and is marked as one.
      - Step of ``make signoff``, release 1.1 build, commit 4b7846c
      - Record and reports
    * - top sign-off
-     - ``signoff-bev_fuser``, the sign-off of the routed top
+     - ``signoff-bev_fuser``, the sign-off of the routed top, which passed on a second
+       run after its record of the setup slack (+81.3 ps, against +100.1 ps measured)
+       was renewed
      - runs/release-1.1.rst, build/signoff/bev_fuser/report.json and the timing
        reports under build/signoff/bev_fuser/timing
    * - bank sign-off
@@ -53,8 +55,9 @@ and is marked as one.
        PASS at every level
      - runs/release-1.1.rst, build/release/LEVEL/report.json
    * - hand-off
-     - ``make handoff`` and ``make handoff-check`` on the same databases
-     - runs/handoff.rst, build/handoff/LEVEL/MANIFEST.txt
+     - ``make handoff``, ``make handoff-check`` and ``make handoff-check-timing`` on
+       the same databases
+     - runs/release-1.1.rst, build/handoff/LEVEL/MANIFEST.txt
    * - view check
      - ``make view-check`` on the same databases and views
      - runs/release-1.1.rst, build/view_check/LEVEL.CORNER.rpt
@@ -374,13 +377,18 @@ of the release build clocks the earliest register at 402.7 ps and the latest at
 register was not traced.
 
 The port budgets count from the mean ``clk`` arrival at the top's own registers, and
-from the mean ``cfg_clk`` arrival for the register port. The SDC written with the
-views (build/bev_fuser/views/bev_fuser.sdc) names the registers nearest these means
-as reference pins, ``u_camera_gather.data_tag[0]$_DFF_P_/CLK`` and
-``u_reg_block.reg_ack$_SDFF_PN0_/CLK``, and the hand-off SDCs write their arrivals
-into the port delays as numbers (Hand-off files). A chip register that talks to a
-``clk`` port meets the budgets as given when it is clocked at that arrival, 416.1 ps
-after the ``clk`` pin at SS (flat timing, release 1.1 build).
+from the mean ``cfg_clk`` arrival for the register port. The sign-off takes the
+registers nearest these means as reference pins, at SS
+``u_radar_merge.g_channel[15].held[14]$_SDFF_PN0_/CLK`` and
+``u_reg_block.u_acknowledge_sync.stage1$_DFF_P_/CLK``, and the hand-off SDCs write
+their arrivals into the port delays as numbers, 445.9 ps late and 386.3 ps early for
+``clk`` at SS (hand-off, release 1.1 build,
+build/handoff/bev_fuser/bev_fuser.func.slow.sdc). The SDC written with the views
+(build/bev_fuser/views/bev_fuser.sdc) names other registers,
+``u_camera_gather.data_tag[0]$_DFF_P_/CLK`` and ``u_reg_block.reg_ack$_SDFF_PN0_/CLK``.
+A chip register that talks to a ``clk`` port meets the budgets as given when it is
+clocked at the mean arrival of the top's registers, 416.1 ps after the ``clk`` pin at
+SS (flat timing, release 1.1 build).
 
 Skew
 ----
@@ -956,10 +964,8 @@ Checks not made
   or pulse width. The top sign-off times the partitions through their Liberty views.
 * The crossing check is structural. It did not search shift mode, and Gray coding,
   pulse widths and the stability of the held data are left to the bench.
-* ``flat-skew`` stays open in signoff/pending on the two skew targets of Skew. Flat
-  timing meets setup and hold at SS and FF in both modes, so the ``flat-slack`` item
-  that signoff/pending still holds from the trial build toward release 1.1 no longer
-  applies to the release build.
+* One item stays open in signoff/pending, ``flat-skew``, on the two skew targets of
+  Skew. Flat timing meets setup and hold at SS and FF in both modes.
 
 Hand-off files
 ==============
