@@ -810,7 +810,7 @@ The analysis takes every feed point as an ideal supply, so the drop of the chip'
 grid up to these points is not in the block's figures and must be budgeted apart from
 them. A coarser array raises the block's drop. IR-only runs on the top database of
 commit 867efee (runs/bev_fuser-route.rst) gave the following, against the top's share
-of 2%. That top still had M7 straps of 0.544 um every 10.8 um a supply. The release
+of 2%. That top still had M7 straps every 10.8 um a supply. The release
 build's grid, with M7 straps of 0.288 um every 5.4 um, gives 1.40% (VDD) and 1.38%
 (VSS) on the array above (Static drop), so every row of the table overstates the drop
 of the delivered block. The other feeds were not analysed on the release build.
