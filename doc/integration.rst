@@ -11,55 +11,56 @@ west edge, fused vectors leave at the east edge and ``clk`` enters at the south 
 The function, the ports and the register map are defined in Hubli-BEV specification
 and Hubli-BEV interface.
 
-The figures in this document come from the clean build of commit 4760c45, one
-``make signoff`` from an empty build folder (runs/clean-build.rst). Its check phase
-was run again after commit 78c3505, which changed only a temporary file name in the
-checks' cell-model rule and rebuilt nothing. The table names the runs of that build
-and the reports that they wrote. Every figure names its run. ``fakeram_256x128`` is
-modelled only at the typical corner, so every figure through an SRAM or resting on
-its model is an estimate and is marked as one.
+The figures in this document come from the release 1.1 build (commit 4b7846c), one
+``make signoff NUM_THREADS=8`` of a fresh clone with an empty build folder
+(runs/release-1.1.rst). The table names the runs of that build and the reports that
+they wrote. Every figure names its run. ``fakeram_256x128`` is modelled only at the
+typical corner, so every figure through an SRAM or resting on its model is an estimate
+and is marked as one.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Run
-     - Step of ``make signoff``, clean build, commit 4760c45
+     - Step of ``make signoff``, release 1.1 build, commit 4b7846c
      - Record and reports
    * - top sign-off
-     - ``signoff-bev_fuser``, the sign-off of the routed top
-     - runs/clean-build.rst, build/signoff/bev_fuser/report.json and the timing
+     - ``signoff-bev_fuser``, the sign-off of the routed top, which passed on a second
+       run after its record of the setup slack (+81.3 ps, against +100.1 ps measured)
+       was renewed
+     - runs/release-1.1.rst, build/signoff/bev_fuser/report.json and the timing
        reports under build/signoff/bev_fuser/timing
    * - bank sign-off
      - ``signoff-bev_bank``, the sign-off of the routed bank
-     - runs/clean-build.rst, build/signoff/bev_bank/report.json
+     - runs/release-1.1.rst, build/signoff/bev_bank/report.json
    * - mapper sign-off
      - ``signoff-bev_mapper``, the sign-off of the routed mapper
-     - runs/clean-build.rst, build/signoff/bev_mapper/report.json
+     - runs/release-1.1.rst, build/signoff/bev_mapper/report.json
    * - flat timing
      - ``flat-slack`` and ``flat-skew``, all levels flat at SS and FF, func and shift
-     - runs/clean-build.rst, runs/clock-skew.rst, build/flat/slow_func.rpt,
+     - runs/release-1.1.rst, runs/clock-skew.rst, build/flat/slow_func.rpt,
        slow_shift.rpt, fast_func.rpt and fast_shift.rpt,
        build/signoff/steps/flat-skew.log
    * - top layout
      - the top's build up to its GDS and views
-     - runs/clean-build.rst, build/bev_fuser/final.def,
+     - runs/release-1.1.rst, build/bev_fuser/final.def,
        build/bev_fuser/views/bev_fuser.lef and the Liberty views beside it
    * - own checks
      - ``scan-LEVEL``, ``top-loads`` and ``ir``
-     - runs/clean-build.rst, build/checks, build/signoff/steps/top-loads.log and
+     - runs/release-1.1.rst, build/checks, build/signoff/steps/top-loads.log and
        ir.log
-   * - release 1.0
+   * - release 1.1
      - ``signoff run signoff/LEVEL.toml --release`` on the same databases, SIGNOFF
        PASS at every level
-     - runs/release-1.0.rst, build/release/LEVEL/report.json
+     - runs/release-1.1.rst, build/release/LEVEL/report.json
    * - hand-off
-     - ``make handoff`` and ``make handoff-check`` on the same databases
-     - runs/handoff.rst, build/handoff/LEVEL/MANIFEST.txt
+     - ``make handoff``, ``make handoff-check`` and ``make handoff-check-timing`` on
+       the same databases
+     - runs/release-1.1.rst, build/handoff/LEVEL/MANIFEST.txt
    * - view check
-     - not of the clean build: ``make view-check`` at commit 7b52610 on the views
-       rewritten from a fresh build of commit 9fc8632, the 9fc8632 build
-     - runs/timing-views.rst, build/view_check/LEVEL.CORNER.rpt
+     - ``make view-check`` on the same databases and views
+     - runs/release-1.1.rst, build/view_check/LEVEL.CORNER.rpt
 
 Outline and placement
 =====================
@@ -78,19 +79,19 @@ region and the south channel) lie as Bus plan, section Outline, gives.
      - Run
    * - outline
      - 629.424 x 126.36 um (4.98:1), 79,534 um²
-     - top layout, clean build
+     - top layout, release 1.1 build
    * - standard-cell rows
      - y 0.27 to 126.09 um, one row kept free at the south and north edges
-     - top layout, clean build
+     - top layout, release 1.1 build
    * - placed cells
-     - 146,429 (top 11,115, mapper 30,974, each bank 26,085)
-     - top, mapper and bank sign-off, clean build
+     - 144,321 (top 11,693, mapper 31,112, each bank 25,379)
+     - top, mapper and bank sign-off, release 1.1 build
    * - logic cells, buffers and ties aside
      - 112,916 over all levels (top 8,402, mapper 24,946, each bank 19,892)
-     - top sign-off, clean build
+     - top sign-off, release 1.1 build
    * - SRAMs
      - 16 in the banks, 4 in the east region at y 23.952 to 107.952 um
-     - top layout, clean build
+     - top layout, release 1.1 build
 
 The pins lie on the block's own tracks (M4 every 0.048 um from y = 0.012 um, M6 every
 0.064 um from y = 0.016 um, M5 every 0.048 um from x = 0.012 um, by the TRACKS of
@@ -104,9 +105,9 @@ Pins
 Every signal pin is 0.3 um long and sits on the outline. The block has 928 signal
 pins: 530 on the west edge (237 on M4, 293 on M6), 396 on the east edge on M4 and 2
 on the south edge on M5. The table gives them by interface from the PINS of
-build/bev_fuser/final.def (top layout, clean build), with y measured from the block's
-south edge. Within a bus the bits ascend with y, bit 0 lowest. ``req_coord`` is the
-exception, because its bits follow the mapper pins that they face.
+build/bev_fuser/final.def (top layout, release 1.1 build), with y measured from the
+block's south edge. Within a bus the bits ascend with y, bit 0 lowest. ``req_coord``
+is the exception, because its bits follow the mapper pins that they face.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +217,8 @@ Routing over the block
 The abstract build/bev_fuser/views/bev_fuser.lef obstructs M1 to M9 over x 0 to
 629.424 um and y 0 to 126.113 um. The chip may route no signal and no supply of its
 own across the block on any of these layers. Inside the block the partitions route on
-M1 to M6, the top's signals reach M7 (4,840 um of M7 wire and none above it, top
-sign-off, clean build) and the top's grid occupies M7 to M9:
+M1 to M6, the top's signals reach M7 (4,543 um of M7 wire and none above it, top
+sign-off, release 1.1 build) and the top's grid occupies M7 to M9:
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +230,7 @@ sign-off, clean build) and the top's grid occupies M7 to M9:
      - Centres (um)
    * - M7
      - vertical
-     - 0.544
+     - 0.288
      - 5.4
      - VDD x = 1.242 + 5.4k, VSS x = 3.942 + 5.4k
    * - M8
@@ -244,12 +245,15 @@ sign-off, clean build) and the top's grid occupies M7 to M9:
      - VDD x = 9.2 + 10k, VSS x = 14.2 + 10k
 
 The figures are those of the SPECIALNETS of build/bev_fuser/final.def (top layout,
-clean build). The M7 straps run at the partitions' own M6 strap pitch, and their
+release 1.1 build). The M7 straps run at the partitions' own M6 strap pitch, and their
 offset is taken from the centre of bank 0, so that the centre of every bank lies
-1.35 um from a VDD and a VSS strap. Three short VDD pieces at x = 62.0 to 64.1 um, in
-the channel between the mapper and bank 0, complete the M7 grid. Over the block, the chip may only bring VDD and VSS down onto the M9 straps
-from above at the feed array given in Power. The obstruction stops 0.247 um short of
-the north edge, and that strip is to be kept clear as part of the block.
+1.35 um from a VDD and a VSS strap. They are as wide as the partitions' M6 straps, so
+that V6 takes the kit's bar cuts, and V7 has a cut pitch of 0.156 um
+(runs/drc-markers.rst). Four short VDD pieces at x = 61.6 to 62.1 um, in the channel
+between the mapper and bank 0, complete the M7 grid. Over the block, the chip may only
+bring VDD and VSS down onto the M9 straps from above at the feed array given in
+Power. The obstruction stops 0.247 um short of the north edge, and that strip is to
+be kept clear as part of the block.
 
 Surroundings
 ------------
@@ -290,13 +294,17 @@ Clocks
      - 10 ns
      - the register port's front end and its synchronizers
 
-``clk`` drives a trunk in the south channel that taps each partition's ``clk`` pin and
+``clk`` drives a trunk in the south channel that taps each partition's ``clk`` pin,
 three groups of top registers (the west strip, the middle of the south channel and the
-east region). Each partition builds its own tree. The trunk balances each partition's
-branch to the mean arrival of the partition's boundary registers, the first register
-after an input and the last before an output, which the partition's views give from
-its ``clk`` pin (build/LEVEL/views/LEVEL.CORNER.clock). At SS these are 187.3 ps for
-the bank and 189.0 ps for the mapper (clean build).
+east region) and, on a branch of their own, the camera SRAMs. Each partition builds its
+own tree. The trunk balances each partition's branch to the mean arrival of the
+partition's boundary registers, the first register after an input and the last before
+an output, which the partition's views give from its ``clk`` pin
+(build/LEVEL/views/LEVEL.CORNER.clock). At SS these are 184.4 ps for the bank and
+200.0 ps for the mapper (the partitions' views, release 1.1 build). The top's ECO
+measures every branch again on the extracted routed wires and brings it to the
+partitions' mean with its pads and tap (runs/clock-skew.rst, section Top branches
+balanced on extraction).
 
 Insertion delay
 ---------------
@@ -308,9 +316,9 @@ are measured from the pin without a driving cell and without derates, as every f
 of the views. flow/views.tcl measures them and flow/tree_paths.py writes them into the
 view in place of the figures of OpenROAD's ``write_timing_model``, which a comment at
 the head of each Liberty gives. ``make view-check`` compares them with the register
-arrivals of the level's database, the top's with flat timing (Hand-off files, Timing views). The table
-gives the top's rising edge in ps from the pin (view check, commit 7b52610, on the
-9fc8632 build, runs/timing-views.rst).
+arrivals of the level's database, the top's with flat timing (Hand-off files, Timing
+views). The table gives the top's rising edge in ps from the pin (view check, release
+1.1 build, build/view_check/bev_fuser.CORNER.rpt).
 
 .. list-table::
    :header-rows: 1
@@ -321,159 +329,174 @@ gives the top's rising edge in ps from the pin (view check, commit 7b52610, on t
      - Flat minimum
      - Flat maximum
    * - ``clk``, SS
-     - 333.3
-     - 415.4
-     - 334.6
-     - 415.5
+     - 380.9
+     - 441.8
+     - 383.2
+     - 441.8
    * - ``clk``, TT
-     - 255.5
-     - 323.6
-     - 255.4
-     - 323.5
+     - 284.4
+     - 345.4
+     - 284.5
+     - 345.5
    * - ``clk``, FF
-     - 206.7
-     - 273.7
-     - 206.5
-     - 273.2
+     - 220.9
+     - 290.0
+     - 220.9
+     - 290.0
    * - ``cfg_clk``, SS
-     - 69.3
-     - 77.6
-     - 69.3
-     - 77.6
+     - 57.0
+     - 66.0
+     - 57.0
+     - 66.0
    * - ``cfg_clk``, TT
-     - 55.1
-     - 61.4
-     - 55.1
-     - 61.4
+     - 45.3
+     - 52.4
+     - 45.3
+     - 52.4
    * - ``cfg_clk``, FF
-     - 46.8
-     - 52.0
-     - 46.8
-     - 52.0
+     - 38.6
+     - 45.1
+     - 38.6
+     - 45.1
 
-The 9fc8632 build is a fresh build of the same design. Its partitions match the clean
-build's, but its top does not, and flat timing puts its mean register arrival 21 ps
-earlier at SS (387.0 against 408.0 ps). The clean build's own views were written
-by ``write_timing_model`` alone and carry its figures, 201.3 to 214.8 ps for the
-rising edge of ``clk`` at SS, which are no insertion delay. ``write_timing_model``
-chooses the earliest and latest sink with each partition's clock tree path counted
-behind its pin but writes only the arrival at the chosen pin, so a partition pin that
-is the earliest or latest sink leaves the partition's whole tree out. A chip tree that
-balances against the clean build's views takes the register arrivals of flat timing
-instead, 380.0 to 439.1 ps at SS (flat timing, clean build).
+``write_timing_model`` chooses the earliest and latest sink with each partition's
+clock tree path counted behind its pin but writes only the arrival at the chosen pin,
+so a partition pin that is the earliest or latest sink leaves the partition's whole
+tree out. In the release build it gave 361.2 to 441.8 ps for the rising edge of
+``clk`` at SS, which the registers' 380.9 to 441.8 ps replace (the comment at the head
+of build/bev_fuser/views/bev_fuser.slow.lib).
 
-The bank's earliest sink is an SRAM clock pin, 62 ps ahead of its earliest register
-at SS, and its views now start at the register (160.1 ps at SS against 97.8 ps from
-``write_timing_model``, view check on the 9fc8632 build). The mapper's figures were
-already those of its registers. The sign-off constraints drive the ``clk`` pin with a
-``BUFx4_ASAP7_75t_R``, which the views leave to the chip. With it, flat timing of the
-9fc8632 build clocks the earliest register at 351.6 ps and the latest at 416.9 ps at
-SS, midway between early and late.
+The bank's earliest sink is an SRAM clock pin, 22 ps ahead of its earliest register
+at SS, and its views start at the register (166.4 ps at SS against 144.1 ps from
+``write_timing_model``, view check, release 1.1 build). The mapper's figures
+are those of its registers either way. The sign-off constraints drive the ``clk`` pin
+with a ``BUFx4_ASAP7_75t_R``, which the views leave to the chip. With it, flat timing
+of the release build clocks the earliest register at 402.7 ps and the latest at
+443.0 ps at SS, midway between early and late (flat timing, release 1.1 build),
+19.5 ps and 1.2 ps after the view check's flat figures. The difference at the earliest
+register was not traced.
 
 The port budgets count from the mean ``clk`` arrival at the top's own registers, and
-from the mean ``cfg_clk`` arrival for the register port. The SDC written with the
-views (build/bev_fuser/views/bev_fuser.sdc) names the registers nearest these means
-as reference pins, ``u_camera_gather.read_cell[0][15]$_DFF_P_/CLK`` and
-``u_reg_block.held_address[7]$_DFFE_PP_/CLK``. A chip register that talks to a
-``clk`` port meets the budgets as given when it is clocked at that arrival, 420.7 ps
-after the ``clk`` pin at SS.
+from the mean ``cfg_clk`` arrival for the register port. The sign-off takes the
+registers nearest these means as reference pins, at SS
+``u_radar_merge.g_channel[15].held[14]$_SDFF_PN0_/CLK`` and
+``u_reg_block.u_acknowledge_sync.stage1$_DFF_P_/CLK``, and the hand-off SDCs write
+their arrivals into the port delays as numbers, 445.9 ps late and 386.3 ps early for
+``clk`` at SS (hand-off, release 1.1 build,
+build/handoff/bev_fuser/bev_fuser.func.slow.sdc). The SDC written with the views
+(build/bev_fuser/views/bev_fuser.sdc) names other registers,
+``u_camera_gather.data_tag[0]$_DFF_P_/CLK`` and ``u_reg_block.reg_ack$_SDFF_PN0_/CLK``.
+A chip register that talks to a ``clk`` port meets the budgets as given when it is
+clocked at the mean arrival of the top's registers, 416.1 ps after the ``clk`` pin at
+SS (flat timing, release 1.1 build).
 
 Skew
 ----
 
 The specification's targets are every register within 30 ps of the mean arrival and
 the boundary registers of neighboring partitions within 10 ps of each other
-(Hubli-BEV specification, section Clock tree). Neither is met, and the item stands
-open in signoff/pending as ``flat-skew``. The cause lies in the bank's own tree. The
-four SRAM clock taps hang on the bank's root net and load it. They add about 5 ps
-to the southern branches of the bank's trunk and about 30 ps to the northern ones, so
-the bank's ``nbr`` strip in the north-west and the lane group that drives the
-``psum`` chain arrive late. Three changes to the bank's tree were tried on copies of
-the placed bank and left out of the flow: balanced levels with tight clusters, pads
-ahead of early leaves, and pads on the early trunk branches. The last brought the bank's spread
-within the target at the tree stage but added 23.5 ps of latency and of SRAM lead
-(runs/clock-skew.rst).
+(Hubli-BEV specification, section Clock tree). The first is met at SS and missed at
+FF, the second is missed at both corners, and the item stands open in signoff/pending
+as ``flat-skew``. The partitions agree. The bank's SRAM clock pins hang on a branch of
+their own from its ``clk`` port and each partition's register tree is padded by
+branch, so no partition register lies more than 16.1 ps from the mean at SS and
+neighboring banks' boundary registers lie within 13.0 ps of each other (18.1 ps at
+FF). The top's ECO
+brings its register branches to the partitions' mean on the extracted routed wires,
+and the top's registers average 416.1 ps at SS against 415.8 ps for all. What misses
+is the top's merge. Its registers are the late end of the tree below the east
+register tap, which the branch's pads move only as a whole, so ``psum`` from bank 3
+into the merge reads 28.2 ps at SS. At FF the top's registers lie 8.6 ps after the
+mean of both levels, because the balance is made at SS and the top's branches hold
+more cells and less wire than the partitions' (runs/clock-skew.rst, section Top
+branches balanced on extraction).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
-   * - Figure (flat timing, clean build, func)
+   * - Figure (flat timing, release 1.1 build, func)
      - SS (ps)
      - FF (ps)
      - Target (ps)
    * - largest distance of a register from the mean
-     - 31.1
-     - 31.7
-     - 30, not met
+     - 27.2
+     - 33.0
+     - 30, met at SS only
    * - boundary skew, ``psum`` from bank 3 into the top's merge
-     - 49.3
-     - 33.9
+     - 28.2
+     - 34.4
      - 10, not met
    * - boundary skew, ``psum`` between banks
-     - 34.4 to 42.6
-     - -25.8 to 46.0
+     - -13.0 to 10.9
+     - -12.2 to 18.1
      - 10, not met
    * - boundary skew, ``cfill`` from bank 3 into the top
-     - 38.4
-     - 23.5
-     - 10, not met
+     - 9.1
+     - 17.0
+     - 10, met at SS only
    * - boundary skew, ``nbr`` from bank 3 into the top
-     - -18.7
-     - -28.3
-     - 10, not met
+     - -6.2
+     - 10.2
+     - 10, met at SS only
    * - boundary skew, ``nbr``, ``rfill`` and ``cfill`` from the mapper into bank 0
-     - -23.0 to 29.2
-     - -20.5 to 26.2
+     - -21.5 to -10.5
+     - -20.5 to -12.5
      - 10, not met
    * - boundary skew, ``csr_`` between the top and the mapper
-     - -27.8 to 24.8
-     - -10.8 to 5.0
-     - 10, not met
+     - -8.0 to 5.7
+     - -13.3 to 11.7
+     - 10, met at SS only
    * - boundary skew, ``nbr``, ``rfill`` and ``cfill`` between banks
-     - -2.8 to 5.4
-     - -12.3 to 12.5
+     - -1.0 to 1.3
+     - -5.5 to 11.2
      - 10, met at SS only
    * - mean arrival, all registers
-     - 408.0
-     - 253.4
+     - 415.8
+     - 256.2
      -
    * - mean arrival, top's registers
-     - 420.7
-     - 257.3
+     - 416.1
+     - 264.8
      -
    * - mean arrival, mapper's registers
-     - 408.3
-     - 256.6
+     - 414.2
+     - 260.4
      -
    * - mean arrival, banks' registers
-     - 402.4 to 409.0
-     - 245.0 to 258.0
+     - 415.4 to 416.7
+     - 246.0 to 257.2
      -
 
 A boundary skew is the capture register's clock arrival less the launch register's
-on the boundary's worst hold path. The registers farthest from the mean are bank 3's
-``nbr`` strip (439.1 ps at SS) and the top's merge (438.7 ps). In shift mode a
-register lies up to 31.2 ps from the mean at SS and 31.8 ps at FF (flat timing, clean
-build).
+on the boundary's worst hold path. The register farthest from the mean is the top's
+merge register ``u_radar_merge.g_channel[14].held[7]`` (443.0 ps at SS, 289.2 ps at
+FF), and at FF 42 of the top's registers lie more than 30 ps from the mean. In shift
+mode a register lies up to 26.3 ps from the mean at SS and 32.8 ps at FF (flat timing,
+release 1.1 build).
 
 Every boundary meets hold in flat timing at both corners and in both modes. The least
-hold slack is +3.8 ps at FF on ``cam_fill_`` from the top's ports into the mapper
-(+5.0 ps in shift mode), +7.8 ps on the scan links in the south channel, +18.4 ps on
-``cfill`` from bank 3 into the top, +18.8 ps on ``psum`` into the merge and +49.4 ps
-on ``psum`` between banks (flat timing, clean build). The partition boundaries hold
-because the port budgets keep 38 ps at each of them (Port budgets, section Hold
-margin).
+hold slack of a boundary is +7.9 ps at FF on ``rad_fill_`` from the top's ports into
+the mapper (+8.1 ps in shift mode), +8.3 ps on ``cam_fill_`` (+8.6 ps), +10.1 ps on
+the scan links in the south channel, +13.1 ps on ``psum`` into the merge, +28.4 ps on
+``cfill`` from bank 3 into the top and +43.5 ps on ``psum`` between banks (flat
+timing, release 1.1 build). The least of all, +4.8 ps at FF in both modes, lies inside
+the top, at the scan input of the merge register
+``u_radar_merge.g_channel[11].held[3]``. The partition boundaries hold because the
+port budgets keep 38 ps at each of them (Port budgets, section Hold margin).
 
 The SRAM clock pins are tapped early to give their inputs hold time. At SS the bank
-SRAMs are clocked 322.5 to 329.1 ps after the pin on average, 74 to 87 ps before
-their bank's mean register arrival, and the camera SRAMs at 400.4 ps, 20 ps before
-the top's registers. At FF the leads are 43 to 56 ps and 18 ps. The specification
-plans about 50 ps. The bank's taps hang on its root net, and the next net down
-arrives after the target, so the lead is a whole tree level coarse and stays as
-built. Every SRAM input keeps
-at least +76.8 ps of setup at SS and +20.8 ps of hold at FF (flat timing, clean
-build). These figures rest on the SRAMs' typical-only model and are estimates.
+SRAMs are clocked 382.3 to 383.8 ps after the pin on average, 30 to 36 ps before
+their bank's mean register arrival, and the camera SRAMs at 376.1 ps, 39 to 41 ps
+before the top's registers. At FF the leads are 18 to 29 ps and 26 to 27 ps. The
+specification plans about 50 ps. The bank's SRAM branch is padded to about 50 ps
+ahead at the tree stage, and routing takes 15 to 20 ps of that lead
+(runs/trial-1.1.rst). The top's ECO moves the camera SRAMs' branch only by sizing its
+last pad and tap, because it lies less than half a pad from the 50 ps target, and the
+branch stays about 40 ps ahead (runs/clock-skew.rst). Every SRAM
+input keeps at least +109.9 ps of setup at SS and +9.5 ps of hold at FF (flat timing,
+release 1.1 build). These figures rest on the SRAMs' typical-only model and are
+estimates.
 
 ``cfg_clk``
 -----------
@@ -591,54 +614,55 @@ In shift mode every port has 2000 ps in and out with the same minimum delays.
      - Check
      - Slack (ps)
      - Run
-   * - worst input, ``cam_fill_cell[4]`` to ``u_mapper/cfill_in[132]``
+   * - worst input, ``cam_fill_cell[8]`` to ``u_mapper/cfill_in[136]``
      - setup SS
-     - +94.0
-     - top sign-off, clean build
+     - +100.1
+     - top sign-off, release 1.1 build
    * - worst output, ``req_ready``
      - setup SS
-     - +145.5
-     - top sign-off, clean build
-   * - worst output, ``out_data[62]``
+     - +115.5
+     - top sign-off, release 1.1 build
+   * - worst output, ``out_data[51]``
      - hold FF
-     - +40.1
-     - top sign-off, clean build
-   * - worst input, ``reg_wdata[23]`` to ``u_reg_block.held_wdata[23]``
+     - +39.6
+     - top sign-off, release 1.1 build
+   * - worst input, ``scan_in[2]`` to ``u_reg_block.reg_rdata[2]``
      - hold FF
-     - +12.4
-     - top sign-off, clean build
-   * - worst camera-fill input, ``cam_fill_data[1]`` to ``u_mapper/cfill_in[1]``
+     - +8.3
+     - top sign-off, release 1.1 build
+   * - worst camera-fill input, ``cam_fill_data[102]`` to ``u_mapper/cfill_in[102]``
      - hold FF
-     - +15.9
-     - top sign-off, clean build
+     - +24.5
+     - top sign-off, release 1.1 build
    * - ``cam_fill_`` into the mapper
      - setup SS, hold FF
-     - +82.0, +3.8 (+5.0 in shift mode)
-     - flat timing, clean build
+     - +75.6, +8.3 (+8.6 in shift mode)
+     - flat timing, release 1.1 build
    * - ``rad_fill_`` into the mapper
      - setup SS, hold FF
-     - +158.4, +5.4
-     - flat timing, clean build
+     - +152.0, +7.9 (+8.1 in shift mode)
+     - flat timing, release 1.1 build
    * - ``req_`` into the mapper
      - setup SS, hold FF
-     - +153.4, +10.3
-     - flat timing, clean build
+     - +194.4, +10.5
+     - flat timing, release 1.1 build
    * - ``req_ready`` from the mapper
      - setup SS, hold FF
-     - +281.0, +117.9
-     - flat timing, clean build
+     - +245.8, +134.8
+     - flat timing, release 1.1 build
 
-The top sign-off times the mapper through its Liberty view. It reads +15.9 ps of hold
-at FF on the worst camera-fill input, +17.8 ps on ``rad_fill_`` and +21.3 ps on
-``req_``, while flat timing leaves +3.8 ps, +5.4 ps and +10.3 ps on the same buses
-(the least at ``u_mapper/cfill_payload[15]``). The block's Liberty view therefore
-overstates the hold margin of the west inputs by up to 12.4 ps. The minimum input
-delay of 0 leaves the block no margin of its own there, so a chip path into
-``cam_fill_``, ``rad_fill_`` or ``req_`` must keep at least 12.4 ps more hold slack
-than a timing run with the view reports. For setup the view errs the same way: it
-gives ``req_valid`` 9.2 ps and ``rad_fill_data`` 7.5 ps more setup margin than flat
-timing at SS, and ``req_ready`` 8.8 ps less delay (view check, commit 7b52610, on the
-9fc8632 build).
+The top sign-off times the mapper through its Liberty view. It reads +24.5 ps of hold
+at FF on the worst camera-fill input, +24.8 ps on ``rad_fill_`` and +24.7 ps on
+``req_``, while flat timing leaves +8.3 ps, +7.9 ps and +10.5 ps on the same buses.
+The block's Liberty view therefore overstates the hold margin of the west inputs by up
+to 16.9 ps. The minimum input delay of 0 leaves the block no margin of its own there,
+so a chip path into ``cam_fill_``, ``rad_fill_`` or ``req_`` must keep at least
+16.9 ps more hold slack than a timing run with the view reports. For setup the view
+errs the same way. Without derates it gives ``req_valid`` 7.9 ps and
+``rad_fill_data`` 3.1 ps more setup margin than flat timing at SS, and ``req_ready``
+0.4 ps less delay (view check, release 1.1 build). With the sign-off's derates the top
+sign-off reads +100.1 ps, +179.4 ps and +218.6 ps of setup at SS on the same inputs,
+against +75.6 ps, +152.0 ps and +194.4 ps in flat timing, up to 27.4 ps more.
 
 Output protocol
 ---------------
@@ -662,7 +686,7 @@ A cell accepted at edge n is sampled at the output at edge n + 24 + d, where d i
 wrap delay (Hubli-BEV specification, section Pipeline and latency). The workload run
 of the bench measured a latency of 24 cycles for every cell, minimum and maximum alike,
 against the specification's 34, and 1000 fused vectors per 1000 cycles (top sign-off,
-clean build).
+release 1.1 build).
 
 Scan
 ====
@@ -680,7 +704,7 @@ its input inverted.
    * - Chain
      - Clock
      - In, out
-     - Flops (own checks, clean build)
+     - Flops (own checks, release 1.1 build)
      - Output
    * - 0
      - ``clk``
@@ -701,10 +725,10 @@ its input inverted.
 The lengths are those of build/checks/bev_fuser/scan_chains.txt and of the
 partitions' files beside it. The top's share of chains 0 and 1 is the rest of each.
 ``scan_en`` is a static input, 0 in functional mode and 1 in shift, and the shift runs
-at 100 MHz on both clocks. In shift mode the top sign-off has +691.6 ps of setup at SS
-and +9.3 ps of hold at FF, and flat timing has +691.6 ps and +5.0 ps, the latter on
-the ``cam_fill_`` input given in Port timing (clean build). The setup figure is that
-of the 943.4 ps bound between ``cfg_clk`` and ``clk``, which holds in both modes.
+at 100 MHz on both clocks. In shift mode the top sign-off has +707.4 ps of setup at SS
+and +4.8 ps of hold at FF, and flat timing has the same, the hold at the scan input
+of the merge register given in Skew (release 1.1 build). The setup figure is that of
+the 943.4 ps bound between ``cfg_clk`` and ``clk``, which holds in both modes.
 
 The project's scan check (``make check-scan-LEVEL SCAN_STAGE=final``) simulates the
 final netlists without delays, shifts a 64-bit pattern through every chain with
@@ -718,7 +742,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS and 0.77 V
 at FF in the views). Its supply pins for the chip are the M9 straps below. Each runs
-the full height of the block, y 0.261 to 126.099 um (top layout, clean build).
+the full height of the block, y 0.261 to 126.099 um (top layout, release 1.1 build).
 
 .. list-table::
    :header-rows: 1
@@ -786,10 +810,10 @@ The analysis takes every feed point as an ideal supply, so the drop of the chip'
 grid up to these points is not in the block's figures and must be budgeted apart from
 them. A coarser array raises the block's drop. IR-only runs on the top database of
 commit 867efee (runs/bev_fuser-route.rst) gave the following, against the top's share
-of 2%. That top still had M7 straps every 10.8 um a supply. The clean build's grid,
-with M7 every 5.4 um, gives 1.24% (VDD) and 1.18% (VSS) on the array above (Static
-drop), so every row of the table overstates the drop of the delivered block. The
-other feeds were not analysed on the clean build.
+of 2%. That top still had M7 straps every 10.8 um a supply. The release
+build's grid, with M7 straps of 0.288 um every 5.4 um, gives 1.40% (VDD) and 1.38%
+(VSS) on the array above (Static drop), so every row of the table overstates the drop
+of the delivered block. The other feeds were not analysed on the release build.
 
 .. list-table::
    :header-rows: 1
@@ -817,7 +841,7 @@ Power by mode
 -------------
 
 Power was analysed in functional mode only, at TT, with the activity of the bench's
-workload run (``+test=workload``, 4,586 ns, 897.0 nJ). Each partition counts with the
+workload run (``+test=workload``, 4,586 ns, 893.6 nJ). Each partition counts with the
 power of its own sign-off run. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -828,21 +852,21 @@ delays, so glitch power is left out.
    * - Part
      - Power (mW)
      - Run
-   * - four banks, 37.19 each, of which 23.94 is SRAM (estimate)
-     - 148.78
-     - bank sign-off, clean build
+   * - four banks, 36.92 each, of which 23.94 is SRAM (estimate)
+     - 147.66
+     - bank sign-off, release 1.1 build
    * - mapper
-     - 15.58
-     - mapper sign-off, clean build
-   * - camera SRAMs, the rest of the 188.28 mW counted for macros (estimate)
+     - 15.71
+     - mapper sign-off, release 1.1 build
+   * - camera SRAMs, the rest of the 187.30 mW counted for macros (estimate)
      - 23.92
-     - top sign-off, clean build
-   * - top's own logic (clock 2.38, sequential 2.82, combinational 2.10)
-     - 7.31
-     - top sign-off, clean build
+     - top sign-off, release 1.1 build
+   * - top's own logic (clock 2.46, sequential 2.82, combinational 2.27)
+     - 7.55
+     - top sign-off, release 1.1 build
    * - block, functional mode, TT (estimate)
-     - 195.58
-     - top sign-off, clean build
+     - 194.84
+     - top sign-off, release 1.1 build
 
 About 119.7 mW of the total is SRAM power. The sign-off counts about 6 mW for each
 SRAM, twice the 3 mW that Hubli-BEV specification, section Power, plans for one. Shift
@@ -860,26 +884,26 @@ into the top's grid. All figures rest on the SRAM power and are estimates.
    :header-rows: 1
 
    * - Rail
-     - Top (top sign-off, clean build)
-     - Bank (bank sign-off, clean build)
+     - Top (top sign-off, release 1.1 build)
+     - Bank (bank sign-off, release 1.1 build)
      - Top and bank
-     - Mapper (mapper sign-off, clean build)
+     - Mapper (mapper sign-off, release 1.1 build)
      - Top and mapper
    * - VDD
-     - 1.24% (8.70 mV) at ``u_bank2``, (354.672, 64.629)
-     - 0.70% (4.90 mV)
-     - 1.94%
-     - 0.34% (2.35 mV)
-     - 1.58%
+     - 1.40% (9.80 mV) at ``u_bank2``, (354.672, 64.629)
+     - 0.65% (4.57 mV)
+     - 2.05%
+     - 0.36% (2.49 mV)
+     - 1.76%
    * - VSS
-     - 1.18% (8.23 mV) at ``u_bank3``, (471.312, 64.245)
-     - 0.61% (4.29 mV)
-     - 1.79%
-     - 0.36% (2.54 mV)
-     - 1.54%
+     - 1.38% (9.66 mV) at ``u_bank3``, (471.312, 64.245)
+     - 0.61% (4.25 mV)
+     - 1.99%
+     - 0.37% (2.60 mV)
+     - 1.75%
 
-The ``ir`` step adds the worst rail of each level and reports 1.94% with the bank and
-1.61% with the mapper, both within 3% (own checks, clean build,
+The ``ir`` step adds the worst rail of each level and reports 2.05% with the bank and
+1.77% with the mapper, both within 3% (own checks, release 1.1 build,
 build/signoff/steps/ir.log).
 
 Open outputs, estimates and checks not made
@@ -889,12 +913,12 @@ Open outputs
 ------------
 
 One bank layout serves all four banks, so bank 3 drives buses that nothing at the top
-reads (build/bev_fuser/final.def, top layout, clean build). Its 268 ``rfill_out`` pins are
-unconnected, and 73 of its 95 ``nbr_out`` bits, ``nbr_out[91:19]`` (the four radar
-packets and the radar tile), drive nets without a load. The other 22 ``nbr_out`` bits
-feed the camera read registers. The ``top-loads`` step on the same database lists these
-341 open partition outputs and finds no open output of the top's own cells
-(build/signoff/steps/top-loads.log, clean build).
+reads (build/bev_fuser/final.def, top layout, release 1.1 build). Its 268
+``rfill_out`` pins are unconnected, and 73 of its 95 ``nbr_out`` bits,
+``nbr_out[91:19]`` (the four radar packets and the radar tile), drive nets without a
+load. The other 22 ``nbr_out`` bits feed the camera read registers. The ``top-loads``
+step on the same database lists these 341 open partition outputs and finds no open
+output of the top's own cells (build/signoff/steps/top-loads.log, release 1.1 build).
 Checks of the chip that look inside the block will report these pins, and they are
 intended. Bank 0's ``psum_in`` is tied low by tie cells in the channel west of bank 0.
 
@@ -908,13 +932,13 @@ Estimates
    * - Figure
      - Why it is an estimate
    * - every timing path into, out of or through an SRAM, and the SRAM clock pins'
-       minimum-period slack (+786.4 ps, top sign-off, clean build)
+       minimum-period slack (+786.4 ps, top sign-off, release 1.1 build)
      - ``fakeram_256x128`` has only a typical Liberty view, used at SS and FF with
        derates of 0.90 and 1.10
-   * - the SRAM clock arrivals ahead of the registers (74 to 87 ps in the banks and
-       20 ps in the east region at SS, flat timing, clean build)
+   * - the SRAM clock arrivals ahead of the registers (30 to 36 ps in the banks and
+       39 to 41 ps in the east region at SS, flat timing, release 1.1 build)
      - they are set against the hold that the typical view asks for
-   * - power (195.58 mW, 119.7 mW of it SRAM) and every drop figure
+   * - power (194.84 mW, 119.7 mW of it SRAM) and every drop figure
      - the SRAM power is only what its Liberty and the sign-off's 3 mW for each macro
        state
 
@@ -923,8 +947,8 @@ Checks not made
 
 * DRC ran on sampled windows only, 164 of the top's 819 windows, 36 of the bank's 144
   and 36 of the mapper's 72. Markers in the rules that the kit's stock blocks also
-  break were not judged (153,843 in 18 rules at the top, 11,379 in 13 in the bank and
-  13,309 in 12 in the mapper, top, bank and mapper sign-off, clean build).
+  break were not judged (72,643 in 16 rules at the top, 10,112 in 13 in the bank and
+  13,900 in 13 in the mapper, top, bank and mapper sign-off, release 1.1 build).
 * LVS as the sign-off tool reports it is no device-level comparison. ASAP7 has no LVS
   deck, so the GDS's metal and vias were traced to the cells' pins and no device was
   extracted. At the top the partitions were traced to their pins and not checked
@@ -940,8 +964,8 @@ Checks not made
   or pulse width. The top sign-off times the partitions through their Liberty views.
 * The crossing check is structural. It did not search shift mode, and Gray coding,
   pulse widths and the stability of the held data are left to the bench.
-* One item stays open in signoff/pending, ``flat-skew``: the two skew targets of Skew.
-  Flat timing meets setup and hold at SS and FF in both modes.
+* One item stays open in signoff/pending, ``flat-skew``, on the two skew targets of
+  Skew. Flat timing meets setup and hold at SS and FF in both modes.
 
 Hand-off files
 ==============
@@ -1024,8 +1048,8 @@ paths with the arrivals at every register, and the setup and clock-to-output arc
 one input and one output of every interface with the same timing. It fails on a pin,
 an arc or a value that is missing or not understood and on a figure more than 10 ps
 off, and ``make check-negative-view`` shows it rejecting bad inputs. The table gives
-the largest difference at any corner (view check, commit 7b52610, on the 9fc8632
-build, runs/timing-views.rst).
+the largest difference at any corner (view check, release 1.1 build,
+build/view_check/LEVEL.CORNER.rpt).
 
 .. list-table::
    :header-rows: 1
@@ -1041,13 +1065,12 @@ build, runs/timing-views.rst).
    * - ``bev_mapper``
      - ``req_``, ``rfill``, ``cfill``, ``csr_`` in and out, ``nbr`` out
      - 0.0
-     - 1.9
+     - 1.7
    * - ``bev_fuser``
      - ``req_``, ``reg_`` in and out, ``rad_fill_`` and ``cam_fill_`` in, ``out_``
        out
-     - 2.2
-     - 9.2
+     - 3.0
+     - 7.9
 
 The top's arc differences come from the mapper's view inside the top's database and
-make the view optimistic, as Port timing gives. The clean build's views were not
-checked this way, and the check compares no hold arc.
+make the view optimistic, as Port timing gives. The check compares no hold arc.
