@@ -133,6 +133,17 @@ Known weaknesses of the release:
   markers in 16 rules that stock blocks break are not judged.
 - The scan check shifts only. No capture cycle and no fault coverage were checked.
 - The hand-off SDCs were read by OpenROAD only.
+- The top's views overstate the margin of the west inputs against flat timing: hold
+  at FF by up to 16.9 ps, and setup at SS by up to 27.4 ps with the sign-off's derates
+  (7.9 ps without), because a partition's view carries no derate on its own paths and
+  the port budgets count from the top's mean rather than that of both levels. The
+  integration notes give the margin a chip path into these inputs must keep
+  ([doc/integration.rst](doc/integration.rst), Port timing).
+- The reset link through the south channel shows 39.4 ps of clock skew at FF in flat
+  timing; the flat script's boundary figure counts only the partitions' data buses and
+  leaves it out.
+- The views' own SDC (views/bev_fuser.sdc) names other reference registers for the port
+  budgets than the sign-off and hand-off SDCs; this was not traced.
 - Release 1.1 ran on one kind of machine. The flat hold margin of +4.8 ps was not shown
   on another kind of CPU, where release 1.0's top moved by up to 2.8 ps in flat hold.
 - The testbench cannot show a late synchronizer sample, so the reset lengths are
