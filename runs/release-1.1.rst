@@ -113,12 +113,27 @@ largest rule at 25,661 (runs/drc-markers.rst).
 Own checks
 ----------
 
+The summary of ``make signoff`` at 732b07c (nothing rebuilt):
+
 .. code-block:: text
 
-  PASS scan-bev_bank, scan-bev_mapper, scan-bev_fuser
-  PASS xsim, slvt, utilization-bev_bank, utilization-bev_mapper, top-loads, ir
-  PASS flat-slack
-  FAIL flat-skew
+  PASS signoff-bev_bank 609 s
+  PASS signoff-bev_mapper 613 s
+  PASS signoff-bev_fuser 1287 s
+  PASS scan-bev_bank 10 s
+  PASS scan-bev_mapper 13 s
+  PASS scan-bev_fuser 554 s
+  PASS xsim 1 s
+  PASS slvt 4 s
+  PASS utilization-bev_bank 13 s
+  PASS utilization-bev_mapper 23 s
+  PASS top-loads 9 s
+  PASS ir 0 s
+  PASS flat-slack 187 s
+  FAIL flat-skew 2 s
+
+The three sign-off runs there gave SIGNOFF PASS with 29, 28 and 30 checks passed, the
+lock included.
 
 Scan shifts through every chain: bank 983 and 984 flops, mapper 1,341 and 1,342, top
 6,123, 6,128 and 82 (``cfg_clk``). SLVT: top 10.6% of its cells.
