@@ -16,7 +16,7 @@ SCRIPT_$(TOP)_cts := top/cts
 # tree paths.
 BLOCKS_DIR := $(BUILD)/$(TOP)/blocks
 BLOCK_VIEW_FILES := .lef .lib .typical.lib .fast.lib .slow.clock .typical.clock .fast.clock \
-  .slow.tree .typical.tree .fast.tree
+  .slow.tree .typical.tree .fast.tree .slow.derated.tree .typical.derated.tree .fast.derated.tree
 
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_VTS := L R SL
@@ -158,16 +158,19 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
 # registers in place of write_timing_model's; the top's stamp holds the partitions'
 # views, whose tree paths its own build on
 $$($(1)_DIR)/stamps/views: FORCE | $$($(1)_DIR)/final.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/stage_figures.tcl flow/views.tcl flow/tree_paths.py $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/stage_figures.tcl flow/views.tcl flow/tree_paths.py flow/view_derate.py $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/$(1).typical.lib $$($(1)_DIR)/views/$(1).fast.lib \
   $$($(1)_DIR)/views/$(1).slow.clock $$($(1)_DIR)/views/$(1).typical.clock $$($(1)_DIR)/views/$(1).fast.clock \
-  $$($(1)_DIR)/views/$(1).slow.tree $$($(1)_DIR)/views/$(1).typical.tree $$($(1)_DIR)/views/$(1).fast.tree &: $$($(1)_DIR)/stamps/views
+  $$($(1)_DIR)/views/$(1).slow.tree $$($(1)_DIR)/views/$(1).typical.tree $$($(1)_DIR)/views/$(1).fast.tree \
+  $$($(1)_DIR)/views/$(1).slow.derated.tree $$($(1)_DIR)/views/$(1).typical.derated.tree \
+  $$($(1)_DIR)/views/$(1).fast.derated.tree &: $$($(1)_DIR)/stamps/views
 	@mkdir -p $$($(1)_DIR)/views
 	for corner in slow typical fast; do \
 	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) CORNER=$$$$corner \
 	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/views_$$$$corner.log flow/views.tcl || exit 1; \
-	  $(PYTHON) flow/tree_paths.py $$($(1)_DIR)/views/$(1).$$$$corner.lib $$($(1)_DIR)/views/$(1).$$$$corner.tree || exit 1; \
+	  $(PYTHON) flow/tree_paths.py $$($(1)_DIR)/views/$(1).$$$$corner.lib $$($(1)_DIR)/views/$(1).$$$$corner.derated.tree || exit 1; \
+	  $(PYTHON) flow/view_derate.py $$($(1)_DIR)/views/$(1).$$$$corner.lib $$($(1)_DIR)/views/$(1).$$$$corner.derate || exit 1; \
 	done
 
 # plan checks run every time, on the placed design or on the global placement

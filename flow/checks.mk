@@ -90,6 +90,27 @@ CASES := tests/cases
 check-negative: check-negative-ir check-negative-drc check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads \
   check-negative-view
 
+# the check arcs' derate writer on a good case, a view derated twice and derates that
+# are unparsed, short, extra or meant for a table
+DERATE_CASES := $(CASES)/view_derate
+.PHONY: check-negative-derate
+check-negative: check-negative-derate
+check-negative-derate:
+	@mkdir -p $(NEGATIVE_DIR)/derate
+	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
+	$(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/tiny.derate
+	grep -q 'values("98.30000")' $(NEGATIVE_DIR)/derate/tiny.lib
+	grep -q 'values("-73.90000")' $(NEGATIVE_DIR)/derate/tiny.lib
+	$(EXPECT_FAIL) 'tiny.lib was derated before' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/tiny.derate
+	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
+	$(EXPECT_FAIL) 'no derate for din setup fall' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/missing.derate
+	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
+	$(EXPECT_FAIL) '1 derates name no check arc' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/extra.derate
+	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
+	$(EXPECT_FAIL) 'garbled.derate:4: no number: x7' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/garbled.derate
+	cp $(DERATE_CASES)/tiny_table.lib $(NEGATIVE_DIR)/derate/tiny_table.lib
+	$(EXPECT_FAIL) 'din: setup rise_constraint is a table' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny_table.lib $(DERATE_CASES)/tiny.derate
+
 check-negative-ir:
 	$(EXPECT_FAIL) 'FAIL: .*bad.json' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bad.json
 	$(EXPECT_FAIL) 'the ir check was not run' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/notrun.json

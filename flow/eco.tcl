@@ -190,10 +190,9 @@ foreach end $tight {
     set_false_path -hold -to $pin
   }
 }
-# A partition's view reads hold at its inputs better than flat timing of both levels
-# (flow/settings/bev_fuser.tcl says by how much and why), and the flat margin moved by
-# 3 ps between two kinds of machine, so the top repairs hold into the partitions with
-# more uncertainty than it signs off.
+# The top's session reads hold into the partitions better than flat timing of both
+# levels (flow/settings/bev_fuser.tcl says why), so the top repairs it with more
+# uncertainty than it signs off.
 if {[llength $top_blocks]} {
   set partition_clock_pins {}
   foreach inst [$block getInsts] {

@@ -20,6 +20,10 @@ def read_figures(path):
             lines = stream.read().splitlines()
     except OSError as error:
         fail(f"no figures: {error}")
+    header = " ".join(line for line in lines if line.startswith("#"))
+    derated = "with the early and late derates" in header
+    if not derated and "without derates" not in header:
+        fail(f"{path} does not say whether its figures are derated")
     for number, line in enumerate(lines, 1):
         if not line.strip() or line.startswith("#"):
             continue
@@ -42,7 +46,7 @@ def read_figures(path):
             fail(f"{path} gives no {', '.join(missing)} figure for {pin}")
         if not counts.get(pin):
             fail(f"{path} counts no register for {pin}")
-    return figures, counts
+    return figures, counts, derated
 
 
 # timing groups of the pins, each as the line range of its body
@@ -109,13 +113,13 @@ def main():
     if len(sys.argv) != 3:
         fail("usage: tree_paths.py LIBERTY FIGURES")
     liberty, figures_path = sys.argv[1], sys.argv[2]
-    figures, counts = read_figures(figures_path)
+    figures, counts, derated = read_figures(figures_path)
     try:
         with open(liberty) as stream:
             lines = stream.read().splitlines()
     except OSError as error:
         fail(f"no Liberty: {error}")
-    if any(MARK in line for line in lines[:5]):
+    if any(MARK in line for line in lines[:20]):
         fail(f"{liberty} was rewritten before")
 
     groups = clock_tree_groups(lines)
@@ -146,7 +150,8 @@ def main():
     comment = [
         f"/* {MARK} from {os.path.basename(figures_path)}, the earliest and",
         "   latest clock arrival at every register of the level, down into its partitions, as",
-        f"   flow/views.tcl measured it. write_timing_model gave {was} ps (min/max).",
+        f"   flow/views.tcl measured it {'with the early and late derates' if derated else 'without derates'}.",
+        f"   write_timing_model gave {was} ps (min/max).",
         f"   Now {now}. */",
     ]
     temporary = f"{liberty}.{os.getpid()}.new"

@@ -154,17 +154,21 @@ proc add_tree_sink {figures_name pin sink behind} {
   }
 }
 
-# The view's clock tree paths, which flow/tree_paths.py writes into its Liberty in place of
-# write_timing_model's, whose figures at the top stop at the partition pins. Clock gates
-# and SRAMs count as no registers. The derates are off, as for every figure of the view.
-proc write_tree_paths {path corner} {
+# The clock tree paths at the registers, which flow/tree_paths.py writes into the Liberty
+# in place of write_timing_model's, whose figures at the top stop at the partition pins.
+# Clock gates and SRAMs count as no registers. The derated figures go into the Liberty,
+# since no derate of the level above reaches a clock tree path; the top's own tree is
+# balanced on the plain ones.
+proc write_tree_paths {path corner kind} {
   global top_blocks sram_master clock_ports
   set clock_ports [dict create]
-  unset_timing_derate
+  if {$kind eq "tree"} {
+    unset_timing_derate
+  }
   sta::worst_slack_cmd max
   set blocks [dict create]
   foreach block $top_blocks {
-    dict set blocks $block [read_tree_paths $::env(BLOCKS_DIR)/$block/$block.$corner.tree]
+    dict set blocks $block [read_tree_paths $::env(BLOCKS_DIR)/$block/$block.$corner.$kind]
   }
   set figures [dict create]
   set register {count 1 rise {min 0.0 max 0.0} fall {min 0.0 max 0.0}}
@@ -188,10 +192,11 @@ proc write_tree_paths {path corner} {
   if {![dict size $figures]} {
     utl::error FLW 96 "no register clock arrival found at $corner"
   }
+  set derates [expr {$kind eq "tree" ? "without derates" : "with the early and late derates"}]
   set stream [open $path w]
   puts $stream "# clock tree paths at the $corner corner in ps, the earliest and latest clock arrival"
-  puts $stream "# at the registers without derates, a partition pin standing for the registers behind"
-  puts $stream "# it; written by flow/views.tcl from the routed database and its SPEF"
+  puts $stream "# at the registers $derates, a partition pin standing for the registers"
+  puts $stream "# behind it; written by flow/views.tcl from the routed database and its SPEF"
   dict for {port entry} $figures {
     puts $stream "$port registers [dict get $entry count]"
     foreach edge {rise fall} {
@@ -201,6 +206,68 @@ proc write_tree_paths {path corner} {
           utl::error FLW 97 "no $edge $side clock arrival of $port at $corner"
         }
         puts $stream [format "%s %s %s %.2f %s" $port $edge $side {*}[dict get $entry $edge $side]]
+      }
+    }
+  }
+  close $stream
+}
+
+# The share of the block's own variation in each check arc. write_timing_model writes no
+# derate, and the level above derates a macro's delay arcs but not its check arcs, so each
+# setup and hold arc takes what the derates move the required time at its input.
+# flow/view_derate.py adds these figures to the arcs. The input delays stay as they are,
+# since OpenSTA can't unset one with a reference pin.
+proc write_check_derates {path liberty corner} {
+  set stream [open $liberty r]
+  set lines [split [read $stream] \n]
+  close $stream
+  set arcs [dict create]
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+      dict set arcs $pin $check 1
+    }
+  }
+  if {![dict size $arcs]} {
+    utl::error FLW 98 "$liberty has no setup or hold arc"
+  }
+
+  set required [dict create]
+  foreach state {derated plain} {
+    if {$state eq "plain"} {
+      unset_timing_derate
+    }
+    sta::find_requireds
+    dict for {name checks} $arcs {
+      set vertex [lindex [[sta::find_pin $name] vertices] 0]
+      foreach check [dict keys $checks] {
+        set side [dict get {setup max hold min} $check]
+        foreach edge {rise fall} {
+          set worst [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+          if {$worst eq "NULL"} {
+            utl::error FLW 99 "no $check path from $name ($edge) to derate its arc"
+          }
+          set time [sta::time_sta_ui [$worst required]]
+          if {![string is double -strict $time] || abs($time) > 1e6} {
+            utl::error FLW 100 "no $check required time at $name ($edge) to derate its arc: $time"
+          }
+          dict set required $state $name $check $edge $time
+        }
+      }
+    }
+  }
+
+  set stream [open $path w]
+  puts $stream "# what the derates add to each setup and hold arc at the $corner corner in ps, from the"
+  puts $stream "# required times at the inputs; written by flow/views.tcl for flow/view_derate.py"
+  dict for {name checks} [dict get $required plain] {
+    dict for {check edges} $checks {
+      dict for {edge plain} $edges {
+        set derated [dict get $required derated $name $check $edge]
+        set added [expr {$check eq "setup" ? $plain - $derated : $derated - $plain}]
+        puts $stream [format "%s %s %s %.5f" $name $check $edge $added]
       }
     }
   }
@@ -225,6 +292,11 @@ if {$dropped == 0} {
 }
 set ::env(SDC_FILE) $view_sdc
 set ::clock_tree_built 1
+
+# The port budgets take the register nearest the mean clock arrival when the SDC is
+# read, so the parasitics come first, as sign-off reads them. Loads set in the SDC
+# need them read again.
+read_spef $out_dir/final.spef
 read_constraints
 read_spef $out_dir/final.spef
 
@@ -237,6 +309,9 @@ if {$corner eq "slow"} {
   write_sdc -no_timestamp $views_dir/$level.sdc
 }
 
-# last, because it takes the derates off
-write_tree_paths $views_dir/$level.$corner.tree $corner
-file_figures $level views_$corner [glob $views_dir/$level.$corner.lib $views_dir/$level.$corner.clock $views_dir/$level.$corner.tree]
+# last, because they take the derates off
+write_tree_paths $views_dir/$level.$corner.derated.tree $corner derated.tree
+write_check_derates $views_dir/$level.$corner.derate $views_dir/$level.$corner.lib $corner
+write_tree_paths $views_dir/$level.$corner.tree $corner tree
+file_figures $level views_$corner [glob $views_dir/$level.$corner.lib $views_dir/$level.$corner.clock \
+  $views_dir/$level.$corner.tree $views_dir/$level.$corner.derated.tree $views_dir/$level.$corner.derate]

@@ -117,14 +117,11 @@ set sram_clock_cell BUFx4_ASAP7_75t_L
 set sram_buffer_delay 25.0
 set hold_repair_margin 10.0
 # The top's ECO repairs hold into the partitions with this uncertainty at their clk pins
-# in place of the 8 ps that sign-off uses. A partition's view reads hold at its inputs
-# better than flat timing does: the views carry no derate on the partition's own clock
-# and data paths (9 ps on the mapper's camera fill at FF), the port budgets count from
-# the top's mean register arrival, which at FF lies about 8 ps after the mean of both
-# levels that flat timing counts from, and the clock reaches the pin with its own slew
-# (about 2 ps). With 16 ps the trial builds' flat hold was -0.6 ps and, after the clock
-# branch balance, +0.8 ps.
-set partition_hold_uncertainty 24.0
+# in place of the 8 ps that sign-off uses. The port budgets count from the top's own mean
+# register arrival, which at FF lies after the mean of both levels that flat timing counts
+# from, so the west inputs read more hold in the top's session than flat. With the
+# partitions' check arcs derated, that edge and the pin's clock slew are what remains.
+set partition_hold_uncertainty 16.0
 set pads_max 16
 set trim_cells {
   BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R

@@ -1,21 +1,5 @@
-# Clock branch balance on the routed and extracted top (ECO size round, slow corner).
-#
-# The tree stage balances the branches on estimated clock wires. Routed and extracted,
-# the register branches built below the taps came out 17 to 21 ps later than that
-# estimate at the slow corner, and the camera SRAM branch 21 ps later, while the
-# partition branches, which are mostly trunk and pads, moved by 2 to 7 ps (trial build
-# toward release 1.1). The top's registers then arrived after the partitions' and set
-# the flat skew, and the port budgets, which count from the register nearest the mean,
-# read a mean 13 ps later at the top alone than in flat timing, which cost flat hold
-# into the mapper. Here each branch is measured on the extracted wires and brought to
-# the partitions' mean by its pads: a pad removed or added where a branch is off by more
-# than half a pad, then the last pad and the tap sized to land nearest the target.
-# Pads and taps sit in the south rows and drive short nets, so an edit changes no other
-# net's wires; nets that an edit touches carry no extracted parasitics until the hold
-# round routes them, which the figures below leave out (their wire is under 1 fF).
-#
-# Every edit is written to the patch that the hold round applies, as calls of the
-# procedures here, so that both rounds make the same change.
+# Every edit goes into the patch that the hold round applies, so that both rounds make
+# the same change. A net that an edit touches has no parasitics until that round routes it.
 
 # a clock net or cell that the tree stage held is released for an edit and held again
 proc clock_eco_release {objects} {
