@@ -154,9 +154,9 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
 	@if grep -q 'WARN\|ERROR' $$($(1)_DIR)/logs/gds.log; then grep 'WARN\|ERROR' $$($(1)_DIR)/logs/gds.log | head -20; fi
 	mv -f $$(@:.gds=.new.gds) $$@
 
-# hand-off views, one corner a session, each Liberty with the clock tree paths of its
-# registers in place of write_timing_model's; the top's stamp holds the partitions'
-# views, whose tree paths its own build on
+# hand-off views, two sessions a corner (the input slews, then the views), each Liberty
+# with the clock tree paths of its registers and its own variation in its check arcs;
+# the top's stamp holds the partitions' views, whose tree paths its own build on
 $$($(1)_DIR)/stamps/views: FORCE | $$($(1)_DIR)/final.odb $$($(1)_VIEWS)
 	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/stage_figures.tcl flow/views.tcl flow/tree_paths.py flow/view_derate.py $(call SETTINGS,$(1)))
 
@@ -167,6 +167,8 @@ $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/
   $$($(1)_DIR)/views/$(1).fast.derated.tree &: $$($(1)_DIR)/stamps/views
 	@mkdir -p $$($(1)_DIR)/views
 	for corner in slow typical fast; do \
+	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) CORNER=$$$$corner VIEW_STEP=slews \
+	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/views_slews_$$$$corner.log flow/views.tcl || exit 1; \
 	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) CORNER=$$$$corner \
 	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/views_$$$$corner.log flow/views.tcl || exit 1; \
 	  $(PYTHON) flow/tree_paths.py $$($(1)_DIR)/views/$(1).$$$$corner.lib $$($(1)_DIR)/views/$(1).$$$$corner.derated.tree || exit 1; \

@@ -90,8 +90,8 @@ CASES := tests/cases
 check-negative: check-negative-ir check-negative-drc check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads \
   check-negative-view
 
-# the check arcs' derate writer on a good case, a view derated twice and derates that
-# are unparsed, short, extra or meant for a table
+# the view's arc writer on good cases, a view changed twice and figures that are
+# unparsed, short, extra or meant for a table
 DERATE_CASES := $(CASES)/view_derate
 .PHONY: check-negative-derate
 check-negative: check-negative-derate
@@ -108,6 +108,11 @@ check-negative-derate:
 	$(EXPECT_FAIL) '1 derates name no check arc' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/extra.derate
 	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
 	$(EXPECT_FAIL) 'garbled.derate:4: no number: x7' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/garbled.derate
+	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
+	$(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/early.derate
+	grep -q 'values("150.60000, 162.70000, 206.50000")' $(NEGATIVE_DIR)/derate/tiny.lib
+	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
+	$(EXPECT_FAIL) 'no early figure for dout early fall' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/early_short.derate
 	cp $(DERATE_CASES)/tiny_table.lib $(NEGATIVE_DIR)/derate/tiny_table.lib
 	$(EXPECT_FAIL) 'din: setup rise_constraint is a table' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny_table.lib $(DERATE_CASES)/tiny.derate
 

@@ -22,6 +22,31 @@ if {$corner eq "typical"} {
 }
 set views_dir $out_dir/views
 file mkdir $views_dir
+set slews_file $views_dir/$level.$corner.slews
+
+# First session of a corner: the slew that the constraints' driving cells give each
+# input. The view is written without the driving cells, which write_timing_model would
+# count into every arc, but at these slews, since its arcs take no input slew.
+if {[info exists ::env(VIEW_STEP)] && $::env(VIEW_STEP) eq "slews"} {
+  set ::clock_tree_built 1
+  read_spef $out_dir/final.spef
+  read_constraints
+  read_spef $out_dir/final.spef
+  set stream [open $slews_file w]
+  puts $stream "# input slews in ps at the $corner corner with the constraints' driving cells;"
+  puts $stream "# written by flow/views.tcl"
+  foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] {
+    set figures {}
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        lappend figures [format %.2f [get_property [get_ports $port] slew_${side}_$edge]]
+      }
+    }
+    puts $stream "$port $figures"
+  }
+  close $stream
+  exit
+}
 
 # write_timing_model counts the clock port's driving cell into every arc, so the views
 # are written from a copy of the constraints without set_driving_cell.
@@ -222,12 +247,15 @@ proc write_check_derates {path liberty corner} {
   set lines [split [read $stream] \n]
   close $stream
   set arcs [dict create]
+  set outputs {}
   set pin ""
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
       set pin $name
     } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
       dict set arcs $pin $check 1
+    } elseif {[regexp {timing_type : rising_edge;} $line] && $pin ni $outputs} {
+      lappend outputs $pin
     }
   }
   if {![dict size $arcs]} {
@@ -259,9 +287,30 @@ proc write_check_derates {path liberty corner} {
     }
   }
 
+  # The fast view serves hold, so each clock-to-output arc takes the earliest path, which
+  # also has the pins' least capacitance; write_timing_model writes the latest.
+  set early [dict create]
+  if {$corner eq "fast"} {
+    foreach name $outputs {
+      set vertex [lindex [[sta::find_pin $name] vertices] 0]
+      foreach edge {rise fall} {
+        set arrival {}
+        foreach side {max min} {
+          set worst [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+          if {$worst eq "NULL"} {
+            utl::error FLW 103 "no $side $edge arrival at $name for its clock-to-output arc"
+          }
+          lappend arrival [sta::time_sta_ui [$worst arrival]]
+        }
+        dict set early $name $edge [expr {[lindex $arrival 0] - [lindex $arrival 1]}]
+      }
+    }
+  }
+
   set stream [open $path w]
   puts $stream "# what the derates add to each setup and hold arc at the $corner corner in ps, from the"
-  puts $stream "# required times at the inputs; written by flow/views.tcl for flow/view_derate.py"
+  puts $stream "# required times at the inputs, and at the fast corner what each clock-to-output arc"
+  puts $stream "# loses to its earliest path; written by flow/views.tcl for flow/view_derate.py"
   dict for {name checks} [dict get $required plain] {
     dict for {check edges} $checks {
       dict for {edge plain} $edges {
@@ -271,7 +320,42 @@ proc write_check_derates {path liberty corner} {
       }
     }
   }
+  dict for {name edges} $early {
+    dict for {edge value} $edges {
+      puts $stream [format "%s early %s %.5f" $name $edge $value]
+    }
+  }
   close $stream
+}
+
+# input transitions in place of the driving cells, at their place in the constraints
+proc input_transitions {path} {
+  if {![file readable $path]} {
+    utl::error FLW 101 "no input slews $path"
+  }
+  set stream [open $path r]
+  set lines [split [read $stream] \n]
+  close $stream
+  set groups [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)$} $line -> port max_rise max_fall min_rise min_fall]} {
+      utl::error FLW 102 "$path: line not understood: $line"
+    }
+    dict lappend groups [list $max_rise $max_fall $min_rise $min_fall] $port
+  }
+  if {![dict size $groups]} {
+    utl::error FLW 102 "$path gives no input slew"
+  }
+  set commands {}
+  dict for {figures ports} $groups {
+    foreach value $figures option {{-max -rise} {-max -fall} {-min -rise} {-min -fall}} {
+      lappend commands "set_input_transition $option $value \[get_ports {$ports}\]"
+    }
+  }
+  return $commands
 }
 
 set view_sdc $views_dir/$level.view.sdc
@@ -280,6 +364,9 @@ set copy [open $view_sdc w]
 set dropped 0
 while {[gets $source line] >= 0} {
   if {[regexp {^\s*set_driving_cell\M} $line]} {
+    if {$dropped == 0} {
+      puts $copy [join [input_transitions $slews_file] \n]
+    }
     incr dropped
     continue
   }
@@ -288,7 +375,7 @@ while {[gets $source line] >= 0} {
 close $source
 close $copy
 if {$dropped == 0} {
-  utl::warn FLW 90 "$::env(SDC_FILE) sets no driving cell"
+  utl::error FLW 90 "$::env(SDC_FILE) sets no driving cell"
 }
 set ::env(SDC_FILE) $view_sdc
 set ::clock_tree_built 1
