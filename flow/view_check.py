@@ -1,10 +1,14 @@
 import re
 import sys
 
-# The view's clock tree path must lie this close to the measured register arrivals, and
-# its setup and clock-to-output arcs this close to the timing of the database.
+# The view's clock tree path must lie this close to the measured register arrivals.
 TREE_TOLERANCE = 10.0
-ARC_TOLERANCE = 10.0
+
+# The view may give a port at most this much more slack than flat timing.
+SLACK_TOLERANCE = 1.0
+
+# exit status of a check that ran to its table and found the view off
+OFF_STATUS = 3
 
 TOKEN = re.compile(r"""
     (?P<space>[ \t\r]+|\\\n)
@@ -196,40 +200,31 @@ def read_figures(path):
             lines = stream.read().splitlines()
     except OSError as error:
         fail(f"no figures: {error}")
-    figures = {"tree": {}, "registers": {}, "setup": [], "output": [], "period": {}}
+    figures = {"tree": {}, "registers": {}}
     for line in lines:
         fields = line.split()
         try:
             if fields[0] in ("level", "corner") and len(fields) == 2:
                 figures[fields[0]] = fields[1]
-            elif fields[0] == "load" and len(fields) == 2:
-                figures["load"] = float(fields[1])
-            elif fields[0] == "period" and len(fields) == 3:
-                figures["period"][fields[1]] = float(fields[2])
             elif fields[0] == "registers" and len(fields) == 3:
                 figures["registers"][fields[1]] = int(fields[2])
             elif fields[0] == "tree" and len(fields) == 6:
                 figures["tree"][(fields[1], fields[2], fields[3])] = (float(fields[4]), fields[5])
-            elif fields[0] in ("setup", "output") and len(fields) == 6:
-                figures[fields[0]].append((fields[1], fields[2], fields[3], float(fields[4]), fields[5]))
             elif fields == ["end"]:
                 figures["end"] = True
             else:
                 fail(f"{path}: line not understood: {line}")
         except (ValueError, IndexError):
             fail(f"{path}: line not understood: {line}")
-    for key in ("level", "corner", "load", "end"):
+    for key in ("level", "corner", "end"):
         if key not in figures:
             fail(f"{path} is incomplete, no {key}")
-    if not figures["tree"] or not (figures["setup"] or figures["output"]):
-        fail(f"{path} gives no clock tree or no arc")
+    if not figures["tree"]:
+        fail(f"{path} gives no clock tree")
     return figures
 
 
-def main():
-    if len(sys.argv) != 3:
-        fail("usage: view_check.py LIBERTY FIGURES")
-    liberty_path, figures_path = sys.argv[1:]
+def check_tree(liberty_path, figures_path):
     figures = read_figures(figures_path)
     try:
         with open(liberty_path) as stream:
@@ -268,37 +263,169 @@ def main():
                 timed, sink = figures["tree"][(clock, edge, side)]
                 before = originals.get((clock, edge, side))
                 rows.append((f"clock tree {side}, {edge}", clock, values[f"cell_{edge}"], timed,
-                             TREE_TOLERANCE, "-" if before is None else f"{before:.1f}", sink))
-    for bus, name, clock, timed, endpoint in figures["setup"]:
-        groups = arcs(pins, name, ["setup_rising"], clock, f"{bus} setup")
-        value = max(max(edge_values(group, ("rise_constraint", "fall_constraint"), f"{name} setup").values())
-                    for group in groups)
-        rows.append((f"{bus} setup", name, value, timed, ARC_TOLERANCE, "", endpoint))
-    # An STA counts the output pin's own capacitance into the load that it looks the arc up at.
-    for bus, name, clock, timed, startpoint in figures["output"]:
-        groups = arcs(pins, name, ["rising_edge"], clock, f"{bus} clock to output")
-        own = numbers(pins[name].attributes.get("capacitance", "0"), f"{name} capacitance")
-        if len(own) != 1:
-            fail(f"{name}: capacitance not understood")
-        value = max(max(edge_values(group, ("cell_rise", "cell_fall"), f"{name} clock to output",
-                                    figures["load"] + own[0]).values()) for group in groups)
-        rows.append((f"{bus} clock to output", name, value, timed, ARC_TOLERANCE, "", startpoint))
+                             "-" if before is None else f"{before:.1f}", sink))
 
-    print(f"{figures['level']} at {figures['corner']}: {liberty_path} against the timing of the database, "
-          f"ps, output load {figures['load']:g} fF and the pin's own")
+    print(f"{figures['level']} at {figures['corner']}: clock tree paths of {liberty_path} against the register "
+          f"arrivals of the database, ps")
     print(f"registers: {', '.join(f'{pin} {count}' for pin, count in sorted(figures['registers'].items()))}")
-    print(f"{'figure':<26} {'pin':<18} {'view':>8} {'timed':>8} {'diff':>7}  {'openroad':>8}  {'':<7} sink or end")
+    print(f"{'figure':<26} {'pin':<18} {'view':>8} {'timed':>8} {'diff':>7}  {'openroad':>8}  {'':<7} sink")
     off = 0
-    for label, name, value, timed, tolerance, before, where in rows:
+    for label, name, value, timed, before, where in rows:
         difference = value - timed
-        verdict = "ok" if abs(difference) <= tolerance else "OFF"
+        verdict = "ok" if abs(difference) <= TREE_TOLERANCE else "OFF"
         off += verdict == "OFF"
         print(f"{label:<26} {name:<18} {value:8.1f} {timed:8.1f} {difference:+7.1f}  {before:>8}  {verdict:<7} {where}")
     if off:
-        print(f"VIEW-ERROR {off} figures of the view off the timing by more than the tolerance "
-              f"({TREE_TOLERANCE:g} ps clock tree, {ARC_TOLERANCE:g} ps arcs)")
-        sys.exit(1)
-    print(f"view check: {len(rows)} figures within tolerance")
+        print(f"VIEW-ERROR {off} clock tree figures of the view off the register arrivals by more than "
+              f"{TREE_TOLERANCE:g} ps")
+        sys.exit(OFF_STATUS)
+    print(f"view check: {len(rows)} clock tree figures within {TREE_TOLERANCE:g} ps")
+
+
+def read_slacks(path, kind):
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        fail(f"no slack table: {error}")
+    table = {"interfaces": [], "ports": {}, "worst": {}}
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        what = f"{path}:{number}: line not understood: {line}"
+        if not fields or "end" in table:
+            fail(what)
+        if fields[0] == "slacks" and len(fields) == 6 and "head" not in table:
+            table["head"] = fields[1:]
+        elif fields[0] in ("source", "constraints") and len(fields) >= 2:
+            table[fields[0]] = " ".join(fields[1:])
+        elif fields[0] == "interface" and len(fields) >= 5 and fields[2] in ("in", "out") and fields[3].isdigit():
+            table["interfaces"].append((fields[1], fields[2], int(fields[3]), " ".join(fields[4:])))
+        elif fields[0] == "port" and len(fields) == 5 and fields[2] in ("in", "out"):
+            key = (fields[1], fields[2], fields[3])
+            if key in table["ports"]:
+                fail(f"{path}:{number}: port {fields[3]} a second time")
+            table["ports"][key] = slack_value(fields[4], what)
+        elif fields[0] == "worst" and fields[2] in ("in", "out") and (
+                len(fields) == 6 or (len(fields) == 4 and fields[3] == "none")):
+            key = (fields[1], fields[2])
+            if key in table["worst"]:
+                fail(f"{path}:{number}: worst of {fields[1]} {fields[2]} a second time")
+            table["worst"][key] = None if len(fields) == 4 else (fields[3], slack_value(fields[4], what), fields[5])
+        elif fields == ["end"]:
+            table["end"] = True
+        else:
+            fail(what)
+    for key in ("head", "source", "constraints", "end"):
+        if key not in table:
+            fail(f"{path} is incomplete, no {key}")
+    level, timing, mode, corner, check = table["head"]
+    if timing != kind:
+        fail(f"{path} holds {timing} slacks, {kind} slacks expected")
+    if (mode, corner, check) not in (("func", "slow", "setup"), ("func", "fast", "hold"),
+                                     ("shift", "slow", "setup"), ("shift", "fast", "hold")):
+        fail(f"{path}: mode {mode}, corner {corner} and check {check} not understood")
+    if not table["interfaces"]:
+        fail(f"{path} names no interface")
+    for name, direction, count, patterns in table["interfaces"]:
+        if (name, direction) not in table["worst"]:
+            fail(f"{path} gives no worst port of {name} {direction}")
+    if set(table["worst"]) != {(name, direction) for name, direction, _, _ in table["interfaces"]}:
+        fail(f"{path} gives a worst port of an interface that it does not name")
+    for (name, direction), worst in table["worst"].items():
+        ports = {port: slack for (bus, side, port), slack in table["ports"].items() if (bus, side) == (name, direction)}
+        timed = [slack for slack in ports.values() if slack is not None]
+        if worst is None:
+            if timed:
+                fail(f"{path}: {name} {direction} has slacks but no worst port")
+            continue
+        port, slack, _ = worst
+        if ports.get(port) != slack:
+            fail(f"{path}: worst port {port} of {name} {direction} has no slack {slack:.3f} in the table")
+        if min(timed) < slack - 0.0005:
+            fail(f"{path}: {name} {direction} has a port below its worst port {port}")
+    return table
+
+
+def slack_value(text, what):
+    if text == "none":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        fail(what)
+
+
+# Functional interfaces must be timed in func mode and the scan chains in shift mode.
+def required(name, mode):
+    return (name == "scan") == (mode == "shift")
+
+
+def check_slacks(pairs):
+    rows = []
+    missing = 0
+    optimistic = 0
+    for view_path, flat_path in pairs:
+        view = read_slacks(view_path, "view")
+        flat = read_slacks(flat_path, "flat")
+        if view["head"][0] != flat["head"][0] or view["head"][2:] != flat["head"][2:]:
+            fail(f"{view_path} and {flat_path} are not of one level, mode and corner")
+        if view["interfaces"] != flat["interfaces"]:
+            fail(f"{view_path} and {flat_path} do not name the same interfaces and ports")
+        level, _, mode, corner, check = flat["head"]
+        label = f"{'SS' if corner == 'slow' else 'FF'} {check}"
+        for name, direction, _, _ in flat["interfaces"]:
+            worst = flat["worst"][(name, direction)]
+            view_worst = view["worst"][(name, direction)]
+            if worst is None:
+                if view_worst is not None:
+                    rows.append((level, label, mode, name, direction, view_worst[0], view_worst[1], None,
+                                 "ok, no flat path", "-"))
+                    continue
+                verdict = "no path"
+                if required(name, mode):
+                    verdict = "MISSING"
+                    missing += 1
+                rows.append((level, label, mode, name, direction, "-", None, None, verdict, "-"))
+                continue
+            port, slack, far = worst
+            if (name, direction, port) not in view["ports"]:
+                fail(f"{view_path}: no pin {port} of {name} {direction}")
+            view_slack = view["ports"][(name, direction, port)]
+            if view_slack is None or view_slack - slack > SLACK_TOLERANCE:
+                verdict = "OPTIMISTIC"
+                optimistic += 1
+            else:
+                verdict = "ok"
+            rows.append((level, label, mode, name, direction, port, view_slack, slack, verdict, far))
+
+    print("view against flat timing: slack in ps at the port of each interface with the worst flat slack, "
+          "pessimism = flat - view")
+    print(f"{'level':<11}{'check':<10}{'mode':<6}{'interface':<10}{'':<4}{'pin':<20}{'view':>9}{'flat':>9}"
+          f"{'pessimism':>11}  {'verdict':<17}worst endpoint in flat timing")
+
+    def figure(value):
+        return "-" if value is None else f"{value:.1f}"
+    for level, label, mode, name, direction, port, view_slack, slack, verdict, far in rows:
+        pessimism = "-" if view_slack is None or slack is None else f"{slack - view_slack:+.1f}"
+        print(f"{level:<11}{label:<10}{mode:<6}{name:<10}{direction:<4}{port:<20}{figure(view_slack):>9}"
+              f"{figure(slack):>9}{pessimism:>11}  {verdict:<17}{far}")
+    if optimistic:
+        print(f"VIEW-ERROR {optimistic} ports with more slack in the view than in flat timing, "
+              f"by more than {SLACK_TOLERANCE:g} ps")
+    if missing:
+        print(f"VIEW-ERROR {missing} interfaces without a constrained path in flat timing in their own mode")
+    if optimistic or missing:
+        sys.exit(OFF_STATUS)
+    print(f"view check: {len(rows)} ports, no view more than {SLACK_TOLERANCE:g} ps above flat timing")
+
+
+def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "tree":
+        check_tree(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) >= 4 and len(sys.argv) % 2 == 0 and sys.argv[1] == "slacks":
+        check_slacks(list(zip(sys.argv[2::2], sys.argv[3::2])))
+    else:
+        fail("usage: view_check.py tree LIBERTY FIGURES, or view_check.py slacks VIEW FLAT [VIEW FLAT ...]")
 
 
 main()

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/settings/common.tcl
+set kind $::env(CHECK_KIND)
 set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)
-set figures_file $::env(CHECK_FIGURES)
 set partitions {bev_mapper bev_bank}
 
 proc fail {message} {
@@ -9,28 +9,32 @@ proc fail {message} {
   exit 1
 }
 
-# one input and one output of each interface with its clock, each the bit of its bus
-# with the largest setup or clock-to-output arc in the slow views of the 9fc8632 build
-set interface_pins {
+# the ports of each interface, by direction
+# The scan interface counts only the chains' data pins, since scan_en is held by case
+# analysis in both modes.
+set interfaces {
   bev_bank {
-    nbr {nbr_in[53] nbr_out[35] clk}
-    cfill {cfill_in[97] cfill_out[1] clk}
-    rfill {rfill_in[204] rfill_out[134] clk}
-    psum {psum_in[54] psum_out[268] clk}
+    nbr {in {nbr_in*} out {nbr_out*}}
+    cfill {in {cfill_in*} out {cfill_out*}}
+    rfill {in {rfill_in*} out {rfill_out*}}
+    psum {in {psum_in*} out {psum_out*}}
+    scan {in {scan_in*} out {scan_out*}}
   }
   bev_mapper {
-    req {req_valid req_ready clk}
-    rfill {rfill_in[15] rfill_out[172] clk}
-    cfill {cfill_in[132] cfill_out[124] clk}
-    nbr {- nbr_out[93] clk}
-    csr {csr_valid csr_rdata[13] clk}
+    req {in {req_valid req_coord* req_offset* req_tag*} out {req_ready}}
+    rfill {in {rfill_in*} out {rfill_out*}}
+    cfill {in {cfill_in*} out {cfill_out*}}
+    nbr {out {nbr_out*}}
+    csr {in {csr_valid csr_write csr_addr* csr_wdata*} out {csr_ack csr_rdata*}}
+    scan {in {scan_in*} out {scan_out*}}
   }
   bev_fuser {
-    req {req_valid req_ready clk}
-    rad_fill {rad_fill_data[15] - clk}
-    cam_fill {cam_fill_data[127] - clk}
-    out {- out_data[269] clk}
-    reg {reg_addr[4] reg_rdata[11] cfg_clk}
+    req {in {req_valid req_coord* req_offset* req_tag*} out {req_ready}}
+    rad_fill {in {rad_fill_*}}
+    cam_fill {in {cam_fill_*}}
+    out {out {out_*}}
+    reg {in {reg_req reg_write reg_addr* reg_wdata*} out {reg_ack reg_rdata*}}
+    scan {in {scan_in*} out {scan_out*}}
   }
 }
 
@@ -45,6 +49,14 @@ proc typical_lib_files {} {
     }
   }
   return $files
+}
+
+proc readable {variable} {
+  set path $::env($variable)
+  if {$path eq "" || ![file readable $path] || [file size $path] == 0} {
+    fail "$variable: no readable file $path"
+  }
+  return $path
 }
 
 proc input_files {variable} {
@@ -62,16 +74,18 @@ proc input_files {variable} {
   return $files
 }
 
-# a command whose log must carry no error
-proc run_checked {label command} {
+# a command whose log must carry no line of the given patterns
+proc run_checked {label command {patterns {{^Error.*}}}} {
   sta::redirect_string_begin
   set failed [catch {uplevel #0 $command} message]
   set log [sta::redirect_string_end]
   if {$failed} {
     fail "$label: $message"
   }
-  if {[regexp -line {^Error.*} $log hit]} {
-    fail "$label: $hit"
+  foreach pattern $patterns {
+    if {[regexp -line $pattern $log hit]} {
+      fail "$label: $hit"
+    }
   }
   return $log
 }
@@ -80,30 +94,26 @@ proc ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
 
-proc main {} {
-  global level corner figures_file partitions interface_pins slow_lib_files fast_lib_files sram_lib sram_master
-
-  if {$corner ni {slow typical fast} || ![dict exists $interface_pins $level]} {
-    fail "level $level or corner $corner unknown"
-  }
-  file delete -force $figures_file
-  set netlists [input_files CHECK_NETLISTS]
-  set spefs [input_files CHECK_SPEFS]
-  set sdc constraints/$level.func.sdc
-  if {![file readable $sdc]} {
-    fail "no constraints $sdc"
-  }
-
-  # libraries, netlists and parasitics
+proc read_libraries {} {
+  global corner sram_lib slow_lib_files fast_lib_files
   set libraries [expr {$corner eq "typical" ? [typical_lib_files] : [set ${corner}_lib_files]}]
   foreach library [concat $libraries [list $sram_lib]] {
     run_checked "read_liberty $library" [list read_liberty $library]
   }
+}
+
+# the level's netlist and parasitics, the top with each partition's under its instances
+proc read_database {} {
+  global level partitions
+  set netlists [input_files CHECK_NETLISTS]
+  set spefs [input_files CHECK_SPEFS]
   dict for {name netlist} $netlists {
     run_checked "read_verilog $name" [list read_verilog $netlist]
   }
-  run_checked "link_design $level" [list link_design $level]
-  run_checked "read_spef $level" [list read_spef [dict get $spefs $level]]
+  # tap and filler cells have no timing model and stay empty boxes
+  run_checked "link_design $level" [list link_design $level] \
+    {{^Error.*} {^Warning.*module (?!TAPCELL_|FILLER|DECAP)\S+ not found.*} {^Warning.*unknown.*}}
+  run_checked "read_spef $level" [list read_spef [dict get $spefs $level]] {{^Error.*} {^Warning.*}}
   foreach inst [get_cells *] {
     set module [get_property $inst ref_name]
     if {$module ni $partitions} {
@@ -112,11 +122,24 @@ proc main {} {
     if {![get_property $inst is_hierarchical] || ![dict exists $spefs $module]} {
       fail "[get_full_name $inst] is no netlist of $module with its parasitics"
     }
-    run_checked "read_spef [get_full_name $inst]" [list read_spef -path [get_full_name $inst] [dict get $spefs $module]]
+    run_checked "read_spef [get_full_name $inst]" [list read_spef -path [get_full_name $inst] [dict get $spefs $module]] \
+      {{^Error.*} {^Warning.*}}
   }
+}
 
-  # The clocks, the scan mode and the load of the constraints, without derates and
-  # uncertainty, which write_timing_model leaves out of the view as well.
+# clock tree: the earliest and latest arrival at every register, clock gates and SRAMs
+# aside, from the clock's pin, without derates and uncertainty, as the view is written
+proc tree_figures {} {
+  global level corner sram_master
+  set figures_file $::env(CHECK_FIGURES)
+  file delete -force $figures_file
+  set sdc constraints/$level.func.sdc
+  if {![file readable $sdc]} {
+    fail "no constraints $sdc"
+  }
+  read_libraries
+  read_database
+
   set stream [open $sdc r]
   set lines [split [read $stream] \n]
   close $stream
@@ -138,36 +161,7 @@ proc main {} {
   set figures [open $figures_file.new w]
   puts $figures "level $level"
   puts $figures "corner $corner"
-  puts $figures "load $load"
-  foreach clock [all_clocks] {
-    puts $figures [format "period %s %.3f" [get_name $clock] [get_property $clock period]]
-  }
 
-  # bus pins, each timed from or to the clock edge at its clock pin
-  set inputs {}
-  set outputs {}
-  dict for {bus entry} [dict get $interface_pins $level] {
-    lassign $entry input output clock
-    foreach {name kind} [list $input input $output output] {
-      if {$name eq "-"} {
-        continue
-      }
-      set port [get_ports -quiet $name]
-      if {[llength $port] != 1 || [get_property $port direction] ne $kind} {
-        fail "$level has no $kind port $name"
-      }
-      if {$kind eq "input"} {
-        set_input_delay 0 -clock $clock $port
-        lappend inputs $bus $name $clock
-      } else {
-        set_output_delay 0 -clock $clock $port
-        lappend outputs $bus $name $clock
-      }
-    }
-  }
-
-  # clock tree: the earliest and latest arrival at every register, clock gates and
-  # SRAMs aside, from the clock's pin
   sta::worst_slack_cmd max
   set tree [dict create]
   set counts [dict create]
@@ -215,35 +209,152 @@ proc main {} {
       }
     }
   }
-
-  # setup at an input as the view gives it: the capture period less the slack with the
-  # input switching at the clock edge
-  foreach {bus name clock} $inputs {
-    set end [lindex [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 1 -sort_by_slack] 0]
-    if {$end eq "" || [$end is_unconstrained]} {
-      fail "no constrained path from $name"
-    }
-    set edge [$end target_clk_edge]
-    if {[get_name [$edge clock]] ne $clock || [$edge transition] ne "^"} {
-      fail "$name is captured by [get_name [$edge clock]] [$edge transition], not the rising $clock"
-    }
-    set setup [expr {[get_property [$edge clock] period] - [ps [$end slack]]}]
-    puts $figures [format "setup %s %s %s %.3f %s" $bus $name $clock $setup [get_full_name [$end pin]]]
-  }
-
-  # clock to output: the latest arrival at the output after the clock edge
-  foreach {bus name clock} $outputs {
-    set end [lindex [find_timing_paths -to [get_ports $name] -path_delay max -group_path_count 1 -sort_by_slack] 0]
-    if {$end eq "" || [$end is_unconstrained]} {
-      fail "no constrained path to $name"
-    }
-    set start [[$end path] start_path]
-    puts $figures [format "output %s %s %s %.3f %s" $bus $name $clock [ps [$end data_arrival_time]] \
-      [get_full_name [$start pin]]]
-  }
   puts $figures "end"
   close $figures
   file rename -force $figures_file.new $figures_file
+}
+
+# A chip times the block as one instance of its view. The wrapper's ports carry the
+# names of the view's pins, so the hand-off SDC reads on it unchanged.
+proc read_view {} {
+  global level
+  set liberty [readable CHECK_LIBERTY]
+  set wrapper $::env(CHECK_WRAPPER)
+  run_checked "read_liberty $liberty" [list read_liberty $liberty]
+  set cells [get_lib_cells -quiet */$level]
+  if {[llength $cells] != 1} {
+    fail "$liberty holds [llength $cells] cells $level, one expected"
+  }
+  set declarations {}
+  set connections {}
+  set iterator [[lindex $cells 0] liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    if {[$port is_bus_bit]} {
+      continue
+    }
+    set name [get_name $port]
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} {
+      fail "pin $name of the view is $direction"
+    }
+    set range ""
+    if {[$port is_bus]} {
+      if {![regexp {\[(\d+):(\d+)\]$} [$port bus_name] -> high low]} {
+        fail "bus [$port bus_name] of the view not understood"
+      }
+      set range "\[$high:$low\] "
+    }
+    lappend declarations "  $direction $range$name;"
+    lappend connections ".$name\($name\)"
+  }
+  $iterator finish
+  set stream [open $wrapper.new w]
+  puts $stream "module view_wrapper ([join [lmap entry $connections {regsub {^\.(\S+)\(.*$} $entry {\1}}] {, }]);"
+  puts $stream [join $declarations \n]
+  puts $stream "  $level u_view ([join $connections {, }]);"
+  puts $stream "endmodule"
+  close $stream
+  file rename -force $wrapper.new $wrapper
+  run_checked "read_verilog $wrapper" [list read_verilog $wrapper]
+  run_checked "link_design view_wrapper" {link_design view_wrapper} {{^Error.*} {^Warning.*}}
+}
+
+# the sign-off SDC sources the port-budget procedures, which take the reference edge
+# from the propagated tree when the tree is built
+proc read_constraints {sdc} {
+  set ::clock_tree_built 1
+  run_checked "read_sdc $sdc" [list read_sdc $sdc] {{^Error.*} {^Warning.*}}
+  if {![llength [all_clocks]]} {
+    fail "$sdc creates no clock"
+  }
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+      fail "$sdc leaves [get_name $clock] ideal"
+    }
+  }
+}
+
+# The worst slack through each port of the interfaces, setup at SS and hold at FF,
+# and the worst port of each interface with the far end of its path.
+proc slack_table {} {
+  global kind level corner interfaces
+  set mode $::env(CHECK_MODE)
+  set table_file $::env(CHECK_SLACKS)
+  set sdc [readable CHECK_SDC]
+  file delete -force $table_file
+  if {$mode ni {func shift} || $corner ni {slow fast}} {
+    fail "mode $mode or corner $corner unknown"
+  }
+  set check [dict get {slow setup fast hold} $corner]
+  set side [dict get {setup max hold min} $check]
+
+  read_libraries
+  if {$kind eq "view"} {
+    read_view
+    set source $::env(CHECK_LIBERTY)
+  } else {
+    read_database
+    set source $::env(CHECK_NETLISTS)
+  }
+  read_constraints $sdc
+  sta::worst_slack_cmd $side
+
+  set table [open $table_file.new w]
+  puts $table "slacks $level $kind $mode $corner $check"
+  puts $table "source $source"
+  puts $table "constraints $sdc"
+  dict for {name entry} [dict get $interfaces $level] {
+    dict for {direction patterns} $entry {
+      set ports [get_ports -quiet $patterns]
+      if {![llength $ports]} {
+        fail "no port of $level matches $patterns"
+      }
+      puts $table "interface $name $direction [llength $ports] $patterns"
+      set worst ""
+      foreach port $ports {
+        if {[get_property $port direction] ne "${direction}put"} {
+          fail "[get_full_name $port] is no ${direction}put"
+        }
+        set slack [get_property $port slack_$side]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+          puts $table "port $name $direction [get_full_name $port] none"
+          continue
+        }
+        puts $table [format "port %s %s %s %.3f" $name $direction [get_full_name $port] $slack]
+        if {$worst eq "" || $slack < [lindex $worst 1]} {
+          set worst [list $port $slack]
+        }
+      }
+      if {$worst eq ""} {
+        puts $table "worst $name $direction none"
+        continue
+      }
+      lassign $worst port slack
+      set from [expr {$direction eq "in" ? "-from" : "-to"}]
+      set path [lindex [find_timing_paths $from $port -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+      if {$path eq "" || [$path is_unconstrained]} {
+        fail "no constrained path through [get_full_name $port]"
+      }
+      set far [expr {$direction eq "in" ? [$path pin] : [[[$path path] start_path] pin]}]
+      puts $table [format "worst %s %s %s %.3f %s" $name $direction [get_full_name $port] $slack [get_full_name $far]]
+    }
+  }
+  puts $table "end"
+  close $table
+  file rename -force $table_file.new $table_file
+}
+
+proc main {} {
+  global kind level corner interfaces
+  if {$corner ni {slow typical fast} || ![dict exists $interfaces $level]} {
+    fail "level $level or corner $corner unknown"
+  }
+  switch -- $kind {
+    tree {tree_figures}
+    view - flat {slack_table}
+    default {fail "check kind $kind unknown"}
+  }
 }
 
 if {[catch main message]} {

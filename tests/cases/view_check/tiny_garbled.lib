@@ -34,7 +34,7 @@ library (tiny_slow) {
         timing_sense : positive_unate;
         timing_type : max_clock_tree_path;
         cell_rise(scalar) {
-          values("94.45000");
+          values("9x4.45000");
         }
         cell_fall(scalar) {
           values("112.26000");
@@ -58,7 +58,7 @@ library (tiny_slow) {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(scalar) {
-          values("-8x0.90000");
+          values("-80.90000");
         }
         fall_constraint(scalar) {
           values("-89.30000");

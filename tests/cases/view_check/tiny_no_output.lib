@@ -1,69 +1,0 @@
-/* clock tree paths rewritten by flow/tree_paths.py from tiny.tree, the earliest and
-   latest clock arrival at every register of the level, down into its partitions, as
-   flow/views.tcl measured it. write_timing_model gave clk rise 20.0/25.0, fall 24.0/29.0 ps (min/max).
-   Now clk rise 41.5/94.5, fall 48.7/112.3 ps over 2 registers. */
-library (tiny_slow) {
-  delay_model : table_lookup;
-  capacitive_load_unit (1,fF);
-  time_unit : "1ps";
-  voltage_unit : "1v";
-  current_unit : "1mA";
-  pulling_resistance_unit : "1kohm";
-  lu_table_template(template_1) {
-    variable_1 : total_output_net_capacitance;
-    index_1("0.72000, 2.88000, 11.52000");
-  }
-  cell ("tiny") {
-    area : 1.458 
-    is_macro_cell : true;
-    pin("clk") {
-      direction : input;
-      clock : true;
-      capacitance : 2.7774;
-      timing() {
-        timing_sense : positive_unate;
-        timing_type : min_clock_tree_path;
-        cell_rise(scalar) {
-          values("41.50000");
-        }
-        cell_fall(scalar) {
-          values("48.70000");
-        }
-      }
-      timing() {
-        timing_sense : positive_unate;
-        timing_type : max_clock_tree_path;
-        cell_rise(scalar) {
-          values("94.45000");
-        }
-        cell_fall(scalar) {
-          values("112.26000");
-        }
-      }
-    }
-    pin("din") {
-      direction : input;
-      capacitance : 1.0982;
-      timing() {
-        related_pin : "clk";
-        timing_type : hold_rising;
-        rise_constraint(scalar) {
-          values("93.30000");
-        }
-        fall_constraint(scalar) {
-          values("111.50000");
-        }
-      }
-      timing() {
-        related_pin : "clk";
-        timing_type : setup_rising;
-        rise_constraint(scalar) {
-          values("-80.90000");
-        }
-        fall_constraint(scalar) {
-          values("-89.30000");
-        }
-      }
-    }
-  }
-}
