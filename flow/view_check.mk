@@ -34,7 +34,8 @@ VIEW_CHECK_REPORT = $(PYTHON) flow/view_check.py $(1) > $(2).new; status=$$$$?; 
 .PHONY: view-check check-negative-view
 view-check: $(VIEW_CHECK_REPORTS)
 	@cat $(VIEW_CHECK_REPORTS)
-	@! grep -l '^VIEW-ERROR' $(VIEW_CHECK_REPORTS)
+	@if grep -l '^VIEW-ERROR' $(VIEW_CHECK_REPORTS) > $(VIEW_CHECK_DIR)/failed.txt; then \
+	  echo "VIEW-ERROR view check failed in: $$(tr '\n' ' ' < $(VIEW_CHECK_DIR)/failed.txt)"; exit 1; fi
 
 define view_check_tree_rules
 $(VIEW_CHECK_DIR)/$(1).$(2).figures: flow/view_check.tcl constraints/$(1).func.sdc \
@@ -100,7 +101,7 @@ check-negative-view:
 	$(PYTHON) flow/view_check.py slacks $(VIEW_CASES)/pessimistic.view.slacks $(VIEW_CASES)/west_hold.flat.slacks
 	$(EXPECT_FAIL) 'VIEW-ERROR 3 ports with more slack in the view than in flat timing' \
 	  $(PYTHON) flow/view_check.py slacks $(VIEW_CASES)/west_hold.view.slacks $(VIEW_CASES)/west_hold.flat.slacks
-	$(EXPECT_FAIL) 'VIEW-ERROR .*west_hold.view.slacks: no pin cam_fill_data\[102\] of cam_fill in' \
+	$(EXPECT_FAIL) 'VIEW-ERROR .*west_hold.view.slacks: no pin cam_fill_data\[7\] of cam_fill in' \
 	  $(PYTHON) flow/view_check.py slacks $(VIEW_CASES)/west_hold.view.slacks $(VIEW_CASES)/other_pin.flat.slacks
 	$(EXPECT_FAIL) 'VIEW-ERROR .*garbled.view.slacks:[0-9]*: line not understood' \
 	  $(PYTHON) flow/view_check.py slacks $(VIEW_CASES)/garbled.view.slacks $(VIEW_CASES)/west_hold.flat.slacks
@@ -112,4 +113,4 @@ check-negative-view:
 	  $(PYTHON) flow/view_check.py slacks $(VIEW_CASES)/missing.view.slacks $(VIEW_CASES)/west_hold.flat.slacks
 	$(EXPECT_FAIL) 'VIEW-ERROR CHECK_LIBERTY: no readable file' env FLOW_DIR=$(CURDIR)/flow CHECK_KIND=view CHECK_LEVEL=bev_mapper \
 	  CHECK_CORNER=fast CHECK_MODE=func CHECK_LIBERTY=$(VIEW_CASES)/missing.lib CHECK_WRAPPER=$(NEGATIVE_DIR)/view/wrapper.v \
-	  CHECK_SDC=$(VIEW_CASES)/missing.sdc CHECK_SLACKS=$(NEGATIVE_DIR)/view/missing.slacks $(STA) -no_init -no_splash -exit flow/view_check.tcl
+	  CHECK_SDC=constraints/bev_mapper.func.sdc CHECK_SLACKS=$(NEGATIVE_DIR)/view/missing.slacks $(STA) -no_init -no_splash -exit flow/view_check.tcl

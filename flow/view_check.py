@@ -377,15 +377,13 @@ def check_slacks(pairs):
             worst = flat["worst"][(name, direction)]
             view_worst = view["worst"][(name, direction)]
             if worst is None:
-                if view_worst is not None:
-                    rows.append((level, label, mode, name, direction, view_worst[0], view_worst[1], None,
-                                 "ok, no flat path", "-"))
-                    continue
-                verdict = "no path"
                 if required(name, mode):
                     verdict = "MISSING"
                     missing += 1
-                rows.append((level, label, mode, name, direction, "-", None, None, verdict, "-"))
+                else:
+                    verdict = "no path" if view_worst is None else "ok, no flat path"
+                port, view_slack = ("-", None) if view_worst is None else view_worst[:2]
+                rows.append((level, label, mode, name, direction, port, view_slack, None, verdict, "-"))
                 continue
             port, slack, far = worst
             if (name, direction, port) not in view["ports"]:
@@ -401,7 +399,7 @@ def check_slacks(pairs):
     print("view against flat timing: slack in ps at the port of each interface with the worst flat slack, "
           "pessimism = flat - view")
     print(f"{'level':<11}{'check':<10}{'mode':<6}{'interface':<10}{'':<4}{'pin':<20}{'view':>9}{'flat':>9}"
-          f"{'pessimism':>11}  {'verdict':<17}worst endpoint in flat timing")
+          f"{'pessimism':>11}  {'verdict':<17}worst flat path, end of an input, start of an output")
 
     def figure(value):
         return "-" if value is None else f"{value:.1f}"

@@ -275,8 +275,26 @@ proc read_constraints {sdc} {
   }
 }
 
-# The worst slack through each port of the interfaces, setup at SS and hold at FF,
-# and the worst port of each interface with the far end of its path.
+# the worst slack of each port of the interfaces, setup at SS and hold at FF, and the
+# worst port of each interface with the far end of its path
+# the slack of the worst constrained path from an input or to an output, and the far
+# end of that path; a port that no constrained path reaches has no slack
+proc port_path {port direction side} {
+  set from [expr {$direction eq "in" ? "-from" : "-to"}]
+  set worst {}
+  foreach path [find_timing_paths $from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    if {[$path is_unconstrained]} {
+      continue
+    }
+    set slack [ps [$path slack]]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set far [expr {$direction eq "in" ? [$path pin] : [[[$path path] start_path] pin]}]
+      set worst [list $slack [get_full_name $far]]
+    }
+  }
+  return $worst
+}
+
 proc slack_table {} {
   global kind level corner interfaces
   set mode $::env(CHECK_MODE)
@@ -316,28 +334,21 @@ proc slack_table {} {
         if {[get_property $port direction] ne "${direction}put"} {
           fail "[get_full_name $port] is no ${direction}put"
         }
-        set slack [get_property $port slack_$side]
-        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        lassign [port_path $port $direction $side] slack far
+        if {$slack eq ""} {
           puts $table "port $name $direction [get_full_name $port] none"
           continue
         }
         puts $table [format "port %s %s %s %.3f" $name $direction [get_full_name $port] $slack]
         if {$worst eq "" || $slack < [lindex $worst 1]} {
-          set worst [list $port $slack]
+          set worst [list [get_full_name $port] $slack $far]
         }
       }
       if {$worst eq ""} {
         puts $table "worst $name $direction none"
-        continue
+      } else {
+        puts $table [format "worst %s %s %s %.3f %s" $name $direction {*}$worst]
       }
-      lassign $worst port slack
-      set from [expr {$direction eq "in" ? "-from" : "-to"}]
-      set path [lindex [find_timing_paths $from $port -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-      if {$path eq "" || [$path is_unconstrained]} {
-        fail "no constrained path through [get_full_name $port]"
-      }
-      set far [expr {$direction eq "in" ? [$path pin] : [[[$path path] start_path] pin]}]
-      puts $table [format "worst %s %s %s %.3f %s" $name $direction [get_full_name $port] $slack [get_full_name $far]]
     }
   }
   puts $table "end"
