@@ -60,7 +60,7 @@ and is marked as one.
      - runs/release-1.1.rst, build/handoff/LEVEL/MANIFEST.txt
    * - view check
      - ``make view-check`` on the same databases and views
-     - runs/release-1.1.rst, build/view_check/LEVEL.CORNER.rpt
+     - runs/release-1.1.rst, build/view_check/LEVEL.CORNER.tree.rpt
 
 Outline and placement
 =====================
@@ -318,7 +318,7 @@ view in place of the figures of OpenROAD's ``write_timing_model``, which a comme
 the head of each Liberty gives. ``make view-check`` compares them with the register
 arrivals of the level's database, the top's with flat timing (Hand-off files, Timing
 views). The table gives the top's rising edge in ps from the pin (view check, release
-1.1 build, build/view_check/bev_fuser.CORNER.rpt).
+1.1 build, build/view_check/bev_fuser.CORNER.tree.rpt).
 
 .. list-table::
    :header-rows: 1
@@ -1041,15 +1041,17 @@ no clock uncertainty into the view, so the chip applies its own. Its clock tree 
 are replaced by those of the level's registers (Insertion delay), and the top's views
 build on the partitions' views and their files views/LEVEL.CORNER.tree.
 
-``make view-check`` times each level's netlist and SPEF in OpenSTA at SS, TT and FF,
-the top flat with both partitions, with the clocks, scan mode and output load of its
-constraints and without derates or uncertainty. It compares the view's clock tree
-paths with the arrivals at every register, and the setup and clock-to-output arcs at
-one input and one output of every interface with the same timing. It fails on a pin,
-an arc or a value that is missing or not understood and on a figure more than 10 ps
-off, and ``make check-negative-view`` shows it rejecting bad inputs. The table gives
-the largest difference at any corner (view check, release 1.1 build,
-build/view_check/LEVEL.CORNER.rpt).
+``make view-check`` compares each view with the timing of the database it was written
+from, the top's with flat timing of both levels. The clock tree paths are held within
+10 ps of the arrivals at every register at SS, TT and FF, measured without derates.
+The view is then timed as a chip times it, one instance in a wrapper with the hand-off
+SDC, and the database with its sign-off constraints, derates included. At SS setup and
+FF hold, in func and in shift mode, the view may give the port of each interface with
+the worst flat slack at most 1 ps more slack than flat timing. The check fails on a
+file, pin or figure that is missing or not understood, and ``make check-negative-view``
+shows it rejecting bad inputs. The table gives the largest difference of the clock tree
+paths at any corner and the most slack that the view gives above flat timing (view
+check, release 1.1 build, build/view_check/LEVEL.CORNER.tree.rpt and LEVEL.slack.rpt).
 
 .. list-table::
    :header-rows: 1
@@ -1057,20 +1059,29 @@ build/view_check/LEVEL.CORNER.rpt).
    * - Level
      - Pins compared
      - Clock tree paths (ps)
-     - Setup and clock-to-output arcs (ps)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
    * - ``bev_bank``
-     - ``nbr``, ``cfill``, ``rfill`` and ``psum``, in and out
+     - ``nbr``, ``cfill``, ``rfill``, ``psum`` and scan, in and out
      - 0.0
-     - 0.3
+     - 37.3
+     - 11.6
    * - ``bev_mapper``
-     - ``req_``, ``rfill``, ``cfill``, ``csr_`` in and out, ``nbr`` out
+     - ``req_``, ``rfill``, ``cfill``, ``csr_`` and scan in and out, ``nbr`` out
      - 0.0
-     - 1.7
+     - 22.3
+     - 8.3
    * - ``bev_fuser``
-     - ``req_``, ``reg_`` in and out, ``rad_fill_`` and ``cam_fill_`` in, ``out_``
-       out
+     - ``req_``, ``reg_`` and scan in and out, ``rad_fill_`` and ``cam_fill_`` in,
+       ``out_`` out
      - 3.0
-     - 7.9
+     - 40.6
+     - 80.3
 
-The top's arc differences come from the mapper's view inside the top's database and
-make the view optimistic, as Port timing gives. The check compares no hold arc.
+The release's views fail the slack comparison at every level, chiefly because no view
+carries the derates of the block's own paths. The top's own view gives the west inputs
+up to 24.8 ps more hold at FF than flat timing, and ``req_ready`` 80.3 ps more
+(runs/timing-views.rst, section One-sided slack check). The 16.9 ps of Port timing
+come from the top sign-off, which times the top's own cells with derates. A chip that
+times the block through the top's view needs 24.8 ps of hold margin on the west
+inputs at FF.

@@ -230,3 +230,208 @@ rewritten Liberty files were read back by OpenSTA and OpenROAD without a message
 check compares one input and one output of each interface, setup and the latest
 clock-to-output delay only, and no hold arc. The bank's and the top's views rest on
 the SRAMs' typical-only model, so their arcs at SS and FF are estimates.
+
+One-sided slack check
+=====================
+
+The two-sided check above held each view's setup and clock-to-output arcs within
+10 ps of its database, without derates and without a hold arc. Release 1.1 passed it,
+while the integration notes give the top's west inputs up to 16.9 ps more hold slack
+at FF through the views than in flat timing (Hubli-BEV integration notes, Port
+timing). A chip is hurt only where a view gives more slack than the block has, so
+``make view-check`` now compares slacks one way, as a chip would time the block, and
+keeps the clock tree path comparison as it was.
+
+Method
+------
+
+Each level is timed twice in OpenSTA, setup at SS and hold at FF, in func and in shift
+mode, by flow/view_check.tcl.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Netlist and parasitics
+     - Constraints
+   * - view
+     - a wrapper ``view_wrapper`` written from the view's own pins, with one instance
+       ``u_view`` of build/LEVEL/views/LEVEL.CORNER.lib and a port of the same name on
+       each pin, the top's own view alone
+     - the hand-off SDC build/handoff/LEVEL/LEVEL.MODE.CORNER.sdc
+   * - flat
+     - build/LEVEL/final.v and final.spef, the top with both partitions' netlists and
+       SPEFs under their instances, as flow/flat_timing.tcl reads them
+     - constraints/LEVEL.MODE.sdc as signed off, derates included, clocks propagated
+
+Any error or warning while the libraries, netlists, parasitics or constraints are
+read stops the session. The slack of a port is that of its worst constrained path,
+from an input or to an output. A port that no constrained path reaches has none, as
+``psum_in[576]`` of the bank, which drives nothing.
+
+The ports compared are the chains' data pins and the buses below, one input and one
+output of each interface where it has both. For each interface, direction, corner and
+mode, the check takes the port with the worst flat slack and reads the view's slack
+at the same port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Interfaces
+   * - ``bev_fuser``
+     - ``req_`` in and ``req_ready`` out, ``rad_fill_`` and ``cam_fill_`` in,
+       ``out_`` out, ``reg_`` in and out, ``scan_in`` and ``scan_out``
+   * - ``bev_mapper``
+     - ``req``, ``rfill``, ``cfill`` and ``csr`` in and out, ``nbr`` out,
+       ``scan_in`` and ``scan_out``
+   * - ``bev_bank``
+     - ``nbr``, ``cfill``, ``rfill`` and ``psum`` in and out, ``scan_in`` and
+       ``scan_out``
+
+flow/view_check.py prints one row for each level, check, mode, interface and pin with
+the view's slack, the flat slack, the pessimism (flat less view), the verdict and the
+far end of the worst flat path, which is the endpoint for an input and the startpoint
+for an output. It fails with VIEW-ERROR where the view gives more than 1 ps more slack
+than flat timing, and where an interface has no constrained flat path in its own mode
+(func for the buses, shift for the chains). A missing file, a line it does not
+understand, a pin that one table lacks, a session error or a session past its 20
+minutes stop the check without a report. The slack tables are
+build/view_check/LEVEL.MODE.CORNER.view.slacks and .flat.slacks, the reports
+build/view_check/LEVEL.slack.rpt and LEVEL.CORNER.tree.rpt.
+
+Results
+-------
+
+``make -j3 view-check`` ran on the release 1.1 build (4b7846c), sessions of two
+threads, in 5 min 15 s. The nine clock tree reports gave the same figures as before,
+all within 10 ps. The slack comparison failed at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.1 build (4b7846c)
+     - Two-sided check, before
+     - One-sided check, after
+   * - figures compared
+     - 120 setup and clock-to-output arcs and clock tree paths at SS, TT and FF
+     - 120 port slacks at SS setup and FF hold in both modes, and the same clock tree
+       paths
+   * - verdict
+     - pass, all within 10 ps
+     - VIEW-ERROR, 118 of 120 ports optimistic by more than 1 ps
+   * - top's west inputs, hold at FF
+     - not compared
+     - view 22.2 to 24.8 ps above flat timing
+
+The largest optimism, view less flat slack in ps, of either mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SS setup, inputs
+     - SS setup, outputs
+     - FF hold, inputs
+     - FF hold, outputs
+   * - ``bev_fuser``
+     - 40.6, ``rad_fill_data[83]``
+     - 8.2, ``reg_ack``
+     - 24.8, ``rad_fill_data[232]``
+     - 80.3, ``req_ready``
+   * - ``bev_bank``
+     - 37.3, ``psum_in[54]``
+     - 8.4, ``nbr_out[31]``
+     - 8.3, ``psum_in[376]``
+     - 11.6, ``scan_out[0]``
+   * - ``bev_mapper``
+     - 22.3, ``rfill_in[83]``
+     - 10.5, ``req_ready``
+     - 8.1, ``csr_wdata[3]``
+     - 8.3, ``scan_out[0]``
+
+From build/view_check/bev_fuser.slack.rpt::
+
+  level      check     mode  interface     pin                      view     flat  pessimism  verdict          worst flat path, end of an input, start of an output
+  bev_fuser  FF hold   func  req       in  req_tag[7]               32.7     10.5      -22.2  OPTIMISTIC       u_mapper/tag[1][7]$_DFF_P_/D
+  bev_fuser  FF hold   func  req       out req_ready               214.8    134.8      -80.0  OPTIMISTIC       u_mapper/u_csr.req_ready$_SDFF_PP0_/QN
+  bev_fuser  FF hold   func  rad_fill  in  rad_fill_data[232]       32.7      7.9      -24.8  OPTIMISTIC       u_mapper/rfill_payload[232]$_DFF_P_/D
+  bev_fuser  FF hold   func  cam_fill  in  cam_fill_data[102]       32.4      8.3      -24.1  OPTIMISTIC       u_mapper/cfill_payload[102]$_DFF_P_/D
+  bev_fuser  FF hold   func  out       out out_data[51]             48.4     47.8       -0.6  ok               u_radar_merge.out_data[51]$_DFF_P_/QN
+  VIEW-ERROR 34 ports with more slack in the view than in flat timing, by more than 1 ps
+
+The west inputs lose more here than the 16.9 ps of the integration notes. That figure
+comes from the top sign-off, which times the top's own cells with derates and only the
+mapper through its view. The top's view carries no derate on any path inside the
+block. The partitions' views err on every port by 6 to 12 ps at FF and by up to
+37.3 ps of setup at SS on their deepest input paths, as their check arcs carry no
+derate either.
+
+The partitions' outputs are 6.8 to 11.6 ps optimistic. The mapper's hand-off SDCs
+read on its netlist gave the same port slacks as its sign-off constraints, within
+0.001 ps at SS and FF in func mode, so the difference lies in the view's
+clock-to-output arcs and not in the hand-off SDC. The cause was not traced. The top's
+``req_ready`` keeps 80 ps more hold in its view than in flat timing, while its setup
+differs by 6.2 ps. The view's arc from ``clk`` to ``req_ready`` is longer than the
+shortest flat path by that much, which suggests one arc for the earliest and latest
+paths alike. This was not traced either.
+
+Views with derated check arcs
+-----------------------------
+
+Views of the partitions with derated check arcs, written from the same databases by
+flow/view_derate.py after flow/views.tcl (a change not yet in this repository, named
+by each Liberty's head), were checked with ``VIEW_CHECK_VIEWS`` pointing at their
+build folder and the release's databases and hand-off SDCs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition views
+     - Ports optimistic
+     - SS setup, inputs
+     - FF hold, inputs
+     - Outputs
+   * - ``bev_bank``, release 1.1
+     - 40 of 40
+     - up to 37.3 ps
+     - up to 8.3 ps
+     - up to 11.6 ps
+   * - ``bev_bank``, derated check arcs
+     - 26 of 40
+     - up to 3.1 ps
+     - within 0.1 ps, up to 2.8 ps pessimistic
+     - up to 11.6 ps
+   * - ``bev_mapper``, release 1.1
+     - 44 of 44
+     - up to 22.3 ps
+     - up to 8.1 ps
+     - up to 10.5 ps
+   * - ``bev_mapper``, derated check arcs
+     - 31 of 44
+     - up to 3.8 ps
+     - none, 0.5 to 2.1 ps pessimistic
+     - up to 10.5 ps
+
+The derated check arcs bring the inputs' hold within the tolerance and their setup
+within 3.8 ps. The outputs are unchanged, as their Liberty heads say the delay arcs
+were not changed. Their clock tree paths carry the derates, and the tree comparison,
+which measures the registers without derates, finds the maxima at SS 10.2 to 11.5 ps
+above the registers' arrivals and fails there (within 10 ps at TT and FF).
+
+Failed and not checked
+----------------------
+
+The first run stopped at ``psum_in[576]`` of the bank, whose pin property gave a
+slack of -444.4 ps at SS with no path behind it. The slack is now taken from the
+worst constrained path of each port.
+
+The check compares one port of each interface, the one with the worst flat slack,
+and not every bit. The top's views of the derated build and a chip-level run with a
+real netlist around the block were not run. The bank's and the top's paths through
+the SRAMs rest on their typical-only model, so their slacks at SS and FF are
+estimates. ``make check-negative-view`` rejects slack tables cut from this run (the
+top's west inputs at FF hold, 3 ports optimistic), a pin that the view's table lacks,
+a garbled line, a table without its end, an interface without a flat path in its mode
+and missing files, and passes a view table 2 ps below flat timing. Those tables were
+cut and edited by hand from build/view_check/bev_fuser.func.fast.*.slacks.

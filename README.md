@@ -202,7 +202,7 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make flat`, `make check-flat` | flat timing of the routed levels at SS and FF in both modes, and its verdict |
 | `make check-scan-LEVEL SCAN_STAGE=final`, `make check-xsim`, `make check-slvt SLVT_STAGE=final`, `make check_final-LEVEL`, `make check-top-loads`, `make check-ir` | the own checks: scan shift through every chain, the four-state reset simulation, the SLVT share, utilization and the plan's figures per partition, the loads of the top's own cells, and the summed drop |
 | `make check-negative` | each own check on bad inputs from tests/cases, which it must reject |
-| `make view-check` | each level's Liberty views against the timing of its database at SS, TT and FF, the top's against flat timing: the clock tree paths, and the setup and clock-to-output arcs at one input and one output of every interface ([record](runs/timing-views.rst)) |
+| `make view-check` | each level's Liberty views against the timing of its database, the top's against flat timing: the clock tree paths at SS, TT and FF, and the slack at one input and one output of every interface at SS setup and FF hold in both modes, the view timed with its hand-off SDC, which may not exceed flat timing's by more than 1 ps ([record](runs/timing-views.rst)). Run it with `make -j3` |
 | `make stage-figures` | one line of figures for every saved stage database of every level, as the stages' logs end ([record](runs/repeatability.rst)) |
 | `make clock_strips-LEVEL` | a partition's clock tree table (mean, spread, strip means, SRAM lead, slacks, tree power) at the tree stage, or routed with `CLOCK_STAGE=final CLOCK_SPEF=build/LEVEL/final.spef`; it fails off the skew targets ([record](runs/clock-skew.rst)) |
 | `make drc-markers` | the top's unjudged DRC markers of its last sign-off run, by rule, layer and what they lie on ([record](runs/drc-markers.rst)) |
