@@ -1,6 +1,4 @@
-# the views against the timing of the databases that they were written from: the clock
-# tree paths against the registers' arrivals, and the port slacks of each view, timed as
-# a chip times it with the hand-off SDC, against flat timing with the sign-off constraints
+# view check
 # The views and databases are named through the build folder's absolute path, so a
 # missing one stops the check instead of being rebuilt, as for the hand-off.
 # VIEW_CHECK_VIEWS puts other views of the same databases to the test.
@@ -27,7 +25,7 @@ VIEW_CHECK_RUN = timeout $(VIEW_CHECK_TIMEOUT) $(STA) -no_init -no_splash -threa
   { grep VIEW-ERROR $(1) || { echo "view check session failed or timed out: $(1)"; tail -20 $(1); }; exit 1; }
 
 # A report is kept when its table is complete, even when the view is off, and
-# view-check fails on its VIEW-ERROR lines; a check that stops keeps no report.
+# view-check then fails on its VIEW-ERROR lines. A check that stops keeps no report.
 VIEW_CHECK_REPORT = $(PYTHON) flow/view_check.py $(1) > $(2).new; status=$$$$?; \
   if [ $$$$status -ne 0 ] && [ $$$$status -ne 3 ]; then cat $(2).new; exit 1; fi; mv $(2).new $(2)
 

@@ -260,8 +260,8 @@ proc read_view {} {
   run_checked "link_design view_wrapper" {link_design view_wrapper} {{^Error.*} {^Warning.*}}
 }
 
-# the sign-off SDC sources the port-budget procedures, which take the reference edge
-# from the propagated tree when the tree is built
+# The sign-off SDC's port budgets take their reference edge from the propagated tree
+# only when ::clock_tree_built is set.
 proc read_constraints {sdc} {
   set ::clock_tree_built 1
   run_checked "read_sdc $sdc" [list read_sdc $sdc] {{^Error.*} {^Warning.*}}

@@ -67,3 +67,4 @@ release-1.1-mapper,2026-12-24,4b7846c,bev_mapper,signoff,21.3,0,8.2,0,0,3911.6,"
 release-1.1-bank,2026-12-24,4b7846c,bev_bank,signoff,12.0,0,8.1,0,0,3142.6,"release 1.1, --release: SIGNOFF PASS 29; 36.9 mW, drop 0.65%"
 release-1.1-top,2026-12-24,4b7846c,bev_fuser,signoff,100.2,0,4.8,0,0,1562.9,"release 1.1, --release at 2469c7e: SIGNOFF PASS 30; 194.8 mW, drop 1.40%, 72,643 unjudged DRC markers in 16 rules"
 release-1.1-flat,2026-12-24,4b7846c,all,flat,12.7,0,4.8,,,,"release 1.1 flat timing: registers 27.2/33.0 ps off the mean SS/FF, boundary skew 28.2/34.4 ps"
+view-check-one-sided,2026-12-24,4b7846c,all,views,,,,,,,"one-sided slack check, views with hand-off SDC against flat timing with sign-off constraints, SS setup and FF hold, func and shift: VIEW-ERROR, 118 of 120 ports optimistic by more than 1 ps, top west inputs up to 24.8 ps at FF hold, top req_ready 80.3 ps; clock tree paths within 10 ps as before; 6 min at make -j3"

@@ -304,7 +304,8 @@ Results
 -------
 
 ``make -j3 view-check`` ran on the release 1.1 build (4b7846c), sessions of two
-threads, in 5 min 15 s. The nine clock tree reports gave the same figures as before,
+threads, in 5 min 15 s, and in 6 min 1 s when run again from an empty
+build/view_check with the committed scripts, with the same figures. The nine clock tree reports gave the same figures as before,
 all within 10 ps. The slack comparison failed at every level.
 
 .. list-table::
