@@ -373,9 +373,11 @@ read on its netlist gave the same port slacks as its sign-off constraints, withi
 0.001 ps at SS and FF in func mode, so the difference lies in the view's
 clock-to-output arcs and not in the hand-off SDC. The cause was not traced. The top's
 ``req_ready`` keeps 80 ps more hold in its view than in flat timing, while its setup
-differs by 6.2 ps. The view's arc from ``clk`` to ``req_ready`` is longer than the
-shortest flat path by that much, which suggests one arc for the earliest and latest
-paths alike. This was not traced either.
+differs by 6.2 ps. The top's view has a single ``rising_edge`` arc from ``clk`` to
+``req_ready`` and no arc for the earliest path. In flat timing the latest path starts
+at ``u_reset_stations.station`` and the earliest at the mapper's
+``u_csr.req_ready`` register, so a hold check through the view takes the latest
+path's delay.
 
 Views with derated check arcs
 -----------------------------
