@@ -2,15 +2,20 @@
 STA ?= sta
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_THREADS ?= 2
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow typical fast
 FLAT_MODES := func shift
 FLAT_LEVELS := $(TOP) $(PARTITIONS)
 FLAT_IDEAL_CLOCKS ?= 0
 
-# ASAP7 has one set of extraction rules, so one SPEF of a level serves both corners
-$(foreach level,$(FLAT_LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(BUILD)/$(level)/final.v))
+# The levels' files are named through FLAT_FROM. Give it as an absolute path
+# (FLAT_FROM=$PWD/build) to time a finished build: no flow rule then matches, so make
+# neither checks nor rebuilds the levels' stages.
+FLAT_FROM ?= $(BUILD)
+
+# ASAP7 has one set of extraction rules, so one SPEF of a level serves every corner
+$(foreach level,$(FLAT_LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(FLAT_FROM)/$(level)/final.v))
 $(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),\
-  $(eval FLAT_SPEF_$(level)_$(corner) ?= $(BUILD)/$(level)/final.spef)))
+  $(eval FLAT_SPEF_$(level)_$(corner) ?= $(FLAT_FROM)/$(level)/final.spef)))
 
 FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(corner)_$(mode).rpt))
 

@@ -83,7 +83,7 @@ proc main {} {
   global corner mode top partition_instances ideal_clocks sections
   global arrival_spread_max boundary_skew_max
 
-  if {$corner ni {slow fast} || $mode ni {func shift}} {
+  if {$corner ni {slow typical fast} || $mode ni {func shift}} {
     fail "corner $corner or mode $mode unknown"
   }
   set netlists [input_files FLAT_NETLISTS]
@@ -93,8 +93,16 @@ proc main {} {
     fail "no constraints $sdc"
   }
 
+  if {[catch {exec git rev-parse HEAD} commit] || [catch {exec git status --porcelain --untracked-files=no} changes]} {
+    fail "no commit: $commit"
+  }
+  if {$changes ne ""} {
+    append commit -dirty
+  }
+
   section inputs
   line "corner $corner, mode $mode, constraints $sdc"
+  line "commit $commit"
   foreach level [dict keys $netlists] {
     line "$level netlist [dict get $netlists $level]"
     line "$level parasitics [dict get $spefs $level]"
@@ -106,7 +114,19 @@ proc main {} {
   }
 
   # libraries of one corner
-  set libraries [concat [set ::${corner}_lib_files] [list $::sram_lib]]
+  if {$corner eq "typical"} {
+    set libraries {}
+    foreach vt $::vt_list {
+      set name [dict get {L LVT R RVT SL SLVT} $vt]
+      foreach file [list AO_${name}_TT_nldm_211120.lib.gz INVBUF_${name}_TT_nldm_220122.lib.gz \
+          OA_${name}_TT_nldm_211120.lib.gz SEQ_${name}_TT_nldm_220123.lib SIMPLE_${name}_TT_nldm_211120.lib.gz] {
+        lappend libraries $::lib_dir/asap7sc7p5t_$file
+      }
+    }
+    lappend libraries $::sram_lib
+  } else {
+    set libraries [concat [set ::${corner}_lib_files] [list $::sram_lib]]
+  }
   foreach library $libraries {
     run_checked "read_liberty $library" [list read_liberty $library] {{^Error.*}}
   }
@@ -185,13 +205,19 @@ proc main {} {
     clock_arrival_report $arrivals
   }
 
+  section "reference edges"
+  reference_edge_report $sdc
+
   section buses
-  bus_report $arrivals
+  set skews [bus_report $arrivals]
+
+  section "boundary skew"
+  boundary_skew_report $skews $arrivals
 
   section "sram inputs"
   sram_input_report $arrivals
 
-  set expected {inputs annotation slack "clock arrival" buses "sram inputs"}
+  set expected {inputs annotation slack "clock arrival" "reference edges" buses "boundary skew" "sram inputs"}
   foreach name $expected {
     if {$name ni $sections} {
       fail "section $name missing"
@@ -299,7 +325,7 @@ proc clock_arrival_report {arrivals} {
   line [format "registers off the mean: %.1f ps, %s" $worst_off [expr {$worst_off <= $arrival_spread_max ? "within target" : "over target"}]]
 }
 
-# buses by the partition pins that they cross
+# links by the partition pins that they cross, one row each
 proc bus_list {} {
   set buses {
     {psum bank0-bank1 {u_bank1/psum_in*}}
@@ -326,9 +352,21 @@ proc bus_list {} {
     {req mapper-top {u_mapper/req_ready}}
     {csr top-mapper {u_mapper/csr_valid u_mapper/csr_write u_mapper/csr_addr* u_mapper/csr_wdata*}}
     {csr mapper-top {u_mapper/csr_ack u_mapper/csr_rdata*}}
-    {reset south {u_mapper/rst u_bank*/rst}}
-    {status south {u_bank*/rad_fill_conflict}}
-    {scan south {u_mapper/scan_in* u_mapper/scan_out* u_bank*/scan_in* u_bank*/scan_out*}}
+    {reset top-mapper {u_mapper/rst}}
+    {reset top-bank0 {u_bank0/rst}}
+    {reset top-bank1 {u_bank1/rst}}
+    {reset top-bank2 {u_bank2/rst}}
+    {reset top-bank3 {u_bank3/rst}}
+    {status bank0-top {u_bank0/rad_fill_conflict}}
+    {status bank1-top {u_bank1/rad_fill_conflict}}
+    {status bank2-top {u_bank2/rad_fill_conflict}}
+    {status bank3-top {u_bank3/rad_fill_conflict}}
+    {scan top-mapper {u_mapper/scan_in*}}
+    {scan mapper-bank0 {u_bank0/scan_in*}}
+    {scan bank0-bank1 {u_bank1/scan_in*}}
+    {scan bank1-bank2 {u_bank2/scan_in*}}
+    {scan bank2-bank3 {u_bank3/scan_in*}}
+    {scan bank3-top {u_bank3/scan_out*}}
   }
   return $buses
 }
@@ -342,10 +380,10 @@ proc bus_required {name} {
   return [expr {$name in {scan reset}}]
 }
 
+# setup and hold through each link; returns the pins of the links that carry a path
 proc bus_report {arrivals} {
-  global boundary_skew_max
-  line [format "%-7s %-14s %5s %9s %9s %9s  %s" bus edge pins setup hold skew "worst setup endpoint"]
-  set worst_skew 0.0
+  line [format "%-7s %-14s %5s %9s %9s  %s" bus edge pins setup hold "worst setup endpoint"]
+  set timed [dict create]
   foreach bus [bus_list] {
     lassign $bus name edge patterns
     set pins {}
@@ -358,7 +396,6 @@ proc bus_report {arrivals} {
     }
     set figures {}
     set endpoint -
-    set skew {}
     foreach side {max min} {
       set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 100000 \
         -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
@@ -374,12 +411,6 @@ proc bus_report {arrivals} {
             set endpoint [get_full_name [$end pin]]
           }
         }
-        if {$side eq "min"} {
-          set path_skew [path_skew $end $arrivals]
-          if {$path_skew ne "" && ($skew eq "" || abs($path_skew) > abs($skew))} {
-            set skew $path_skew
-          }
-        }
       }
       lappend figures $worst
     }
@@ -388,24 +419,150 @@ proc bus_report {arrivals} {
       if {[bus_required $name]} {
         fail "bus $name $edge has no constrained path"
       }
-      line [format "%-7s %-14s %5d %9s %9s %9s  %s" $name $edge [llength $pins] - - - "no path in $::mode mode"]
+      line [format "%-7s %-14s %5d %9s %9s  %s" $name $edge [llength $pins] - - "no path in $::mode mode"]
+      dict set timed "$name $edge" {}
       continue
     }
-    set skew_text -
-    if {$skew ne ""} {
-      set skew_text [format %.1f $skew]
-      if {$name ni {reset status scan}} {
-        set worst_skew [expr {max($worst_skew, abs($skew))}]
+    line [format "%-7s %-14s %5d %9.1f %9.1f  %s" $name $edge [llength $pins] $setup $hold $endpoint]
+    dict set timed "$name $edge" $pins
+  }
+  return $timed
+}
+
+# clk registers on either side of a pin, as {launch capture} instance names
+proc pin_registers {pin arrivals} {
+  set sides {}
+  foreach found [list [get_fanin -to $pin -flat -startpoints_only] [get_fanout -from $pin -flat -endpoints_only]] {
+    set names {}
+    foreach point $found {
+      if {[catch {get_full_name [$point instance]} name] || $name eq ""} {
+        continue
+      }
+      if {[dict exists $arrivals $name] && [lindex [dict get $arrivals $name] 1] eq "register"} {
+        dict set names $name 1
       }
     }
-    line [format "%-7s %-14s %5d %9.1f %9.1f %9s  %s" $name $edge [llength $pins] $setup $hold $skew_text $endpoint]
+    lappend sides [dict keys $names]
   }
+  return $sides
+}
+
+# Every register pair that a link joins counts, not only the pair on the worst hold
+# path, so a pin's launch and capture registers are paired in full. The pairs of a
+# pin are all timed paths, because fanin and fanout follow no disabled or constant arc.
+proc boundary_skew_report {timed arrivals} {
+  global boundary_skew_max
   if {![dict size $arrivals]} {
     line "boundary register skew not measured"
     return
   }
-  line [format "boundary register skew between neighboring partitions: %.1f ps, %s" $worst_skew \
+  line "capture less launch arrival of every clk register pair across a link, ps"
+  line [format "%-7s %-14s %7s %7s %9s %9s  %s" bus edge launch capture least greatest "worst pair, launch > capture"]
+  set worst_skew 0.0
+  set worst_link -
+  set linked_nets [dict create]
+  dict for {link pins} $timed {
+    foreach pin $pins {
+      dict set linked_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    set launches [dict create]
+    set captures [dict create]
+    set least {}
+    set greatest {}
+    foreach pin $pins {
+      lassign [pin_registers $pin $arrivals] launch capture
+      if {![llength $launch] || ![llength $capture]} {
+        continue
+      }
+      foreach name $launch {
+        dict set launches $name 1
+      }
+      foreach name $capture {
+        dict set captures $name 1
+      }
+      set launch_times [lmap name $launch {lindex [dict get $arrivals $name] 2}]
+      set capture_times [lmap name $capture {lindex [dict get $arrivals $name] 2}]
+      set low [expr {[tcl::mathfunc::min {*}$capture_times] - [tcl::mathfunc::max {*}$launch_times]}]
+      set high [expr {[tcl::mathfunc::max {*}$capture_times] - [tcl::mathfunc::min {*}$launch_times]}]
+      if {$least eq "" || $low < [lindex $least 0]} {
+        set least [list $low [lindex $launch [lsearch -real -exact $launch_times [tcl::mathfunc::max {*}$launch_times]]] \
+          [lindex $capture [lsearch -real -exact $capture_times [tcl::mathfunc::min {*}$capture_times]]]]
+      }
+      if {$greatest eq "" || $high > [lindex $greatest 0]} {
+        set greatest [list $high [lindex $launch [lsearch -real -exact $launch_times [tcl::mathfunc::min {*}$launch_times]]] \
+          [lindex $capture [lsearch -real -exact $capture_times [tcl::mathfunc::max {*}$capture_times]]]]
+      }
+    }
+    lassign [split $link] name edge
+    if {$least eq ""} {
+      line [format "%-7s %-14s %7d %7d %9s %9s  %s" $name $edge [dict size $launches] [dict size $captures] - - \
+        [expr {[llength $pins] ? "no clk register on both sides" : "no path in $::mode mode"}]]
+      continue
+    }
+    set worst [expr {abs([lindex $least 0]) > abs([lindex $greatest 0]) ? $least : $greatest}]
+    line [format "%-7s %-14s %7d %7d %9.1f %9.1f  %s > %s" $name $edge [dict size $launches] [dict size $captures] \
+      [lindex $least 0] [lindex $greatest 0] [lindex $worst 1] [lindex $worst 2]]
+    if {abs([lindex $worst 0]) > $worst_skew} {
+      set worst_skew [expr {abs([lindex $worst 0])}]
+      set worst_link $link
+    }
+  }
+  set counted [boundary_pin_report $linked_nets $arrivals]
+  line [format "boundary register skew over %d links: %.1f ps at %s, %s" [dict size $timed] $worst_skew $worst_link \
     [expr {$worst_skew <= $boundary_skew_max ? "within target" : "over target"}]]
+}
+
+# every partition pin other than the clock lies on a link's net or joins no clk registers
+proc boundary_pin_report {linked_nets arrivals} {
+  set counts [dict create linked 0 clock 0 open 0 unlinked 0]
+  foreach {instance module} $::partition_instances {
+    foreach pin [get_pins $instance/*] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[regsub {^.*/} [get_full_name $pin] {}] in {clk cfg_clk}} {
+        dict incr counts clock
+      } elseif {[llength $net] && [dict exists $linked_nets [get_full_name $net]]} {
+        dict incr counts linked
+      } else {
+        lassign [pin_registers $pin $arrivals] launch capture
+        if {[llength $launch] && [llength $capture]} {
+          fail "[get_full_name $pin] joins clk registers across the boundary but lies on no link, such as [lindex $launch 0] > [lindex $capture 0]"
+        }
+        dict incr counts open
+      }
+    }
+  }
+  line [format "partition pins: %d on a link's net, %d clock, %d joining no clk registers" \
+    [dict get $counts linked] [dict get $counts clock] [dict get $counts open]]
+}
+
+# The port budgets count from the register that at_mean_arrival picks in this session,
+# where both levels are netlists. Its arrivals are written for the top's hand-off SDCs.
+proc reference_edge_report {sdc} {
+  set stream [open $sdc r]
+  set text [read $stream]
+  close $stream
+  set edges [regexp -all -line -inline {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text]
+  if {![llength $edges]} {
+    fail "$sdc takes no port budget from at_mean_arrival"
+  }
+  line "the register nearest the mean arrival of both levels, as at_mean_arrival picks it, ps from the ideal edge"
+  line [format "%-8s %9s %9s %9s %9s  %s" clock late early midway mean register]
+  foreach {all variable clock} $edges {
+    if {![info exists ::$variable]} {
+      fail "$sdc sets no \$$variable"
+    }
+    set words [set ::$variable]
+    if {![dict exists $words -reference_pin]} {
+      line [format "%-8s %9s %9s %9s %9s  %s" $clock - - - - "ideal clock, no reference register"]
+      continue
+    }
+    set pin [dict get $words -reference_pin]
+    set edge_time [ps [[sta::find_clock $clock] time rise]]
+    set late [expr {[get_property $pin arrival_max_rise] - $edge_time}]
+    set early [expr {[get_property $pin arrival_min_rise] - $edge_time}]
+    line [format "%-8s %9.3f %9.3f %9.3f %9.3f  %s" $clock $late $early [expr {($late + $early) / 2.0}] \
+      [mean_clock_arrival $clock] [get_full_name $pin]]
+  }
 }
 
 # setup and hold into the SRAMs by level and pin group, with the SRAMs' clock lead on
@@ -474,27 +631,6 @@ proc sram_input_report {arrivals} {
       line [format "%-9s %-10s %5d %9.1f %9.1f %9s  %s" $level $group [llength $pins] {*}$figures $lead $endpoint]
     }
   }
-}
-
-# capture less launch arrival of a register-to-register path, from the arrival table
-# The path's pins run from the endpoint back to the clock source, so the first
-# register met is the launching one and clock gates further back are never taken.
-proc path_skew {end arrivals} {
-  set last [get_full_name [[$end pin] instance]]
-  if {![dict exists $arrivals $last]} {
-    return ""
-  }
-  foreach pin [lrange [[$end path] pins] 1 end] {
-    set instance [$pin instance]
-    if {$instance eq "NULL" || $instance eq ""} {
-      continue
-    }
-    set first [get_full_name $instance]
-    if {[dict exists $arrivals $first]} {
-      return [expr {[lindex [dict get $arrivals $last] 2] - [lindex [dict get $arrivals $first] 2]}]
-    }
-  }
-  return ""
 }
 
 if {[catch main message]} {
