@@ -120,7 +120,8 @@ check-negative-flat:
 	  FLAT_SPEFS="bev_fuser=$(CASES)/flat/empty_levels.v bev_mapper=$(CASES)/flat/empty_levels.v bev_bank=$(CASES)/flat/empty_levels.v" \
 	  $(STA) -no_init -no_splash -exit flow/flat_timing.tcl
 
-# flat timing reports with a hold miss, a skew over target, a missing section or figure
+# flat timing reports with a hold miss, a skew over target, a missing section or figure,
+# and a boundary figure that leaves out a link or miscounts them
 FLAT_VERDICT_CASES := $(CASES)/flat_verdict
 check-negative-flat-verdict:
 	$(TCLSH) flow/checks/flat_verdict.tcl all $(FLAT_VERDICT_CASES)/pass.rpt
@@ -128,7 +129,9 @@ check-negative-flat-verdict:
 	$(EXPECT_FAIL) 'judge slack, skew or all' $(TCLSH) flow/checks/flat_verdict.tcl $(FLAT_VERDICT_CASES)/pass.rpt
 	$(EXPECT_FAIL) 'hold slack -0.2 ps' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/hold.rpt
 	$(EXPECT_FAIL) 'register arrival 60.8 ps, over target' $(TCLSH) flow/checks/flat_verdict.tcl skew $(FLAT_VERDICT_CASES)/arrival.rpt
-	$(EXPECT_FAIL) 'boundary skew 73.6 ps, over target' $(TCLSH) flow/checks/flat_verdict.tcl all $(FLAT_VERDICT_CASES)/skew.rpt
+	$(EXPECT_FAIL) 'boundary skew 73.6 ps at psum bank2-bank3, over target' $(TCLSH) flow/checks/flat_verdict.tcl all $(FLAT_VERDICT_CASES)/skew.rpt
+	$(EXPECT_FAIL) 'the boundary figure 34.4 ps is not the worst link, reset top-mapper at 39.4 ps' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/omitted.rpt
+	$(EXPECT_FAIL) 'the boundary figure counts 4 links, the section has 3 rows' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/miscount.rpt
 	$(EXPECT_FAIL) 'incomplete, no end section' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/incomplete.rpt
 	$(EXPECT_FAIL) 'no boundary skew line' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/noskew.rpt
 	$(EXPECT_FAIL) 'no setup slack line' $(TCLSH) flow/checks/flat_verdict.tcl slack $(FLAT_VERDICT_CASES)/unparsed.rpt

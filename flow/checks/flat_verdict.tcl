@@ -1,7 +1,7 @@
 # Verdict on the flat timing reports of flow/flat_timing.tcl: every report complete, and
 # setup and hold slack not negative (slack), or registers within the specification's
-# 30 ps of the mean clock arrival and boundary registers of neighboring partitions
-# within 10 ps (skew), or both (all). A report that is missing, incomplete or not
+# 30 ps of the mean clock arrival and the register pairs of every link between the
+# levels within 10 ps (skew), or both (all). A report that is missing, incomplete or not
 # understood fails either way.
 # usage: tclsh flat_verdict.tcl slack|skew|all REPORT...
 set judged [lindex $argv 0]
@@ -19,6 +19,55 @@ proc miss {report text} {
   global misses
   puts "FAIL: $report: $text"
   incr misses
+}
+
+# The boundary figure must be the worst link of the boundary skew section, and the
+# links that it counts must all have a row there.
+proc boundary_verdict {report text} {
+  global judged
+  upvar figures figures
+  set pattern {^boundary register skew over (\d+) links: ([-0-9.]+) ps at ([^,]+), (within target|over target)$}
+  if {![regexp -line $pattern $text -> count value link verdict]} {
+    miss $report "no boundary skew line"
+    return
+  }
+  if {![regexp {\n## boundary skew\n(.*?)\n## } $text -> rows]} {
+    miss $report "no boundary skew section"
+    return
+  }
+  set links 0
+  set worst 0.0
+  set worst_link -
+  foreach row [split $rows \n] {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(.*)$} $row -> name edge launch capture least greatest]} {
+      incr links
+      if {$least eq "-" && $greatest eq "-"} {
+        continue
+      }
+      if {![string is double -strict $least] || ![string is double -strict $greatest]} {
+        miss $report "link row not understood: $row"
+        return
+      }
+      foreach skew [list $least $greatest] {
+        if {abs($skew) > $worst} {
+          set worst [expr {abs($skew)}]
+          set worst_link "$name $edge"
+        }
+      }
+    }
+  }
+  if {$links != $count} {
+    miss $report "the boundary figure counts $count links, the section has $links rows"
+    return
+  }
+  if {abs($worst - $value) > 0.05} {
+    miss $report "the boundary figure $value ps is not the worst link, $worst_link at $worst ps"
+    return
+  }
+  lappend figures "boundary skew $value ps ($link)"
+  if {$verdict ne "within target" && $judged ne "slack"} {
+    miss $report "boundary skew $value ps at $link, $verdict"
+  }
 }
 
 foreach report $argv {
@@ -48,19 +97,15 @@ foreach report $argv {
       miss $report "$check slack $worst ps at $end"
     }
   }
-  foreach {label pattern} {
-    "register arrival" {^registers off the mean: ([-0-9.]+) ps, (within target|over target)$}
-    "boundary skew" {^boundary register skew between neighboring partitions: ([-0-9.]+) ps, (within target|over target)$}
-  } {
-    if {![regexp -line $pattern $text -> value verdict]} {
-      miss $report "no $label line"
-      continue
-    }
-    lappend figures "$label $value ps"
+  if {![regexp -line {^registers off the mean: ([-0-9.]+) ps, (within target|over target)$} $text -> value verdict]} {
+    miss $report "no register arrival line"
+  } else {
+    lappend figures "register arrival $value ps"
     if {$verdict ne "within target" && $judged ne "slack"} {
-      miss $report "$label $value ps, $verdict"
+      miss $report "register arrival $value ps, $verdict"
     }
   }
+  boundary_verdict $report $text
   puts "$report: [join $figures {, }]"
 }
 if {$misses} {
