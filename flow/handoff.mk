@@ -3,7 +3,7 @@
 # The finished files are named through the build folder's absolute path, which no flow
 # rule names, so make takes them as they are: a missing one stops the hand-off instead
 # of being rebuilt, and no flow stage runs (see make -n handoff).
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_FROM := $(abspath $(BUILD))
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -39,7 +39,7 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(1),$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/$(1)/$(1)
 
 # the top's manifest also holds the partitions' views that the top was built with
 handoff-$(1): $$(HANDOFF_FILES_$(1)) $(if $(filter $(1),$(TOP)),$(addprefix handoff-,$(PARTITIONS)))
-	$(PYTHON) flow/handoff_manifest.py $(1) $(HANDOFF_DIR)/$(1) $(if $(filter $(1),$(TOP)),$(PARTITIONS))
+	SIGNOFF_DIR=$(SIGNOFF_DIR) $(PYTHON) flow/handoff_manifest.py $(1) $(HANDOFF_DIR)/$(1) $(if $(filter $(1),$(TOP)),$(PARTITIONS))
 	@cat $(HANDOFF_DIR)/$(1)/MANIFEST.txt
 
 # one session a corner and mode, each with its log; the top reads the partitions' folders
@@ -63,11 +63,19 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # written out as a number. flow/handoff_sdc.tcl refuses a construct it cannot translate.
 HANDOFF_BLOCK_LIBS = $(if $(filter $(1),$(TOP)),$(foreach p,$(PARTITIONS),$(HANDOFF_FROM)/$(TOP)/blocks/$(p)/$(p)$(if $(filter slow,$(2)),,.$(2)).lib))
 
+# The top's edges are flat timing's (flow/flat.mk) of the same mode and corner. As with
+# the finished files, the report is named through its absolute path, so that a missing
+# one stops the hand-off and no flow stage runs for it.
+HANDOFF_FLAT_REPORT = $(if $(filter $(1),$(TOP)),$(FLAT_DIR)/$(3)_$(2).rpt)
+HANDOFF_FLAT_NEEDED = $(if $(filter $(1),$(TOP)),$(abspath $(FLAT_DIR))/$(3)_$(2).rpt)
+
 define handoff_sdc_rule
 $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(HANDOFF_FROM)/$(1)/final.odb \
-  $(HANDOFF_FROM)/$(1)/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) flow/handoff_sdc.tcl flow/handoff_open.tcl
+  $(HANDOFF_FROM)/$(1)/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) $(call HANDOFF_FLAT_NEEDED,$(1),$(2),$(3)) \
+  flow/handoff_sdc.tcl flow/handoff_open.tcl
 	@mkdir -p $$(@D)
 	@LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$$< SIGNOFF_BUDGET_PROCS=$(SIGNOFF_BUDGET_PROCS) HANDOFF_SDC=$$@ \
+	  FLAT_REPORT=$(call HANDOFF_FLAT_REPORT,$(1),$(2),$(3)) \
 	  BLOCKS_DIR=$(BLOCKS_DIR) $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log flow/handoff_sdc.tcl > /dev/null || \
 	  { grep -E 'ERROR' $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log | tail -5; echo "hand-off SDC failed: $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log"; exit 1; }
 	@echo "$$@: $$$$(grep -c '^set_[a-z]*put_delay' $$@) port delays"
@@ -79,18 +87,22 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 # timing of the hand-off views
 # The worst port slacks of the load test's session, which times the hand-off views with
 # the hand-off SDC, are held against those of the same database timed with the
-# signed-off constraints, as the sign-off reads them.
+# signed-off constraints, as the sign-off reads them. The top's database session moves
+# each port slack by the distance from its own reference edge to flat timing's, which
+# its hand-off SDCs count from.
 HANDOFF_TIMING_DIR := $(HANDOFF_DIR)/timing
-HANDOFF_TIMING_CORNERS := slow
+HANDOFF_TIMING_CORNERS ?= slow
 HANDOFF_TIMING_LIMIT := 1.0
 HANDOFF_TIMING_CASES := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(level).$(mode).$(corner))))
 handoff_case = $(word $(2),$(subst ., ,$(1)))
 
 define handoff_timing_rule
 $(HANDOFF_TIMING_DIR)/$(1).$(2).$(3).database: constraints/$(1).$(2).sdc $(HANDOFF_FROM)/$(1)/final.odb \
-  $(HANDOFF_FROM)/$(1)/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) flow/handoff_timing.tcl flow/handoff_open.tcl flow/port_slacks.tcl
+  $(HANDOFF_FROM)/$(1)/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) $(call HANDOFF_FLAT_NEEDED,$(1),$(2),$(3)) \
+  flow/handoff_timing.tcl flow/handoff_open.tcl flow/port_slacks.tcl
 	@mkdir -p $$(@D)
-	@LEVEL=$(1) CORNER=$(3) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$$< SLACK_FILE=$$@ BLOCKS_DIR=$(BLOCKS_DIR) \
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$$< SLACK_FILE=$$@ BLOCKS_DIR=$(BLOCKS_DIR) \
+	  FLAT_REPORT=$(call HANDOFF_FLAT_REPORT,$(1),$(2),$(3)) \
 	  $(OPENROAD_RUN) -log $$@.log flow/handoff_timing.tcl > /dev/null || \
 	  { grep -E 'ERROR' $$@.log | tail -5; echo "database timing failed: $$@.log"; exit 1; }
 endef
@@ -112,10 +124,13 @@ runs/$(TOP)-layout.png: $(HANDOFF_FROM)/$(TOP)/final.gds flow/picture.py
 	$(PYTHON) flow/picture.py $< $@
 
 # the load test on bad copies of the mapper's views, each of which it must reject, the
-# SDC writer on a construct that it does not translate, and the timing comparison on a
-# hand-off SDC whose worst output port has a budget 3 ps tighter
+# SDC writer on a construct that it does not translate and on flat timing reports of
+# another corner and without reference edges, and the timing comparison on a hand-off
+# SDC whose worst output port has a budget 3 ps tighter
 HANDOFF_NEGATIVE_DIR := $(HANDOFF_DIR)/negative
 HANDOFF_NEGATIVE_SDC := $(HANDOFF_DIR)/bev_mapper/bev_mapper.func.slow.sdc
+HANDOFF_NEGATIVE_TOP = LEVEL=$(TOP) MODE=func CORNER=slow OUT_DIR=$(BUILD)/$(TOP) SDC_FILE=constraints/$(TOP).func.sdc \
+  SIGNOFF_BUDGET_PROCS=$(SIGNOFF_BUDGET_PROCS) BLOCKS_DIR=$(BLOCKS_DIR)
 HANDOFF_NEGATIVE_LOAD = LEVEL=bev_mapper LOAD_CORNER=slow LOAD_MODE=func HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_HOME=$(SIGNOFF_HOME)
 
 .PHONY: handoff-check-negative
@@ -146,6 +161,10 @@ handoff-check-negative: $(HANDOFF_FILES_bev_mapper) $(HANDOFF_TIMING_DIR)/bev_ma
 	  echo "the SDC writer translated tests/cases/handoff/untranslated.sdc"; exit 1; \
 	fi; \
 	grep -m1 'is not translated' $(HANDOFF_NEGATIVE_DIR)/untranslated.log || { echo "no refusal in untranslated.log"; exit 1; }
+	$(EXPECT_FAIL) 'is not flat timing of the slow corner in func mode' env $(HANDOFF_NEGATIVE_TOP) \
+	  HANDOFF_SDC=$(HANDOFF_NEGATIVE_DIR)/flat_corner.sdc FLAT_REPORT=tests/cases/handoff/flat_fast.rpt $(OPENROAD_RUN) flow/handoff_sdc.tcl
+	$(EXPECT_FAIL) 'has no reference edges' env $(HANDOFF_NEGATIVE_TOP) \
+	  HANDOFF_SDC=$(HANDOFF_NEGATIVE_DIR)/flat_edges.sdc FLAT_REPORT=tests/cases/handoff/flat_no_edges.rpt $(OPENROAD_RUN) flow/handoff_sdc.tcl
 	$(PYTHON) flow/handoff_timing.py change $(HANDOFF_NEGATIVE_SDC) $(HANDOFF_TIMING_DIR)/bev_mapper.func.slow.database \
 	  output_setup 3 $(HANDOFF_NEGATIVE_DIR)/delay_changed.sdc
 	@LOAD_SDC=$(HANDOFF_NEGATIVE_DIR)/delay_changed.sdc LOAD_SLACK_FILE=$(HANDOFF_NEGATIVE_DIR)/delay_changed.slack $(HANDOFF_NEGATIVE_LOAD) \
@@ -154,4 +173,4 @@ handoff-check-negative: $(HANDOFF_FILES_bev_mapper) $(HANDOFF_TIMING_DIR)/bev_ma
 	    $(HANDOFF_TIMING_DIR)/bev_mapper.func.slow.database $(HANDOFF_NEGATIVE_DIR)/delay_changed.slack; then \
 	  echo "the timing comparison passed a hand-off SDC with a changed delay"; exit 1; \
 	fi
-	@echo "PASS: the load test rejected every bad copy, the SDC writer the untranslated construct and the timing comparison the changed delay"
+	@echo "PASS: the load test rejected every bad copy, the SDC writer the untranslated construct and the bad flat reports, and the timing comparison the changed delay"

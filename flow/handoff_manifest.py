@@ -2,7 +2,8 @@
 commit and what it is. It fails, after writing, if a file is missing, if the level's
 sign-off record is no PASS or was run on other files, or if a view is older than the
 final database. Usage: handoff_manifest.py LEVEL FOLDER [PARTITION ...] (PARTITION for
-the top: the partitions whose views it was built with, handed off beside it)."""
+the top: the partitions whose views it was built with, handed off beside it). The
+sign-off records are read from SIGNOFF_DIR, by default the signoff folder of the build."""
 import hashlib
 import json
 import os
@@ -77,7 +78,7 @@ if total:
                 problems.append(f"{source} sets no derate on the {own} typical-only SRAMs")
 
 # sign-off record: the verdict and the hashes of the files it was run on
-record_path = f"{build}/signoff/{level}/report.json"
+record_path = f"{os.environ.get('SIGNOFF_DIR') or build + '/signoff'}/{level}/report.json"
 record = json.load(open(record_path)) if os.path.exists(record_path) else {}
 checked = []
 for path, digest in record.get("inputs", {}).items():

@@ -86,6 +86,20 @@ if {[string trim $text] ne ""} {
   refuse $first "the command is never closed"
 }
 
+# flat timing's edges
+# The top's own session sees the partitions as Liberty macros and counts from the mean of
+# the top's registers. A chip that times the top's views is to count from the mean of
+# both levels, as flat timing does, so the top's SDCs take flat timing's edges.
+set flat_edges {}
+if {[info exists ::env(FLAT_REPORT)] && $::env(FLAT_REPORT) ne ""} {
+  lassign [read_flat_edges $::env(FLAT_REPORT) $corner $::env(MODE)] flat_commit flat_edges
+  dict for {variable clock} $arrival_variables {
+    if {![dict exists $flat_edges $clock]} {
+      utl::error FLW 129 "$::env(FLAT_REPORT) gives no reference edge of $clock"
+    }
+  }
+}
+
 # evaluation
 # Every command runs as read_sdc would run it, and a constraint whose object matches
 # nothing fails as in read_constraints.
@@ -138,14 +152,13 @@ dict for {variable pin} $references {
     dict set edges $variable [list "" 0.0 0.0]
     continue
   }
-  set reaching [lmap found [get_property $pin clocks] {get_property $found name}]
-  if {$reaching ne [list $clock]} {
-    utl::error FLW 123 "[get_full_name $pin] is clocked by [join $reaching {, }], not by $clock alone"
+  dict set edges $variable [list [get_full_name $pin] {*}[reference_arrivals $pin $clock]]
+}
+set own_edges $edges
+dict for {variable clock} $arrival_variables {
+  if {[dict size $flat_edges]} {
+    dict set edges $variable [lrange [dict get $flat_edges $clock] 0 2]
   }
-  set edge_time [sta::time_sta_ui [[sta::find_clock $clock] time rise]]
-  dict set edges $variable [list [get_full_name $pin] \
-    [expr {[get_property $pin arrival_max_rise] - $edge_time}] \
-    [expr {[get_property $pin arrival_min_rise] - $edge_time}]]
 }
 
 # hand-off SDC
@@ -171,7 +184,14 @@ foreach entry $commands {
         lappend written "set_propagated_clock \[get_clocks {[dict get $propagated $variable]}\]"
       }
       lassign [dict get $edges $variable] pin late early
-      if {$pin eq ""} {
+      if {[dict size $flat_edges]} {
+        lassign [dict get $own_edges $variable] own_pin own_late own_early
+        lappend written [format "# %s port budgets count from %s, %.3f ps late (-max) and %.3f ps early (-min) at %s," \
+          $clock $pin $late $early $corner]
+        lappend written "# the register nearest the mean of both levels in flat timing ($::env(FLAT_REPORT), commit $flat_commit)"
+        lappend written [format "# the top's own session, with the partitions as macros, takes %s, %.3f ps late and %.3f ps early" \
+          $own_pin $own_late $own_early]
+      } elseif {$pin eq ""} {
         lappend written "# $clock port budgets count from the ideal $clock edge"
       } else {
         lappend written [format "# %s port budgets count from %s, %.3f ps late (-max) and %.3f ps early (-min) at %s" \
