@@ -16,11 +16,11 @@ proc write_port_slacks {path {shifts {}}} {
         set slack [get_property $path_end slack]
         if {[dict size $shifts]} {
           set clock [get_property $path_end [expr {$direction eq "-from" ? "startpoint_clock" : "endpoint_clock"}]]
-          set name [get_property $clock name]
+          set name [expr {$clock in {NULL ""} ? "" : [get_name $clock]}]
           if {[dict exists $shifts $name]} {
             set shift [lindex [dict get $shifts $name] [expr {$side eq "max" ? 0 : 1}]]
             set sign [expr {($direction eq "-from") == ($side eq "max") ? -1 : 1}]
-            set slack [expr {$slack + $sign * $shift}]
+            set slack [format %.6f [expr {$slack + $sign * $shift}]]
           }
         }
         if {$worst eq "none" || $slack < $worst} {
