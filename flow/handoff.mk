@@ -91,7 +91,9 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 # each port slack by the distance from its own reference edge to flat timing's, which
 # its hand-off SDCs count from.
 HANDOFF_TIMING_DIR := $(HANDOFF_DIR)/timing
-HANDOFF_TIMING_CORNERS ?= slow
+# At SS the top's own clk edge lies within 1 ps of flat timing's, so FF is compared as
+# well, where they lie about 9 ps apart.
+HANDOFF_TIMING_CORNERS ?= slow fast
 HANDOFF_TIMING_LIMIT := 1.0
 HANDOFF_TIMING_CASES := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(level).$(mode).$(corner))))
 handoff_case = $(word $(2),$(subst ., ,$(1)))
@@ -126,7 +128,8 @@ runs/$(TOP)-layout.png: $(HANDOFF_FROM)/$(TOP)/final.gds flow/picture.py
 # the load test on bad copies of the mapper's views, each of which it must reject, the
 # SDC writer on a construct that it does not translate and on flat timing reports of
 # another corner and without reference edges, and the timing comparison on a hand-off
-# SDC whose worst output port has a budget 3 ps tighter
+# SDC whose worst output port has a budget 3 ps tighter and on the top's database counted
+# from its own edge rather than flat timing's
 HANDOFF_NEGATIVE_DIR := $(HANDOFF_DIR)/negative
 HANDOFF_NEGATIVE_SDC := $(HANDOFF_DIR)/bev_mapper/bev_mapper.func.slow.sdc
 HANDOFF_NEGATIVE_TOP = LEVEL=$(TOP) MODE=func CORNER=slow OUT_DIR=$(BUILD)/$(TOP) SDC_FILE=constraints/$(TOP).func.sdc \
@@ -134,7 +137,7 @@ HANDOFF_NEGATIVE_TOP = LEVEL=$(TOP) MODE=func CORNER=slow OUT_DIR=$(BUILD)/$(TOP
 HANDOFF_NEGATIVE_LOAD = LEVEL=bev_mapper LOAD_CORNER=slow LOAD_MODE=func HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_HOME=$(SIGNOFF_HOME)
 
 .PHONY: handoff-check-negative
-handoff-check-negative: $(HANDOFF_FILES_bev_mapper) $(HANDOFF_TIMING_DIR)/bev_mapper.func.slow.database
+handoff-check-negative: $(HANDOFF_FILES_bev_mapper) $(HANDOFF_TIMING_DIR)/bev_mapper.func.slow.database handoff-check-$(TOP)-fast-func
 	@mkdir -p $(HANDOFF_NEGATIVE_DIR)
 	cat $(HANDOFF_NEGATIVE_SDC) tests/cases/handoff/unmatched_port.sdc > $(HANDOFF_NEGATIVE_DIR)/unmatched_port.sdc
 	cat $(HANDOFF_NEGATIVE_SDC) tests/cases/handoff/source_eval.sdc > $(HANDOFF_NEGATIVE_DIR)/source_eval.sdc
@@ -173,4 +176,11 @@ handoff-check-negative: $(HANDOFF_FILES_bev_mapper) $(HANDOFF_TIMING_DIR)/bev_ma
 	    $(HANDOFF_TIMING_DIR)/bev_mapper.func.slow.database $(HANDOFF_NEGATIVE_DIR)/delay_changed.slack; then \
 	  echo "the timing comparison passed a hand-off SDC with a changed delay"; exit 1; \
 	fi
-	@echo "PASS: the load test rejected every bad copy, the SDC writer the untranslated construct and the bad flat reports, and the timing comparison the changed delay"
+	@LEVEL=$(TOP) MODE=func CORNER=fast OUT_DIR=$(BUILD)/$(TOP) SDC_FILE=constraints/$(TOP).func.sdc \
+	  SLACK_FILE=$(HANDOFF_NEGATIVE_DIR)/own_edge.database BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) -log $(HANDOFF_NEGATIVE_DIR)/own_edge.database.log flow/handoff_timing.tcl > /dev/null
+	@if $(PYTHON) flow/handoff_timing.py compare $(HANDOFF_TIMING_LIMIT) bev_fuser.func.fast \
+	    $(HANDOFF_NEGATIVE_DIR)/own_edge.database $(HANDOFF_DIR)/$(TOP)/load_fast-func.slack; then \
+	  echo "the timing comparison passed the top's database counted from its own edge"; exit 1; \
+	fi
+	@echo "PASS: the load test rejected every bad copy, the SDC writer the untranslated construct and the bad flat reports, and the timing comparison the changed delay and the top's own edge"
