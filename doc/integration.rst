@@ -376,46 +376,98 @@ of the release build clocks the earliest register at 402.7 ps and the latest at
 19.5 ps and 1.2 ps after the view check's flat figures. The difference at the earliest
 register was not traced.
 
-The port budgets count from the mean ``clk`` arrival at the top's own registers, and
-from the mean ``cfg_clk`` arrival for the register port. The sign-off takes the
-registers nearest these means as reference pins, at SS
-``u_radar_merge.g_channel[15].held[14]$_SDFF_PN0_/CLK`` and
-``u_reg_block.u_acknowledge_sync.stage1$_DFF_P_/CLK``, and the hand-off SDCs write
-their arrivals into the port delays as numbers, 445.9 ps late and 386.3 ps early for
-``clk`` at SS (hand-off, release 1.1 build,
-build/handoff/bev_fuser/bev_fuser.func.slow.sdc). The SDC written with the views
-(build/bev_fuser/views/bev_fuser.sdc) names other registers,
-``u_camera_gather.data_tag[0]$_DFF_P_/CLK`` and ``u_reg_block.reg_ack$_SDFF_PN0_/CLK``.
-A chip register that talks to a ``clk`` port meets the budgets as given when it is
-clocked at the mean arrival of the top's registers, 416.1 ps after the ``clk`` pin at
-SS (flat timing, release 1.1 build).
+The port budgets count from the ``clk`` or ``cfg_clk`` edge at the register nearest
+the mean arrival (Port timing). The top's sign-off session holds the partitions as
+Liberty macros and so takes the mean of the top's own registers. Flat timing holds
+both levels as netlists and takes the mean of all their registers. The top's hand-off
+SDCs count from flat timing's register, so that a chip that times the top's views
+counts from the mean of the whole block. The table gives both registers in functional
+mode, each arrival midway between early and late as ``at_mean_arrival`` takes it, in
+ps from the ``clk`` or ``cfg_clk`` pin with its driving cell (flat timing and hand-off
+of the release 1.1 build with the flow of commit 16a9e24,
+build/flat_test/CORNER_func.rpt and
+build/handoff_test/bev_fuser/bev_fuser.func.CORNER.sdc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Top's own register
+     - Arrival
+     - Flat timing's register
+     - Arrival
+   * - ``clk``, SS
+     - ``u_radar_merge.g_channel[15].held[14]$_SDFF_PN0_``
+     - 416.1
+     - ``u_bank1/u_lane_group0.psum_out[253]$_DFF_P_``
+     - 415.7
+   * - ``clk``, TT
+     - ``u_camera_gather.data_select[0]$_DFF_P_``
+     - 319.8
+     - ``u_bank1/u_lane_group1.psum_out[75]$_DFF_P_``
+     - 313.9
+   * - ``clk``, FF
+     - ``u_radar_merge.g_channel[4].held[12]$_SDFF_PN0_``
+     - 264.8
+     - ``u_bank0/u_lane_group1.feature_data[28]$_DFF_P_``
+     - 256.2
+   * - ``cfg_clk``, SS
+     - ``u_reg_block.u_acknowledge_sync.stage1$_DFF_P_``
+     - 84.8
+     - the same
+     - 84.8
+   * - ``cfg_clk``, TT
+     - ``u_reg_block.u_acknowledge_sync.stage1$_DFF_P_``
+     - 62.2
+     - the same
+     - 62.2
+   * - ``cfg_clk``, FF
+     - ``u_reg_block.reg_rdata[12]$_DFFE_PP_``
+     - 50.3
+     - the same
+     - 50.3
+
+At FF the top's own ``clk`` register lies 9.0 ps later than flat timing's on the late
+edge and 8.2 ps on the early one, at TT 6.2 and 5.7 ps, at SS 0.1 and 0.6 ps. Every
+``cfg_clk`` register lies in the top, so both sessions take the same one. The hand-off
+SDC writes each register's late arrival into the ``-max`` delays and its early arrival
+into the ``-min`` delays, and names both registers in a comment. A chip register that
+talks to a ``clk`` port meets the budgets as given when it is clocked at the mean
+arrival of both levels, 415.7 ps after the ``clk`` pin at SS, 313.9 ps at TT and
+256.2 ps at FF.
+
+The SDC written with the views (build/bev_fuser/views/bev_fuser.sdc) names other
+registers, ``u_camera_gather.data_tag[0]$_DFF_P_/CLK`` and
+``u_reg_block.reg_ack$_SDFF_PN0_/CLK``. flow/views.tcl reads the constraints before the
+SPEF, so ``at_mean_arrival`` picks its registers without parasitics
+(runs/handoff.rst, section The views' own SDC). That file keeps
+the reference pins and is written at SS only. The chip uses the hand-off SDCs instead.
 
 Skew
 ----
 
 The specification's targets are every register within 30 ps of the mean arrival and
-the boundary registers of neighboring partitions within 10 ps of each other
-(Hubli-BEV specification, section Clock tree). The first is met at SS and missed at
-FF, the second is missed at both corners, and the item stands open in signoff/pending
-as ``flat-skew``. The partitions agree. The bank's SRAM clock pins hang on a branch of
+the boundary registers of neighboring partitions within 10 ps of each other (Hubli-BEV
+specification, section Clock tree). The first is met at SS and missed at TT and FF,
+the second is missed at every corner, and the item stands open in signoff/pending as
+``flat-skew``. The partitions agree. The bank's SRAM clock pins hang on a branch of
 their own from its ``clk`` port and each partition's register tree is padded by
 branch, so no partition register lies more than 16.1 ps from the mean at SS and
 neighboring banks' boundary registers lie within 13.0 ps of each other (18.1 ps at
-FF). The top's ECO
-brings its register branches to the partitions' mean on the extracted routed wires,
-and the top's registers average 416.1 ps at SS against 415.8 ps for all. What misses
-is the top's merge. Its registers are the late end of the tree below the east
-register tap, which the branch's pads move only as a whole, so ``psum`` from bank 3
-into the merge reads 28.2 ps at SS. At FF the top's registers lie 8.6 ps after the
-mean of both levels, because the balance is made at SS and the top's branches hold
-more cells and less wire than the partitions' (runs/clock-skew.rst, section Top
-branches balanced on extraction).
+FF). The top's ECO brings its register branches to the partitions' mean on the
+extracted routed wires, and the top's registers average 416.1 ps at SS against 415.8
+ps for all. What misses is the top's merge. Its registers are the late end of the tree
+below the east register tap, which the branch's pads move only as a whole, so ``psum``
+from bank 3 into the merge reads 29.8 ps at SS. At FF the top's registers lie 8.6 ps
+after the mean of both levels, because the balance is made at SS and the top's
+branches hold more cells and less wire than the partitions' (runs/clock-skew.rst,
+section Top branches balanced on extraction).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
-   * - Figure (flat timing, release 1.1 build, func)
+   * - Figure (flat timing, release 1.1 build, flow of 16a9e24, func)
      - SS (ps)
      - FF (ps)
      - Target (ps)
@@ -423,34 +475,54 @@ branches balanced on extraction).
      - 27.2
      - 33.0
      - 30, met at SS only
-   * - boundary skew, ``psum`` from bank 3 into the top's merge
-     - 28.2
-     - 34.4
+   * - boundary figure, the worst of the 39 links
+     - 29.8
+     - 42.5
      - 10, not met
-   * - boundary skew, ``psum`` between banks
-     - -13.0 to 10.9
-     - -12.2 to 18.1
+   * - ``psum`` from bank 3 into the top's merge
+     - -14.7 to 29.8
+     - -1.4 to 34.4
      - 10, not met
-   * - boundary skew, ``cfill`` from bank 3 into the top
-     - 9.1
-     - 17.0
+   * - ``psum`` between banks
+     - -14.1 to 13.8
+     - -13.4 to 18.1
+     - 10, not met
+   * - ``cfill`` from bank 3 into the top
+     - -2.8 to 9.1
+     - 4.3 to 17.0
      - 10, met at SS only
-   * - boundary skew, ``nbr`` from bank 3 into the top
-     - -6.2
-     - 10.2
+   * - ``nbr`` from bank 3 into the top
+     - -8.8 to 1.5
+     - -1.4 to 10.2
      - 10, met at SS only
-   * - boundary skew, ``nbr``, ``rfill`` and ``cfill`` from the mapper into bank 0
-     - -21.5 to -10.5
-     - -20.5 to -12.5
+   * - ``nbr``, ``rfill`` and ``cfill`` from the mapper into bank 0
+     - -21.5 to 12.5
+     - -20.5 to 2.0
      - 10, not met
-   * - boundary skew, ``csr_`` between the top and the mapper
+   * - ``rfill``, ``cfill`` and ``req_`` from the top into the mapper
+     - -11.8 to 13.4
+     - 18.7 to 42.5
+     - 10, not met
+   * - ``csr_`` between the top and the mapper
      - -8.0 to 5.7
      - -13.3 to 11.7
      - 10, met at SS only
-   * - boundary skew, ``nbr``, ``rfill`` and ``cfill`` between banks
+   * - ``nbr``, ``rfill`` and ``cfill`` between banks
      - -1.0 to 1.3
      - -5.5 to 11.2
      - 10, met at SS only
+   * - reset from the top into each partition
+     - 2.2 to 10.9
+     - 16.5 to 39.4
+     - 10, not met
+   * - status from each bank into the top
+     - 14.9 to 16.3
+     - 2.6 to 13.8
+     - 10, not met
+   * - scan chains between the levels
+     - -8.7 to 12.3
+     - -11.1 to 19.0
+     - 10, not met
    * - mean arrival, all registers
      - 415.8
      - 256.2
@@ -468,14 +540,21 @@ branches balanced on extraction).
      - 246.0 to 257.2
      -
 
-A boundary skew is the capture register's clock arrival less the launch register's
-on the boundary's worst hold path. The register farthest from the mean is the top's
-merge register ``u_radar_merge.g_channel[14].held[7]`` (443.0 ps at SS, 289.2 ps at
-FF), and at FF 42 of the top's registers lie more than 30 ps from the mean. In shift
-mode a register lies up to 26.3 ps from the mean at SS and 32.8 ps at FF (flat timing,
-release 1.1 build).
+A boundary skew is the capture register's clock arrival less the launch register's,
+over every ``clk`` register pair that a link joins, and each range gives the least and
+greatest of its links. The reset, status and scan links count as the buses do. The
+worst at FF runs from the top's reset synchronizer
+``u_reset_stations.u_reset_sync.stage2``, its earliest register, to the mapper's
+``rfill_valid`` (42.5 ps), and the reset from ``u_reset_stations.station`` into the
+mapper reads 39.4 ps. At TT the boundary figure is 32.9 ps (``psum`` into the merge)
+and registers lie up to 31.3 ps from the mean (runs/clock-skew.rst, section Boundary
+skew over every link). The register farthest from the mean is the top's merge register
+``u_radar_merge.g_channel[14].held[7]`` (443.0 ps at SS, 289.2 ps at FF), and at FF 42
+of the top's registers lie more than 30 ps from the mean. In shift mode a register
+lies up to 26.3 ps from the mean at SS and 32.8 ps at FF (flat timing, release 1.1
+build).
 
-Every boundary meets hold in flat timing at both corners and in both modes. The least
+Every boundary meets hold in flat timing at every corner and in both modes. The least
 hold slack of a boundary is +7.9 ps at FF on ``rad_fill_`` from the top's ports into
 the mapper (+8.1 ps in shift mode), +8.3 ps on ``cam_fill_`` (+8.6 ps), +10.1 ps on
 the scan links in the south channel, +13.1 ps on ``psum`` into the merge, +28.4 ps on
@@ -654,11 +733,17 @@ In shift mode every port has 2000 ps in and out with the same minimum delays.
 The top sign-off times the mapper through its Liberty view. It reads +24.5 ps of hold
 at FF on the worst camera-fill input, +24.8 ps on ``rad_fill_`` and +24.7 ps on
 ``req_``, while flat timing leaves +8.3 ps, +7.9 ps and +10.5 ps on the same buses.
-The block's Liberty view therefore overstates the hold margin of the west inputs by up
-to 16.9 ps. The minimum input delay of 0 leaves the block no margin of its own there,
-so a chip path into ``cam_fill_``, ``rad_fill_`` or ``req_`` must keep at least
-16.9 ps more hold slack than a timing run with the view reports. For setup the view
-errs the same way. Without derates it gives ``req_valid`` 7.9 ps and
+The sign-off counts these budgets from the top's own reference register, which lies
+8.2 ps after flat timing's on the early edge at FF (Insertion delay). The top's
+hand-off SDCs count from flat timing's register, and with them the block's views read
++16.2 ps, +16.6 ps and +16.5 ps on the same inputs at FF (views of the release 1.1
+build with the hand-off SDC of commit 16a9e24, runs/handoff.rst). The views still
+overstate the hold margin of the west inputs, by up to 8.7 ps, because the mapper's
+view carries no derate on its own paths. The minimum input delay of 0 leaves the block
+no margin of its own there, so a chip path into ``cam_fill_``, ``rad_fill_`` or
+``req_`` must keep at least 8.7 ps more hold slack than a timing run with the views
+and the hand-off SDC reports (16.9 ps with the release 1.1 hand-off SDC). For setup
+the view errs the same way. Without derates it gives ``req_valid`` 7.9 ps and
 ``rad_fill_data`` 3.1 ps more setup margin than flat timing at SS, and ``req_ready``
 0.4 ps less delay (view check, release 1.1 build). With the sign-off's derates the top
 sign-off reads +100.1 ps, +179.4 ps and +218.6 ps of setup at SS on the same inputs,
@@ -960,8 +1045,9 @@ Checks not made
   electromigration and shift-mode power were not analysed.
 * One RC extraction serves every corner, so the SPEF of the three corners are the
   same file.
-* Flat timing ran at SS and FF only, not at TT, and does not judge slew, capacitance
-  or pulse width. The top sign-off times the partitions through their Liberty views.
+* Flat timing runs at SS, TT and FF and does not judge slew, capacitance or pulse
+  width. The release 1.1 sign-off ran it at SS and FF only. The top sign-off times the
+  partitions through their Liberty views.
 * The crossing check is structural. It did not search shift mode, and Gray coding,
   pulse widths and the stability of the held data are left to the bench.
 * One item stays open in signoff/pending, ``flat-skew``, on the two skew targets of
@@ -1012,8 +1098,11 @@ times the final database with the corner's SPEF and the mode's constraints, and 
 each port delay against the ideal clock edge, as the budget plus (inputs) or minus
 (outputs) the reference register's late arrival for ``-max`` and early arrival for
 ``-min``. A comment names that register, its two arrivals, the commit and the
-database. The clocks are propagated. The numbers hold for this routed database and
-corner only, so the receiving flow reads the SDC of the corner that it times.
+database. The top's SDCs take the reference register and its arrivals from flat
+timing's report of the same mode and corner, and name the top's own register beside it
+(Insertion delay). The partitions' SDCs keep their own. The clocks are propagated. The
+numbers hold for this routed database and corner only, so the receiving flow reads the
+SDC of the corner that it times.
 
 The hand-off of a level fails, with the reason written into its manifest, unless the
 level's sign-off report (build/signoff/LEVEL/report.json) reads PASS and was run on
@@ -1023,13 +1112,16 @@ manifest marks these views as estimates at SS and FF.
 
 ``make handoff-check`` reads each level's folder back in a fresh OpenROAD session for
 each corner and mode: the LEF, the Liberty of the corner, the netlist, the SPEF and
-the SDC of the mode and corner (with the partitions' folders for the top). The
-session cannot see /opt/signoff. It fails on any error, on a net that the SPEF misses,
-on a constraint that matches nothing and on an SDC that sources a file.
-``make handoff-check-timing`` holds the worst port slacks of these sessions at SS
+the SDC of the mode and corner (with the partitions' folders for the top). The session
+cannot see /opt/signoff. It fails on any error, on a net that the SPEF misses, on a
+constraint that matches nothing and on an SDC that sources a file. ``make
+handoff-check-timing`` holds the worst port slacks of these sessions at SS and FF
 against those of the final database timed with the constraints in constraints/, and
-fails on a difference above 1 ps. ``make handoff-check-negative`` gives both checks
-bad copies, which they must reject (runs/handoff.rst).
+fails on a difference above 1 ps. For the top, each port slack of the database is
+first moved by the distance between the top's own edge and flat timing's for the
+port's clock, so that both sides count from flat timing's edge. ``make
+handoff-check-negative`` gives both checks bad copies, which they must reject
+(runs/handoff.rst).
 
 Timing views
 ------------

@@ -870,3 +870,111 @@ skew of 27.3 and 39.8 ps: the sized leaves' delays scale differently between SS 
 than the partitions' trees do, and the reroute moved the late end again. Flat hold at
 FF was +4.0 ps. The step was not kept. Not tried: balancing the branches at both
 corners at once, and a branch of its own for the merge's ``psum`` registers.
+
+Boundary skew over every link
+-----------------------------
+
+Release 1.1 gave a boundary skew of 28.2 ps at SS and 34.4 ps at FF. Each bus row took
+the skew of the worst hold path to each endpoint, and the figure left the reset, status
+and scan rows out. In the same report the reset link through the south channel read
+39.4 ps at FF (row ``reset south``, build/flat/fast_func.rpt of the release build), so
+the figure given was not the worst boundary.
+
+flow/flat_timing.tcl now counts every ``clk`` register pair that a link joins. For each
+pin of a link it takes the registers in the pin's fanin and fanout (``get_fanin
+-startpoints_only`` and ``get_fanout -endpoints_only``, which follow no disabled or
+constant arc) and pairs them all. A new section, boundary skew, gives one row a link
+with the least and greatest capture less launch arrival and the worst pair. The reset
+to each partition, the status from each bank and the scan chain between each pair of
+levels have rows of their own, 39 links in all, and the boundary figure is the worst
+row. The section also checks that every partition pin other than the clock lies on the
+net of a link pin or joins no ``clk`` registers, and the run stops otherwise. SRAMs and
+clock gates are left out of the pairs, and no ``cfg_clk`` register lies in a partition.
+
+The verdict (flow/checks/flat_verdict.tcl) now fails a report whose boundary figure is
+not the worst row of that section or does not count every row. ``make
+check-negative-flat-verdict`` gives it a report with a 39.4 ps reset row under a 34.4 ps
+figure and one that counts four links for three rows, and it rejected both:
+
+.. code-block:: text
+
+  caught: FAIL: tests/cases/flat_verdict/omitted.rpt: the boundary figure 34.4 ps is not the worst link, reset top-mapper at 39.4 ps
+  caught: FAIL: tests/cases/flat_verdict/miscount.rpt: the boundary figure counts 4 links, the section has 3 rows
+
+The release 1.1 report itself now fails with ``no boundary skew line``.
+
+``make flat FLAT_DIR=build/flat_test FLAT_FROM=$PWD/build`` ran the flow of commit
+16a9e24 on the release 1.1 build (commit 4b7846c), two threads a session, at SS, TT and
+FF in both modes. ``FLAT_FROM`` names the levels' files by their absolute path, so that
+make does not check the levels' stages. From build/flat_test/fast_func.rpt:
+
+.. code-block:: text
+
+  reset   top-mapper           1       1      39.4      39.4  u_reset_stations.station$_DFF_P_ > u_mapper/reset$_DFF_P_
+  rfill   top-mapper           4       1      37.5      42.5  u_reset_stations.u_reset_sync.stage2$_DFF_P_ > u_mapper/rfill_valid$_SDFF_PP0_
+  partition pins: 8842 on a link's net, 5 clock, 858 joining no clk registers
+  boundary register skew over 39 links: 42.5 ps at rfill top-mapper, over target
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary skew, func (ps)
+     - release 1.1, SS / FF
+     - every pair, SS
+     - every pair, TT
+     - every pair, FF
+   * - boundary figure
+     - 28.2 / 34.4
+     - 29.8
+     - 32.9
+     - 42.5
+   * - ``psum`` bank 3 into the merge
+     - 28.2 / 34.4
+     - 29.8
+     - 32.9
+     - 34.4
+   * - ``rad_fill_``, ``cam_fill_`` and ``req_`` from the top into the mapper
+     - none
+     - 13.4
+     - 32.0
+     - 42.5
+   * - reset into the mapper
+     - 10.9 / 39.4, left out
+     - 10.9
+     - 29.2
+     - 39.4
+   * - reset into the banks
+     - left out
+     - 2.2 to 3.5
+     - 11.5 to 19.2
+     - 16.5 to 27.7
+   * - status from the banks
+     - 15.3 / 8.3, left out
+     - 14.9 to 16.3
+     - 6.4 to 14.1
+     - 2.6 to 13.8
+   * - scan links
+     - 12.3 / 19.0, left out
+     - -8.7 to 12.3
+     - -10.1 to 16.5
+     - -11.1 to 19.0
+   * - ``csr_`` between the top and the mapper
+     - -8.0 to 5.7 / -13.3 to 11.7
+     - -8.0 to 5.7
+     - -9.5 to 7.6
+     - -13.3 to 11.7
+   * - registers off the mean
+     - 27.2 / 33.0
+     - 27.2
+     - 31.3
+     - 33.0
+
+The new worst links start at the top's reset registers. ``u_reset_stations.station``
+drives the partitions' ``rst`` pins, and the second flop of the reset synchronizer,
+``u_reset_stations.u_reset_sync.stage2``, reaches the mapper's valid registers through
+the ``rfill_in``, ``cfill_in`` and ``req_`` pins. At FF the synchronizer flop is the
+top's earliest register (228.4 ps) and the mapper's valid registers lie about 40 ps
+later. The release's figure missed these pairs because the worst hold path of those
+endpoints starts at a port. Every link meets setup and hold in flat timing, and in shift
+mode the figures are 29.8 ps at SS, 32.9 ps at TT and 42.5 ps at FF. Flat setup and hold
+are unchanged (+12.7 ps at SS, +4.8 ps at FF).

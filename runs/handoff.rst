@@ -280,3 +280,270 @@ Only OpenROAD read the hand-off SDCs. The comparison covers the paths from and t
 ports. The paths between registers are timed by constraints that the writer copies
 unchanged, and were not compared. ``unshare`` needs root, which the project's machines
 and CI have.
+
+Flat timing's edges in the top's hand-off
+=========================================
+
+The port budgets count from the register nearest the mean clock arrival, which
+``at_mean_arrival`` picks in the session that reads the constraints. The top's flow,
+sign-off and hand-off sessions hold the partitions as Liberty macros, so the top's
+hand-off SDCs counted from the mean of the top's own registers. Flat timing holds both
+levels as netlists and counts from the mean of all registers. A chip that times the
+top's views with its hand-off SDC should count from the edge that flat timing counts
+from, because flat timing is the block's timing with every register in place.
+
+flow/flat_timing.tcl now writes a section, reference edges, with the register that
+``at_mean_arrival`` picks in the flat session for each clock, its late and early arrival
+and their midpoint, and the mean. The flat runs gained a typical corner, so there is an
+edge for every hand-off corner. For the top, flow/handoff_sdc.tcl reads the flat report
+of the same mode and corner (``FLAT_REPORT``, named by flow/handoff.mk) and writes its
+arrivals into the port delays as numbers, the late one into ``-max`` and the early one
+into ``-min``. A comment gives the flat register, the report and its commit, and the
+register and arrivals of the top's own session. The writer refuses a report of another
+corner or mode, an incomplete one, and one without an edge for each clock. The
+partitions' SDCs keep their own edges, since a partition's own session already holds
+all its registers. flow/handoff.mk makes each of the top's SDCs depend on the flat
+report of its mode and corner, named through its absolute path as the finished files
+are, so that a missing report stops the hand-off and no flow stage runs for it.
+
+Edges
+-----
+
+Functional mode, arrivals in ps from the clock pin with its driving cell, midway between
+early and late (flat timing of the release 1.1 build with the flow of commit 16a9e24,
+build/flat_test/CORNER_func.rpt, and the top's own session as the hand-off SDC's
+comment gives it). The ``cfg_clk`` registers all lie in the top, so both sessions pick
+the same one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Top's own register
+     - Late / early / midway
+     - Flat timing's register
+     - Late / early / midway
+   * - ``clk``, SS
+     - ``u_radar_merge.g_channel[15].held[14]$_SDFF_PN0_``
+     - 445.882 / 386.292 / 416.087
+     - ``u_bank1/u_lane_group0.psum_out[253]$_DFF_P_``
+     - 445.802 / 385.681 / 415.742
+   * - ``clk``, TT
+     - ``u_camera_gather.data_select[0]$_DFF_P_``
+     - 342.309 / 297.305 / 319.807
+     - ``u_bank1/u_lane_group1.psum_out[75]$_DFF_P_``
+     - 336.104 / 291.631 / 313.868
+   * - ``clk``, FF
+     - ``u_radar_merge.g_channel[4].held[12]$_SDFF_PN0_``
+     - 283.136 / 246.463 / 264.800
+     - ``u_bank0/u_lane_group1.feature_data[28]$_DFF_P_``
+     - 274.137 / 238.250 / 256.193
+   * - ``cfg_clk``, SS
+     - ``u_reg_block.u_acknowledge_sync.stage1$_DFF_P_``
+     - 92.204 / 77.392 / 84.798
+     - the same
+     - the same
+   * - ``cfg_clk``, TT
+     - ``u_reg_block.u_acknowledge_sync.stage1$_DFF_P_``
+     - 67.402 / 57.043 / 62.223
+     - the same
+     - the same
+   * - ``cfg_clk``, FF
+     - ``u_reg_block.reg_rdata[12]$_DFFE_PP_``
+     - 54.245 / 46.393 / 50.319
+     - the same
+     - the same
+
+The top's own ``clk`` edge lies later than flat timing's by 0.1 ps (late) and 0.6 ps
+(early) at SS, 6.2 and 5.7 ps at TT, and 9.0 and 8.2 ps at FF. This is the 8.6 ps by
+which the top's registers lie after the mean of both levels at FF (runs/clock-skew.rst,
+section Top branches balanced on extraction). The 11.8 ps of the trial build in that
+section was not seen in the release build. The top's FF func SDC now reads, for
+``clk``:
+
+.. code-block:: text
+
+  # clk port budgets count from u_bank0/u_lane_group1.feature_data[28]$_DFF_P_/CLK, 274.137 ps late (-max) and 238.250 ps early (-min) at fast,
+  # the register nearest the mean of both levels in flat timing (build/flat_test/fast_func.rpt, commit 16a9e24a2aaaa541c463d275662d9c99930db7ab)
+  # the top's own session, with the partitions as macros, takes u_radar_merge.g_channel[4].held[12]$_SDFF_PN0_/CLK, 283.136 ps late and 246.463 ps early
+  set_input_delay -clock clk -max 698.137 [get_ports {req_valid req_coord* req_offset* req_tag*}]
+  set_input_delay -clock clk -min 238.250 [get_ports {req_valid req_coord* req_offset* req_tag*}]
+
+Release 1.1's FF SDC had 707.136 ps and 246.463 ps for the same ports. Timed with
+the block's views, the ``clk`` inputs gain 9.0 ps of setup and lose 8.2 ps of hold at
+FF, and the ``clk`` outputs the reverse. On the west inputs the views now read +16.2 ps
+(``cam_fill_data[102]``), +16.6 ps (``rad_fill_data[232]``) and +16.5 ps
+(``req_tag[7]``) of hold at FF, against +24.5, +24.8 and +24.7 ps with the release's
+SDC and +8.3, +7.9 and +10.5 ps in flat timing. These come from two load-test sessions
+of the top at FF, one with each SDC, that also reported the worst path from each group
+of ports.
+
+Runs
+----
+
+On the release 1.1 build (commit 4b7846c), with the flow of commit 16a9e24:
+``make -j3 flat`` with ``FLAT_DIR=build/flat_test`` and ``FLAT_FROM=$PWD/build``, then
+``make -j6 handoff``, ``make -j6 handoff-check handoff-check-timing
+HANDOFF_TIMING_CORNERS="slow typical fast"`` and ``make handoff-check-negative``, each
+with ``HANDOFF_DIR=build/handoff_test``, ``FLAT_DIR=build/flat_test``,
+``SIGNOFF_DIR`` at the release build's sign-off records and ``NUM_THREADS=1``.
+build/handoff was not touched. The hand-off wrote all three folders with their
+manifests, the sign-off records PASS and unchanged. The partitions' twelve SDCs are
+those of the release hand-off except for the commit in their first line. All 18 load
+tests passed.
+
+``make handoff-check-timing`` now compares SS and FF by default. At SS the top's own
+``clk`` edge lies within 1 ps of flat timing's, so the SS comparison alone could not
+tell the two apart. Its database session for the top reads the constraints as signed
+off, so ``at_mean_arrival`` picks the top's own register there, and then moves each
+port's worst slack by the distance between that register's arrival and flat timing's
+for the clock of the port's path: an input's setup slack by the late distance taken
+away, its hold slack by the early distance added, and the reverse at the outputs. Both
+sides then count from flat timing's edge. All 72 figures of the three levels at SS, TT
+and FF agreed within 0.001 ps. The top's in functional mode (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - Largest difference
+   * - SS
+     - 100.228
+     - 36.161
+     - 115.373
+     - 88.092
+     - 0.000
+   * - TT
+     - 200.979
+     - 16.867
+     - 222.673
+     - 63.289
+     - 0.000
+   * - FF
+     - 256.941
+     - 8.347
+     - 286.379
+     - 44.520
+     - 0.000
+
+The worst input hold is ``scan_in[2]`` on ``cfg_clk`` at every corner, and at FF the
+worst output hold moved from ``out_data[51]`` to ``reg_rdata[11]``. These rest on the
+typical-only SRAM model and are estimates.
+
+``make handoff-check-negative`` passed. Beside the earlier cases it now gives the
+writer a flat report of another corner and one without reference edges, and the
+timing comparison the top's database at FF counted from its own edge. Each was
+rejected:
+
+.. code-block:: text
+
+  caught: [ERROR FLW-0126] tests/cases/handoff/flat_fast.rpt is not flat timing of the slow corner in func mode
+  caught: [ERROR FLW-0128] tests/cases/handoff/flat_no_edges.rpt has no reference edges
+  bev_fuser.func.fast  input setup    247.942   256.941      +8.999  cam_fill_cell[8]
+  bev_fuser.func.fast  output setup   295.378   286.379      -8.998  req_ready
+  bev_fuser.func.fast  output hold     39.583    44.520      +4.938  out_data[51]
+  FAIL: 3 differences beyond 1.0 ps or unreadable results
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's hand-off SDCs
+     - Release 1.1
+     - Flow of 16a9e24
+   * - ``clk`` reference register, FF
+     - ``u_radar_merge.g_channel[4].held[12]``, 264.8 ps
+     - ``u_bank0/u_lane_group1.feature_data[28]``, 256.2 ps
+   * - ``clk`` input delays at FF, ``req_`` max / min
+     - 707.136 / 246.463 ps
+     - 698.137 / 238.250 ps
+   * - views' hold on the west inputs at FF, against flat timing
+     - up to 16.9 ps more
+     - up to 8.7 ps more
+   * - timing comparison
+     - SS, the database's own edge
+     - SS and FF, both from flat timing's edge
+
+The views' own SDC
+------------------
+
+build/bev_fuser/views/bev_fuser.sdc, which flow/views.tcl writes with ``write_sdc`` at
+SS, names ``u_camera_gather.data_tag[0]$_DFF_P_/CLK`` and
+``u_reg_block.reg_ack$_SDFF_PN0_/CLK`` as reference pins, where the sign-off and the
+hand-off take ``u_radar_merge.g_channel[15].held[14]$_SDFF_PN0_/CLK`` and
+``u_reg_block.u_acknowledge_sync.stage1$_DFF_P_/CLK``. flow/views.tcl reads the
+constraints, a copy without ``set_driving_cell``, before the SPEF. Separate OpenROAD
+sessions on the release 1.1 top database read the functional constraints in both
+orders, with and without the driving cells, and printed the registers that
+``at_mean_arrival`` picked. flow/views.tcl was not changed. Arrivals are in ps, taken
+after the SPEF was read, midway between early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, order, constraints
+     - ``clk`` register
+     - Midway, mean
+     - ``cfg_clk`` register
+     - Midway, mean
+   * - SS, constraints first, view copy (as flow/views.tcl)
+     - ``u_camera_gather.data_tag[0]``
+     - 403.0, 406.5
+     - ``u_reg_block.reg_ack``
+     - 61.6, 61.6
+   * - SS, constraints first, with driving cells
+     - ``u_camera_gather.data_tag[0]``
+     - 412.7, 416.1
+     - ``u_reg_block.reg_ack``
+     - 84.7, 84.8
+   * - SS, SPEF first, view copy
+     - ``u_radar_merge.g_channel[15].held[14]``
+     - 406.5, 406.5
+     - ``u_reg_block.u_acknowledge_sync.stage1``
+     - 61.6, 61.6
+   * - SS, SPEF first, with driving cells (as the sign-off)
+     - ``u_radar_merge.g_channel[15].held[14]``
+     - 416.1, 416.1
+     - ``u_reg_block.u_acknowledge_sync.stage1``
+     - 84.8, 84.8
+   * - FF, constraints first, view copy
+     - ``u_camera_gather.data_tag[5]``
+     - 259.2, 260.4
+     - ``u_reg_block.held_wdata[13]``
+     - 41.5, 42.0
+   * - FF, SPEF first, view copy
+     - ``u_radar_merge.g_channel[4].held[12]``
+     - 260.4, 260.4
+     - ``u_reg_block.reg_rdata[12]``
+     - 42.0, 42.0
+
+The order decides the register. Read before the SPEF, the constraints see a tree
+without wire parasitics, and ``at_mean_arrival`` picks a register that lies 3.4 ps off
+the mean once the SPEF is in. The dropped driving cell moves every ``clk`` arrival by
+about 10 ps at SS (23 ps for ``cfg_clk``) but not the choice. Moving ``read_spef``
+ahead of ``read_constraints`` in flow/views.tcl alone therefore makes the views' SDC
+name the sign-off's registers at SS, and would do so at FF. It still differs from the
+hand-off SDCs in three ways. It keeps the reference pins, so it serves only a session
+with the top's netlist and gives no number to a flow that times the Liberty view. It is
+written once, at SS, while the register nearest the mean differs at TT and FF. And it
+counts from the top's own registers, where the top's hand-off SDCs now count from flat
+timing's.
+
+The sessions that traced the views' SDC ran outside the flow, one OpenROAD session
+for each row, on the release build's database and SPEF.
+
+Not checked
+-----------
+
+The comparison covers the worst port of each check, not every port. The shift that the
+top's database session applies assumes that a port delay with a reference pin counts
+the pin's arrival in full, which the release's comparison showed within 0.001 ps for
+the partitions and the top. The flat session is OpenSTA without a database, where
+``at_mean_arrival`` finds no macros to leave out, so the SRAMs' clock pins may count
+among its registers, while the top's own session leaves them out. Whether they do was
+not checked. No receiving
+flow other than OpenROAD read the new SDCs. flow/views.tcl was not changed, so
+views/bev_fuser.sdc still names the registers picked without parasitics.

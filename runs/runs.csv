@@ -67,3 +67,5 @@ release-1.1-mapper,2026-12-24,4b7846c,bev_mapper,signoff,21.3,0,8.2,0,0,3911.6,"
 release-1.1-bank,2026-12-24,4b7846c,bev_bank,signoff,12.0,0,8.1,0,0,3142.6,"release 1.1, --release: SIGNOFF PASS 29; 36.9 mW, drop 0.65%"
 release-1.1-top,2026-12-24,4b7846c,bev_fuser,signoff,100.2,0,4.8,0,0,1562.9,"release 1.1, --release at 2469c7e: SIGNOFF PASS 30; 194.8 mW, drop 1.40%, 72,643 unjudged DRC markers in 16 rules"
 release-1.1-flat,2026-12-24,4b7846c,all,flat,12.7,0,4.8,,,,"release 1.1 flat timing: registers 27.2/33.0 ps off the mean SS/FF, boundary skew 28.2/34.4 ps"
+flat-every-link,2026-12-24,16a9e24 on 4b7846c,all,flat,12.7,0,4.8,,,,"flow of 16a9e24 on the release 1.1 build: boundary skew over every register pair of 39 links 29.8/32.9/42.5 ps SS/TT/FF (28.2/34.4 ps SS/FF as release 1.1 counted); registers 27.2/31.3/33.0 ps off the mean"
+handoff-flat-edges,2026-12-24,16a9e24 on 4b7846c,bev_fuser,handoff,,,,,,,"top's hand-off SDCs count from flat timing's edges (clk at FF 256.2 ps against the top's own 264.8 ps); 18 load tests pass; 72 worst port slacks at SS/TT/FF within 0.001 ps; views' west-input hold optimism at FF 8.7 ps (16.9 with the release SDC)"

@@ -38,8 +38,9 @@ Changed since release 1.0:
 
 Still open in release 1.1, in `signoff/pending` where it is a target: registers up to
 33.0 ps from the mean at FF (27.2 ps at SS, 30 allowed), boundary registers up to
-34.4 ps apart (10 allowed), the banks' SRAMs clocked 30 to 36 ps ahead of the mean and
-the camera SRAMs 39 to 41 ps (50 planned). Paths through the SRAMs, power and drop
+34.4 ps apart as the release counted them and 42.5 ps over every link (10 allowed), the
+banks' SRAMs clocked 30 to 36 ps ahead of the mean and the camera SRAMs 39 to 41 ps
+(50 planned). Paths through the SRAMs, power and drop
 rest on the SRAMs' typical-only model and are estimates.
 
 Release 1.0 is rebuilt with `git checkout 9fc8632 && make signoff`, the flow of
@@ -67,7 +68,7 @@ Figures of release 1.1, the build of commit 4b7846c, unless the row says otherwi
 | routed sign-off of every level | SIGNOFF PASS: mapper 28, bank 29, top 30 checks passed | `signoff run --release`, [record](runs/release-1.1.rst) |
 | flat timing across both levels at SS and FF, func and shift | setup worst +12.7 ps (SS), hold worst +4.8 ps (FF) | `make flat` in `make signoff`, [record](runs/clock-skew.rst) |
 | every register within 30 ps of the mean clock arrival | 27.2 ps at SS: met; 33.0 ps at FF: not met | same |
-| neighboring partitions' boundary registers within 10 ps | 28.2 ps at SS, 34.4 ps at FF: not met | same |
+| neighboring partitions' boundary registers within 10 ps | 28.2 ps at SS, 34.4 ps at FF as the release's script counted; over every register pair of every link 29.8 ps at SS and 42.5 ps at FF (flow of 16a9e24 on this build): not met | same, [record](runs/clock-skew.rst) |
 | scan shift through every chain | bank 983 and 984 flops, mapper 1,341 and 1,342, top 6,123, 6,128 and 82 (`cfg_clk`), every chain shifts | `make check-scan-LEVEL SCAN_STAGE=final` |
 | four-state reset simulation | no control output unknown after reset | `make check-xsim` |
 
@@ -137,13 +138,20 @@ Known weaknesses of the release:
   at FF by up to 16.9 ps, and setup at SS by up to 27.4 ps with the sign-off's derates
   (7.9 ps without), because a partition's view carries no derate on its own paths and
   the port budgets count from the top's mean rather than that of both levels. The
-  integration notes give the margin a chip path into these inputs must keep
+  top's hand-off SDCs of the flow of 16a9e24 count from flat timing's edge, which
+  brings the hold figure to 8.7 ps on the same build. The integration notes give the
+  margin a chip path into these inputs must keep
   ([doc/integration.rst](doc/integration.rst), Port timing).
-- The reset link through the south channel shows 39.4 ps of clock skew at FF in flat
-  timing; the flat script's boundary figure counts only the partitions' data buses and
-  leaves it out.
+- The release's boundary figure counted the worst hold path of each data bus and left
+  out the reset link through the south channel, 39.4 ps at FF. Counted over every
+  register pair of every link (flow of 16a9e24 on the release build), the boundary
+  skew is 29.8 ps at SS, 32.9 ps at TT and 42.5 ps at FF, the worst from the top's
+  reset synchronizer into the mapper's fill and request registers
+  ([record](runs/clock-skew.rst), Boundary skew over every link).
 - The views' own SDC (views/bev_fuser.sdc) names other reference registers for the port
-  budgets than the sign-off and hand-off SDCs; this was not traced.
+  budgets than the sign-off and hand-off SDCs, because flow/views.tcl reads the
+  constraints before the SPEF. It keeps reference pins and is written at SS only, so
+  the chip takes the hand-off SDCs ([record](runs/handoff.rst), The views' own SDC).
 - Release 1.1 ran on one kind of machine. The flat hold margin of +4.8 ps was not shown
   on another kind of CPU, where release 1.0's top moved by up to 2.8 ps in flat hold.
 - The testbench cannot show a late synchronizer sample, so the reset lengths are
@@ -197,9 +205,9 @@ in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make -j4 ci NUM_THREADS=8` | the test command (11 minutes on the clean build's 15-core machine): bench, coverage and mutants at every level, the bank through global placement with its plan check, and the early sign-off checks at every level |
 | `make signoff` | every level from RTL to its routed, filled GDS and views (partitions side by side, then the top on their routed views, every ECO stage included), then `signoff run` on each level and the own checks; one line a step in build/signoff/steps and a non-zero exit if any fails. Run again with nothing changed, it reruns only the checks. 1 h 51 min to build and 37 min for the checks for release 1.1 on a 15-core AMD EPYC machine |
-| `make handoff`, `make handoff-check`, `make handoff-check-timing` | the hand-off views of every level into build/handoff/LEVEL with a manifest (sizes, sha256, commit), from the signed-off databases without rebuilding them, with stand-alone SDCs for each mode and corner; their load test in fresh OpenROAD sessions that cannot see /opt/signoff; and their worst port slacks at SS against the database's, within 1 ps ([record](runs/handoff.rst)). `make handoff-check-negative` gives these checks bad copies, which they must reject |
+| `make handoff`, `make handoff-check`, `make handoff-check-timing` | the hand-off views of every level into build/handoff/LEVEL with a manifest (sizes, sha256, commit), from the signed-off databases without rebuilding them, with stand-alone SDCs for each mode and corner, the top's counting from flat timing's reference edges; their load test in fresh OpenROAD sessions that cannot see /opt/signoff; and their worst port slacks at SS and FF against the database's, within 1 ps ([record](runs/handoff.rst)). `make handoff-check-negative` gives these checks bad copies, which they must reject |
 | `make place`, `make gds-LEVEL`, `make views-LEVEL` | one level to a stage; the top's floorplan waits for both partitions' routed views |
-| `make flat`, `make check-flat` | flat timing of the routed levels at SS and FF in both modes, and its verdict |
+| `make flat`, `make check-flat` | flat timing of the routed levels at SS, TT and FF in both modes, and its verdict; `FLAT_FROM=$PWD/build` times a finished build without make checking its stages |
 | `make check-scan-LEVEL SCAN_STAGE=final`, `make check-xsim`, `make check-slvt SLVT_STAGE=final`, `make check_final-LEVEL`, `make check-top-loads`, `make check-ir` | the own checks: scan shift through every chain, the four-state reset simulation, the SLVT share, utilization and the plan's figures per partition, the loads of the top's own cells, and the summed drop |
 | `make check-negative` | each own check on bad inputs from tests/cases, which it must reject |
 | `make view-check` | each level's Liberty views against the timing of its database at SS, TT and FF, the top's against flat timing: the clock tree paths, and the setup and clock-to-output arcs at one input and one output of every interface ([record](runs/timing-views.rst)) |
