@@ -22,31 +22,6 @@ if {$corner eq "typical"} {
 }
 set views_dir $out_dir/views
 file mkdir $views_dir
-set slews_file $views_dir/$level.$corner.slews
-
-# First session of a corner: the slew that the constraints' driving cells give each
-# input. The view is written without the driving cells, which write_timing_model would
-# count into every arc, but at these slews, since its arcs take no input slew.
-if {[info exists ::env(VIEW_STEP)] && $::env(VIEW_STEP) eq "slews"} {
-  set ::clock_tree_built 1
-  read_spef $out_dir/final.spef
-  read_constraints
-  read_spef $out_dir/final.spef
-  set stream [open $slews_file w]
-  puts $stream "# input slews in ps at the $corner corner with the constraints' driving cells;"
-  puts $stream "# written by flow/views.tcl"
-  foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] {
-    set figures {}
-    foreach side {max min} {
-      foreach edge {rise fall} {
-        lappend figures [format %.2f [get_property [get_ports $port] slew_${side}_$edge]]
-      }
-    }
-    puts $stream "$port $figures"
-  }
-  close $stream
-  exit
-}
 
 # write_timing_model counts the clock port's driving cell into every arc, so the views
 # are written from a copy of the constraints without set_driving_cell.
@@ -237,32 +212,49 @@ proc write_tree_paths {path corner kind} {
   close $stream
 }
 
-# The share of the block's own variation in each check arc. write_timing_model writes no
-# derate, and the level above derates a macro's delay arcs but not its check arcs, so each
-# setup and hold arc takes what the derates move the required time at its input.
-# flow/view_derate.py adds these figures to the arcs. The input delays stay as they are,
-# since OpenSTA can't unset one with a reference pin.
-proc write_check_derates {path liberty corner} {
+# Each arc of the view as the level's own timing gives it with the constraints as they
+# are. The level above derates a macro's delay arcs but not its check arcs, and
+# write_timing_model writes no derate, takes neither the driving cells' slews nor a
+# check's early clock at the pins' least capacitance, and writes the latest path of an
+# output. So each setup and hold arc becomes the required time at its input with the
+# derates, without uncertainty, and each clock-to-output table is moved to the arrival at
+# its output without derates: the earliest in the fast view, which serves hold, the
+# latest in the others. flow/view_arcs.py writes them in, counted from the clock's edge
+# at the view's pin that flow/view_edges.tcl gives. The input delays stay as they are, since OpenSTA
+# can't unset one with a reference pin; the required times do not depend on them.
+proc write_arc_figures {path liberty corner} {
   set stream [open $liberty r]
   set lines [split [read $stream] \n]
   close $stream
   set arcs [dict create]
-  set outputs {}
+  set output_clocks [dict create]
   set pin ""
+  set related ""
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
       set pin $name
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> name]} {
+      set related $name
     } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
-      dict set arcs $pin $check 1
-    } elseif {[regexp {timing_type : rising_edge;} $line] && $pin ni $outputs} {
-      lappend outputs $pin
+      dict set arcs $pin $check $related
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      dict set output_clocks $pin $related
     }
   }
-  if {![dict size $arcs]} {
-    utl::error FLW 98 "$liberty has no setup or hold arc"
+  if {![dict size $arcs] || ![dict size $output_clocks]} {
+    utl::error FLW 98 "$liberty has no setup, hold or clock-to-output arc"
+  }
+  set periods [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set periods [get_full_name $source] [get_property $clock period]
+    }
   }
 
-  set required [dict create]
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+
+  set figures [dict create]
   foreach state {derated plain} {
     if {$state eq "plain"} {
       unset_timing_derate
@@ -270,103 +262,77 @@ proc write_check_derates {path liberty corner} {
     sta::find_requireds
     dict for {name checks} $arcs {
       set vertex [lindex [[sta::find_pin $name] vertices] 0]
-      foreach check [dict keys $checks] {
-        set side [dict get {setup max hold min} $check]
+      dict for {check clock_port} $checks {
+        if {![dict exists $periods $clock_port]} {
+          utl::error FLW 99 "$liberty: $name checks against $clock_port, which no clock comes from"
+        }
         foreach edge {rise fall} {
-          set worst [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+          set worst [sta::vertex_worst_arrival_path_rf $vertex $edge [dict get {setup max hold min} $check]]
           if {$worst eq "NULL"} {
-            utl::error FLW 99 "no $check path from $name ($edge) to derate its arc"
+            utl::error FLW 99 "no $check path from $name ($edge) for its arc"
           }
           set time [sta::time_sta_ui [$worst required]]
           if {![string is double -strict $time] || abs($time) > 1e6} {
-            utl::error FLW 100 "no $check required time at $name ($edge) to derate its arc: $time"
+            utl::error FLW 100 "no $check required time at $name ($edge) for its arc: $time"
           }
-          dict set required $state $name $check $edge $time
+          if {$check eq "setup"} {
+            set time [expr {[dict get $periods $clock_port] - $time}]
+          }
+          dict set figures $name $check $edge $state $time
+          dict set figures $name $check $edge clock $clock_port
         }
       }
     }
   }
-
-  # The fast view serves hold, so each clock-to-output arc takes the earliest path, which
-  # also has the pins' least capacitance; write_timing_model writes the latest.
-  set early [dict create]
-  if {$corner eq "fast"} {
-    foreach name $outputs {
-      set vertex [lindex [[sta::find_pin $name] vertices] 0]
-      foreach edge {rise fall} {
-        set arrival {}
-        foreach side {max min} {
-          set worst [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
-          if {$worst eq "NULL"} {
-            utl::error FLW 103 "no $side $edge arrival at $name for its clock-to-output arc"
-          }
-          lappend arrival [sta::time_sta_ui [$worst arrival]]
-        }
-        dict set early $name $edge [expr {[lindex $arrival 0] - [lindex $arrival 1]}]
+  set side [expr {$corner eq "fast" ? "min" : "max"}]
+  dict for {name clock_port} $output_clocks {
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set load [expr {[sta::port_ext_pin_cap [get_ports $name] max] * 1e15}]
+    foreach edge {rise fall} {
+      set worst [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+      if {$worst eq "NULL"} {
+        utl::error FLW 103 "no $side $edge arrival at $name for its clock-to-output arc"
       }
+      dict set figures $name clock $edge [list [sta::time_sta_ui [$worst arrival]] $load $clock_port $side]
     }
   }
 
   set stream [open $path w]
-  puts $stream "# what the derates add to each setup and hold arc at the $corner corner in ps, from the"
-  puts $stream "# required times at the inputs, and at the fast corner what each clock-to-output arc"
-  puts $stream "# loses to its earliest path; written by flow/views.tcl for flow/view_derate.py"
-  dict for {name checks} [dict get $required plain] {
+  puts $stream "# the view's arcs at the $corner corner in ps from the clock's edge at its port: setup"
+  puts $stream "# and hold with the derates and without them, clock-to-output without derates at the"
+  puts $stream "# load in fF; written by flow/views.tcl for flow/view_arcs.py"
+  dict for {name checks} $figures {
     dict for {check edges} $checks {
-      dict for {edge plain} $edges {
-        set derated [dict get $required derated $name $check $edge]
-        set added [expr {$check eq "setup" ? $plain - $derated : $derated - $plain}]
-        puts $stream [format "%s %s %s %.5f" $name $check $edge $added]
+      dict for {edge values} $edges {
+        if {$check eq "clock"} {
+          puts $stream [format "%s clock %s %.5f %.5f %s %s" $name $edge {*}$values]
+        } else {
+          puts $stream [format "%s %s %s %.5f %.5f %s" $name $check $edge [dict get $values derated] \
+            [dict get $values plain] [dict get $values clock]]
+        }
       }
     }
   }
-  dict for {name edges} $early {
-    dict for {edge value} $edges {
-      puts $stream [format "%s early %s %.5f" $name $edge $value]
-    }
-  }
   close $stream
 }
 
-# input transitions in place of the driving cells, at their place in the constraints
-proc input_transitions {path} {
-  if {![file readable $path]} {
-    utl::error FLW 101 "no input slews $path"
-  }
-  set stream [open $path r]
-  set lines [split [read $stream] \n]
-  close $stream
-  set groups [dict create]
-  foreach line $lines {
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)$} $line -> port max_rise max_fall min_rise min_fall]} {
-      utl::error FLW 102 "$path: line not understood: $line"
-    }
-    dict lappend groups [list $max_rise $max_fall $min_rise $min_fall] $port
-  }
-  if {![dict size $groups]} {
-    utl::error FLW 102 "$path gives no input slew"
-  }
-  set commands {}
-  dict for {figures ports} $groups {
-    foreach value $figures option {{-max -rise} {-max -fall} {-min -rise} {-min -fall}} {
-      lappend commands "set_input_transition $option $value \[get_ports {$ports}\]"
-    }
-  }
-  return $commands
+# Second session of a corner: the arcs as the level's own timing gives them, with the
+# constraints as they are, driving cells included.
+if {[info exists ::env(VIEW_STEP)] && $::env(VIEW_STEP) eq "arcs"} {
+  set ::clock_tree_built 1
+  read_spef $out_dir/final.spef
+  read_constraints
+  read_spef $out_dir/final.spef
+  write_arc_figures $views_dir/$level.$corner.arcs $views_dir/$level.$corner.lib $corner
+  exit
 }
 
-set view_sdc $views_dir/$level.view.sdc
+set view_sdc $views_dir/$level.$corner.view.sdc
 set source [open $::env(SDC_FILE) r]
 set copy [open $view_sdc w]
 set dropped 0
 while {[gets $source line] >= 0} {
   if {[regexp {^\s*set_driving_cell\M} $line]} {
-    if {$dropped == 0} {
-      puts $copy [join [input_transitions $slews_file] \n]
-    }
     incr dropped
     continue
   }
@@ -396,9 +362,8 @@ if {$corner eq "slow"} {
   write_sdc -no_timestamp $views_dir/$level.sdc
 }
 
-# last, because they take the derates off
+# last, because the plain one takes the derates off
 write_tree_paths $views_dir/$level.$corner.derated.tree $corner derated.tree
-write_check_derates $views_dir/$level.$corner.derate $views_dir/$level.$corner.lib $corner
 write_tree_paths $views_dir/$level.$corner.tree $corner tree
 file_figures $level views_$corner [glob $views_dir/$level.$corner.lib $views_dir/$level.$corner.clock \
-  $views_dir/$level.$corner.tree $views_dir/$level.$corner.derated.tree $views_dir/$level.$corner.derate]
+  $views_dir/$level.$corner.tree $views_dir/$level.$corner.derated.tree]
