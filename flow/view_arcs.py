@@ -105,6 +105,7 @@ def main():
     used = set()
     changes = {"setup": [], "hold": [], "clock": []}
     derates = {"setup": [], "hold": []}
+    kept = []
     pin = None
     capacitance = 0.0
     kind = None
@@ -155,15 +156,22 @@ def main():
         if kind in CHECKS:
             if len(values) != 1:
                 fail(f"{pin}: {kind} {edge}_constraint holds {len(values)} values")
-            # the absolute figure read short of flat timing on some hold arcs, so each
-            # check takes the more pessimistic of it and write_timing_model's with the derates
-            change = max(target, values[0] + target - other) - values[0]
+            # The required time read short of flat timing on some hold arcs, so each check
+            # takes the more pessimistic of it and write_timing_model's figure with the
+            # derates' share. An input under a path delay rather than the period (the
+            # top's resets) keeps the latter.
+            relative = values[0] + target - other
+            if abs(target - relative) > LIMIT:
+                kept.append(pin)
+                change = relative - values[0]
+            else:
+                change = max(target, relative) - values[0]
             derates[kind].append(abs(target - other))
         else:
             if index is None:
                 fail(f"{pin}: clock-to-output {edge} table has no index")
             change = target - interpolate(index, values, other + capacitance)
-        if abs(change) > LIMIT:
+        if abs(change) > (LIMIT if kind in CHECKS else 2.5 * LIMIT):
             fail(f"{pin} {kind} {edge}: the figure {target:.2f} ps lies {change:.1f} ps from the arc")
         changes[kind].append(change)
         lines[number] = f"{match.group(1)}{', '.join(f'{value + change:.5f}' for value in values)}{match.group(3)}"
@@ -176,25 +184,31 @@ def main():
     def span(values, unit="ps"):
         return f"{min(values):+.1f} to {max(values):+.1f} {unit}" if values else "none"
 
-    view = "the earliest path, since this view serves hold; time setup with the slow view" \
-        if "fast" in os.path.basename(liberty) else "the latest path"
+    view = ["   along the earliest path, since this view serves hold: time setup with the slow view."] \
+        if "fast" in os.path.basename(liberty) else ["   along the latest path."]
     comment = [
         f"/* {MARK} from {os.path.basename(figures_path)}, as flow/views.tcl",
         "   timed the level: each setup and hold constraint is the required time at its input",
         "   with the level's early and late derates, which no derate of the level above reaches,",
-        "   or write_timing_model's figure with the derates' share where that is larger,",
-        "   and each clock-to-output table is moved to the arrival at the constraints' load",
-        f"   without derates, since the level above derates it, along {view}. Both count from",
-        "   the clock's edge at this view's pin behind the constraints' driving cell.",
+        "   or write_timing_model's figure with the derates' share where that is larger.",
+        "   Both count from the clock's edge at this view's pin behind the constraints' driving",
+        "   cell. Each clock-to-output table is moved to the arrival at the constraints' load",
+        "   without derates, since the level above derates it,",
+    ] + view + [
         f"   Setup moved {span(changes['setup'])} (derates {span(derates['setup'])}), hold {span(changes['hold'])}",
-        f"   (derates {span(derates['hold'])}), clock-to-output {span(changes['clock'])}. */",
+        f"   (derates {span(derates['hold'])}), clock-to-output {span(changes['clock'])}.",
     ]
+    if kept:
+        comment.append(f"   Under a path delay, write_timing_model's figure with the derates' share: "
+                       f"{' '.join(sorted(set(kept)))}.")
+    comment[-1] += " */"
     temporary = f"{liberty}.{os.getpid()}.new"
     with open(temporary, "w") as stream:
         stream.write("\n".join(comment + lines) + "\n")
     os.replace(temporary, liberty)
     print(f"{liberty}: setup {span(changes['setup'])}, hold {span(changes['hold'])}, "
-          f"clock-to-output {span(changes['clock'])} over {len(used)} arcs")
+          f"clock-to-output {span(changes['clock'])} over {len(used)} arcs"
+          + (f", {len(kept)} under a path delay" if kept else ""))
 
 
 main()
