@@ -90,31 +90,30 @@ CASES := tests/cases
 check-negative: check-negative-ir check-negative-drc check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads \
   check-negative-view
 
-# the view's arc writer on good cases, a view changed twice and figures that are
-# unparsed, short, extra or meant for a table
-DERATE_CASES := $(CASES)/view_derate
-.PHONY: check-negative-derate
-check-negative: check-negative-derate
-check-negative-derate:
-	@mkdir -p $(NEGATIVE_DIR)/derate
-	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
-	$(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/tiny.derate
-	grep -q 'values("98.30000")' $(NEGATIVE_DIR)/derate/tiny.lib
-	grep -q 'values("-73.90000")' $(NEGATIVE_DIR)/derate/tiny.lib
-	$(EXPECT_FAIL) 'tiny.lib was derated before' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/tiny.derate
-	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
-	$(EXPECT_FAIL) 'no derate for din setup fall' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/missing.derate
-	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
-	$(EXPECT_FAIL) '1 derates name no check arc' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/extra.derate
-	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
-	$(EXPECT_FAIL) 'garbled.derate:4: no number: x7' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/garbled.derate
-	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
-	$(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/early.derate
-	grep -q 'values("150.60000, 162.70000, 206.50000")' $(NEGATIVE_DIR)/derate/tiny.lib
-	cp $(DERATE_CASES)/tiny.lib $(NEGATIVE_DIR)/derate/tiny.lib
-	$(EXPECT_FAIL) 'no early figure for dout early fall' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny.lib $(DERATE_CASES)/early_short.derate
-	cp $(DERATE_CASES)/tiny_table.lib $(NEGATIVE_DIR)/derate/tiny_table.lib
-	$(EXPECT_FAIL) 'din: setup rise_constraint is a table' $(PYTHON) flow/view_derate.py $(NEGATIVE_DIR)/derate/tiny_table.lib $(DERATE_CASES)/tiny.derate
+# the view's arc writer on good cases, a view rewritten twice, and figures or edges
+# that are unparsed, short, extra, far from the arc or meant for a table
+ARC_CASES := $(CASES)/view_arcs
+.PHONY: check-negative-arcs
+check-negative: check-negative-arcs
+check-negative-arcs:
+	@mkdir -p $(NEGATIVE_DIR)/arcs
+	cp $(ARC_CASES)/tiny.lib $(NEGATIVE_DIR)/arcs/tiny.lib
+	$(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/tiny.edges
+	grep -q 'values("-60.00000")' $(NEGATIVE_DIR)/arcs/tiny.lib
+	grep -q 'values("118.50000")' $(NEGATIVE_DIR)/arcs/tiny.lib
+	grep -q 'values("131.22222, 143.32222, 187.12222")' $(NEGATIVE_DIR)/arcs/tiny.lib
+	$(EXPECT_FAIL) 'tiny.lib was rewritten before' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/tiny.edges
+	cp $(ARC_CASES)/tiny.lib $(NEGATIVE_DIR)/arcs/tiny.lib
+	$(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/path_delay.arcs $(ARC_CASES)/tiny.edges
+	grep -q 'values("-77.90000")' $(NEGATIVE_DIR)/arcs/tiny.lib
+	cp $(ARC_CASES)/tiny.lib $(NEGATIVE_DIR)/arcs/tiny.lib
+	$(EXPECT_FAIL) 'no figure for din hold fall' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/short.arcs $(ARC_CASES)/tiny.edges
+	$(EXPECT_FAIL) '1 figures name no arc' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/extra.arcs $(ARC_CASES)/tiny.edges
+	$(EXPECT_FAIL) 'garbled.arcs:2: no number' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/garbled.arcs $(ARC_CASES)/tiny.edges
+	$(EXPECT_FAIL) 'dout clock rise: the figure 549.00 ps lies' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/far.arcs $(ARC_CASES)/tiny.edges
+	$(EXPECT_FAIL) 'no plain max edge of clk' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/short.edges
+	cp $(ARC_CASES)/tiny_table.lib $(NEGATIVE_DIR)/arcs/tiny_table.lib
+	$(EXPECT_FAIL) 'din: setup rise_constraint is a table' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny_table.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/tiny.edges
 
 check-negative-ir:
 	$(EXPECT_FAIL) 'FAIL: .*bad.json' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bad.json

@@ -128,7 +128,8 @@ proc read_database {} {
 }
 
 # clock tree: the earliest and latest arrival at every register, clock gates and SRAMs
-# aside, from the clock's pin, without derates and uncertainty, as the view is written
+# aside, from the clock's pin, with the derates and without uncertainty, as the view
+# carries them
 proc tree_figures {} {
   global level corner sram_master
   set figures_file $::env(CHECK_FIGURES)
@@ -145,7 +146,7 @@ proc tree_figures {} {
   close $stream
   set load ""
   foreach line $lines {
-    if {[regexp {^\s*(create_clock|set_case_analysis)\M} $line]} {
+    if {[regexp {^\s*(create_clock|set_case_analysis|set_timing_derate)\M} $line]} {
       run_checked $line $line
     } elseif {[regexp {^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]\s*$} $line -> value]} {
       set load $value
