@@ -1,13 +1,5 @@
-# Load test of one level's hand-off views, at one corner (LOAD_CORNER) in one mode
-# (LOAD_MODE), in a fresh session that cannot see the sign-off installation
-# (SIGNOFF_HOME, hidden by flow/handoff.mk): the kit's LEFs, the SRAM's and, for the top,
-# the partitions', then the level's LEF; the kit's Liberty of the corner, the SRAM's and
-# the level's (and the partitions'); the final netlist, linked; its SPEF; the SDC of the
-# mode and corner. It fails on any error, on a net that the SPEF misses or names
-# wrongly, on a port that the LEF, Liberty and netlist do not share, on an SDC object
-# that matches nothing and on an SDC that sources a file. With LOAD_SLACK_FILE it writes
-# the worst port slacks there. LOAD_LEF, LOAD_LIB, LOAD_V, LOAD_SPEF and LOAD_SDC replace
-# the level's own files, for a test on a bad copy.
+# The sign-off installation is hidden here (flow/handoff.mk), so an SDC that still needs
+# it fails. LOAD_LEF, LOAD_LIB, LOAD_V, LOAD_SPEF and LOAD_SDC stand in for a bad copy.
 source $::env(FLOW_DIR)/settings/common.tcl
 set level $::env(LEVEL)
 set corner $::env(LOAD_CORNER)
