@@ -156,16 +156,18 @@ def main():
         if kind in CHECKS:
             if len(values) != 1:
                 fail(f"{pin}: {kind} {edge}_constraint holds {len(values)} values")
-            # The required time read short of flat timing on some hold arcs, so each check
-            # takes the more pessimistic of it and write_timing_model's figure with the
-            # derates' share. An input under a path delay rather than the period (the
+            # The required time read short of flat timing on some hold arcs, so a hold
+            # arc takes the more pessimistic of it and write_timing_model's figure with
+            # the derates' share. An input under a path delay rather than the period (the
             # top's resets) keeps the latter.
             relative = values[0] + target - other
             if abs(target - relative) > LIMIT:
                 kept.append(pin)
                 change = relative - values[0]
-            else:
+            elif kind == "hold":
                 change = max(target, relative) - values[0]
+            else:
+                change = target - values[0]
             derates[kind].append(abs(target - other))
         else:
             if index is None:
@@ -190,7 +192,7 @@ def main():
         f"/* {MARK} from {os.path.basename(figures_path)}, as flow/views.tcl",
         "   timed the level: each setup and hold constraint is the required time at its input",
         "   with the level's early and late derates, which no derate of the level above reaches,",
-        "   or write_timing_model's figure with the derates' share where that is larger.",
+        "   or for hold write_timing_model's figure with the derates' share where that is larger.",
         "   Both count from the clock's edge at this view's pin behind the constraints' driving",
         "   cell. Each clock-to-output table is moved to the arrival at the constraints' load",
         "   without derates, since the level above derates it,",

@@ -222,6 +222,43 @@ proc write_tree_paths {path corner kind} {
 # latest in the others. flow/view_arcs.py writes them in, counted from the clock's edge
 # at the view's pin that flow/view_edges.tcl gives. The input delays stay as they are, since OpenSTA
 # can't unset one with a reference pin; the required times do not depend on them.
+# The required time at an input behind its driving cell, since that delay lies on the
+# wires to the pins that the input drives, and the view takes its own in front of its
+# pin: the port's worst slack from its arrival, moved by the least delay to one of
+# those pins. The worst arrival's own required time can belong to another path.
+proc load_required {name check edge} {
+  set side [dict get {setup max hold min} $check]
+  set port_path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin $name] vertices] 0] $edge $side]
+  if {$port_path eq "NULL"} {
+    utl::error FLW 100 "no $check path from $name ($edge) for its arc"
+  }
+  set arrival [sta::time_sta_ui [$port_path arrival]]
+  set slack [get_property [get_ports $name] slack_${side}_$edge]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    utl::error FLW 100 "no $check slack at $name ($edge) for its arc: $slack"
+  }
+  set required [expr {$check eq "setup" ? $arrival + $slack : $arrival - $slack}]
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set drive {}
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set worst [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge $side]
+    if {$worst eq "NULL"} {
+      continue
+    }
+    set delay [expr {[sta::time_sta_ui [$worst arrival]] - $arrival}]
+    if {$drive eq "" || $delay < $drive} {
+      set drive $delay
+    }
+  }
+  if {$drive eq ""} {
+    utl::error FLW 100 "no pin behind $name ($edge) for its arc"
+  }
+  return [expr {$required + $drive}]
+}
+
 proc write_arc_figures {path liberty corner} {
   set stream [open $liberty r]
   set lines [split [read $stream] \n]
@@ -261,20 +298,12 @@ proc write_arc_figures {path liberty corner} {
     }
     sta::find_requireds
     dict for {name checks} $arcs {
-      set vertex [lindex [[sta::find_pin $name] vertices] 0]
       dict for {check clock_port} $checks {
         if {![dict exists $periods $clock_port]} {
           utl::error FLW 99 "$liberty: $name checks against $clock_port, which no clock comes from"
         }
         foreach edge {rise fall} {
-          set worst [sta::vertex_worst_arrival_path_rf $vertex $edge [dict get {setup max hold min} $check]]
-          if {$worst eq "NULL"} {
-            utl::error FLW 99 "no $check path from $name ($edge) for its arc"
-          }
-          set time [sta::time_sta_ui [$worst required]]
-          if {![string is double -strict $time] || abs($time) > 1e6} {
-            utl::error FLW 100 "no $check required time at $name ($edge) for its arc: $time"
-          }
+          set time [load_required $name $check $edge]
           if {$check eq "setup"} {
             set time [expr {[dict get $periods $clock_port] - $time}]
           }
