@@ -99,19 +99,19 @@ check-negative-arcs:
 	@mkdir -p $(NEGATIVE_DIR)/arcs
 	cp $(ARC_CASES)/tiny.lib $(NEGATIVE_DIR)/arcs/tiny.lib
 	$(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/tiny.edges
-	grep -q 'values("-60.00000")' $(NEGATIVE_DIR)/arcs/tiny.lib
-	grep -q 'values("118.50000")' $(NEGATIVE_DIR)/arcs/tiny.lib
+	grep -q 'values("-63.00000")' $(NEGATIVE_DIR)/arcs/tiny.lib
+	grep -q 'values("118.00000")' $(NEGATIVE_DIR)/arcs/tiny.lib
 	grep -q 'values("131.22222, 143.32222, 187.12222")' $(NEGATIVE_DIR)/arcs/tiny.lib
 	$(EXPECT_FAIL) 'tiny.lib was rewritten before' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/tiny.edges
 	cp $(ARC_CASES)/tiny.lib $(NEGATIVE_DIR)/arcs/tiny.lib
 	$(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/path_delay.arcs $(ARC_CASES)/tiny.edges
-	grep -q 'values("-77.90000")' $(NEGATIVE_DIR)/arcs/tiny.lib
+	grep -q 'values("-78.40000")' $(NEGATIVE_DIR)/arcs/tiny.lib
 	cp $(ARC_CASES)/tiny.lib $(NEGATIVE_DIR)/arcs/tiny.lib
 	$(EXPECT_FAIL) 'no figure for din hold fall' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/short.arcs $(ARC_CASES)/tiny.edges
 	$(EXPECT_FAIL) '1 figures name no arc' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/extra.arcs $(ARC_CASES)/tiny.edges
 	$(EXPECT_FAIL) 'garbled.arcs:2: no number' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/garbled.arcs $(ARC_CASES)/tiny.edges
 	$(EXPECT_FAIL) 'dout clock rise: the figure 549.00 ps lies' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/far.arcs $(ARC_CASES)/tiny.edges
-	$(EXPECT_FAIL) 'no plain max edge of clk' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/short.edges
+	$(EXPECT_FAIL) 'no plain max rise arrival at clk' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/short.edges
 	cp $(ARC_CASES)/tiny_table.lib $(NEGATIVE_DIR)/arcs/tiny_table.lib
 	$(EXPECT_FAIL) 'din: setup rise_constraint is a table' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny_table.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/tiny.edges
 

@@ -26,20 +26,21 @@ def read_lines(path, what):
 
 def read_edges(path):
     edges = {}
-    for number, line, fields in read_lines(path, "clock edges"):
-        if len(fields) != 4 or fields[1] not in ("derated", "plain") or fields[2] not in ("min", "max"):
+    for number, line, fields in read_lines(path, "input edges"):
+        if len(fields) != 5 or fields[1] not in ("derated", "plain") or fields[2] not in ("min", "max") \
+                or fields[3] not in EDGES:
             fail(f"{path}:{number}: line not understood: {line}")
         try:
-            edges[tuple(fields[:3])] = float(fields[3])
+            edges[tuple(fields[:4])] = float(fields[4])
         except ValueError:
             fail(f"{path}:{number}: no number: {line}")
     return edges
 
 
-def edge(edges, clock, state, side):
-    if (clock, state, side) not in edges:
-        fail(f"no {state} {side} edge of {clock}")
-    return edges[(clock, state, side)]
+def edge(edges, pin, state, side, transition="rise"):
+    if (pin, state, side, transition) not in edges:
+        fail(f"no {state} {side} {transition} arrival at {pin}")
+    return edges[(pin, state, side, transition)]
 
 
 # each figure as a target for its arc and a second number: for a check the figure
@@ -54,11 +55,13 @@ def read_figures(path, edges):
             first, second = float(fields[3]), float(fields[4])
         except ValueError:
             fail(f"{path}:{number}: no number: {line}")
-        clock = fields[5]
-        if fields[1] == "setup":
-            values = (first + edge(edges, clock, "derated", "min"), second + edge(edges, clock, "plain", "min"))
-        elif fields[1] == "hold":
-            values = (first - edge(edges, clock, "derated", "max"), second - edge(edges, clock, "plain", "max"))
+        pin, kind, transition, clock = fields[0], fields[1], fields[2], fields[5]
+        if kind == "setup":
+            values = tuple(value + edge(edges, clock, state, "min") - edge(edges, pin, state, "max", transition)
+                           for value, state in ((first, "derated"), (second, "plain")))
+        elif kind == "hold":
+            values = tuple(value - edge(edges, clock, state, "max") + edge(edges, pin, state, "min", transition)
+                           for value, state in ((first, "derated"), (second, "plain")))
         else:
             values = (first - edge(edges, clock, "plain", fields[6]), second)
         key = (fields[0], fields[1], fields[2])
@@ -193,9 +196,9 @@ def main():
         "   timed the level: each setup and hold constraint is the required time at its input",
         "   with the level's early and late derates, which no derate of the level above reaches,",
         "   or for hold write_timing_model's figure with the derates' share where that is larger.",
-        "   Both count from the clock's edge at this view's pin behind the constraints' driving",
-        "   cell. Each clock-to-output table is moved to the arrival at the constraints' load",
-        "   without derates, since the level above derates it,",
+        "   Both leave out the constraints' driving cells in front of this view's pins, which",
+        "   the level above times. Each clock-to-output table is moved to the arrival at the load",
+        "   of the constraints without derates, since the level above derates it,",
     ] + view + [
         f"   Setup moved {span(changes['setup'])} (derates {span(derates['setup'])}), hold {span(changes['hold'])}",
         f"   (derates {span(derates['hold'])}), clock-to-output {span(changes['clock'])}.",

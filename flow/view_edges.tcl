@@ -7,8 +7,8 @@ proc fail {message} {
   exit 1
 }
 
-# the clock pins' edges in front of the view, as a level above times them: the
-# constraints' driving cell into the view's pin, with and without the derates
+# the delay of the constraints' driving cell into each input pin of the view, with and
+# without the derates, as a level above times it in front of the pin
 set code [dict get {slow SS typical TT fast FF} $corner]
 foreach vt $vt_list {
   set name [dict get {L LVT R RVT SL SLVT} $vt]
@@ -24,8 +24,18 @@ if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]} {
 }
 set clocks [regexp -all -inline {pin\("(\w+)"\)\s*\{\s*direction : input;\s*clock : true;} $text]
 set clocks [lmap {all name} $clocks {set name}]
+set inputs [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction : input;} $text]
+set inputs [lmap {all name} $inputs {set name}]
 if {![llength $clocks]} {
   fail "$liberty has no clock pin"
+}
+set buses [dict create]
+foreach pin $inputs {
+  if {[regexp {^(\w+)\[(\d+)\]$} $pin -> bus bit]} {
+    dict lappend buses $bus $bit
+  } else {
+    dict set buses $pin {}
+  }
 }
 
 set stream [open $::env(SDC_FILE) r]
@@ -41,9 +51,15 @@ if {[llength $derates] != 6} {
 
 set netlist [file join [file dirname $::env(EDGES_FILE)] [file rootname [file tail $::env(EDGES_FILE)]].v]
 set stream [open $netlist w]
-puts $stream "module view_edges ([join $clocks {, }]);"
-puts $stream "  input [join $clocks {, }];"
-puts $stream "  $cell u_view ([join [lmap pin $clocks {format ".%s(%s)" $pin $pin}] {, }]);"
+puts $stream "module view_edges ([join [dict keys $buses] {, }]);"
+dict for {bus bits} $buses {
+  if {[llength $bits]} {
+    puts $stream "  input \[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] $bus;"
+  } else {
+    puts $stream "  input $bus;"
+  }
+}
+puts $stream "  $cell u_view ([join [lmap bus [dict keys $buses] {format ".%s(%s)" $bus $bus}] {, }]);"
 puts $stream "endmodule"
 close $stream
 read_verilog $netlist
@@ -53,11 +69,13 @@ foreach pin $clocks {
   create_clock -name $pin -period 1000 [get_ports $pin]
 }
 set_propagated_clock [all_clocks]
-set_driving_cell -lib_cell $drive_cell -pin $drive_pin [get_ports $clocks]
+set_driving_cell -lib_cell $drive_cell -pin $drive_pin [all_inputs]
+set data [lmap pin $inputs {expr {$pin in $clocks ? [continue] : $pin}}]
+set_input_delay 0 -clock [lindex $clocks 0] [get_ports $data]
 
 set stream [open $::env(EDGES_FILE) w]
-puts $stream "# rising clock edges in ps at the view's pins behind the constraints' driving cell at"
-puts $stream "# the $corner corner; written by flow/view_edges.tcl"
+puts $stream "# arrivals in ps at the view's input pins behind the constraints' driving cell, the"
+puts $stream "# clocks' rising edge, at the $corner corner; written by flow/view_edges.tcl"
 foreach state {derated plain} {
   if {$state eq "derated"} {
     foreach {all side value} $derates {
@@ -67,14 +85,16 @@ foreach state {derated plain} {
     unset_timing_derate
   }
   sta::find_requireds
-  foreach pin $clocks {
+  foreach pin $inputs {
     set vertex [lindex [[sta::find_pin u_view/$pin] vertices] 0]
     foreach side {min max} {
-      set worst [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-      if {$worst eq "NULL"} {
-        fail "no $side arrival at u_view/$pin"
+      foreach edge [expr {$pin in $clocks ? "rise" : "rise fall"}] {
+        set worst [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+        if {$worst eq "NULL"} {
+          fail "no $side $edge arrival at u_view/$pin"
+        }
+        puts $stream [format "%s %s %s %s %.5f" $pin $state $side $edge [sta::time_sta_ui [$worst arrival]]]
       }
-      puts $stream [format "%s %s %s %.5f" $pin $state $side [sta::time_sta_ui [$worst arrival]]]
     }
   }
 }

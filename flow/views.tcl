@@ -212,21 +212,9 @@ proc write_tree_paths {path corner kind} {
   close $stream
 }
 
-# Each arc of the view as the level's own timing gives it with the constraints as they
-# are. The level above derates a macro's delay arcs but not its check arcs, and
-# write_timing_model writes no derate, takes neither the driving cells' slews nor a
-# check's early clock at the pins' least capacitance, and writes the latest path of an
-# output. So each setup and hold arc becomes the required time at its input with the
-# derates, without uncertainty, and each clock-to-output table is moved to the arrival at
-# its output without derates: the earliest in the fast view, which serves hold, the
-# latest in the others. flow/view_arcs.py writes them in, counted from the clock's edge
-# at the view's pin that flow/view_edges.tcl gives. The input delays stay as they are, since OpenSTA
-# can't unset one with a reference pin; the required times do not depend on them.
-# The required time at an input behind its driving cell, since that delay lies on the
-# wires to the pins that the input drives, and the view takes its own in front of its
-# pin: the port's worst slack from its arrival, moved by the least delay to one of
-# those pins. The worst arrival's own required time can belong to another path.
-proc load_required {name check edge} {
+# The required time at an input port before its driving cell, from the port's worst
+# slack: the worst arrival's own required time can belong to another path.
+proc port_required {name check edge} {
   set side [dict get {setup max hold min} $check]
   set port_path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin $name] vertices] 0] $edge $side]
   if {$port_path eq "NULL"} {
@@ -237,28 +225,20 @@ proc load_required {name check edge} {
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
     utl::error FLW 100 "no $check slack at $name ($edge) for its arc: $slack"
   }
-  set required [expr {$check eq "setup" ? $arrival + $slack : $arrival - $slack}]
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  set drive {}
-  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set worst [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge $side]
-    if {$worst eq "NULL"} {
-      continue
-    }
-    set delay [expr {[sta::time_sta_ui [$worst arrival]] - $arrival}]
-    if {$drive eq "" || $delay < $drive} {
-      set drive $delay
-    }
-  }
-  if {$drive eq ""} {
-    utl::error FLW 100 "no pin behind $name ($edge) for its arc"
-  }
-  return [expr {$required + $drive}]
+  return [expr {$check eq "setup" ? $arrival + $slack : $arrival - $slack}]
 }
 
+# Each arc of the view as the level's own timing gives it with the constraints as they
+# are. The level above derates a macro's delay arcs but not its check arcs, and
+# write_timing_model writes no derate, takes neither the driving cells' slews nor a
+# check's early clock at the pins' least capacitance, and writes the latest path of an
+# output. So each setup and hold arc comes from the required time at its input with the
+# derates, without uncertainty, and each clock-to-output table from the arrival at its
+# output without derates: the earliest in the fast view, which serves hold, the latest
+# in the others. flow/view_arcs.py writes them in, less the driving cells' delays into
+# the view's own pins, which the level above times in front of them
+# (flow/view_edges.tcl). The input delays stay as they are, since OpenSTA can't unset
+# one with a reference pin; the required times do not depend on them.
 proc write_arc_figures {path liberty corner} {
   set stream [open $liberty r]
   set lines [split [read $stream] \n]
@@ -303,7 +283,7 @@ proc write_arc_figures {path liberty corner} {
           utl::error FLW 99 "$liberty: $name checks against $clock_port, which no clock comes from"
         }
         foreach edge {rise fall} {
-          set time [load_required $name $check $edge]
+          set time [port_required $name $check $edge]
           if {$check eq "setup"} {
             set time [expr {[dict get $periods $clock_port] - $time}]
           }
