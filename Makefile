@@ -1,6 +1,7 @@
 NUM_THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
+STA ?= sta
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 BUILD := build

@@ -370,57 +370,13 @@ derate either.
 
 The partitions' outputs are 6.8 to 11.6 ps optimistic. The mapper's hand-off SDCs
 read on its netlist gave the same port slacks as its sign-off constraints, within
-0.001 ps at SS and FF in func mode, so the difference lies in the view's
-clock-to-output arcs and not in the hand-off SDC. The cause was not traced. The top's
-``req_ready`` keeps 80 ps more hold in its view than in flat timing, while its setup
-differs by 6.2 ps. The top's view has a single ``rising_edge`` arc from ``clk`` to
-``req_ready`` and no arc for the earliest path. In flat timing the latest path starts
-at ``u_reset_stations.station`` and the earliest at the mapper's
-``u_csr.req_ready`` register, so a hold check through the view takes the latest
-path's delay.
-
-Views with derated check arcs
------------------------------
-
-Views of the partitions with derated check arcs, written from the same databases by
-flow/view_derate.py after flow/views.tcl (a change not yet in this repository, named
-by each Liberty's head), were checked with ``VIEW_CHECK_VIEWS`` pointing at their
-build folder and the release's databases and hand-off SDCs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Partition views
-     - Ports optimistic
-     - SS setup, inputs
-     - FF hold, inputs
-     - Outputs
-   * - ``bev_bank``, release 1.1
-     - 40 of 40
-     - up to 37.3 ps
-     - up to 8.3 ps
-     - up to 11.6 ps
-   * - ``bev_bank``, derated check arcs
-     - 26 of 40
-     - up to 3.1 ps
-     - within 0.1 ps, up to 2.8 ps pessimistic
-     - up to 11.6 ps
-   * - ``bev_mapper``, release 1.1
-     - 44 of 44
-     - up to 22.3 ps
-     - up to 8.1 ps
-     - up to 10.5 ps
-   * - ``bev_mapper``, derated check arcs
-     - 31 of 44
-     - up to 3.8 ps
-     - none, 0.5 to 2.1 ps pessimistic
-     - up to 10.5 ps
-
-The derated check arcs bring the inputs' hold within the tolerance and their setup
-within 3.8 ps. The outputs are unchanged, as their Liberty heads say the delay arcs
-were not changed. Their clock tree paths carry the derates, and the tree comparison,
-which measures the registers without derates, finds the maxima at SS 10.2 to 11.5 ps
-above the registers' arrivals and fails there (within 10 ps at TT and FF).
+0.001 ps at SS and FF in func mode, so the difference lies in the view's arcs and not
+in the hand-off SDC. Its causes are traced in Views from the level's own timing,
+below. The top's ``req_ready`` keeps 80 ps more hold in its view than in flat timing,
+while its setup differs by 6.2 ps. The top's view has a single ``rising_edge`` arc
+from ``clk`` to ``req_ready``. In flat timing the latest path starts at
+``u_reset_stations.station`` and the earliest at the mapper's ``u_csr.req_ready``
+register, so a hold check through the view took the latest path's delay.
 
 Failed and not checked
 ----------------------
@@ -430,11 +386,136 @@ slack of -444.4 ps at SS with no path behind it. The slack is now taken from the
 worst constrained path of each port.
 
 The check compares one port of each interface, the one with the worst flat slack,
-and not every bit. The top's views of the derated build and a chip-level run with a
-real netlist around the block were not run. The bank's and the top's paths through
+and not every bit. A chip-level run with a real netlist around the block was not run. The bank's and the top's paths through
 the SRAMs rest on their typical-only model, so their slacks at SS and FF are
 estimates. ``make check-negative-view`` rejects slack tables cut from this run (the
 top's west inputs at FF hold, 3 ports optimistic), a pin that the view's table lacks,
 a garbled line, a table without its end, an interface without a flat path in its mode
 and missing files, and passes a view table 2 ps below flat timing. Those tables were
 cut and edited by hand from build/view_check/bev_fuser.func.fast.*.slacks.
+
+Views from the level's own timing
+=================================
+
+The one-sided check showed every view more optimistic than flat timing of its own
+database. Four causes were found on the release 1.1 partitions' databases, each by
+comparing one path through the view with the same path in flat timing, and each is
+now removed where the views are written.
+
+Which figures the level above derates
+-------------------------------------
+
+tests/cases/view_arcs/run.tcl times a register into the macro of tests/cases/tree_model
+and one out of it, with and without the sign-off's derates (``set_timing_derate
+-early 0.95`` and ``-late 1.05`` with no type, as in every constraint file).
+``sta -no_init -no_splash -exit tests/cases/view_arcs/run.tcl`` prints::
+
+  no derate            setup  20.00  hold  5.00  clk to q late 150.00 early 150.00
+  sign-off derates     setup  20.00  hold  5.00  clk to q late 157.50 early 142.50
+  cell_check derates   setup  21.00  hold  4.75  clk to q late 150.00 early 150.00
+
+and the macro's internal clock latency stays at 120.0 ps with either set. The level
+above therefore derates a macro's delay arcs, which hold the macro's clock tree,
+launch and output path, as flat timing derates those paths. It derates neither the
+check arcs nor the clock tree paths, and no path's timing reads a clock tree path. A
+``-cell_check`` derate would scale the check arcs themselves and shrink a hold arc,
+so none is set. The views therefore carry the level's own derates in their check arcs
+and clock tree paths, and none in their delay arcs, so that no figure is derated
+twice.
+
+Causes
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Example (release 1.1 databases)
+   * - ``write_timing_model`` writes no derate. A check arc folds in the level's clock
+       tree and data paths underated.
+     - mapper ``cfill_in[0]`` hold arc at FF 79.99 ps, 88.83 ps with the derates
+   * - The views are written without the constraints' driving cells, which
+       ``write_timing_model`` would count into every arc. Its arcs take no input slew,
+       so the clock entered the tree with none.
+     - mapper ``nbr_out[93]`` at SS: 369.2 ps from the ``clk`` pin through the view,
+       377.5 ps in flat timing
+   * - A clock-to-output arc holds the latest path, timed with the pins' largest
+       capacitance (ASAP7's Liberty gives a range). A hold check through it reads the
+       latest path.
+     - mapper ``nbr_out[40]`` at FF without derates: 179.7 ps latest, 171.8 ps earliest;
+       the top's ``req_ready`` 80 ps
+   * - The constraints' driving cell drives the level's wire in flat timing and only the
+       view's pin capacitance in front of a view. The wire's share belongs in the arc.
+     - bank ``scan_in[1]`` at SS: 34.4 ps to the first pin in flat timing, 26.7 ps into
+       the view's pin; bank ``clk`` at FF: 12.6 ps into the pin, 8.7 ps to the nearest
+       clock buffer
+
+Change
+------
+
+Each corner's views are written in two sessions, then completed by two scripts
+(Makefile, views rule):
+
+- flow/views.tcl writes the Liberty with ``write_timing_model`` from the constraints
+  without driving cells, as before, and the clock tree paths of the registers with the
+  derates (LEVEL.CORNER.derated.tree, written into the Liberty) and without them
+  (LEVEL.CORNER.tree, on which the top's tree is balanced). It reads the SPEF before
+  the constraints, as sign-off does.
+- A second session of flow/views.tcl (``VIEW_STEP=arcs``) reads the constraints as
+  they are, driving cells included. At each input with a check arc it takes the
+  required time before the driving cell from the port's worst slack, with the derates
+  and without them, clock uncertainty set to zero. At each output it takes the arrival
+  without derates, the earliest path at the fast corner and the latest at the others
+  (LEVEL.CORNER.arcs).
+- flow/view_edges.tcl times a one-instance wrapper of the new Liberty with the
+  constraints' driving cell on every input, as a level above would, and writes the
+  driving cell's delay into each pin (LEVEL.CORNER.edges).
+- flow/view_arcs.py writes each setup and hold constraint and moves each
+  clock-to-output table to these figures, less the driving cells' delays into the
+  view's pins, and names itself and the figures' spans in the Liberty's head. A hold
+  arc takes the larger of this figure and ``write_timing_model``'s with the derates'
+  share, which was larger on some arcs of the trial below. An input under a path delay
+  rather than the period, the top's ``rst_n`` and ``cfg_rst_n``, keeps
+  ``write_timing_model``'s figure with the derates' share. The script fails on a
+  Liberty that it rewrote before, on an arc without a figure, on a figure without an
+  arc, on a table where a scalar is expected and on a move of more than 100 ps (250 ps
+  for a clock-to-output table); ``make check-negative-arcs`` shows each.
+
+The fast view is therefore a hold view: its delay arcs hold the earliest paths, and
+setup is timed with the slow view. ``make view-check`` measures the clock tree with
+the derates, as the views now carry it.
+
+Trial on the release 1.1 partitions
+-----------------------------------
+
+The partitions' views were rewritten at each step with the flow of that step on copies
+of the release 1.1 build's partition databases, and checked with ``make view-check``
+(``VIEW_CHECK_VIEWS`` on their folder) against flat timing of the same databases with
+the release's hand-off SDCs. Slack of the view less flat slack, worst over SS setup and
+FF hold in both modes, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - ``bev_bank`` optimistic / pessimistic
+     - ``bev_mapper`` optimistic / pessimistic
+   * - release 1.1
+     - 37.3 / none
+     - 22.3 / none
+   * - check arcs derated
+     - 11.6 / 2.8
+     - 10.5 / 2.1
+   * - and input slews, earliest outputs at FF
+     - not run
+     - 3.9 / not read
+   * - and arcs from the level's own timing, the driving cell's delay taken from the
+       wire to the first pin (flow of 0af5575)
+     - 6.7 / 5.0
+     - 3.9 / 2.3
+   * - and the driving cells' delays into the view's pins (flow of b177ed7)
+     - 1.0 / 3.0
+     - 0.0 / 2.3
+
+The last row meets the check's 1 ps at both partitions. The top's views need the top
+built on these partition views, which the release 1.2 build gives (runs/release-1.2.rst).
