@@ -26,12 +26,12 @@ bev_fuser,core_area_um2,79194.1
 bev_fuser,die_area_um2,79534
 bev_fuser,excepted_endpoints,312
 bev_fuser,exceptions,14
-bev_fuser,hold_slack_ns,0.00483
+bev_fuser,hold_slack_ns,0.008201
 bev_fuser,latency_spread,0
 bev_fuser,max_delays_ns,0.9434
 bev_fuser,period_ns,0.9434
 bev_fuser,power_mw,195.584
-bev_fuser,setup_slack_ns,0.100147
+bev_fuser,setup_slack_ns,0.072392
 bev_fuser,synth_cells,8726
 bev_fuser,throughput_per_kcycle_at_32_lanes,1000
 bev_fuser,timed_endpoints,17566
