@@ -17,46 +17,52 @@ top's strips and channels are hatched.
 
 ## Status
 
-Release 1.1 is the last release: one `make signoff` of commit 4b7846c from a fresh
-clone, with its sign-off record renewed in 2469c7e and the hand-off made at 732b07c
-(those commits change records only). Every level signs off (`SIGNOFF PASS` with
-`--release`: mapper 28, bank 29, top 30 checks passed) and the project's own checks
-pass, except the specification's clock-skew targets at FF and at the partitions'
-boundaries ([record](runs/release-1.1.rst)). The table below gives its figures.
+The block is not signed off in full. The specification's rule is one `make signoff`
+with SIGNOFF PASS at every level and every own check passing, and the own check
+`flat-skew` fails: registers lie up to 31.5 ps from the mean clock arrival at FF
+(30 allowed) and neighboring boundary registers up to 45.2 ps apart (10 allowed).
 
-Changed since release 1.0:
+Release 1.2 is the last build: commit b177ed7 with the Makefile fix a6a5845, built
+from an empty build folder by two `make signoff` runs (the first stopped in the bank's
+views stage on the fixed line), with the top's sign-off record renewed in bebf784
+([record](runs/release-1.2.rst)). In it the mapper and the bank give SIGNOFF PASS (28
+and 29 checks passed), the top passes every check but its record, which moved with the
+partitions' new views and was renewed, and every own check but `flat-skew` passes.
+`signoff run --release` at every level and the hand-off of release 1.2 had not finished
+when this was written; release 1.1 is the last release whose hand-off was made and
+checked.
 
-- The bank's SRAM clock taps hang on a branch of their own from `clk`, and its register
-  tree is padded by branch; the camera SRAMs have a branch of their own off the trunk.
-- The top's ECO measures every clock branch on the extracted wires and brings it to the
-  partitions' mean by its pads and tap (`flow/top/clock_eco.tcl`), and repairs hold
-  into the partitions with 24 ps of clock uncertainty at their pins.
-- The top's grid draws bar cuts in V6 and fewer cuts in V7, which halved the unjudged
-  DRC markers (153,843 to 72,643).
-- Every Liberty view carries the clock tree paths of its registers' arrivals, the
-  hand-off SDCs stand alone, and every stage's log ends with one line of figures.
+Changed since release 1.1:
 
-Still open in release 1.1, in `signoff/pending` where it is a target: registers up to
-33.0 ps from the mean at FF (27.2 ps at SS, 30 allowed), boundary registers up to
-34.4 ps apart as the release counted them and 42.5 ps over every link (10 allowed), the
-banks' SRAMs clocked 30 to 36 ps ahead of the mean and the camera SRAMs 39 to 41 ps
-(50 planned). Paths through the SRAMs, power and drop
-rest on the SRAMs' typical-only model and are estimates.
+- Every Liberty view carries its level's own timing: each setup and hold arc the
+  required time with the level's derates, which no derate of the level above reaches,
+  each clock-to-output arc the arrival at the constraints' load (the earliest path in
+  the fast view, which serves hold), less the driving cells' delays into the view's pins
+  (`flow/views.tcl`, `flow/view_edges.tcl`, `flow/view_arcs.py`). On the release 1.1
+  partitions' databases no port of the one-sided view check then reads more than
+  1.0 ps more slack through a view than in flat timing, against up to 37.3 ps before.
+- The top is built and signed off on these views and repairs hold into the partitions
+  with 16 ps of uncertainty at their pins (24 ps in 1.1). Flat hold at FF rose from
+  +4.8 to +8.0 ps.
+- `make view-check` compares each view's port slacks, timed with its hand-off SDC, one
+  way against flat timing at SS setup and FF hold in both modes.
+- Flat timing runs at TT as well, counts the boundary skew over every register pair
+  of every link, and the top's hand-off SDCs count from flat timing's reference edge.
 
-Release 1.0 is rebuilt with `git checkout 9fc8632 && make signoff`, the flow of
-4760c45 with the fix to the checks' cell-model rule. At 4760c45 itself `make signoff`
-builds the same databases and stops at that rule in the check phase. The top's
-figures of a rebuild move within the steps given under Repeatability when it runs
-on another kind of CPU.
+Release 1.1 is rebuilt with `git checkout 4b7846c && make signoff`; its top's
+sign-off record is that of 2469c7e. Release 1.0 is rebuilt with `git checkout 9fc8632 &&
+make signoff`, the flow of 4760c45 with the fix to the checks' cell-model rule. The
+top's figures of a rebuild move within the steps given under Repeatability when it
+runs on another kind of CPU.
 
 ## Targets and results
 
-Figures of release 1.1, the build of commit 4b7846c, unless the row says otherwise.
+Figures of release 1.2, the build of commit a6a5845 (runs/release-1.2.rst), where the row names it; the other rows are release 1.1's, the build of commit 4b7846c, whose RTL and partition flow release 1.2 keeps.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | worst setup slack: bank +12.0 ps, mapper +21.3 ps, top +100.2 ps through the partitions' views | `signoff run signoff/LEVEL.toml --release` |
-| hold at FF with OCV and 8 ps uncertainty | bank +8.1 ps, mapper +8.2 ps, top +4.8 ps | same runs |
+| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | release 1.2: worst setup slack: bank +12.0 ps, mapper +19.4 ps, top +72.4 ps through the partitions' views | sign-off runs of `make signoff` |
+| hold at FF with OCV and 8 ps uncertainty | release 1.2: bank +8.1 ps, mapper +7.6 ps, top +8.2 ps | same runs |
 | throughput 999 per 1000 cycles at 32 lanes | 1000 | bench workload, same runs |
 | latency at most 34 cycles, the same for every cell without a wrap stall | 24, minimum 24, maximum 24 | same runs |
 | multiply lanes 16 to 32 | 32 | [synthesis trial](runs/synthesis-trial.rst) |
@@ -65,10 +71,10 @@ Figures of release 1.1, the build of commit 4b7846c, unless the row says otherwi
 | SLVT at most 32% of cells per level | bank 16.6%, mapper 18.8%, top 10.6% | `make check-slvt SLVT_STAGE=final` |
 | static IR drop at most 3% per rail, top and partition together (top's share 2%) | bank 0.65%, mapper 0.37%, top 1.40% (VDD) and 1.38% (VSS), summed 2.05% and 1.77% | sign-off runs, `make check-ir` |
 | testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants caught: top 29 of 30 and 18 of 20, bank 29 of 30 and 20 of 20, mapper 30 of 30 and 20 of 20, each survivor shown equivalent ([record](runs/tests-resets-mutants.rst)); lines and branches: top 99.2% and 98.8%, bank and mapper 100% | sign-off runs |
-| routed sign-off of every level | SIGNOFF PASS: mapper 28, bank 29, top 30 checks passed | `signoff run --release`, [record](runs/release-1.1.rst) |
-| flat timing across both levels at SS and FF, func and shift | setup worst +12.7 ps (SS), hold worst +4.8 ps (FF) | `make flat` in `make signoff`, [record](runs/clock-skew.rst) |
-| every register within 30 ps of the mean clock arrival | 27.2 ps at SS: met; 33.0 ps at FF: not met | same |
-| neighboring partitions' boundary registers within 10 ps | 28.2 ps at SS, 34.4 ps at FF as the release's script counted; over every register pair of every link 29.8 ps at SS and 42.5 ps at FF (flow of 16a9e24 on this build): not met | same, [record](runs/clock-skew.rst) |
+| routed sign-off of every level | release 1.2: SIGNOFF PASS mapper 28 and bank 29 checks passed; top 29 passed and its record failed until renewed (bebf784); release 1.1: SIGNOFF PASS with `--release`, mapper 28, bank 29, top 30 | `make signoff`, [record](runs/release-1.2.rst) |
+| flat timing across both levels at SS and FF, func and shift | release 1.2: setup worst +12.7 ps (SS), hold worst +8.0 ps (FF) | `make flat` in `make signoff`, [record](runs/release-1.2.rst) |
+| every register within 30 ps of the mean clock arrival | release 1.2: 23.6 ps at SS, 29.1 ps at TT: met; 31.5 ps at FF: not met | same |
+| neighboring partitions' boundary registers within 10 ps | release 1.2, over every register pair of every link: 26.9 ps at SS, 36.0 ps at TT, 45.2 ps at FF: not met | same, [record](runs/release-1.2.rst) |
 | scan shift through every chain | bank 983 and 984 flops, mapper 1,341 and 1,342, top 6,123, 6,128 and 82 (`cfg_clk`), every chain shifts | `make check-scan-LEVEL SCAN_STAGE=final` |
 | four-state reset simulation | no control output unknown after reset | `make check-xsim` |
 
