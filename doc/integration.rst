@@ -730,24 +730,16 @@ In shift mode every port has 2000 ps in and out with the same minimum delays.
      - +245.8, +134.8
      - flat timing, release 1.1 build
 
-The top sign-off times the mapper through its Liberty view. It reads +24.5 ps of hold
-at FF on the worst camera-fill input, +24.8 ps on ``rad_fill_`` and +24.7 ps on
-``req_``, while flat timing leaves +8.3 ps, +7.9 ps and +10.5 ps on the same buses.
-The sign-off counts these budgets from the top's own reference register, which lies
-8.2 ps after flat timing's on the early edge at FF (Insertion delay). The top's
-hand-off SDCs count from flat timing's register, and with them the block's views read
-+16.2 ps, +16.6 ps and +16.5 ps on the same inputs at FF (views of the release 1.1
-build with the hand-off SDC of commit 16a9e24, runs/handoff.rst). The views still
-overstate the hold margin of the west inputs, by up to 8.7 ps, because the mapper's
-view carries no derate on its own paths. The minimum input delay of 0 leaves the block
-no margin of its own there, so a chip path into ``cam_fill_``, ``rad_fill_`` or
-``req_`` must keep at least 8.7 ps more hold slack than a timing run with the views
-and the hand-off SDC reports (16.9 ps with the release 1.1 hand-off SDC). For setup
-the view errs the same way. Without derates it gives ``req_valid`` 7.9 ps and
-``rad_fill_data`` 3.1 ps more setup margin than flat timing at SS, and ``req_ready``
-0.4 ps less delay (view check, release 1.1 build). With the sign-off's derates the top
-sign-off reads +100.1 ps, +179.4 ps and +218.6 ps of setup at SS on the same inputs,
-against +75.6 ps, +152.0 ps and +194.4 ps in flat timing, up to 27.4 ps more.
+The views of release 1.2 carry each level's own timing (Timing views). Timed with
+the top's view and its hand-off SDC at FF, the west inputs keep +7.9 ps (``rad_fill_``),
++7.8 ps (``cam_fill_``) and +8.2 ps (``req_``) of hold, against +9.7 ps, +9.6 ps and
++11.6 ps in flat timing of the same databases, so the view errs on the safe side there.
+At SS the view overstates their setup by up to 6.2 ps (``req_valid`` 202.5 against
+196.3 ps), and ``req_ready`` at FF keeps 1.2 ps more hold in the view than in flat
+timing (make view-check, release 1.2 build, runs/release-1.2.rst). A chip path into
+``req_``, ``rad_fill_`` or ``cam_fill_`` must therefore keep 6.2 ps more setup slack at
+SS than a timing run with the views reports, and a path from ``req_ready`` 1.2 ps more
+hold slack at FF.
 
 Output protocol
 ---------------

@@ -92,19 +92,52 @@ derated views at 16 ps of uncertainty. The boundary skew at FF is set by the top
 reset station (``u_reset_stations.ready_stage``) into the mapper's fill valid
 registers, 45.2 ps; the psum link from bank 3 into the merge reads 32.7 ps.
 
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` on the build,
+the top after its record was renewed:
+
+.. code-block:: text
+
+  SIGNOFF PASS bev_mapper: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS bev_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run had not finished when this record was written, so the top's
+SIGNOFF PASS with ``--release`` is not claimed for release 1.2.
+
 View check
 ----------
 
-The partitions' views of this build were checked with ``make view-check`` against flat
-timing of their databases and their hand-off SDCs, in a clone whose build folder
-names this build's partition folders. No port gives more than 1.0 ps more slack in a
-view than in flat timing (bank ``nbr_out[31]`` and three other outputs at SS setup,
-1.0 ps), the largest pessimism is 3.0 ps (bank) and 2.2 ps (mapper), and the twelve
-clock tree reports lie within 10 ps.
+``make -j3 view-check`` on the build (build/view_check): the twelve clock tree
+reports lie within 10 ps, and the partitions' slack reports pass, no port giving
+more than 1.0 ps more slack through a view than in flat timing (bank ``nbr_out[31]``
+and three other outputs at SS setup, 1.0 ps), with at most 3.0 ps of pessimism. The
+top's report fails::
+
+  bev_fuser  SS setup  func  req       in  req_valid               202.5    196.3       -6.2  OPTIMISTIC
+  bev_fuser  SS setup  func  rad_fill  in  rad_fill_data[83]       157.9    153.4       -4.5  OPTIMISTIC
+  bev_fuser  SS setup  func  cam_fill  in  cam_fill_cell[8]         80.9     77.1       -3.7  OPTIMISTIC
+  bev_fuser  SS setup  func  scan      in  scan_in[1]              228.5    222.8       -5.8  OPTIMISTIC
+  bev_fuser  FF hold   func  req       out req_ready               132.8    131.5       -1.2  OPTIMISTIC
+  bev_fuser  FF hold   func  rad_fill  in  rad_fill_data[232]        7.9      9.7       +1.8  ok
+  bev_fuser  FF hold   func  cam_fill  in  cam_fill_data[79]         7.8      9.6       +1.8  ok
+  VIEW-ERROR 10 ports with more slack in the view than in flat timing, by more than 1 ps
+
+The same four inputs fail in shift mode, and ``req_ready`` in both modes. The west
+inputs' hold at FF, 16.9 ps optimistic through the release 1.1 views, is now 1.8 to
+3.4 ps pessimistic. Their setup at SS is 3.7 to 6.2 ps optimistic, each through the
+mapper's view. The likely cause, not confirmed: the views' check arcs are scalars
+and take no input slew, and inside the top the mapper's inputs are driven through the
+west strip's wires, slower than the driving cell that the mapper's own arcs were
+measured with. ``req_ready`` at FF hold is 1.2 ps optimistic; its path runs through the
+mapper's view, whose clock-to-output arc the top's session times at the top's clock
+slew. Neither was traced to a fix in this release.
 
 Not finished when this record was written
 -----------------------------------------
 
-``signoff run --release`` at every level, ``make handoff``, ``make handoff-check``,
-``make handoff-check-timing`` and the top's one-sided view check were started on
-this build and had not finished. Their results are not claimed here.
+The top's ``signoff run --release``, ``make handoff`` (it stopped at the top's
+manifest, which reads the top's sign-off report of ``make signoff``, whose record check
+failed before the renewal), ``make handoff-check`` and ``make handoff-check-timing``.
+Their results are not claimed here.

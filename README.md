@@ -28,9 +28,11 @@ views stage on the fixed line), with the top's sign-off record renewed in bebf78
 ([record](runs/release-1.2.rst)). In it the mapper and the bank give SIGNOFF PASS (28
 and 29 checks passed), the top passes every check but its record, which moved with the
 partitions' new views and was renewed, and every own check but `flat-skew` passes.
-`signoff run --release` at every level and the hand-off of release 1.2 had not finished
-when this was written; release 1.1 is the last release whose hand-off was made and
-checked.
+With `--release` the mapper and the bank give SIGNOFF PASS; the top's release run, the
+hand-off and its checks had not finished when this was written, so release 1.1 is the
+last release whose hand-off was made and checked. The one-sided view check passes at
+the partitions and fails at the top: its view gives the west inputs up to 6.2 ps more
+setup slack at SS than flat timing, and `req_ready` 1.2 ps more hold at FF.
 
 Changed since release 1.1:
 
@@ -140,14 +142,14 @@ Known weaknesses of the release:
   markers in 16 rules that stock blocks break are not judged.
 - The scan check shifts only. No capture cycle and no fault coverage were checked.
 - The hand-off SDCs were read by OpenROAD only.
-- The top's views overstate the margin of the west inputs against flat timing: hold
-  at FF by up to 16.9 ps, and setup at SS by up to 27.4 ps with the sign-off's derates
-  (7.9 ps without), because a partition's view carries no derate on its own paths and
-  the port budgets count from the top's mean rather than that of both levels. The
-  top's hand-off SDCs of the flow of 16a9e24 count from flat timing's edge, which
-  brings the hold figure to 8.7 ps on the same build. The integration notes give the
-  margin a chip path into these inputs must keep
-  ([doc/integration.rst](doc/integration.rst), Port timing).
+- Release 1.1's views overstated the west inputs' hold at FF by up to 16.9 ps. Release
+  1.2's views carry each level's own timing and leave those inputs 1.8 to 3.4 ps
+  pessimistic at FF, but give them up to 6.2 ps more setup slack at SS than flat timing,
+  likely because a view's check arcs are scalars that take no input slew, and
+  `req_ready` 1.2 ps more hold at FF. The integration notes give the margin a chip
+  path must keep ([doc/integration.rst](doc/integration.rst), Port timing).
+- The fast views are hold views: their clock-to-output arcs hold the earliest paths,
+  so setup is to be timed with the slow views.
 - The release's boundary figure counted the worst hold path of each data bus and left
   out the reset link through the south channel, 39.4 ps at FF. Counted over every
   register pair of every link (flow of 16a9e24 on the release build), the boundary
