@@ -103,8 +103,9 @@ the top after its record was renewed:
   SIGNOFF PASS bev_mapper: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
   SIGNOFF PASS bev_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run had not finished when this record was written, so the top's
-SIGNOFF PASS with ``--release`` is not claimed for release 1.2.
+  SIGNOFF PASS bev_fuser: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every level signs off with ``--release``, the lock included.
 
 View check
 ----------
@@ -134,10 +135,20 @@ measured with. ``req_ready`` at FF hold is 1.2 ps optimistic; its path runs thro
 mapper's view, whose clock-to-output arc the top's session times at the top's clock
 slew. Neither was traced to a fix in this release.
 
-Not finished when this record was written
------------------------------------------
+Hand-off
+--------
 
-The top's ``signoff run --release``, ``make handoff`` (it stopped at the top's
-manifest, which reads the top's sign-off report of ``make signoff``, whose record check
-failed before the renewal), ``make handoff-check`` and ``make handoff-check-timing``.
-Their results are not claimed here.
+``make handoff SIGNOFF_DIR=build/release`` wrote the three folders with manifests that
+name the release runs' verdicts (PASS) and the commit bebf784. A first ``make handoff``
+stopped at the top's manifest, which read the top's report of ``make signoff``, whose
+record check had failed before the renewal. ``make -j6 handoff-check`` then ran the 18
+load sessions with the sign-off installation hidden, all LOAD-PASS, and ``make
+handoff-check-timing`` found every worst port slack of the hand-off views within
+0.001 ps of the database's at SS, TT and FF (its limit is 1.0 ps).
+
+Not run
+-------
+
+A single uninterrupted ``make signoff`` of the final commit, a second ``make signoff``
+that rebuilds nothing to show every step passing after the record renewal, and a run
+on another kind of machine.

@@ -25,12 +25,13 @@ with SIGNOFF PASS at every level and every own check passing, and the own check
 Release 1.2 is the last build: commit b177ed7 with the Makefile fix a6a5845, built
 from an empty build folder by two `make signoff` runs (the first stopped in the bank's
 views stage on the fixed line), with the top's sign-off record renewed in bebf784
-([record](runs/release-1.2.rst)). In it the mapper and the bank give SIGNOFF PASS (28
-and 29 checks passed), the top passes every check but its record, which moved with the
-partitions' new views and was renewed, and every own check but `flat-skew` passes.
-With `--release` the mapper and the bank give SIGNOFF PASS; the top's release run, the
-hand-off and its checks had not finished when this was written, so release 1.1 is the
-last release whose hand-off was made and checked. The one-sided view check passes at
+([record](runs/release-1.2.rst)). In its `make signoff` the mapper and the bank give SIGNOFF
+PASS (28 and 29 checks passed), the top passes every check but its record, which moved
+with the partitions' new views and was renewed, and every own check but `flat-skew`
+passes.
+With `--release` every level gives SIGNOFF PASS (mapper 28, bank 29, top 30 checks
+passed); `make handoff` wrote the three folders, the 18 load tests pass and the hand-off
+views' worst port slacks lie within 0.001 ps of the databases'. The one-sided view check passes at
 the partitions and fails at the top: its view gives the west inputs up to 6.2 ps more
 setup slack at SS than flat timing, and `req_ready` 1.2 ps more hold at FF.
 
