@@ -155,9 +155,10 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
 	@if grep -q 'WARN\|ERROR' $$($(1)_DIR)/logs/gds.log; then grep 'WARN\|ERROR' $$($(1)_DIR)/logs/gds.log | head -20; fi
 	mv -f $$(@:.gds=.new.gds) $$@
 
-# hand-off views, two sessions a corner (the views, then their arcs as timed), each Liberty
-# with the clock tree paths of its registers and its arcs as the level's timing gives them;
-# the top's stamp holds the partitions' views, whose tree paths its own build on
+# hand-off views, three sessions a corner (the views, their arcs as timed, and the arcs over
+# the pins' slews), each Liberty with the clock tree paths of its registers and its arcs
+# as the level's timing gives them; the top's stamp holds the partitions' views, whose
+# tree paths its own build on
 $$($(1)_DIR)/stamps/views: FORCE | $$($(1)_DIR)/final.odb $$($(1)_VIEWS)
 	$$(call content_stamp,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/stage_figures.tcl flow/views.tcl flow/tree_paths.py flow/view_edges.tcl flow/view_arcs.py $(call SETTINGS,$(1)))
 
@@ -172,12 +173,14 @@ $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).slow.lib $$($(1)_DIR)/views/
 	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/views_$$$$corner.log flow/views.tcl || exit 1; \
 	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) CORNER=$$$$corner VIEW_STEP=arcs \
 	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/views_arcs_$$$$corner.log flow/views.tcl || exit 1; \
+	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) CORNER=$$$$corner VIEW_STEP=slews \
+	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/views_slews_$$$$corner.log flow/views.tcl || exit 1; \
 	  $(PYTHON) flow/tree_paths.py $$($(1)_DIR)/views/$(1).$$$$corner.lib $$($(1)_DIR)/views/$(1).$$$$corner.derated.tree || exit 1; \
 	  CORNER=$$$$corner VIEW_LIB=$$($(1)_DIR)/views/$(1).$$$$corner.lib SDC_FILE=$$($(1)_SDC) \
 	    EDGES_FILE=$$($(1)_DIR)/views/$(1).$$$$corner.edges $(STA) -no_init -no_splash -exit flow/view_edges.tcl \
 	    > $$($(1)_DIR)/logs/views_edges_$$$$corner.log 2>&1 || { grep EDGES-ERROR $$($(1)_DIR)/logs/views_edges_$$$$corner.log; exit 1; }; \
 	  $(PYTHON) flow/view_arcs.py $$($(1)_DIR)/views/$(1).$$$$corner.lib $$($(1)_DIR)/views/$(1).$$$$corner.arcs \
-	    $$($(1)_DIR)/views/$(1).$$$$corner.edges || exit 1; \
+	    $$($(1)_DIR)/views/$(1).$$$$corner.edges $$($(1)_DIR)/views/$(1).$$$$corner.slews || exit 1; \
 	done
 
 # plan checks run every time, on the placed design or on the global placement

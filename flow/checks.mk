@@ -90,30 +90,45 @@ CASES := tests/cases
 check-negative: check-negative-ir check-negative-drc check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads \
   check-negative-view
 
-# the view's arc writer on good cases, a view rewritten twice, and figures or edges
-# that are unparsed, short, extra, far from the arc or meant for a table
+# the view's arc writer on good cases, a view rewritten twice, and figures, edges or
+# slew figures that are unparsed, short, half, extra, miscounted, on falling slews, far
+# from the arc or meant for a table; the tables also load in OpenSTA
 ARC_CASES := $(CASES)/view_arcs
+ARC_RUN = $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/$(1).arcs $(ARC_CASES)/$(2).edges \
+  $(ARC_CASES)/$(3).slews
 .PHONY: check-negative-arcs
 check-negative: check-negative-arcs
 check-negative-arcs:
 	@mkdir -p $(NEGATIVE_DIR)/arcs
 	cp $(ARC_CASES)/tiny.lib $(NEGATIVE_DIR)/arcs/tiny.lib
-	$(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/tiny.edges
-	grep -q 'values("-63.00000")' $(NEGATIVE_DIR)/arcs/tiny.lib
-	grep -q 'values("118.00000")' $(NEGATIVE_DIR)/arcs/tiny.lib
-	grep -q 'values("131.22222, 143.32222, 187.12222")' $(NEGATIVE_DIR)/arcs/tiny.lib
-	$(EXPECT_FAIL) 'tiny.lib was rewritten before' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/tiny.edges
+	$(call ARC_RUN,tiny,tiny,tiny)
+	grep -q 'values("-63.50000, -58.50000", \\' $(NEGATIVE_DIR)/arcs/tiny.lib
+	grep -q '"-68.50000, -61.50000");' $(NEGATIVE_DIR)/arcs/tiny.lib
+	grep -q 'values("118.25000, 114.25000", \\' $(NEGATIVE_DIR)/arcs/tiny.lib
+	grep -q 'values("129.72222, 141.82222, 185.62222", \\' $(NEGATIVE_DIR)/arcs/tiny.lib
+	grep -q '"132.72222, 144.82222, 188.62222");' $(NEGATIVE_DIR)/arcs/tiny.lib
+	echo 'read_liberty $(NEGATIVE_DIR)/arcs/tiny.lib' > $(NEGATIVE_DIR)/arcs/read.tcl
+	$(STA) -no_init -no_splash -exit $(NEGATIVE_DIR)/arcs/read.tcl > $(NEGATIVE_DIR)/arcs/read.log 2>&1
+	! grep -i 'error\|warning' $(NEGATIVE_DIR)/arcs/read.log
+	$(EXPECT_FAIL) 'tiny.lib was rewritten before' $(call ARC_RUN,tiny,tiny,tiny)
 	cp $(ARC_CASES)/tiny.lib $(NEGATIVE_DIR)/arcs/tiny.lib
-	$(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/path_delay.arcs $(ARC_CASES)/tiny.edges
-	grep -q 'values("-78.40000")' $(NEGATIVE_DIR)/arcs/tiny.lib
+	$(call ARC_RUN,path_delay,tiny,tiny)
+	grep -q 'values("-78.40000, -78.40000", \\' $(NEGATIVE_DIR)/arcs/tiny.lib
 	cp $(ARC_CASES)/tiny.lib $(NEGATIVE_DIR)/arcs/tiny.lib
-	$(EXPECT_FAIL) 'no figure for din hold fall' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/short.arcs $(ARC_CASES)/tiny.edges
-	$(EXPECT_FAIL) '1 figures name no arc' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/extra.arcs $(ARC_CASES)/tiny.edges
-	$(EXPECT_FAIL) 'garbled.arcs:2: no number' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/garbled.arcs $(ARC_CASES)/tiny.edges
-	$(EXPECT_FAIL) 'dout clock rise: the figure 549.00 ps lies' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/far.arcs $(ARC_CASES)/tiny.edges
-	$(EXPECT_FAIL) 'no plain max rise arrival at clk' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/short.edges
-	cp $(ARC_CASES)/tiny_table.lib $(NEGATIVE_DIR)/arcs/tiny_table.lib
-	$(EXPECT_FAIL) 'din: setup rise_constraint is a table' $(PYTHON) flow/view_arcs.py $(NEGATIVE_DIR)/arcs/tiny_table.lib $(ARC_CASES)/tiny.arcs $(ARC_CASES)/tiny.edges
+	$(EXPECT_FAIL) 'first din hold fall' $(call ARC_RUN,short,tiny,tiny)
+	$(EXPECT_FAIL) 'first dnone clock rise' $(call ARC_RUN,extra,tiny,tiny)
+	$(EXPECT_FAIL) '1 figures name no arc' $(call ARC_RUN,extra,tiny,extra)
+	$(EXPECT_FAIL) 'garbled.arcs:2: no number' $(call ARC_RUN,garbled,tiny,tiny)
+	$(EXPECT_FAIL) 'dout clock rise: the figure 549.00 ps lies' $(call ARC_RUN,far,tiny,tiny)
+	$(EXPECT_FAIL) 'no plain max rise arrival at clk' $(call ARC_RUN,tiny,short,tiny)
+	$(EXPECT_FAIL) 'no max rise slew at clk' $(call ARC_RUN,tiny,noslew,tiny)
+	$(EXPECT_FAIL) 'first din hold fall' $(call ARC_RUN,tiny,tiny,short)
+	$(EXPECT_FAIL) 'din hold fall lacks its plain figures' $(call ARC_RUN,tiny,tiny,half)
+	$(EXPECT_FAIL) 'count.slews:7: line not understood' $(call ARC_RUN,tiny,tiny,count)
+	$(EXPECT_FAIL) 'falling.slews:3: slews not rising' $(call ARC_RUN,tiny,tiny,falling)
+	$(EXPECT_FAIL) 'garbled.slews:9: values not understood' $(call ARC_RUN,tiny,tiny,garbled)
+	cp $(ARC_CASES)/tiny_table.lib $(NEGATIVE_DIR)/arcs/tiny.lib
+	$(EXPECT_FAIL) 'din: setup rise_constraint is a table' $(call ARC_RUN,tiny,tiny,tiny)
 
 check-negative-ir:
 	$(EXPECT_FAIL) 'FAIL: .*bad.json' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bad.json

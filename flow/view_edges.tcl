@@ -8,7 +8,8 @@ proc fail {message} {
 }
 
 # the delay of the constraints' driving cell into each input pin of the view, with and
-# without the derates, as a level above times it in front of the pin
+# without the derates, and the slew that it gives there, as a level above times them
+# in front of the pin
 set code [dict get {slow SS typical TT fast FF} $corner]
 foreach vt $vt_list {
   set name [dict get {L LVT R RVT SL SLVT} $vt]
@@ -74,8 +75,8 @@ set data [lmap pin $inputs {expr {$pin in $clocks ? [continue] : $pin}}]
 set_input_delay 0 -clock [lindex $clocks 0] [get_ports $data]
 
 set stream [open $::env(EDGES_FILE) w]
-puts $stream "# arrivals in ps at the view's input pins behind the constraints' driving cell, the"
-puts $stream "# clocks' rising edge, at the $corner corner; written by flow/view_edges.tcl"
+puts $stream "# arrivals and slews in ps at the view's input pins behind the constraints' driving"
+puts $stream "# cell, the clocks' rising edge, at the $corner corner; written by flow/view_edges.tcl"
 foreach state {derated plain} {
   if {$state eq "derated"} {
     foreach {all side value} $derates {
@@ -85,6 +86,19 @@ foreach state {derated plain} {
     unset_timing_derate
   }
   sta::find_requireds
+  if {$state eq "plain"} {
+    foreach pin $inputs {
+      foreach side {min max} {
+        foreach edge [expr {$pin in $clocks ? "rise" : "rise fall"}] {
+          set slew [get_property [get_pins u_view/$pin] slew_${side}_$edge]
+          if {![string is double -strict $slew]} {
+            fail "no $side $edge slew at u_view/$pin"
+          }
+          puts $stream [format "%s slew %s %s %.5f" $pin $side $edge $slew]
+        }
+      }
+    }
+  }
   foreach pin $inputs {
     set vertex [lindex [[sta::find_pin u_view/$pin] vertices] 0]
     foreach side {min max} {

@@ -325,6 +325,114 @@ proc write_arc_figures {path liberty corner} {
   close $stream
 }
 
+# The slews at which each arc is timed, in ps: the clock's at its pin, and the data's
+# at an input pin. The level above looks its own slews up between them.
+set clock_slews {5 15 30 50 80}
+set data_slews {5 15 30 50 80 120}
+
+# How each arc moves with the slews at the view's pins, which write_timing_model
+# leaves out: the same figures as write_arc_figures, timed from the pins without
+# driving cells, for each clock and data slew at the pins. flow/view_arcs.py moves the
+# arcs by these figures from the slews that the constraints' driving cells give.
+proc write_slew_figures {path liberty corner} {
+  global clock_slews data_slews
+  set stream [open $liberty r]
+  set lines [split [read $stream] \n]
+  close $stream
+  set arcs [dict create]
+  set output_clocks [dict create]
+  set pin ""
+  set related ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> name]} {
+      set related $name
+    } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+      dict set arcs $pin $check $related
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      dict set output_clocks $pin $related
+    }
+  }
+  if {![dict size $arcs] || ![dict size $output_clocks]} {
+    utl::error FLW 98 "$liberty has no setup, hold or clock-to-output arc"
+  }
+  set periods [dict create]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set periods [get_full_name $source] [get_property $clock period]
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend data_ports $port
+    }
+  }
+  set clock_ports [get_ports $clock_ports]
+
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+
+  set side [expr {$corner eq "fast" ? "min" : "max"}]
+  set figures [dict create]
+  foreach state {derated plain} {
+    if {$state eq "plain"} {
+      unset_timing_derate
+    }
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew $clock_ports
+      foreach data_slew $data_slews {
+        set_input_transition $data_slew $data_ports
+        sta::find_requireds
+        dict for {name checks} $arcs {
+          dict for {check clock_port} $checks {
+            if {![dict exists $periods $clock_port]} {
+              utl::error FLW 99 "$liberty: $name checks against $clock_port, which no clock comes from"
+            }
+            foreach edge {rise fall} {
+              set time [port_required $name $check $edge]
+              if {$check eq "setup"} {
+                set time [expr {[dict get $periods $clock_port] - $time}]
+              }
+              dict lappend figures [list $name $check $edge $state $clock_port] $time
+            }
+          }
+        }
+      }
+      if {$state eq "plain"} {
+        dict for {name clock_port} $output_clocks {
+          set vertex [lindex [[sta::find_pin $name] vertices] 0]
+          set load [expr {[sta::port_ext_pin_cap [get_ports $name] max] * 1e15}]
+          foreach edge {rise fall} {
+            set worst [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+            if {$worst eq "NULL"} {
+              utl::error FLW 103 "no $side $edge arrival at $name for its clock-to-output arc"
+            }
+            dict lappend figures [list $name clock $edge $clock_port $side [format %.5f $load]] \
+              [sta::time_sta_ui [$worst arrival]]
+          }
+        }
+      }
+    }
+  }
+
+  set stream [open $path w]
+  puts $stream "# the view's arcs at the $corner corner in ps from the clock's edge at its pin, timed"
+  puts $stream "# without driving cells: setup and hold with the derates and without them, for each"
+  puts $stream "# clock slew and each data slew (by clock slew, then data slew), clock-to-output"
+  puts $stream "# without derates at the load in fF for each clock slew; written by flow/views.tcl"
+  puts $stream "# for flow/view_arcs.py"
+  puts $stream "clock_slews $clock_slews"
+  puts $stream "data_slews $data_slews"
+  dict for {key values} $figures {
+    puts $stream "[join $key] [join [lmap value $values {format %.5f $value}]]"
+  }
+  close $stream
+}
+
 # Second session of a corner: the arcs as the level's own timing gives them, with the
 # constraints as they are, driving cells included.
 if {[info exists ::env(VIEW_STEP)] && $::env(VIEW_STEP) eq "arcs"} {
@@ -333,6 +441,18 @@ if {[info exists ::env(VIEW_STEP)] && $::env(VIEW_STEP) eq "arcs"} {
   read_constraints
   read_spef $out_dir/final.spef
   write_arc_figures $views_dir/$level.$corner.arcs $views_dir/$level.$corner.lib $corner
+  exit
+}
+
+# Third session of a corner: the arcs over the slews at the pins, with the constraints
+# of the view, which have no driving cell.
+if {[info exists ::env(VIEW_STEP)] && $::env(VIEW_STEP) eq "slews"} {
+  set ::env(SDC_FILE) $views_dir/$level.$corner.view.sdc
+  set ::clock_tree_built 1
+  read_spef $out_dir/final.spef
+  read_constraints
+  read_spef $out_dir/final.spef
+  write_slew_figures $views_dir/$level.$corner.slews $views_dir/$level.$corner.lib $corner
   exit
 }
 
