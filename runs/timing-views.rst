@@ -519,3 +519,104 @@ FF hold in both modes, in ps:
 
 The last row meets the check's 1 ps at both partitions. The top's views need the top
 built on these partition views, which the release 1.2 build gives (runs/release-1.2.rst).
+
+Arcs over the slews at the pins
+===============================
+
+The release 1.2 build of a6a5845 passed the one-sided view check at the partitions
+and failed it at the top: the west inputs read 3.7 to 6.2 ps more setup slack at SS
+through the top's view than in flat timing, and ``req_ready`` 1.2 ps more hold at FF
+(runs/release-1.2.rst, First build). Every failing port runs into or out of the
+mapper. The paths were read in OpenSTA on that build's databases, in flat timing and
+in the top's timing on the partitions' views, and the mapper's own timing was
+repeated with the input slews set by ``set_input_transition``.
+
+Cause
+-----
+
+A partition's check arcs were scalars, and its clock-to-output tables ran over the
+load only. Each held the level's timing at the slews that the constraints' driving
+cell (``BUFx4``) gives at its pins, and the top drives those pins with other cells
+through its own wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slew
+     - Mapper's own timing (driving cell)
+     - Inside the top (flat timing)
+     - Effect
+   * - ``clk`` at the mapper's first tree buffer (``delaybuf_0_clk``), SS
+     - 53.9 ps, buffer 24.05 ps
+     - 30.2 ps from the top's ``BUFx8`` tap, buffer 20.46 ps
+     - the mapper's own timing clocks its registers 3.6 ps late: every input's setup
+       arc is 3.6 ps short, every clock-to-output arc long
+   * - ``req_valid`` falling at the pin, SS
+     - 33.7 ps
+     - 47.9 ps behind the top's ``AND2x2``
+     - the required time falls by about 0.2 ps per ps of slew: about 3 ps
+   * - ``rfill_in[83]`` rising at the pin, SS
+     - 21.3 ps
+     - 26.2 ps behind the top's ``BUFx2``
+     - about 0.37 ps per ps of slew: about 1.8 ps
+
+The clock's slew and the data's add up to about the 4.5 to 6.2 ps read at the west
+inputs. At FF the clock's slew moves ``req_ready``'s clock-to-output the same way.
+The mapper's own view check did not show this, since it drives the view with the same
+``BUFx4`` as the arcs were measured with.
+
+Change
+------
+
+- A third session of flow/views.tcl for each corner (``VIEW_STEP=slews``) times the
+  level from its pins with the view's constraints, which have no driving cell. For
+  each clock slew (5, 15, 30, 50 and 80 ps) and each data slew (5, 15, 30, 50, 80
+  and 120 ps), set on the ports by ``set_input_transition``, it takes each check
+  arc's required time with and without the derates, and for each clock slew each
+  output's arrival without derates (LEVEL.CORNER.slews).
+- flow/view_edges.tcl also writes the slew that the constraints' driving cell gives
+  at each pin of the view, as the level above times it.
+- flow/view_arcs.py writes each setup and hold constraint as a table over the clock's
+  slew at its pin (``related_pin_transition``) and the data's slew at the input
+  (``constrained_pin_transition``), and each clock-to-output delay as a table over the
+  clock's slew and the load. At the driving cell's slews each table gives the figure of
+  Views from the level's own timing; elsewhere it moves as the third session's
+  figures move, interpolated between the slews. An input under a path delay keeps one
+  figure at every slew. ``make check-negative-arcs`` covers the new file (figures
+  short, half, miscounted, unparsed, on falling slews, a pin without its slew) and
+  reads the written tables in OpenSTA.
+
+A first version took the arcs from the third session alone. It left out the driving
+cell's drive into the level's wire (the fourth cause in Views from the level's own
+timing) and read the mapper's inputs 2.5 to 3.8 ps optimistic at SS setup and its
+outputs 2.9 ps optimistic at FF hold. It was not kept.
+
+Trial on the release 1.2 databases
+----------------------------------
+
+The partitions' views were rewritten with commit 45cbe2b on copies of the release 1.2
+build's databases, and the top's views from the top's database with these partition
+views. The top was not placed or routed again. ``make view-check`` with
+``VIEW_CHECK_VIEWS`` on their folder, against flat timing of the same databases; view
+slack less flat slack, worst over SS setup and FF hold in both modes, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - ``bev_bank`` optimistic / pessimistic
+     - ``bev_mapper`` optimistic / pessimistic
+     - ``bev_fuser`` optimistic / pessimistic
+   * - release 1.2, first build (a6a5845)
+     - 1.0 / 3.0
+     - 0.0 / 2.3
+     - 6.2 / 3.4
+   * - arcs over the slews (45cbe2b)
+     - 1.0 / 3.0
+     - 0.0 / 2.2
+     - 0.3 / 2.0
+
+The partitions' figures stay, as their view check drives them with the driving cell
+at which the tables are anchored. The top passes: its west inputs read 0.6 to 1.2 ps
+less setup slack through its view than in flat timing, and ``req_ready`` 0.3 ps more
+hold. The release build on this flow is runs/release-1.2.rst.
