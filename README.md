@@ -10,7 +10,7 @@ level with the camera gather, about 121,000 cells at synthesis and 20 SRAMs.
 
 ![routed bev_fuser from its merged GDS](runs/bev_fuser-layout.png)
 
-The routed block (629.4 x 126.4 um) of release 1.1, the build of commit 4b7846c, drawn
+The routed block (629.4 x 126.4 um) of release 1.2, the build of commit 45cbe2b, drawn
 from its merged GDS by `make picture`. From west to east it shows the mapper, the four banks
 with their rows of four SRAMs, and the east region with the four camera SRAMs. The
 top's strips and channels are hatched.
@@ -19,21 +19,17 @@ top's strips and channels are hatched.
 
 The block is not signed off in full. The specification's rule is one `make signoff`
 with SIGNOFF PASS at every level and every own check passing, and the own check
-`flat-skew` fails: registers lie up to 31.5 ps from the mean clock arrival at FF
-(30 allowed) and neighboring boundary registers up to 45.2 ps apart (10 allowed).
+`flat-skew` fails: registers lie up to 31.2 ps from the mean clock arrival at FF
+(30 allowed) and neighboring boundary registers up to 43.3 ps apart (10 allowed).
 
-Release 1.2 is the last build: commit b177ed7 with the Makefile fix a6a5845, built
-from an empty build folder by two `make signoff` runs (the first stopped in the bank's
-views stage on the fixed line), with the top's sign-off record renewed in bebf784
-([record](runs/release-1.2.rst)). In its `make signoff` the mapper and the bank give SIGNOFF
-PASS (28 and 29 checks passed), the top passes every check but its record, which moved
-with the partitions' new views and was renewed, and every own check but `flat-skew`
-passes.
-With `--release` every level gives SIGNOFF PASS (mapper 28, bank 29, top 30 checks
-passed); `make handoff` wrote the three folders, the 18 load tests pass and the hand-off
-views' worst port slacks lie within 0.001 ps of the databases'. The one-sided view check passes at
-the partitions and fails at the top: its view gives the west inputs up to 6.2 ps more
-setup slack at SS than flat timing, and `req_ready` 1.2 ps more hold at FF.
+Release 1.2 is the build of commit 45cbe2b: one `make signoff NUM_THREADS=8` from a
+fresh clone with an empty build folder inside the workspace, 1 h 29 min to build and
+29 min of checks ([record](runs/release-1.2.rst)). Every level gives SIGNOFF PASS in
+it (mapper 28, bank 29 and top 30 checks passed, the lock and the top's record
+included), and every own check but `flat-skew` passes. With `--release` every level
+gives SIGNOFF PASS again. The one-sided view check passes at every level: no port of
+any interface reads more than 1 ps more slack through a view, timed with its hand-off
+SDC, than in flat timing.
 
 Changed since release 1.1:
 
@@ -41,9 +37,11 @@ Changed since release 1.1:
   required time with the level's derates, which no derate of the level above reaches,
   each clock-to-output arc the arrival at the constraints' load (the earliest path in
   the fast view, which serves hold), less the driving cells' delays into the view's pins
-  (`flow/views.tcl`, `flow/view_edges.tcl`, `flow/view_arcs.py`). On the release 1.1
-  partitions' databases no port of the one-sided view check then reads more than
-  1.0 ps more slack through a view than in flat timing, against up to 37.3 ps before.
+  (`flow/views.tcl`, `flow/view_edges.tcl`, `flow/view_arcs.py`). Each check arc is a
+  table over the clock's and the data's slew at the pins, and each clock-to-output
+  arc a table over the clock's slew and the load, so that a level above that drives
+  the pins with other cells reads the level's timing at its own slews
+  ([record](runs/timing-views.rst), Arcs over the slews at the pins).
 - The top is built and signed off on these views and repairs hold into the partitions
   with 16 ps of uncertainty at their pins (24 ps in 1.1). Flat hold at FF rose from
   +4.8 to +8.0 ps.
@@ -52,7 +50,9 @@ Changed since release 1.1:
 - Flat timing runs at TT as well, counts the boundary skew over every register pair
   of every link, and the top's hand-off SDCs count from flat timing's reference edge.
 
-Release 1.1 is rebuilt with `git checkout 4b7846c && make signoff`; its top's
+The first build of release 1.2 (commit a6a5845, from two `make signoff` runs, with
+scalar check arcs whose top view was up to 6.2 ps optimistic) is described in the
+release record. Release 1.1 is rebuilt with `git checkout 4b7846c && make signoff`; its top's
 sign-off record is that of 2469c7e. Release 1.0 is rebuilt with `git checkout 9fc8632 &&
 make signoff`, the flow of 4760c45 with the fix to the checks' cell-model rule. The
 top's figures of a rebuild move within the steps given under Repeatability when it
@@ -60,24 +60,24 @@ runs on another kind of CPU.
 
 ## Targets and results
 
-Figures of release 1.2, the build of commit a6a5845 (runs/release-1.2.rst), where the row names it; the other rows are release 1.1's, the build of commit 4b7846c, whose RTL and partition flow release 1.2 keeps.
+Figures of release 1.2, the build of commit 45cbe2b ([record](runs/release-1.2.rst)), where the row names it; the other rows are release 1.1's, the build of commit 4b7846c, whose RTL and partition flow release 1.2 keeps.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | release 1.2: worst setup slack: bank +12.0 ps, mapper +19.4 ps, top +72.4 ps through the partitions' views | sign-off runs of `make signoff` |
-| hold at FF with OCV and 8 ps uncertainty | release 1.2: bank +8.1 ps, mapper +7.6 ps, top +8.2 ps | same runs |
+| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | release 1.2: worst setup slack: bank +12.0 ps, mapper +21.3 ps, top +70.6 ps through the partitions' views | sign-off runs of `make signoff` |
+| hold at FF with OCV and 8 ps uncertainty | release 1.2: bank +8.1 ps, mapper +8.2 ps, top +8.3 ps | same runs |
 | throughput 999 per 1000 cycles at 32 lanes | 1000 | bench workload, same runs |
 | latency at most 34 cycles, the same for every cell without a wrap stall | 24, minimum 24, maximum 24 | same runs |
 | multiply lanes 16 to 32 | 32 | [synthesis trial](runs/synthesis-trial.rst) |
 | die area at the RTL freeze outline: top 79,540 um², bank 13,380 um², mapper 6,535 um² | 79,534, 13,375 and 6,532 um² | same runs |
 | starting utilization: bank 50%, mapper 58% | floorplan: bank 49.7%, mapper 57.8%; after routing 56.4% and 63.6% | `make check_final-LEVEL` in `make signoff` |
-| SLVT at most 32% of cells per level | bank 16.6%, mapper 18.8%, top 10.6% | `make check-slvt SLVT_STAGE=final` |
-| static IR drop at most 3% per rail, top and partition together (top's share 2%) | bank 0.65%, mapper 0.37%, top 1.40% (VDD) and 1.38% (VSS), summed 2.05% and 1.77% | sign-off runs, `make check-ir` |
+| SLVT at most 32% of cells per level | release 1.2: bank 16.6%, mapper 18.8%, top 10.0% | `make check-slvt SLVT_STAGE=final` |
+| static IR drop at most 3% per rail, top and partition together (top's share 2%) | release 1.2: bank 0.65%, mapper 0.37%, top 1.40%, summed 2.05% and 1.77% (estimates) | sign-off runs, `make check-ir` |
 | testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants caught: top 29 of 30 and 18 of 20, bank 29 of 30 and 20 of 20, mapper 30 of 30 and 20 of 20, each survivor shown equivalent ([record](runs/tests-resets-mutants.rst)); lines and branches: top 99.2% and 98.8%, bank and mapper 100% | sign-off runs |
-| routed sign-off of every level | release 1.2: SIGNOFF PASS mapper 28 and bank 29 checks passed; top 29 passed and its record failed until renewed (bebf784); release 1.1: SIGNOFF PASS with `--release`, mapper 28, bank 29, top 30 | `make signoff`, [record](runs/release-1.2.rst) |
-| flat timing across both levels at SS and FF, func and shift | release 1.2: setup worst +12.7 ps (SS), hold worst +8.0 ps (FF) | `make flat` in `make signoff`, [record](runs/release-1.2.rst) |
-| every register within 30 ps of the mean clock arrival | release 1.2: 23.6 ps at SS, 29.1 ps at TT: met; 31.5 ps at FF: not met | same |
-| neighboring partitions' boundary registers within 10 ps | release 1.2, over every register pair of every link: 26.9 ps at SS, 36.0 ps at TT, 45.2 ps at FF: not met | same, [record](runs/release-1.2.rst) |
+| routed sign-off of every level | release 1.2: SIGNOFF PASS mapper 28, bank 29 and top 30 checks passed, in `make signoff` and with `--release` | `make signoff`, [record](runs/release-1.2.rst) |
+| flat timing across both levels at SS and FF, func and shift | release 1.2: setup worst +12.7 ps (SS), hold worst +7.8 ps (FF, +8.2 ps in shift) | `make flat` in `make signoff`, [record](runs/release-1.2.rst) |
+| every register within 30 ps of the mean clock arrival | release 1.2: 23.5 ps at SS, 28.8 ps at TT: met; 31.2 ps at FF: not met | same |
+| neighboring partitions' boundary registers within 10 ps | release 1.2, over every register pair of every link: 26.0 ps at SS, 32.8 ps at TT, 43.3 ps at FF: not met | same, [record](runs/release-1.2.rst) |
 | scan shift through every chain | bank 983 and 984 flops, mapper 1,341 and 1,342, top 6,123, 6,128 and 82 (`cfg_clk`), every chain shifts | `make check-scan-LEVEL SCAN_STAGE=final` |
 | four-state reset simulation | no control output unknown after reset | `make check-xsim` |
 
@@ -119,10 +119,10 @@ chip team places the block from build/handoff/bev_fuser with the notes in
 Signed off by the sign-off command, the release misses two of the specification's
 targets, which stand in `signoff/pending` as `flat-skew`:
 
-| Missed | Release 1.0 | Release 1.1 | Target |
-|---|---|---|---|
-| every register within 30 ps of the mean clock arrival | 31.1 ps at SS, 31.7 ps at FF | 27.2 ps at SS, 33.0 ps at FF | 30 ps |
-| neighboring partitions' boundary registers within 10 ps | 49.3 ps at SS, 46.0 ps at FF | 28.2 ps at SS, 34.4 ps at FF | 10 ps |
+| Missed | Release 1.0 | Release 1.1 | Release 1.2 | Target |
+|---|---|---|---|---|
+| every register within 30 ps of the mean clock arrival | 31.1 ps at SS, 31.7 ps at FF | 27.2 ps at SS, 33.0 ps at FF | 23.5 ps at SS, 31.2 ps at FF | 30 ps |
+| neighboring partitions' boundary registers within 10 ps | 49.3 ps at SS, 46.0 ps at FF | 28.2 ps at SS, 34.4 ps at FF | 26.0 ps at SS, 43.3 ps at FF, over every register pair of every link | 10 ps |
 
 The top's branches are balanced to the partitions' mean at SS on the extracted wires.
 What is left is the spread inside the east branch's own tree, whose late end holds the
@@ -131,38 +131,33 @@ top's trees, and the ECO's full reroute, which moves the tree's wires after they
 measured ([record](runs/clock-skew.rst)). Flat timing meets setup and hold at every
 boundary, hold by +4.8 ps at FF.
 
-Known weaknesses of the release:
+Known weaknesses of release 1.2:
 
 - The banks' SRAMs are clocked 30 to 36 ps ahead of the mean register arrival and the
-  camera SRAMs 39 to 41 ps, where the plan asks for 50 ps. The SRAMs' input hold is met
-  in flat timing at FF by at least 9.5 ps (camera SRAM data) and 13.6 ps (bank SRAM
-  data), estimates on the typical-only model.
+  camera SRAMs 45 to 46 ps at SS, where the plan asks for 50 ps. The SRAMs' input hold
+  is met in flat timing at FF by at least 17.4 ps (camera SRAM data) and 13.6 ps (bank
+  SRAM data), estimates on the typical-only model (release 1.2 build, flat timing).
 - The SRAMs have no layout and only a typical timing model, so every SRAM path, the
   power and the drop are estimates, and DRC and LVS take the SRAMs as their LEF pins.
-- DRC runs on the windows that the sign-off samples (164 of the top's 819); 72,643
+- DRC runs on the windows that the sign-off samples (164 of the top's 819); 71,406
   markers in 16 rules that stock blocks break are not judged.
 - The scan check shifts only. No capture cycle and no fault coverage were checked.
 - The hand-off SDCs were read by OpenROAD only.
-- Release 1.1's views overstated the west inputs' hold at FF by up to 16.9 ps. Release
-  1.2's views carry each level's own timing and leave those inputs 1.8 to 3.4 ps
-  pessimistic at FF, but give them up to 6.2 ps more setup slack at SS than flat timing,
-  likely because a view's check arcs are scalars that take no input slew, and
-  `req_ready` 1.2 ps more hold at FF. The integration notes give the margin a chip
-  path must keep ([doc/integration.rst](doc/integration.rst), Port timing).
+- The views' arcs are exact at the slews that the constraints' driving cell gives at
+  the pins and interpolated between 5 and 80 ps of clock slew and 5 and 120 ps of data
+  slew elsewhere. The one-sided view check drives the partitions' views with that
+  driving cell, so at the partitions it tests the anchor; the partitions' tables at
+  other slews are tested only through the top's view check, where the top's own
+  drivers set the slews.
 - The fast views are hold views: their clock-to-output arcs hold the earliest paths,
   so setup is to be timed with the slow views.
-- The release's boundary figure counted the worst hold path of each data bus and left
-  out the reset link through the south channel, 39.4 ps at FF. Counted over every
-  register pair of every link (flow of 16a9e24 on the release build), the boundary
-  skew is 29.8 ps at SS, 32.9 ps at TT and 42.5 ps at FF, the worst from the top's
-  reset synchronizer into the mapper's fill and request registers
-  ([record](runs/clock-skew.rst), Boundary skew over every link).
-- The views' own SDC (views/bev_fuser.sdc) names other reference registers for the port
-  budgets than the sign-off and hand-off SDCs, because flow/views.tcl reads the
-  constraints before the SPEF. It keeps reference pins and is written at SS only, so
-  the chip takes the hand-off SDCs ([record](runs/handoff.rst), The views' own SDC).
-- Release 1.1 ran on one kind of machine. The flat hold margin of +4.8 ps was not shown
-  on another kind of CPU, where release 1.0's top moved by up to 2.8 ps in flat hold.
+- The view's own SDC (views/LEVEL.sdc) keeps reference pins and is written at SS
+  only, so the chip takes the hand-off SDCs ([record](runs/handoff.rst)).
+- Release 1.2 ran on one kind of machine. Its flat hold margin of +7.8 ps at FF was not
+  shown on another kind of CPU, where release 1.0's top moved by up to 2.8 ps in flat
+  hold. The mapper's rebuild is not repeatable to the last digit on this machine: its
+  first release 1.2 build had 1.9 ps less setup than release 1.1's and the clean build
+  of 45cbe2b the same as release 1.1's (runs/release-1.2.rst).
 - The testbench cannot show a late synchronizer sample, so the reset lengths are
   tested at their minimum but not against a lost cycle (Hubli-BEV specification,
   section Verification).
