@@ -11,56 +11,55 @@ west edge, fused vectors leave at the east edge and ``clk`` enters at the south 
 The function, the ports and the register map are defined in Hubli-BEV specification
 and Hubli-BEV interface.
 
-The figures in this document come from the release 1.1 build (commit 4b7846c), one
-``make signoff NUM_THREADS=8`` of a fresh clone with an empty build folder
-(runs/release-1.1.rst). The table names the runs of that build and the reports that
-they wrote. Every figure names its run. ``fakeram_256x128`` is modelled only at the
-typical corner, so every figure through an SRAM or resting on its model is an estimate
-and is marked as one.
+The figures in this document come from the release 1.2 build (commit 45cbe2b), one
+uninterrupted ``make signoff NUM_THREADS=8`` of a fresh clone with an empty build
+folder. The table names the runs of that build and the reports that they wrote. The
+release runs, the hand-off and the view check named in it were made on the release 1.1
+build (commit 4b7846c), and the figures taken from them say so. Every figure names its
+run. ``fakeram_256x128`` is modelled only at the typical corner, so every figure
+through an SRAM or resting on its model is an estimate and is marked as one.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Run
-     - Step of ``make signoff``, release 1.1 build, commit 4b7846c
+     - Step of ``make signoff``, release 1.2 build, commit 45cbe2b
      - Record and reports
    * - top sign-off
-     - ``signoff-bev_fuser``, the sign-off of the routed top, which passed on a second
-       run after its record of the setup slack (+81.3 ps, against +100.1 ps measured)
-       was renewed
-     - runs/release-1.1.rst, build/signoff/bev_fuser/report.json and the timing
-       reports under build/signoff/bev_fuser/timing
+     - ``signoff-bev_fuser``, the sign-off of the routed top, which passed with its
+       record check (setup slack +70.6 ps, recorded as +72.4 ps)
+     - build/signoff/bev_fuser/report.json and the timing reports under
+       build/signoff/bev_fuser/timing
    * - bank sign-off
      - ``signoff-bev_bank``, the sign-off of the routed bank
-     - runs/release-1.1.rst, build/signoff/bev_bank/report.json
+     - build/signoff/bev_bank/report.json
    * - mapper sign-off
      - ``signoff-bev_mapper``, the sign-off of the routed mapper
-     - runs/release-1.1.rst, build/signoff/bev_mapper/report.json
+     - build/signoff/bev_mapper/report.json
    * - flat timing
-     - ``flat-slack`` and ``flat-skew``, all levels flat at SS and FF, func and shift
-     - runs/release-1.1.rst, runs/clock-skew.rst, build/flat/slow_func.rpt,
-       slow_shift.rpt, fast_func.rpt and fast_shift.rpt,
-       build/signoff/steps/flat-skew.log
+     - ``flat-slack`` and ``flat-skew``, all levels flat at SS, TT and FF, func and
+       shift
+     - build/flat/CORNER_MODE.rpt for slow, typical and fast,
+       build/signoff/steps/flat-slack.log and flat-skew.log
    * - top layout
      - the top's build up to its GDS and views
-     - runs/release-1.1.rst, build/bev_fuser/final.def,
-       build/bev_fuser/views/bev_fuser.lef and the Liberty views beside it
+     - build/bev_fuser/final.def, build/bev_fuser/views/bev_fuser.lef and the
+       Liberty views beside it
    * - own checks
      - ``scan-LEVEL``, ``top-loads`` and ``ir``
-     - runs/release-1.1.rst, build/checks, build/signoff/steps/top-loads.log and
-       ir.log
-   * - release 1.1
-     - ``signoff run signoff/LEVEL.toml --release`` on the same databases, SIGNOFF
-       PASS at every level
-     - runs/release-1.1.rst, build/release/LEVEL/report.json
+     - build/checks, build/signoff/steps/top-loads.log and ir.log
+   * - release runs
+     - ``signoff run signoff/LEVEL.toml --release`` on the release 1.1 build's
+       databases, SIGNOFF PASS at every level
+     - runs/release-1.1.rst
    * - hand-off
      - ``make handoff``, ``make handoff-check`` and ``make handoff-check-timing`` on
-       the same databases
-     - runs/release-1.1.rst, build/handoff/LEVEL/MANIFEST.txt
+       the release 1.1 build's databases
+     - runs/release-1.1.rst
    * - view check
-     - ``make view-check`` on the same databases and views
-     - runs/release-1.1.rst, build/view_check/LEVEL.CORNER.tree.rpt
+     - ``make view-check`` on the release 1.1 build's databases and views
+     - runs/release-1.1.rst
 
 Outline and placement
 =====================
@@ -79,19 +78,19 @@ region and the south channel) lie as Bus plan, section Outline, gives.
      - Run
    * - outline
      - 629.424 x 126.36 um (4.98:1), 79,534 um²
-     - top layout, release 1.1 build
+     - top layout, release 1.2 build
    * - standard-cell rows
      - y 0.27 to 126.09 um, one row kept free at the south and north edges
-     - top layout, release 1.1 build
+     - top layout, release 1.2 build
    * - placed cells
-     - 144,321 (top 11,693, mapper 31,112, each bank 25,379)
-     - top, mapper and bank sign-off, release 1.1 build
+     - 144,617 (top 11,989, mapper 31,112, each bank 25,379)
+     - top, mapper and bank sign-off, release 1.2 build
    * - logic cells, buffers and ties aside
      - 112,916 over all levels (top 8,402, mapper 24,946, each bank 19,892)
-     - top sign-off, release 1.1 build
+     - top sign-off, release 1.2 build
    * - SRAMs
      - 16 in the banks, 4 in the east region at y 23.952 to 107.952 um
-     - top layout, release 1.1 build
+     - top layout, release 1.2 build
 
 The pins lie on the block's own tracks (M4 every 0.048 um from y = 0.012 um, M6 every
 0.064 um from y = 0.016 um, M5 every 0.048 um from x = 0.012 um, by the TRACKS of
@@ -105,7 +104,7 @@ Pins
 Every signal pin is 0.3 um long and sits on the outline. The block has 928 signal
 pins: 530 on the west edge (237 on M4, 293 on M6), 396 on the east edge on M4 and 2
 on the south edge on M5. The table gives them by interface from the PINS of
-build/bev_fuser/final.def (top layout, release 1.1 build), with y measured from the
+build/bev_fuser/final.def (top layout, release 1.2 build), with y measured from the
 block's south edge. Within a bus the bits ascend with y, bit 0 lowest. ``req_coord``
 is the exception, because its bits follow the mapper pins that they face.
 
@@ -217,8 +216,8 @@ Routing over the block
 The abstract build/bev_fuser/views/bev_fuser.lef obstructs M1 to M9 over x 0 to
 629.424 um and y 0 to 126.113 um. The chip may route no signal and no supply of its
 own across the block on any of these layers. Inside the block the partitions route on
-M1 to M6, the top's signals reach M7 (4,543 um of M7 wire and none above it, top
-sign-off, release 1.1 build) and the top's grid occupies M7 to M9:
+M1 to M6, the top's signals reach M7 (5,534 um of M7 wire and none above it, top
+sign-off, release 1.2 build) and the top's grid occupies M7 to M9:
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +244,7 @@ sign-off, release 1.1 build) and the top's grid occupies M7 to M9:
      - VDD x = 9.2 + 10k, VSS x = 14.2 + 10k
 
 The figures are those of the SPECIALNETS of build/bev_fuser/final.def (top layout,
-release 1.1 build). The M7 straps run at the partitions' own M6 strap pitch, and their
+release 1.2 build). The M7 straps run at the partitions' own M6 strap pitch, and their
 offset is taken from the centre of bank 0, so that the centre of every bank lies
 1.35 um from a VDD and a VSS strap. They are as wide as the partitions' M6 straps, so
 that V6 takes the kit's bar cuts, and V7 has a cut pitch of 0.156 um
@@ -301,7 +300,7 @@ own tree. The trunk balances each partition's branch to the mean arrival of the
 partition's boundary registers, the first register after an input and the last before
 an output, which the partition's views give from its ``clk`` pin
 (build/LEVEL/views/LEVEL.CORNER.clock). At SS these are 184.4 ps for the bank and
-200.0 ps for the mapper (the partitions' views, release 1.1 build). The top's ECO
+200.0 ps for the mapper (the partitions' views, release 1.2 build). The top's ECO
 measures every branch again on the extracted routed wires and brings it to the
 partitions' mean with its pads and tap (runs/clock-skew.rst, section Top branches
 balanced on extraction).
@@ -312,13 +311,15 @@ Insertion delay
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin in the
 Liberty views give the earliest and latest arrival of each clock edge at the level's
 registers, the partitions' registers included and clock gates and SRAMs left out. They
-are measured from the pin without a driving cell and without derates, as every figure
-of the views. flow/views.tcl measures them and flow/tree_paths.py writes them into the
-view in place of the figures of OpenROAD's ``write_timing_model``, which a comment at
-the head of each Liberty gives. ``make view-check`` compares them with the register
-arrivals of the level's database, the top's with flat timing (Hand-off files, Timing
-views). The table gives the top's rising edge in ps from the pin (view check, release
-1.1 build, build/view_check/bev_fuser.CORNER.tree.rpt).
+are measured from the pin without a driving cell and with the level's early and late
+derates, which the level above applies to no clock tree path. The same arrivals
+without derates stand in build/LEVEL/views/LEVEL.CORNER.tree. flow/views.tcl measures
+them and flow/tree_paths.py writes them into the view in place of the figures of
+OpenROAD's ``write_timing_model``, which a comment at the head of each Liberty gives.
+``make view-check`` compares them with the register arrivals of the level's database,
+the top's with flat timing (Hand-off files, Timing views). The table gives the top's
+rising edge in ps from the pin (top layout, release 1.2 build,
+build/bev_fuser/views/bev_fuser.CORNER.lib and bev_fuser.CORNER.tree).
 
 .. list-table::
    :header-rows: 1
@@ -326,55 +327,60 @@ views). The table gives the top's rising edge in ps from the pin (view check, re
    * - Clock, corner
      - View minimum
      - View maximum
-     - Flat minimum
-     - Flat maximum
+     - Without derates, minimum
+     - Without derates, maximum
    * - ``clk``, SS
-     - 380.9
-     - 441.8
-     - 383.2
-     - 441.8
+     - 360.9
+     - 460.2
+     - 379.9
+     - 438.3
    * - ``clk``, TT
-     - 284.4
-     - 345.4
-     - 284.5
-     - 345.5
+     - 269.2
+     - 360.1
+     - 283.4
+     - 342.9
    * - ``clk``, FF
-     - 220.9
-     - 290.0
-     - 220.9
-     - 290.0
+     - 208.7
+     - 302.7
+     - 219.7
+     - 288.3
    * - ``cfg_clk``, SS
-     - 57.0
-     - 66.0
-     - 57.0
-     - 66.0
+     - 53.2
+     - 68.4
+     - 56.0
+     - 65.1
    * - ``cfg_clk``, TT
-     - 45.3
-     - 52.4
-     - 45.3
-     - 52.4
+     - 42.4
+     - 54.2
+     - 44.6
+     - 51.7
    * - ``cfg_clk``, FF
-     - 38.6
-     - 45.1
-     - 38.6
-     - 45.1
+     - 36.1
+     - 46.5
+     - 38.1
+     - 44.3
+
+The release 1.2 build has no view check. On the release 1.1 build, whose views
+carried the arrivals without derates, the top's clock tree paths lay within 2.3 ps of
+flat timing's register arrivals at every corner, the earliest ``clk`` edge at SS
+farthest apart (view check, release 1.1 build, runs/release-1.1.rst).
 
 ``write_timing_model`` chooses the earliest and latest sink with each partition's
 clock tree path counted behind its pin but writes only the arrival at the chosen pin,
 so a partition pin that is the earliest or latest sink leaves the partition's whole
-tree out. In the release build it gave 361.2 to 441.8 ps for the rising edge of
-``clk`` at SS, which the registers' 380.9 to 441.8 ps replace (the comment at the head
-of build/bev_fuser/views/bev_fuser.slow.lib).
+tree out. In the release 1.2 build it gave 356.0 ps for the earliest and 226.4 ps for
+the latest rising edge of ``clk`` at SS, which the registers' 360.9 to 460.2 ps
+replace (the comment at the head of build/bev_fuser/views/bev_fuser.slow.lib).
 
 The bank's earliest sink is an SRAM clock pin, 22 ps ahead of its earliest register
-at SS, and its views start at the register (166.4 ps at SS against 144.1 ps from
-``write_timing_model``, view check, release 1.1 build). The mapper's figures
-are those of its registers either way. The sign-off constraints drive the ``clk`` pin
-with a ``BUFx4_ASAP7_75t_R``, which the views leave to the chip. With it, flat timing
-of the release build clocks the earliest register at 402.7 ps and the latest at
-443.0 ps at SS, midway between early and late (flat timing, release 1.1 build),
-19.5 ps and 1.2 ps after the view check's flat figures. The difference at the earliest
-register was not traced.
+at SS, and its views start at the register (158.1 ps at SS with the derates and
+166.4 ps without, against 144.1 ps from ``write_timing_model``, bank views, release
+1.2 build). The mapper's figures without derates are those of its registers either
+way. The sign-off constraints drive the ``clk`` pin with a ``BUFx4_ASAP7_75t_R``,
+which the views leave to the chip. With it, flat timing clocks the earliest register
+at 402.7 ps and the latest at 439.1 ps at SS, midway between early and late (flat
+timing, release 1.2 build), about 23 ps and 1 ps after the view's arrivals without
+derates. The difference at the earliest register was not traced.
 
 The port budgets count from the ``clk`` or ``cfg_clk`` edge at the register nearest
 the mean arrival (Port timing). The top's sign-off session holds the partitions as
@@ -383,10 +389,9 @@ both levels as netlists and takes the mean of all their registers. The top's han
 SDCs count from flat timing's register, so that a chip that times the top's views
 counts from the mean of the whole block. The table gives both registers in functional
 mode, each arrival midway between early and late as ``at_mean_arrival`` takes it, in
-ps from the ``clk`` or ``cfg_clk`` pin with its driving cell (flat timing and hand-off
-of the release 1.1 build with the flow of commit 16a9e24,
-build/flat_test/CORNER_func.rpt and
-build/handoff_test/bev_fuser/bev_fuser.func.CORNER.sdc).
+ps from the ``clk`` or ``cfg_clk`` pin with its driving cell (top sign-off and flat
+timing, release 1.2 build, build/signoff/bev_fuser/timing/func/CORNER/sta.tsv and
+build/flat/CORNER_func.rpt).
 
 .. list-table::
    :header-rows: 1
@@ -397,185 +402,202 @@ build/handoff_test/bev_fuser/bev_fuser.func.CORNER.sdc).
      - Flat timing's register
      - Arrival
    * - ``clk``, SS
-     - ``u_radar_merge.g_channel[15].held[14]$_SDFF_PN0_``
-     - 416.1
-     - ``u_bank1/u_lane_group0.psum_out[253]$_DFF_P_``
+     - ``u_radar_merge.out_data[357]$_DFF_P_``
      - 415.7
+     - ``u_mapper/u_world_position.g_axis[1].position[2]$_DFF_P_``
+     - 415.5
    * - ``clk``, TT
-     - ``u_camera_gather.data_select[0]$_DFF_P_``
-     - 319.8
-     - ``u_bank1/u_lane_group1.psum_out[75]$_DFF_P_``
-     - 313.9
+     - ``u_radar_merge.g_channel[9].held[8]$_SDFF_PN0_``
+     - 319.6
+     - ``u_bank3/u_lane_group1.g_lane[1].product[8]$_DFF_P_``
+     - 313.6
    * - ``clk``, FF
-     - ``u_radar_merge.g_channel[4].held[12]$_SDFF_PN0_``
-     - 264.8
-     - ``u_bank0/u_lane_group1.feature_data[28]$_DFF_P_``
-     - 256.2
+     - ``u_radar_merge.g_channel[23].held[13]$_SDFF_PN0_``
+     - 264.7
+     - ``u_bank0/u_lane_group0.g_lane[12].product[10]$_DFF_P_``
+     - 255.9
    * - ``cfg_clk``, SS
-     - ``u_reg_block.u_acknowledge_sync.stage1$_DFF_P_``
-     - 84.8
+     - ``u_reg_block.held_wdata[23]$_DFFE_PP_``
+     - 84.4
      - the same
-     - 84.8
+     - 84.4
    * - ``cfg_clk``, TT
-     - ``u_reg_block.u_acknowledge_sync.stage1$_DFF_P_``
-     - 62.2
+     - ``u_reg_block.held_wdata[21]$_DFFE_PP_``
+     - 61.9
      - the same
-     - 62.2
+     - 61.9
    * - ``cfg_clk``, FF
-     - ``u_reg_block.reg_rdata[12]$_DFFE_PP_``
-     - 50.3
+     - ``u_reg_block.reg_rdata[31]$_DFFE_PP_``
+     - 49.9
      - the same
-     - 50.3
+     - 49.9
 
-At FF the top's own ``clk`` register lies 9.0 ps later than flat timing's on the late
-edge and 8.2 ps on the early one, at TT 6.2 and 5.7 ps, at SS 0.1 and 0.6 ps. Every
-``cfg_clk`` register lies in the top, so both sessions take the same one. The hand-off
-SDC writes each register's late arrival into the ``-max`` delays and its early arrival
-into the ``-min`` delays, and names both registers in a comment. A chip register that
-talks to a ``clk`` port meets the budgets as given when it is clocked at the mean
-arrival of both levels, 415.7 ps after the ``clk`` pin at SS, 313.9 ps at TT and
-256.2 ps at FF.
+At FF the top's own ``clk`` register lies 8.8 ps later than flat timing's, at TT
+6.0 ps and at SS 0.2 ps. Every ``cfg_clk`` register lies in the top, so both sessions
+take the same one. The hand-off SDC writes each register's late arrival into the
+``-max`` delays and its early arrival into the ``-min`` delays, and names both
+registers in a comment. A chip register that talks to a ``clk`` port meets the budgets
+as given when it is clocked at the mean arrival of both levels, 415.5 ps after the
+``clk`` pin at SS, 313.6 ps at TT and 255.9 ps at FF.
 
-The SDC written with the views (build/bev_fuser/views/bev_fuser.sdc) names other
-registers, ``u_camera_gather.data_tag[0]$_DFF_P_/CLK`` and
-``u_reg_block.reg_ack$_SDFF_PN0_/CLK``. flow/views.tcl reads the constraints before the
-SPEF, so ``at_mean_arrival`` picks its registers without parasitics
-(runs/handoff.rst, section The views' own SDC). That file keeps
-the reference pins and is written at SS only. The chip uses the hand-off SDCs instead.
+The SDC written with the views (build/bev_fuser/views/bev_fuser.sdc) names the top
+sign-off's registers at SS, ``u_radar_merge.out_data[357]$_DFF_P_/CLK`` and
+``u_reg_block.held_wdata[23]$_DFFE_PP_/CLK``, because flow/views.tcl reads the SPEF
+before the constraints, as sign-off does. That file keeps the reference pins and is
+written at SS only. The chip uses the hand-off SDCs instead.
 
 Skew
 ----
 
 The specification's targets are every register within 30 ps of the mean arrival and
 the boundary registers of neighboring partitions within 10 ps of each other (Hubli-BEV
-specification, section Clock tree). The first is met at SS and missed at TT and FF,
+specification, section Clock tree). The first is met at SS and TT and missed at FF,
 the second is missed at every corner, and the item stands open in signoff/pending as
 ``flat-skew``. The partitions agree. The bank's SRAM clock pins hang on a branch of
 their own from its ``clk`` port and each partition's register tree is padded by
-branch, so no partition register lies more than 16.1 ps from the mean at SS and
-neighboring banks' boundary registers lie within 13.0 ps of each other (18.1 ps at
+branch, so no partition register lies more than 16.9 ps from the mean at SS and
+neighboring banks' boundary registers lie within 15.0 ps of each other (18.1 ps at
 FF). The top's ECO brings its register branches to the partitions' mean on the
-extracted routed wires, and the top's registers average 416.1 ps at SS against 415.8
-ps for all. What misses is the top's merge. Its registers are the late end of the tree
+extracted routed wires, and the top's registers average 415.7 ps at SS against 415.6
+ps for all. What misses is the top. Its merge registers are the late end of the tree
 below the east register tap, which the branch's pads move only as a whole, so ``psum``
-from bank 3 into the merge reads 29.8 ps at SS. At FF the top's registers lie 8.6 ps
-after the mean of both levels, because the balance is made at SS and the top's
-branches hold more cells and less wire than the partitions' (runs/clock-skew.rst,
-section Top branches balanced on extraction).
+from bank 3 into the merge reads 26.0 ps at SS. Its reset synchronizer is the early
+end of its own tree, and at TT and FF the link from it into the mapper is the worst.
+At FF the top's registers lie 8.7 ps after the mean of both levels, because the
+balance is made at SS and the top's branches hold more cells and less wire than the
+partitions' (runs/clock-skew.rst, section Top branches balanced on extraction).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 36 13 13 13 25
 
-   * - Figure (flat timing, release 1.1 build, flow of 16a9e24, func)
+   * - Figure (flat timing, release 1.2 build, func)
      - SS (ps)
+     - TT (ps)
      - FF (ps)
      - Target (ps)
    * - largest distance of a register from the mean
-     - 27.2
-     - 33.0
-     - 30, met at SS only
+     - 23.5
+     - 28.8
+     - 31.2
+     - 30, met at SS and TT
    * - boundary figure, the worst of the 39 links
-     - 29.8
-     - 42.5
+     - 26.0
+     - 32.8
+     - 43.3
      - 10, not met
    * - ``psum`` from bank 3 into the top's merge
-     - -14.7 to 29.8
-     - -1.4 to 34.4
+     - -15.0 to 26.0
+     - -5.9 to 30.2
+     - -1.4 to 32.4
      - 10, not met
    * - ``psum`` between banks
-     - -14.1 to 13.8
-     - -13.4 to 18.1
+     - -15.0 to 13.8
+     - -13.8 to 16.7
+     - -13.3 to 18.1
      - 10, not met
    * - ``cfill`` from bank 3 into the top
-     - -2.8 to 9.1
-     - 4.3 to 17.0
+     - -5.3 to 9.5
+     - -0.6 to 12.9
+     - 1.8 to 14.6
      - 10, met at SS only
    * - ``nbr`` from bank 3 into the top
-     - -8.8 to 1.5
-     - -1.4 to 10.2
+     - -0.5 to 9.0
+     - 4.8 to 14.2
+     - 7.7 to 16.9
      - 10, met at SS only
    * - ``nbr``, ``rfill`` and ``cfill`` from the mapper into bank 0
-     - -21.5 to 12.5
-     - -20.5 to 2.0
+     - -20.7 to 13.3
+     - -20.2 to 6.1
+     - -20.0 to 2.5
      - 10, not met
    * - ``rfill``, ``cfill`` and ``req_`` from the top into the mapper
-     - -11.8 to 13.4
-     - 18.7 to 42.5
+     - -15.1 to 14.5
+     - 4.8 to 32.8
+     - 16.7 to 43.3
      - 10, not met
    * - ``csr_`` between the top and the mapper
-     - -8.0 to 5.7
-     - -13.3 to 11.7
+     - -6.9 to 4.3
+     - -10.5 to 7.6
+     - -14.4 to 11.9
      - 10, met at SS only
    * - ``nbr``, ``rfill`` and ``cfill`` between banks
-     - -1.0 to 1.3
-     - -5.5 to 11.2
-     - 10, met at SS only
+     - -1.9 to 1.3
+     - -3.9 to 7.7
+     - -5.4 to 11.2
+     - 10, met at SS and TT
    * - reset from the top into each partition
-     - 2.2 to 10.9
-     - 16.5 to 39.4
+     - 4.9 to 12.5
+     - 13.6 to 30.5
+     - 18.6 to 40.7
      - 10, not met
    * - status from each bank into the top
-     - 14.9 to 16.3
-     - 2.6 to 13.8
+     - 11.3 to 13.3
+     - 3.8 to 11.5
+     - -0.1 to 11.1
      - 10, not met
    * - scan chains between the levels
-     - -8.7 to 12.3
-     - -11.1 to 19.0
+     - -8.8 to 12.2
+     - -10.1 to 16.4
+     - -11.0 to 18.9
      - 10, not met
    * - mean arrival, all registers
-     - 415.8
-     - 256.2
+     - 415.6
+     - 313.6
+     - 256.0
      -
    * - mean arrival, top's registers
-     - 416.1
-     - 264.8
+     - 415.7
+     - 319.6
+     - 264.7
      -
    * - mean arrival, mapper's registers
-     - 414.2
-     - 260.4
+     - 413.1
+     - 314.8
+     - 259.6
      -
    * - mean arrival, banks' registers
-     - 415.4 to 416.7
+     - 415.4 to 417.3
+     - 307.3 to 314.9
      - 246.0 to 257.2
      -
 
 A boundary skew is the capture register's clock arrival less the launch register's,
 over every ``clk`` register pair that a link joins, and each range gives the least and
 greatest of its links. The reset, status and scan links count as the buses do. The
-worst at FF runs from the top's reset synchronizer
-``u_reset_stations.u_reset_sync.stage2``, its earliest register, to the mapper's
-``rfill_valid`` (42.5 ps), and the reset from ``u_reset_stations.station`` into the
-mapper reads 39.4 ps. At TT the boundary figure is 32.9 ps (``psum`` into the merge)
-and registers lie up to 31.3 ps from the mean (runs/clock-skew.rst, section Boundary
-skew over every link). The register farthest from the mean is the top's merge register
-``u_radar_merge.g_channel[14].held[7]`` (443.0 ps at SS, 289.2 ps at FF), and at FF 42
+worst at TT and FF runs from the top's reset synchronizer
+``u_reset_stations.u_reset_sync.stage2``, its earliest register at both corners, to
+the mapper's ``rfill_valid`` (32.8 and 43.3 ps), and the reset from
+``u_reset_stations.station`` into the mapper reads 30.5 and 40.7 ps. The register
+farthest from the mean is the top's merge register
+``u_radar_merge.g_channel[11].held[1]`` (439.1 ps at SS, 287.2 ps at FF), and at FF 31
 of the top's registers lie more than 30 ps from the mean. In shift mode a register
-lies up to 26.3 ps from the mean at SS and 32.8 ps at FF (flat timing, release 1.1
-build).
+lies up to 22.5 ps from the mean at SS, 28.2 ps at TT and 30.9 ps at FF, and the
+boundary figure is the same as in functional mode (flat timing, release 1.2 build).
 
 Every boundary meets hold in flat timing at every corner and in both modes. The least
-hold slack of a boundary is +7.9 ps at FF on ``rad_fill_`` from the top's ports into
-the mapper (+8.1 ps in shift mode), +8.3 ps on ``cam_fill_`` (+8.6 ps), +10.1 ps on
-the scan links in the south channel, +13.1 ps on ``psum`` into the merge, +28.4 ps on
-``cfill`` from bank 3 into the top and +43.5 ps on ``psum`` between banks (flat
-timing, release 1.1 build). The least of all, +4.8 ps at FF in both modes, lies inside
-the top, at the scan input of the merge register
-``u_radar_merge.g_channel[11].held[3]``. The partition boundaries hold because the
-port budgets keep 38 ps at each of them (Port budgets, section Hold margin).
+hold slack of a boundary is +7.8 ps at FF on ``rad_fill_`` from the top's ports into
+the mapper (+8.2 ps in shift mode), +8.1 ps on ``cam_fill_`` (+8.4 ps), +8.9 ps on
+the scan links in the south channel (+9.2 ps), +9.7 ps on ``req_``, +26.7 ps on
+``psum`` into the merge, +34.7 ps on ``cfill`` between banks 2 and 3 and +43.6 ps on
+``psum`` between banks (flat timing, release 1.2 build). The ``rad_fill_`` figure,
+at ``u_mapper/rfill_payload[236]``, is the least of all in both modes. Inside the
+top, the top sign-off finds its least hold, +8.3 ps at FF in both modes, at the scan
+input of the merge register ``u_radar_merge.radar_data[50]`` (top sign-off, release
+1.2 build). The partition boundaries hold because the port budgets keep 38 ps at each
+of them (Port budgets, section Hold margin).
 
 The SRAM clock pins are tapped early to give their inputs hold time. At SS the bank
-SRAMs are clocked 382.3 to 383.8 ps after the pin on average, 30 to 36 ps before
-their bank's mean register arrival, and the camera SRAMs at 376.1 ps, 39 to 41 ps
-before the top's registers. At FF the leads are 18 to 29 ps and 26 to 27 ps. The
+SRAMs are clocked 382.3 to 384.4 ps after the pin on average, 30 to 36 ps before
+their bank's mean register arrival, and the camera SRAMs at 370.3 ps, 45 to 46 ps
+before the top's registers. At FF the leads are 18 to 29 ps and 30 to 31 ps. The
 specification plans about 50 ps. The bank's SRAM branch is padded to about 50 ps
 ahead at the tree stage, and routing takes 15 to 20 ps of that lead
 (runs/trial-1.1.rst). The top's ECO moves the camera SRAMs' branch only by sizing its
 last pad and tap, because it lies less than half a pad from the 50 ps target, and the
-branch stays about 40 ps ahead (runs/clock-skew.rst). Every SRAM
-input keeps at least +109.9 ps of setup at SS and +9.5 ps of hold at FF (flat timing,
-release 1.1 build). These figures rest on the SRAMs' typical-only model and are
-estimates.
+branch stays about 45 ps ahead at SS (runs/clock-skew.rst). Every SRAM input keeps at
+least +165.6 ps of setup at SS and +13.6 ps of hold at FF (flat timing, release 1.2
+build). These figures rest on the SRAMs' typical-only model and are estimates.
 
 ``cfg_clk``
 -----------
@@ -695,40 +717,40 @@ In shift mode every port has 2000 ps in and out with the same minimum delays.
      - Run
    * - worst input, ``cam_fill_cell[8]`` to ``u_mapper/cfill_in[136]``
      - setup SS
-     - +100.1
-     - top sign-off, release 1.1 build
+     - +70.6
+     - top sign-off, release 1.2 build
    * - worst output, ``req_ready``
      - setup SS
-     - +115.5
-     - top sign-off, release 1.1 build
-   * - worst output, ``out_data[51]``
+     - +115.9
+     - top sign-off, release 1.2 build
+   * - worst output, ``out_data[40]``
      - hold FF
-     - +39.6
-     - top sign-off, release 1.1 build
+     - +39.2
+     - top sign-off, release 1.2 build
    * - worst input, ``scan_in[2]`` to ``u_reg_block.reg_rdata[2]``
      - hold FF
-     - +8.3
-     - top sign-off, release 1.1 build
-   * - worst camera-fill input, ``cam_fill_data[102]`` to ``u_mapper/cfill_in[102]``
+     - +8.6
+     - top sign-off, release 1.2 build
+   * - worst camera-fill input, ``cam_fill_data[80]`` to ``u_mapper/cfill_in[80]``
      - hold FF
-     - +24.5
-     - top sign-off, release 1.1 build
+     - +16.6
+     - top sign-off, release 1.2 build
    * - ``cam_fill_`` into the mapper
      - setup SS, hold FF
-     - +75.6, +8.3 (+8.6 in shift mode)
-     - flat timing, release 1.1 build
+     - +69.9, +8.1 (+8.4 in shift mode)
+     - flat timing, release 1.2 build
    * - ``rad_fill_`` into the mapper
      - setup SS, hold FF
-     - +152.0, +7.9 (+8.1 in shift mode)
-     - flat timing, release 1.1 build
+     - +147.5, +7.8 (+8.2 in shift mode)
+     - flat timing, release 1.2 build
    * - ``req_`` into the mapper
      - setup SS, hold FF
-     - +194.4, +10.5
-     - flat timing, release 1.1 build
+     - +189.8, +9.7
+     - flat timing, release 1.2 build
    * - ``req_ready`` from the mapper
      - setup SS, hold FF
-     - +245.8, +134.8
-     - flat timing, release 1.1 build
+     - +254.9, +131.3
+     - flat timing, release 1.2 build
 
 The views of release 1.2 carry each level's own timing (Timing views). Timed with
 the top's view and its hand-off SDC at FF, the west inputs keep +7.9 ps (``rad_fill_``),
@@ -763,7 +785,7 @@ A cell accepted at edge n is sampled at the output at edge n + 24 + d, where d i
 wrap delay (Hubli-BEV specification, section Pipeline and latency). The workload run
 of the bench measured a latency of 24 cycles for every cell, minimum and maximum alike,
 against the specification's 34, and 1000 fused vectors per 1000 cycles (top sign-off,
-release 1.1 build).
+release 1.2 build).
 
 Scan
 ====
@@ -781,7 +803,7 @@ its input inverted.
    * - Chain
      - Clock
      - In, out
-     - Flops (own checks, release 1.1 build)
+     - Flops (own checks, release 1.2 build)
      - Output
    * - 0
      - ``clk``
@@ -802,10 +824,11 @@ its input inverted.
 The lengths are those of build/checks/bev_fuser/scan_chains.txt and of the
 partitions' files beside it. The top's share of chains 0 and 1 is the rest of each.
 ``scan_en`` is a static input, 0 in functional mode and 1 in shift, and the shift runs
-at 100 MHz on both clocks. In shift mode the top sign-off has +707.4 ps of setup at SS
-and +4.8 ps of hold at FF, and flat timing has the same, the hold at the scan input
-of the merge register given in Skew (release 1.1 build). The setup figure is that of
-the 943.4 ps bound between ``cfg_clk`` and ``clk``, which holds in both modes.
+at 100 MHz on both clocks. In shift mode the top sign-off has +696.9 ps of setup at SS
+and +8.3 ps of hold at FF, the hold at the scan input of the merge register given in
+Skew. Flat timing has the same setup and +8.2 ps of hold at FF, on ``rad_fill_`` into
+the mapper (top sign-off and flat timing, release 1.2 build). The setup figure is that
+of the 943.4 ps bound between ``cfg_clk`` and ``clk``, which holds in both modes.
 
 The project's scan check (``make check-scan-LEVEL SCAN_STAGE=final``) simulates the
 final netlists without delays, shifts a 64-bit pattern through every chain with
@@ -819,7 +842,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS and 0.77 V
 at FF in the views). Its supply pins for the chip are the M9 straps below. Each runs
-the full height of the block, y 0.261 to 126.099 um (top layout, release 1.1 build).
+the full height of the block, y 0.261 to 126.099 um (top layout, release 1.2 build).
 
 .. list-table::
    :header-rows: 1
@@ -887,10 +910,10 @@ The analysis takes every feed point as an ideal supply, so the drop of the chip'
 grid up to these points is not in the block's figures and must be budgeted apart from
 them. A coarser array raises the block's drop. IR-only runs on the top database of
 commit 867efee (runs/bev_fuser-route.rst) gave the following, against the top's share
-of 2%. That top still had M7 straps every 10.8 um a supply. The release
+of 2%. That top still had M7 straps every 10.8 um a supply. The release 1.2
 build's grid, with M7 straps of 0.288 um every 5.4 um, gives 1.40% (VDD) and 1.38%
 (VSS) on the array above (Static drop), so every row of the table overstates the drop
-of the delivered block. The other feeds were not analysed on the release build.
+of the delivered block. The other feeds were not analysed on the release 1.2 build.
 
 .. list-table::
    :header-rows: 1
@@ -918,7 +941,7 @@ Power by mode
 -------------
 
 Power was analysed in functional mode only, at TT, with the activity of the bench's
-workload run (``+test=workload``, 4,586 ns, 893.6 nJ). Each partition counts with the
+workload run (``+test=workload``, 4,586 ns, 894.0 nJ). Each partition counts with the
 power of its own sign-off run. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -931,19 +954,19 @@ delays, so glitch power is left out.
      - Run
    * - four banks, 36.92 each, of which 23.94 is SRAM (estimate)
      - 147.66
-     - bank sign-off, release 1.1 build
+     - bank sign-off, release 1.2 build
    * - mapper
      - 15.71
-     - mapper sign-off, release 1.1 build
+     - mapper sign-off, release 1.2 build
    * - camera SRAMs, the rest of the 187.30 mW counted for macros (estimate)
      - 23.92
-     - top sign-off, release 1.1 build
-   * - top's own logic (clock 2.46, sequential 2.82, combinational 2.27)
-     - 7.55
-     - top sign-off, release 1.1 build
+     - top sign-off, release 1.2 build
+   * - top's own logic (clock 2.46, sequential 2.82, combinational 2.34)
+     - 7.62
+     - top sign-off, release 1.2 build
    * - block, functional mode, TT (estimate)
-     - 194.84
-     - top sign-off, release 1.1 build
+     - 194.92
+     - top sign-off, release 1.2 build
 
 About 119.7 mW of the total is SRAM power. The sign-off counts about 6 mW for each
 SRAM, twice the 3 mW that Hubli-BEV specification, section Power, plans for one. Shift
@@ -961,10 +984,10 @@ into the top's grid. All figures rest on the SRAM power and are estimates.
    :header-rows: 1
 
    * - Rail
-     - Top (top sign-off, release 1.1 build)
-     - Bank (bank sign-off, release 1.1 build)
+     - Top (top sign-off, release 1.2 build)
+     - Bank (bank sign-off, release 1.2 build)
      - Top and bank
-     - Mapper (mapper sign-off, release 1.1 build)
+     - Mapper (mapper sign-off, release 1.2 build)
      - Top and mapper
    * - VDD
      - 1.40% (9.80 mV) at ``u_bank2``, (354.672, 64.629)
@@ -980,7 +1003,7 @@ into the top's grid. All figures rest on the SRAM power and are estimates.
      - 1.75%
 
 The ``ir`` step adds the worst rail of each level and reports 2.05% with the bank and
-1.77% with the mapper, both within 3% (own checks, release 1.1 build,
+1.77% with the mapper, both within 3% (own checks, release 1.2 build,
 build/signoff/steps/ir.log).
 
 Open outputs, estimates and checks not made
@@ -990,12 +1013,12 @@ Open outputs
 ------------
 
 One bank layout serves all four banks, so bank 3 drives buses that nothing at the top
-reads (build/bev_fuser/final.def, top layout, release 1.1 build). Its 268
+reads (build/bev_fuser/final.def, top layout, release 1.2 build). Its 268
 ``rfill_out`` pins are unconnected, and 73 of its 95 ``nbr_out`` bits,
 ``nbr_out[91:19]`` (the four radar packets and the radar tile), drive nets without a
 load. The other 22 ``nbr_out`` bits feed the camera read registers. The ``top-loads``
 step on the same database lists these 341 open partition outputs and finds no open
-output of the top's own cells (build/signoff/steps/top-loads.log, release 1.1 build).
+output of the top's own cells (build/signoff/steps/top-loads.log, release 1.2 build).
 Checks of the chip that look inside the block will report these pins, and they are
 intended. Bank 0's ``psum_in`` is tied low by tie cells in the channel west of bank 0.
 
@@ -1009,13 +1032,13 @@ Estimates
    * - Figure
      - Why it is an estimate
    * - every timing path into, out of or through an SRAM, and the SRAM clock pins'
-       minimum-period slack (+786.4 ps, top sign-off, release 1.1 build)
+       minimum-period slack (+786.4 ps, top sign-off, release 1.2 build)
      - ``fakeram_256x128`` has only a typical Liberty view, used at SS and FF with
        derates of 0.90 and 1.10
    * - the SRAM clock arrivals ahead of the registers (30 to 36 ps in the banks and
-       39 to 41 ps in the east region at SS, flat timing, release 1.1 build)
+       45 to 46 ps in the east region at SS, flat timing, release 1.2 build)
      - they are set against the hold that the typical view asks for
-   * - power (194.84 mW, 119.7 mW of it SRAM) and every drop figure
+   * - power (194.92 mW, 119.7 mW of it SRAM) and every drop figure
      - the SRAM power is only what its Liberty and the sign-off's 3 mW for each macro
        state
 
@@ -1024,8 +1047,8 @@ Checks not made
 
 * DRC ran on sampled windows only, 164 of the top's 819 windows, 36 of the bank's 144
   and 36 of the mapper's 72. Markers in the rules that the kit's stock blocks also
-  break were not judged (72,643 in 16 rules at the top, 10,112 in 13 in the bank and
-  13,900 in 13 in the mapper, top, bank and mapper sign-off, release 1.1 build).
+  break were not judged (71,406 in 16 rules at the top, 10,112 in 13 in the bank and
+  13,900 in 13 in the mapper, top, bank and mapper sign-off, release 1.2 build).
 * LVS as the sign-off tool reports it is no device-level comparison. ASAP7 has no LVS
   deck, so the GDS's metal and vias were traced to the cells' pins and no device was
   extracted. At the top the partitions were traced to their pins and not checked
@@ -1037,13 +1060,13 @@ Checks not made
   electromigration and shift-mode power were not analysed.
 * One RC extraction serves every corner, so the SPEF of the three corners are the
   same file.
-* Flat timing runs at SS, TT and FF and does not judge slew, capacitance or pulse
-  width. The release 1.1 sign-off ran it at SS and FF only. The top sign-off times the
-  partitions through their Liberty views.
+* Flat timing ran at SS, TT and FF in both modes and does not judge slew,
+  capacitance or pulse width. The top sign-off times the partitions through their
+  Liberty views.
 * The crossing check is structural. It did not search shift mode, and Gray coding,
   pulse widths and the stability of the held data are left to the bench.
 * One item stays open in signoff/pending, ``flat-skew``, on the two skew targets of
-  Skew. Flat timing meets setup and hold at SS and FF in both modes.
+  Skew. Flat timing meets setup and hold at SS, TT and FF in both modes.
 
 Hand-off files
 ==============
