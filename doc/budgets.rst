@@ -313,10 +313,10 @@ Confirmation by flat timing
 Flat timing of the routed levels with extracted parasitics (the top's constraints,
 every level's final netlist and SPEF, one corner and mode a session) confirms each
 budget in the table below, or contradicts it. The figures are those of the flat
-timing of the release 1.1 build, commit 4b7846c (runs/release-1.1.rst, the bus
-sections of build/flat/slow_func.rpt, fast_func.rpt and fast_shift.rpt). Each
-partition met its own budgets in its sign-off, so a boundary's flat slack is what the
-two shares leave together.
+timing of the release 1.2 build, commit 45cbe2b (the bus sections of
+build/flat/slow_func.rpt, fast_func.rpt and fast_shift.rpt). Each partition met its
+own budgets in its sign-off, so a boundary's flat slack is what the two shares leave
+together.
 
 .. list-table::
    :header-rows: 1
@@ -327,34 +327,35 @@ two shares leave together.
      - Verdict
    * - ``psum`` bank to bank
      - 210 in, 730 out, hold 0 and -30
-     - setup +123.0 SS, hold +43.5 FF
+     - setup +121.8 SS, hold +43.6 FF
      - confirmed
    * - ``psum`` bank 3 to top merge
      - 730 out, hold -30
-     - setup +103.4 SS, hold +13.1 FF
+     - setup +104.3 SS, hold +26.7 FF
      - confirmed
    * - ``nbr``, ``rfill``, ``cfill`` between partitions
      - 620 in, 320 out, hold 0 and -30
-     - setup at least +365.3 SS, hold at least +28.4 FF
+     - setup at least +364.2 SS, hold at least +34.7 FF
      - confirmed
    * - ``rfill``, ``cfill``, ``req_`` from the top's ports into the mapper
      - the mapper's input budgets, hold 0
-     - setup at least +75.6 SS, hold at least +7.9 FF (functional) and +8.1 FF
+     - setup at least +69.9 SS, hold at least +7.8 FF (functional) and +8.2 FF
        (shift) on ``rfill``
      - confirmed, with the top's hold repair as the only margin
    * - ``csr_`` both ways
      - 470 in and out, hold 0 and -30
-     - setup at least +486.2 SS, hold at least +50.0 FF
+     - setup at least +486.1 SS, hold at least +48.5 FF
      - confirmed
    * - reset, status and scan links in the south channel
      - 470 in and out, hold 0 and -30
-     - setup at least +189.6 SS, hold at least +10.1 FF
+     - setup at least +155.2 SS, hold at least +8.9 FF
      - confirmed
 
 The hold margin assumed at most 10 ps of skew between neighboring boundary
-registers. Flat timing reads up to 34.4 ps at FF and 28.2 ps at SS, so the margin
-took the skew instead, and every boundary still meets hold at both corners and in
-both modes.
+registers. Flat timing of the same build reads up to 43.3 ps at FF, 32.8 ps at TT and
+26.0 ps at SS over every register pair of every link (the boundary skew sections of
+build/flat/CORNER_MODE.rpt), so the margin took the skew instead, and every boundary
+still meets hold at SS, TT and FF in both modes.
 
 Shift mode
 ----------
