@@ -252,11 +252,15 @@ Flat slack
 
 Flat timing read every level's routed netlist and extracted parasitics with the
 top's constraints, one corner and mode a session (the ``flat-slack`` step of the
-release 1.1 build, commit 4b7846c, runs/release-1.1.rst). The figures are those of the bus
+release 1.2 build, commit 45cbe2b). The figures are those of the bus and boundary skew
 sections of build/flat/slow_func.rpt and fast_func.rpt. Each segment's worst slack is
-in ps, in functional mode. Where a bus has several bank-to-bank segments, the worst is
-given. The skew is the capture register's clock arrival less the launch register's
-on the segment's worst hold path at SS.
+in ps, in functional mode. Where a bus has several bank-to-bank segments, and for the
+reset, status and scan links, which have one segment a partition, the worst is given.
+The skew is the capture register's clock arrival less the launch register's, over
+every pair of ``clk`` registers that the segment joins at SS, given as its least and
+greatest value. From the top's ports into the mapper only the paths through the top's
+reset gates have such a pair, from the reset synchronizer and stations to the
+mapper's valid and request registers.
 
 .. list-table::
    :header-rows: 1
@@ -268,138 +272,147 @@ on the segment's worst hold path at SS.
      - FF hold
      - SS skew
    * - ``psum`` bank to bank (worst of three)
-     - 123.0
-     - 115.1
-     - 473.3
-     - 43.5
-     - -13.0
+     - 121.8
+     - 115.2
+     - 473.5
+     - 43.6
+     - -15.0 to 13.8
    * - ``psum`` bank 3 to top
-     - 103.4
-     - 84.1
-     - 475.5
-     - 13.1
-     - 28.2
+     - 104.3
+     - 103.5
+     - 481.1
+     - 26.7
+     - -15.0 to 26.0
    * - ``nbr`` mapper to bank 0
-     - 556.6
-     - 126.2
-     - 726.9
-     - 61.6
-     - -11.6
+     - 557.4
+     - 125.5
+     - 727.4
+     - 61.1
+     - -10.8 to 10.6
    * - ``nbr`` bank to bank (worst of three)
-     - 405.5
+     - 404.4
      - 189.1
-     - 648.4
-     - 76.2
-     - 1.3
+     - 648.6
+     - 76.3
+     - -1.9 to 1.3
    * - ``nbr`` bank 3 to top
-     - 565.9
-     - 103.4
-     - 730.7
-     - 40.8
-     - -6.2
+     - 581.9
+     - 99.9
+     - 744.4
+     - 38.4
+     - -0.5 to 9.0
    * - ``rfill`` top to mapper
-     - 152.0
-     - 62.3
-     - 331.0
-     - 7.9
-     - -
+     - 147.5
+     - 59.1
+     - 330.5
+     - 7.8
+     - 4.7 to 14.5
    * - ``rfill`` mapper to bank 0
-     - 454.5
-     - 153.4
-     - 682.5
-     - 77.3
-     - -21.5
+     - 455.3
+     - 152.7
+     - 683.0
+     - 76.8
+     - -20.7 to 13.3
    * - ``rfill`` bank to bank (worst of three)
-     - 365.3
-     - 141.2
-     - 622.2
-     - 51.9
-     - 1.3
-   * - ``cfill`` top to mapper
-     - 75.6
-     - 61.2
-     - 243.6
-     - 8.3
-     - -
-   * - ``cfill`` mapper to bank 0
-     - 513.2
-     - 105.0
-     - 677.9
-     - 61.5
-     - -10.5
-   * - ``cfill`` bank to bank (worst of three)
-     - 522.7
-     - 95.8
-     - 712.9
-     - 34.6
-     - 1.3
-   * - ``cfill`` bank 3 to top
-     - 610.2
-     - 94.6
-     - 772.2
-     - 28.4
-     - 9.1
-   * - ``req_`` top to mapper
-     - 194.4
-     - 57.8
-     - 342.8
-     - 10.5
-     - -
-   * - ``req_ready`` mapper to top
-     - 245.8
-     - 239.9
      - 364.2
-     - 134.8
+     - 141.2
+     - 622.4
+     - 52.0
+     - -1.9 to 1.3
+   * - ``cfill`` top to mapper
+     - 69.9
+     - 53.2
+     - 242.4
+     - 8.1
+     - -1.5 to 8.4
+   * - ``cfill`` mapper to bank 0
+     - 513.9
+     - 104.3
+     - 678.4
+     - 61.0
+     - -9.8 to 4.2
+   * - ``cfill`` bank to bank (worst of three)
+     - 521.6
+     - 95.8
+     - 713.1
+     - 34.7
+     - -1.9 to 1.3
+   * - ``cfill`` bank 3 to top
+     - 601.6
+     - 117.9
+     - 766.8
+     - 38.5
+     - -5.3 to 9.5
+   * - ``req_`` top to mapper
+     - 189.8
+     - 54.8
+     - 342.3
+     - 9.7
+     - -15.1 to 7.5
+   * - ``req_ready`` mapper to top
+     - 254.9
+     - 240.2
+     - 369.3
+     - 131.3
      - -
    * - ``csr_`` top to mapper
-     - 513.2
-     - 131.9
-     - 721.4
-     - 50.0
-     - -8.0
+     - 523.2
+     - 128.7
+     - 726.1
+     - 48.5
+     - -6.9 to -0.3
    * - ``csr_`` mapper to top
-     - 486.2
-     - 98.0
-     - 669.0
+     - 486.1
+     - 97.5
+     - 671.1
+     - 52.9
+     - -2.5 to 4.3
+   * - ``rst``, south channel (worst of five)
+     - 372.6
+     - 176.5
+     - 637.0
+     - 66.5
+     - 4.9 to 12.5
+   * - ``rad_fill_conflict``, south channel (worst of four)
+     - 155.2
+     - 369.1
+     - 436.3
+     - 210.4
+     - 11.3 to 13.3
+   * - scan links (functional mode, worst of six)
+     - 233.2
      - 53.2
-     - 5.7
-   * - ``rst``, south channel
-     - 388.2
-     - 169.9
-     - 652.3
-     - 62.2
-     - 10.9
-   * - ``rad_fill_conflict``, south channel
-     - 203.8
-     - 346.8
-     - 470.4
-     - 201.0
-     - 15.3
-   * - scan links (functional mode)
-     - 189.6
-     - 60.4
-     - 369.4
-     - 10.1
-     - 12.3
+     - 372.0
+     - 8.9
+     - -8.8 to 12.2
 
-Every segment meets setup and hold in functional and in shift mode at both
-corners. The radar fill from the top's ports into the mapper keeps the least hold,
-7.9 ps at FF (8.1 ps in shift mode), and the camera fill beside it 8.3 ps (8.6 ps).
-These inputs have only the top's west strip between the port and the mapper's
-register, so their margin is the top's hold repair, which counts 24 ps of clock
-uncertainty at the partitions' clock pins.
+Every segment meets setup and hold in functional and in shift mode at SS, TT and
+FF. The radar fill from the top's ports into the mapper keeps the least hold,
+7.8 ps at FF (8.2 ps in shift mode), which is also the least hold of the whole flat
+run, and the camera fill beside it 8.1 ps (8.4 ps). These inputs have only the top's
+west strip between the port and the mapper's register, so their margin is the top's
+hold repair, which counts 16 ps of clock uncertainty at the partitions' clock pins.
 
 The clock plan's skew targets are not met in full. At SS the mean register arrival
-is 415.8 ps, the banks' registers average 415.4 to 416.7 ps, the mapper's 414.2 ps
-and the top's 416.1 ps, so every register lies within 27.2 ps of the mean (30 ps
-target), the farthest at the top's merge. At FF the top's registers average 264.8 ps
-against a mean of 256.2 ps, and 42 of them lie more than 30 ps from it, up to
-33.0 ps at the merge. Neighboring boundary registers are up to 28.2 ps apart at SS
-and 34.4 ps at FF on ``psum`` from bank 3 into the top's merge, whose registers are
-the late end of the tree below the top's east register tap. Between banks they lie
-within 13.0 ps on ``psum`` and 1.3 ps on the other west-to-east buses at SS (10 ps
-target), and the mapper's buses into bank 0 up to 21.5 ps apart. At FF the buses
-between banks reach 11.2 ps and ``psum`` between banks 18.1 ps. The bank SRAMs are
-clocked 30 to 36 ps before their bank's mean register arrival at SS and the camera
-SRAMs 39 to 41 ps before the top's, against the planned 50 ps. The setup and hold
-into them are given in Hubli-BEV integration, section Skew.
+is 415.6 ps, the banks' registers average 415.4 to 417.3 ps, the mapper's 413.1 ps
+and the top's 415.7 ps, so every register lies within 23.5 ps of the mean (30 ps
+target), the farthest at the top's merge. At TT the farthest lies 28.8 ps from the
+mean. At FF the top's registers average 264.7 ps against a mean of 256.0 ps, and 31
+of them lie more than 30 ps from it, up to 31.2 ps at the merge.
+
+Counted over every register pair of every link, neighboring boundary registers are
+up to 26.0 ps apart at SS, on ``psum`` from bank 3 into the top's merge, whose
+registers are the late end of the tree below the top's east register tap. At TT and
+FF the widest pair is the top's reset synchronizer
+(``u_reset_stations.u_reset_sync.stage2``), the early end of the top's own tree,
+into the mapper's ``rfill_valid`` register through the fill valid's reset gate,
+32.8 ps at TT and 43.3 ps at FF. At FF the same synchronizer leads the mapper's
+``cfill_valid`` by 41.7 ps and its request registers by up to 35.9 ps, the reset
+station leads the mapper's reset register by 40.7 ps, and ``psum`` into the merge
+reads 32.4 ps. Between banks the registers lie within 15.0 ps on ``psum`` and 1.9 ps
+on the other west-to-east buses at SS (10 ps target), and the mapper's buses into
+bank 0 up to 20.7 ps apart. At FF the buses between banks reach 11.2 ps and ``psum``
+between banks 18.1 ps. The bank SRAMs are clocked 30 to 36 ps before their bank's
+mean register arrival at SS and the camera SRAMs 45 to 46 ps before the top's,
+against the planned 50 ps. The setup and hold into them are given in Hubli-BEV
+integration, section Skew.
