@@ -94,6 +94,7 @@ check-negative-view:
 	$(EXPECT_FAIL) 'tiny.lib was rewritten before' $(PYTHON) flow/tree_paths.py $(NEGATIVE_DIR)/view/tiny.lib $(VIEW_CASES)/tiny.tree
 	cp $(VIEW_CASES)/tiny_unrewritten.lib $(NEGATIVE_DIR)/view/tiny.lib
 	$(EXPECT_FAIL) 'gives no fall max figure for clk' $(PYTHON) flow/tree_paths.py $(NEGATIVE_DIR)/view/tiny.lib $(VIEW_CASES)/short.tree
+	$(EXPECT_FAIL) 'unlabelled.tree does not say whether its figures are derated' $(PYTHON) flow/tree_paths.py $(NEGATIVE_DIR)/view/tiny.lib $(VIEW_CASES)/unlabelled.tree
 	$(EXPECT_FAIL) 'clock tree paths of an inverted clock on' $(PYTHON) flow/tree_paths.py $(VIEW_CASES)/tiny_inverted.lib $(VIEW_CASES)/tiny.tree
 	$(EXPECT_FAIL) "clock tree paths in .* on no pin, figures for \['clk'\]" $(PYTHON) flow/tree_paths.py $(VIEW_CASES)/tiny_no_tree.lib $(VIEW_CASES)/tiny.tree
 	$(PYTHON) flow/view_check.py slacks $(VIEW_CASES)/pessimistic.view.slacks $(VIEW_CASES)/west_hold.flat.slacks
