@@ -13,10 +13,8 @@ and Hubli-BEV interface.
 
 The figures in this document come from the release 1.2 build (commit 45cbe2b), one
 uninterrupted ``make signoff NUM_THREADS=8`` of a fresh clone with an empty build
-folder. The table names the runs of that build and the reports that they wrote. The
-release runs, the hand-off and the view check named in it were made on the release 1.1
-build (commit 4b7846c), and the figures taken from them say so. Every figure names its
-run. ``fakeram_256x128`` is modelled only at the typical corner, so every figure
+folder (runs/release-1.2.rst). The table names the runs of that build and the reports
+that they wrote. Every figure names its run. ``fakeram_256x128`` is modelled only at the typical corner, so every figure
 through an SRAM or resting on its model is an estimate and is marked as one.
 
 .. list-table::
@@ -50,16 +48,17 @@ through an SRAM or resting on its model is an estimate and is marked as one.
      - ``scan-LEVEL``, ``top-loads`` and ``ir``
      - build/checks, build/signoff/steps/top-loads.log and ir.log
    * - release runs
-     - ``signoff run signoff/LEVEL.toml --release`` on the release 1.1 build's
-       databases, SIGNOFF PASS at every level
-     - runs/release-1.1.rst
+     - ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` on the
+       build, SIGNOFF PASS at every level (not a step of ``make signoff``)
+     - runs/release-1.2.rst, build/release/LEVEL/report.json
    * - hand-off
-     - ``make handoff``, ``make handoff-check`` and ``make handoff-check-timing`` on
-       the release 1.1 build's databases
-     - runs/release-1.1.rst
+     - ``make handoff SIGNOFF_DIR=build/release``, ``make handoff-check`` and ``make
+       handoff-check-timing`` on the build
+     - runs/release-1.2.rst, build/handoff/LEVEL/MANIFEST.txt
    * - view check
-     - ``make view-check`` on the release 1.1 build's databases and views
-     - runs/release-1.1.rst
+     - ``make view-check`` on the build's databases and views
+     - runs/release-1.2.rst, build/view_check/LEVEL.slack.rpt and
+       LEVEL.CORNER.tree.rpt
 
 Outline and placement
 =====================
@@ -360,10 +359,10 @@ build/bev_fuser/views/bev_fuser.CORNER.lib and bev_fuser.CORNER.tree).
      - 38.1
      - 44.3
 
-The release 1.2 build has no view check. On the release 1.1 build, whose views
-carried the arrivals without derates, the top's clock tree paths lay within 2.3 ps of
-flat timing's register arrivals at every corner, the earliest ``clk`` edge at SS
-farthest apart (view check, release 1.1 build, runs/release-1.1.rst).
+The top's clock tree paths lie within 2.8 ps of flat timing's register arrivals with
+the derates at every corner, the earliest falling ``clk`` edge at SS farthest apart
+(2.8 ps early in the view), and the partitions' within 0.05 ps of their own
+(view check, release 1.2 build, build/view_check/LEVEL.CORNER.tree.rpt).
 
 ``write_timing_model`` chooses the earliest and latest sink with each partition's
 clock tree path counted behind its pin but writes only the arrival at the chosen pin,
@@ -752,16 +751,10 @@ In shift mode every port has 2000 ps in and out with the same minimum delays.
      - +254.9, +131.3
      - flat timing, release 1.2 build
 
-The views of release 1.2 carry each level's own timing (Timing views). Timed with
-the top's view and its hand-off SDC at FF, the west inputs keep +7.9 ps (``rad_fill_``),
-+7.8 ps (``cam_fill_``) and +8.2 ps (``req_``) of hold, against +9.7 ps, +9.6 ps and
-+11.6 ps in flat timing of the same databases, so the view errs on the safe side there.
-At SS the view overstates their setup by up to 6.2 ps (``req_valid`` 202.5 against
-196.3 ps), and ``req_ready`` at FF keeps 1.2 ps more hold in the view than in flat
-timing (make view-check, release 1.2 build, runs/release-1.2.rst). A chip path into
-``req_``, ``rad_fill_`` or ``cam_fill_`` must therefore keep 6.2 ps more setup slack at
-SS than a timing run with the views reports, and a path from ``req_ready`` 1.2 ps more
-hold slack at FF.
+The views carry each level's own timing (Timing views). Timed with the top's view and
+its hand-off SDC, no west input and no output reads more than 0.9 ps more slack than
+in flat timing of the same databases, which is within the view check's 1 ps (view
+check, release 1.2 build). The views ask no margin of a chip path beyond that.
 
 Output protocol
 ---------------
@@ -1141,24 +1134,35 @@ handoff-check-negative`` gives both checks bad copies, which they must reject
 Timing views
 ------------
 
-Each level's views are written from its final database and SPEF by flow/views.tcl, one
-OpenROAD session a corner, with ``write_timing_model`` and a copy of the functional
-constraints without ``set_driving_cell``. ``write_timing_model`` writes no derate and
-no clock uncertainty into the view, so the chip applies its own. Its clock tree paths
-are replaced by those of the level's registers (Insertion delay), and the top's views
-build on the partitions' views and their files views/LEVEL.CORNER.tree.
+Each level's views are written from its final database and SPEF by flow/views.tcl,
+three OpenROAD sessions a corner, with one corner loaded in each
+(runs/timing-views.rst). The first writes the Liberty with ``write_timing_model``
+from a copy of the functional constraints without ``set_driving_cell``, and replaces
+its clock tree paths by those of the level's registers with the derates (Insertion
+delay). The second takes each input's required time and each output's arrival from
+the constraints as they are, and the third the same from the pins over a range of
+slews. flow/view_arcs.py then writes each setup and hold arc as the required time with
+the level's derates, and each clock-to-output arc as the arrival without derates (the
+earliest path in the fast view, the latest in the others), less the driving cell's
+delay into the pin. Each check arc is a table over the clock's slew at its pin (5 to
+80 ps) and the data's slew at the input (5 to 120 ps), and each clock-to-output arc a
+table over the clock's slew and the load, exact at the driving cell's slews and
+interpolated elsewhere. The view carries no clock uncertainty, so the chip applies its
+own, and its derates reach the delay arcs only. The fast view is a hold view: time
+setup with the slow view.
 
 ``make view-check`` compares each view with the timing of the database it was written
 from, the top's with flat timing of both levels. The clock tree paths are held within
-10 ps of the arrivals at every register at SS, TT and FF, measured without derates.
-The view is then timed as a chip times it, one instance in a wrapper with the hand-off
-SDC, and the database with its sign-off constraints, derates included. At SS setup and
-FF hold, in func and in shift mode, the view may give the port of each interface with
-the worst flat slack at most 1 ps more slack than flat timing. The check fails on a
-file, pin or figure that is missing or not understood, and ``make check-negative-view``
-shows it rejecting bad inputs. The table gives the largest difference of the clock tree
-paths at any corner and the most slack that the view gives above flat timing (view
-check, release 1.1 build, build/view_check/LEVEL.CORNER.tree.rpt and LEVEL.slack.rpt).
+10 ps of the arrivals at every register at SS, TT and FF, with the derates. The view is
+then timed as a chip times it, one instance in a wrapper with the hand-off SDC, and the
+database with its sign-off constraints, derates included. At SS setup and FF hold, in
+func and in shift mode, the view may give the port of each interface with the worst
+flat slack at most 1 ps more slack than flat timing. The check fails on a file, pin or
+figure that is missing or not understood, and ``make check-negative-view`` shows it
+rejecting bad inputs, among them release 1.1's views. The table gives the largest
+difference of the clock tree paths at any corner, and the most slack that the view
+gives above flat timing and below it (view check, release 1.2 build,
+build/view_check/LEVEL.CORNER.tree.rpt and LEVEL.slack.rpt).
 
 .. list-table::
    :header-rows: 1
@@ -1166,29 +1170,24 @@ check, release 1.1 build, build/view_check/LEVEL.CORNER.tree.rpt and LEVEL.slack
    * - Level
      - Pins compared
      - Clock tree paths (ps)
-     - Setup at SS (ps)
-     - Hold at FF (ps)
+     - Most optimistic port (ps)
+     - Most pessimistic port (ps)
    * - ``bev_bank``
      - ``nbr``, ``cfill``, ``rfill``, ``psum`` and scan, in and out
      - 0.0
-     - 37.3
-     - 11.6
+     - 1.0, the output of every interface at SS setup
+     - 3.0, ``scan_in[0]`` at FF hold
    * - ``bev_mapper``
      - ``req_``, ``rfill``, ``cfill``, ``csr_`` and scan in and out, ``nbr`` out
      - 0.0
-     - 22.3
-     - 8.3
+     - none
+     - 2.3
    * - ``bev_fuser``
      - ``req_``, ``reg_`` and scan in and out, ``rad_fill_`` and ``cam_fill_`` in,
        ``out_`` out
-     - 3.0
-     - 40.6
-     - 80.3
+     - 2.8
+     - 0.9, ``req_valid`` at FF hold in shift mode
+     - 2.9, ``req_valid`` at SS setup
 
-The release's views fail the slack comparison at every level, chiefly because no view
-carries the derates of the block's own paths. The top's own view gives the west inputs
-up to 24.8 ps more hold at FF than flat timing, and ``req_ready`` 80.3 ps more
-(runs/timing-views.rst, section One-sided slack check). The 16.9 ps of Port timing
-come from the top sign-off, which times the top's own cells with derates. A chip that
-times the block through the top's view needs 24.8 ps of hold margin on the west
-inputs at FF.
+Every level passes. No pessimism exceeds 3.0 ps, so none needed a cause of its own in
+the record.
