@@ -71,3 +71,4 @@ view-check-one-sided,2026-12-24,4b7846c,all,views,,,,,,,"one-sided slack check, 
 flat-every-link,2026-12-24,16a9e24 on 4b7846c,all,flat,12.7,0,4.8,,,,"flow of 16a9e24 on the release 1.1 build: boundary skew over every register pair of 39 links 29.8/32.9/42.5 ps SS/TT/FF (28.2/34.4 ps SS/FF as release 1.1 counted); registers 27.2/31.3/33.0 ps off the mean"
 handoff-flat-edges,2026-12-24,16a9e24 on 4b7846c,bev_fuser,handoff,,,,,,,"top's hand-off SDCs count from flat timing's edges (clk at FF 256.2 ps against the top's own 264.8 ps); 18 load tests pass; 72 worst port slacks at SS/TT/FF within 0.001 ps; views' west-input hold optimism at FF 8.7 ps (16.9 with the release SDC)"
 release-1.2,2026-12-24,a6a5845 (b177ed7 + Makefile fix),all,release,12.7,0,8.0,,,,"make signoff (two runs, one build folder): mapper +19.4/+7.6, bank +12.0/+8.1, top +72.4/+8.2 ps; --release PASS 28/29/30 (top after record renewal bebf784); flat setup +12.7 SS, hold +8.0 FF; registers off mean 23.6/29.1/31.5, boundary 26.9/36.0/45.2 ps SS/TT/FF; view check: partitions pass (1.0 ps), top 10 ports optimistic up to 6.2 ps at SS setup; 18 load tests pass, hand-off timing within 0.001 ps"
+release-1.2-clean,2026-12-24,45cbe2b,all,release,12.7,0,7.8,,,,"one make signoff from empty (1 h 29 min build, 29 min checks): every step PASS but flat-skew; mapper +21.3/+8.2, bank +12.0/+8.1, top +70.6/+8.3 ps (record passed); --release PASS 28/29/30; flat setup +12.7 SS, hold +7.8 FF; registers off mean 23.5/28.8/31.2, boundary 26.0/32.8/43.3 ps SS/TT/FF; view check passes at every level (top 0.9 ps optimistic at most, views with slew tables); 18 load tests pass, hand-off timing within 0.001 ps"
