@@ -44,7 +44,7 @@ Changed since release 1.1:
   ([record](runs/timing-views.rst), Arcs over the slews at the pins).
 - The top is built and signed off on these views and repairs hold into the partitions
   with 16 ps of uncertainty at their pins (24 ps in 1.1). Flat hold at FF rose from
-  +4.8 to +8.0 ps.
+  +4.8 to +7.8 ps.
 - `make view-check` compares each view's port slacks, timed with its hand-off SDC, one
   way against flat timing at SS setup and FF hold in both modes.
 - Flat timing runs at TT as well, counts the boundary skew over every register pair
@@ -208,7 +208,7 @@ in `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make -j4 ci NUM_THREADS=8` | the test command (11 minutes on the clean build's 15-core machine): bench, coverage and mutants at every level, the bank through global placement with its plan check, and the early sign-off checks at every level |
-| `make signoff` | every level from RTL to its routed, filled GDS and views (partitions side by side, then the top on their routed views, every ECO stage included), then `signoff run` on each level and the own checks; one line a step in build/signoff/steps and a non-zero exit if any fails. Run again with nothing changed, it reruns only the checks. 1 h 51 min to build and 37 min for the checks for release 1.1 on a 15-core AMD EPYC machine |
+| `make signoff` | every level from RTL to its routed, filled GDS and views (partitions side by side, then the top on their routed views, every ECO stage included), then `signoff run` on each level and the own checks; one line a step in build/signoff/steps and a non-zero exit if any fails. Run again with nothing changed, it reruns only the checks. 1 h 29 min to build and 29 min for the checks for release 1.2 on a 15-core AMD EPYC machine |
 | `make handoff`, `make handoff-check`, `make handoff-check-timing` | the hand-off views of every level into build/handoff/LEVEL with a manifest (sizes, sha256, commit), from the signed-off databases without rebuilding them, with stand-alone SDCs for each mode and corner, the top's counting from flat timing's reference edges; their load test in fresh OpenROAD sessions that cannot see /opt/signoff; and their worst port slacks at SS and FF against the database's, within 1 ps ([record](runs/handoff.rst)). `make handoff-check-negative` gives these checks bad copies, which they must reject |
 | `make place`, `make gds-LEVEL`, `make views-LEVEL` | one level to a stage; the top's floorplan waits for both partitions' routed views |
 | `make flat`, `make check-flat` | flat timing of the routed levels at SS, TT and FF in both modes, and its verdict; `FLAT_FROM=$PWD/build` times a finished build without make checking its stages |
