@@ -137,8 +137,8 @@ hand-off views within 0.001 ps of the database's at SS and FF (its limit is 1.0 
 ``make -k check-negative`` on the build caught every bad input but stopped in
 ``check-negative-view``, whose tree-path cases lacked the line that
 flow/tree_paths.py asks for since the tree paths are derated. Commit 524cc85 adds the
-line and a case without it; ``make check-negative-view`` then passed on its own.
-The whole target was not rerun.
+line and a case without it. ``make -k check-negative`` of commit ebb7369 on the same
+build, which rebuilt nothing, then passed with 61 bad inputs caught.
 
 First build
 -----------
@@ -158,5 +158,4 @@ flat timing gave hold +8.0 ps at FF and a boundary skew of 26.9 / 36.0 / 45.2 ps
 Not run
 -------
 
-A run on another kind of machine, and a second ``make check-negative`` after the
-fix to its view cases.
+A run on another kind of machine.
