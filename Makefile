@@ -267,6 +267,7 @@ $(BUILD)/$(TOP)/reports/regions.rpt $(BUILD)/$(TOP)/$(TOP).png &: $(BUILD)/$(TOP
 	LEVEL=$(TOP) OUT_DIR=$(BUILD)/$(TOP) SDC_FILE=constraints/$(TOP).func.sdc BLOCKS_DIR=$(BLOCKS_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(TOP)/logs/report.log flow/top/report.tcl
 
+include flow/round_even.mk
 include flow/checks.mk
 include flow/ci.mk
 include flow/flat.mk
