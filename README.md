@@ -155,9 +155,10 @@ Known weaknesses of release 1.2:
   only, so the chip takes the hand-off SDCs ([record](runs/handoff.rst)).
 - Release 1.2 ran on one kind of machine. Its flat hold margin of +7.8 ps at FF was not
   shown on another kind of CPU, where release 1.0's top moved by up to 2.8 ps in flat
-  hold. The mapper's rebuild is not repeatable to the last digit on this machine: its
-  first release 1.2 build had 1.9 ps less setup than release 1.1's and the clean build
-  of 45cbe2b the same as release 1.1's (runs/release-1.2.rst).
+  hold. A build does not repeat to the last digit on one kind of machine either. The
+  mapper's global route came out 1 um apart in the two release 1.2 builds with equal
+  content stamps, and its routing and sign-off differ from there (setup +19.4 against
+  +21.3 ps at SS). The cause was not traced (Repeatability).
 - The testbench cannot show a late synchronizer sample, so the reset lengths are
   tested at their minimum but not against a lost cycle (Hubli-BEV specification,
   section Verification).
@@ -175,12 +176,39 @@ SDCs sourced the sign-off installation's port-budget procedures.
 
 ## Repeatability
 
-A build repeats to the last digit on one kind of machine at the default thread
-count: two builds of commit 9fc8632 on two AMD EPYC machines agree at every stage of
-every level, and a rerun of the mapper's detailed route gave the same routing. On
-another CPU (the clean build of release 1.0 ran on an Intel Xeon) the partitions'
-slacks, power and drop repeated, while the top's timing-driven placement carried a
-difference in the last digits into a different top ([record](runs/repeatability.rst)).
+A build does not repeat to the last digit on one kind of machine, even with the same
+inputs and thread count. The two release 1.2 builds, the first of commit a6a5845 and
+the clean one of 45cbe2b, ran at eight threads on the same kind of AMD EPYC machine,
+and `make stage-figures` was run on both ([comparison](runs/repeatability-1.2.txt)).
+Their flows differ only in the views' scripts and checks, and both partitions'
+content stamps are equal at every stage up to and including the global route. The
+bank's lines are equal at every stage, and its databases from the detailed route on
+are byte-identical, although its two global route databases are not (29,132,262 and
+29,132,250 bytes). The mapper's global route differs in its result. After the same
+repairs and the same legalized placement, it ended at 198,465 um in the first build
+and at 198,466 um in the clean one. The stage-figures lines do not see the global
+route, so the first line that differs is the mapper's detailed route.
+
+| Build | `stage-figures bev_mapper route` | Mapper sign-off, setup SS / hold FF |
+|---|---|---|
+| first, a6a5845 | wire data 3069211, wire entries 1358483, routing sum a8322033 | +19.4 / +7.6 ps |
+| clean, 45cbe2b | wire data 3074361, wire entries 1360919, routing sum 37580204 | +21.3 / +8.2 ps |
+
+The cause was not traced. A rebuild of the same commit on this machine may therefore
+give another mapper, here 1.9 ps apart in setup, and with it another top. The top
+cannot be compared in this way, because the
+partitions' views that it was built on differ in every Liberty, by the views' scripts
+and by the mapper's routing. Its lines are equal up to the scan stage and differ from
+global placement on. The clean build's lines are kept in
+[runs/release-1.2.stage-figures.txt](runs/release-1.2.stage-figures.txt).
+
+Two builds of commit 9fc8632 on two AMD EPYC machines had agreed at every stage of
+every level, and a rerun of the mapper's detailed route from its own global route gave
+the same routing. On another CPU (the clean build of release 1.0 ran on an Intel Xeon)
+the partitions' slacks, power and drop repeated, while the top's timing-driven
+placement carried a difference in the last digits into a different top
+([record](runs/repeatability.rst)).
+
 The top's figures moved as follows between the two kinds of machine, so their last
 digits are not to be trusted beyond these steps.
 
