@@ -251,7 +251,7 @@ listed read 0 and ignore writes, and their accesses are still acknowledged.
    * - 0x00
      - ID
      - [31:0] identifier
-     - 0x4245_5601
+     - see Revisions
      - RO
    * - 0x01
      - CONTROL
@@ -345,6 +345,26 @@ port.
 CAM_ORIGIN0 and CAM_ORIGIN1 apply without a drain, and reads never drain. A STATUS
 write clears each bit written with 1 and leaves the others. Writes to ID are
 ignored.
+
+Revisions
+---------
+
+ID tells software which revision of the block it talks to. Revision 2 rounds ties of
+the radar channels to even instead of up (Hubli-BEV specification, section Radar sum,
+rounding and output). Its ports, latency and other registers are those of revision 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID
+     - Radar channel ties
+   * - 1
+     - 0x4245_5601
+     - rounded up
+   * - 2
+     - 0x4245_5602
+     - rounded to even
 
 Internal register bus
 =====================
