@@ -1191,3 +1191,69 @@ build/view_check/LEVEL.CORNER.tree.rpt and LEVEL.slack.rpt).
 
 Every level passes. No pessimism exceeds 3.0 ps, so none needed a cause of its own in
 the record.
+
+Revision 2
+==========
+
+Revision 2 (ECO ``round_even``) rounds ties of the radar channels to even and reads
+0x4245_5602 from ID (Hubli-BEV specification, section Radar sum, rounding and output,
+and Hubli-BEV interface, section Revisions). It is made on revision 1's routed top,
+build/bev_fuser/final.odb. The changed gates of the radar merge are put in, legalized
+with the unchanged cells locked and routed on the changed nets only, and the top is
+then finished, merged into its GDS and given its views as in revision 1
+(flow/round_even.mk, outputs in build/bev_fuser_round_even). The partitions are not
+rebuilt. The outline, the pins, the latency, the throughput, the scan chains and the
+clock trees stay as this document describes them.
+
+The chip team receives new files for the top and the partitions' files of revision 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Revision 2
+   * - bev_fuser.gds
+     - new, the ECO's top merged with the partitions' GDS of revision 1
+   * - bev_fuser.v
+     - new, with the changed gates of the radar merge
+   * - bev_fuser.slow.spef, bev_fuser.typical.spef, bev_fuser.fast.spef
+     - new, extracted from the ECO's routing
+   * - bev_fuser.slow.lib, bev_fuser.typical.lib, bev_fuser.fast.lib
+     - new, written from revision 2's routed database
+   * - bev_fuser.lef
+     - written again from revision 2's routed database, with revision 1's pins and
+       outline
+   * - bev_fuser.MODE.CORNER.sdc
+     - new, because each hand-off SDC holds the reference register's arrivals of the
+       routed database that it was timed on
+   * - MANIFEST.txt of the top
+     - new
+   * - bev_mapper and bev_bank GDS, LEF, Liberty and netlists
+     - byte-identical to revision 1's
+
+The figures of revision 2 are recorded in runs/release-1.3.rst. Until then, the
+figures in the other sections of this document are those of revision 1 (release 1.2
+build, commit 45cbe2b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 1, release 1.2 build
+     - Revision 2
+   * - top setup at SS and hold at FF (top sign-off)
+     - +70.6 and +8.3 ps
+     - see runs/release-1.3.rst
+   * - flat hold at FF (flat timing)
+     - +7.8 ps
+     - see runs/release-1.3.rst
+   * - power of the block, functional mode at TT (top sign-off, estimate)
+     - 194.92 mW
+     - see runs/release-1.3.rst
+   * - unjudged DRC markers of the top (top sign-off)
+     - 71,406
+     - see runs/release-1.3.rst
+   * - the top's stage-figures lines
+     - runs/release-1.2.stage-figures.txt
+     - see runs/release-1.3.rst
