@@ -268,6 +268,7 @@ $(BUILD)/$(TOP)/reports/regions.rpt $(BUILD)/$(TOP)/$(TOP).png &: $(BUILD)/$(TOP
 	  $(OPENROAD_RUN) -log $(BUILD)/$(TOP)/logs/report.log flow/top/report.tcl
 
 include flow/round_even.mk
+include flow/round_even_bench.mk
 include flow/checks.mk
 include flow/ci.mk
 include flow/flat.mk
