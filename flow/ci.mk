@@ -3,12 +3,15 @@
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+.PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS) $(RE)) $(addprefix ci-early-,$(LEVELS))
 ci: ci-function ci-early
 
-ci-function: $(addprefix ci-function-,$(LEVELS))
+ci-function: $(addprefix ci-function-,$(LEVELS) $(RE))
 
-$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+# revision 2 is judged on its patched copy, which a clean checkout lacks
+ci-function-$(RE): design-$(RE)
+
+$(addprefix ci-function-,$(LEVELS) $(RE)): ci-function-%:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_$* \
 	  > $(CI_DIR)/function_$*.log 2>&1 || { tail -40 $(CI_DIR)/function_$*.log; exit 1; }
