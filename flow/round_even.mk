@@ -58,9 +58,12 @@ $(RE_DIR)/stamps/eco_place: FORCE | $(RE_DIR)/eco_insert.odb
 $(RE_DIR)/stamps/eco_route: FORCE | $(RE_DIR)/eco_place.odb
 	$(call content_stamp,$(RE_DIR)/eco_place.odb $($(TOP)_SDC) $(RE_COMMON) $(RE_FLOW)/route.tcl)
 
+# each stage's run time goes to reports/times_STAGE.txt for the ECO's record
+RE_TIMED = start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )) s" > $(RE_DIR)/reports/times_$(1).txt
+
 $(RE_DIR)/eco_insert.odb $(RE_DIR)/eco_place.odb $(RE_DIR)/eco_route.odb: $(RE_DIR)/%.odb: $(RE_DIR)/stamps/%
 	@mkdir -p $(RE_DIR)/logs $(RE_DIR)/reports
-	$(RE_ENV) STAGE=$* $(OPENROAD_RUN) -log $(RE_DIR)/logs/$*.log $(RE_FLOW)/$(subst eco_,,$*).tcl
+	$(call RE_TIMED,$*,$(RE_ENV) STAGE=$* $(OPENROAD_RUN) -log $(RE_DIR)/logs/$*.log $(RE_FLOW)/$(subst eco_,,$*).tcl)
 
 eco_insert-$(RE): $(RE_DIR)/eco_insert.odb
 eco_place-$(RE): $(RE_DIR)/eco_place.odb
@@ -71,9 +74,30 @@ $(RE_DIR)/stamps/finish: FORCE | $(RE_DIR)/eco_route.odb
 	$(call content_stamp,$(RE_DIR)/eco_route.odb $($(TOP)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/finish.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(TOP)))
 
 $(RE_DIR)/final.odb $(RE_DIR)/final.def $(RE_DIR)/final.v $(RE_DIR)/final.spef &: $(RE_DIR)/stamps/finish
-	$(RE_ENV) ROUTED_STAGE=eco_route $(OPENROAD_RUN) -log $(RE_DIR)/logs/finish.log flow/finish.tcl
+	$(call RE_TIMED,finish,$(RE_ENV) ROUTED_STAGE=eco_route $(OPENROAD_RUN) -log $(RE_DIR)/logs/finish.log flow/finish.tcl)
 
 finish-$(RE): $(RE_DIR)/final.odb
+
+# the ECO's endpoints, revision 1 against revision 2, setup at SS and hold at FF, one
+# corner and revision a session
+RE_ENDPOINTS := $(RE_DIR)/reports/eco_endpoints.rpt
+
+$(RE_DIR)/stamps/endpoints: FORCE | $(RE_DIR)/final.odb $(BUILD)/$(TOP)/final.odb
+	$(call content_stamp,$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef $(RE_DIR)/final.odb $(RE_DIR)/final.spef $($(TOP)_SDC) $($(TOP)_VIEWS) $(RE_COMMON) $(RE_FLOW)/endpoints.tcl)
+
+$(RE_ENDPOINTS): $(RE_DIR)/stamps/endpoints
+	rm -f $@.new
+	for revision in $(BUILD)/$(TOP) $(RE_DIR); do for corner in slow fast; do \
+	  $(RE_ENV) CORNER=$$corner ENDPOINTS_DB=$$revision/final.odb ENDPOINTS_SPEF=$$revision/final.spef \
+	    ENDPOINTS_REPORT=$(RE_DIR)/reports/endpoints.part $(OPENROAD_RUN) -log $(RE_DIR)/logs/endpoints.log \
+	    $(RE_FLOW)/endpoints.tcl > /dev/null || exit 1; \
+	  cat $(RE_DIR)/reports/endpoints.part >> $@.new; \
+	done; done
+	mv -f $@.new $@
+	@cat $@
+
+endpoints-$(RE): $(RE_ENDPOINTS)
+.PHONY: endpoints-$(RE)
 
 # GDS merge, as revision 1's
 $(RE_DIR)/stamps/gds: FORCE | $(RE_DIR)/final.def $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
@@ -116,3 +140,28 @@ views-$(RE): $(RE_DIR)/views/$(TOP).lef
 
 clean-$(RE):
 	rm -rf $(RE_DIR)
+
+# revision 2's stage figures after revision 1's, and revision 1's lines of this build
+# against the release 1.2 build's (runs/release-1.2.stage-figures.txt): a line that
+# differs is printed and counted, and does not fail the target
+RE_FIGURE_STAGES := eco_insert eco_place eco_route final
+STAGE_FIGURES_REFERENCE := runs/release-1.2.stage-figures.txt
+
+stage-figures-$(RE):
+	@for stage in $(RE_FIGURE_STAGES); do \
+	  test -f $(RE_DIR)/$$stage.odb || { echo "no database $(RE_DIR)/$$stage.odb"; exit 1; }; \
+	  LEVEL=$(RE) STAGE_DATABASE=$(RE_DIR)/$$stage.odb $(OPENROAD_RUN) flow/report_stage_figures.tcl | grep '^stage-figures' || exit 1; \
+	done
+
+stage-figures-compare:
+	@mkdir -p $(BUILD)/checks
+	$(MAKE) -s stage-figures > $(BUILD)/checks/stage-figures.txt
+	@grep -v '^#' $(STAGE_FIGURES_REFERENCE) | sort > $(BUILD)/checks/stage-figures.reference.sorted
+	@sort $(BUILD)/checks/stage-figures.txt > $(BUILD)/checks/stage-figures.sorted
+	@test -s $(BUILD)/checks/stage-figures.sorted || { echo "stage-figures wrote no line"; exit 1; }
+	@same=$$(comm -12 $(BUILD)/checks/stage-figures.sorted $(BUILD)/checks/stage-figures.reference.sorted | wc -l); \
+	  total=$$(wc -l < $(BUILD)/checks/stage-figures.reference.sorted); \
+	  echo "stage figures: $$same of $$total lines of $(STAGE_FIGURES_REFERENCE) equal in this build"; \
+	  comm -3 $(BUILD)/checks/stage-figures.reference.sorted $(BUILD)/checks/stage-figures.sorted | sed 's/^\t/this build:  /; /^this build:/!s/^/reference:   /'
+
+.PHONY: stage-figures-$(RE) stage-figures-compare
