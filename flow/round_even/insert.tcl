@@ -63,6 +63,24 @@ set bank [$block findInst u_bank3]
 if {$bank eq "NULL"} {
   utl::error FLW 206 "no instance u_bank3"
 }
+# The bank's psum pins stand close together on its edge, and a pin's net routed again
+# shorted to the open pin beside it (rfill_out[253] beside psum_out[129]). Where the
+# pin's net feeds a buffer, the sum bit is therefore taken behind it, and the pin's own
+# wire stays as it was.
+proc sum_bit {bank pin} {
+  set net [eco_pin_net $bank $pin]
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] == 1} {
+    return [eco_pin_net [lindex $buffers 0] Y]
+  }
+  return $net
+}
+
 for {set channel 0} {$channel < 32} {incr channel} {
   set flop [eco_register "u_radar_merge.radar_data\[[expr {8 * $channel}]\]"]
   set old_d [eco_pin_net $flop D]
@@ -73,7 +91,7 @@ for {set channel 0} {$channel < 32} {incr channel} {
   set previous_x {}
   set previous_a {}
   for {set bit 0} {$bit < 8} {incr bit} {
-    set a [eco_pin_net $bank "psum_out\[[expr {$sum_width * $channel + $bit}]\]"]
+    set a [sum_bit $bank "psum_out\[[expr {$sum_width * $channel + $bit}]\]"]
     lassign [eco_register_output [eco_register "u_radar_merge.g_channel\[$channel\].held\[$bit\]"]] b polarity
     set master [expr {$polarity ? "XOR2x1_ASAP7_75t_L" : "XNOR2x1_ASAP7_75t_L"}]
     set x_net [eco_cell $master ${prefix}x$bit $x $y [list A $a B $b]]
