@@ -33,43 +33,69 @@ $(CHECKS_DIR)/cells/asap7.v:
 	done > $@.$$$$.new && mv $@.$$$$.new $@
 
 # scan shift through every chain of a level's netlist
-define scan_check_rules
-$(CHECKS_DIR)/$(1)/scan_chains_pkg.sv $(CHECKS_DIR)/$(1)/scan_chains.txt $(CHECKS_DIR)/$(1)/$(1).v &: \
-  $(BUILD)/$(1)/$(SCAN_STAGE).odb flow/checks/scan_chains.tcl \
-  $(if $(filter $(1),$(TOP)),$(foreach level,$(PARTITIONS),$(CHECKS_DIR)/$(level)/scan_chains_pkg.sv))
-	@mkdir -p $(CHECKS_DIR)/$(1)
-	LEVEL=$(1) WORK_DIR=$(CHECKS_DIR)/$(1) ODB=$(BUILD)/$(1)/$(SCAN_STAGE).odb \
-	  $(OPENROAD_RUN) -log $(CHECKS_DIR)/$(1)/scan_chains.log flow/checks/scan_chains.tcl
+# SCAN_ODB_LEVEL and SCAN_DIR_LEVEL put another database of the level to the test. The
+# top's folder must lie beside the partitions', whose chain lists its walk reads.
+$(foreach level,$(LEVELS),$(eval SCAN_ODB_$(level) ?= $(BUILD)/$(level)/$(SCAN_STAGE).odb))
+$(foreach level,$(LEVELS),$(eval SCAN_DIR_$(level) ?= $(CHECKS_DIR)/$(level)))
 
-check-scan-$(1): $(CHECKS_DIR)/$(1)/scan_chains_pkg.sv $(CHECK_MODELS)
-	$$(call compile_checked,$(CHECKS_DIR)/$(1)/scan_shift.vvp,-s scan_shift_tb \
-	  $(CHECKS_DIR)/$(1)/scan_chains_pkg.sv flow/checks/scan_shift_tb.sv $(CHECKS_DIR)/$(1)/$(1).v \
+define scan_check_rules
+$(SCAN_DIR_$(1))/scan_chains_pkg.sv $(SCAN_DIR_$(1))/scan_chains.txt $(SCAN_DIR_$(1))/$(1).v &: \
+  $(SCAN_ODB_$(1)) flow/checks/scan_chains.tcl \
+  $(if $(filter $(1),$(TOP)),$(foreach level,$(PARTITIONS),$(CHECKS_DIR)/$(level)/scan_chains_pkg.sv))
+	@mkdir -p $(SCAN_DIR_$(1))
+	LEVEL=$(1) WORK_DIR=$(SCAN_DIR_$(1)) ODB=$(SCAN_ODB_$(1)) \
+	  $(OPENROAD_RUN) -log $(SCAN_DIR_$(1))/scan_chains.log flow/checks/scan_chains.tcl
+
+check-scan-$(1): $(SCAN_DIR_$(1))/scan_chains_pkg.sv $(CHECK_MODELS)
+	$$(call compile_checked,$(SCAN_DIR_$(1))/scan_shift.vvp,-s scan_shift_tb \
+	  $(SCAN_DIR_$(1))/scan_chains_pkg.sv flow/checks/scan_shift_tb.sv $(SCAN_DIR_$(1))/$(1).v \
 	  $(if $(filter $(1),$(TOP)),$(foreach level,$(PARTITIONS),$(CHECKS_DIR)/$(level)/$(level).v)) $(CHECK_MODELS))
-	timeout $(SIMULATION_TIMEOUT) $(VVP) -n $(CHECKS_DIR)/$(1)/scan_shift.vvp
+	timeout $(SIMULATION_TIMEOUT) $(VVP) -n $(SCAN_DIR_$(1))/scan_shift.vvp
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call scan_check_rules,$(level))))
 
 # four-state reset simulation of the RTL top
+XSIM_RTL_FILES ?= $(RTL_FILES)
+XSIM_DIR ?= $(CHECKS_DIR)/xsim
 check-xsim: $(CHECK_MODELS)
-	$(call compile_checked,$(CHECKS_DIR)/xsim/reset_xsim.vvp,-s reset_xsim_tb $(RTL_FILES) $(CHECK_MODELS) flow/checks/reset_xsim_tb.sv)
-	timeout $(SIMULATION_TIMEOUT) $(VVP) -n $(CHECKS_DIR)/xsim/reset_xsim.vvp
+	$(call compile_checked,$(XSIM_DIR)/reset_xsim.vvp,-s reset_xsim_tb $(XSIM_RTL_FILES) $(CHECK_MODELS) flow/checks/reset_xsim_tb.sv)
+	timeout $(SIMULATION_TIMEOUT) $(VVP) -n $(XSIM_DIR)/reset_xsim.vvp
 
 # SLVT share of each level, placed where it has been placed
-check-slvt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
-	@mkdir -p $(CHECKS_DIR)/slvt
-	BUILD_DIR=$(BUILD) WORK_DIR=$(CHECKS_DIR)/slvt LEVELS="$(LEVELS)" \
-	  $(OPENROAD_RUN) -log $(CHECKS_DIR)/slvt/slvt_share.log flow/checks/slvt_share.tcl
+SLVT_FROM ?= $(BUILD)
+SLVT_LEVELS ?= $(LEVELS)
+SLVT_DIR ?= $(CHECKS_DIR)/slvt
+check-slvt: $(foreach level,$(SLVT_LEVELS),$(SLVT_FROM)/$(level)/synth.v)
+	@mkdir -p $(SLVT_DIR)
+	BUILD_DIR=$(SLVT_FROM) WORK_DIR=$(SLVT_DIR) LEVELS="$(SLVT_LEVELS)" \
+	  $(OPENROAD_RUN) -log $(SLVT_DIR)/slvt_share.log flow/checks/slvt_share.tcl
 
 # every output of the top's own cells drives a load
-check-top-loads: $(BUILD)/$(TOP)/final.odb
-	@mkdir -p $(CHECKS_DIR)/top_loads
-	LEVEL=$(TOP) OUT_DIR=$(CHECKS_DIR)/top_loads ODB=$< WORK_DIR=$(CHECKS_DIR)/top_loads BLOCKS_DIR=$(BLOCKS_DIR) \
-	  $(OPENROAD_RUN) -log $(CHECKS_DIR)/top_loads/top_loads.log flow/checks/top_loads.tcl
+TOP_LOADS_ODB ?= $(BUILD)/$(TOP)/final.odb
+TOP_LOADS_DIR ?= $(CHECKS_DIR)/top_loads
+check-top-loads: $(TOP_LOADS_ODB)
+	@mkdir -p $(TOP_LOADS_DIR)
+	LEVEL=$(TOP) OUT_DIR=$(TOP_LOADS_DIR) ODB=$< WORK_DIR=$(TOP_LOADS_DIR) BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) -log $(TOP_LOADS_DIR)/top_loads.log flow/checks/top_loads.tcl
 
 # static IR drop of the top and each partition together, from their sign-off reports
 check-ir:
 	$(TCLSH) flow/checks/ir_sum.tcl $(IR_TOP_REPORT) $(IR_PARTITION_REPORTS)
+
+# revision 2 (flow/round_even.mk), whose own checks are the rules above on its files
+# Its finished files are named through RE_FROM, the folder that holds $(RE). Given as an
+# absolute path (RE_FROM=$PWD/build), it checks a revision 2 that is already built
+# without make checking or rebuilding its stages, as FLAT_FROM does for flat timing.
+RE_FROM ?= $(BUILD)
+RE_TOP := $(RE_FROM)/$(RE)
+RE_CHECKS_DIR := $(CHECKS_DIR)/$(RE)
+
+# revision 2's setup at SS and hold at FF in each mode, no more than 2% of the period
+# below revision 1's of the same build
+.PHONY: check-round-even-slack
+check-round-even-slack:
+	$(PYTHON) flow/checks/round_even_slack.py $(SIGNOFF_DIR)/$(TOP)/report.json $(SIGNOFF_DIR)/$(RE)/report.json
 
 # DRC markers of a level's sign-off run by layer and rule, and by what they lie on
 DRC_LEVEL ?= $(TOP)
@@ -88,7 +114,7 @@ CASES := tests/cases
 
 .PHONY: check-negative check-negative-ir check-negative-drc check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads
 check-negative: check-negative-ir check-negative-drc check-negative-flat check-negative-flat-verdict check-negative-slvt check-negative-xsim check-negative-scan check-negative-top-loads \
-  check-negative-view
+  check-negative-view check-negative-round-even
 
 # the view's arc writer on good cases, a view rewritten twice, and figures, edges or
 # slew figures that are unparsed, short, half, extra, miscounted, on falling slews, far
@@ -212,3 +238,67 @@ check-negative-scan: $(CHECKS_DIR)/bev_bank/scan_chains_pkg.sv $(CHECK_MODELS)
 	    $(CHECKS_DIR)/bev_bank/bev_bank.v $(CHECK_MODELS) 2> $(NEGATIVE_DIR)/scan/$$case.log || exit 1; \
 	  $(EXPECT_FAIL) 'FAIL: [0-9]+ scan_out samples differ' timeout $(SIMULATION_TIMEOUT) $(VVP) -n $(NEGATIVE_DIR)/scan/$$case.vvp || exit 1; \
 	done
+
+# revision 2: its slack against revision 1's on reports 3% of the period lower and on
+# unusable ones, and each of its own checks, called as its step calls it, on a bad
+# input (the merge's out_valid set to X by its reset, a netlist with three SLVT cells
+# of four, a database with the loads of one cell cut or scan_in[0] left open, a summed
+# drop over 3%, and a top that is an empty module)
+RE_SLACK_CASES := $(CASES)/round_even_slack
+RE_SLACK_RUN = $(PYTHON) flow/checks/round_even_slack.py $(RE_SLACK_CASES)/$(1).json $(RE_SLACK_CASES)/$(2).json
+RE_NEGATIVE_DIR := $(NEGATIVE_DIR)/$(RE)
+RE_NEGATIVE_CHECKS := slack xsim slvt top-loads scan ir flat
+
+.PHONY: check-negative-round-even $(addprefix check-negative-round-even-,$(RE_NEGATIVE_CHECKS))
+check-negative-round-even: $(addprefix check-negative-round-even-,$(RE_NEGATIVE_CHECKS))
+
+check-negative-round-even-slack:
+	$(call RE_SLACK_RUN,revision1,revision2)
+	$(EXPECT_FAIL) 'setup_slack_func_SS_ns of revision 2 is \+42.3 ps, 28.3 ps below' $(call RE_SLACK_RUN,revision1,setup_low)
+	$(EXPECT_FAIL) 'hold_slack_shift_FF_ns of revision 2 is -20.0 ps, 28.3 ps below' $(call RE_SLACK_RUN,revision1,hold_low)
+	$(EXPECT_FAIL) 'no hold_slack_shift_FF_ns figure' $(call RE_SLACK_RUN,revision1,no_figure)
+	$(EXPECT_FAIL) "setup_slack_shift_SS_ns is 'n/a'" $(call RE_SLACK_RUN,revision1,bad_value)
+	$(EXPECT_FAIL) 'the slack check was not run' $(call RE_SLACK_RUN,revision1,not_run)
+	$(EXPECT_FAIL) 'not of the same build' $(call RE_SLACK_RUN,revision1,other_build)
+	$(EXPECT_FAIL) 'both reports are runs of bev_fuser' $(call RE_SLACK_RUN,revision1,revision1)
+	$(EXPECT_FAIL) 'no report .*missing.json' $(call RE_SLACK_RUN,revision1,missing)
+
+check-negative-round-even-xsim: $(RE_SRC)/design.json $(CHECK_MODELS)
+	@mkdir -p $(RE_NEGATIVE_DIR)/xsim
+	sed "s/out_valid <= 1'b0;/out_valid <= 1'bx;/" $(RE_SRC)/rtl/bev_radar_merge.sv > $(RE_NEGATIVE_DIR)/xsim/bev_radar_merge.sv
+	cmp -s $(RE_SRC)/rtl/bev_radar_merge.sv $(RE_NEGATIVE_DIR)/xsim/bev_radar_merge.sv && { echo "the reset of out_valid was not found"; exit 1; } || true
+	$(EXPECT_FAIL) 'FAIL: [0-9]+ unknown control output samples' $(MAKE) check-xsim XSIM_DIR=$(RE_NEGATIVE_DIR)/xsim \
+	  XSIM_RTL_FILES="$(filter-out %/bev_radar_merge.sv,$(RE_RTL_FILES)) $(RE_NEGATIVE_DIR)/xsim/bev_radar_merge.sv"
+
+check-negative-round-even-slvt:
+	@mkdir -p $(RE_NEGATIVE_DIR)/slvt/from/$(RE)
+	cp $(CASES)/slvt/bev_bank/synth.v $(RE_NEGATIVE_DIR)/slvt/from/$(RE)/synth.v
+	$(EXPECT_FAIL) 'levels over the SLVT share' $(MAKE) check-slvt SLVT_STAGE=final SLVT_FROM=$(RE_NEGATIVE_DIR)/slvt/from \
+	  SLVT_LEVELS=$(RE) SLVT_DIR=$(RE_NEGATIVE_DIR)/slvt
+
+check-negative-round-even-top-loads: $(RE_TOP)/final.odb
+	@mkdir -p $(RE_NEGATIVE_DIR)/top_loads
+	LEVEL=$(TOP) OUT_DIR=$(RE_NEGATIVE_DIR)/top_loads ODB=$< CUT_ODB=$(RE_NEGATIVE_DIR)/top_loads/cut.odb BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) $(CASES)/top_loads/cut_load.tcl
+	$(EXPECT_FAIL) 'outputs of the top.s own cells drive nothing' $(MAKE) check-top-loads \
+	  TOP_LOADS_ODB=$(RE_NEGATIVE_DIR)/top_loads/cut.odb TOP_LOADS_DIR=$(RE_NEGATIVE_DIR)/top_loads
+
+# The folder of the cut chain lies beside the partitions' chain lists, which the walk reads.
+check-negative-round-even-scan: $(RE_TOP)/final.odb
+	@mkdir -p $(RE_NEGATIVE_DIR)/scan
+	LEVEL=$(TOP) OUT_DIR=$(RE_NEGATIVE_DIR)/scan ODB=$< CUT_ODB=$(RE_NEGATIVE_DIR)/scan/open_chain.odb BLOCKS_DIR=$(BLOCKS_DIR) \
+	  $(OPENROAD_RUN) $(CASES)/scan/open_chain.tcl
+	$(EXPECT_FAIL) 'chain 0 forks or stops after 0 elements' $(MAKE) check-scan-$(TOP) SCAN_STAGE=final \
+	  SCAN_ODB_$(TOP)=$(RE_NEGATIVE_DIR)/scan/open_chain.odb SCAN_DIR_$(TOP)=$(CHECKS_DIR)/$(RE)_open_chain
+
+check-negative-round-even-ir:
+	$(EXPECT_FAIL) 'mapper_over.json worst: 3.20% over 3.0%' $(MAKE) check-ir IR_TOP_REPORT=$(CASES)/ir/top.json \
+	  IR_PARTITION_REPORTS=$(CASES)/ir/mapper_over.json
+
+check-negative-round-even-flat:
+	@mkdir -p $(RE_NEGATIVE_DIR)/flat/empty
+	cp $(CASES)/flat/empty_levels.v $(RE_NEGATIVE_DIR)/flat/empty/final.v
+	cp $(CASES)/flat/empty_levels.v $(RE_NEGATIVE_DIR)/flat/empty/final.spef
+	rm -f $(RE_NEGATIVE_DIR)/flat/slow_func.rpt
+	$(EXPECT_FAIL) '^FLAT-ERROR u_mapper is not an instance of bev_mapper' $(MAKE) $(abspath $(RE_NEGATIVE_DIR))/flat/slow_func.rpt \
+	  FLAT_DIR=$(abspath $(RE_NEGATIVE_DIR))/flat FLAT_FROM_$(TOP)=$(abspath $(RE_NEGATIVE_DIR))/flat/empty

@@ -12,10 +12,12 @@ FLAT_IDEAL_CLOCKS ?= 0
 # neither checks nor rebuilds the levels' stages.
 FLAT_FROM ?= $(BUILD)
 
-# ASAP7 has one set of extraction rules, so one SPEF of a level serves every corner
-$(foreach level,$(FLAT_LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(FLAT_FROM)/$(level)/final.v))
+# ASAP7 has one set of extraction rules, so one SPEF of a level serves every corner.
+# FLAT_FROM_LEVEL names another folder for one level, such as revision 2's top.
+$(foreach level,$(FLAT_LEVELS),$(eval FLAT_FROM_$(level) ?= $(FLAT_FROM)/$(level)))
+$(foreach level,$(FLAT_LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(FLAT_FROM_$(level))/final.v))
 $(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),\
-  $(eval FLAT_SPEF_$(level)_$(corner) ?= $(FLAT_FROM)/$(level)/final.spef)))
+  $(eval FLAT_SPEF_$(level)_$(corner) ?= $(FLAT_FROM_$(level))/final.spef)))
 
 FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(corner)_$(mode).rpt))
 
@@ -35,3 +37,10 @@ $(FLAT_DIR)/$(1)_$(2).rpt: flow/flat_timing.tcl constraints/$(TOP).$(2).sdc \
 endef
 
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_rules,$(corner),$(mode)))))
+
+# revision 2's top (flow/round_even.mk) with the same partitions, as the signoff steps
+# flat-slack-round-even and flat-skew-round-even time it
+RE_FLAT_DIR := $(BUILD)/flat_round_even
+.PHONY: flat-round-even
+flat-round-even:
+	$(MAKE) flat FLAT_DIR=$(RE_FLAT_DIR) FLAT_FROM_$(TOP)=$(RE_FROM)/$(RE)
