@@ -247,7 +247,7 @@ check-negative-scan: $(CHECKS_DIR)/bev_bank/scan_chains_pkg.sv $(CHECK_MODELS)
 RE_SLACK_CASES := $(CASES)/round_even_slack
 RE_SLACK_RUN = $(PYTHON) flow/checks/round_even_slack.py $(RE_SLACK_CASES)/$(1).json $(RE_SLACK_CASES)/$(2).json
 RE_NEGATIVE_DIR := $(NEGATIVE_DIR)/$(RE)
-RE_NEGATIVE_CHECKS := slack xsim slvt top-loads scan ir flat
+RE_NEGATIVE_CHECKS := slack xsim slvt top-loads scan ir flat bench
 
 .PHONY: check-negative-round-even $(addprefix check-negative-round-even-,$(RE_NEGATIVE_CHECKS))
 check-negative-round-even: $(addprefix check-negative-round-even-,$(RE_NEGATIVE_CHECKS))

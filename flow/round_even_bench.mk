@@ -12,7 +12,7 @@ RE_BENCH_PERIOD := 0.9434
 RE_VERILATOR := $(VERILATOR) --binary --timing -j $(NUM_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module bev_fuser_tb -o bench
 
-.PHONY: check-negative-round-even
+.PHONY: check-negative-round-even-bench
 
 # case sources
 RE_BENCH_RTL_revision1 := rtl
@@ -37,11 +37,11 @@ endef
 $(foreach case,$(RE_BENCH_CASES),$(eval $(call re_bench_case,$(case))))
 
 # The builds run one after another, so that no more than NUM_THREADS compile at once.
-.NOTPARALLEL: check-negative-round-even
+.NOTPARALLEL: check-negative-round-even-bench
 
 # A catch is a run that ends normally with the tie checks' own failing lines. A crash, a
 # time-out, or a failure from elsewhere in the bench fails the target.
-check-negative-round-even: $(foreach case,$(RE_BENCH_CASES),$(RE_BENCH_DIR)/$(case)/obj/bench)
+check-negative-round-even-bench: $(foreach case,$(RE_BENCH_CASES),$(RE_BENCH_DIR)/$(case)/obj/bench)
 	for case in $(RE_BENCH_CASES); do \
 	  timeout 120 $(RE_BENCH_DIR)/$$case/obj/bench +test=ties +period_ns=$(RE_BENCH_PERIOD) \
 	    > $(RE_BENCH_DIR)/$$case/ties.log 2>&1 || \
@@ -60,4 +60,4 @@ check-negative-round-even: $(foreach case,$(RE_BENCH_CASES),$(RE_BENCH_DIR)/$(ca
 	    [ "$$(grep '^BENCH' $(RE_BENCH_DIR)/revision2/ties.log | tail -1)" != "BENCH PASS" ]; then \
 	  tail -5 $(RE_BENCH_DIR)/revision2/ties.log; echo "revision 2 fails its own bench"; exit 1; \
 	fi
-	@echo "check-negative-round-even: revision 1 and $(words $(RE_BENCH_MUTANTS)) tie mutants caught, revision 2 passes"
+	@echo "check-negative-round-even-bench: revision 1 and $(words $(RE_BENCH_MUTANTS)) tie mutants caught, revision 2 passes"

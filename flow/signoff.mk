@@ -12,7 +12,7 @@ SIGNOFF_LEVEL_STEPS := $(addprefix signoff-,$(LEVELS) $(RE))
 SIGNOFF_CHECK_STEPS := $(addprefix scan-,$(LEVELS)) xsim slvt $(addprefix utilization-,$(PARTITIONS)) top-loads ir flat-slack flat-skew \
   $(addsuffix -round-even,scan xsim slvt top-loads ir flat-slack flat-skew) round-even-slack
 SIGNOFF_STEPS := $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_CHECK_STEPS)
-SIGNOFF_TARGETS := $(foreach level,$(LEVELS) $(RE),gds-$(level) views-$(level))
+SIGNOFF_TARGETS := $(foreach level,$(LEVELS) $(RE),gds-$(level) views-$(level)) endpoints-$(RE)
 
 .PHONY: signoff signoff-build signoff-steps signoff-summary $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 .PHONY: $(addprefix check_final-,$(PARTITIONS)) check-flat
