@@ -23,12 +23,12 @@ set stream [open $::env(ENDPOINTS_REPORT) w]
 puts $stream "# $::env(ENDPOINTS_DB), $corner, [dict get {max setup min hold} $side] slack in ps"
 set worst 1e9
 foreach register $registers {
-  set pin [get_pins [get_full_name [sta::dbInst_to_sta [eco_register $register]]]/D]
+  set pin [get_pins "[[eco_register $register] getName]/D"]
   set path [find_timing_paths -to $pin -path_delay $side]
   if {![llength $path]} {
     utl::error FLW 213 "no timed path to $register"
   }
-  set slack [expr {[sta::time_sta_ui [get_property $path slack]]}]
+  set slack [get_property $path slack]
   set worst [expr {min($worst, $slack)}]
   puts $stream [format "%-36s %8.1f" $register $slack]
 }

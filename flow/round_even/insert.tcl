@@ -85,6 +85,10 @@ for {set channel 0} {$channel < 32} {incr channel} {
   set flop [eco_register "u_radar_merge.radar_data\[[expr {8 * $channel}]\]"]
   set old_d [eco_pin_net $flop D]
   lassign [eco_location $flop] x y
+
+  # Each bit's cells stand at its held register, whose output then drives one more pin
+  # and no long wire. At the result register, an added 19 fF on a held output had cost
+  # 36 ps of setup on the adder's path.
   set prefix c${channel}_
 
   set mismatches {}
@@ -92,14 +96,16 @@ for {set channel 0} {$channel < 32} {incr channel} {
   set previous_a {}
   for {set bit 0} {$bit < 8} {incr bit} {
     set a [sum_bit $bank "psum_out\[[expr {$sum_width * $channel + $bit}]\]"]
-    lassign [eco_register_output [eco_register "u_radar_merge.g_channel\[$channel\].held\[$bit\]"]] b polarity
+    set held [eco_register "u_radar_merge.g_channel\[$channel\].held\[$bit\]"]
+    lassign [eco_register_output $held] b polarity
+    lassign [eco_location $held] held_x held_y
     set master [expr {$polarity ? "XOR2x1_ASAP7_75t_L" : "XNOR2x1_ASAP7_75t_L"}]
-    set x_net [eco_cell $master ${prefix}x$bit $x $y [list A $a B $b]]
+    set x_net [eco_cell $master ${prefix}x$bit $held_x $held_y [list A $a B $b]]
     if {$bit == 0} {
       lappend mismatches $x_net
     } else {
-      set carry [eco_cell OR2x2_ASAP7_75t_L ${prefix}carry$bit $x $y [list A $previous_x B $previous_a]]
-      lappend mismatches [eco_cell XOR2x1_ASAP7_75t_L ${prefix}m$bit $x $y [list A $x_net B $carry]]
+      set carry [eco_cell OR2x2_ASAP7_75t_L ${prefix}carry$bit $held_x $held_y [list A $previous_x B $previous_a]]
+      lappend mismatches [eco_cell XOR2x1_ASAP7_75t_L ${prefix}m$bit $held_x $held_y [list A $x_net B $carry]]
     }
     set previous_x $x_net
     set previous_a $a
