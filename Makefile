@@ -45,7 +45,9 @@ image: $(BUILD)/bev_bank/bev_bank.png $(BUILD)/$(TOP)/$(TOP).png
 
 # content stamps
 # A stamp holds the hash of its inputs and the run settings and is rewritten only when
-# that hash changes, so a fresh checkout (new file dates) reruns nothing.
+# that hash changes, so a fresh checkout (new file dates) reruns nothing. Every stage of
+# the top holds the partitions' views, since a stage's database can come out equal
+# while the Liberty that its timing reads has changed.
 define content_stamp
 	@mkdir -p $(@D)
 	@new=$@.$$$$$$$$.new; sums="$$(sha256sum $(1))" || { echo "an input of $@ is missing"; exit 1; }; \
@@ -71,25 +73,25 @@ $$($(1)_DIR)/stamps/floorplan: FORCE | $$($(1)_DIR)/synth.v $$($(1)_VIEWS)
 	$$(call content_stamp,$$($(1)_DIR)/synth.v $$($(1)_SDC) $$($(1)_VIEWS) flow/open.tcl flow/stage_figures.tcl flow/floorplan.tcl flow/floorplan/$(1).tcl flow/floorplan/partition_pins.tcl flow/floorplan/checks.tcl $(if $(filter $(1),$(TOP)),flow/top/pins.tcl) $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/pdn: FORCE | $$($(1)_DIR)/floorplan.odb
-	$$(call content_stamp,$$($(1)_DIR)/floorplan.odb flow/open.tcl flow/stage_figures.tcl flow/pdn.tcl flow/pdn/$(if $(filter $(1),$(TOP)),top,partition).tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/floorplan.odb $$($(1)_VIEWS) flow/open.tcl flow/stage_figures.tcl flow/pdn.tcl flow/pdn/$(if $(filter $(1),$(TOP)),top,partition).tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/scan: FORCE | $$($(1)_DIR)/pdn.odb
-	$$(call content_stamp,$$($(1)_DIR)/pdn.odb flow/open.tcl flow/stage_figures.tcl flow/scan_replace.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/pdn.odb $$($(1)_VIEWS) flow/open.tcl flow/stage_figures.tcl flow/scan_replace.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/place_global: FORCE | $$($(1)_DIR)/scan.odb
-	$$(call content_stamp,$$($(1)_DIR)/scan.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/scan.odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/place: FORCE | $$($(1)_DIR)/place_global.odb
-	$$(call content_stamp,$$($(1)_DIR)/place_global.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/place.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/place_global.odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/place.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/cts: FORCE | $$($(1)_DIR)/place.odb
-	$$(call content_stamp,$$($(1)_DIR)/place.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/cts.tcl $(if $(filter $(1),$(TOP)),flow/top/cts.tcl flow/top/clock.tcl) flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/place.odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/cts.tcl $(if $(filter $(1),$(TOP)),flow/top/cts.tcl flow/top/clock.tcl) flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/global_route: FORCE | $$($(1)_DIR)/cts.odb
-	$$(call content_stamp,$$($(1)_DIR)/cts.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/global_route.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/cts.odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/global_route.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/route: FORCE | $$($(1)_DIR)/global_route.odb
-	$$(call content_stamp,$$($(1)_DIR)/global_route.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/route.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/global_route.odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/route.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/pdn.odb $$($(1)_DIR)/scan.odb $$($(1)_DIR)/place_global.odb $$($(1)_DIR)/place.odb \
   $$($(1)_DIR)/cts.odb $$($(1)_DIR)/global_route.odb $$($(1)_DIR)/route.odb: \
@@ -114,7 +116,7 @@ views-$(1): $$($(1)_DIR)/views/$(1).lef
 
 # timing repair on the routed database, one corner a session
 $$($(1)_DIR)/stamps/eco: FORCE | $$($(1)_DIR)/route.odb
-	$$(call content_stamp,$$($(1)_DIR)/route.odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/floorplan/checks.tcl $(if $(filter $(1),$(TOP)),flow/top/clock.tcl flow/top/clock_eco.tcl) $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/route.odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/floorplan/checks.tcl $(if $(filter $(1),$(TOP)),flow/top/clock.tcl flow/top/clock_eco.tcl) $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/stamps/eco
 	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) STAGE=route \
@@ -132,7 +134,7 @@ $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/stamps/eco
 $(1)_ROUTED := eco
 
 $$($(1)_DIR)/stamps/finish: FORCE | $$($(1)_DIR)/$$($(1)_ROUTED).odb
-	$$(call content_stamp,$$($(1)_DIR)/$$($(1)_ROUTED).odb $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/finish.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/$$($(1)_ROUTED).odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/finish.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef &: $$($(1)_DIR)/stamps/finish
 	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) ROUTED_STAGE=$$($(1)_ROUTED) \

@@ -75,12 +75,12 @@ reason = "scan flops replace the flops after floorplan and the chains are stitch
 
 # The ECO starts from revision 1's routed top of the same build and may change only
 # the logic of the patch: ports, pins, their order, the outline, the clock tree and the
-# placement of every unchanged cell stay as they were.
+# placement of every unchanged cell stay as they were. The ECO swept no gate, and the
+# check found no change among the filler cells, which are taken out and put back (an
+# except of FILLER* matched nothing), so nothing is excepted.
 [frozen]
 start = "build/bev_fuser/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "the filler is taken out before legalisation and put back after routing, so that new cells can be placed; the filler cells' names and places then differ where new cells stand"
 
 # bump feeds: 12 um pads on a 20 um pitch in six rows alternating VDD and VSS, each over
 # two M9 straps of its supply
