@@ -5,6 +5,12 @@
 # of being rebuilt, and no flow stage runs (see make -n handoff).
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_FROM := $(abspath $(BUILD))
+
+# HANDOFF_FROM_LEVEL names another folder of a level's finished files and
+# HANDOFF_RECORD_LEVEL its sign-off record, as for revision 2's top below.
+$(foreach level,$(LEVELS),$(eval HANDOFF_FROM_$(level) ?= $(HANDOFF_FROM)/$(level)))
+$(foreach level,$(LEVELS),$(eval HANDOFF_RECORD_$(level) ?= $(SIGNOFF_DIR)/$(level)/report.json))
+handoff_relative = $(patsubst $(CURDIR)/%,%,$(1))
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := .lef $(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib .$(corner).spef)
@@ -25,21 +31,22 @@ handoff-check: $(addprefix handoff-check-,$(LEVELS))
 define handoff_rules
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v $(HANDOFF_VIEWS) $(HANDOFF_SDCS))
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_FROM)/$(1)/final.gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_FROM_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_FROM)/$(1)/final.v
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_FROM_$(1))/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(addprefix $(HANDOFF_DIR)/$(1)/$(1),$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/$(1)/$(1)%: $(HANDOFF_FROM)/$(1)/views/$(1)%
+$(addprefix $(HANDOFF_DIR)/$(1)/$(1),$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/$(1)/$(1)%: $(HANDOFF_FROM_$(1))/views/$(1)%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # the top's manifest also holds the partitions' views that the top was built with
 handoff-$(1): $$(HANDOFF_FILES_$(1)) $(if $(filter $(1),$(TOP)),$(addprefix handoff-,$(PARTITIONS)))
-	SIGNOFF_DIR=$(SIGNOFF_DIR) $(PYTHON) flow/handoff_manifest.py $(1) $(HANDOFF_DIR)/$(1) $(if $(filter $(1),$(TOP)),$(PARTITIONS))
+	SIGNOFF_DIR=$(SIGNOFF_DIR) HANDOFF_LEVEL_DIR=$(call handoff_relative,$(HANDOFF_FROM_$(1))) HANDOFF_RECORD=$(HANDOFF_RECORD_$(1)) \
+	  $(PYTHON) flow/handoff_manifest.py $(1) $(HANDOFF_DIR)/$(1) $(if $(filter $(1),$(TOP)),$(PARTITIONS))
 	@cat $(HANDOFF_DIR)/$(1)/MANIFEST.txt
 
 # one session a corner and mode, each with its log; the top reads the partitions' folders
@@ -70,11 +77,11 @@ HANDOFF_FLAT_REPORT = $(if $(filter $(1),$(TOP)),$(FLAT_DIR)/$(3)_$(2).rpt)
 HANDOFF_FLAT_NEEDED = $(if $(filter $(1),$(TOP)),$(abspath $(FLAT_DIR))/$(3)_$(2).rpt)
 
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(HANDOFF_FROM)/$(1)/final.odb \
-  $(HANDOFF_FROM)/$(1)/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) $(call HANDOFF_FLAT_NEEDED,$(1),$(2),$(3)) \
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(HANDOFF_FROM_$(1))/final.odb \
+  $(HANDOFF_FROM_$(1))/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) $(call HANDOFF_FLAT_NEEDED,$(1),$(2),$(3)) \
   flow/handoff_sdc.tcl flow/handoff_open.tcl
 	@mkdir -p $$(@D)
-	@LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$$< SIGNOFF_BUDGET_PROCS=$(SIGNOFF_BUDGET_PROCS) HANDOFF_SDC=$$@ \
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT_DIR=$(call handoff_relative,$(HANDOFF_FROM_$(1))) SDC_FILE=$$< SIGNOFF_BUDGET_PROCS=$(SIGNOFF_BUDGET_PROCS) HANDOFF_SDC=$$@ \
 	  FLAT_REPORT=$(call HANDOFF_FLAT_REPORT,$(1),$(2),$(3)) \
 	  BLOCKS_DIR=$(BLOCKS_DIR) $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log flow/handoff_sdc.tcl > /dev/null || \
 	  { grep -E 'ERROR' $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log | tail -5; echo "hand-off SDC failed: $(HANDOFF_DIR)/$(1)/sdc_$(2)-$(3).log"; exit 1; }
@@ -95,15 +102,16 @@ HANDOFF_TIMING_DIR := $(HANDOFF_DIR)/timing
 # well, where they lie about 9 ps apart.
 HANDOFF_TIMING_CORNERS ?= slow fast
 HANDOFF_TIMING_LIMIT := 1.0
-HANDOFF_TIMING_CASES := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(level).$(mode).$(corner))))
+HANDOFF_TIMING_LEVELS ?= $(LEVELS)
+HANDOFF_TIMING_CASES := $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(level).$(mode).$(corner))))
 handoff_case = $(word $(2),$(subst ., ,$(1)))
 
 define handoff_timing_rule
-$(HANDOFF_TIMING_DIR)/$(1).$(2).$(3).database: constraints/$(1).$(2).sdc $(HANDOFF_FROM)/$(1)/final.odb \
-  $(HANDOFF_FROM)/$(1)/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) $(call HANDOFF_FLAT_NEEDED,$(1),$(2),$(3)) \
+$(HANDOFF_TIMING_DIR)/$(1).$(2).$(3).database: constraints/$(1).$(2).sdc $(HANDOFF_FROM_$(1))/final.odb \
+  $(HANDOFF_FROM_$(1))/views/$(1).$(3).spef $(call HANDOFF_BLOCK_LIBS,$(1),$(3)) $(call HANDOFF_FLAT_NEEDED,$(1),$(2),$(3)) \
   flow/handoff_timing.tcl flow/handoff_open.tcl flow/port_slacks.tcl
 	@mkdir -p $$(@D)
-	@LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$$< SLACK_FILE=$$@ BLOCKS_DIR=$(BLOCKS_DIR) \
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT_DIR=$(call handoff_relative,$(HANDOFF_FROM_$(1))) SDC_FILE=$$< SLACK_FILE=$$@ BLOCKS_DIR=$(BLOCKS_DIR) \
 	  FLAT_REPORT=$(call HANDOFF_FLAT_REPORT,$(1),$(2),$(3)) \
 	  $(OPENROAD_RUN) -log $$@.log flow/handoff_timing.tcl > /dev/null || \
 	  { grep -E 'ERROR' $$@.log | tail -5; echo "database timing failed: $$@.log"; exit 1; }
@@ -184,3 +192,89 @@ handoff-check-negative: $(HANDOFF_FILES_bev_mapper) $(HANDOFF_TIMING_DIR)/bev_ma
 	  echo "the timing comparison passed the top's database counted from its own edge"; exit 1; \
 	fi
 	@echo "PASS: the load test rejected every bad copy, the SDC writer the untranslated construct and the bad flat reports, and the timing comparison the changed delay and the top's own edge"
+
+# revision 2 (flow/round_even.mk): its top beside the same partitions, in a hand-off
+# folder of its own, by the rules above; the hand-off then holds the partitions'
+# files against revision 1's hand-off, which must exist
+RE_HANDOFF_DIR := $(BUILD)/handoff_round_even
+RE_HANDOFF = HANDOFF_DIR=$(RE_HANDOFF_DIR) HANDOFF_FROM_$(TOP)=$(abspath $(RE_DIR)) \
+  HANDOFF_RECORD_$(TOP)=$(SIGNOFF_DIR)/$(RE)/report.json FLAT_DIR=$(RE_FLAT_DIR)
+
+.PHONY: handoff-round-even handoff-check-round-even handoff-check-timing-round-even handoff-identity-round-even
+handoff-round-even:
+	$(MAKE) handoff-$(TOP) $(RE_HANDOFF)
+	$(MAKE) handoff-identity-round-even
+
+handoff-check-round-even:
+	$(MAKE) handoff-check-$(TOP) $(RE_HANDOFF)
+
+handoff-check-timing-round-even:
+	$(MAKE) handoff-check-timing $(RE_HANDOFF) HANDOFF_TIMING_LEVELS=$(TOP)
+
+handoff-identity-round-even:
+	$(PYTHON) flow/checks/handoff_identity.py $(HANDOFF_DIR) $(RE_HANDOFF_DIR) $(PARTITIONS)
+
+# the identity check on small hand-off folders of one partition, each a copy of the
+# first with one change: a file changed with its manifest, a file changed after it, a
+# row left out, an SDC command changed, a problem listed and no manifest; a copy whose
+# SDC differs in a comment only passes
+IDENTITY_NEGATIVE_DIR := $(NEGATIVE_DIR)/identity
+IDENTITY_FILES := $(addprefix bev_bank,.gds .lef .v $(foreach corner,slow typical fast,.$(corner).lib .$(corner).spef) \
+  $(foreach mode,func shift,$(foreach corner,slow typical fast,.$(mode).$(corner).sdc)))
+IDENTITY_RUN = $(PYTHON) flow/checks/handoff_identity.py $(IDENTITY_NEGATIVE_DIR)/first $(IDENTITY_NEGATIVE_DIR)/$(1) bev_bank
+IDENTITY_COPY = rm -rf $(IDENTITY_NEGATIVE_DIR)/$(1) && cp -r $(IDENTITY_NEGATIVE_DIR)/first $(IDENTITY_NEGATIVE_DIR)/$(1)
+IDENTITY_MANIFEST = { printf '\# Hand-off of bev_bank\nlevel: bev_bank\n\nfile\tbytes\tsha256\tcommit\twhat\n'; \
+  for name in $(IDENTITY_FILES); do \
+    printf '%s\t%s\t%s\t%s\tcase file\n' $$name $$(stat -c %s $(IDENTITY_NEGATIVE_DIR)/$(1)/bev_bank/$$name) \
+      $$(sha256sum < $(IDENTITY_NEGATIVE_DIR)/$(1)/bev_bank/$$name | cut -d' ' -f1) 0000000; \
+  done; } > $(IDENTITY_NEGATIVE_DIR)/$(1)/bev_bank/MANIFEST.txt
+
+.PHONY: check-negative-handoff-identity
+check-negative: check-negative-handoff-identity
+check-negative-handoff-identity:
+	rm -rf $(IDENTITY_NEGATIVE_DIR)/first && mkdir -p $(IDENTITY_NEGATIVE_DIR)/first/bev_bank
+	for name in $(IDENTITY_FILES); do \
+	  printf '# written at commit 1111111\ncase %s\n' $$name > $(IDENTITY_NEGATIVE_DIR)/first/bev_bank/$$name || exit 1; \
+	done
+	$(call IDENTITY_MANIFEST,first)
+	$(call IDENTITY_COPY,comment)
+	sed -i 's/1111111/2222222/' $(IDENTITY_NEGATIVE_DIR)/comment/bev_bank/bev_bank.func.slow.sdc
+	$(call IDENTITY_MANIFEST,comment)
+	$(call IDENTITY_RUN,comment)
+	$(call IDENTITY_COPY,changed)
+	echo 'changed' >> $(IDENTITY_NEGATIVE_DIR)/changed/bev_bank/bev_bank.lef
+	$(call IDENTITY_MANIFEST,changed)
+	$(EXPECT_FAIL) 'changed/bev_bank/bev_bank.lef differs from' $(call IDENTITY_RUN,changed)
+	$(call IDENTITY_COPY,stale)
+	echo 'changed' >> $(IDENTITY_NEGATIVE_DIR)/stale/bev_bank/bev_bank.slow.lib
+	$(EXPECT_FAIL) 'stale/bev_bank/bev_bank.slow.lib does not match its manifest' $(call IDENTITY_RUN,stale)
+	$(call IDENTITY_COPY,row)
+	sed -i '/^bev_bank.gds\t/d' $(IDENTITY_NEGATIVE_DIR)/row/bev_bank/MANIFEST.txt
+	$(EXPECT_FAIL) 'has no row for bev_bank.gds' $(call IDENTITY_RUN,row)
+	$(call IDENTITY_COPY,sdc)
+	sed -i 's/^case /set case /' $(IDENTITY_NEGATIVE_DIR)/sdc/bev_bank/bev_bank.shift.fast.sdc
+	$(call IDENTITY_MANIFEST,sdc)
+	$(EXPECT_FAIL) 'sdc/bev_bank/bev_bank.shift.fast.sdc differs from' $(call IDENTITY_RUN,sdc)
+	$(call IDENTITY_COPY,problem)
+	sed -i '2a problem: build/bev_bank/final.gds differs from the file that the record signed off' \
+	  $(IDENTITY_NEGATIVE_DIR)/problem/bev_bank/MANIFEST.txt
+	$(EXPECT_FAIL) 'lists 1 problems' $(call IDENTITY_RUN,problem)
+	$(call IDENTITY_COPY,unlisted)
+	rm $(IDENTITY_NEGATIVE_DIR)/unlisted/bev_bank/MANIFEST.txt
+	$(EXPECT_FAIL) 'no manifest .*unlisted/bev_bank/MANIFEST.txt' $(call IDENTITY_RUN,unlisted)
+
+# revision 2's top handed off with revision 1's sign-off record, which the manifest
+# must refuse; the case folder links to revision 2's hand-off and holds its own manifest
+RE_RECORD_CASE_DIR := $(BUILD)/handoff_round_even_record_case
+.PHONY: handoff-check-negative-round-even
+handoff-check-negative-round-even:
+	@test -f $(RE_HANDOFF_DIR)/$(TOP)/MANIFEST.txt || { echo "no hand-off of revision 2 in $(RE_HANDOFF_DIR)"; exit 1; }
+	rm -rf $(RE_RECORD_CASE_DIR)
+	for level in $(LEVELS); do \
+	  mkdir -p $(RE_RECORD_CASE_DIR)/$$level || exit 1; \
+	  for file in $(abspath $(RE_HANDOFF_DIR))/$$level/$$level.*; do ln -s $$file $(RE_RECORD_CASE_DIR)/$$level/ || exit 1; done; \
+	done
+	$(EXPECT_FAIL) 'report.json was not run on build/$(RE)/final.odb' env SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	  HANDOFF_LEVEL_DIR=$(RE_DIR) HANDOFF_RECORD=$(SIGNOFF_DIR)/$(TOP)/report.json \
+	  $(PYTHON) flow/handoff_manifest.py $(TOP) $(RE_RECORD_CASE_DIR)/$(TOP) $(PARTITIONS)
+	@grep '^problem' $(RE_RECORD_CASE_DIR)/$(TOP)/MANIFEST.txt

@@ -3,7 +3,9 @@ commit and what it is. It fails, after writing, if a file is missing, if the lev
 sign-off record is no PASS or was run on other files, or if a view is older than the
 final database. Usage: handoff_manifest.py LEVEL FOLDER [PARTITION ...] (PARTITION for
 the top: the partitions whose views it was built with, handed off beside it). The
-sign-off records are read from SIGNOFF_DIR, by default the signoff folder of the build."""
+sign-off records are read from SIGNOFF_DIR, by default the signoff folder of the build.
+HANDOFF_LEVEL_DIR names another folder of the level's finished files, such as revision
+2's top, and HANDOFF_RECORD the sign-off record of those files."""
 import hashlib
 import json
 import os
@@ -41,7 +43,7 @@ if modified:
     commit += " (uncommitted changes)"
 
 # (file, source, what it is); the notes on the SRAM model are added below
-level_dir = os.path.join(build, level)
+level_dir = os.environ.get("HANDOFF_LEVEL_DIR") or os.path.join(build, level)
 views = os.path.join(level_dir, "views")
 top = bool(partitions)
 files = [(f"{level}.gds", f"{level_dir}/final.gds",
@@ -78,7 +80,8 @@ if total:
                 problems.append(f"{source} sets no derate on the {own} typical-only SRAMs")
 
 # sign-off record: the verdict and the hashes of the files it was run on
-record_path = f"{os.environ.get('SIGNOFF_DIR') or build + '/signoff'}/{level}/report.json"
+record_path = (os.environ.get("HANDOFF_RECORD")
+               or f"{os.environ.get('SIGNOFF_DIR') or build + '/signoff'}/{level}/report.json")
 record = json.load(open(record_path)) if os.path.exists(record_path) else {}
 checked = []
 for path, digest in record.get("inputs", {}).items():
@@ -87,6 +90,9 @@ for path, digest in record.get("inputs", {}).items():
         checked.append(os.path.basename(path) if path.startswith("constraints/") else path)
         if sha256(here) != digest:
             problems.append(f"{path} differs from the file that {record_path} signed off")
+database = os.path.relpath(f"{level_dir}/final.odb")
+if record and database not in record.get("inputs", {}):
+    problems.append(f"{record_path} was not run on {database}")
 if record.get("verdict") != "PASS":
     problems.append(f"{record_path}: verdict {record.get('verdict', 'missing')}, not PASS")
 odb_time = os.path.getmtime(f"{level_dir}/final.odb")
@@ -107,7 +113,8 @@ for name, source, what in files:
 
 spefs = {row[2] for row in rows if row[0].endswith(".spef")}
 lines = [f"# Hand-off of {level}, routed, filled and signed off",
-         f"level: {level}",
+         f"level: {level}"
+         + (f", from {level_dir}" if os.path.normpath(level_dir) != os.path.normpath(os.path.join(build, level)) else ""),
          f"commit: {commit}, HEAD when handed off" + ("; modified: " + ", ".join(modified) if modified else ""),
          f"written: {time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())} by make handoff (flow/handoff.mk)",
          f"sign-off: {record_path}, verdict {record.get('verdict', 'missing')}, run on these files, which are unchanged: "
