@@ -6,6 +6,10 @@ VIEW_CHECK_DIR ?= $(BUILD)/view_check
 VIEW_CHECK_FROM ?= $(abspath $(BUILD))
 VIEW_CHECK_VIEWS ?= $(VIEW_CHECK_FROM)
 VIEW_CHECK_HANDOFF ?= $(VIEW_CHECK_FROM)/handoff
+# VIEW_CHECK_FROM_LEVEL and VIEW_CHECK_VIEWS_LEVEL name another folder of one level's
+# databases and of its views, as for revision 2's top below.
+$(foreach level,$(LEVELS),$(eval VIEW_CHECK_FROM_$(level) ?= $(VIEW_CHECK_FROM)/$(level)))
+$(foreach level,$(LEVELS),$(eval VIEW_CHECK_VIEWS_$(level) ?= $(VIEW_CHECK_VIEWS)/$(level)/views))
 VIEW_CHECK_CORNERS := slow typical fast
 VIEW_CHECK_SLACK_CORNERS := slow fast
 VIEW_CHECK_MODES := func shift
@@ -15,12 +19,12 @@ VIEW_CHECK_LEVELS_bev_bank := bev_bank
 VIEW_CHECK_LEVELS_bev_mapper := bev_mapper
 VIEW_CHECK_LEVELS_$(TOP) := $(TOP) $(PARTITIONS)
 # the top's sessions are the longest, so they come first
-VIEW_CHECK_ORDER := $(TOP) $(PARTITIONS)
+VIEW_CHECK_ORDER ?= $(TOP) $(PARTITIONS)
 VIEW_CHECK_REPORTS := $(foreach level,$(VIEW_CHECK_ORDER),$(VIEW_CHECK_DIR)/$(level).slack.rpt \
   $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/$(level).$(corner).tree.rpt))
 VIEW_CHECK_SESSION = FLOW_DIR=$(CURDIR)/flow CHECK_LEVEL=$(1) CHECK_CORNER=$(2) \
-  CHECK_NETLISTS="$(foreach level,$(VIEW_CHECK_LEVELS_$(1)),$(level)=$(VIEW_CHECK_FROM)/$(level)/final.v)" \
-  CHECK_SPEFS="$(foreach level,$(VIEW_CHECK_LEVELS_$(1)),$(level)=$(VIEW_CHECK_FROM)/$(level)/final.spef)"
+  CHECK_NETLISTS="$(foreach level,$(VIEW_CHECK_LEVELS_$(1)),$(level)=$(VIEW_CHECK_FROM_$(level))/final.v)" \
+  CHECK_SPEFS="$(foreach level,$(VIEW_CHECK_LEVELS_$(1)),$(level)=$(VIEW_CHECK_FROM_$(level))/final.spef)"
 VIEW_CHECK_RUN = timeout $(VIEW_CHECK_TIMEOUT) $(STA) -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/view_check.tcl > $(1) 2>&1 || \
   { grep VIEW-ERROR $(1) || { echo "view check session failed or timed out: $(1)"; tail -20 $(1); }; exit 1; }
 
@@ -37,26 +41,26 @@ view-check: $(VIEW_CHECK_REPORTS)
 
 define view_check_tree_rules
 $(VIEW_CHECK_DIR)/$(1).$(2).figures: flow/view_check.tcl constraints/$(1).func.sdc \
-  $(foreach level,$(VIEW_CHECK_LEVELS_$(1)),$(VIEW_CHECK_FROM)/$(level)/final.v $(VIEW_CHECK_FROM)/$(level)/final.spef)
+  $(foreach level,$(VIEW_CHECK_LEVELS_$(1)),$(VIEW_CHECK_FROM_$(level))/final.v $(VIEW_CHECK_FROM_$(level))/final.spef)
 	@mkdir -p $(VIEW_CHECK_DIR)
 	$(call VIEW_CHECK_SESSION,$(1),$(2)) CHECK_KIND=tree CHECK_FIGURES=$$@ \
 	  $(call VIEW_CHECK_RUN,$(VIEW_CHECK_DIR)/$(1).$(2).tree.log)
 
-$(VIEW_CHECK_DIR)/$(1).$(2).tree.rpt: $(VIEW_CHECK_DIR)/$(1).$(2).figures flow/view_check.py $(VIEW_CHECK_VIEWS)/$(1)/views/$(1).$(2).lib
-	@$(call VIEW_CHECK_REPORT,tree $(VIEW_CHECK_VIEWS)/$(1)/views/$(1).$(2).lib $$<,$$@)
+$(VIEW_CHECK_DIR)/$(1).$(2).tree.rpt: $(VIEW_CHECK_DIR)/$(1).$(2).figures flow/view_check.py $(VIEW_CHECK_VIEWS_$(1))/$(1).$(2).lib
+	@$(call VIEW_CHECK_REPORT,tree $(VIEW_CHECK_VIEWS_$(1))/$(1).$(2).lib $$<,$$@)
 endef
 
 define view_check_slack_rules
-$(VIEW_CHECK_DIR)/$(1).$(3).$(2).view.slacks: flow/view_check.tcl $(VIEW_CHECK_VIEWS)/$(1)/views/$(1).$(2).lib \
+$(VIEW_CHECK_DIR)/$(1).$(3).$(2).view.slacks: flow/view_check.tcl $(VIEW_CHECK_VIEWS_$(1))/$(1).$(2).lib \
   $(VIEW_CHECK_HANDOFF)/$(1)/$(1).$(3).$(2).sdc
 	@mkdir -p $(VIEW_CHECK_DIR)
 	$(call VIEW_CHECK_SESSION,$(1),$(2)) CHECK_KIND=view CHECK_MODE=$(3) CHECK_SLACKS=$$@ \
-	  CHECK_LIBERTY=$(VIEW_CHECK_VIEWS)/$(1)/views/$(1).$(2).lib CHECK_WRAPPER=$(VIEW_CHECK_DIR)/$(1).$(3).$(2).wrapper.v \
+	  CHECK_LIBERTY=$(VIEW_CHECK_VIEWS_$(1))/$(1).$(2).lib CHECK_WRAPPER=$(VIEW_CHECK_DIR)/$(1).$(3).$(2).wrapper.v \
 	  CHECK_SDC=$(VIEW_CHECK_HANDOFF)/$(1)/$(1).$(3).$(2).sdc \
 	  $(call VIEW_CHECK_RUN,$(VIEW_CHECK_DIR)/$(1).$(3).$(2).view.log)
 
 $(VIEW_CHECK_DIR)/$(1).$(3).$(2).flat.slacks: flow/view_check.tcl constraints/$(1).$(3).sdc \
-  $(foreach level,$(VIEW_CHECK_LEVELS_$(1)),$(VIEW_CHECK_FROM)/$(level)/final.v $(VIEW_CHECK_FROM)/$(level)/final.spef)
+  $(foreach level,$(VIEW_CHECK_LEVELS_$(1)),$(VIEW_CHECK_FROM_$(level))/final.v $(VIEW_CHECK_FROM_$(level))/final.spef)
 	@mkdir -p $(VIEW_CHECK_DIR)
 	$(call VIEW_CHECK_SESSION,$(1),$(2)) CHECK_KIND=flat CHECK_MODE=$(3) CHECK_SLACKS=$$@ CHECK_SDC=constraints/$(1).$(3).sdc \
 	  $(call VIEW_CHECK_RUN,$(VIEW_CHECK_DIR)/$(1).$(3).$(2).flat.log)
@@ -74,6 +78,14 @@ $(foreach level,$(VIEW_CHECK_ORDER),$(foreach corner,$(VIEW_CHECK_SLACK_CORNERS)
   $(eval $(call view_check_slack_rules,$(level),$(corner),$(mode))))))
 $(foreach level,$(VIEW_CHECK_ORDER),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_check_tree_rules,$(level),$(corner)))))
 $(foreach level,$(VIEW_CHECK_ORDER),$(eval $(call view_check_level_rules,$(level))))
+
+# revision 2's top (flow/round_even.mk) against its flat timing with the same
+# partitions, timed with its own hand-off SDCs (make handoff-round-even)
+.PHONY: view-check-round-even
+view-check-round-even:
+	$(MAKE) view-check VIEW_CHECK_DIR=$(BUILD)/view_check_round_even VIEW_CHECK_ORDER=$(TOP) \
+	  VIEW_CHECK_FROM_$(TOP)=$(abspath $(RE_DIR)) VIEW_CHECK_VIEWS_$(TOP)=$(abspath $(RE_DIR))/views \
+	  VIEW_CHECK_HANDOFF=$(abspath $(RE_HANDOFF_DIR))
 
 # the check and the clock tree rewrite on bad inputs, each of which they must reject
 VIEW_CASES := $(CASES)/view_check
