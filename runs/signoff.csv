@@ -36,6 +36,26 @@ bev_fuser,synth_cells,8726
 bev_fuser,throughput_per_kcycle_at_32_lanes,1000
 bev_fuser,timed_endpoints,17566
 bev_fuser,wire_length_um,158020
+bev_fuser_round_even,bench_fused_per_kcycle,1000
+bev_fuser_round_even,bench_lanes,32
+bev_fuser_round_even,bench_latency_cycles,24
+bev_fuser_round_even,bench_latency_max_cycles,24
+bev_fuser_round_even,bench_latency_min_cycles,24
+bev_fuser_round_even,cell_area_um2,1697.02
+bev_fuser_round_even,core_area_um2,79194.1
+bev_fuser_round_even,die_area_um2,79534
+bev_fuser_round_even,excepted_endpoints,312
+bev_fuser_round_even,exceptions,14
+bev_fuser_round_even,hold_slack_ns,0.008132
+bev_fuser_round_even,latency_spread,0
+bev_fuser_round_even,max_delays_ns,0.9434
+bev_fuser_round_even,period_ns,0.9434
+bev_fuser_round_even,power_mw,195.34
+bev_fuser_round_even,setup_slack_ns,0.06951
+bev_fuser_round_even,synth_cells,10151
+bev_fuser_round_even,throughput_per_kcycle_at_32_lanes,1000
+bev_fuser_round_even,timed_endpoints,17566
+bev_fuser_round_even,wire_length_um,180156
 bev_mapper,bench_fused_per_kcycle,1000
 bev_mapper,bench_lanes,32
 bev_mapper,bench_latency_cycles,24
