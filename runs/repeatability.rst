@@ -89,9 +89,12 @@ single value of the mapper's slow Liberty changed in its last digit (the rise
      - f29367cf
 
 The cause is therefore in the tools' arithmetic on the other CPU, not in the flow.
-With the same inputs, flow and thread count the build repeats to the last digit on
-one kind of machine, so no order that follows a memory address or a tie settled by
-timing varies there. The flow sets no run-time limit, and the second EPYC build ran
+Two builds of commit 9fc8632 on one kind of machine agreed at every stage, but the
+two release 1.2 builds later did not: with equal content stamps up to the global
+route, the mapper's global route ended 1 um apart and its detailed route differed
+(README, Repeatability; runs/repeatability-1.2.txt). A build therefore does not
+repeat to the last digit on one kind of machine either, and the statement made here
+from the 9fc8632 builds alone no longer holds. The flow sets no run-time limit, and the second EPYC build ran
 beside other jobs (a load of up to 38 on 15 cores) and still repeated the first. A
 result that differs in its last digit on the other CPU, such as a library routine
 that takes other instructions there, is enough. It showed first in the mapper's

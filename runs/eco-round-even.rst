@@ -1,0 +1,161 @@
+ECO round_even
+==============
+
+Revision 2 of the top rounds each radar channel to nearest with ties to even and reads
+ID 0x4245_5602 (doc/specification.rst, Radar sum, rounding and output; doc/interface.rst,
+Revisions). It is made as a functional ECO on revision 1's routed top of the same build,
+``build/bev_fuser/final.odb``, by the stages of ``flow/round_even.mk``. The partitions
+are used as they are. The figures below are from the ECO on the release 1.2 build of
+commit 45cbe2b, run with the scripts of commit 6a26427. Release 1.3 repeats it in a clean
+build (runs/release-1.3.rst).
+
+The patch
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Files
+     - Lines added / removed
+   * - ``eco/round_even/rtl.patch``
+     - ``bev_radar_merge.sv``, ``bev_pkg.sv``
+     - 9 / 4
+   * - ``eco/round_even/model.patch``
+     - ``bev_model_pkg.sv``
+     - 12 / 7
+   * - ``eco/round_even/tb.patch``
+     - ``bev_fuser_tb.sv``, ``design.json``
+     - 192 / 9
+
+Make applies the patches with ``patch -p1`` to a copy in
+``build/bev_fuser_round_even/design``, which is revision 2's design, and synthesises its
+top with the partitions as black boxes (``synth.v``, the equivalence reference).
+
+The logic put in
+----------------
+
+The low 8 bits of the biased sum ``S + 128`` are 0 exactly when, with sum bits ``a``
+and held bits ``b``, ``a0 ^ b0`` is 0 and each higher ``a[i] ^ b[i]`` equals the carry
+``a[i-1] | b[i-1]``. ``flow/round_even/insert.tcl`` builds this without a carry chain,
+for each of the 32 channels, as 8 XOR or XNOR gates (one input from the held
+register's inverting output), 7 OR gates for the carries, 7 XOR gates for the
+mismatches, two OR4 and an OA21 that keeps bit 0 only where some bit mismatches. Its
+inputs are found by query: ``radar_data[8c]``, ``g_channel[c].held[i]`` and the bank 3
+pin ``psum_out[18c+i]``. Where that pin's net feeds a buffer, the sum bit is taken behind
+the buffer. At the ID, two AND4 of the inverted ``csr_addr`` bits, a NAND2, an OR2 and a
+NOR2 with ``issue`` find a local read of address 0, and an AND2 and an OR2 in front of
+``read_hold[0]`` and ``read_hold[1]`` clear bit 0 and set bit 1 on it. The new cells are
+named ``eco_re_*``, LVT, with no ``xp`` or ``x1p`` size.
+
+Goals, written before the ECO ran
+---------------------------------
+
+The goals stand in ``signoff/bev_fuser_round_even.toml`` (commit 61cc766, before the
+first ECO run), each with its reason there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - ECO of the release 1.2 build
+   * - ``cells_added``
+     - at most 1,678, twice the estimate of 839
+     - 807
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_removed`` / ``cells_resized``
+     - (recorded)
+     - 0 / 0
+   * - ``nets_rerouted``
+     - at most 2,087
+     - 1,581 (1,362 nets with changed pins)
+   * - setup at SS, func / shift
+     - at least +51.7 / +678.0 ps
+     - +69.5 / +696.1 ps
+   * - hold at FF, func / shift
+     - at least 0
+     - +8.1 / +8.1 ps
+
+No gate went dead, so none was swept, and no cell was resized. Timing needed no repair.
+
+Stages and run time
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does
+     - Time
+   * - ``eco_insert``
+     - takes out the filler (244,368 cells), puts in the 807 cells, sweeps dead gates
+     - 25 s
+   * - ``eco_place``
+     - legalises with every unchanged cell LOCKED; largest move of a new cell 10.0 um
+     - 7 s
+   * - ``eco_route``
+     - makes the 1,362 changed nets again inside an incremental global route, routes
+       them in detail, checks antennas
+     - 1,569 s
+   * - ``finish``
+     - puts the filler back (240,483 cells), writes the database, netlist and SPEF
+     - 83 s
+
+The detailed route started from 3,582 violations and ended with none in one round, at
+eight threads on a machine shared with other runs.
+
+Endpoints of the ECO
+--------------------
+
+``make endpoints-bev_fuser_round_even`` times the 34 endpoints, one corner and revision a
+session, from each revision's database and SPEF with the functional SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint slack, ps
+     - Revision 1
+     - Revision 2
+   * - worst ``radar_data[8c]`` setup at SS
+     - +106.0
+     - +79.5 (each of the 32 lost 18.6 to 55.9, 28.0 on average)
+   * - worst ``read_hold[1:0]`` setup at SS
+     - +496.3
+     - +473.5
+   * - worst of the 34 at hold FF
+     - +41.7
+     - +47.8
+   * - worst of the level, setup SS / hold FF
+     - +70.6 / +8.3
+     - +69.5 / +8.1
+
+The OA21 in front of each bit 0 lies on the adder's path, which costs each channel's
+bit 0 about 20 ps at SS; the rest comes from the longer held outputs' wires.
+
+What failed on the way
+----------------------
+
+- The first version placed every new cell of a channel at its result register. The
+  held registers' outputs then drove up to 19 fF of wire: setup at SS fell to +37.0 ps
+  (``held[5]`` into ``radar_data[136]``) and 24 pins broke the 320 ps slew limit. Each
+  bit's cells now stand at its held register.
+- Taking a pin off a changed net and putting it back inside the incremental window gave
+  the new nets no guides, since the router does not see edits made in an earlier
+  session, and the detailed route started from 13,765 violations. Each changed net is now
+  made again inside the window.
+- With the sum bits taken at the bank pins, the rerouted ``psum[129]`` shorted on M6 to
+  the open ``rfill_out[253]`` beside it, in three detailed rounds alike. Taking the bit
+  behind the pin's buffer left the bank pins' wires as they were.
+- An ``except`` of the filler in ``[frozen]`` matched no change and failed the check: the
+  filler that is taken out and put back shows no change there.
+
+Not checked
+-----------
+
+The saturating tie (0x7e above the range) cannot be reached through the inputs, since
+the weights sum to 256; the bench checks it in the model only. The random mutant draw
+placed no mutant in the tie logic; three tie mutants of ``tests/cases/round_even`` are
+caught by ``make check-negative-round-even-bench``.

@@ -249,8 +249,9 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make picture` | the picture above, from the top's merged GDS |
 
 `build/` holds every output and is not committed. Each stage keeps a stamp of the
-content of its inputs and of the thread count. Results repeat only at the default
-`NUM_THREADS` of 8, and a make with another count rebuilds from synthesis.
+content of its inputs and of the thread count, and a make with another count than the
+default `NUM_THREADS` of 8 rebuilds from synthesis. Even at 8 threads a rebuild need
+not repeat to the last digit (Repeatability).
 
 ## Layout of the repository
 
