@@ -215,6 +215,8 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make check-scan-LEVEL SCAN_STAGE=final`, `make check-xsim`, `make check-slvt SLVT_STAGE=final`, `make check_final-LEVEL`, `make check-top-loads`, `make check-ir` | the own checks: scan shift through every chain, the four-state reset simulation, the SLVT share, utilization and the plan's figures per partition, the loads of the top's own cells, and the summed drop |
 | `make check-negative` | each own check on bad inputs from tests/cases, which it must reject |
 | `make view-check` | each level's Liberty views against the timing of its database, the top's against flat timing: the clock tree paths at SS, TT and FF, and the slack at one input and one output of every interface at SS setup and FF hold in both modes, the view timed with its hand-off SDC, which may not exceed flat timing's by more than 1 ps ([record](runs/timing-views.rst)). Run it with `make -j3` |
+| `make check-round-even-slack`, `make flat-round-even` | revision 2 (ECO `round_even`, built by `make gds-bev_fuser_round_even views-bev_fuser_round_even` in build/bev_fuser_round_even): its setup at SS and hold at FF in each mode held within 2% of the period of revision 1's sign-off run of the same build, and flat timing of its top with the partitions into build/flat_round_even. `make signoff` runs these and the other own checks on revision 2 as the steps ending in `-round-even`; `RE_FROM=$PWD/build` names a revision 2 that is already built without make checking its stages |
+| `make handoff-round-even`, `make handoff-check-round-even`, `make handoff-check-timing-round-even`, `make view-check-round-even` | the hand-off of revision 2's top beside the same partitions into build/handoff_round_even, with the partitions' files held byte-identical to revision 1's hand-off in build/handoff (`make handoff-identity-round-even`), its load tests and timing comparison, and its view check into build/view_check_round_even. `make handoff-check-negative-round-even` hands it off with revision 1's sign-off record, which the manifest must refuse |
 | `make stage-figures` | one line of figures for every saved stage database of every level, as the stages' logs end ([record](runs/repeatability.rst)) |
 | `make clock_strips-LEVEL` | a partition's clock tree table (mean, spread, strip means, SRAM lead, slacks, tree power) at the tree stage, or routed with `CLOCK_STAGE=final CLOCK_SPEF=build/LEVEL/final.spef`; it fails off the skew targets ([record](runs/clock-skew.rst)) |
 | `make drc-markers` | the top's unjudged DRC markers of its last sign-off run, by rule, layer and what they lie on ([record](runs/drc-markers.rst)) |
