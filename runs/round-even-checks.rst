@@ -41,9 +41,9 @@ six and two CPUs.
        final.spef, final.gds, views and the patched top's synth.v, copied from the
        ECO's build on the same release 1.2 levels
 
-The stand-in pass ran with the own checks of commit b6ef955 and the hand-off and view
-check rules as then committed in d56b14b and ab41d1a. The revision 2 pass ran at
-commit ab41d1a.
+The stand-in pass ran with the own checks of commit b6ef955 and with the hand-off and
+view check rules that were committed unchanged just after it, in d56b14b and ab41d1a.
+The revision 2 pass ran at commit ab41d1a.
 
 The patched copy in build/bev_fuser_round_even/design was made by this branch's
 ``make design-bev_fuser_round_even``. Its RTL and model equal those that the ECO was
@@ -180,6 +180,7 @@ Revision 1's ``make handoff``, ``handoff-check`` and ``handoff-check-timing`` we
 again on this build after the change to their rules. Their GDS, LEF, netlists,
 Liberty and SPEF were byte-identical to release 1.2's hand-off and their SDCs equal
 but for comments, all 18 load tests passed and the timing comparison kept 0.001 ps.
+Revision 1's ``make view-check`` passed at every level.
 
 Bad inputs
 ----------
@@ -226,5 +227,6 @@ One ``make signoff`` from an empty build folder was not run, so the order and th
 counts of the whole target were seen only in ``make -n signoff``, which lists revision
 2's stages after revision 1's. The sign-off runs here shared six CPUs and took 75 and
 33 minutes where release 1.2's top took 20. Revision 2's bench in this build is the
-first draft. The ECO's build was rerun after the files above were taken, and that
-later output was not checked.
+first draft. The ECO's build was rerun after the files above were taken. Its later
+final.odb (sha256 8a25c11e055b6794...) and views came without a new GDS and were not
+checked.
