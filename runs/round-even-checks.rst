@@ -180,7 +180,8 @@ Revision 1's ``make handoff``, ``handoff-check`` and ``handoff-check-timing`` we
 again on this build after the change to their rules. Their GDS, LEF, netlists,
 Liberty and SPEF were byte-identical to release 1.2's hand-off and their SDCs equal
 but for comments, all 18 load tests passed and the timing comparison kept 0.001 ps.
-Revision 1's ``make view-check`` passed at every level.
+Revision 1's ``make view-check`` passed at every level, and ``make
+handoff-check-negative`` rejected every bad copy again.
 
 Bad inputs
 ----------
