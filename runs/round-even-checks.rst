@@ -1,6 +1,12 @@
 Own checks, hand-off and view check of revision 2
 =================================================
 
+This record is of the first ECO trial on the release 1.2 build, whose new cells stood
+at each channel's result register and cost 33.6 ps of setup (runs/eco-round-even.rst,
+What failed on the way). It shows the checks' wiring and their bad inputs. The ECO of
+commit 7364074 and later places each bit's cells at its held register, and its
+figures are those of runs/eco-round-even.rst and runs/release-1.3.rst.
+
 Revision 2 of the top (ECO ``round_even``) is judged inside ``make signoff`` beside
 revision 1. Its sign-off run is ``signoff-bev_fuser_round_even``, and its own checks
 are revision 1's rules on its files, as the steps ``scan-round-even``,
