@@ -72,3 +72,5 @@ flat-every-link,2026-12-24,16a9e24 on 4b7846c,all,flat,12.7,0,4.8,,,,"flow of 16
 handoff-flat-edges,2026-12-24,16a9e24 on 4b7846c,bev_fuser,handoff,,,,,,,"top's hand-off SDCs count from flat timing's edges (clk at FF 256.2 ps against the top's own 264.8 ps); 18 load tests pass; 72 worst port slacks at SS/TT/FF within 0.001 ps; views' west-input hold optimism at FF 8.7 ps (16.9 with the release SDC)"
 release-1.2,2026-12-24,a6a5845 (b177ed7 + Makefile fix),all,release,12.7,0,8.0,,,,"make signoff (two runs, one build folder): mapper +19.4/+7.6, bank +12.0/+8.1, top +72.4/+8.2 ps; --release PASS 28/29/30 (top after record renewal bebf784); flat setup +12.7 SS, hold +8.0 FF; registers off mean 23.6/29.1/31.5, boundary 26.9/36.0/45.2 ps SS/TT/FF; view check: partitions pass (1.0 ps), top 10 ports optimistic up to 6.2 ps at SS setup; 18 load tests pass, hand-off timing within 0.001 ps"
 release-1.2-clean,2026-12-24,45cbe2b,all,release,12.7,0,7.8,,,,"one make signoff from empty (1 h 29 min build, 29 min checks): every step PASS but flat-skew; mapper +21.3/+8.2, bank +12.0/+8.1, top +70.6/+8.3 ps (record passed); --release PASS 28/29/30; flat setup +12.7 SS, hold +7.8 FF; registers off mean 23.5/28.8/31.2, boundary 26.0/32.8/43.3 ps SS/TT/FF; view check passes at every level (top 0.9 ps optimistic at most, views with slew tables); 18 load tests pass, hand-off timing within 0.001 ps"
+eco-round-even-trial,2026-12-24,45cbe2b build + 2848d79,bev_fuser_round_even,eco,37.0,0,7.7,,,,"first ECO on the release 1.2 build: 807 cells at each channel's result register; held outputs drove up to 19 fF: setup SS +37.0 ps (-33.6 against revision 1), 24 pins over 320 ps slew; frozen failed on an except of the filler that matched nothing; not kept"
+eco-round-even,2026-12-24,45cbe2b build + 7364074,bev_fuser_round_even,eco,69.5,0,8.1,0,,,"ECO on the release 1.2 build: 807 cells at each bit's held register, 0 moved, 0 swept, 1,362 nets made again and routed in one detailed round (0 violations); signoff nets_rerouted 1,581; setup SS +69.5 (revision 1 +70.6), hold FF +8.1 (+8.3) ps; ECO endpoints' setup 18.6 to 55.9 ps lower, worst +79.5 ps; equiv, rtl, gatesim, electrical, frozen PASS"
