@@ -152,6 +152,16 @@ What failed on the way
 - An ``except`` of the filler in ``[frozen]`` matched no change and failed the check: the
   filler that is taken out and put back shows no change there.
 
+Sign-off and DRC
+----------------
+
+``signoff run signoff/bev_fuser_round_even.toml`` on this ECO gave SIGNOFF PASS, 31
+checks passed, with ``frozen``, ``equiv``, ``rtl`` and ``gatesim`` on the ECO's netlist
+among them. Its DRC deck ran on 164 of the die's 819 windows and left 72,797 unjudged
+markers in the 16 rules that stock blocks break too, against 71,406 for revision 1 in
+release 1.2; the windows are drawn per run, so the two counts are not of the same
+windows.
+
 Not checked
 -----------
 
