@@ -6,8 +6,10 @@ ID 0x4245_5602 (doc/specification.rst, Radar sum, rounding and output; doc/inter
 Revisions). It is made as a functional ECO on revision 1's routed top of the same build,
 ``build/bev_fuser/final.odb``, by the stages of ``flow/round_even.mk``. The partitions
 are used as they are. The figures below are from the ECO on the release 1.2 build of
-commit 45cbe2b, run with the scripts of commit 6a26427. Release 1.3 repeats it in a clean
-build (runs/release-1.3.rst).
+commit 45cbe2b, run with the scripts of commit 6a26427. The clean release 1.3 build of
+6a26427 (runs/release-1.3.rst) rebuilt revision 1 with all 33 stage-figures lines of
+the release 1.2 build equal, and its ECO gave the same stage figures, cells, nets and
+slacks; only its run times differ.
 
 The patch
 ---------
@@ -99,7 +101,7 @@ Stages and run time
    * - ``eco_route``
      - makes the 1,362 changed nets again inside an incremental global route, routes
        them in detail, checks antennas
-     - 1,569 s
+     - 1,569 s (853 s in release 1.3)
    * - ``finish``
      - puts the filler back (240,483 cells), writes the database, netlist and SPEF
      - 83 s
@@ -161,6 +163,20 @@ among them. Its DRC deck ran on 164 of the die's 819 windows and left 72,797 unj
 markers in the 16 rules that stock blocks break too, against 71,406 for revision 1 in
 release 1.2; the windows are drawn per run, so the two counts are not of the same
 windows.
+
+Clock wires moved
+-----------------
+
+The frozen check compares the clock tree's cells, places and sinks, which are
+unchanged, but not its wires. Of the 1,581 rerouted nets, 220 are not among the ECO's
+changed nets, and 23 of those are clock nets, among them the trunks ``clk_tap_east_net``,
+``clk_tap_middle_net`` and ``clk_tap_west_net`` and ``cfg_clk`` (the routed DEFs of the
+frozen check, compared net by net). The detailed router rerouted them while clearing its
+3,582 violations. In flat timing the registers then lie up to 29.8, 34.1 and 35.9 ps
+from the mean at SS, TT and FF, against 23.5, 28.8 and 31.2 ps for revision 1, and the
+boundary skew rose from 26.0 to 32.5 ps at SS (psum from bank 3 into the merge). Holding
+the clock nets' wires during the ECO's route, as special nets in a scratch session,
+was not tried.
 
 Not checked
 -----------
