@@ -18,9 +18,37 @@ top's strips and channels are hatched.
 ## Status
 
 The block is not signed off in full. The specification's rule is one `make signoff`
-with SIGNOFF PASS at every level and every own check passing, and the own check
-`flat-skew` fails: registers lie up to 31.2 ps from the mean clock arrival at FF
-(30 allowed) and neighboring boundary registers up to 43.3 ps apart (10 allowed).
+with SIGNOFF PASS at every level and every own check passing, and the own checks
+`flat-skew` and `flat-skew-round-even` fail: registers lie up to 31.2 ps (revision 1)
+and 35.9 ps (revision 2) from the mean clock arrival at FF (30 allowed), and
+neighboring boundary registers up to 43.3 and 43.2 ps apart (10 allowed).
+
+Release 1.3 is revision 2 of the block: revision 1's routed top with the radar ties
+rounded to even and the ID 0x4245_5602, made as the functional ECO `round_even` on it
+(doc/specification.rst, Radar sum, rounding and output; [ECO record](runs/eco-round-even.rst)).
+It is the build of commit 6a26427: one `make signoff NUM_THREADS=8` from a fresh clone
+with an empty build folder inside the workspace, which built revision 1 and the ECO in
+1 h 53 min and ran the checks of both revisions in 42 min
+([record](runs/release-1.3.rst)). Every configuration gives SIGNOFF PASS in it (mapper
+28, bank 29, top 30 and `bev_fuser_round_even` 31 checks passed, with the lock and the
+record), and every own check but the two flat-skew checks passes. Revision 1 in it
+repeats release 1.2 to the last digit: all 33 stage-figures lines are equal. The ECO
+added 807 cells, moved none, rerouted 1,581 nets and left the top's setup at SS 1.1 ps
+and hold at FF 0.2 ps below revision 1's. The partitions' files of revision 2's hand-off
+are byte-identical to revision 1's.
+
+Rebuilding:
+
+- Release 1.3 (both revisions): `git checkout 6a26427 && make signoff`.
+- Revision 1 alone: `make gds-bev_fuser views-bev_fuser`; revision 2 adds
+  `make gds-bev_fuser_round_even views-bev_fuser_round_even` on top of it.
+- Release 1.2: `git checkout 45cbe2b && make signoff`.
+- Release 1.1: `git checkout 4b7846c && make signoff`; its top's sign-off record is that
+  of 2469c7e.
+- Release 1.0: `git checkout 9fc8632 && make signoff`, the flow of 4760c45 with the fix
+  to the checks' cell-model rule.
+
+## Release 1.2
 
 Release 1.2 is the build of commit 45cbe2b: one `make signoff NUM_THREADS=8` from a
 fresh clone with an empty build folder inside the workspace, 1 h 29 min to build and
@@ -52,34 +80,31 @@ Changed since release 1.1:
 
 The first build of release 1.2 (commit a6a5845, from two `make signoff` runs, with
 scalar check arcs whose top view was up to 6.2 ps optimistic) is described in the
-release record. Release 1.1 is rebuilt with `git checkout 4b7846c && make signoff`; its top's
-sign-off record is that of 2469c7e. Release 1.0 is rebuilt with `git checkout 9fc8632 &&
-make signoff`, the flow of 4760c45 with the fix to the checks' cell-model rule. The
-top's figures of a rebuild move within the steps given under Repeatability when it
-runs on another kind of CPU.
+release record. The top's figures of a rebuild can move as the steps under
+Repeatability give.
 
 ## Targets and results
 
-Figures of release 1.2, the build of commit 45cbe2b ([record](runs/release-1.2.rst)), where the row names it; the other rows are release 1.1's, the build of commit 4b7846c, whose RTL and partition flow release 1.2 keeps.
+Figures of release 1.3, the build of commit 6a26427 ([record](runs/release-1.3.rst)), where the row names it, for revision 1 (equal to release 1.2's) and revision 2 (`bev_fuser_round_even`); the other rows are release 1.1's, the build of commit 4b7846c, whose RTL and partition flow the later releases keep.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | release 1.2: worst setup slack: bank +12.0 ps, mapper +21.3 ps, top +70.6 ps through the partitions' views | sign-off runs of `make signoff` |
-| hold at FF with OCV and 8 ps uncertainty | release 1.2: bank +8.1 ps, mapper +8.2 ps, top +8.3 ps | same runs |
+| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | release 1.3: worst setup slack: bank +12.0 ps, mapper +21.3 ps, top +70.6 ps (revision 2: +69.5 ps) through the partitions' views | sign-off runs of `make signoff` |
+| hold at FF with OCV and 8 ps uncertainty | release 1.3: bank +8.1 ps, mapper +8.2 ps, top +8.3 ps (revision 2: +8.1 ps) | same runs |
 | throughput 999 per 1000 cycles at 32 lanes | 1000 | bench workload, same runs |
 | latency at most 34 cycles, the same for every cell without a wrap stall | 24, minimum 24, maximum 24 | same runs |
 | multiply lanes 16 to 32 | 32 | [synthesis trial](runs/synthesis-trial.rst) |
 | die area at the RTL freeze outline: top 79,540 um², bank 13,380 um², mapper 6,535 um² | 79,534, 13,375 and 6,532 um² | same runs |
 | starting utilization: bank 50%, mapper 58% | floorplan: bank 49.7%, mapper 57.8%; after routing 56.4% and 63.6% | `make check_final-LEVEL` in `make signoff` |
-| SLVT at most 32% of cells per level | release 1.2: bank 16.6%, mapper 18.8%, top 10.0% | `make check-slvt SLVT_STAGE=final` |
-| static IR drop at most 3% per rail, top and partition together (top's share 2%) | release 1.2: bank 0.65%, mapper 0.37%, top 1.40%, summed 2.05% and 1.77% (estimates) | sign-off runs, `make check-ir` |
-| testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants caught: top 29 of 30 and 18 of 20, bank 29 of 30 and 20 of 20, mapper 30 of 30 and 20 of 20, each survivor shown equivalent ([record](runs/tests-resets-mutants.rst)); lines and branches: top 99.2% and 98.8%, bank and mapper 100% | sign-off runs |
-| routed sign-off of every level | release 1.2: SIGNOFF PASS mapper 28, bank 29 and top 30 checks passed, in `make signoff` and with `--release` | `make signoff`, [record](runs/release-1.2.rst) |
-| flat timing across both levels at SS and FF, func and shift | release 1.2: setup worst +12.7 ps (SS), hold worst +7.8 ps (FF, +8.2 ps in shift) | `make flat` in `make signoff`, [record](runs/release-1.2.rst) |
-| every register within 30 ps of the mean clock arrival | release 1.2: 23.5 ps at SS, 28.8 ps at TT: met; 31.2 ps at FF: not met | same |
-| neighboring partitions' boundary registers within 10 ps | release 1.2, over every register pair of every link: 26.0 ps at SS, 32.8 ps at TT, 43.3 ps at FF: not met | same, [record](runs/release-1.2.rst) |
-| scan shift through every chain | bank 983 and 984 flops, mapper 1,341 and 1,342, top 6,123, 6,128 and 82 (`cfg_clk`), every chain shifts | `make check-scan-LEVEL SCAN_STAGE=final` |
-| four-state reset simulation | no control output unknown after reset | `make check-xsim` |
+| SLVT at most 32% of cells per level | release 1.3: bank 16.6%, mapper 18.8%, top 10.0% (revision 2: 9.3%) | `make check-slvt SLVT_STAGE=final` |
+| static IR drop at most 3% per rail, top and partition together (top's share 2%) | release 1.3: bank 0.65%, mapper 0.37%, top 1.40% in both revisions, summed 2.05% and 1.77% (estimates) | sign-off runs, `make check-ir` |
+| testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants caught: top 29 of 30 and 18 of 20, bank 29 of 30 and 20 of 20, mapper 30 of 30 and 20 of 20, each survivor shown equivalent ([record](runs/tests-resets-mutants.rst)); lines and branches: top 99.2% and 98.8%, bank and mapper 100%; revision 2 (twelve runs, with `test=ties`): 29 of 30 and 18 of 20, 99.2% and 98.9%, and its tie test fails on revision 1's RTL and on three tie mutants (`make check-negative-round-even-bench`, [record](runs/eco-round-even-bench.txt)) | sign-off runs |
+| routed sign-off of every level | release 1.3: SIGNOFF PASS mapper 28, bank 29, top 30 and revision 2 31 checks passed (its frozen, equiv and rtl checks included), in `make signoff` and with `--release` | `make signoff`, [record](runs/release-1.3.rst) |
+| flat timing across both levels at SS and FF, func and shift | release 1.3: setup worst +12.7 ps (SS), hold worst +7.8 ps (FF, +8.2 ps in shift); revision 2 +12.7 ps and +7.9 ps (+7.7 ps in shift) | `make flat` in `make signoff`, [record](runs/release-1.3.rst) |
+| every register within 30 ps of the mean clock arrival | release 1.3: 23.5 ps at SS, 28.8 ps at TT: met; 31.2 ps at FF: not met; revision 2 29.8 ps at SS: met; 34.1 ps at TT and 35.9 ps at FF: not met | same |
+| neighboring partitions' boundary registers within 10 ps | release 1.3, over every register pair of every link: 26.0 ps at SS, 32.8 ps at TT, 43.3 ps at FF; revision 2 32.5, 35.6 and 43.2 ps: not met | same, [record](runs/release-1.3.rst) |
+| scan shift through every chain | bank 983 and 984 flops, mapper 1,341 and 1,342, top 6,123, 6,128 and 82 (`cfg_clk`) in both revisions, every chain shifts | `make check-scan-LEVEL SCAN_STAGE=final` |
+| four-state reset simulation | no control output unknown after reset, in both revisions | `make check-xsim` |
 
 ## RTL freeze
 
@@ -131,7 +156,7 @@ top's trees, and the ECO's full reroute, which moves the tree's wires after they
 measured ([record](runs/clock-skew.rst)). Flat timing meets setup and hold at every
 boundary, hold by +4.8 ps at FF.
 
-Known weaknesses of release 1.2:
+Known weaknesses of releases 1.2 and 1.3:
 
 - The banks' SRAMs are clocked 30 to 36 ps ahead of the mean register arrival and the
   camera SRAMs 45 to 46 ps at SS, where the plan asks for 50 ps. The SRAMs' input hold
@@ -140,7 +165,7 @@ Known weaknesses of release 1.2:
 - The SRAMs have no layout and only a typical timing model, so every SRAM path, the
   power and the drop are estimates, and DRC and LVS take the SRAMs as their LEF pins.
 - DRC runs on the windows that the sign-off samples (164 of the top's 819); 71,406
-  markers in 16 rules that stock blocks break are not judged.
+  markers (72,797 in revision 2) in 16 rules that stock blocks break are not judged.
 - The scan check shifts only. No capture cycle and no fault coverage were checked.
 - The hand-off SDCs were read by OpenROAD only.
 - The views' arcs are exact at the slews that the constraints' driving cell gives at
@@ -159,6 +184,18 @@ Known weaknesses of release 1.2:
   mapper's global route came out 1 um apart in the two release 1.2 builds with equal
   content stamps, and its routing and sign-off differ from there (setup +19.4 against
   +21.3 ps at SS). The cause was not traced (Repeatability).
+- Revision 2's ECO rerouted 220 nets beyond its own 1,362, 23 of them clock nets with
+  the three trunks among them, while the detailed router cleared its violations. The
+  frozen check does not compare wires, and the flat skew rose by up to 6.3 ps at SS
+  ([record](runs/eco-round-even.rst), Clock wires moved).
+- Revision 2's tie rule on a saturated result (0x7e above the range) cannot be reached
+  through the inputs, since the weights sum to 256, and is tested in the model only. The
+  mutant draw of `bev_fuser_round_even` placed no mutant in the tie logic; three tie
+  mutants of tests/cases/round_even stand in.
+- Release 1.3 ran on the same one kind of machine as release 1.2.
+- Every top stage's content stamp now holds the partitions' views (commit 349a733).
+  Before it, a change of the views that left the top's floorplan database equal left
+  its later stages stale; the releases were clean builds and are not affected.
 - The testbench cannot show a late synchronizer sample, so the reset lengths are
   tested at their minimum but not against a lost cycle (Hubli-BEV specification,
   section Verification).
