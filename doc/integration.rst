@@ -1232,28 +1232,28 @@ The chip team receives new files for the top and the partitions' files of revisi
    * - bev_mapper and bev_bank GDS, LEF, Liberty and netlists
      - byte-identical to revision 1's
 
-The figures of revision 2 are recorded in runs/release-1.3.rst. Until then, the
-figures in the other sections of this document are those of revision 1 (release 1.2
-build, commit 45cbe2b).
+The figures of both revisions below are of the release 1.3 build (commit 6a26427,
+runs/release-1.3.rst), whose revision 1 equals the release 1.2 build. The figures in
+the other sections of this document are those of revision 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Revision 1, release 1.2 build
+     - Revision 1
      - Revision 2
    * - top setup at SS and hold at FF (top sign-off)
      - +70.6 and +8.3 ps
-     - see runs/release-1.3.rst
+     - +69.5 and +8.1 ps
    * - flat hold at FF (flat timing)
      - +7.8 ps
-     - see runs/release-1.3.rst
+     - +7.9 ps (+7.7 ps in shift)
    * - power of the block, functional mode at TT (top sign-off, estimate)
      - 194.92 mW
-     - see runs/release-1.3.rst
+     - 195.34 mW
    * - unjudged DRC markers of the top (top sign-off)
      - 71,406
-     - see runs/release-1.3.rst
+     - 72,797 (windows drawn per run)
    * - the top's stage-figures lines
-     - runs/release-1.2.stage-figures.txt
-     - see runs/release-1.3.rst
+     - runs/release-1.2.stage-figures.txt, all 33 lines equal in release 1.3
+     - eco_insert, eco_place, eco_route and final lines of ``make stage-figures-bev_fuser_round_even``
