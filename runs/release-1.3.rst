@@ -122,6 +122,39 @@ bit 0 at SS setup went from +106.0 to +79.5 ps, the 34 endpoints' worst hold at 
 Release runs, hand-off and view check
 -------------------------------------
 
+``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` in the same
+clone, the four side by side from 02:00 to 02:38:
+
 .. code-block:: text
 
-  (filled from the release runs below)
+  SIGNOFF PASS bev_mapper: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS bev_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS bev_fuser: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS bev_fuser_round_even: 31 passed; not applicable: antenna, rebuilt, faults
+
+Then, in the same clone with nothing rebuilt:
+
+- ``make handoff SIGNOFF_DIR=build/release`` wrote revision 1's hand-off, and
+  ``make handoff-round-even SIGNOFF_DIR=build/release`` revision 2's into
+  build/handoff_round_even. Its manifest names the release run of
+  ``bev_fuser_round_even`` (verdict PASS, run on the handed-off files) and commit
+  6a26427. Its identity check passed: the GDS, LEF, netlist, Liberty and SPEF of
+  ``bev_bank`` and ``bev_mapper`` are byte-identical to revision 1's hand-off, and their
+  SDCs equal but for comments.
+- ``make -j3 handoff-check-round-even``: 6 of 6 load sessions LOAD-PASS.
+- ``make handoff-check-timing-round-even``: every worst port slack of the hand-off views
+  at SS and FF in both modes within 0.001 ps of the database's.
+- ``make -j3 view-check-round-even``: 36 ports, each view's slack between 0.9 ps below
+  and 2.9 ps above flat timing, none more than 1 ps above; the 8 clock tree figures of
+  each corner within 10 ps.
+
+Revision 1's hand-off checks and view check were not run again on this build, whose
+revision 1 is release 1.2's to the last digit (runs/release-1.2.rst). ``make -k
+check-negative`` was not run on this build.
+
+Not met or not checked
+----------------------
+
+- ``flat-skew`` and ``flat-skew-round-even`` fail, as the table gives.
+- The release runs, hand-off and view check ran after ``make signoff`` from the same
+  clone; later commits change documents only.

@@ -74,3 +74,4 @@ release-1.2,2026-12-24,a6a5845 (b177ed7 + Makefile fix),all,release,12.7,0,8.0,,
 release-1.2-clean,2026-12-24,45cbe2b,all,release,12.7,0,7.8,,,,"one make signoff from empty (1 h 29 min build, 29 min checks): every step PASS but flat-skew; mapper +21.3/+8.2, bank +12.0/+8.1, top +70.6/+8.3 ps (record passed); --release PASS 28/29/30; flat setup +12.7 SS, hold +7.8 FF; registers off mean 23.5/28.8/31.2, boundary 26.0/32.8/43.3 ps SS/TT/FF; view check passes at every level (top 0.9 ps optimistic at most, views with slew tables); 18 load tests pass, hand-off timing within 0.001 ps"
 eco-round-even-trial,2026-12-24,45cbe2b build + 2848d79,bev_fuser_round_even,eco,37.0,0,7.7,,,,"first ECO on the release 1.2 build: 807 cells at each channel's result register; held outputs drove up to 19 fF: setup SS +37.0 ps (-33.6 against revision 1), 24 pins over 320 ps slew; frozen failed on an except of the filler that matched nothing; not kept"
 eco-round-even,2026-12-24,45cbe2b build + 7364074,bev_fuser_round_even,eco,69.5,0,8.1,0,,,"ECO on the release 1.2 build: 807 cells at each bit's held register, 0 moved, 0 swept, 1,362 nets made again and routed in one detailed round (0 violations); signoff nets_rerouted 1,581; setup SS +69.5 (revision 1 +70.6), hold FF +8.1 (+8.3) ps; ECO endpoints' setup 18.6 to 55.9 ps lower, worst +79.5 ps; equiv, rtl, gatesim, electrical, frozen PASS"
+release-1.3,2026-12-25,6a26427,all,release,12.7,0,7.7,,,,"one make signoff from empty building revision 1 and the ECO round_even (1 h 53 min build, 42 min checks): every step PASS but flat-skew and flat-skew-round-even; revision 1 = release 1.2 (33 of 33 stage-figures lines equal); revision 2 top +69.5/+8.1 ps, 807 cells added, 0 moved, 1,581 nets rerouted; --release PASS 28/29/30/31; rev2 flat +12.7 SS, +7.7 FF; registers off mean 29.8/34.1/35.9, boundary 32.5/35.6/43.2 ps; rev2 hand-off 6 load tests pass, timing within 0.001 ps, partitions byte-identical; rev2 view check passes"
