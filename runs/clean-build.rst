@@ -2,7 +2,7 @@ Clean build
 ===========
 
 ``make signoff`` ran in a fresh clone of commit 4760c45 with build/ linked to an
-empty folder under /var/cache, at the default of eight threads a stage, the
+empty folder outside the clone, at the default of eight threads a stage, the
 partitions side by side (``make -j3`` of every level's GDS and views) and the top
 after both partitions' views. The machine was a new one of the same kind (15 cores,
 48 GB, Xeon at 2.0 GHz), on which the flow had not run before. Nothing of an earlier
