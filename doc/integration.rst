@@ -244,10 +244,40 @@ sign-off, release 1.2 build) and the top's grid occupies M7 to M9:
 
 The figures are those of the SPECIALNETS of build/bev_fuser/final.def (top layout,
 release 1.2 build). The M7 straps run at the partitions' own M6 strap pitch, and their
-offset is taken from the centre of bank 0, so that the centre of every bank lies
-1.35 um from a VDD and a VSS strap. They are as wide as the partitions' M6 straps, so
-that V6 takes the kit's bar cuts, and V7 has a cut pitch of 0.156 um
-(runs/drc-markers.rst). Four short VDD pieces at x = 61.6 to 62.1 um, in the channel
+offset centres bank 0: its centre lies midway between a VDD and a VSS strap, 1.35 um
+from each. The banks stand 116.64 um apart, which is 21.6 strap pitches, so the
+centres of the other banks lie off that midpoint. From the strap centres above and the
+banks' x in Bus plan, section Outline (both read from the release 1.2 build's top
+layout), the centres lie these distances from the nearest straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Centre x (um)
+     - Nearest VDD strap (um)
+     - Nearest VSS strap (um)
+   * - ``u_bank0``
+     - 121.392
+     - 1.35
+     - 1.35
+   * - ``u_bank1``
+     - 238.032
+     - 0.81
+     - 1.89
+   * - ``u_bank2``
+     - 354.672
+     - 2.43
+     - 0.27
+   * - ``u_bank3``
+     - 471.312
+     - 0.27
+     - 2.43
+
+The top's worst VDD drop lies at the centre of bank 2 and its worst VSS drop at the
+centre of bank 3 (section Static drop), the two centres farthest from a strap of that
+supply. The M7 straps are as wide as the partitions' M6 straps, so that V6 takes the
+kit's bar cuts, and V7 has a cut pitch of 0.156 um (runs/drc-markers.rst). Four short VDD pieces at x = 61.6 to 62.1 um, in the channel
 between the mapper and bank 0, complete the M7 grid. Over the block, the chip may only
 bring VDD and VSS down onto the M9 straps from above at the feed array given in
 Power. The obstruction stops 0.247 um short of the north edge, and that strip is to

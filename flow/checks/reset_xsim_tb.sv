@@ -2,7 +2,10 @@
 
 module reset_xsim_tb;
 
-  // the specification's minimum reset lengths
+  // Reset lengths (Hubli-BEV specification, section Resets, Minimum lengths): rst_n is
+  // held for 24 clk cycles, the specification's minimum; cfg_rst_n for 4 cfg_clk cycles,
+  // the length that section derives as needed (q >= p + 4), two fewer than its minimum
+  // of 6.
   localparam int RST_CYCLES = 24;
   localparam int CFG_RST_CYCLES = 4;
 
@@ -98,7 +101,7 @@ module reset_xsim_tb;
     end
   end
 
-  // both resets at their minimum length
+  // rst_n at its minimum length and cfg_rst_n at its needed length, as given above
   // Each reset falls between edges, so the next edge is the first to sample it.
   initial begin
     repeat (UNKNOWN_CYCLES) @(posedge clk);

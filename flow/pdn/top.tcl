@@ -17,8 +17,11 @@ add_pdn_stripe -grid top -layer M6 -width [dict get $strap_m6 width] -spacing [d
 # The M7 straps feed the partitions' M6 supply pins, and the drop analysis feeds each
 # partition's current into its pins at the partition's centre. Along a 0.288 um M6 pin
 # (1.3 ohm/um) that current reaches the nearest M7 crossings, so the M7 pitch is the
-# partitions' own M6 pitch and each bank's centre lies midway between a VDD and a VSS
-# strap. The banks stand 21.6 M7 pitches apart, so one offset serves all four.
+# partitions' own M6 pitch, and the offset puts the centre of the first partition of
+# top_strap_m7_centred_on's kind (bank 0) midway between a VDD and a VSS strap. The banks
+# stand 21.6 M7 pitches apart, so the other banks' centres lie off the midpoint: each
+# lies 0.27 to 0.81 um from the nearest strap of one supply and 1.89 to 2.43 um from the
+# nearest strap of the other (Hubli-BEV integration, section Routing over the block).
 set centred [lindex [lsearch -all -inline -index 1 $partition_order $top_strap_m7_centred_on] 0 0]
 set centred_box [[[ord::get_db_block] findInst $centred] getBBox]
 set centre [um [expr {([$centred_box xMin] + [$centred_box xMax]) / 2}]]

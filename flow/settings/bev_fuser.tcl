@@ -66,7 +66,7 @@ set top_routing_layer M7
 
 # power grid
 set pdn_grid top
-# VDD and VSS alternate evenly. Each bump pad of 16 um lies over two M9 straps of its
+# VDD and VSS alternate evenly. Each bump pad of 12 um lies over two M9 straps of its
 # own supply, because a single strap a pad left 2.6% of drop in the east region.
 set top_strap_m5 {width 0.12 spacing 1.23 pitch 2.7 offset 0.3}
 # M7 at the partitions' M6 strap pitch, its offset taken from the first bank's centre in
