@@ -277,6 +277,7 @@ include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/view_check.mk
+include flow/theta_accuracy.mk
 
 # every saved stage database's figures, as the stages' logs end
 FIGURE_STAGES := floorplan pdn scan place_global place cts global_route route eco_hold eco final

@@ -286,6 +286,7 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make clock_strips-LEVEL` | a partition's clock tree table (mean, spread, strip means, SRAM lead, slacks, tree power) at the tree stage, or routed with `CLOCK_STAGE=final CLOCK_SPEF=build/LEVEL/final.spef`; it fails off the skew targets ([record](runs/clock-skew.rst)) |
 | `make drc-markers` | the top's unjudged DRC markers of its last sign-off run, by rule, layer and what they lie on ([record](runs/drc-markers.rst)) |
 | `make picture` | the picture above, from the top's merged GDS |
+| `make -j12 theta-accuracy` | the reference model's azimuth against the true angle at every position of the 18-bit range, largest error by band of distance, as Hubli-BEV specification, section Azimuth, gives it (18 minutes with `-j12`, [record](runs/theta-accuracy.txt)) |
 
 `build/` holds every output and is not committed. Each stage keeps a stamp of the
 content of its inputs and of the thread count, and a make with another count than the
@@ -297,7 +298,7 @@ not repeat to the last digit (Repeatability).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `model/`, `tb/` | reference model and top-level testbench |
+| `model/`, `tb/` | reference model, the azimuth accuracy sweep on it, and top-level testbench |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings per level |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
