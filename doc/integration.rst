@@ -277,10 +277,10 @@ layout), the centres lie these distances from the nearest straps:
 The top's worst VDD drop lies at the centre of bank 2 and its worst VSS drop at the
 centre of bank 3 (section Static drop), the two centres farthest from a strap of that
 supply. The M7 straps are as wide as the partitions' M6 straps, so that V6 takes the
-kit's bar cuts, and V7 has a cut pitch of 0.156 um (runs/drc-markers.rst). Four short VDD pieces at x = 61.6 to 62.1 um, in the channel
-between the mapper and bank 0, complete the M7 grid. Over the block, the chip may only
-bring VDD and VSS down onto the M9 straps from above at the feed array given in
-Power. The obstruction stops 0.247 um short of the north edge, and that strip is to
+kit's bar cuts, and V7 has a cut pitch of 0.156 um (runs/drc-markers.rst). Four short
+VDD pieces at x = 61.6 to 62.1 um, in the channel between the mapper and bank 0,
+complete the M7 grid. Over the block, the chip may only bring VDD and VSS down onto
+the M9 straps from above at the feed array given in Power. The obstruction stops 0.247 um short of the north edge, and that strip is to
 be kept clear as part of the block.
 
 Surroundings
