@@ -53,10 +53,10 @@ $(RE_DIR)/stamps/eco_insert: FORCE | $(RE_START) $(RE_DIR)/synth.v
 	$(call content_stamp,$(RE_START) $(RE_DIR)/synth.v $($(TOP)_SDC) $(RE_COMMON) $(RE_FLOW)/insert.tcl)
 
 $(RE_DIR)/stamps/eco_place: FORCE | $(RE_DIR)/eco_insert.odb
-	$(call content_stamp,$(RE_DIR)/eco_insert.odb $(RE_COMMON) flow/floorplan/checks.tcl $(RE_FLOW)/place.tcl)
+	$(call content_stamp,$(RE_DIR)/eco_insert.odb $(RE_COMMON) flow/floorplan/checks.tcl flow/pin_access.tcl $(RE_FLOW)/place.tcl)
 
 $(RE_DIR)/stamps/eco_route: FORCE | $(RE_DIR)/eco_place.odb
-	$(call content_stamp,$(RE_DIR)/eco_place.odb $($(TOP)_SDC) $(RE_COMMON) $(RE_FLOW)/route.tcl)
+	$(call content_stamp,$(RE_DIR)/eco_place.odb $($(TOP)_SDC) $(RE_COMMON) flow/pin_access.tcl $(RE_FLOW)/route.tcl)
 
 # each stage's run time goes to reports/times_STAGE.txt for the ECO's record
 RE_TIMED = start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )) s" > $(RE_DIR)/reports/times_$(1).txt

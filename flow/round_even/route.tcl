@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/round_even/common.tcl
+source $::env(FLOW_DIR)/pin_access.tcl
 read_db $out_dir/eco_place.odb
 set block [eco_block]
 set report $out_dir/reports/eco_route.rpt
@@ -45,13 +46,29 @@ foreach name $changed {
 global_route -end_incremental
 
 # detailed route, then antennas
+# The access points are written again on the nets as they now stand, and a pin without
+# one stops the stage here, by name.
 # A round that leaves violations takes the wires off the nets that the report names and
-# routes again on the same guides; three rounds at most.
+# routes again on the same guides; three rounds at most, or six where the router's
+# iterations were cut short as below.
+# The router can also stop with DRT-1231 on a pin that pin access gave an access point:
+# in one build of this flow it stopped so on u_radar_merge.g_channel[8].held[14]/SI in
+# iteration 2. That pin's M2 shape crosses x = 551.76 um, a worker edge of iteration 2,
+# by 8 nm, 87 nm from its access point; that this is the cause is inferred from the
+# geometry, not traced in the router. A round that stops so is run again, and every
+# later round too, with its iterations ending before the one that stopped.
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock $min_clock_layer-$top_routing_layer
+set misses [access_misses]
+if {[llength $misses]} {
+  utl::error FLW 218 "[llength $misses] pins without an access point before the detailed route: [join $misses {, }]"
+}
+set stream [open $report a]
+puts $stream "pins without an access point before the detailed route 0"
+close $stream
 set drc_report $out_dir/reports/eco_route_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
+set end_iteration {}
+for {set round 1} {$round <= ($end_iteration eq "" ? 3 : 6)} {incr round} {
+  route_in_detail $drc_report
   set violations 0
   if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]

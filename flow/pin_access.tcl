@@ -1,0 +1,160 @@
+# Pin access of a placement, and the detailed router's stops on a pin
+# pin_access runs the detailed router's pin access step on the placement as it stands,
+# as flow/global_route.tcl does before the first global route, and writes each pin's
+# access points into the database, where they are read here. The routing layers are to
+# be set before.
+
+# every connected signal pin of a cell with no preferred access point, and every
+# connected pin of a macro or partition with no access point at all, as inst/pin
+proc access_misses {} {
+  utl::redirectStringBegin
+  set failed [catch {pin_access} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    utl::error FLW 230 "pin_access failed: $message"
+  }
+  if {![regexp {Complete pin access} $log]} {
+    utl::error FLW 231 "pin_access printed no 'Complete pin access'"
+  }
+  set misses {}
+  set pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set block_pins [$master isBlock]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr pins
+      if {$block_pins} {
+        set points [$iterm getAccessPoints]
+      } else {
+        set points [$iterm getPrefAccessPoints]
+      }
+      if {![llength $points]} {
+        lappend misses "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {!$pins} {
+    utl::error FLW 232 "no connected pin to check for access"
+  }
+  return $misses
+}
+
+# The new cells of an ECO legalised with every other placed cell LOCKED, then the pin
+# access checked. Where a pin has none, each new cell within one site and one row of
+# its cell is padded by two sites on each side, so that it abuts no other cell, and is
+# placed again from where it stood before legalisation; three rounds at most. Each
+# round's figures go to the report; the padded cells are returned.
+proc place_new_cells {new_cells report} {
+  global min_routing_layer top_routing_layer min_clock_layer
+  set block [ord::get_db_block]
+  set locked {}
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set places $name [$inst getLocation]
+    if {![dict exists $new_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock $min_clock_layer-$top_routing_layer
+  set padded {}
+  detailed_placement
+  for {set round 1} {1} {incr round} {
+    set misses [access_misses]
+    set stream [open $report a]
+    puts $stream "pin access round $round: pins without an access point [llength $misses][expr {[llength $misses] ? " ([join $misses {, }])" : ""}]"
+    close $stream
+    if {![llength $misses] || $round == 3} {
+      break
+    }
+    set suspects {}
+    foreach pin $misses {
+      set box [[$block findInst [file dirname $pin]] getBBox]
+      set x0 [expr {[$box xMin] - $site_width}]
+      set x1 [expr {[$box xMax] + $site_width}]
+      set y0 [expr {[$box yMin] - $row_height}]
+      set y1 [expr {[$box yMax] + $row_height}]
+      set found 0
+      foreach name [dict keys $new_cells] {
+        set cell_box [[$block findInst $name] getBBox]
+        if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+          incr found
+          if {[lsearch -exact $suspects $name] < 0} {
+            lappend suspects $name
+          }
+        }
+      }
+      if {!$found} {
+        utl::error FLW 216 "$pin has no access point, and no new cell stands within a site and a row of its cell"
+      }
+    }
+    foreach name $suspects {
+      if {[lsearch -exact $padded $name] < 0} {
+        lappend padded $name
+      }
+      set_placement_padding -instances [list $name] -left 2 -right 2
+      [$block findInst $name] setLocation {*}[dict get $places $name]
+    }
+    set stream [open $report a]
+    puts $stream "  padded and placed again: [join $suspects {, }]"
+    close $stream
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $misses]} {
+    utl::error FLW 217 "[llength $misses] pins without an access point after three rounds of placement: [join $misses {, }]"
+  }
+  return $padded
+}
+
+# One detailed route, run again with its iterations ending before the one in which the
+# router stopped with DRT-1231 on a pin, and that last iteration kept in end_iteration
+# for later routes. The router runs iterations 0 to -droute_end_iter: a run with 2 ran
+# its iteration 2. A stop in the first iteration, a stop after the last iteration, or
+# any other error stops the stage.
+proc route_in_detail {drc_report} {
+  global end_iteration report
+  while {1} {
+    file delete $drc_report
+    set options [list -output_drc $drc_report -verbose 1]
+    if {$end_iteration ne ""} {
+      lappend options -droute_end_iter $end_iteration
+    }
+    utl::redirectStringBegin
+    set failed [catch {detailed_route {*}$options} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$failed} {
+      return
+    }
+    if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      error $message
+    }
+    set iterations [regexp -all -inline {Start (\d+)(?:st|nd|rd|th) optimization iteration} $log]
+    if {![llength $iterations]} {
+      utl::error FLW 219 "the detailed router stopped on $pin before its first iteration"
+    }
+    set stopped [lindex $iterations end]
+    if {$stopped == 0} {
+      utl::error FLW 219 "the detailed router stopped on $pin in its first iteration"
+    }
+    if {$end_iteration ne "" && $stopped > $end_iteration} {
+      utl::error FLW 219 "the detailed router stopped on $pin in iteration $stopped, after its last iteration $end_iteration"
+    }
+    set end_iteration [expr {$stopped - 1}]
+    set stream [open $report a]
+    puts $stream "  the router stopped on $pin in iteration $stopped (DRT-1231); iterations end before it from here on"
+    close $stream
+  }
+}
