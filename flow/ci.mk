@@ -4,7 +4,8 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS) $(RE)) $(addprefix ci-early-,$(LEVELS))
-ci: ci-function ci-early
+# with the ECO's pin access procedures on their small cases (flow/checks.mk)
+ci: ci-function ci-early check-negative-pin-access
 
 ci-function: $(addprefix ci-function-,$(LEVELS) $(RE))
 
