@@ -83,6 +83,17 @@ proc clock_eco_add_pad {name master x y loads} {
     clock_eco_hold [list $inst]
   }
   set pad [new_buffer $name $master $x $y $input $output]
+  # global_connect skips a held cell, so the pad's supply pins are connected here
+  foreach iterm [$pad getITerms] {
+    set type [$iterm getSigType]
+    if {$type in {POWER GROUND}} {
+      set supply [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+      if {$supply eq "NULL"} {
+        utl::error FLW 144 "no $type net for the clock pad $name"
+      }
+      $iterm connect $supply
+    }
+  }
   clock_eco_hold [list $input $output $pad]
 }
 
