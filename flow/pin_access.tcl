@@ -118,13 +118,15 @@ proc place_new_cells {new_cells report} {
   return $padded
 }
 
-# One detailed route, run again with its iterations ending before the one in which the
-# router stopped with DRT-1231 on a pin, and that last iteration kept in end_iteration
-# for later routes. The router runs iterations 0 to -droute_end_iter: a run with 2 ran
-# its iteration 2. A stop in the first iteration, a stop after the last iteration, or
-# any other error stops the stage.
+# One detailed route. Where the router stops with DRT-1231 on a pin in an iteration after
+# its first, the route is run again with its last iteration before the one that stopped;
+# the router runs iterations 0 to -droute_end_iter (a run with 2 ran its iteration 2).
+# A stop in the first iteration, a stop after the last iteration that was set, or any
+# other error stops the stage. Returns the number of stops.
 proc route_in_detail {drc_report} {
-  global end_iteration report
+  global report
+  set end_iteration {}
+  set stops 0
   while {1} {
     file delete $drc_report
     set options [list -output_drc $drc_report -verbose 1]
@@ -136,7 +138,7 @@ proc route_in_detail {drc_report} {
     set log [utl::redirectStringEnd]
     puts -nonewline $log
     if {!$failed} {
-      return
+      return $stops
     }
     if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
       error $message
@@ -153,8 +155,9 @@ proc route_in_detail {drc_report} {
       utl::error FLW 219 "the detailed router stopped on $pin in iteration $stopped, after its last iteration $end_iteration"
     }
     set end_iteration [expr {$stopped - 1}]
+    incr stops
     set stream [open $report a]
-    puts $stream "  the router stopped on $pin in iteration $stopped (DRT-1231); iterations end before it from here on"
+    puts $stream "  the router stopped on $pin in iteration $stopped (DRT-1231); run again to iteration $end_iteration"
     close $stream
   }
 }

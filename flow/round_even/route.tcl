@@ -48,16 +48,17 @@ global_route -end_incremental
 # detailed route, then antennas
 # The access points are written again on the nets as they now stand, and a pin without
 # one stops the stage here, by name.
-# A round that leaves violations takes the wires off the nets that the report names and
-# routes again on the same guides; three rounds at most, or six where the router's
-# iterations were cut short as below.
+# A round that leaves violations takes the wires off the signal nets that the report
+# names and routes again on the same guides; three rounds at most, or six once the
+# router's iterations were cut short as below.
 # The router can also stop with DRT-1231 on a pin that pin access gave an access point:
 # in one build of this flow it stopped so on u_radar_merge.g_channel[8].held[14]/SI in
 # iteration 2. That pin's M2 shape crosses the gcell line at x = 551.76 um 8 nm from
 # its end and 87 nm from its only access point. That a worker of iteration 2 is cut
 # along this line, and that this is the cause, is inferred, not traced in the router.
-# A round that stops so is run again, and every later round too, with the router's
-# last iteration before the one that stopped (route_in_detail, flow/pin_access.tcl).
+# A round that stops so is run again with the router's last iteration before the one
+# that stopped (route_in_detail, flow/pin_access.tcl), and the rounds that follow run
+# all iterations again.
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock $min_clock_layer-$top_routing_layer
 set misses [access_misses]
 if {[llength $misses]} {
@@ -67,9 +68,9 @@ set stream [open $report a]
 puts $stream "pins without an access point before the detailed route 0"
 close $stream
 set drc_report $out_dir/reports/eco_route_drc.rpt
-set end_iteration {}
-for {set round 1} {$round <= ($end_iteration eq "" ? 3 : 6)} {incr round} {
-  route_in_detail $drc_report
+set stops 0
+for {set round 1} {$round <= ($stops ? 6 : 3)} {incr round} {
+  incr stops [route_in_detail $drc_report]
   set violations 0
   if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
@@ -87,20 +88,30 @@ for {set round 1} {$round <= ($end_iteration eq "" ? 3 : 6)} {incr round} {
       lappend nets $name
     }
   }
+  set supplies {}
+  set taken {}
   foreach name $nets {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      utl::error FLW 215 "violation on $name, which is no signal net"
+    if {$net eq "NULL"} {
+      utl::error FLW 215 "violation on $name, which is no net of the design"
+    }
+    if {[$net isSpecial]} {
+      lappend supplies $name
+      continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    lappend taken $name
     if {[lsearch -exact $changed $name] < 0} {
       lappend changed $name
     }
   }
   set stream [open $report a]
-  puts $stream "  wires taken off [join $nets {, }]"
+  puts $stream "  wires taken off [join $taken {, }]"
+  if {[llength $supplies]} {
+    puts $stream "  supply nets in violations, left as they are: [join $supplies {, }]"
+  }
   close $stream
 }
 utl::redirectStringBegin

@@ -125,28 +125,29 @@ switch $case {
   }
   router_stop {
     router_stops 2 0
-    set end_iteration {}
-    route_in_detail $::env(DRC_REPORT)
-    if {$end_iteration != 1 || $runs != 2 || [lrange [lindex $run_options 1] end-1 end] ne {-droute_end_iter 1}} {
-      fail "end $end_iteration after $runs runs with options $run_options"
+    set stops [route_in_detail $::env(DRC_REPORT)]
+    if {$stops != 1 || $runs != 2 || [lrange [lindex $run_options 1] end-1 end] ne {-droute_end_iter 1}} {
+      fail "$stops stops in $runs runs with options $run_options"
     }
-    if {![regexp {the router stopped on u_old/SI in iteration 2} [exec cat $report]]} {
+    # the next route runs all iterations again
+    set stops [route_in_detail $::env(DRC_REPORT)]
+    if {$stops != 0 || $runs != 3 || [lsearch -exact [lindex $run_options 2] -droute_end_iter] >= 0} {
+      fail "the route after the stop: $stops stops in $runs runs with options $run_options"
+    }
+    if {![regexp {the router stopped on u_old/SI in iteration 2 \(DRT-1231\); run again to iteration 1} [exec cat $report]]} {
       fail "the report names no stop"
     }
   }
   router_stop_first {
     router_stops 0 0
-    set end_iteration {}
     route_in_detail $::env(DRC_REPORT)
   }
   router_stop_again {
     router_stops 2 1 DRT-1231 0
-    set end_iteration 1
     route_in_detail $::env(DRC_REPORT)
   }
   router_other {
     router_stops 1 0 other
-    set end_iteration {}
     route_in_detail $::env(DRC_REPORT)
   }
   default {
