@@ -159,9 +159,9 @@ check-negative-arcs:
 # the ECO's pin access procedures (flow/pin_access.tcl) on a small placement of kit
 # cells: a clean legalisation, a missing pin cleared by padding the new cell beside it,
 # a missing pin with no new cell near, one left after three rounds, a cell whose pin
-# has no access point at all, and the router's DRT-1231 stop in a later iteration, in
-# the first iteration, again after the end was set, and another stop (stand-ins for the
-# pin access step and the router in all but the first and the fifth case)
+# has no access point at all, and the router's DRT-1231 stop cleared by moving the
+# gcell grid, not cleared by six moves, another stop, and no gcell grid (stand-ins for
+# the pin access step and the router in all but the first and the fifth case)
 PIN_ACCESS_RUN = env CASE=$(1) REPORT=$(NEGATIVE_DIR)/pin_access/$(1).rpt DRC_REPORT=$(NEGATIVE_DIR)/pin_access/$(1).drc \
   $(OPENROAD) -no_init -no_splash -threads 2 -exit $(CASES)/pin_access/run.tcl
 .PHONY: check-negative-pin-access
@@ -174,9 +174,9 @@ check-negative-pin-access:
 	$(EXPECT_FAIL) 'FLW-0216.*u_far/A has no access point, and no new cell' $(call PIN_ACCESS_RUN,no_new_cell)
 	$(EXPECT_FAIL) 'FLW-0217.*1 pins without an access point after three rounds of placement: u_old/SI' $(call PIN_ACCESS_RUN,unrepaired)
 	$(EXPECT_FAIL) 'FLW-0230.*pin_access failed: DRT-0073' $(call PIN_ACCESS_RUN,unreachable)
-	$(EXPECT_FAIL) 'FLW-0219.*stopped on u_old/SI in its first iteration' $(call PIN_ACCESS_RUN,router_stop_first)
-	$(EXPECT_FAIL) 'FLW-0219.*stopped on u_old/SI in iteration 2, after its last iteration 1' $(call PIN_ACCESS_RUN,router_stop_again)
+	$(EXPECT_FAIL) 'FLW-0219.*stopped on u_old/SI with the gcell grid moved by each of 0 to 6 gcells' $(call PIN_ACCESS_RUN,router_stops_always)
 	$(EXPECT_FAIL) 'DRT-0009.*some other stop' $(call PIN_ACCESS_RUN,router_other)
+	$(EXPECT_FAIL) 'FLW-0219.*needs a gcell grid' $(call PIN_ACCESS_RUN,no_grid)
 
 check-negative-ir:
 	$(EXPECT_FAIL) 'FAIL: .*bad.json' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bad.json

@@ -118,46 +118,50 @@ proc place_new_cells {new_cells report} {
   return $padded
 }
 
-# One detailed route. Where the router stops with DRT-1231 on a pin in an iteration after
-# its first, the route is run again with its last iteration before the one that stopped;
-# the router runs iterations 0 to -droute_end_iter (a run with 2 ran its iteration 2).
-# A stop in the first iteration, a stop after the last iteration that was set, or any
-# other error stops the stage. Returns the number of stops.
+# One detailed route. Where the router stops with DRT-1231 on a pin, the route is run
+# again with the gcell grid's origin moved one gcell further south-west, so that its
+# lines stay where they were and every iteration's worker edges move by one gcell; six
+# moves at most, and the grid is put back after the route. A stop that the moves do not
+# clear, or any other error, stops the stage. Returns the number of stops.
 proc route_in_detail {drc_report} {
   global report
-  set end_iteration {}
-  set stops 0
+  set grid [[ord::get_db_block] getGCellGrid]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
+    utl::error FLW 219 "the detailed route needs a gcell grid of one pattern in x and one in y"
+  }
+  lassign [$grid getGridPatternX 0] x0 nx step_x
+  lassign [$grid getGridPatternY 0] y0 ny step_y
+  set shift 0
   while {1} {
     file delete $drc_report
-    set options [list -output_drc $drc_report -verbose 1]
-    if {$end_iteration ne ""} {
-      lappend options -droute_end_iter $end_iteration
-    }
     utl::redirectStringBegin
-    set failed [catch {detailed_route {*}$options} message]
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
     set log [utl::redirectStringEnd]
     puts -nonewline $log
     if {!$failed} {
-      return $stops
+      break
     }
     if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      set_gcell_grid $grid $x0 $nx $step_x $y0 $ny $step_y
       error $message
     }
-    set iterations [regexp -all -inline {Start (\d+)(?:st|nd|rd|th) optimization iteration} $log]
-    if {![llength $iterations]} {
-      utl::error FLW 219 "the detailed router stopped on $pin before its first iteration"
-    }
-    set stopped [lindex $iterations end]
-    if {$stopped == 0} {
-      utl::error FLW 219 "the detailed router stopped on $pin in its first iteration"
-    }
-    if {$end_iteration ne "" && $stopped > $end_iteration} {
-      utl::error FLW 219 "the detailed router stopped on $pin in iteration $stopped, after its last iteration $end_iteration"
-    }
-    set end_iteration [expr {$stopped - 1}]
-    incr stops
     set stream [open $report a]
-    puts $stream "  the router stopped on $pin in iteration $stopped (DRT-1231); run again to iteration $end_iteration"
+    puts $stream "  the router stopped on $pin (DRT-1231) with the gcell grid moved by $shift gcells"
     close $stream
+    incr shift
+    if {$shift > 6} {
+      set_gcell_grid $grid $x0 $nx $step_x $y0 $ny $step_y
+      utl::error FLW 219 "the detailed router stopped on $pin with the gcell grid moved by each of 0 to 6 gcells"
+    }
+    set_gcell_grid $grid [expr {$x0 - $shift * $step_x}] [expr {$nx + $shift}] $step_x \
+      [expr {$y0 - $shift * $step_y}] [expr {$ny + $shift}] $step_y
   }
+  set_gcell_grid $grid $x0 $nx $step_x $y0 $ny $step_y
+  return $shift
+}
+
+proc set_gcell_grid {grid x0 nx step_x y0 ny step_y} {
+  $grid resetGrid
+  $grid addGridPatternX $x0 $nx $step_x
+  $grid addGridPatternY $y0 $ny $step_y
 }

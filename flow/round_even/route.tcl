@@ -50,15 +50,14 @@ global_route -end_incremental
 # one stops the stage here, by name.
 # A round that leaves violations takes the wires off the signal nets that the report
 # names and routes again on the same guides; three rounds at most, or six once the
-# router's iterations were cut short as below.
+# router has stopped as below.
 # The router can also stop with DRT-1231 on a pin that pin access gave an access point:
 # in one build of this flow it stopped so on u_radar_merge.g_channel[8].held[14]/SI in
 # iteration 2. That pin's M2 shape crosses the gcell line at x = 551.76 um 8 nm from
 # its end and 87 nm from its only access point. That a worker of iteration 2 is cut
 # along this line, and that this is the cause, is inferred, not traced in the router.
-# A round that stops so is run again with the router's last iteration before the one
-# that stopped (route_in_detail, flow/pin_access.tcl), and the rounds that follow run
-# all iterations again.
+# A round that stops so is run again with the router's workers moved by a gcell
+# (route_in_detail, flow/pin_access.tcl).
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock $min_clock_layer-$top_routing_layer
 set misses [access_misses]
 if {[llength $misses]} {

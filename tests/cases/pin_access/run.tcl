@@ -54,21 +54,18 @@ proc missing_pins {pins rounds} {
   "
 }
 
-# A stand-in for the detailed router that stops with DRT-1231 (or another stop) in
-# iteration STOP on the first run (and on every run where EVERY is 1), and otherwise
-# routes; its last iteration is -droute_end_iter where HONOURED is 1.
-proc router_stops {stop every {code DRT-1231} {honoured 1}} {
+# A stand-in for the detailed router that stops with DRT-1231 (or another stop) in its
+# iteration 2 on the first STOPS runs (on every run where STOPS is -1), and otherwise
+# routes. Each run's gcell grid origin in x is kept in grid_origins.
+proc router_stops {stops {code DRT-1231}} {
   rename detailed_route {}
   proc detailed_route {args} "
-    global runs run_options
+    global runs grid_origins
     incr runs
-    lappend run_options \$args
+    lappend grid_origins \[lindex \[\[\[ord::get_db_block\] getGCellGrid\] getGridPatternX 0\] 0\]
     for {set iteration 0} {\$iteration < 4} {incr iteration} {
-      if {$honoured && \[lsearch -exact \$args -droute_end_iter\] >= 0 && \$iteration > \[lindex \$args end\]} {
-        return
-      }
       utl::info DRT 195 \"Start \${iteration}th optimization iteration.\"
-      if {\$iteration == $stop && (\$runs == 1 || $every)} {
+      if {\$iteration == 2 && ($stops < 0 || \$runs <= $stops)} {
         if {{$code} eq {DRT-1231}} {
           utl::error DRT 1231 {Pin u_old/SI does not have access point}
         }
@@ -76,6 +73,19 @@ proc router_stops {stop every {code DRT-1231} {honoured 1}} {
       }
     }
   "
+}
+
+# a gcell grid of 570 dbu over the die
+proc make_gcell_grid {} {
+  set grid [odb::dbGCellGrid_create [ord::get_db_block]]
+  $grid addGridPatternX 0 71 570
+  $grid addGridPatternY 0 10 570
+}
+
+# the grid as it stood before the route
+proc grid_kept {} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  return [expr {[$grid getGridPatternX 0] eq {0 71 570} && [$grid getGridPatternY 0] eq {0 10 570}}]
 }
 
 place u_old 100 4
@@ -124,30 +134,38 @@ switch $case {
     place_new_cells $new_cells $report
   }
   router_stop {
-    router_stops 2 0
+    make_gcell_grid
+    router_stops 2
     set stops [route_in_detail $::env(DRC_REPORT)]
-    if {$stops != 1 || $runs != 2 || [lrange [lindex $run_options 1] end-1 end] ne {-droute_end_iter 1}} {
-      fail "$stops stops in $runs runs with options $run_options"
+    if {$stops != 2 || $runs != 3 || $grid_origins ne {0 -570 -1140} || ![grid_kept]} {
+      fail "$stops stops in $runs runs, grid origins $grid_origins, grid kept [grid_kept]"
     }
-    # the next route runs all iterations again
-    set stops [route_in_detail $::env(DRC_REPORT)]
-    if {$stops != 0 || $runs != 3 || [lsearch -exact [lindex $run_options 2] -droute_end_iter] >= 0} {
-      fail "the route after the stop: $stops stops in $runs runs with options $run_options"
-    }
-    if {![regexp {the router stopped on u_old/SI in iteration 2 \(DRT-1231\); run again to iteration 1} [exec cat $report]]} {
+    if {![regexp {the router stopped on u_old/SI \(DRT-1231\) with the gcell grid moved by 1 gcells} [exec cat $report]]} {
       fail "the report names no stop"
     }
   }
-  router_stop_first {
-    router_stops 0 0
-    route_in_detail $::env(DRC_REPORT)
-  }
-  router_stop_again {
-    router_stops 2 1 DRT-1231 0
-    route_in_detail $::env(DRC_REPORT)
+  router_stops_always {
+    make_gcell_grid
+    router_stops -1
+    if {[catch {route_in_detail $::env(DRC_REPORT)} message]} {
+      if {![grid_kept]} {
+        fail "the grid was not put back"
+      }
+      error $message
+    }
   }
   router_other {
-    router_stops 1 0 other
+    make_gcell_grid
+    router_stops 1 other
+    if {[catch {route_in_detail $::env(DRC_REPORT)} message]} {
+      if {![grid_kept]} {
+        fail "the grid was not put back"
+      }
+      error $message
+    }
+  }
+  no_grid {
+    router_stops 0
     route_in_detail $::env(DRC_REPORT)
   }
   default {
