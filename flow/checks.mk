@@ -159,9 +159,10 @@ check-negative-arcs:
 # the ECO's pin access procedures (flow/pin_access.tcl) on a small placement of kit
 # cells: a clean legalisation, a missing pin cleared by padding the new cell beside it,
 # a missing pin with no new cell near, one left after three rounds, a cell whose pin
-# has no access point at all, and the router's DRT-1231 stop cleared by moving the
-# gcell grid, not cleared by six moves, another stop, and no gcell grid (stand-ins for
-# the pin access step and the router in all but the first and the fifth case)
+# has no access point at all, and a route with the gcell grid moved, the router's
+# DRT-1231 stop, another stop and no gcell grid (stand-ins for the pin access step and
+# the router in all but the first and the fifth case); then the ECO route's runs again
+# with the grid moved, with a stand-in for OpenROAD (run_route.sh)
 PIN_ACCESS_RUN = env CASE=$(1) REPORT=$(NEGATIVE_DIR)/pin_access/$(1).rpt DRC_REPORT=$(NEGATIVE_DIR)/pin_access/$(1).drc \
   $(OPENROAD) -no_init -no_splash -threads 2 -exit $(CASES)/pin_access/run.tcl
 .PHONY: check-negative-pin-access
@@ -170,13 +171,14 @@ check-negative-pin-access:
 	@mkdir -p $(NEGATIVE_DIR)/pin_access
 	$(call PIN_ACCESS_RUN,good) | grep 'PIN-ACCESS-CASE-OK good'
 	$(call PIN_ACCESS_RUN,repaired) | grep 'PIN-ACCESS-CASE-OK repaired'
-	$(call PIN_ACCESS_RUN,router_stop) | grep 'PIN-ACCESS-CASE-OK router_stop'
+	$(call PIN_ACCESS_RUN,router_shift) | grep 'PIN-ACCESS-CASE-OK router_shift'
 	$(EXPECT_FAIL) 'FLW-0216.*u_far/A has no access point, and no new cell' $(call PIN_ACCESS_RUN,no_new_cell)
 	$(EXPECT_FAIL) 'FLW-0217.*1 pins without an access point after three rounds of placement: u_old/SI' $(call PIN_ACCESS_RUN,unrepaired)
 	$(EXPECT_FAIL) 'FLW-0230.*pin_access failed: DRT-0073' $(call PIN_ACCESS_RUN,unreachable)
-	$(EXPECT_FAIL) 'FLW-0219.*stopped on u_old/SI with the gcell grid moved by each of 0 to 6 gcells' $(call PIN_ACCESS_RUN,router_stops_always)
+	$(EXPECT_FAIL) 'FLW-0219.*stopped on u_old/SI \(DRT-1231\) with the gcell grid moved by 0 gcells' $(call PIN_ACCESS_RUN,router_stop)
 	$(EXPECT_FAIL) 'DRT-0009.*some other stop' $(call PIN_ACCESS_RUN,router_other)
 	$(EXPECT_FAIL) 'FLW-0219.*needs a gcell grid' $(call PIN_ACCESS_RUN,no_grid)
+	$(CASES)/pin_access/run_route.sh $(NEGATIVE_DIR)/pin_access/route
 
 check-negative-ir:
 	$(EXPECT_FAIL) 'FAIL: .*bad.json' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bad.json

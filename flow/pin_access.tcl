@@ -118,46 +118,32 @@ proc place_new_cells {new_cells report} {
   return $padded
 }
 
-# One detailed route. Where the router stops with DRT-1231 on a pin, the route is run
-# again with the gcell grid's origin moved one gcell further south-west, so that its
-# lines stay where they were and every iteration's worker edges move by one gcell; six
-# moves at most, and the grid is put back after the route. A stop that the moves do not
-# clear, or any other error, stops the stage. Returns the number of stops.
-proc route_in_detail {drc_report} {
-  global report
+# One detailed route, with the gcell grid's origin moved SHIFT gcells south-west: the
+# grid lines stay where they were, so the guides keep their alignment, and every
+# iteration's worker edges move by SHIFT gcells. The grid is put back after the route.
+# A stop of the router with DRT-1231 on a pin stops the stage with FLW-0219 and the
+# pin's name; any other error stops it as it is.
+proc route_in_detail {drc_report shift} {
   set grid [[ord::get_db_block] getGCellGrid]
   if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
     utl::error FLW 219 "the detailed route needs a gcell grid of one pattern in x and one in y"
   }
   lassign [$grid getGridPatternX 0] x0 nx step_x
   lassign [$grid getGridPatternY 0] y0 ny step_y
-  set shift 0
-  while {1} {
-    file delete $drc_report
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set log [utl::redirectStringEnd]
-    puts -nonewline $log
-    if {!$failed} {
-      break
-    }
-    if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-      set_gcell_grid $grid $x0 $nx $step_x $y0 $ny $step_y
-      error $message
-    }
-    set stream [open $report a]
-    puts $stream "  the router stopped on $pin (DRT-1231) with the gcell grid moved by $shift gcells"
-    close $stream
-    incr shift
-    if {$shift > 6} {
-      set_gcell_grid $grid $x0 $nx $step_x $y0 $ny $step_y
-      utl::error FLW 219 "the detailed router stopped on $pin with the gcell grid moved by each of 0 to 6 gcells"
-    }
-    set_gcell_grid $grid [expr {$x0 - $shift * $step_x}] [expr {$nx + $shift}] $step_x \
-      [expr {$y0 - $shift * $step_y}] [expr {$ny + $shift}] $step_y
-  }
+  set_gcell_grid $grid [expr {$x0 - $shift * $step_x}] [expr {$nx + $shift}] $step_x \
+    [expr {$y0 - $shift * $step_y}] [expr {$ny + $shift}] $step_y
+  file delete $drc_report
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
   set_gcell_grid $grid $x0 $nx $step_x $y0 $ny $step_y
-  return $shift
+  if {$failed} {
+    if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      utl::error FLW 219 "the detailed router stopped on $pin (DRT-1231) with the gcell grid moved by $shift gcells"
+    }
+    error $message
+  }
 }
 
 proc set_gcell_grid {grid x0 nx step_x y0 ny step_y} {

@@ -56,14 +56,20 @@ $(RE_DIR)/stamps/eco_place: FORCE | $(RE_DIR)/eco_insert.odb
 	$(call content_stamp,$(RE_DIR)/eco_insert.odb $(RE_COMMON) flow/floorplan/checks.tcl flow/pin_access.tcl $(RE_FLOW)/place.tcl)
 
 $(RE_DIR)/stamps/eco_route: FORCE | $(RE_DIR)/eco_place.odb
-	$(call content_stamp,$(RE_DIR)/eco_place.odb $($(TOP)_SDC) $(RE_COMMON) flow/pin_access.tcl $(RE_FLOW)/route.tcl)
+	$(call content_stamp,$(RE_DIR)/eco_place.odb $($(TOP)_SDC) $(RE_COMMON) flow/pin_access.tcl $(RE_FLOW)/route.tcl $(RE_FLOW)/route_runs.sh)
 
 # each stage's run time goes to reports/times_STAGE.txt for the ECO's record
 RE_TIMED = start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )) s" > $(RE_DIR)/reports/times_$(1).txt
 
-$(RE_DIR)/eco_insert.odb $(RE_DIR)/eco_place.odb $(RE_DIR)/eco_route.odb: $(RE_DIR)/%.odb: $(RE_DIR)/stamps/%
+$(RE_DIR)/eco_insert.odb $(RE_DIR)/eco_place.odb: $(RE_DIR)/%.odb: $(RE_DIR)/stamps/%
 	@mkdir -p $(RE_DIR)/logs $(RE_DIR)/reports
 	$(call RE_TIMED,$*,$(RE_ENV) STAGE=$* $(OPENROAD_RUN) -log $(RE_DIR)/logs/$*.log $(RE_FLOW)/$(subst eco_,,$*).tcl)
+
+# Where the detailed router stops with DRT-1231, the route runs again in a new session
+# with the router's workers moved by one gcell more (flow/round_even/route_runs.sh)
+$(RE_DIR)/eco_route.odb: $(RE_DIR)/stamps/eco_route
+	@mkdir -p $(RE_DIR)/logs $(RE_DIR)/reports
+	$(call RE_TIMED,eco_route,$(RE_ENV) STAGE=eco_route $(RE_FLOW)/route_runs.sh $(RE_DIR)/logs $(RE_FLOW)/route.tcl $(OPENROAD_RUN))
 
 eco_insert-$(RE): $(RE_DIR)/eco_insert.odb
 eco_place-$(RE): $(RE_DIR)/eco_place.odb

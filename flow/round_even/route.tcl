@@ -49,15 +49,15 @@ global_route -end_incremental
 # The access points are written again on the nets as they now stand, and a pin without
 # one stops the stage here, by name.
 # A round that leaves violations takes the wires off the signal nets that the report
-# names and routes again on the same guides; three rounds at most, or six once the
-# router has stopped as below.
+# names and routes again on the same guides; three rounds at most.
 # The router can also stop with DRT-1231 on a pin that pin access gave an access point:
 # in one build of this flow it stopped so on u_radar_merge.g_channel[8].held[14]/SI in
 # iteration 2. That pin's M2 shape crosses the gcell line at x = 551.76 um 8 nm from
 # its end and 87 nm from its only access point. That a worker of iteration 2 is cut
 # along this line, and that this is the cause, is inferred, not traced in the router.
-# A round that stops so is run again with the router's workers moved by a gcell
-# (route_in_detail, flow/pin_access.tcl).
+# The stage then stops with FLW-0219, and make runs it again in a new session with the
+# router's workers moved by GRID_SHIFT gcells (flow/round_even.mk, route_in_detail in
+# flow/pin_access.tcl).
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock $min_clock_layer-$top_routing_layer
 set misses [access_misses]
 if {[llength $misses]} {
@@ -67,9 +67,14 @@ set stream [open $report a]
 puts $stream "pins without an access point before the detailed route 0"
 close $stream
 set drc_report $out_dir/reports/eco_route_drc.rpt
-set stops 0
-for {set round 1} {$round <= ($stops ? 6 : 3)} {incr round} {
-  incr stops [route_in_detail $drc_report]
+set grid_shift [expr {[info exists ::env(GRID_SHIFT)] ? $::env(GRID_SHIFT) : 0}]
+if {$grid_shift} {
+  set stream [open $report a]
+  puts $stream "detailed route with the gcell grid moved by $grid_shift gcells"
+  close $stream
+}
+for {set round 1} {$round <= 3} {incr round} {
+  route_in_detail $drc_report $grid_shift
   set violations 0
   if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]

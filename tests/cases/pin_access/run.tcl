@@ -55,8 +55,8 @@ proc missing_pins {pins rounds} {
 }
 
 # A stand-in for the detailed router that stops with DRT-1231 (or another stop) in its
-# iteration 2 on the first STOPS runs (on every run where STOPS is -1), and otherwise
-# routes. Each run's gcell grid origin in x is kept in grid_origins.
+# iteration 2 on the first STOPS runs, and otherwise routes. Each run's gcell grid
+# origin in x is kept in grid_origins.
 proc router_stops {stops {code DRT-1231}} {
   rename detailed_route {}
   proc detailed_route {args} "
@@ -65,7 +65,7 @@ proc router_stops {stops {code DRT-1231}} {
     lappend grid_origins \[lindex \[\[\[ord::get_db_block\] getGCellGrid\] getGridPatternX 0\] 0\]
     for {set iteration 0} {\$iteration < 4} {incr iteration} {
       utl::info DRT 195 \"Start \${iteration}th optimization iteration.\"
-      if {\$iteration == 2 && ($stops < 0 || \$runs <= $stops)} {
+      if {\$iteration == 2 && \$runs <= $stops} {
         if {{$code} eq {DRT-1231}} {
           utl::error DRT 1231 {Pin u_old/SI does not have access point}
         }
@@ -135,29 +135,26 @@ switch $case {
   }
   router_stop {
     make_gcell_grid
-    router_stops 2
-    set stops [route_in_detail $::env(DRC_REPORT)]
-    if {$stops != 2 || $runs != 3 || $grid_origins ne {0 -570 -1140} || ![grid_kept]} {
-      fail "$stops stops in $runs runs, grid origins $grid_origins, grid kept [grid_kept]"
-    }
-    if {![regexp {the router stopped on u_old/SI \(DRT-1231\) with the gcell grid moved by 1 gcells} [exec cat $report]]} {
-      fail "the report names no stop"
-    }
-  }
-  router_stops_always {
-    make_gcell_grid
-    router_stops -1
-    if {[catch {route_in_detail $::env(DRC_REPORT)} message]} {
+    router_stops 1
+    if {[catch {route_in_detail $::env(DRC_REPORT) 0} message]} {
       if {![grid_kept]} {
         fail "the grid was not put back"
       }
       error $message
     }
   }
+  router_shift {
+    make_gcell_grid
+    router_stops 0
+    route_in_detail $::env(DRC_REPORT) 2
+    if {$runs != 1 || $grid_origins ne {-1140} || ![grid_kept]} {
+      fail "$runs runs, grid origins $grid_origins, grid kept [grid_kept]"
+    }
+  }
   router_other {
     make_gcell_grid
     router_stops 1 other
-    if {[catch {route_in_detail $::env(DRC_REPORT)} message]} {
+    if {[catch {route_in_detail $::env(DRC_REPORT) 0} message]} {
       if {![grid_kept]} {
         fail "the grid was not put back"
       }
@@ -166,7 +163,7 @@ switch $case {
   }
   no_grid {
     router_stops 0
-    route_in_detail $::env(DRC_REPORT)
+    route_in_detail $::env(DRC_REPORT) 0
   }
   default {
     fail "no case $case"
