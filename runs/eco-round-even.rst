@@ -96,11 +96,13 @@ Stages and run time
      - takes out the filler (244,368 cells), puts in the 807 cells, sweeps dead gates
      - 25 s
    * - ``eco_place``
-     - legalises with every unchanged cell LOCKED; largest move of a new cell 10.0 um
+     - legalises with every unchanged cell LOCKED; largest move of a new cell 10.0 um.
+       Since commit ef7a7e0 it then runs pin access and checks that every connected pin
+       has an access point (below)
      - 7 s
    * - ``eco_route``
-     - makes the 1,362 changed nets again inside an incremental global route, routes
-       them in detail, checks antennas
+     - makes the 1,362 changed nets again inside an incremental global route, checks
+       pin access again (since ef7a7e0), routes them in detail, checks antennas
      - 1,569 s (853 s in release 1.3)
    * - ``finish``
      - puts the filler back (240,483 cells), writes the database, netlist and SPEF
@@ -136,6 +138,83 @@ session, from each revision's database and SPEF with the functional SDC.
 
 The OA21 in front of each bit 0 lies on the adder's path, which costs each channel's
 bit 0 about 20 ps at SS; the rest comes from the longer held outputs' wires.
+
+The router's stop on another revision 1
+---------------------------------------
+
+``make signoff NUM_THREADS=8`` of commit f366b7d, in a fresh clone with an empty build
+folder on a 15-core AMD EPYC machine, stopped in ``eco_route``::
+
+  [ERROR DRT-1231] Pin u_radar_merge.g_channel\[8\].held\[14\]$_SDFF_PN0_/SI does not have access point
+  Error: route.tcl, 87 DRT-1231
+
+That build's bank repeated release 1.3's at every stage, but its mapper routed to the
+other of the two results seen on this kind of machine (routing sum a8322033, as in the
+first release 1.2 build, where release 1.3 has 37580204; README, Repeatability), so
+its top differs from release 1.3's from global placement on. One fault of the run
+itself: a probe build meant for a copy of its build folder ran in the same folder from
+the time the top's detailed route ran (the copy had taken the folder's link, not its
+contents). The probe changed one value of the mapper's slow Liberty in the top's copy
+of the views in its last digit (the rise ``min_clock_tree_path`` of ``clk``, 169.93000
+to 169.93001 ps), which the build's top then read in its ECO rounds, finish and views,
+and it later rebuilt the top's stages up to the ECO rounds in that folder. The ECO's
+stages ran on the build's own ``final.odb``.
+
+The router ended iteration 0 with 3,773 violations and iteration 1 with 404, and
+stopped at 70% of iteration 2. The register is an unchanged cell of revision 1, no new
+cell lies within 3 um of it in its row or the two rows on each side, and its SI net is
+none of the ECO's changed nets. What was found on that build's databases:
+
+- Pin access found an access point for every connected pin, after the ECO's
+  legalisation and again after the incremental global route (``access_misses`` in
+  ``flow/pin_access.tcl``). The SI pin's only access point is at (551.673, 14.967) um,
+  on its M2 shape.
+- The SI pin has shapes on M1 and M2. Its M2 shape runs from x = 551.645 to 551.768 um,
+  and the gcell line at x = 551.760 um (gcell 968 of 0.57 um gcells) crosses it 8 nm
+  from its east end, 87 nm east of the access point. The router cuts its workers along
+  gcell lines. That a worker of iteration 2 is cut along this line, so that the worker
+  east of it holds a sliver of the pin and no access point, and that this is the cause,
+  is inferred from the geometry and was not traced in the router.
+- With pin access run before the route, the router ended iterations 0 and 1 with 3,887
+  and 408 violations and stopped on the same pin in iteration 2.
+- Run again in the same session with ``-droute_end_iter 2``, the router ran iteration 2
+  once more and stopped there again: it runs iterations 0 to that number. With
+  ``-droute_end_iter 1`` the round ended with 770 violations; later rounds in that
+  session, without the option, still ended after iteration 1. Run again in the same
+  session with the gcell grid's origin moved by one gcell, the router passed iteration
+  2 but started from 4,323 violations after iteration 0 (3,773 in the first session)
+  and stayed at 366 from iteration 4 to 64: a session in which the router has stopped
+  does not route as a new one does.
+- Run in a new session from the same ``eco_place.odb`` with the gcell grid's origin
+  moved by one gcell south-west (``GRID_SHIFT=1``), the route passed: 3,957, 399, 350,
+  32, 1, 1 and 0 violations after iterations 0 to 6, every changed net routed, no
+  antenna net, in 16 minutes at eight threads.
+
+The stage now works so (commits ef7a7e0 to 622b86f):
+
+- ``eco_place`` runs pin access after legalising, as ``flow/global_route.tcl`` does
+  before the first global route, and where a connected pin has no access point it pads
+  the new cells within a site and a row of it by two sites on each side and places them
+  again, three rounds at most. No build needed the padding.
+- ``eco_route`` runs pin access again after the incremental global route and stops on
+  any pin without an access point. A DRT-1231 stop of the router ends the session with
+  FLW-0219 and the pin's name, and ``flow/round_even/route_runs.sh`` runs the stage again
+  in a new session with the grid's origin moved one gcell further (``GRID_SHIFT``), six
+  moves at most. The grid lines stay where they were, so the guides keep their
+  alignment, and every iteration's worker edges move; the grid is put back before the
+  database is written. Each run keeps its log, ``eco_route.log`` and then
+  ``eco_route_shiftN.log``. The rip-up between rounds takes the wires off the signal
+  nets that a violation names and lists the supply nets it leaves.
+- ``make check-negative-pin-access`` (run by ``make ci``) runs these procedures on a
+  small placement of kit cells, with stand-ins for the pin access step and the router
+  where a failing case cannot be made with real cells, and ``route_runs.sh`` with a
+  stand-in for OpenROAD; each failure path is seen to fail with its own message.
+
+The whole ``make signoff`` of that build was not run again with these scripts: its
+build folder no longer holds its own top (above), and only its ``eco_route`` was run
+again. The clean build of this fix (runs/clean-build-622b86f.rst) came out with
+release 1.3's mapper and top, so its router did not stop and its ``eco_route`` ran
+once.
 
 What failed on the way
 ----------------------

@@ -75,3 +75,5 @@ release-1.2-clean,2026-12-24,45cbe2b,all,release,12.7,0,7.8,,,,"one make signoff
 eco-round-even-trial,2026-12-24,45cbe2b build + 2848d79,bev_fuser_round_even,eco,37.0,0,7.7,,,,"first ECO on the release 1.2 build: 807 cells at each channel's result register; held outputs drove up to 19 fF: setup SS +37.0 ps (-33.6 against revision 1), 24 pins over 320 ps slew; frozen failed on an except of the filler that matched nothing; not kept"
 eco-round-even,2026-12-24,45cbe2b build + 7364074,bev_fuser_round_even,eco,69.5,0,8.1,0,,,"ECO on the release 1.2 build: 807 cells at each bit's held register, 0 moved, 0 swept, 1,362 nets made again and routed in one detailed round (0 violations); signoff nets_rerouted 1,581; setup SS +69.5 (revision 1 +70.6), hold FF +8.1 (+8.3) ps; ECO endpoints' setup 18.6 to 55.9 ps lower, worst +79.5 ps; equiv, rtl, gatesim, electrical, frozen PASS"
 release-1.3,2026-12-25,6a26427,all,release,12.7,0,7.7,,,,"one make signoff from empty building revision 1 and the ECO round_even (1 h 53 min build, 42 min checks): every step PASS but flat-skew and flat-skew-round-even; revision 1 = release 1.2 (33 of 33 stage-figures lines equal); revision 2 top +69.5/+8.1 ps, 807 cells added, 0 moved, 1,581 nets rerouted; --release PASS 28/29/30/31; rev2 flat +12.7 SS, +7.7 FF; registers off mean 29.8/34.1/35.9, boundary 32.5/35.6/43.2 ps; rev2 hand-off 6 load tests pass, timing within 0.001 ps, partitions byte-identical; rev2 view check passes"
+eco-route-stop,2026-12-26,f366b7d,bev_fuser_round_even,eco_route,,,,,,,"make signoff of f366b7d from a fresh clone: mapper routing sum a8322033, so revision 1's top other than release 1.3's (its build folder was shared from the top's route on with a probe that changed one mapper Liberty value in its last digit); eco_route stopped with DRT-1231 on g_channel[8].held[14]/SI in iteration 2 after 3,773 and 404 violations; pin access found every connected pin served; with pin access run before, the same stop (3,887/408); in the same session after the stop the router does not route as a new session does (4,323 at iteration 0, 366 left from iteration 4 to 64); in a new session from eco_place.odb with the gcell grid moved by one gcell: 0 violations after 7 iterations, 16 min"
+clean-622b86f,2026-12-26,9229ebe then 622b86f,all,release,12.7,0,7.7,,,,"make signoff from a fresh clone of 9229ebe, moved to 622b86f before revision 2's stages; a check's make began to rebuild eco_route under the new rules, so the checks were stopped and a second make signoff rebuilt eco_route to a byte-identical database and ran every check: every step PASS but flat-skew and flat-skew-round-even; SIGNOFF PASS 28/29/30/31; revision 1 = release 1.3 (33 of 33 stage-figures lines, same slacks); revision 2: 807 cells added, 0 moved, 1,587 nets rerouted, setup +69.4 SS, hold +7.7 FF; rev2 registers off mean 30.1/34.4/36.2, boundary 32.7/35.9/43.2 ps; router did not stop"

@@ -37,9 +37,31 @@ added 807 cells, moved none, rerouted 1,581 nets and left the top's setup at SS 
 and hold at FF 0.2 ps below revision 1's. The partitions' files of revision 2's hand-off
 are byte-identical to revision 1's.
 
+`make signoff` of commit f366b7d stopped in revision 2's detailed route on a build
+whose mapper, and with it revision 1's top, came out other than release 1.3's: the
+router stopped with DRT-1231 on `u_radar_merge.g_channel[8].held[14]/SI` in its
+iteration 2, on a pin that has an access point. Since commit 622b86f the ECO's route
+ends its session on such a stop and runs again in a new one with the router's workers
+moved by one gcell (`flow/round_even/route_runs.sh`), which routed that build's ECO with
+no violation ([ECO record](runs/eco-round-even.rst), The router's stop on another
+revision 1). A probe top built on one changed value of the mapper's views put a pad
+into a clock branch and stopped in finish with the pad's supply pins open (FLW-0012);
+since commit 9229ebe the top's clock ECO connects them. A clean build of commit 9229ebe,
+moved to 622b86f before its ECO stages and finished by a second `make signoff` in the
+same folder after a check's make began to rebuild the ECO route under the new rules
+([record](runs/clean-build-622b86f.rst)), gives SIGNOFF PASS for all four
+configurations and fails only the two flat-skew checks. Its revision 1 is release
+1.3's to the last digit; its revision 2 rerouted 1,587 nets (1,581) and has setup
++69.4 ps at SS and hold +7.7 ps at FF (+69.5 and +8.1 ps), and its registers lie up to
+30.1 ps from the mean at SS, 0.1 ps over the target that release 1.3 met. A single
+clean `make signoff` of 622b86f was not run.
+
 Rebuilding:
 
-- Release 1.3 (both revisions): `git checkout 6a26427 && make signoff`.
+- Release 1.3 (both revisions): `git checkout 6a26427 && make signoff`. On a build whose
+  revision 1 comes out other than release 1.3's, that commit's ECO route can stop
+  (DRT-1231) and its top can stop in finish on a clock pad's open supply pins; commit
+  622b86f and later carry the fixes.
 - Revision 1 alone: `make gds-bev_fuser views-bev_fuser`; revision 2 adds
   `make gds-bev_fuser_round_even views-bev_fuser_round_even` on top of it.
 - Release 1.2: `git checkout 45cbe2b && make signoff`.
@@ -193,6 +215,15 @@ Known weaknesses of releases 1.2 and 1.3:
   mutant draw of `bev_fuser_round_even` placed no mutant in the tie logic; three tie
   mutants of tests/cases/round_even stand in.
 - Release 1.3 ran on the same one kind of machine as release 1.2.
+- The ECO route's answer to the router's DRT-1231 stop rests on an inferred cause (a
+  worker edge cutting a sliver off the pin's M2 shape), which was not traced in the
+  router. It was run on one failing input, that of the f366b7d build, where one move
+  of the grid cleared the stop; the make loop and the procedures are otherwise tested
+  with stand-ins only. The partitions' and the top's own detailed routes
+  (`flow/route.tcl`, `flow/eco.tcl`) have no such answer: a DRT-1231 stop there would
+  stop the build. None has stopped so in any build.
+- The hold repair's legalisation in `flow/eco.tcl` does not check pin access, as the
+  ECO `round_even` now does after its own.
 - Every top stage's content stamp now holds the partitions' views (commit 349a733).
   Before it, a change of the views that left the top's floorplan database equal left
   its later stages stale; the releases were clean builds and are not affected.
@@ -232,7 +263,10 @@ route, so the first line that differs is the mapper's detailed route.
 | clean, 45cbe2b | wire data 3074361, wire entries 1360919, routing sum 37580204 | +21.3 / +8.2 ps |
 
 The cause was not traced. A rebuild of the same commit on this machine may therefore
-give another mapper, here 1.9 ps apart in setup, and with it another top. The top
+give another mapper, here 1.9 ps apart in setup, and with it another top. Two later
+clean builds on this kind of machine met both results again: the build of f366b7d
+routed the mapper to routing sum a8322033 and the build of commit 9229ebe (runs/clean-build-622b86f.rst)
+to 37580204, whose revision 1 then repeated all 33 stage-figures lines of release 1.2. The top
 cannot be compared in this way, because the
 partitions' views that it was built on differ in every Liberty, by the views' scripts
 and by the mapper's routing. Its lines are equal up to the scan stage and differ from
@@ -272,7 +306,7 @@ in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make -j4 ci NUM_THREADS=8` | the test command (11 minutes on the clean build's 15-core machine): bench, coverage and mutants at every level, the bank through global placement with its plan check, and the early sign-off checks at every level |
+| `make -j4 ci NUM_THREADS=8` | the test command (11 minutes on the clean build's 15-core machine; 7 min 16 s for `.ci/run` of commit 622b86f): bench, coverage and mutants at every level, the bank through global placement with its plan check, the early sign-off checks at every level, and the ECO's pin access and route-run cases (`make check-negative-pin-access`) |
 | `make signoff` | every level from RTL to its routed, filled GDS and views (partitions side by side, then the top on their routed views, every ECO stage included), then `signoff run` on each level and the own checks; one line a step in build/signoff/steps and a non-zero exit if any fails. Run again with nothing changed, it reruns only the checks. 1 h 29 min to build and 29 min for the checks for release 1.2 on a 15-core AMD EPYC machine |
 | `make handoff`, `make handoff-check`, `make handoff-check-timing` | the hand-off views of every level into build/handoff/LEVEL with a manifest (sizes, sha256, commit), from the signed-off databases without rebuilding them, with stand-alone SDCs for each mode and corner, the top's counting from flat timing's reference edges; their load test in fresh OpenROAD sessions that cannot see /opt/signoff; and their worst port slacks at SS and FF against the database's, within 1 ps ([record](runs/handoff.rst)). `make handoff-check-negative` gives these checks bad copies, which they must reject |
 | `make place`, `make gds-LEVEL`, `make views-LEVEL` | one level to a stage; the top's floorplan waits for both partitions' routed views |
