@@ -88,17 +88,26 @@ $$($(1)_DIR)/stamps/cts: FORCE | $$($(1)_DIR)/place.odb
 	$$(call content_stamp,$$($(1)_DIR)/place.odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/cts.tcl $(if $(filter $(1),$(TOP)),flow/top/cts.tcl flow/top/clock.tcl) flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/global_route: FORCE | $$($(1)_DIR)/cts.odb
-	$$(call content_stamp,$$($(1)_DIR)/cts.odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/global_route.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
+	$$(call content_stamp,$$($(1)_DIR)/cts.odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/global_route.tcl flow/pin_access.tcl flow/floorplan/checks.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/stamps/route: FORCE | $$($(1)_DIR)/global_route.odb
 	$$(call content_stamp,$$($(1)_DIR)/global_route.odb $$($(1)_VIEWS) $$($(1)_SDC) flow/open.tcl flow/stage_figures.tcl flow/corners.tcl flow/route.tcl $(call SETTINGS,$(1)))
 
 $$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/pdn.odb $$($(1)_DIR)/scan.odb $$($(1)_DIR)/place_global.odb $$($(1)_DIR)/place.odb \
-  $$($(1)_DIR)/cts.odb $$($(1)_DIR)/global_route.odb $$($(1)_DIR)/route.odb: \
+  $$($(1)_DIR)/cts.odb $$($(1)_DIR)/route.odb: \
   $$($(1)_DIR)/%.odb: $$($(1)_DIR)/stamps/%
 	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
 	LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) \
 	  $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/$$*.log flow/$$(or $$(SCRIPT_$(1)_$$*),$$(SCRIPT_$$*),$$*).tcl
+
+# repair in one session, pin access and the whole global route in a new one
+# (flow/global_route.tcl says why)
+$$($(1)_DIR)/global_route.odb: $$($(1)_DIR)/stamps/global_route
+	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	for step in repair route; do \
+	  LEVEL=$(1) OUT_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) BLOCKS_DIR=$(BLOCKS_DIR) GLOBAL_ROUTE_STEP=$$$$step \
+	    $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/global_route_$$$$step.log flow/global_route.tcl || exit 1; \
+	done
 
 synth-$(1): $$($(1)_DIR)/synth.v
 floorplan-$(1): $$($(1)_DIR)/floorplan.odb

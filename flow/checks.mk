@@ -180,6 +180,28 @@ check-negative-pin-access:
 	$(EXPECT_FAIL) 'FLW-0219.*needs a gcell grid' $(call PIN_ACCESS_RUN,no_grid)
 	$(CASES)/pin_access/run_route.sh $(NEGATIVE_DIR)/pin_access/route
 
+# the ECO's slew and capacitance repair of its changed nets (eco_repair_changed_nets,
+# flow/round_even/common.tcl) on a small placement of kit cells whose new XOR drives its
+# OR4 130 um away: repaired within the margin, with the unchanged cells and net left as
+# they were; a stand-in repair that does nothing, as eco_place was before, is caught
+ECO_REPAIR_RUN = env CASE=$(1) OUT_DIR=$(NEGATIVE_DIR)/eco_repair $(OPENROAD) -no_init -no_splash -threads 2 -exit $(CASES)/eco_repair/run.tcl
+.PHONY: check-negative-eco-repair
+check-negative: check-negative-eco-repair
+check-negative-eco-repair:
+	@mkdir -p $(NEGATIVE_DIR)/eco_repair
+	$(call ECO_REPAIR_RUN,mended) | grep 'ECO-REPAIR-CASE-OK mended'
+	$(EXPECT_FAIL) 'FLW-0224.*x0_y \(slew' $(call ECO_REPAIR_RUN,stand_in)
+
+# the global route stage's route step (route_from_placement, flow/pin_access.tcl) on
+# one small placement from two databases whose access points differ by an earlier
+# orientation of one cell: access points and guides the same from both; the route on
+# the access points as the database holds them, as the stage ran before, is caught
+.PHONY: check-negative-guides
+check-negative: check-negative-guides
+check-negative-guides:
+	$(CASES)/guides/run.sh $(NEGATIVE_DIR)/guides | grep 'access points and guides the same'
+	$(EXPECT_FAIL) 'access points differ between the two databases' $(CASES)/guides/run.sh $(NEGATIVE_DIR)/guides_stand_in stand_in
+
 check-negative-ir:
 	$(EXPECT_FAIL) 'FAIL: .*bad.json' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/bad.json
 	$(EXPECT_FAIL) 'the ir check was not run' $(TCLSH) flow/checks/ir_sum.tcl $(CASES)/ir/top.json $(CASES)/ir/notrun.json

@@ -4,8 +4,9 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS) $(RE)) $(addprefix ci-early-,$(LEVELS))
-# with the ECO's pin access procedures on their small cases (flow/checks.mk)
-ci: ci-function ci-early check-negative-pin-access
+# with the pin access procedures of the ECO and of the global route, and the ECO's slew
+# repair, on their small cases (flow/checks.mk)
+ci: ci-function ci-early check-negative-pin-access check-negative-guides check-negative-eco-repair
 
 ci-function: $(addprefix ci-function-,$(LEVELS) $(RE))
 

@@ -151,3 +151,21 @@ proc set_gcell_grid {grid x0 nx step_x y0 ny step_y} {
   $grid addGridPatternX $x0 $nx $step_x
   $grid addGridPatternY $y0 $ny $step_y
 }
+
+# The whole global route of a placement, on the access points that pin access gives the
+# placement as it stands, and not on those that the database holds from the session
+# that placed it (flow/global_route.tcl says why). ROUTE is the global route command,
+# run in the caller's scope.
+proc route_from_placement {route} {
+  utl::redirectStringBegin
+  set failed [catch {pin_access} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    utl::error FLW 233 "pin_access failed: $message"
+  }
+  if {![regexp {Complete pin access} $log]} {
+    utl::error FLW 234 "pin_access printed no 'Complete pin access'"
+  }
+  uplevel 1 $route
+}

@@ -45,15 +45,16 @@ $(RE_DIR)/synth.v: $(RE_DIR)/stamps/synth
 synth-$(RE): $(RE_DIR)/synth.v
 
 # the ECO, one stage a session, each saving its database: the new logic put in and the
-# swept gates taken out (eco_insert), legalised with the unchanged cells locked
-# (eco_place), and routed again on the changed nets only (eco_route)
+# swept gates taken out (eco_insert), legalised with the unchanged cells locked and the
+# changed nets repaired for slew and capacitance (eco_place), and routed again on the
+# changed nets only (eco_route)
 RE_COMMON := flow/open.tcl flow/stage_figures.tcl flow/corners.tcl $(RE_FLOW)/common.tcl $(call SETTINGS,$(TOP))
 
 $(RE_DIR)/stamps/eco_insert: FORCE | $(RE_START) $(RE_DIR)/synth.v
 	$(call content_stamp,$(RE_START) $(RE_DIR)/synth.v $($(TOP)_SDC) $(RE_COMMON) $(RE_FLOW)/insert.tcl)
 
 $(RE_DIR)/stamps/eco_place: FORCE | $(RE_DIR)/eco_insert.odb
-	$(call content_stamp,$(RE_DIR)/eco_insert.odb $(RE_COMMON) flow/floorplan/checks.tcl flow/pin_access.tcl $(RE_FLOW)/place.tcl)
+	$(call content_stamp,$(RE_DIR)/eco_insert.odb $($(TOP)_SDC) $($(TOP)_VIEWS) $(RE_COMMON) flow/floorplan/checks.tcl flow/pin_access.tcl $(RE_FLOW)/place.tcl)
 
 $(RE_DIR)/stamps/eco_route: FORCE | $(RE_DIR)/eco_place.odb
 	$(call content_stamp,$(RE_DIR)/eco_place.odb $($(TOP)_SDC) $(RE_COMMON) flow/pin_access.tcl $(RE_FLOW)/route.tcl $(RE_FLOW)/route_runs.sh)

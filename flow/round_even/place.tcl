@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/floorplan/checks.tcl
+source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/pin_access.tcl
 source $::env(FLOW_DIR)/round_even/common.tcl
 read_db $out_dir/eco_insert.odb
@@ -18,6 +19,32 @@ foreach inst [$block getInsts] {
 }
 file delete $report
 set padded [place_new_cells $new_cells $report]
+
+# slew and capacitance of the changed nets at the slow corner (eco_repair_changed_nets,
+# flow/round_even/common.tcl)
+read_libraries slow
+read_clocked_constraints
+set_wire_estimates
+estimate_parasitics -placement
+set changed [dict create]
+foreach name [eco_read_list $eco_nets_file] {
+  dict set changed $name 1
+}
+lassign [eco_repair_changed_nets $new_cells $changed $report] new_cells changed repaired
+set stream [open $eco_route_nets_file w]
+puts $stream [join [lsort [dict keys $changed]] \n]
+close $stream
+if {$repaired} {
+  set padded [concat $padded [place_new_cells $new_cells $report]]
+  estimate_parasitics -placement
+}
+set stream [open $report a]
+puts $stream "after repair and legalisation: [changed_net_limits [dict keys $changed]]"
+close $stream
+set limit_misses [changed_net_misses [dict keys $changed] $eco_limit_margin]
+if {[llength $limit_misses]} {
+  utl::error FLW 224 "[llength $limit_misses] changed nets stay within $eco_limit_margin% of a slew or capacitance limit: [join $limit_misses {, }]"
+}
 check_placement -verbose
 global_connect
 check_supply_pins
@@ -28,6 +55,9 @@ set displacement 0.0
 set units [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![dict exists $places $name]} {
+    continue
+  }
   lassign [dict get $places $name] x0 y0
   lassign [$inst getLocation] x1 y1
   if {$x0 != $x1 || $y0 != $y1} {

@@ -16,7 +16,7 @@ foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15} {
 # off, which the router then routes as a new net. Taking a pin off and putting it
 # back gave no guides to the new nets.
 set changed {}
-foreach name [eco_read_list $eco_nets_file] {
+foreach name [eco_read_list $eco_route_nets_file] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     utl::error FLW 210 "changed net $name is not in the database"
