@@ -216,6 +216,61 @@ again. The clean build of this fix (runs/clean-build-622b86f.rst) came out with
 release 1.3's mapper and top, so its router did not stop and its ``eco_route`` ran
 once.
 
+Slew of the changed nets
+------------------------
+
+``make signoff`` of commit e2127c7 on an 8-core AMD EPYC machine built the mapper to
+routing sum a8322033 and with it another revision 1. Its revision 2 failed sign-off on
+one pin: ``eco_re_c12_any_high/C`` at 327.7 ps at SS against the 320 ps limit.
+``eco_re_c12_m6``, an XOR2x1 at its held register at (533, 79) um, drove 24.1 fF of wire
+to the channel's OR4 at the result register at (590, 22) um. Each XOR stands at its held
+register and each OR4 at its channel's result register, so how long a mismatch net runs
+is set by where revision 1's timing-driven placement put the channel's registers, and
+no stage of the ECO looked at slew or capacitance.
+
+Since commit c102cb7 ``eco_place`` repairs them after legalising
+(``eco_repair_changed_nets``, ``flow/round_even/common.tcl``). With the slow corner's
+Liberty, the constraints and placement estimates, it runs ``repair_design`` with 20%
+margin on slew and capacitance, with every net that is not a changed net and every cell
+that is not new held by dont_touch for the call and given back its own setting after.
+The repair's buffers and their output nets are named ``eco_re_repairN`` and
+``eco_re_repairN_y``, legalised as new cells, and routed with the changed nets
+(``reports/eco_route_nets.txt``). The stage stops (FLW-0224) if a changed net then lies
+within 10% of either limit, and (FLW-0222) if the repair resized an unchanged cell. The
+20% covers the detours that the route adds to the estimate.
+``make check-negative-eco-repair`` (run by ``make ci``) runs the repair on a small
+placement of kit cells whose new XOR drives its OR4 130 um away (315.5 ps before the
+repair, 100.4 ps after, with two buffers, the unchanged net as long left as it was), and
+catches a stand-in that does not repair, as the stage was before.
+
+On the clean build of commit c102cb7 (runs/clean-build-c102cb7.rst), whose revision 1 is
+release 1.3's, ``reports/eco_place.rpt`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement estimates at SS, 1,362 changed nets
+     - Before the repair
+     - After the repair and legalisation
+   * - worst slew
+     - 289.5 ps, ``eco_re_c12_any_high/B``
+     - 252.0 ps, ``eco_re_c12_any_low/B``
+   * - worst capacitance
+     - 20.5 fF of 46.1, ``eco_re_c12_m5/Y``
+     - 18.5 fF of 46.1, ``g_channel[25].held[6]/QN``
+   * - cells put in
+     -
+     - 8 buffers, no cell resized; 1,370 nets routed by the ECO
+
+The failing build's databases are not on this machine. The stage of commit c102cb7 was
+run by hand on another revision 1 built on the mapper's a8322033 layout: the top in the
+build folder of the f366b7d build (above), as the probe left it, from that folder's
+``eco_insert.odb``. Before the repair its worst pin is the failing build's,
+``eco_re_c12_any_high/C``, at 285.2 ps on placement estimates (the failing build's
+routed figure was 327.7 ps); after it, with 10 buffers, the worst is 255.3 ps
+(``eco_re_c12_any_low/B``) and no unchanged cell moved. That revision 2 was not routed
+or signed off.
+
 What failed on the way
 ----------------------
 

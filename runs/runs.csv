@@ -77,3 +77,5 @@ eco-round-even,2026-12-24,45cbe2b build + 7364074,bev_fuser_round_even,eco,69.5,
 release-1.3,2026-12-25,6a26427,all,release,12.7,0,7.7,,,,"one make signoff from empty building revision 1 and the ECO round_even (1 h 53 min build, 42 min checks): every step PASS but flat-skew and flat-skew-round-even; revision 1 = release 1.2 (33 of 33 stage-figures lines equal); revision 2 top +69.5/+8.1 ps, 807 cells added, 0 moved, 1,581 nets rerouted; --release PASS 28/29/30/31; rev2 flat +12.7 SS, +7.7 FF; registers off mean 29.8/34.1/35.9, boundary 32.5/35.6/43.2 ps; rev2 hand-off 6 load tests pass, timing within 0.001 ps, partitions byte-identical; rev2 view check passes"
 eco-route-stop,2026-12-26,f366b7d,bev_fuser_round_even,eco_route,,,,,,,"make signoff of f366b7d from a fresh clone: mapper routing sum a8322033, so revision 1's top other than release 1.3's (its build folder was shared from the top's route on with a probe that changed one mapper Liberty value in its last digit); eco_route stopped with DRT-1231 on g_channel[8].held[14]/SI in iteration 2 after 3,773 and 404 violations; pin access found every connected pin served; with pin access run before, the same stop (3,887/408); in the same session after the stop the router does not route as a new session does (4,323 at iteration 0, 366 left from iteration 4 to 64); in a new session from eco_place.odb with the gcell grid moved by one gcell: 0 violations after 7 iterations, 16 min"
 clean-622b86f,2026-12-26,9229ebe then 622b86f,all,release,12.7,0,7.7,,,,"make signoff from a fresh clone of 9229ebe, moved to 622b86f before revision 2's stages; a check's make began to rebuild eco_route under the new rules, so the checks were stopped and a second make signoff rebuilt eco_route to a byte-identical database and ran every check: every step PASS but flat-skew and flat-skew-round-even; SIGNOFF PASS 28/29/30/31; revision 1 = release 1.3 (33 of 33 stage-figures lines, same slacks); revision 2: 807 cells added, 0 moved, 1,587 nets rerouted, setup +69.4 SS, hold +7.7 FF; rev2 registers off mean 30.1/34.4/36.2, boundary 32.7/35.9/43.2 ps; router did not stop"
+clean-c102cb7,2026-12-26,c102cb7,all,release,12.7,0,7.7,,,,"one make signoff from a fresh clone with an empty build folder (build 2 h 35 min, checks 49 min, beside a second clean build and .ci/run): every step PASS but flat-skew and flat-skew-round-even; SIGNOFF PASS 28/29/30/31, record unchanged; global route's last route in a new session on pin access of the whole placement: mapper 37580204, bank 11fd3270, top 0927be93, revision 1 = release 1.3 (33 of 33 stage-figures lines); revision 2: slew repair put 8 buffers (worst changed-net slew on placement estimates 289.5 to 252.0 ps), 815 cells added, 0 moved, 1,601 nets rerouted, setup +69.5 SS, hold +7.7 FF, worst slew 297.7 ps at eco_re_c20_any_low/B (routed up to 1.45 times the estimate); rev2 registers off mean 29.2/33.7/35.5, boundary 32.0/35.2/43.2 ps"
+grt-repeat,2026-12-26,e2127c7 and c102cb7,bev_mapper,global_route,,,,0,,,"from one mapper cts.odb (md5 05c89b41): old stage twice side by side ended 198,466 and 198,465 um with equal placement, differing only in the preferred access points of clkbuf_leaf_49_pipe_clock (turned R180 to MX); new stage twice: repair sessions wrote the two access points again, route sessions gave equal access points and guides (52c61669, 198,466 um), detailed route routing sum 37580204 in both"

@@ -20,48 +20,35 @@ top's strips and channels are hatched.
 The block is not signed off in full. The specification's rule is one `make signoff`
 with SIGNOFF PASS at every level and every own check passing, and the own checks
 `flat-skew` and `flat-skew-round-even` fail: registers lie up to 31.2 ps (revision 1)
-and 35.9 ps (revision 2) from the mean clock arrival at FF (30 allowed), and
+and 35.5 ps (revision 2) from the mean clock arrival at FF (30 allowed), and
 neighboring boundary registers up to 43.3 and 43.2 ps apart (10 allowed).
 
-Release 1.3 is revision 2 of the block: revision 1's routed top with the radar ties
-rounded to even and the ID 0x4245_5602, made as the functional ECO `round_even` on it
-(doc/specification.rst, Radar sum, rounding and output; [ECO record](runs/eco-round-even.rst)).
-It is the build of commit 6a26427: one `make signoff NUM_THREADS=8` from a fresh clone
-with an empty build folder inside the workspace, which built revision 1 and the ECO in
-1 h 53 min and ran the checks of both revisions in 42 min
-([record](runs/release-1.3.rst)). Every configuration gives SIGNOFF PASS in it (mapper
-28, bank 29, top 30 and `bev_fuser_round_even` 31 checks passed, with the lock and the
-record), and every own check but the two flat-skew checks passes. Revision 1 in it
-repeats release 1.2 to the last digit: all 33 stage-figures lines are equal. The ECO
-added 807 cells, moved none, rerouted 1,581 nets and left the top's setup at SS 1.1 ps
-and hold at FF 0.2 ps below revision 1's. The partitions' files of revision 2's hand-off
-are byte-identical to revision 1's.
+The current build is that of commit c102cb7: one `make signoff NUM_THREADS=8` from a
+fresh clone with an empty build folder inside the workspace
+([record](runs/clean-build-c102cb7.rst)). Every configuration gives SIGNOFF PASS in it
+(mapper 28, bank 29, top 30 and `bev_fuser_round_even` 31 checks passed, with the lock
+and the record), and every own check but the two flat-skew checks passes. Revision 1 in it is release 1.3's at every stage, and a
+second clean build of the same commit beside it came out the same at every level
+(Repeatability).
+Revision 2 is revision 1's routed top with the radar ties rounded to even and the ID
+0x4245_5602, made as the functional ECO `round_even` on it (doc/specification.rst,
+Radar sum, rounding and output; [ECO record](runs/eco-round-even.rst)). Its ECO added
+815 cells, 8 of them buffers that hold its changed nets within the slew and
+capacitance limits, moved no cell, and left the top's setup at SS 1.1 ps and hold at FF
+0.6 ps below revision 1's.
 
-`make signoff` of commit f366b7d stopped in revision 2's detailed route on a build
-whose mapper, and with it revision 1's top, came out other than release 1.3's: the
-router stopped with DRT-1231 on `u_radar_merge.g_channel[8].held[14]/SI` in its
-iteration 2, on a pin that has an access point. Since commit 622b86f the ECO's route
-ends its session on such a stop and runs again in a new one with the router's workers
-moved by one gcell (`flow/round_even/route_runs.sh`), which routed that build's ECO with
-no violation ([ECO record](runs/eco-round-even.rst), The router's stop on another
-revision 1). A probe top built on one changed value of the mapper's views put a pad
-into a clock branch and stopped in finish with the pad's supply pins open (FLW-0012);
-since commit 9229ebe the top's clock ECO connects them. A clean build of commit 9229ebe,
-moved to 622b86f before its ECO stages and finished by a second `make signoff` in the
-same folder after a check's make began to rebuild the ECO route under the new rules
-([record](runs/clean-build-622b86f.rst)), gives SIGNOFF PASS for all four
-configurations and fails only the two flat-skew checks. Its revision 1 is release
-1.3's to the last digit; its revision 2 rerouted 1,587 nets (1,581) and has setup
-+69.4 ps at SS and hold +7.7 ps at FF (+69.5 and +8.1 ps), and its registers lie up to
-30.1 ps from the mean at SS, 0.1 ps over the target that release 1.3 met. A single
-clean `make signoff` of 622b86f was not run.
+Release 1.3, the build of commit 6a26427 ([record](runs/release-1.3.rst)), is the last
+release. Its revision 1 is the current build's; its revision 2 has no slew repair
+(807 cells added).
 
 Rebuilding:
 
-- Release 1.3 (both revisions): `git checkout 6a26427 && make signoff`. On a build whose
-  revision 1 comes out other than release 1.3's, that commit's ECO route can stop
-  (DRT-1231) and its top can stop in finish on a clock pad's open supply pins; commit
-  622b86f and later carry the fixes.
+- The current build: `git checkout c102cb7 && make signoff`.
+- Release 1.3 (both revisions): `git checkout 6a26427 && make signoff`. That commit's
+  global route stage gives the mapper one of two layouts; only the one with routing sum
+  37580204 gives release 1.3, and with the other its ECO route can stop (DRT-1231), its
+  top can stop in finish on a clock pad's open supply pins, and its revision 2 can miss
+  the slew limit on a changed net. Commits 622b86f, 9229ebe and c102cb7 carry the fixes.
 - Revision 1 alone: `make gds-bev_fuser views-bev_fuser`; revision 2 adds
   `make gds-bev_fuser_round_even views-bev_fuser_round_even` on top of it.
 - Release 1.2: `git checkout 45cbe2b && make signoff`.
@@ -107,24 +94,24 @@ Repeatability give.
 
 ## Targets and results
 
-Figures of release 1.3, the build of commit 6a26427 ([record](runs/release-1.3.rst)), where the row names it, for revision 1 (equal to release 1.2's) and revision 2 (`bev_fuser_round_even`); the other rows are release 1.1's, the build of commit 4b7846c, whose RTL and partition flow the later releases keep.
+Figures of the current build, that of commit c102cb7 ([record](runs/clean-build-c102cb7.rst)), where the row names it, for revision 1 (equal to release 1.3's and 1.2's) and revision 2 (`bev_fuser_round_even`); the other rows are release 1.1's, the build of commit 4b7846c, whose RTL and partition flow the later releases keep.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | release 1.3: worst setup slack: bank +12.0 ps, mapper +21.3 ps, top +70.6 ps (revision 2: +69.5 ps) through the partitions' views | sign-off runs of `make signoff` |
-| hold at FF with OCV and 8 ps uncertainty | release 1.3: bank +8.1 ps, mapper +8.2 ps, top +8.3 ps (revision 2: +8.1 ps) | same runs |
+| clk 1.06 GHz (943.4 ps) at SS with OCV, 28 ps setup uncertainty | current build: worst setup slack: bank +12.0 ps, mapper +21.3 ps, top +70.6 ps (revision 2: +69.5 ps) through the partitions' views | sign-off runs of `make signoff` |
+| hold at FF with OCV and 8 ps uncertainty | current build: bank +8.1 ps, mapper +8.2 ps, top +8.3 ps (revision 2: +7.7 ps) | same runs |
 | throughput 999 per 1000 cycles at 32 lanes | 1000 | bench workload, same runs |
 | latency at most 34 cycles, the same for every cell without a wrap stall | 24, minimum 24, maximum 24 | same runs |
 | multiply lanes 16 to 32 | 32 | [synthesis trial](runs/synthesis-trial.rst) |
 | die area at the RTL freeze outline: top 79,540 um², bank 13,380 um², mapper 6,535 um² | 79,534, 13,375 and 6,532 um² | same runs |
 | starting utilization: bank 50%, mapper 58% | floorplan: bank 49.7%, mapper 57.8%; after routing 56.4% and 63.6% | `make check_final-LEVEL` in `make signoff` |
-| SLVT at most 32% of cells per level | release 1.3: bank 16.6%, mapper 18.8%, top 10.0% (revision 2: 9.3%) | `make check-slvt SLVT_STAGE=final` |
-| static IR drop at most 3% per rail, top and partition together (top's share 2%) | release 1.3: bank 0.65%, mapper 0.37%, top 1.40% in both revisions, summed 2.05% and 1.77% (estimates) | sign-off runs, `make check-ir` |
+| SLVT at most 32% of cells per level | current build: bank 16.6%, mapper 18.8%, top 10.0% (revision 2: 9.3%) | `make check-slvt SLVT_STAGE=final` |
+| static IR drop at most 3% per rail, top and partition together (top's share 2%) | current build: bank 0.65%, mapper 0.37%, top 1.40% in both revisions, summed 2.05% and 1.77% (estimates) | sign-off runs, `make check-ir` |
 | testbench: every run passes, mutants 26 of 30 and 14 of 20 in control logic, 90% coverage | every run passes; mutants caught: top 29 of 30 and 18 of 20, bank 29 of 30 and 20 of 20, mapper 30 of 30 and 20 of 20, each survivor shown equivalent ([record](runs/tests-resets-mutants.rst)); lines and branches: top 99.2% and 98.8%, bank and mapper 100%; revision 2 (twelve runs, with `test=ties`): 29 of 30 and 18 of 20, 99.2% and 98.9%, and its tie test fails on revision 1's RTL and on three tie mutants (`make check-negative-round-even-bench`, [record](runs/eco-round-even-bench.txt)) | sign-off runs |
-| routed sign-off of every level | release 1.3: SIGNOFF PASS mapper 28, bank 29, top 30 and revision 2 31 checks passed (its frozen, equiv and rtl checks included), in `make signoff` and with `--release` | `make signoff`, [record](runs/release-1.3.rst) |
-| flat timing across both levels at SS and FF, func and shift | release 1.3: setup worst +12.7 ps (SS), hold worst +7.8 ps (FF, +8.2 ps in shift); revision 2 +12.7 ps and +7.9 ps (+7.7 ps in shift) | `make flat` in `make signoff`, [record](runs/release-1.3.rst) |
-| every register within 30 ps of the mean clock arrival | release 1.3: 23.5 ps at SS, 28.8 ps at TT: met; 31.2 ps at FF: not met; revision 2 29.8 ps at SS: met; 34.1 ps at TT and 35.9 ps at FF: not met | same |
-| neighboring partitions' boundary registers within 10 ps | release 1.3, over every register pair of every link: 26.0 ps at SS, 32.8 ps at TT, 43.3 ps at FF; revision 2 32.5, 35.6 and 43.2 ps: not met | same, [record](runs/release-1.3.rst) |
+| routed sign-off of every level | current build: SIGNOFF PASS mapper 28, bank 29, top 30 and revision 2 31 checks passed (its frozen, equiv and rtl checks included) in `make signoff`; release 1.3 also with `--release` | `make signoff`, [record](runs/clean-build-c102cb7.rst) |
+| flat timing across both levels at SS and FF, func and shift | current build: setup worst +12.7 ps (SS), hold worst +7.8 ps (FF, +8.2 ps in shift); revision 2 +12.7 ps and +7.7 ps (+7.7 ps in shift) | `make flat` in `make signoff`, [record](runs/clean-build-c102cb7.rst) |
+| every register within 30 ps of the mean clock arrival | current build: 23.5 ps at SS, 28.8 ps at TT: met; 31.2 ps at FF: not met; revision 2 29.2 ps at SS: met; 33.7 ps at TT and 35.5 ps at FF: not met | same |
+| neighboring partitions' boundary registers within 10 ps | current build, over every register pair of every link: 26.0 ps at SS, 32.8 ps at TT, 43.3 ps at FF; revision 2 32.0, 35.2 and 43.2 ps: not met | same, [record](runs/clean-build-c102cb7.rst) |
 | scan shift through every chain | bank 983 and 984 flops, mapper 1,341 and 1,342, top 6,123, 6,128 and 82 (`cfg_clk`) in both revisions, every chain shifts | `make check-scan-LEVEL SCAN_STAGE=final` |
 | four-state reset simulation | no control output unknown after reset, in both revisions | `make check-xsim` |
 
@@ -178,7 +165,7 @@ top's trees, and the ECO's full reroute, which moves the tree's wires after they
 measured ([record](runs/clock-skew.rst)). Flat timing meets setup and hold at every
 boundary, hold by +4.8 ps at FF.
 
-Known weaknesses of releases 1.2 and 1.3:
+Known weaknesses of releases 1.2 and 1.3 and of the current build:
 
 - The banks' SRAMs are clocked 30 to 36 ps ahead of the mean register arrival and the
   camera SRAMs 45 to 46 ps at SS, where the plan asks for 50 ps. The SRAMs' input hold
@@ -187,7 +174,8 @@ Known weaknesses of releases 1.2 and 1.3:
 - The SRAMs have no layout and only a typical timing model, so every SRAM path, the
   power and the drop are estimates, and DRC and LVS take the SRAMs as their LEF pins.
 - DRC runs on the windows that the sign-off samples (164 of the top's 819); 71,406
-  markers (72,797 in revision 2) in 16 rules that stock blocks break are not judged.
+  markers (72,809 in revision 2 of the current build, 72,797 in release 1.3's) in 16
+  rules that stock blocks break are not judged.
 - The scan check shifts only. No capture cycle and no fault coverage were checked.
 - The hand-off SDCs were read by OpenROAD only.
 - The views' arcs are exact at the slews that the constraints' driving cell gives at
@@ -200,26 +188,39 @@ Known weaknesses of releases 1.2 and 1.3:
   so setup is to be timed with the slow views.
 - The view's own SDC (views/LEVEL.sdc) keeps reference pins and is written at SS
   only, so the chip takes the hand-off SDCs ([record](runs/handoff.rst)).
-- Release 1.2 ran on one kind of machine. Its flat hold margin of +7.8 ps at FF was not
-  shown on another kind of CPU, where release 1.0's top moved by up to 2.8 ps in flat
-  hold. A build does not repeat to the last digit on one kind of machine either. The
-  mapper's global route came out 1 um apart in the two release 1.2 builds with equal
-  content stamps, and its routing and sign-off differ from there (setup +19.4 against
-  +21.3 ps at SS). The cause was not traced (Repeatability).
-- Revision 2's ECO rerouted 220 nets beyond its own 1,362, 23 of them clock nets with
-  the three trunks among them, while the detailed router cleared its violations. The
-  frozen check does not compare wires, and the flat skew rose by up to 6.3 ps at SS
-  ([record](runs/eco-round-even.rst), Clock wires moved).
+- Release 1.2 and every later build ran on one kind of machine (15-core AMD EPYC).
+  Their flat hold margin of +7.8 ps at FF was not shown on another kind of CPU, where
+  release 1.0's top moved by up to 2.8 ps in flat hold. That a clean build repeats is
+  shown on that machine at eight threads only (Repeatability).
+- The incremental global route's pin access, whose result gave the mapper two layouts,
+  also serves the ECO rounds of `flow/eco.tcl` and revision 2's `eco_route`, which route
+  in detail in the same session. No build has been seen to differ there, and the cause
+  of the race inside the pin access was not traced in the router
+  ([record](runs/global-route-repeat.rst)).
+- Revision 2's slew repair judges the changed nets on placement estimates, with 20%
+  margin for the route, and the flow has no repair after the ECO's route. In the
+  current build the route made some repaired nets' slew up to 1.45 times their
+  estimate; the worst pin, `eco_re_c20_any_low/B`, was estimated at 215.7 ps and
+  routed at 297.7 ps, 22.3 ps under the limit
+  ([record](runs/clean-build-c102cb7.rst), Revision 2 and its slew repair). On another
+  revision 1 a repaired net that the route lengthens as much could break the limit,
+  which only the sign-off's electrical check would find.
+- Revision 2's ECO reroutes nets beyond its own while the detailed router clears its
+  violations: in release 1.3, 220 beyond its 1,362, 23 of them clock nets with the three
+  trunks among them; in the current build, 231 beyond its 1,370, not sorted by kind. The
+  frozen check does not compare wires, and in release 1.3 the flat skew rose by up to
+  6.3 ps at SS ([record](runs/eco-round-even.rst), Clock wires moved).
 - Revision 2's tie rule on a saturated result (0x7e above the range) cannot be reached
   through the inputs, since the weights sum to 256, and is tested in the model only. The
   mutant draw of `bev_fuser_round_even` placed no mutant in the tie logic; three tie
   mutants of tests/cases/round_even stand in.
-- Release 1.3 ran on the same one kind of machine as release 1.2.
 - The ECO route's answer to the router's DRT-1231 stop rests on an inferred cause (a
   worker edge cutting a sliver off the pin's M2 shape), which was not traced in the
-  router. It was run on one failing input, that of the f366b7d build, where one move
-  of the grid cleared the stop; the make loop and the procedures are otherwise tested
-  with stand-ins only. The partitions' and the top's own detailed routes
+  router. It met two failing inputs, both on the mapper's a8322033 layout: the f366b7d
+  build's, run by hand, and a `make signoff` of commit e2127c7 on an 8-core AMD EPYC
+  machine, where `route_runs.sh` ran; one move of the grid cleared the stop in both. The
+  global route stage of c102cb7 no longer gives that layout. The make loop and the
+  procedures are otherwise tested with stand-ins only. The partitions' and the top's own detailed routes
   (`flow/route.tcl`, `flow/eco.tcl`) have no such answer: a DRT-1231 stop there would
   stop the build. None has stopped so in any build.
 - The hold repair's legalisation in `flow/eco.tcl` does not check pin access, as the
@@ -244,34 +245,27 @@ SDCs sourced the sign-off installation's port-budget procedures.
 
 ## Repeatability
 
-A build does not repeat to the last digit on one kind of machine, even with the same
-inputs and thread count. The two release 1.2 builds, the first of commit a6a5845 and
-the clean one of 45cbe2b, ran at eight threads on the same kind of AMD EPYC machine,
-and `make stage-figures` was run on both ([comparison](runs/repeatability-1.2.txt)).
-Their flows differ only in the views' scripts and checks, and both partitions'
-content stamps are equal at every stage up to and including the global route. The
-bank's lines are equal at every stage, and its databases from the detailed route on
-are byte-identical, although its two global route databases are not (29,132,262 and
-29,132,250 bytes). The mapper's global route differs in its result. After the same
-repairs and the same legalized placement, it ended at 198,465 um in the first build
-and at 198,466 um in the clean one. The stage-figures lines do not see the global
-route, so the first line that differs is the mapper's detailed route.
+On one kind of machine and at one thread count, a clean build repeats: two clean
+builds of commit c102cb7, side by side on one 15-core AMD EPYC machine at eight
+threads a stage, gave equal stage-figures lines at every stage of every level of both
+revisions, equal netlists, SPEF (but for their date line) and Liberty and LEF views, and
+GDS that `strmcmp` finds equal ([record](runs/clean-build-c102cb7.rst)).
 
-| Build | `stage-figures bev_mapper route` | Mapper sign-off, setup SS / hold FF |
-|---|---|---|
-| first, a6a5845 | wire data 3069211, wire entries 1358483, routing sum a8322033 | +19.4 / +7.6 ps |
-| clean, 45cbe2b | wire data 3074361, wire entries 1360919, routing sum 37580204 | +21.3 / +8.2 ps |
-
-The cause was not traced. A rebuild of the same commit on this machine may therefore
-give another mapper, here 1.9 ps apart in setup, and with it another top. Two later
-clean builds on this kind of machine met both results again: the build of f366b7d
-routed the mapper to routing sum a8322033 and the build of commit 9229ebe (runs/clean-build-622b86f.rst)
-to 37580204, whose revision 1 then repeated all 33 stage-figures lines of release 1.2. The top
-cannot be compared in this way, because the
-partitions' views that it was built on differ in every Liberty, by the views' scripts
-and by the mapper's routing. Its lines are equal up to the scan stage and differ from
-global placement on. The clean build's lines are kept in
-[runs/release-1.2.stage-figures.txt](runs/release-1.2.stage-figures.txt).
+Before commit c102cb7 it did not. The global route stage ran its last whole route in the
+session that had repaired the placement, on the access points that the incremental
+global route's pin access had written for the cells that detailed placement moved or
+turned. For one clock buffer of the mapper, `clkbuf_leaf_49_pipe_clock`, that pin
+access came out one of two ways on the same placement, and the mapper routed to one of
+two layouts (routing sums 37580204 and a8322033); the top's timing-driven placement then
+made another top of each, whose cell area lay 2.3% apart. The stage now writes the
+repaired placement, and a new session runs pin access of the whole placement and the
+whole global route (`flow/global_route.tcl`). Two runs of it from one mapper `cts.odb`,
+whose repair sessions wrote the two access points, gave the same guides and the same
+detailed route ([record](runs/global-route-repeat.rst)); `make check-negative-guides`
+tests that the route step replaces access points that a database holds from an earlier
+placement. The new stage gives the layouts of release 1.3 at every level. The
+comparison of the two earlier builds is kept in
+[runs/repeatability-1.2.txt](runs/repeatability-1.2.txt).
 
 Two builds of commit 9fc8632 on two AMD EPYC machines had agreed at every stage of
 every level, and a rerun of the mapper's detailed route from its own global route gave
@@ -306,7 +300,7 @@ in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make -j4 ci NUM_THREADS=8` | the test command (11 minutes on the clean build's 15-core machine; 7 min 16 s for `.ci/run` of commit 622b86f): bench, coverage and mutants at every level, the bank through global placement with its plan check, the early sign-off checks at every level, and the ECO's pin access and route-run cases (`make check-negative-pin-access`) |
+| `make -j4 ci NUM_THREADS=8` | the test command (`.ci/run` of commit c102cb7: 23 min 38 s at low priority beside two builds on a 15-core machine; 7 min 16 s for commit 622b86f on an idle one): bench, coverage and mutants at every level, the bank through global placement with its plan check, the early sign-off checks at every level, the ECO's pin access and route-run cases (`make check-negative-pin-access`), the global route's access point case (`make check-negative-guides`) and the ECO's slew repair case (`make check-negative-eco-repair`) |
 | `make signoff` | every level from RTL to its routed, filled GDS and views (partitions side by side, then the top on their routed views, every ECO stage included), then `signoff run` on each level and the own checks; one line a step in build/signoff/steps and a non-zero exit if any fails. Run again with nothing changed, it reruns only the checks. 1 h 29 min to build and 29 min for the checks for release 1.2 on a 15-core AMD EPYC machine |
 | `make handoff`, `make handoff-check`, `make handoff-check-timing` | the hand-off views of every level into build/handoff/LEVEL with a manifest (sizes, sha256, commit), from the signed-off databases without rebuilding them, with stand-alone SDCs for each mode and corner, the top's counting from flat timing's reference edges; their load test in fresh OpenROAD sessions that cannot see /opt/signoff; and their worst port slacks at SS and FF against the database's, within 1 ps ([record](runs/handoff.rst)). `make handoff-check-negative` gives these checks bad copies, which they must reject |
 | `make place`, `make gds-LEVEL`, `make views-LEVEL` | one level to a stage; the top's floorplan waits for both partitions' routed views |
