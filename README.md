@@ -300,7 +300,7 @@ in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make -j4 ci NUM_THREADS=8` | the test command (`.ci/run` of commit c102cb7: 23 min 38 s at low priority beside two builds on a 15-core machine; 7 min 16 s for commit 622b86f on an idle one): bench, coverage and mutants at every level, the bank through global placement with its plan check, the early sign-off checks at every level, the ECO's pin access and route-run cases (`make check-negative-pin-access`), the global route's access point case (`make check-negative-guides`) and the ECO's slew repair case (`make check-negative-eco-repair`) |
+| `make -j4 ci NUM_THREADS=8` | the test command (`.ci/run` of commit 8261c19: 7 min 51 s on an idle 15-core machine): bench, coverage and mutants at every level, the bank through global placement with its plan check, the early sign-off checks at every level, the ECO's pin access and route-run cases (`make check-negative-pin-access`), the global route's access point case (`make check-negative-guides`) and the ECO's slew repair case (`make check-negative-eco-repair`) |
 | `make signoff` | every level from RTL to its routed, filled GDS and views (partitions side by side, then the top on their routed views, every ECO stage included), then `signoff run` on each level and the own checks; one line a step in build/signoff/steps and a non-zero exit if any fails. Run again with nothing changed, it reruns only the checks. 1 h 29 min to build and 29 min for the checks for release 1.2 on a 15-core AMD EPYC machine |
 | `make handoff`, `make handoff-check`, `make handoff-check-timing` | the hand-off views of every level into build/handoff/LEVEL with a manifest (sizes, sha256, commit), from the signed-off databases without rebuilding them, with stand-alone SDCs for each mode and corner, the top's counting from flat timing's reference edges; their load test in fresh OpenROAD sessions that cannot see /opt/signoff; and their worst port slacks at SS and FF against the database's, within 1 ps ([record](runs/handoff.rst)). `make handoff-check-negative` gives these checks bad copies, which they must reject |
 | `make place`, `make gds-LEVEL`, `make views-LEVEL` | one level to a stage; the top's floorplan waits for both partitions' routed views |
